@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Self-checks of the reference model"""
+
+import os
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_vectors
+import hre_model
+from hre_model import HreModel, pack_adc
+
+
+def expect(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def plain_model(taps=16, ctrl=0x01, delay=8, lms=10):
+    model = HreModel(taps)
+    model.configure("DC", 0)
+    model.configure("DELAY", delay)
+    model.configure("LMS", lms)
+    model.configure("CTRL", ctrl)
+    return model
+
+
+def workload_model(samples):
+    words, _ = gen_vectors.make_workload()
+    model, outputs = gen_vectors.run_workload(words[:samples], 16)
+    return model, words, outputs
+
+
+def snapshot(model, index, band):
+    return [list(pair) for pair in model.cancellers[index].accumulators[band]]
+
+
+def test_arithmetic_by_hand():
+    expect(hre_model.lms_terms(100, -50, 0, 1) == (150, -50), "re, im of (100, -50) with signs (+, -)")
+    expect(hre_model.lms_terms(-2048, -2048, 1, 1) == (4096, 0), "re, im at the corner (-2048, -2048)")
+    expect(hre_model.lms_update(1_000_000, 150, 8, 4) == 975_900, "leak 4 and mu 8 on a positive value")
+    expect(hre_model.lms_update(-1_000_001, -50, 8, 4) == -950_300, "leak rounds toward minus infinity")
+    expect(hre_model.lms_update(5_000, 150, 15, 0) == 5_300, "mu 15 with no leak")
+    expect(hre_model.lms_update(-1, 0, 0, 31) == 0, "leak 31 on -1")
+    expect(hre_model.lms_update(2**31 - 100, 4096, 0, 0) == 2**31 - 1, "accumulator saturates high")
+    expect(hre_model.lms_update(-2**31, -4096, 0, 0) == -2**31, "accumulator saturates low")
+    expect(hre_model.coefficient(-2**31) == -8192, "coefficient is bits [31:18]")
+    expect(hre_model.coefficient(2**18 - 1) == 0, "coefficient truncates")
+    expect(hre_model.power_update(0, 100, -200) == 3125, "first error power step")
+    expect(hre_model.power_update(3125, 100, -200) == 6238, "second error power step")
+    expect(hre_model.unpack_adc(pack_adc([1, -1, 2047, -2048, 5, -6])) == [1, -1, 2047, -2048, 5, -6],
+           "ADC word packing")
+    expect(pack_adc([1, 0, 0, 0, 0, 0]) == 1 and pack_adc([0] * 5 + [-1]) == 0xFFF << 60, "ADC field order")
+    expect(hre_model.pack_dem(-1, 1) == 0x0007FFF, "dem word packing")
+
+
+def test_saturation_limits():
+    expect(hre_model.combine(2047, -3, 0) == 8191, "8191 passes")
+    expect(hre_model.combine(2047, -4, 0) == 8191, "8192 saturates to 8191")
+    expect(hre_model.combine(-2048, 0, 0) == -8192, "-8192 passes")
+    expect(hre_model.combine(-2048, 0, 1) == -8192, "-8193 saturates to -8192")
+
+    # frozen full-scale tap 0 drives both limits through the model
+    for coefficient, wanted, limit in ((-8192, 2047, 8191), (8191, -2048, -8192)):
+        model = plain_model(ctrl=0x0B)
+        model.cancellers[0].accumulators[0][0][0] = coefficient << 18
+        word = pack_adc([wanted, 0, 2047, 0, 0, 0])
+        outputs = [model.step(word) for _ in range(30)]
+        expect(outputs[10] == (wanted * 4, 0), f"no replica before the window fills, got {outputs[10]}")
+        expect(outputs[25][0] == limit, f"output {outputs[25]} should sit at {limit}")
+        expect(model.combiner_saturations == 10, f"{model.combiner_saturations} saturations, expected 10")
+
+
+def test_dc_removal():
+    model = plain_model()
+    model.configure("DC", 1)
+    outputs = [model.step(pack_adc([100, -100, 0, 0, 0, 0])) for _ in range(11)]
+    expect([output[0] for output in outputs[8:11]] == [400, 200, 100], f"K = 1 steps {outputs[8:11]}")
+    expect([output[1] for output in outputs[8:11]] == [-400, -200, -100], "Q stream steps")
+    expect(hre_model.dc_remove(-2048, 1 << 20, 4) == (-2048, (1 << 20) - (2048 << 12)), "sat12 low")
+    expect(hre_model.dc_remove(77, 12345, 0) == (77, 12345), "K = 0 passes and holds")
+
+
+def test_delay_line():
+    model = plain_model()
+    outputs = {}
+    for s in range(300):
+        if s == 100:
+            model.configure("DELAY", 30)
+        if s == 120:
+            model.configure("DELAY", 255)
+        outputs[s] = model.step(pack_adc([s + 1, -(s + 1), 0, 0, 0, 0]))
+    expect(model.read("DELAY") == 200, "DELAY clamps to 200")
+    expect(all(outputs[s] == (0, 0) for s in range(8)), "zero before the first write")
+    expect(outputs[8] == (4, -4) and outputs[99] == (4 * 92, -4 * 92), "D = 8")
+    expect(outputs[100] == (4 * 71, -4 * 71), "D = 30 from its first sample")
+    expect(outputs[150] == (0, 0), "D = 200 reads a word never written since the clear")
+    expect(outputs[250] == (4 * 51, -4 * 51), "D = 200 once written")
+    model.configure("DELAY", 3)
+    expect(model.read("DELAY") == 8, "DELAY clamps to 8")
+
+    model.reset()
+    after = [model.step(pack_adc([0, 0, 0, 0, 0, 0])) for _ in range(8)]
+    expect(all(output == (0, 0) for output in after), "a core reset clears the delay line")
+
+
+def test_adapt_threshold_by_hand():
+    # D = 8 and TAPS = 12, so the first update is at sample 27
+    model = plain_model(taps=12, ctrl=0x03, lms=0x20A)
+    word = pack_adc([100, 0, 10, 20, 0, 0])
+    history = []
+    for _ in range(29):
+        model.step(word)
+        history.append(snapshot(model, 0, 0))
+    expect(all(pair == [0, 0] for pair in history[26]), "no update before sample 27")
+    expect(all(pair == [1920, -640] for pair in history[27]), f"first update {history[27][0]}")
+    expect(all(pair == [3360, -1120] for pair in history[28]), f"second update with leak 2 {history[28][0]}")
+
+    model = HreModel(16)
+    words, _ = gen_vectors.make_workload()
+    for register, value in gen_vectors.CONFIGURATION:
+        model.configure(register, value)
+    flags = []
+    for word in words[:60]:
+        model.step(word)
+        flags.append(model.trace["flags"])
+    first_adapt = [flag[0][0] for flag in flags].index(True)
+    first_contribute = [flag[0][1] for flag in flags].index(True)
+    expect(first_adapt == 24 + 16 + 7, f"first adapt at {first_adapt}")
+    expect(first_contribute == 16 + 4, f"first contribution at {first_contribute}")
+    expect(flags[first_adapt][1] == (True, True), "both cancellers start together")
+
+
+def test_restart_events():
+    model, words, _ = workload_model(600)
+    model.fe_restart()
+    flags = []
+    for word in words[600:660]:
+        model.step(word)
+        flags.append(model.trace["flags"][0])
+    expect(flags[19] == (False, False) and flags[20] == (False, True), "contribution resumes 20 after a restart")
+    expect(flags[46] == (False, True) and flags[47] == (True, True), "adaption resumes 47 after a restart")
+
+    model.configure("DELAY", 25)
+    model.step(words[660])
+    expect(model.trace["flags"][0] == (False, True), "a change of D stops adaption only")
+    model.configure("DELAY", 25)
+    for word in words[661:709]:
+        model.step(word)
+    expect(model.trace["flags"][0] == (True, True), "rewriting the same D is no event")
+
+    model.configure("H3_MASK", 0xFFFFFFF7)
+    model.step(words[710])
+    expect(model.trace["flags"][0] == (False, False) and model.read("STATUS") & 0x04 == 0, "masked off")
+    model.configure("H3_MASK", 0xFFFFFFFF)
+    for word in words[711:731]:
+        model.step(word)
+        expect(model.trace["flags"][0] == (False, False), "no contribution while the window refills")
+    model.step(words[731])
+    expect(model.trace["flags"][0] == (False, True), "contribution 20 after turning on")
+
+
+def test_freeze():
+    model, words, _ = workload_model(1000)
+    model.configure("CTRL", 0x0F)
+    frozen = snapshot(model, 0, 3)
+    moving = snapshot(model, 1, 3)
+    for word in words[1000:1200]:
+        model.step(word)
+        expect(model.trace["contributions"][0] != (0, 0), "a frozen canceller still contributes")
+    expect(snapshot(model, 0, 3) == frozen, "H3 coefficients changed while frozen")
+    expect(snapshot(model, 1, 3) != moving, "H5 should keep adapting")
+
+    model.configure("CTRL", 0x07)
+    model.step(words[1200])
+    expect(snapshot(model, 0, 3) != frozen, "unfreezing adapts at once")
+
+
+def test_band_sets_apart():
+    model, words, _ = workload_model(800)
+    band3 = snapshot(model, 0, 3)
+    model.configure("BAND", 4)
+    for index, word in enumerate(words[800:1100]):
+        model.step(word)
+        if index < 47:
+            expect(all(pair == [0, 0] for pair in snapshot(model, 0, 4)), f"band 4 adapted at {index}")
+            expect(model.trace["flags"][0][1], "a retune keeps contributing")
+    expect(snapshot(model, 0, 3) == band3, "band 3 changed while band 4 was selected")
+    expect(snapshot(model, 0, 4) != snapshot(model, 0, 0), "band 4 never adapted")
+    expect(all(pair == [0, 0] for pair in snapshot(model, 0, 0)), "band 0 was touched")
+
+    model.configure("BAND", 3)
+    for word in words[1100:1147]:
+        model.step(word)
+    expect(snapshot(model, 0, 3) == band3, "band 3 resumes from its own set")
+    model.step(words[1147])
+    expect(snapshot(model, 0, 3) != band3, "band 3 adapts again")
+
+
+def test_run_off_drops_words():
+    model, words, _ = workload_model(100)
+    power = model.error_power
+    model.configure("CTRL", 0x06)
+    expect(model.step(words[100]) is None and model.error_power == power, "run = 0 changes nothing")
+    model.configure("CTRL", 0x07)
+    model.step(words[101])
+    expect(model.trace["flags"] == [(False, False), (False, False)], "run rising is a restart")
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failures = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"pass {name}")
+        except Exception:
+            failures += 1
+            print(f"FAIL {name}")
+            traceback.print_exc(limit=1)
+    print(f"{len(tests) - failures} of {len(tests)} passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
