@@ -1,0 +1,494 @@
+========================
+Hairstreak-HRE interface
+========================
+
+This is what the ports and registers of ``hre`` do, in enough detail to
+build a testbench from. The arithmetic, pipeline and clocking behind it are
+in "Hairstreak-HRE specification".
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 14 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 133 MHz (7.518 ns)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``clk_adc``
+     - in
+     - 1
+     -
+     - forwarded ADC clock, exactly 8 clk_core periods (60.144 ns), unknown
+       phase
+   * - ``rst_adc_n``
+     - in
+     - 1
+     - async
+     - ADC-side reset, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk_adc
+     - a word on ``adc_data`` in this cycle
+   * - ``adc_data``
+     - in
+     - 72
+     - clk_adc
+     - from bit 0: wanted I, wanted Q, H3 I, H3 Q, H5 I, H5 Q, each 12-bit
+       two's complement
+   * - ``dem_valid``
+     - out
+     - 1
+     - clk_core
+     - one-cycle pulse per output sample
+   * - ``dem_i``, ``dem_q``
+     - out
+     - 14 each
+     - clk_core
+     - output sample, two's complement, LSB a quarter of the input LSB,
+       held between pulses
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - ring clock, 20 MHz (50 ns)
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1 + 8
+     - clk_ring
+     - ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1 + 8
+     - clk_ring
+     - ring bytes to the next node, ``ring_out_data`` is 0 while
+       ``ring_out_valid`` is 0
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 25 MHz
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - both 0 in functional mode, both 1 in shift
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - chain outputs, tied 0 until the chains are stitched
+
+Port timing
+-----------
+
+Budgets are at the slow corner. ``dem_`` and ``ring_`` budgets are taken
+against the block's mean clock arrival, to which the top level balances the
+receiving clock. ``adc_`` budgets are taken against the clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``adc_valid``, ``adc_data``
+     - clk_adc
+     - input delay 24 ns max, 2 ns min
+   * - ``dem_valid``, ``dem_i``, ``dem_q``
+     - clk_core
+     - output delay 3.4 ns
+   * - ``ring_in_*``
+     - clk_ring
+     - input delay 22 ns
+   * - ``ring_out_*``
+     - clk_ring
+     - output delay 20 ns
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+
+ADC input
+---------
+
+While the ADC runs it presents a word with ``adc_valid`` high in every
+clk_adc cycle. Words are taken only while the front end is enabled and the
+writer has acknowledged the enable. At any other time, in idle and in any
+reset included, ``adc_valid`` is ignored and nothing is counted as an
+overflow. A word that finds the FIFO full is dropped and sets
+STATUS.fifo_overflow. A cycle with ``adc_valid`` low while the front end runs
+leaves one word fewer in the FIFO. The latency then drops by one sample, and
+once the FIFO runs empty the front end restarts at its fixed fill.
+
+Output
+------
+
+While samples flow, ``dem_valid`` pulses for one core cycle exactly every 8
+cycles. ``dem_i`` and ``dem_q`` change only in the cycle of the pulse and
+hold in between. They are 0 during and after a core reset until the first
+output. There is no pulse during the coefficient clear, in idle, while a
+reset holds either the core or the ADC side, or in the slots of a front-end
+restart.
+
+Register ring
+=============
+
+Frame format
+------------
+
+A frame is 6 bytes on consecutive clk_ring cycles with ``ring_in_valid``
+high. Frames may follow each other with no gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Byte
+     - Contents
+   * - 0
+     - header: bit 7 write (1) or read (0), bit 6 served, bits 5 to 0 hop
+   * - 1
+     - register address
+   * - 2 to 5
+     - data, least significant byte first
+
+The node forwards every byte to ``ring_out`` two clk_ring cycles after it
+arrives. A byte sampled at rising edge ``n`` is driven on ``ring_out`` by the
+flops that update at edge ``n + 2``. The header and data are changed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Incoming header
+     - What the node does
+   * - served = 1
+     - forwards the frame unchanged
+   * - served = 0, hop not 0
+     - forwards the frame with hop decreased by 1
+   * - served = 0, hop = 0, write
+     - serves it: sets served, stores the data (as described below) when byte
+       5 arrives, and forwards the stored value in the data bytes
+   * - served = 0, hop = 0, read
+     - serves it: sets served and forwards, in the data bytes, the register
+       value sampled when byte 1 arrives
+
+For a write, each stored byte depends only on its own data byte, so it can
+be forwarded before byte 5 arrives. Unused bits are stored and forwarded as
+0, and DELAY stores ``min(max(byte 2, 8), 200)``. A write to a read-only or
+unused address changes nothing and forwards what a read would return. If
+``ring_in_valid`` drops before byte 5, the frame ends there. Nothing is
+written, the bytes already received are forwarded, and the next byte with
+``ring_in_valid`` high is taken as a header.
+
+Examples, with ``hre`` as the first node of the ring (bytes in hex):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Request
+     - ``ring_in``
+     - ``ring_out``
+   * - read ID
+     - 00 00 00 00 00 00
+     - 40 00 31 45 52 48
+   * - write DELAY = 150
+     - 80 05 96 00 00 00
+     - C0 05 96 00 00 00
+   * - write DELAY = 250 (clamped)
+     - 80 05 FA 00 00 00
+     - C0 05 C8 00 00 00
+   * - read BAND, for the third node
+     - 02 02 00 00 00 00
+     - 01 02 00 00 00 00
+
+Registers
+---------
+
+Addresses 0x0A to 0xFF read 0 and ignore writes. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 27 16 8 29
+
+   * - Addr
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Effect
+   * - 0x00
+     - ID
+     - [31:0]
+     - 32'h4852_4531
+     - RO
+     - block identifier ("HRE1")
+   * - 0x01
+     - CTRL
+     - [0] run, [1] h3_en, [2] h5_en, [3] h3_freeze, [4] h5_freeze
+     - 0
+     - RW
+     - run starts and stops the front end and output. A canceller is on
+       when run, its enable and its mask bit for the band are all 1. Freeze
+       stops its adaptation, and it still cancels with the stored set.
+   * - 0x02
+     - BAND
+     - [4:0] LO band
+     - 0
+     - RW
+     - selects the coefficient set of both cancellers and the mask bit
+   * - 0x03
+     - H3_MASK
+     - [31:0], bit b allows H3 in band b
+     - 32'hFFFF_FFFF
+     - RW
+     - H3 is off in a band whose bit is 0
+   * - 0x04
+     - H5_MASK
+     - [31:0], bit b allows H5 in band b
+     - 32'hFFFF_FFFF
+     - RW
+     - H5 is off in a band whose bit is 0
+   * - 0x05
+     - DELAY
+     - [7:0] D, writes clamp to 8 to 200
+     - 8
+     - RW
+     - delay of the wanted channel in samples
+   * - 0x06
+     - LMS
+     - [3:0] mu, [12:8] leak
+     - mu 10, leak 0
+     - RW
+     - step shift and leak shift of the update (leak 0 means no leak)
+   * - 0x07
+     - DC
+     - [3:0] K
+     - 10
+     - RW
+     - DC-removal shift (0 turns DC removal off and holds the estimates)
+   * - 0x08
+     - STATUS
+     - [0] clear_busy, [1] fe_running, [2] h3_on, [3] h5_on,
+       [4] fifo_overflow
+     - 0
+     - RO
+     - snapshot from the core, fifo_overflow sticky until ``rst_core_n`` or
+       ``rst_adc_n``
+   * - 0x09
+     - ERRPOW
+     - [31:0] error power P
+     - 0
+     - RO
+     - snapshot from the core
+
+Reads of CTRL to DC return the register file's value, which is the last
+value written (as clamped), even before the core has applied it. STATUS and
+ERRPOW return the latest snapshot from the core. Both come from one
+snapshot, and a snapshot is at most 1 us old while both domains run. While
+the ring side sees the core in reset, and after a ring reset until the first
+snapshot arrives, both read 0.
+
+Delivery to the core
+--------------------
+
+Each of the seven core registers (CTRL to DC) has a dirty bit in the
+register file, which a write sets, also when the value does not change. The
+sender passes dirty registers to the core one at a time, lowest address
+first, and clears a register's dirty bit when it takes the value. The core
+keeps a pending copy and applies it at the next slot boundary, never while
+the clear runs. A transfer must take at most 6 clk_ring periods, so after a
+release that marks all seven they reach the core within 46 clk_ring periods
+(2.3 us), counting 4 periods for the release to be seen.
+
+After ``rst_core_n`` is released, and after ``rst_ring_n`` is released,
+every core register is marked dirty and sent again. The core therefore
+always ends with the register file's values.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Read, update and write of one coefficient pair
+     - Slot ``s`` reads pair ``j`` in cycle ``8s+j+1`` and writes it in
+       ``8s+j+4``, and slot ``s + 1`` reads it in ``8s+j+9``. A read and a
+       write of one address never fall in one cycle, and slot ``s + 1``
+       always reads the value that slot ``s`` wrote.
+   * - Clear against the LMS
+     - No slot carries a sample during the clear, so the LMS writes
+       nothing. The clear ends with every coefficient of every band at 0,
+       and its end restarts the sample count.
+   * - Clear against band, mask, freeze and other register writes
+     - The writes wait and apply at the first slot boundary after the clear.
+       If a register arrives twice during the clear the later value applies.
+   * - Band, mask or freeze change against the slot in flight
+     - The change applies at boundary ``S``. Slot ``S - 1`` finishes with
+       the old band, on state and freeze, and its last write (to the old
+       band) is at ``8S+3``. Slot ``S`` reads the new band from ``8S``.
+   * - Band and freeze, or band and D, applied at one boundary
+     - All apply together. A band or D change restarts adaptation whatever
+       else changes.
+   * - Delay line read and write
+     - One write of the new wanted sample and one read of ``w(s-D)`` per
+       sample slot, in different fixed cycles. The addresses never match
+       because D is 8 to 200 and the line holds 256 samples. A new D applies
+       at a boundary, and that slot reads ``w(s-D)`` with the new D.
+   * - Two ring writes to one register before it is sent
+     - Only the later value is sent. The core never sees the earlier one.
+   * - Ring write to a register whose transfer is in flight
+     - The value in flight is applied, then the new value is sent and
+       applied at a later boundary.
+   * - Ring writes to different registers
+     - They reach the core in address order, not in the order written. They
+       may apply at one boundary or at different ones. A controller that
+       needs two changes to act together must stop the canceller (or
+       CTRL.run) around them.
+   * - Ring read and write of one register
+     - A read whose byte 1 arrives after a write's byte 5 returns the new
+       value.
+   * - Ring write during ``rst_core_n``
+     - The register file takes it, and the resend after the release
+       delivers it.
+   * - Resend against the clear after ``rst_core_n``
+     - Registers that arrive during the clear apply together at its end,
+       the rest at later boundaries. Until the last one has arrived the core
+       may run with reset values for the registers still to come.
+   * - Reset of either side of a crossing during a transfer
+     - A register transfer is applied whole or not at all, and any that is
+       lost is covered by the resend. A FIFO word is read once or discarded,
+       and never replayed. No transfer is taken from a side in reset.
+   * - CTRL.run set again before the stop has completed
+     - The start waits until the writer has acknowledged the stop and the
+       FIFO is flushed, then starts at the fixed fill.
+
+Resets
+======
+
+Each reset may be asserted at any time, asynchronously. It must be held at
+least for the length below, which covers every clock, pipeline and handshake
+that it must clear. Edges are counted from the first edge of the named clock
+that meets the reset synchronizer's recovery time after the rise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Reset
+     - Minimum
+     - Seen at the ports during it
+     - First transfer after it
+   * - ``rst_core_n``
+     - 240.6 ns
+     - ``dem_valid``, ``dem_i`` and ``dem_q`` are 0. ADC words are ignored.
+       The ring forwards frames, register writes are stored, and STATUS and
+       ERRPOW read 0.
+     - The clear (1.92 us) runs, and then, with CTRL.run at 1, the front end
+       starts. ADC words are taken from the enable handshake on, and the
+       first output follows at the stated latency. The first D outputs are 0
+       because the delay line is cleared.
+   * - ``rst_adc_n``
+     - 240.6 ns
+     - ADC words are ignored, and the words in the FIFO are discarded.
+       ``dem_valid`` stops once the samples already read have come out.
+       Every coefficient, window, DC estimate and the error power hold.
+     - ADC words are taken from the enable handshake on. Outputs resume at
+       the same latency and continue the sample sequence from the first word
+       taken.
+   * - ``rst_ring_n``
+     - 200 ns
+     - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. The core keeps
+       its settings and takes no register writes.
+     - A frame whose header arrives on the third clk_ring edge after the
+       rise, or later, is served. The resend of the reset values sets
+       CTRL.run to 0, so the core drains to idle.
+
+When several resets overlap, the block behaves as for each of them, and the
+last release starts the sequence of the slowest. Coefficients survive every
+reset except ``rst_core_n``.
+
+Idle entry and exit
+===================
+
+Idle entry is a write of CTRL.run = 0. It applies at the next boundary
+``S``. The outputs of samples already read still appear, the last
+``dem_valid`` at ``8S+11``, and no further word is taken from the ADC. Once
+the regions have drained every clock gate closes and STATUS shows
+fe_running, h3_on and h5_on at 0.
+
+Idle exit is a write of CTRL.run = 1. The front end goes through its start
+(enable handshake, flush, fill of 4 words, ``fe_start``), and the first
+output follows at the stated latency. The words taken before idle are not
+repeated. The first sample is a front-end restart, so the cancellers
+contribute after ``TAPS + 4`` samples and adapt after ``D + TAPS + 7``.
+The latency is the same after every exit, within one core cycle, whatever
+the phase of clk_adc.
+
+Latency
+=======
+
+The latency from the clk_adc edge that takes a word with ``adc_valid`` high
+to the clk_core edge that raises ``dem_valid`` for the output whose wanted
+term is that word is
+
+.. code-block:: text
+
+   (8D + 48) clk_core cycles, within one cycle,  =  D + 6 samples
+
+at every setting of D. The one-cycle uncertainty comes from the pointer
+synchronizer and the clock phase, and the constant (48 cycles) is to be
+confirmed by the workload run. For the measurement we turn both cancellers
+off and DC removal off (K = 0), so that ``dem = 4 w`` identifies each word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - D
+     - Core cycles
+     - Samples
+     - Time
+   * - 8
+     - 112 +- 1
+     - 14
+     - 0.842 us
+   * - 100
+     - 848 +- 1
+     - 106
+     - 6.375 us
+   * - 200
+     - 1,648 +- 1
+     - 206
+     - 12.390 us
+
+For other values of D the figure follows from the formula.

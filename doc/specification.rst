@@ -1,0 +1,872 @@
+=============================
+Hairstreak-HRE specification
+=============================
+
+Design
+======
+
+Hairstreak-HRE removes from the wanted channel of a cable and terrestrial TV
+tuner the products that the mixer's third and fifth harmonics fold into it.
+The ADC bank sends three complex 12-bit streams at 16.625 MS/s on its own
+forwarded clock: the wanted channel and the H3 and H5 mixer references. For
+each reference an adaptive complex FIR of ``TAPS`` taps builds a replica of
+the leakage, and the block outputs the delayed wanted channel minus both
+replicas, saturated to 14 bits. A sign-error leaky LMS adapts the
+coefficients, which are kept for 32 LO bands in SRAM, so a retune starts
+from a converged set.
+
+The block is one level, ``hre``, built flat in IHP SG13G2 and handed to chip
+integration as a partition. Because there is only one level, flat timing
+across a hierarchy does not apply. Ports and registers are specified in
+"Hairstreak-HRE interface", and what the top level needs is in
+"Hairstreak-HRE integration notes".
+
+Everything in the core runs in slots of 8 clk_core cycles (133 MHz). One
+slot carries at most one sample, so the output rate equals the ADC rate of
+133 MHz / 8 = 16.625 MS/s.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 48
+
+   * - Unit
+     - Instance
+     - Clock
+     - Contents
+   * - Front end
+     - ``u_fe``
+     - clk_adc (write), ``u_cg_fe`` (read)
+     - asynchronous FIFO of 8 words of 72 bits with Gray pointers, DC-offset
+       removal on the six real streams
+   * - H3 canceller
+     - ``u_h3``
+     - ``u_cg_h3``, ``u_cg_h3_upd``
+     - tap window of ``TAPS + 4`` samples in flops, FIR with two complex
+       MACs, LMS update, four coefficient RAMs
+   * - H5 canceller
+     - ``u_h5``
+     - ``u_cg_h5``, ``u_cg_h5_upd``
+     - the same module as ``u_h3``
+   * - Output and monitor
+     - ``u_out``
+     - ``u_cg_out``
+     - delay line on the single-port RAM, combiner, error-power monitor,
+       output registers
+   * - Sequencer
+     - ``u_seq``
+     - clk_core, ungated
+     - slot counter, register copies, gate enables, coefficient clear
+   * - Register ring
+     - ``u_ring``
+     - clk_ring
+     - ring node, register file, handshakes to and from clk_core
+
+The coefficient RAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (port B reads,
+port A writes), wrapped as ``u_ram_ie``, ``u_ram_qe``, ``u_ram_io`` and
+``u_ram_qo`` in each canceller (I and Q, even and odd taps). The delay line
+is ``RM_IHPSG13_1P_256x32_c2_bm_bist`` as ``u_ram_dl`` in ``u_out``. Every
+RAM has its ``*_DLY`` pins tied to 1, its bit masks to all ones and its BIST
+inputs off. SRAMs, clock gates, clock muxes, synchronizers and reset
+synchronizers are always instantiated through their wrappers.
+
+``TAPS`` is even, from 12 to 16, and defaults to 16. At the first synthesis
+the cells are counted and ``TAPS`` is set to the value that comes nearest
+31,000 cells. The planned split is about 11,500 cells for each canceller,
+3,000 for ``u_out``, 2,000 for ``u_fe``, 2,000 for the sequencer and ring,
+and 1,000 for clocks, resets and scan.
+
+Data formats
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Quantity
+     - Format
+     - Notes
+   * - ADC word (``adc_data``)
+     - 72 bits
+     - from bit 0: wanted I, wanted Q, H3 I, H3 Q, H5 I, H5 Q, each 12-bit
+       two's complement
+   * - Front-end sample (``x_w``, ``x_h3``, ``x_h5``)
+     - 24 bits
+     - ``{Q[11:0], I[11:0]}`` after DC removal
+   * - Coefficient accumulator
+     - 32-bit signed
+     - one for I and one for Q of every tap, band and canceller
+   * - Coefficient
+     - 14-bit signed
+     - ``acc[31:18]``, so 8,192 stands for a gain of one
+   * - Replica contribution (``rep_i``, ``rep_q``)
+     - 21-bit signed
+     - ``R >>> 11``
+   * - Output (``dem_i``, ``dem_q``)
+     - 14-bit signed
+     - LSB is a quarter of the input LSB
+   * - Error power (ERRPOW)
+     - 32-bit unsigned
+     - averaged ``|e|^2``
+
+The replica is scaled so that a coefficient of 8,192 passes the reference
+with the gain of the wanted path. The reference is multiplied by 2^13 in the
+FIR and divided by 2^11 at its output, and the wanted sample is multiplied
+by 4 before the subtraction.
+
+Arithmetic
+==========
+
+The reference model, the RTL and the testbench follow these rules bit for
+bit. ``>>>`` is an arithmetic (flooring) shift, ``satN`` saturates to an
+N-bit two's complement range, and a shift by 0 leaves the value as it is.
+
+DC removal
+----------
+
+Each of the six real streams has a 28-bit signed estimate ``acc`` that is
+0 after reset. With ``K`` the value of the DC register:
+
+* ``K = 0``: ``y = x`` and ``acc`` is held.
+* ``K`` from 1 to 15: ``m = acc >>> 16``, ``y = sat12(x - m)`` and
+  ``acc' = sat28(acc + (y <<< (16 - K)))``.
+
+``acc`` changes only in slots that carry a sample. The estimate follows the
+offset with a time constant of about 2^K samples, so the reset value
+``K = 10`` gives about 1,024 samples (62 us).
+
+Window and replica
+------------------
+
+Each canceller keeps ``TAPS + 4`` complex samples of its reference.
+Position 0 is the newest, and ``x(s)`` enters position 0 in slot ``s``.
+The coefficient of tap ``k`` is ``c_k = acc_k[31:18]`` for I and Q
+separately. The replica is
+
+.. code-block:: text
+
+   R_i = sum over k = 0 .. TAPS-1 of ( ci_k * xi(s-k) - cq_k * xq(s-k) )
+   R_q = sum over k = 0 .. TAPS-1 of ( ci_k * xq(s-k) + cq_k * xi(s-k) )
+
+computed exactly in 32 bits. A product is at most 2^24 in magnitude and 16
+taps of two products stay below 2^30, so 32 bits cannot overflow. The
+canceller's contribution is ``C = R >>> 11`` for each component.
+
+Output and error
+----------------
+
+.. code-block:: text
+
+   dem = sat14( (w(s-D) <<< 2) - C3 - C5 )      for I and Q
+
+``Cn`` is 0 when canceller n does not contribute in slot ``s``.
+``w(s-D)`` is 0 for a sample that has not been written since the last
+clear. The error is the output, ``e(s) = dem(s)``, and its sign bits are
+``si = e_i[13]`` and ``sq = e_q[13]`` (the sign is +1 when the bit is 0).
+
+LMS update
+----------
+
+In slot ``u``, when ``adapt(u)`` is 1, every tap ``k`` of canceller X is
+updated with the reference sample ``x = x_X(u-3-k)`` (window position
+``k + 3``) and the signs of ``e(u-3)``:
+
+.. code-block:: text
+
+   re   = (si ? -xi : xi) + (sq ? -xq : xq)
+   im   = (sq ? -xi : xi) - (si ? -xq : xq)
+   step = (re <<< 16) >>> mu            (32-bit signed, likewise for im)
+   leak = (L == 0) ? 0 : (c >>> L)
+   c'   = sat32(c - leak + step)        (I takes re, Q takes im)
+
+``re`` and ``im`` are formed exactly. Note that they range from -4,096 to
++4,096, so they need 14 bits (a 13-bit field wraps +4,096 when both inputs
+are -2,048). ``mu`` is LMS.mu (0 to 15) and ``L`` is LMS.leak (0 to 31).
+``c'`` is written back through port A and its top 14 bits are the operand of
+slot ``u``. When ``adapt(u)`` is 0 nothing is written and the operand is the
+stored ``c``.
+
+As an example, with the reset value ``mu = 10`` a full-scale step
+(``|re| = 4,096``) adds 2^18 to the accumulator, which is one LSB of the
+14-bit coefficient. A leak of ``L = 20`` decays an idle coefficient with a
+time constant of 2^20 samples (63 ms).
+
+Error power
+-----------
+
+``e2 = e_i^2 + e_q^2`` is a 28-bit unsigned value, and the monitor keeps
+``P' = P - (P >> 8) + (e2 >> 4)`` in 32 unsigned bits. ``P`` is 0 after
+reset and is updated with every output sample. It settles at about 16 times
+the mean of ``e2`` with a time constant of 256 samples. For the largest
+``e2`` the fixed point is 2^31, so ``P`` cannot overflow.
+
+Pipeline and LMS schedule
+=========================
+
+Slot ``s`` starts at core cycle ``8s``, and ``u_seq`` keeps the cycle
+within the slot (``slot_cycle``, 0 to 7). In cycle ``j`` of a slot each
+canceller starts tap pair ``(2j, 2j+1)``. The coefficient address is
+``{band[4:0], j[2:0]}``, so 32 sets of 8 pairs fill the 256 words. With
+``TAPS`` below 16 the pairs from ``TAPS / 2`` on are never used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Step
+     - Cycle
+     - Action
+   * - FIFO read
+     - ``8s``
+     - ``fe_rd`` loads the FIFO word into the front-end output register
+   * - DC removal
+     - ``8s+1``
+     - one stage, registered
+   * - Sample valid
+     - ``8s+2``
+     - ``x_valid`` with ``x_w``, ``x_h3`` and ``x_h5``, and the window
+       shifts at the edge that ends this cycle
+   * - Address
+     - ``8s+j``
+     - ``{band, j}`` registered for port B
+   * - Access
+     - ``8s+j+1``
+     - RAM read
+   * - Read register
+     - ``8s+j+2``
+     - flops at the RAM pins with no logic in between
+   * - Update
+     - ``8s+j+3``
+     - ``c'`` from positions ``2j+3`` and ``2j+4``, FIR operands from
+       positions ``2j`` and ``2j+1``
+   * - Write and use
+     - ``8s+j+4``
+     - ``c'`` to port A, operand register takes ``c'[31:18]`` (or
+       ``c[31:18]`` when not adapting)
+   * - Multiply
+     - ``8s+j+5``, ``+6``
+     - 12 x 14 products in two stages
+   * - Accumulate
+     - ``8s+j+7``
+     - complex combine and accumulate
+   * - Replica
+     - ``8s+15``
+     - ``rep_valid`` with ``rep_i`` and ``rep_q``
+   * - Output
+     - ``8s+19``
+     - ``dem_valid`` pulse with ``e(s)``
+   * - Error sign
+     - ``8s+21``
+     - ``err_valid`` with ``err_sign_i`` and ``err_sign_q`` at both cancellers
+   * - Sign capture
+     - ``8(s+3)+2``
+     - each update unit copies the latest sign into its slot sign register
+
+The window is stable from ``8s+3`` to ``8s+10``. The FIR reads positions 0
+to ``TAPS - 1`` and the update reads positions 3 to ``TAPS + 2``, so with
+``TAPS = 16`` positions 0 to 18 of the 20 are in use.
+
+The LMS loop closes as the requirements demand (Hairstreak-HRE
+requirements, Known risks), with the error
+of sample ``n`` changing every coefficient used for sample ``n + 3``. The
+sign of ``e(s)`` reaches both update units at ``8s+21``, and the first
+update that needs it is pair 0 of slot ``s + 3`` at ``8s+27``. The sign is
+captured at ``8s+26``, which leaves five cycles for stages that timing
+closure may add. Each update unit holds the captured sign for the whole slot,
+so ``e(s+1)``, which arrives at ``8s+29`` in the middle of slot ``s + 3``,
+never mixes with ``e(s)``.
+
+A pair is written at ``8s+j+4`` and its address is read again in
+``8s+j+9``. Port A and port B therefore never meet on one address in one
+cycle and no bypass is needed.
+
+The read registers, the operand register and port A's write enable and
+address are clocked by the regional gate, not the update gate, so freezing
+stops only the update arithmetic. A frozen canceller still multiplies by its
+stored coefficients.
+
+Sample slots, contribution and adaptation
+=========================================
+
+Sample-valid rule
+-----------------
+
+At cycle 7 of every slot, ``u_seq`` decides whether the next slot carries a
+sample. It does when CTRL.run is 1, the reader is running and the FIFO is
+not empty. A slot without a sample changes no state anywhere. The windows,
+the delay line, the DC estimates, the coefficients and the error power all
+hold, nothing is written to any RAM, and ``dem_valid`` stays low. Counts of
+"samples" in this specification count only slots that carry one.
+
+This keeps the hardware equal to a model that steps once per sample, also
+when the ADC is in reset or the front end is off. With ``rst_adc_n`` held
+low for 100 us, about 1,660 empty slots pass and every coefficient keeps its
+value.
+
+Restart events
+--------------
+
+A canceller restarts its sample count at each of these events. The slot of
+the event counts as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Slot that counts 0
+   * - Core reset, with the clear that follows it
+     - the first sample after the clear
+   * - Front-end restart
+     - the first sample after one or more slots without a sample while
+       CTRL.run is 1, including the first sample after idle
+   * - Band change
+     - the first slot with the new band
+   * - Change of D
+     - the first slot with the new D
+   * - Canceller turned on
+     - the first slot it runs
+
+A change means a value that differs from the one in use. Writing the value
+that is already in use is not an event. Freeze and unfreeze are not events.
+
+Contribution
+------------
+
+A canceller contributes to the output in slot ``s`` when it runs in slot
+``s`` and at least ``TAPS + 4`` samples have passed since it was last turned
+on, since the last front-end restart or since the end of the clear. A band
+change alone does not stop the contribution, because the new band's set is
+already converged.
+
+Sign valid and adaptation
+-------------------------
+
+``adapt(u)`` is 1 when the canceller runs in slot ``u``, is not frozen, the
+clear is not running and the sign is valid. The sign is valid when the
+sample count since the canceller's last restart event, taken at slot ``u``,
+is at least ``D + TAPS + 7``. The error ``e(u-3)`` was then formed at least
+``D + TAPS + 4`` samples after the event. Its wanted term has passed through
+the delay line after the event and its replica uses only samples that
+entered the window after it.
+
+For example, with ``D = 200`` and ``TAPS = 16`` a retune at slot ``S``
+leaves the new band's set untouched until slot ``S + 223``. Without this
+rule the errors of slots ``S + 20`` to ``S + 199`` would carry wanted
+samples from the old band and pull the stored set away from its converged
+values. After a core reset the same rule keeps the LMS away from errors
+formed on cleared delay-line words.
+
+Sequencing and gating
+=====================
+
+Register writes
+---------------
+
+The ring delivers core registers one at a time as a ``cfg_valid`` pulse
+with ``cfg_addr`` and ``cfg_data``, into a pending copy in ``u_seq``. The
+pending values are applied at the next slot boundary, and never while the
+clear runs. Several registers that arrive in one slot apply at the same
+boundary.
+
+Canceller on and off
+--------------------
+
+Canceller X is on in slot ``s`` when CTRL.run, CTRL.X_en and
+X_MASK[BAND] are all 1. The masks turn a canceller off in the LO bands where
+its harmonic falls above the 1 GHz cable band (LO above about 200 MHz for
+H5 and above about 334 MHz for H3). The band numbering is the tuner
+software's. For example, if bands 0 to 11 lie below 200 MHz, H5_MASK is
+``32'h0000_0FFF``.
+
+Changes act at the head of the pipeline. A canceller turned off at boundary
+``S`` starts no slot from ``S``, and the combiner takes 0 for it from sample
+``S``. Slot ``S - 1`` completes with the old state, with its last write at
+``8S+3`` and its last replica at ``8S+7``. The regional gate and the update
+gate close at boundary ``S + 2``. We wait the extra slot so that the
+canceller's output flops, ``rep_valid`` in particular, are back at their idle
+values before the clock stops, since a stopped clock would otherwise hold a
+stale ``rep_valid`` high. A canceller being turned on has its gates opened
+no later than cycle 7 of the slot before the first slot it runs.
+
+Freeze
+------
+
+Freeze takes effect at a boundary like a band change. From that slot the
+canceller writes nothing and multiplies by the stored coefficients. The
+update gate closes at boundary ``S + 2``, after the last write of slot
+``S - 1``. Unfreeze opens the update gate before the first slot that
+adapts. The sample count is not restarted, so adaptation resumes at once if
+the sign is valid.
+
+Coefficient clear
+-----------------
+
+After every core reset, ``u_seq`` runs the clear. For 256 cycles it writes
+zero to every address of the eight coefficient RAMs (port A) and of the
+delay-line RAM, with ``clear_addr`` counting from 0 to 255. During the clear
+all six gates are open, no slot carries a sample, nothing adapts, the
+cancellers contribute nothing, and every pending register change waits.
+STATUS.clear_busy is 1 while it runs. The clear takes 256 x 7.518 ns =
+1.92 us.
+
+Idle
+----
+
+When CTRL.run goes from 1 to 0 at boundary ``S``, no slot carries a sample
+from ``S`` on. Slots in flight complete, so the output of slot ``S - 1``
+still appears at ``8S+11``. The FIFO writer stops, the reader flushes the
+FIFO, and ``fe_stopped`` is raised once the writer has acknowledged the
+stop. Every gate closes once its region has drained. In idle only the trunk
+to the hub, the sequencer, the ring and the FIFO write side have a clock.
+
+When CTRL.run goes from 0 to 1, ``u_cg_fe`` and ``u_cg_out`` open and the
+front end is started as described under Clocks and crossings. If the stop
+has not completed, the start waits for ``fe_stopped``, so every start begins
+from a flushed FIFO. The first sample after idle is a front-end restart.
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - clk_core
+     - ``clk_core``
+     - 7.518 ns
+     - everything except the FIFO write side and the ring
+   * - clk_adc
+     - ``clk_adc``
+     - 60.144 ns, 8 x clk_core
+     - FIFO write side
+   * - clk_ring
+     - ``clk_ring``
+     - 50 ns
+     - ring node and register file
+   * - scan_clk
+     - ``scan_clk``
+     - 40 ns
+     - every flop, in shift only
+
+clk_adc comes from the same reference as clk_core with an unknown phase,
+so it is treated as asynchronous, like clk_ring. Each functional clock
+passes a clock-mux wrapper (``u_cm_core``, ``u_cm_adc``, ``u_cm_ring``)
+that selects scan_clk when ``scan_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - Crossing
+     - Signals
+     - Scheme
+   * - clk_adc to clk_core
+     - FIFO words and write pointer
+     - Gray pointer through ``hre_sync``, words qualified by it
+   * - clk_core to clk_adc
+     - read pointer, front-end enable
+     - Gray pointer through ``hre_sync``, enable synchronized with an
+       acknowledge back to clk_core
+   * - clk_ring to clk_core
+     - register writes
+     - toggle handshake, payload qualified
+   * - clk_core to clk_ring
+     - STATUS and ERRPOW snapshots
+     - toggle handshake, payload qualified, a new snapshot as soon as the
+       last one is acknowledged
+
+Every synchronizer is an instance of ``hre_sync`` with two stages.
+
+Front-end start
+---------------
+
+The start is the same after reset, after idle and after any front-end
+restart (an empty FIFO while running, or a reset on the ADC side). The
+reader raises the enable, and the writer starts writing once it has seen the
+enable and acknowledged it. The reader flushes the FIFO, waits until it
+holds 4 words and pulses ``fe_start``. ``u_seq`` then restarts its slot
+counter so that cycle 0 of the first slot comes exactly 2 cycles after
+``fe_start``. The pipeline is always drained at that point, because a start
+comes at least three slots after the last sample.
+
+Restarting the slot counter from the fill event fixes the latency. With a
+free-running counter the read could fall one slot earlier or later
+depending on how the pointer synchronizer resolves, and the latency would
+keep that extra slot until the next restart.
+
+In steady state the FIFO holds three or four words. The reader sees each
+word more than 20 cycles before it reads it, and the writer, whose copy of
+the read pointer lags by two to three clk_adc periods, sees at most seven.
+While the clocks keep their 8 to 1 ratio the FIFO therefore neither runs
+empty nor fills. A word that finds the FIFO full is dropped and sets
+STATUS.fifo_overflow. The latency is then off by one sample until the next
+front-end restart.
+
+Resets
+======
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_adc_n``,
+``rst_ring_n``), asserted asynchronously and released through a two-flop
+reset synchronizer in its own domain (``u_rs_core``, ``u_rs_adc``,
+``u_rs_ring``). The synchronized resets are ``core_rst_n``, ``adc_rst_n``
+and ``ring_rst_n``. In scan mode the synchronizers pass the raw port, so
+shift never resets a flop.
+
+Crossings
+---------
+
+A crossing is reset as a whole by the reset of either side. Both FIFO
+pointers and the write enable are reset by ``rst_adc_n`` or ``rst_core_n``,
+and both toggles of each handshake by ``rst_ring_n`` or ``rst_core_n``.
+A foreign reset never clears a flop of a running domain asynchronously.
+Its assertion is first synchronized into the running domain through
+``hre_sync``. The running side then blocks its strobes (FIFO reads,
+register applies) and after that clears its own crossing flops
+synchronously. It keeps them cleared until it sees the foreign release.
+
+Note that the resetting side clears its own crossing flops at once, so their
+change races the synchronized assertion into the running side. To make sure
+the block comes first, the request and pointer paths on the receiving side
+are one register longer than the assertion path (two synchronizer stages and
+a registered compare, against two stages). A handshake's payload register
+has no reset, so a payload can never change under a request that is being
+taken.
+
+Minimum lengths
+---------------
+
+A reset must last until every clock that has to see it has done so and has
+cleared its side. The assertion passes a two-stage synchronizer in two or
+three edges of the receiving clock and one more edge clears the crossing
+flops, so we hold each reset for four periods of the slowest clock that must
+see it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 18 22
+
+   * - Reset
+     - Clocks that must see it
+     - Slowest
+     - Minimum length
+   * - ``rst_core_n``
+     - clk_core, clk_adc (FIFO writer), clk_ring (handshakes)
+     - clk_adc
+     - 4 x 60.144 = 240.6 ns
+   * - ``rst_adc_n``
+     - clk_adc, clk_core (FIFO reader)
+     - clk_adc
+     - 240.6 ns
+   * - ``rst_ring_n``
+     - clk_ring, clk_core (handshakes)
+     - clk_ring
+     - 4 x 50 = 200 ns
+
+The coefficient clear after a core reset is not part of its length. It runs
+after the release.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Reset
+     - During the reset
+     - After the release
+   * - ``rst_core_n``
+     - Every core flop returns to its reset value, including the register
+       copies, DC estimates, error power and slot counter. The ADC side
+       stops writing and clears its pointers. The ring side stops sending,
+       clears its handshake flops and marks every core register for resend.
+       The register file keeps its values.
+     - The clear runs. The ring resends CTRL to DC, lowest address first,
+       and the core applies them after the clear. If CTRL.run is 1 the
+       front end starts. Coefficients of every band and the delay line are
+       zero.
+   * - ``rst_adc_n``
+     - The core stops reading the FIFO and clears its reader. Words in the
+       FIFO are discarded. Slots carry no sample, so the whole core state
+       holds. STATUS.fifo_overflow is cleared.
+     - The writer waits for the enable, acknowledges it and the front end
+       starts at the fixed fill. The first sample is a front-end restart.
+   * - ``rst_ring_n``
+     - The register file returns to its reset values and the node forwards
+       nothing. The core stops taking register writes and keeps its
+       settings.
+     - Every core register is resent with its reset value, so CTRL.run
+       becomes 0 and the core drains to idle. The coefficient RAMs keep
+       their contents.
+
+Latency
+=======
+
+We count latency from the clk_adc edge that captures a word to the clk_core
+edge that raises ``dem_valid`` for the output whose wanted term is that
+word. clk_adc is exactly eight core periods, so once the front end has
+started every word waits the same time in the FIFO as the first one. Taking
+the first word read after a start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - The first word read is the oldest of four, written three clk_adc
+       periods before the fourth
+     - 24
+   * - From the fourth word's write edge to the next clk_core edge, a phase
+       fixed at power-up
+     - phi, 0 < phi <= 1
+   * - Write-pointer synchronizer and registered fill compare to
+       ``fe_start``
+     - 2, or 3 when the first stage resolves late
+   * - ``fe_start`` to cycle 0 of the first slot
+     - 2
+   * - FIFO read to ``dem_valid`` of the output ``D`` samples later
+     - 8D + 19
+   * - Total
+     - 8D + 47 + phi, or one more
+
+The latency is therefore ``8D + 48`` core cycles within one core cycle,
+which is ``D + 6`` samples. The remaining uncertainty of one core cycle
+comes from the synchronizer and from the clock phase. The constant (48
+cycles, 6 samples) rests on the synchronizer and compare stages above and is
+to be confirmed by the workload run. The testbench measures it after every
+start. "Hairstreak-HRE interface", Latency, gives the figure at the ports.
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area
+   * - Coefficient RAMs, 8 x 702.83 x 136.97 um
+     - 770,133 um2
+   * - Delay-line RAM, 416.64 x 118.78 um
+     - 49,488 um2
+   * - Standard cells, 31,000 with about 4,700 scan flops, after tree and
+       repair (estimate, recomputed at the first synthesis)
+     - about 710,000 um2
+   * - Total
+     - about 1,529,600 um2
+
+At 52% utilization the L-shaped core is 1,529,600 / 0.52 = 2.94 mm2. The
+L is three quarters of its bounding box, so the box is 4/3 x 2.94 =
+3.92 mm2. With ``W = 2H`` that gives ``H = sqrt(3.92 / 2) = 1.40`` mm and
+``W = 2.80`` mm. The notch, the south-west quarter, is then 1.40 x 0.70 mm.
+The RAMs take 28% of the L, so the standard cells fill about a third of the
+area that the RAMs leave.
+
+Utilization is the area of the standard cells (without fill, decap or tap
+cells) and the RAMs over the area of the L, at the routed database. The
+project's own script measures it, because sign-off counts the bounding box.
+
+We call the north-west quarter the far leg, the north-east quarter the
+corner and the south-east quarter the short leg. The notch is a hard
+placement and routing blockage on every layer, with no rows, and the LEF
+carries the L outline so that the top level can place the ADC bank and the
+harmonic mixers in it.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Placement
+   * - H5 canceller
+     - Far leg. The four RAMs form a 2 x 2 block against the north edge, the
+       top row R0 with pins south, the second row MX with pins north, and an
+       80 um channel between them for the read registers and the update
+       datapath. The block is 2 x 702.83 = 1,405.7 um wide against a
+       1,400 um leg, so it runs a few microns (plus halos) into the corner
+       quarter. It is 2 x 136.97 + 80 = 354 um tall, and the window and FIR
+       take the 346 um below it, toward the notch.
+   * - H3 canceller
+     - Corner and upper short leg. The RAMs are two facing pairs stacked
+       against the east edge and centred on ``y = H/2``. In each pair the
+       upper RAM is R0 with pins south and the lower MX with pins north,
+       around an 80 um channel. The stack is 703 x 748 um. The window and
+       FIR lie west of it.
+   * - Front end, sequencer, gate hub
+     - the inner corner of the L
+   * - Output and monitor
+     - south-east of the short leg, with the delay-line RAM MX along the
+       south edge (pins north) and the output registers next to the
+       ``dem_`` pins
+   * - Ring node
+     - north edge, east of the H5 RAM block
+
+Every RAM lies R0 or MX. Rotated RAMs would turn their Metal4 supply bars
+horizontal, parallel to the Metal5 straps, where the grid cannot reach them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Edge
+   * - ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_data``
+     - the notch's two inner edges near the inner corner, ``adc_data[71:48]``
+       (H5) on the notch's north edge and the rest on its east edge
+   * - ``dem_valid``, ``dem_i``, ``dem_q``
+     - east edge, below the H3 RAMs
+   * - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+     - north edge
+   * - ``clk_core``, ``rst_core_n``
+     - south edge, at its west end next to the notch
+   * - ``scan_*``
+     - south edge
+
+There are 145 signal pins. The busiest edge is the notch's east edge, with
+51 pins on 700 um, a pitch of about 14 um. The pin placer knows only the
+rectangle of the die, so an odb script places the pins on the notch's
+edges. Every port that switches gets a buffer next to its pin.
+
+Power grid and IR drop
+======================
+
+Signals use Metal1 to Metal5. The grid is horizontal Metal5 and vertical
+TopMetal1 straps, with the supply pins on TopMetal1 for the top level's
+TopMetal2 to reach. Nothing is drawn on TopMetal2. A macro grid lays Metal5
+stripes across the pin-side supply bands of every RAM, over its vertical
+Metal4 bars (47 um long for VDD on the two-port RAM, 38.8 um on the
+single-port RAM).
+
+The requirements allow 2% of static IR drop per rail (Hairstreak-HRE
+requirements, Targets). The drops of
+the block and of the top level's grid above it add, so the limit is shared
+out. This block gets 1.5%, measured from its TopMetal1 pins, and the top
+level 0.5% (at 1.08 V, 16.2 mV and 5.4 mV). The analysis feeds each rail
+only where the top level's TopMetal2 straps cross our TopMetal1 straps, at
+the pitch that the integration notes state, and never along whole straps.
+
+Clock trunk
+===========
+
+clk_core enters at the west end of the south edge. The trunk is a chain of
+large buffers placed by script on Metal4 and Metal5 with double width and
+double spacing. It runs about 0.7 mm north along the notch's east edge to
+the gate hub at the inner corner. The four regional gates (``u_cg_fe``,
+``u_cg_h3``, ``u_cg_h5``, ``u_cg_out``) and the two update gates
+(``u_cg_h3_upd``, ``u_cg_h5_upd``) sit together at the hub, and each feeds
+a branch of its own. The branches run about 1.05 mm to the H5 root, 0.9 mm
+to the H3 root, 1.0 mm to the output root and a few tens of microns to the
+front end, which is padded to match. Every branch is built to the H5
+branch's delay, and the tree builder builds only the region trees below the
+branch ends. No clock path passes two gates.
+
+Every gate is ``sg13g2_slgcp_1`` with SCE on ``scan_en``, so shift holds all
+gates open. The enables are flops in ``u_seq``, each driving only its gate.
+
+Insertion delay
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Stage, slow corner
+     - Estimate
+   * - port buffer and clock mux
+     - 0.35 ns
+   * - trunk to the hub, 0.7 mm
+     - 0.35 ns
+   * - regional gate
+     - 0.35 ns
+   * - branch, about 1 mm
+     - 0.50 ns
+   * - region tree, fanout 8 at most, 4 to 5 levels
+     - 0.90 ns
+   * - total
+     - 2.45 ns
+
+With the 5% late derate the latest arrival is 2.45 x 1.05 = 2.57 ns, which
+leaves 0.13 ns against the 2.7 ns target. Insertion delay is the latest
+late-derated arrival at any flop or RAM clock pin of clk_core, at the slow
+corner with maximum RC.
+
+Skew
+----
+
+Skew is the largest difference between one sink's late arrival and another
+sink's early arrival, with credit for the shared path. Two sinks in
+different regions share the path up to the hub, 0.7 ns, so the credit is
+0.7 x 0.10 = 0.07 ns. We hold the late arrivals within 0.45 ns of each
+other, RAM clock pins included. Taking the latest sink at the 2.7 ns limit,
+the earliest sink is at 2.25 ns late, which is 2.14 ns nominal and 2.04 ns
+early. The skew is then 2.70 - 2.04 - 0.07 = 0.59 ns against the 0.6 ns
+target. At the estimated 2.57 ns it is 0.58 ns. The margin is small, so the
+0.45 ns spread is the figure that the trunk report watches.
+
+Gate enables
+------------
+
+The enable flops are leaves of the tree at about 2.25 to 2.7 ns, while the
+gates take the clock at the hub at about 0.7 ns. An enable therefore has
+7.52 - (2.70 - 0.70) - 0.22 = 5.30 ns, less the flop's clock-to-output and
+the gate's setup (about 0.4 ns together), so about 4.9 ns. That is enough for
+a single flop-to-gate wire from beside the hub, and no gate enable has a
+timing exception. Hold at the gates is met by the late launch.
+
+Idle power
+----------
+
+With all four regional gates closed only the trunk to the hub, the
+sequencer, the ring and the FIFO write side run. Standard-cell power in that
+state must be at most 15% of the sustained workload's, both taken at the
+slow corner from the final netlist with parasitics, and reported at the
+typical corner too. The activity comes from the idle and workload runs of
+the testbench.
+
+RAM read path
+=============
+
+The RAM read is the tightest path in the block. The kit's slow-corner
+model gives 5.25 to 5.57 ns from ``B_CLK`` to ``B_DOUT`` over its range of
+slew and load, and we plan with 5.4 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - ns
+   * - period
+     - 7.518
+   * - setup uncertainty
+     - -0.22
+   * - access, 5.4 with 5% late derate
+     - -5.67
+   * - read-register setup and the short wire to it
+     - -0.20
+   * - RAM clock up to 0.3 ns ahead of its read registers
+     - +0.30
+   * - slack
+     - about 1.7
+
+The read registers sit at the RAM pins with no logic in between. The 0.3 ns
+lead of the RAM clock pin stays within the skew target. At the slow corner
+the RAMs' hold times on address and data are about 1 ns, so their inputs
+need hold repair.
