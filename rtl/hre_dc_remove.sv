@@ -1,0 +1,59 @@
+// DC-offset removal for one real 12-bit stream.
+// The offset estimate is a 28-bit accumulator whose top 12 bits are subtracted from each
+// sample. The output is registered in the cycle after the FIFO read, and the estimate takes
+// the registered output one cycle later. A shift of 0 passes samples through and holds the
+// estimate.
+module hre_dc_remove (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        load,
+  input  logic        update,
+  input  logic [3:0]  shift,
+  input  logic [11:0] sample,
+  output logic [11:0] result
+);
+
+  logic signed [27:0] acc_q;
+  logic signed [11:0] offset;
+  logic signed [12:0] diff;
+  logic signed [11:0] diff_sat;
+  logic signed [27:0] step;
+  logic [3:0]         step_shift;
+
+  // Subtract and saturate
+  assign offset = acc_q[27:16];
+  assign diff = $signed(sample) - offset;
+
+  always_comb begin
+    if (diff > 13'sd2047) begin
+      diff_sat = 12'sh7ff;
+    end else if (diff < -13'sd2048) begin
+      diff_sat = 12'sh800;
+    end else begin
+      diff_sat = diff[11:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else if (load) begin
+      result <= (shift == 4'd0) ? sample : diff_sat;
+    end
+  end
+
+  // Estimate update
+  assign step_shift = 4'd0 - shift;
+  assign step = $signed({{16{result[11]}}, result}) <<< step_shift;
+
+  // No saturation is built here. The step is at most the distance from the estimate to the
+  // rail it moves towards, for every shift, so the 28-bit sum can never overflow.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_q <= '0;
+    end else if (update && (shift != 4'd0)) begin
+      acc_q <= acc_q + step;
+    end
+  end
+
+endmodule

@@ -1,0 +1,95 @@
+// Wanted-channel delay line, a circular buffer in the single-port RAM.
+// Each sample slot writes x_w(s) at the write pointer (RAM edge 8s+3) and reads w(s-D)
+// from D words behind it (RAM edge 8s+10, in the next slot's cycle 2). The read data is
+// registered at the RAM pins and stays valid from 8s+12 to 8s+19. During the clear every
+// cycle writes zero, so words not written since then read as zero.
+module hre_delay_line (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        x_valid,
+  input  logic [23:0] x_w,
+  input  logic [7:0]  delay,
+  input  logic        read_slot,
+  input  logic        clear,
+  input  logic [7:0]  clear_addr,
+  output logic [23:0] w
+);
+
+  logic [7:0]  wr_ptr_q;
+  logic [7:0]  rd_addr_q;
+  logic        mem_enable_q;
+  logic        mem_write_q;
+  logic        mem_read_q;
+  logic [7:0]  mem_addr_q;
+  logic [23:0] mem_wdata_q;
+  logic [31:0] mem_rdata;
+  logic [7:0]  mem_rdata_unused;
+  logic [23:0] rdata_q;
+
+  // Pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr_q <= '0;
+      rd_addr_q <= '0;
+    end else if (x_valid) begin
+      wr_ptr_q <= wr_ptr_q + 8'd1;
+      rd_addr_q <= wr_ptr_q - delay;
+    end
+  end
+
+  // RAM request registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_enable_q <= 1'b0;
+      mem_write_q <= 1'b0;
+      mem_read_q <= 1'b0;
+      mem_addr_q <= '0;
+      mem_wdata_q <= '0;
+    end else if (clear) begin
+      mem_enable_q <= 1'b1;
+      mem_write_q <= 1'b1;
+      mem_read_q <= 1'b0;
+      mem_addr_q <= clear_addr;
+      mem_wdata_q <= '0;
+    end else if (x_valid) begin
+      mem_enable_q <= 1'b1;
+      mem_write_q <= 1'b1;
+      mem_read_q <= 1'b0;
+      mem_addr_q <= wr_ptr_q;
+      mem_wdata_q <= x_w;
+    end else if (read_slot) begin
+      mem_enable_q <= 1'b1;
+      mem_write_q <= 1'b0;
+      mem_read_q <= 1'b1;
+      mem_addr_q <= rd_addr_q;
+    end else begin
+      mem_enable_q <= 1'b0;
+      mem_write_q <= 1'b0;
+      mem_read_q <= 1'b0;
+    end
+  end
+
+  hre_ram_1p u_ram_dl (
+    .clk    (clk),
+    .enable (mem_enable_q),
+    .write  (mem_write_q),
+    .read   (mem_read_q),
+    .addr   (mem_addr_q),
+    .wdata  ({8'd0, mem_wdata_q}),
+    .rdata  (mem_rdata)
+  );
+
+  // The read path leaves no room for logic, so these flops take the RAM pins every
+  // cycle. The RAM holds its output between reads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else begin
+      rdata_q <= mem_rdata[23:0];
+    end
+  end
+
+  assign mem_rdata_unused = mem_rdata[31:24];
+  assign w = rdata_q;
+
+endmodule

@@ -1,0 +1,93 @@
+// Output and monitor unit: delay line, combiner, output registers and error power.
+// Each slot with a sample sets a bit in a three-slot history, and the history and the
+// slot cycle select the fixed cycles of that sample's later steps: the delay-line read
+// in 8s+9, the replica capture in 8s+15 and the output register in 8s+18.
+module hre_out (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  slot_cycle,
+  input  logic        slot_start,
+  input  logic [7:0]  delay,
+  input  logic        x_valid,
+  input  logic [23:0] x_w,
+  input  logic        h3_rep_valid,
+  input  logic [20:0] h3_rep_i,
+  input  logic [20:0] h3_rep_q,
+  input  logic        h5_rep_valid,
+  input  logic [20:0] h5_rep_i,
+  input  logic [20:0] h5_rep_q,
+  input  logic        clear,
+  input  logic [7:0]  clear_addr,
+  output logic        dem_valid,
+  output logic [13:0] dem_i,
+  output logic [13:0] dem_q,
+  output logic        err_valid,
+  output logic        err_sign_i,
+  output logic        err_sign_q,
+  output logic [31:0] err_power
+);
+
+  logic [2:0]  sample_q;
+  logic        read_slot;
+  logic        capture;
+  logic        finish;
+  logic [23:0] w;
+
+  // Sample history, shifted at cycle 0 of each slot. The oldest bit is cleared once its
+  // output is registered, so a region gate closed after that leaves no stale bit behind.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q <= '0;
+    end else if (slot_cycle == 3'd0) begin
+      sample_q <= {sample_q[1:0], slot_start};
+    end else if (finish) begin
+      sample_q[2] <= 1'b0;
+    end
+  end
+
+  assign read_slot = (slot_cycle == 3'd1) && sample_q[1];
+  assign capture = (slot_cycle == 3'd7) && sample_q[1];
+  assign finish = (slot_cycle == 3'd2) && sample_q[2];
+
+  hre_delay_line u_delay_line (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .x_valid    (x_valid),
+    .x_w        (x_w),
+    .delay      (delay),
+    .read_slot  (read_slot),
+    .clear      (clear),
+    .clear_addr (clear_addr),
+    .w          (w)
+  );
+
+  hre_combiner u_combiner (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .capture      (capture),
+    .finish       (finish),
+    .w            (w),
+    .h3_rep_valid (h3_rep_valid),
+    .h3_rep_i     (h3_rep_i),
+    .h3_rep_q     (h3_rep_q),
+    .h5_rep_valid (h5_rep_valid),
+    .h5_rep_i     (h5_rep_i),
+    .h5_rep_q     (h5_rep_q),
+    .dem_valid    (dem_valid),
+    .dem_i        (dem_i),
+    .dem_q        (dem_q),
+    .err_valid    (err_valid),
+    .err_sign_i   (err_sign_i),
+    .err_sign_q   (err_sign_q)
+  );
+
+  hre_err_monitor u_monitor (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .dem_valid (dem_valid),
+    .dem_i     (dem_i),
+    .dem_q     (dem_q),
+    .err_power (err_power)
+  );
+
+endmodule
