@@ -1,0 +1,62 @@
+# Hairstreak-HRE, level hre
+
+TOP := hre
+BUILD := build/hre
+THREADS ?= 8
+TAPS ?= 16
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/hre_func.sdc
+SDC_SHIFT := constraints/hre_shift.sdc
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RAM_CELLS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_SETUP := flow/hre/setup.tcl flow/hre/config.tcl $(FLOW_LIB)
+
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-broken ci-flow clean FORCE
+all: place
+
+include tb/bench.mk
+include tools/tools.mk
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+eqcheck: $(BUILD)/equivalence/pass
+
+# Stages rerun when the content of their inputs changes. Each stamp holds a hash of its inputs, the stamp of the
+# stage before included, and is rewritten only when that hash changes.
+define hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1)) changed"; fi
+endef
+
+$(BUILD)/stamp/synth: FORCE
+	$(call hash,$@,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS),$(TAPS) $(RTL_FILES))
+
+$(BUILD)/stamp/floorplan: $(BUILD)/stamp/synth FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/floorplan.tcl flow/hre/scan.tcl flow/hre/pins.tcl flow/hre/pdn.tcl $(SDC_FUNC),)
+
+$(BUILD)/stamp/place: $(BUILD)/stamp/floorplan FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/place.tcl flow/hre/constraints.tcl $(SDC_FUNC) $(SDC_SHIFT),)
+
+$(BUILD)/stamp/equivalence: $(BUILD)/stamp/place FORCE
+	$(call hash,$@,$< $(EQUIVALENCE_INPUTS),$(EQ_WALL_S))
+
+# Sign-off of the constraints on the placed layout
+early: $(BUILD)/place.odb
+	signoff run signoff/hre.toml -j $(THREADS) --early $(BUILD)/place.def --out $(BUILD)/signoff-early
+
+# Floorplan and scan targets on the placed layout, and once on a copy broken on purpose
+PLACED_DEF ?= $(BUILD)/place.def
+check-floorplan: $(BUILD)/place.odb
+	CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+check-floorplan-broken: $(BUILD)/place.odb
+	python3 scripts/break_floorplan.py $(PLACED_DEF) $(BUILD)/broken.def
+	! CHECK_DEF=$(BUILD)/broken.def openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+ci-flow: place eqcheck early check-floorplan check-floorplan-broken
+
+clean:
+	rm -rf $(BUILD)

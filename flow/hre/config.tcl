@@ -1,0 +1,47 @@
+# hre layout settings
+
+set top hre
+set build_dir [env_or BUILD_DIR build/hre]
+set kit [env_or KIT_REF $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]
+set platform [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+
+# Cell views from the platform, whose technology LEF is the one that sign-off reads the layout with. The kit's own
+# copy names its TopVia1 rule differently, and a DEF written with it cannot be read there.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set ram_cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach ram $ram_cells { lappend slow_libs $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib }
+
+set sdc_func [env_or SDC_FUNC constraints/hre_func.sdc]
+set sdc_shift [env_or SDC_SHIFT constraints/hre_shift.sdc]
+
+# Floorplan
+set site CoreSite
+set row_height 3.78
+set utilization 0.52
+# Cell area added after synthesis (port, fanout and timing buffers, clock tree, hold repair), as a share of the
+# synthesized area with scan flops. Placement alone adds about 6.5%.
+set later_growth 0.12
+set core_margin 7.56
+set macro_count 9
+set ram_halo 10.0
+set ram_channel 80.0
+set ram_pair_gap 40.0
+set ram_row_gap 4.8
+
+# Scan flops for the flops that synthesis maps
+set scan_swap {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Placement
+set place_density 0.60
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dllr* sg13g2_dlh* sg13g2_dlygate*}
