@@ -286,7 +286,9 @@ module hre #(
     .err_power    (err_power)
   );
 
-  hre_seq u_seq (
+  hre_seq #(
+    .TAPS (TAPS)
+  ) u_seq (
     .clk            (clk_core_m),
     .rst_n          (core_rst_n),
     .cfg_valid      (cfg_valid),
