@@ -1,0 +1,65 @@
+# Stages after placement: clock tree, routing, final layout, views and ECO
+
+.PHONY: cts route final views eco clock-report clock-report-tightened backend
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+views: $(BUILD)/views/$(TOP).lef
+eco: $(BUILD)/7_eco.gds $(BUILD)/7_eco.png
+clock-report: $(BUILD)/clock_report.txt
+backend: final views clock-report clock-report-tightened
+
+# Sign-off's SPEF of each corner for the ECO, once it has run on the final layout (for example
+# build/signoff/hre/parasitics/slow_1p08V_125C.spef), and the layout that the views and the clock report read
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+VIEW_LAYOUT ?= $(BUILD)/6_final.odb
+CLOCK_LAYOUT ?= $(BUILD)/6_final.odb
+CLOCK_SPEF ?=
+
+$(BUILD)/stamp/cts: $(BUILD)/stamp/place FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/cts.tcl $(SDC_FUNC),)
+
+$(BUILD)/stamp/route: $(BUILD)/stamp/cts FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/route.tcl $(SDC_FUNC),)
+
+$(BUILD)/stamp/final: $(BUILD)/stamp/route FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/finish.tcl,)
+
+$(BUILD)/stamp/views: $(BUILD)/stamp/final FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/views.tcl $(SDC_FUNC),$(VIEW_LAYOUT))
+
+$(BUILD)/stamp/eco: $(BUILD)/stamp/final FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/eco.tcl $(SDC_FUNC) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),)
+
+include tools/backend.mk
+
+# Each stage writes its DEF and netlist beside its database.
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+$(BUILD)/7_eco.def $(BUILD)/7_eco.v: $(BUILD)/7_eco.odb ;
+
+# GDS
+# KLayout reads the DEF with the layout's own LEF files, given by absolute path in a copy of the kit's technology
+# file, and merges the cells' and the RAMs' GDS. The RAMs' GDS holds bit-cell frame cells that are empty in the kit
+# itself, so those alone may stay empty.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach ram,$(RAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(ram).lef)
+LAYOUT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach ram,$(RAM_CELLS),$(KIT_REF)/sg13g2_sram/gds/$(ram).gds)
+
+$(BUILD)/klayout.lyt: $(KIT_KLAYOUT)/sg13g2.lyt
+	@mkdir -p $(dir $@)
+	sed -e 's#<map-file>sg13g2.map</map-file>#<map-file>$(KIT_KLAYOUT)/sg13g2.map</map-file>#' \
+		-e 's#<lef-files></lef-files>#$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(lef)</lef-files>)#' $< > $@
+
+$(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+		-rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(LAYOUT_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+		> $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Picture
+$(BUILD)/%.png: $(BUILD)/%.def flow/hre/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
+		flow/hre/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }

@@ -1,0 +1,410 @@
+# Clock trunk, gate hub, branches and region trees of clk_core
+
+source flow/lib/env.tcl
+source flow/lib/checks.tcl
+source flow/lib/shapes.tcl
+source flow/hre/config.tcl
+
+source flow/hre/scenes.tcl
+
+# The tree is built in the functional mode alone. Shift joins for the repair behind it.
+read_db $build_dir/place.odb
+source $platform/setRC.tcl
+define_scenes func
+read_mode_constraints func
+set_dont_use $dont_use
+
+set db [ord::get_db]
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { return NULL }
+    return [$iterm getNet]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc find_one {pattern master} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} { flow_fail "[llength $found] instances of $master match $pattern" }
+    return [lindex $found 0]
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc put {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc arrival {iterm} {
+    get_property [get_pins [$iterm getName]] arrival_max_rise
+}
+
+# Sinks below a net, through the buffers of its tree
+proc tree_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend nets [output_net $inst]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Buffers along a path of points in database units: one at its start, one every pitch and one at its end. The chain
+# is cut into the net: its driver feeds the first buffer, and the last buffer drives all that the net drove.
+proc buffer_chain {prefix master points pitch net {end_name ""}} {
+    set master [[ord::get_db] findMaster $master]
+    set places [list [lindex $points 0]]
+    set carry 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+        set step [expr {$pitch - $carry}]
+        while {$step <= $length} {
+            set f [expr {double($step) / max($length, 1)}]
+            lappend places [list [expr {$ax + $f * ($bx - $ax)}] [expr {$ay + $f * ($by - $ay)}]]
+            set step [expr {$step + $pitch}]
+        }
+        set carry [expr {$length - ($step - $pitch)}]
+    }
+    lassign [lindex $points end] end_x end_y
+    lassign [lindex $places end] last_x last_y
+    if {abs($end_x - $last_x) + abs($end_y - $last_y) > $pitch / 4} {
+        lappend places [list $end_x $end_y]
+    } elseif {[llength $places] > 1} {
+        lset places end [list $end_x $end_y]
+    }
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    set in $net
+    set buffers {}
+    foreach place $places {
+        set index [llength $buffers]
+        set buffer [odb::dbInst_create [block] $master ${prefix}_$index]
+        lassign $place x y
+        put $buffer [expr {$x - [$master getWidth] / 2}] $y
+        [$buffer findITerm A] connect $in
+        if {$index == [llength $places] - 1 && $end_name ne ""} {
+            set in [new_net $end_name]
+        } else {
+            set in [new_net ${prefix}_${index}_x]
+        }
+        [$buffer findITerm X] connect $in
+        lappend buffers $buffer
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $in
+    }
+    return [list $buffers $in]
+}
+
+# Landmarks
+# The hub lies just beyond the notch's inner corner, and the trunk runs up the notch's east edge.
+lassign [notch_box] notch_x0 notch_y0 notch_x notch_y
+set hub_x [expr {$notch_x + [to_dbu 40]}]
+set hub_y [expr {$notch_y + [to_dbu 30]}]
+set trunk_x [expr {$notch_x + [to_dbu 15]}]
+
+set mux [find_one u_cm_core* sg13g2_mux2_2]
+set gates [dict create]
+foreach region {fe h3 h5 out h3_upd h5_upd} {
+    dict set gates $region [find_one u_cg_${region}?u_icg sg13g2_slgcp_1]
+}
+
+# Port buffer and clock mux at the clk_core pin
+proc port_buffer {port} {
+    foreach iterm [[$port getNet] getITerms] {
+        if {[is_buffer [$iterm getInst]]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+set port [[block] findBTerm clk_core]
+set pin_x [[$port getBBox] xMin]
+if {[port_buffer $port] eq "NULL"} {
+    insert_buffer -net [$port getNet] -buffer_cell sg13g2_buf_8 \
+        -buffer_name clk_core_port_buffer -net_name clk_core_buffered
+}
+set port_buffer [port_buffer $port]
+put $port_buffer [expr {$pin_x - [to_dbu 3]}] [to_dbu 15]
+put $mux [expr {$pin_x - [to_dbu 3]}] [to_dbu 25]
+
+# Trunk
+# sg13g2_buf_16 every 300 um, north along the notch's east edge to the hub, where the six gates take the clock.
+set trunk_path [list [list $trunk_x [to_dbu 40]] [list $trunk_x $hub_y] [list $hub_x $hub_y]]
+lassign [buffer_chain clk_core_trunk sg13g2_buf_16 $trunk_path [to_dbu 300] [pin_net $mux X] clk_core_hub] \
+    trunk_buffers hub_net
+
+# Gates and their enable flops at the hub
+# The enable flop is found from the GATE pin, past any buffer that repair put in, and placed beside its gate so that
+# the enable stays one short wire.
+proc enable_flop {gate} {
+    set net [pin_net $gate GATE]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} { return $inst }
+        if {![is_buffer $inst]} break
+        set net [pin_net $inst A]
+    }
+    flow_fail "the enable of [$gate getName] does not come from a flop"
+}
+
+set hub_cells {}
+set slot 0
+dict for {region gate} $gates {
+    set x [expr {$hub_x + [to_dbu 12] * ($slot % 3)}]
+    set y [expr {$hub_y + [to_dbu 4] + [to_dbu 15] * ($slot / 3)}]
+    put $gate $x $y
+    set flop [enable_flop $gate]
+    put $flop $x [expr {$y + [to_dbu 7.56]}]
+    set loads [expr {[llength [[pin_net $flop Q] getITerms]] - 1}]
+    if {$loads > 2} { puts "cts: warning: enable flop [$flop getName] of [$gate getName] drives $loads pins" }
+    lappend hub_cells $gate $flop
+    incr slot
+}
+
+# Ungated sinks
+# The sequencer, the ring's core side and the reset synchronizer hang on a branch of their own from the hub, so they
+# are balanced against the gated regions like any other.
+set ungated_root [odb::dbInst_create [block] [$db findMaster sg13g2_buf_8] clk_core_ungated_root]
+set ungated_net [new_net clk_core_ungated]
+foreach iterm [$hub_net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    $iterm disconnect
+    $iterm connect $ungated_net
+}
+[$ungated_root findITerm A] connect $hub_net
+[$ungated_root findITerm X] connect $ungated_net
+put $ungated_root [expr {$hub_x - [to_dbu 12]}] $hub_y
+set branch_drivers [dict merge $gates [dict create core $ungated_root]]
+
+# Branches
+# Each branch leaves the hub away from the notch, north first into the far leg and east first into the short leg, and
+# ends amid its sinks, where the region tree takes over.
+set branch_buffers [dict create]
+set pads [dict create]
+set root_nets [dict create]
+dict for {region driver} $branch_drivers {
+    set net [output_net $driver]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} { flow_fail "the $region clock has no sinks" }
+    set root_x [expr {$sum_x / $count}]
+    set root_y [expr {$sum_y / $count}]
+    set start_x [[$driver getBBox] xMax]
+    set start_y [[$driver getBBox] yMin]
+    if {$root_x < $notch_x} {
+        set path [list [list $start_x $start_y] [list $start_x $root_y] [list $root_x $root_y]]
+    } else {
+        set path [list [list $start_x $start_y] [list $root_x $start_y] [list $root_x $root_y]]
+    }
+    lassign [buffer_chain clk_${region}_branch sg13g2_buf_16 $path [to_dbu 300] $net clk_${region}_root] \
+        buffers root_net
+    dict set branch_buffers $region $buffers
+    dict set pads $region {}
+    dict set root_nets $region $root_net
+}
+
+# Cells placed by hand are legalized, then held while the tree is built and timing repaired.
+proc hand_built {} {
+    set cells [concat $::port_buffer $::mux $::trunk_buffers $::ungated_root $::hub_cells]
+    dict for {region buffers} $::branch_buffers { lappend cells {*}$buffers }
+    return $cells
+}
+
+proc hold_hand_built {} {
+    detailed_placement
+    foreach inst [hand_built] { $inst setPlacementStatus FIRM }
+}
+
+hold_hand_built
+
+# Pads
+# A pad goes in at the head of a branch, right behind its gate, so the branch wire and the region tree stay as they
+# are. sg13g2_buf_4 pads go in until the region is no longer early, and the last one is sized to land nearest.
+proc add_pad {region master} {
+    set first [lindex [dict get $::branch_buffers $region] 0]
+    set input [$first findITerm A]
+    set net [$input getNet]
+    set index [llength [dict get $::pads $region]]
+    set pad [odb::dbInst_create [block] [[ord::get_db] findMaster $master] clk_${region}_pad_$index]
+    set out [new_net clk_${region}_pad_${index}_x]
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $out
+    $input disconnect
+    $input connect $out
+    lassign [$first getLocation] x y
+    put $pad $x $y
+    dict set ::branch_buffers $region [linsert [dict get $::branch_buffers $region] 0 $pad]
+    dict lappend ::pads $region $pad
+    return $pad
+}
+
+set tolerance 0.02
+proc pad_region {region measure target} {
+    global tolerance db
+    while {[$measure $region] < $target - $tolerance && [llength [dict get $::pads $region]] < 40} {
+        set pad [add_pad $region sg13g2_buf_4]
+        estimate_parasitics -placement
+        if {[$measure $region] > $target + $tolerance} {
+            set best ""
+            foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+                $pad swapMaster [$db findMaster $size]
+                estimate_parasitics -placement
+                set error [expr {abs([$measure $region] - $target)}]
+                if {$best eq "" || $error < $best_error} { set best $size; set best_error $error }
+            }
+            $pad swapMaster [$db findMaster $best]
+            estimate_parasitics -placement
+            break
+        }
+    }
+}
+
+# Branch delays
+# Every branch, the ungated one too, is padded until its last buffer sees the clock when that of the latest branch
+# does, which is the H5 branch on the planned floorplan.
+proc last_buffer_arrival {region} {
+    arrival [[lindex [dict get $::branch_buffers $region] end] findITerm A]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reference h5
+dict for {region buffers} $branch_buffers {
+    if {[last_buffer_arrival $region] > [last_buffer_arrival $reference]} { set reference $region }
+}
+set target [last_buffer_arrival $reference]
+dict for {region buffers} $branch_buffers {
+    pad_region $region last_buffer_arrival $target
+    puts [format "cts: %-6s branch of %2d buffers with %d pads, last buffer at %.3f ns, %s at %.3f ns" $region \
+        [llength [dict get $branch_buffers $region]] [llength [dict get $pads $region]] \
+        [last_buffer_arrival $region] $reference $target]
+}
+hold_hand_built
+
+# Region trees
+# Only the nets below the branch ends get a tree, so the trunk and branches stay as built. The adc and ring clocks
+# are built from their muxes as usual. The kit's fanout limit of 8 holds at the leaves too.
+set roots {}
+dict for {region net} $root_nets { lappend roots [$net getName] }
+foreach pattern {u_cm_adc* u_cm_ring*} {
+    lappend roots [[pin_net [find_one $pattern sg13g2_mux2_2] X] getName]
+}
+clock_tree_synthesis -clk_nets $roots \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 \
+    -max_skew 0.15
+repair_clock_nets
+detailed_placement
+
+# Regions aligned
+# The trees differ in depth, so each region is padded further until the middle of its spread of arrivals meets the
+# latest region's.
+estimate_parasitics -placement
+set sinks [dict create]
+dict for {region net} $root_nets { dict set sinks $region [tree_sinks $net] }
+
+proc region_middle {region} {
+    set arrivals [lmap iterm [dict get $::sinks $region] {arrival $iterm}]
+    expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}
+}
+
+set target 0.0
+dict for {region net} $root_nets { set target [expr {max($target, [region_middle $region])}] }
+dict for {region net} $root_nets {
+    pad_region $region region_middle $target
+    set arrivals [lmap iterm [dict get $sinks $region] {arrival $iterm}]
+    puts [format "cts: %-6s %4d sinks, %2d pads, late arrivals %.3f to %.3f ns" $region [llength $arrivals] \
+        [llength [dict get $pads $region]] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+hold_hand_built
+
+# Trunk and branch wiring
+# Double width and spacing on every net above the region trees, kept on Metal4 and Metal5.
+create_ndr -name clk_trunk -width *2 -spacing *2
+foreach inst [hand_built] {
+    if {$inst in $hub_cells && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [output_net $inst]
+    if {$net in [dict values $root_nets]} continue
+    assign_ndr -ndr clk_trunk -net [$net getName]
+    set_dont_touch [get_nets [$net getName]]
+}
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+
+# Timing repair behind the tree
+# Port budgets follow the tree, so the constraints are read again now that it is built. Shift adds hold paths of
+# its own, between the trees and at the scan ports.
+define_scenes shift
+set ::clock_tree_built 1
+read_mode_constraints {func shift}
+estimate_parasitics -placement
+repair_timing -setup
+# Hold into the RAMs needs a margin, with their hold times near 1 ns at the slow corner.
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+set_mode func
+report_clock_latency -clock clk_core
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $build_dir/4_cts.paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $build_dir/4_cts.hold.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+global_connect
+save_stage 4_cts

@@ -1,0 +1,203 @@
+# Insertion delay, skew and trunk report of clk_core at the slow corner
+
+set insertion_limit 2.7
+set skew_limit 0.6
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} { set insertion_limit $::env(CLOCK_INSERTION_LIMIT) }
+if {[info exists ::env(CLOCK_SKEW_LIMIT)]} { set skew_limit $::env(CLOCK_SKEW_LIMIT) }
+
+# Slow corner alone
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set rams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach ram $rams { read_liberty $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib }
+
+set layout $::env(CLOCK_REPORT_LAYOUT)
+if {[file extension $layout] eq ".def"} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach ram $rams { read_lef $kit/sg13g2_sram/lef/$ram.lef }
+    read_def $layout
+} else {
+    read_db $layout
+}
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_REPORT_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Parasitics
+# At maximum RC: the given SPEF, or the routed layout extracted with the kit's rules and its capacitance raised 12%,
+# as sign-off takes that corner. An unrouted layout falls back to the placer's estimate, and the report says so.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+    read_spef $::env(CLOCK_REPORT_SPEF)
+    set parasitics "read from [file tail $::env(CLOCK_REPORT_SPEF)]"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set nominal [file rootname $layout]_clock_nominal.spef
+    write_spef $nominal
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    set maximum [file rootname $layout]_clock_max.spef
+    set file [open $maximum w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text {*C_UNIT 1.12 PF}]
+    close $file
+    read_spef $maximum
+    set parasitics "extracted, capacitance at 112%"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc arrival {iterm side} {
+    get_property [get_pins [$iterm getName]] arrival_${side}_rise
+}
+
+# Clock network of clk_core
+# Buffers, inverters, the clock mux and the clock gates are nodes of the tree, each standing for its output pin.
+# Every other clock pin reached is a sink.
+set port [$block findBTerm clk_core]
+if {$port eq "NULL"} { error "clock report: no port clk_core" }
+set children [dict create]
+set sinks {}
+set gate_of [dict create]
+set queue [list [list [$port getNet] root ""]]
+while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net node gate
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$master eq "sg13g2_mux2_2" && $pin ne "A0"} continue
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+            || $master eq "sg13g2_mux2_2" || ($master eq "sg13g2_slgcp_1" && $pin eq "CLK")} {
+            set out [output_net $inst]
+            set child [net_driver $out]
+            set child_gate [expr {$master eq "sg13g2_slgcp_1" ? [$inst getName] : $gate}]
+            dict lappend children $node $child
+            lappend queue [list $out $child $child_gate]
+        } elseif {[get_property [get_pins [$iterm getName]] is_register_clock]} {
+            lappend sinks $iterm
+            dict lappend children $node $iterm
+            dict set gate_of $iterm $gate
+        } else {
+            puts "clock report: warning: clk_core reaches [$iterm getName], which is no clock pin"
+        }
+    }
+}
+if {[llength $sinks] == 0} { error "clock report: clk_core reaches no clock pin" }
+
+# Arrivals, late and early
+set late [dict create]
+set early [dict create]
+foreach iterm $sinks {
+    dict set late $iterm [arrival $iterm max]
+    dict set early $iterm [arrival $iterm min]
+}
+dict for {node list} $children {
+    if {$node eq "root"} continue
+    dict set late $node [arrival $node max]
+    dict set early $node [arrival $node min]
+}
+
+# Skew with shared-path credit
+# At each node, the latest sink below one of its loads against the earliest below another, less the node's own
+# difference of late and early arrival, which both paths share.
+proc subtree {node} {
+    global children late early best
+    if {![dict exists $children $node]} {
+        return [list [dict get $late $node] [dict get $early $node] $node $node]
+    }
+    set branches [lmap child [dict get $children $node] {subtree $child}]
+    set credit [expr {$node eq "root" ? 0.0 : [dict get $late $node] - [dict get $early $node]}]
+    foreach a $branches {
+        foreach b $branches {
+            if {$a eq $b} continue
+            set skew [expr {[lindex $a 0] - [lindex $b 1] - $credit}]
+            if {[lindex $best 0] eq "" || $skew > [lindex $best 0]} {
+                set best [list $skew [lindex $a 2] [lindex $b 3]]
+            }
+        }
+    }
+    set latest [lindex [lsort -real -decreasing -index 0 $branches] 0]
+    set earliest [lindex [lsort -real -increasing -index 1 $branches] 0]
+    return [list [lindex $latest 0] [lindex $earliest 1] [lindex $latest 2] [lindex $earliest 3]]
+}
+set best [list "" "" ""]
+lassign [subtree root] insertion first_early latest_sink earliest_sink
+lassign $best skew skew_late skew_early
+
+# Report
+set regions [dict create]
+foreach iterm $sinks {
+    set gate [dict get $gate_of $iterm]
+    dict lappend regions [expr {$gate eq "" ? "ungated" : $gate}] $iterm
+}
+set total 0.0
+foreach iterm $sinks { set total [expr {$total + [dict get $late $iterm]}] }
+set ram_pins [llength [lsearch -all [lmap iterm $sinks {[[$iterm getInst] getMaster] isBlock}] 1]]
+
+puts "clk_core at the slow corner, derates as the constraints set them, parasitics $parasitics"
+puts ""
+puts "Latency at each gate (ns)"
+puts [format "  %-22s %8s %8s %8s" gate CLK_late CLK_early GCLK_late]
+dict for {gate members} $regions {
+    if {$gate eq "ungated"} continue
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set gated_pin [$inst findITerm GCLK]
+    puts [format "  %-22s %8.3f %8.3f %8.3f" $gate [arrival $clock_pin max] [arrival $clock_pin min] \
+        [arrival $gated_pin max]]
+}
+puts ""
+puts "Spread of arrivals within each region (ns)"
+puts [format "  %-22s %6s %8s %8s %8s %8s" region sinks late_min late_max spread early_min]
+dict for {gate members} $regions {
+    set late_values [lmap iterm $members {dict get $late $iterm}]
+    set early_values [lmap iterm $members {dict get $early $iterm}]
+    set low [tcl::mathfunc::min {*}$late_values]
+    set high [tcl::mathfunc::max {*}$late_values]
+    puts [format "  %-22s %6d %8.3f %8.3f %8.3f %8.3f" $gate [llength $members] $low $high [expr {$high - $low}] \
+        [tcl::mathfunc::min {*}$early_values]]
+}
+puts ""
+puts [format "Clock pins: %d, of which RAM pins: %d" [llength $sinks] $ram_pins]
+puts [format "Mean late arrival: %.3f ns" [expr {$total / [llength $sinks]}]]
+puts [format "Insertion delay: %.3f ns at %s (limit %.3f)" $insertion [$latest_sink getName] $insertion_limit]
+puts [format "Skew: %.3f ns, %s late against %s early (limit %.3f)" $skew [$skew_late getName] \
+    [$skew_early getName] $skew_limit]
+
+set failed 0
+if {$insertion > $insertion_limit} {
+    puts "FAIL: insertion delay over its limit"
+    set failed 1
+}
+if {$skew > $skew_limit} {
+    puts "FAIL: skew over its limit"
+    set failed 1
+}
+if {!$failed} { puts "PASS" }
+exit $failed
