@@ -1,10 +1,10 @@
 // Harmonic canceller: tap window, coefficient RAMs, LMS update and replica FIR
 //
 // A running slot works through its taps in pairs, pair j starting in cycle j of the slot.
-// Each pair walks down a fixed pipeline (RAM read, update, write back and FIR operands,
-// two multiply stages, accumulate) with a small token that carries its valid bit, its write
-// permission and its RAM address, so the last pairs of one slot can overlap the first pairs
-// of the next. The replica of slot s is ready in cycle 8s+15.
+// Each pair walks down a fixed pipeline (RAM read, two update stages, write back and FIR
+// operands, two multiply stages, accumulate) with a small token that carries its valid bit,
+// its write permission and its RAM address, so the last pairs of one slot can overlap the
+// first pairs of the next. The replica of slot s is ready in cycle 8s+16.
 module hre_canceller #(
   parameter int TAPS = 16
 ) (
@@ -79,13 +79,16 @@ module hre_canceller #(
     end
   end
 
-  // Stages 2 and 3: read registers, then update
+  // Stages 2 to 4: read registers, then the two update stages
   logic       read_valid;
   logic       read_write;
   logic [7:0] read_addr;
   logic       upd_valid;
   logic       upd_write;
   logic [7:0] upd_addr;
+  logic       sum_valid;
+  logic       sum_write;
+  logic [7:0] sum_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,6 +98,9 @@ module hre_canceller #(
       upd_valid  <= 1'b0;
       upd_write  <= 1'b0;
       upd_addr   <= '0;
+      sum_valid  <= 1'b0;
+      sum_write  <= 1'b0;
+      sum_addr   <= '0;
     end else begin
       read_valid <= rd_en;
       read_write <= rd_write;
@@ -102,10 +108,13 @@ module hre_canceller #(
       upd_valid  <= read_valid;
       upd_write  <= read_write;
       upd_addr   <= read_addr;
+      sum_valid  <= upd_valid;
+      sum_write  <= upd_write;
+      sum_addr   <= upd_addr;
     end
   end
 
-  // Stage 4: port A write and FIR operands. The clear shares port A and wins.
+  // Stage 5: port A write and FIR operands. The clear shares port A and wins.
   logic       wr_en;
   logic       wr_zero;
   logic [7:0] wr_addr;
@@ -122,16 +131,16 @@ module hre_canceller #(
       operand_first   <= 1'b0;
       operand_updated <= 1'b0;
     end else begin
-      wr_en           <= clear || upd_write;
+      wr_en           <= clear || sum_write;
       wr_zero         <= clear;
-      wr_addr         <= clear ? clear_addr : upd_addr;
-      operand_valid   <= upd_valid;
-      operand_first   <= (upd_addr[2:0] == 3'd0);
-      operand_updated <= upd_write;
+      wr_addr         <= clear ? clear_addr : sum_addr;
+      operand_valid   <= sum_valid;
+      operand_first   <= (sum_addr[2:0] == 3'd0);
+      operand_updated <= sum_write;
     end
   end
 
-  // Replica strobe in cycle 8s+15
+  // Replica strobe in cycle 8s+16, cycle 0 of slot s+2
   logic rep_arm;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,9 +148,9 @@ module hre_canceller #(
       rep_arm   <= 1'b0;
       rep_valid <= 1'b0;
     end else begin
-      if (slot_cycle == 3'd6)
+      if (slot_cycle == 3'd7)
         rep_arm <= slot_run && slot_contribute;
-      rep_valid <= (slot_cycle == 3'd6) && rep_arm;
+      rep_valid <= (slot_cycle == 3'd7) && rep_arm;
     end
   end
 
@@ -229,17 +238,18 @@ module hre_canceller #(
   );
 
   // LMS update
-  logic        sign_load;
-  logic        setting_load;
+  logic        step_load;
+  logic        leak_load;
   logic [13:0] coef_ie;
   logic [13:0] coef_qe;
   logic [13:0] coef_io;
   logic [13:0] coef_qo;
 
-  // We copy the slot's sign in cycle 1, because pair 0 forms its step in cycle 2. Errors
-  // arrive in cycle 5, which makes it the sign of e(s-3) as in any later cycle up to 5.
-  assign sign_load    = slot_run && (slot_cycle == 3'd1);
-  assign setting_load = slot_run && (slot_cycle == 3'd2);
+  // We copy the slot's sign and mu in cycle 1, because pair 0 forms its step in cycle 2, and
+  // the leak in cycle 2 for its first update stage in cycle 3. Errors arrive in cycle 6, so
+  // the sign copied in cycle 1 is that of e(s-3), as it would be in any cycle up to 6.
+  assign step_load = slot_run && (slot_cycle == 3'd1);
+  assign leak_load = slot_run && (slot_cycle == 3'd2);
 
   hre_lms u_lms (
     .clk          (clk),
@@ -248,8 +258,8 @@ module hre_canceller #(
     .err_valid    (err_valid),
     .err_sign_i   (err_sign_i),
     .err_sign_q   (err_sign_q),
-    .sign_load    (sign_load),
-    .setting_load (setting_load),
+    .step_load    (step_load),
+    .leak_load    (leak_load),
     .mu           (mu),
     .leak         (leak),
     .x_even       (upd_even),

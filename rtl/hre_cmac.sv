@@ -1,11 +1,13 @@
-// Complex 12x14 product in two register stages
+// Complex 12x14 product as four registered partial products, joined by the caller
 module hre_cmac (
   input  logic        clk,
   input  logic [23:0] x,
   input  logic [13:0] coef_i,
   input  logic [13:0] coef_q,
-  output logic [26:0] prod_i,
-  output logic [26:0] prod_q
+  output logic [19:0] real_high,
+  output logic [19:0] real_low,
+  output logic [19:0] imag_high,
+  output logic [19:0] imag_low
 );
 
   logic signed [11:0] x_i;
@@ -25,29 +27,12 @@ module hre_cmac (
   assign low_i  = {1'b0, coef_i[6:0]};
   assign low_q  = {1'b0, coef_q[6:0]};
 
-  // Stage 1: complex products with each half
-  logic signed [19:0] real_high;
-  logic signed [19:0] real_low;
-  logic signed [19:0] imag_high;
-  logic signed [19:0] imag_low;
-
+  // Complex products with each half
   always_ff @(posedge clk) begin
     real_high <= x_i * high_i - x_q * high_q;
     real_low  <= x_i * low_i - x_q * low_q;
     imag_high <= x_q * high_i + x_i * high_q;
     imag_low  <= x_q * low_i + x_i * low_q;
-  end
-
-  // Stage 2: join the halves
-  logic signed [26:0] sum_i;
-  logic signed [26:0] sum_q;
-
-  assign sum_i = (27'(real_high) <<< 7) + 27'(real_low);
-  assign sum_q = (27'(imag_high) <<< 7) + 27'(imag_low);
-
-  always_ff @(posedge clk) begin
-    prod_i <= sum_i;
-    prod_q <= sum_q;
   end
 
 endmodule

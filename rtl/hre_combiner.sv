@@ -1,7 +1,7 @@
 // Output combiner: delayed wanted channel minus both replicas, saturated to 14 bits.
-// The replicas are taken in cycle 8s+15, zero for a canceller without rep_valid, added in
+// The replicas are taken in cycle 8s+16, zero for a canceller without rep_valid, added in
 // the next cycle and subtracted from w <<< 2 in the one after. The saturated result is
-// registered for cycle 8s+19 and its sign bits reach the cancellers two cycles later.
+// registered for cycle 8s+20 and its sign bits reach the cancellers two cycles later.
 module hre_combiner (
   input  logic        clk,
   input  logic        rst_n,

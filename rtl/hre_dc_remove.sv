@@ -1,8 +1,8 @@
 // DC-offset removal for one real 12-bit stream.
 // The offset estimate is a 28-bit accumulator whose top 12 bits are subtracted from each
-// sample. The output is registered in the cycle after the FIFO read, and the estimate takes
-// the registered output one cycle later. A shift of 0 passes samples through and holds the
-// estimate.
+// sample. The output is registered in the cycle after the FIFO read. The next cycle shifts
+// it into a step register and the one after adds the step to the estimate, which is not read
+// again until the next sample. A shift of 0 passes samples through and holds the estimate.
 module hre_dc_remove (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,6 +19,8 @@ module hre_dc_remove (
   logic signed [11:0] diff_sat;
   logic signed [27:0] step;
   logic [3:0]         step_shift;
+  logic signed [27:0] step_q;
+  logic               step_valid_q;
 
   // Subtract and saturate
   assign offset = acc_q[27:16];
@@ -42,17 +44,30 @@ module hre_dc_remove (
     end
   end
 
-  // Estimate update
+  // Estimate step
   assign step_shift = 4'd0 - shift;
   assign step = $signed({{16{result[11]}}, result}) <<< step_shift;
 
-  // No saturation is built here. The step is at most the distance from the estimate to the
-  // rail it moves towards, for every shift, so the 28-bit sum can never overflow.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid_q <= 1'b0;
+      step_q <= '0;
+    end else begin
+      step_valid_q <= update && (shift != 4'd0);
+      if (update) begin
+        step_q <= step;
+      end
+    end
+  end
+
+  // Estimate update. No saturation is built here. The step is at most the distance from the
+  // estimate to the rail it moves towards, for every shift, so the 28-bit sum can never
+  // overflow.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_q <= '0;
-    end else if (update && (shift != 4'd0)) begin
-      acc_q <= acc_q + step;
+    end else if (step_valid_q) begin
+      acc_q <= acc_q + step_q;
     end
   end
 

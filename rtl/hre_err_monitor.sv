@@ -1,7 +1,8 @@
 // Error-power monitor, a leaky average of |e|^2 over about 256 samples.
 // Each square is built from the products of the upper seven (signed) and lower seven bits
 // of the error, registered, and summed in the next cycle, so no single cycle holds a whole
-// 14-bit multiplier. The average adds the sum to its own decayed value one cycle later.
+// 14-bit multiplier. The average P - (P >> 8) + (e2 >> 4) is then formed in two cycles, the
+// low half first, so that no cycle carries through all 32 bits.
 module hre_err_monitor (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,7 +22,13 @@ module hre_err_monitor (
   logic               energy_valid_q;
   logic        [27:0] energy_q;
   logic        [27:0] energy_sum;
-  logic        [31:0] decayed_q;
+  logic        [23:0] energy_scaled;
+  logic        [23:0] decay;
+  logic signed [17:0] low_sum;
+  logic        [15:0] high_sum;
+  logic               low_valid_q;
+  logic        [15:0] low_q;
+  logic signed [1:0]  carry_q;
 
   // Partial products
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,19 +74,33 @@ module hre_err_monitor (
     end
   end
 
-  // Average. The decayed value is taken alongside the sum of squares, a cycle ahead of the
-  // update, which holds because the average changes at most once a slot.
+  // Average, low half. Its carry into the high half is -1, 0 or +1.
+  assign energy_scaled = 24'(energy_q >> 4);
+  assign decay = err_power[31:8];
+  assign low_sum = $signed({2'b00, err_power[15:0]}) + $signed({2'b00, energy_scaled[15:0]}) - $signed({2'b00, decay[15:0]});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decayed_q <= '0;
-      err_power <= '0;
+      low_valid_q <= 1'b0;
+      low_q <= '0;
+      carry_q <= '0;
     end else begin
-      if (part_valid_q) begin
-        decayed_q <= err_power - (err_power >> 8);
-      end
+      low_valid_q <= energy_valid_q;
       if (energy_valid_q) begin
-        err_power <= decayed_q + 32'(energy_q >> 4);
+        low_q <= low_sum[15:0];
+        carry_q <= low_sum[17:16];
       end
+    end
+  end
+
+  // Average, high half. P is written whole, so a snapshot never sees half an update.
+  assign high_sum = err_power[31:16] + {8'd0, energy_scaled[23:16]} - {8'd0, decay[23:16]} + 16'(carry_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_power <= '0;
+    end else if (low_valid_q) begin
+      err_power <= {high_sum, low_q};
     end
   end
 

@@ -1,10 +1,11 @@
 // Sign-error leaky LMS update of one canceller
 //
 // The read registers take the four accumulators of pair j straight from the RAMs at the end
-// of cycle j+2. We form the pair's steps from the window and the slot's error signs in that
-// same cycle, so that cycle j+3 holds only the leak, one sum and the saturation. The step and
-// update registers run on the update clock, and everything that must keep going while the
-// coefficients are frozen (signs, settings, read registers) runs on the regional clock.
+// of cycle j+2. In that same cycle we form the pair's steps, already shifted by mu, from the
+// window and the slot's error signs. Cycle j+3 adds the step and forms the leak term side by
+// side, and cycle j+4 subtracts the leak and saturates. The step and update registers run on
+// the update clock, and everything that must keep going while the coefficients are frozen
+// (signs, settings, read registers) runs on the regional clock.
 module hre_lms (
   input  logic        clk,
   input  logic        clk_upd,
@@ -12,8 +13,8 @@ module hre_lms (
   input  logic        err_valid,
   input  logic        err_sign_i,
   input  logic        err_sign_q,
-  input  logic        sign_load,
-  input  logic        setting_load,
+  input  logic        step_load,
+  input  logic        leak_load,
   input  logic [3:0]  mu,
   input  logic [4:0]  leak,
   input  logic [23:0] x_even,
@@ -32,11 +33,12 @@ module hre_lms (
   output logic [31:0] upd_qo
 );
 
-  // Error signs
-  logic latest_i;
-  logic latest_q;
-  logic sign_i;
-  logic sign_q;
+  // Error signs and step size
+  logic       latest_i;
+  logic       latest_q;
+  logic       sign_i;
+  logic       sign_q;
+  logic [3:0] mu_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,30 +46,29 @@ module hre_lms (
       latest_q <= 1'b0;
       sign_i   <= 1'b0;
       sign_q   <= 1'b0;
+      mu_q     <= '0;
     end else begin
       if (err_valid) begin
         latest_i <= err_sign_i;
         latest_q <= err_sign_q;
       end
-      if (sign_load) begin
+      if (step_load) begin
         sign_i <= latest_i;
         sign_q <= latest_q;
+        mu_q   <= mu;
       end
     end
   end
 
-  // Slot settings
-  logic [3:0] mu_q;
+  // Leak setting. It is used one cycle later than mu, so it loads one cycle later too.
   logic [4:0] leak_q;
   logic       leak_on;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mu_q    <= '0;
       leak_q  <= '0;
       leak_on <= 1'b0;
-    end else if (setting_load) begin
-      mu_q    <= mu;
+    end else if (leak_load) begin
       leak_q  <= leak;
       leak_on <= (leak != 5'd0);
     end
@@ -91,7 +92,7 @@ module hre_lms (
   assign coef_io = read_io[31:18];
   assign coef_qo = read_qo[31:18];
 
-  // Signed sums of each tap, formed one cycle ahead
+  // Signed sums of each tap
   function automatic logic signed [13:0] negate_if(logic signed [11:0] value, logic negate);
     return negate ? -14'(value) : 14'(value);
   endfunction
@@ -111,31 +112,66 @@ module hre_lms (
   logic signed [13:0] re_odd;
   logic signed [13:0] im_odd;
 
+  assign re_even = negate_if(even_i, sign_i) + negate_if(even_q, sign_q);
+  assign im_even = negate_if(even_i, sign_q) - negate_if(even_q, sign_i);
+  assign re_odd  = negate_if(odd_i, sign_i) + negate_if(odd_q, sign_q);
+  assign im_odd  = negate_if(odd_i, sign_q) - negate_if(odd_q, sign_i);
+
+  // Steps, one cycle ahead. 30 bits hold (re <<< 16) >>> mu exactly.
+  function automatic logic signed [29:0] scale(logic signed [13:0] value);
+    return (30'(value) <<< 16) >>> mu_q;
+  endfunction
+
+  logic signed [29:0] step_ie;
+  logic signed [29:0] step_qe;
+  logic signed [29:0] step_io;
+  logic signed [29:0] step_qo;
+
   always_ff @(posedge clk_upd) begin
-    re_even <= negate_if(even_i, sign_i) + negate_if(even_q, sign_q);
-    im_even <= negate_if(even_i, sign_q) - negate_if(even_q, sign_i);
-    re_odd  <= negate_if(odd_i, sign_i) + negate_if(odd_q, sign_q);
-    im_odd  <= negate_if(odd_i, sign_q) - negate_if(odd_q, sign_i);
+    step_ie <= scale(re_even);
+    step_qe <= scale(im_even);
+    step_io <= scale(re_odd);
+    step_qo <= scale(im_odd);
   end
 
-  // Leak, step and saturation
-  function automatic logic [31:0] leaky_update(logic signed [31:0] coef, logic signed [13:0] value);
-    logic signed [31:0] step;
-    logic signed [31:0] leak_term;
-    logic signed [32:0] sum;
-    step      = (32'(value) <<< 16) >>> mu_q;
-    leak_term = leak_on ? (coef >>> leak_q) : 32'sd0;
-    sum       = 33'(coef) - 33'(leak_term) + 33'(step);
-    if (sum[32] != sum[31])
-      return {sum[32], {31{sum[31]}}};
-    return sum[31:0];
+  // Update stage 1: step added, leak term formed beside it
+  function automatic logic signed [31:0] leak_term(logic signed [31:0] coef);
+    return leak_on ? (coef >>> leak_q) : 32'sd0;
+  endfunction
+
+  logic signed [32:0] sum_ie;
+  logic signed [32:0] sum_qe;
+  logic signed [32:0] sum_io;
+  logic signed [32:0] sum_qo;
+  logic signed [31:0] leak_ie;
+  logic signed [31:0] leak_qe;
+  logic signed [31:0] leak_io;
+  logic signed [31:0] leak_qo;
+
+  always_ff @(posedge clk_upd) begin
+    sum_ie  <= 33'(read_ie) + 33'(step_ie);
+    sum_qe  <= 33'(read_qe) + 33'(step_qe);
+    sum_io  <= 33'(read_io) + 33'(step_io);
+    sum_qo  <= 33'(read_qo) + 33'(step_qo);
+    leak_ie <= leak_term(read_ie);
+    leak_qe <= leak_term(read_qe);
+    leak_io <= leak_term(read_io);
+    leak_qo <= leak_term(read_qo);
+  end
+
+  // Update stage 2: leak subtracted and saturated. c - leak always fits 32 bits and the step
+  // 30, so the 33-bit difference is exact.
+  function automatic logic [31:0] saturate(logic signed [32:0] value);
+    if (value[32] != value[31])
+      return {value[32], {31{value[31]}}};
+    return value[31:0];
   endfunction
 
   always_ff @(posedge clk_upd) begin
-    upd_ie <= leaky_update(read_ie, re_even);
-    upd_qe <= leaky_update(read_qe, im_even);
-    upd_io <= leaky_update(read_io, re_odd);
-    upd_qo <= leaky_update(read_qo, im_odd);
+    upd_ie <= saturate(sum_ie - 33'(leak_ie));
+    upd_qe <= saturate(sum_qe - 33'(leak_qe));
+    upd_io <= saturate(sum_io - 33'(leak_io));
+    upd_qo <= saturate(sum_qo - 33'(leak_qo));
   end
 
 endmodule

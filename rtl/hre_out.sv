@@ -1,7 +1,7 @@
 // Output and monitor unit: delay line, combiner, output registers and error power.
 // Each slot with a sample sets a bit in a three-slot history, and the history and the
 // slot cycle select the fixed cycles of that sample's later steps: the delay-line read
-// in 8s+9, the replica capture in 8s+15 and the output register in 8s+18.
+// in 8s+9, the replica capture in 8s+16 and the output register in 8s+19.
 module hre_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -46,8 +46,9 @@ module hre_out (
   end
 
   assign read_slot = (slot_cycle == 3'd1) && sample_q[1];
-  assign capture = (slot_cycle == 3'd7) && sample_q[1];
-  assign finish = (slot_cycle == 3'd2) && sample_q[2];
+  // The capture in cycle 0 of slot s+2 sees sample_q before that cycle's shift
+  assign capture = (slot_cycle == 3'd0) && sample_q[1];
+  assign finish = (slot_cycle == 3'd3) && sample_q[2];
 
   hre_delay_line u_delay_line (
     .clk        (clk),
