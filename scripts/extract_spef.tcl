@@ -1,0 +1,8 @@
+# Parasitics of the final layout, for our own power figures when sign-off has written none
+
+foreach lef $::env(EXTRACT_LEFS) { read_lef $lef }
+read_def $::env(EXTRACT_DEF)
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
