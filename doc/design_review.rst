@@ -5,9 +5,10 @@ Hairstreak-HRE design review
 The plan was reviewed before design work by reviewers who had no part in
 it, and a second review of the plan followed. R1 to R14 are the findings of
 the first ("Hairstreak-HRE design review of the first plan") and S1 to S4
-the cases of the second. Each fix is part of the specification. Testbench
-runs are named as in the testbench, and checks of the flow that do not exist
-yet are marked planned.
+the cases of the second. Each fix is part of the specification. P1 is a
+finding of the first synthesis that is still open. Testbench runs are named
+as in the testbench, and checks of the flow that do not exist yet are
+marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -109,14 +110,14 @@ yet are marked planned.
    * - R12
      - Two error signs were live at an update unit within one slot.
      - minor
-     - Each unit captures the sign in cycle 2 of the slot and holds it for
-       the slot.
+     - Each canceller copies the sign in cycle 1 of the slot and holds it
+       for the slot.
      - workload
    * - R13
      - The H5 RAM rows are 1,405.7 um wide against a 1,400.4 um far leg.
      - minor
-     - The H5 block runs a little into the corner quarter, and the ring
-       node lies east of it.
+     - The H5 block runs into the corner quarter (about 44 um, with its
+       columns 60 um apart), and the ring node lies east of it.
      - placement check in CI (floorplan script, planned)
    * - R14
      - Idle power was to be taken at the typical corner, against a target
@@ -162,3 +163,13 @@ yet are marked planned.
      - The slot counter restarts exactly 2 cycles after the synchronized
        fill event, leaving one core cycle of uncertainty.
      - idle_cycles, workload
+   * - P1
+     - The synthesized block has 42,441 cells (run place-1) against the
+       requirements' figure of about 31,000. ``TAPS`` = 12 gives 41,485 and
+       16 gives 42,353 on one revision, so no ``TAPS`` from 12 to 16 comes
+       near the figure. The cancellers (about 15,900 cells each) and the
+       front end (5,706) are well over their shares.
+     - serious
+     - Open. ``TAPS`` stays at 16, because 12 would save 2% of the cells
+       and cancel less. The floorplan is sized from the synthesized area.
+     - cell count of each synthesis

@@ -32,11 +32,11 @@ Views
 Outline
 =======
 
-The block is an L. Its bounding box is about 2.80 x 1.40 mm, with the
-south-west quarter (about 1.40 x 0.70 mm) notched out for the ADC bank and
+The block is an L. Its bounding box is 2,857.68 x 1,428.84 um, with the
+south-west quarter (1,428.84 x 714.42 um) notched out for the ADC bank and
 the harmonic mixers. The notch holds no rows, cells or wires of the block on
-any layer. These figures are the plan's, and the floorplan run gives the
-exact die size.
+any layer. These figures come from the placement run (place-1), and the
+routed run will confirm them.
 
 Pins
 ====
@@ -54,7 +54,7 @@ Pins
    * - ``dem_valid``, ``dem_i``, ``dem_q``
      - east edge, in its lower part
    * - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
-     - north edge
+     - north edge, east of the H5 RAMs
    * - ``clk_core``, ``rst_core_n``
      - south edge, west end, next to the notch
    * - ``scan_*``
@@ -77,7 +77,9 @@ Clocks and resets
 
 clk_adc must be exactly 8 periods of clk_core from the same reference,
 because the FIFO depth relies on equal rates. The two may have any phase.
-clk_ring is asynchronous.
+clk_ring is asynchronous. The ADC bank must also keep ``adc_valid`` high
+in every clk_adc cycle while the front end runs, because a gap shortens the
+latency or restarts the front end ("Hairstreak-HRE interface", ADC input).
 
 The top level balances the demodulator's clock to the mean clk_core arrival
 at our flops and RAM clock pins. The budget puts the arrivals between about

@@ -43,7 +43,8 @@ Ports
      - in
      - 1
      - clk_adc
-     - a word on ``adc_data`` in this cycle
+     - a word on ``adc_data`` in this cycle, high in every cycle while the
+       front end runs
    * - ``adc_data``
      - in
      - 72
@@ -135,14 +136,17 @@ Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 ADC input
 ---------
 
-While the ADC runs it presents a word with ``adc_valid`` high in every
-clk_adc cycle. Words are taken only while the front end is enabled and the
-writer has acknowledged the enable. At any other time, in idle and in any
-reset included, ``adc_valid`` is ignored and nothing is counted as an
-overflow. A word that finds the FIFO full is dropped and sets
-STATUS.fifo_overflow. A cycle with ``adc_valid`` low while the front end runs
-leaves one word fewer in the FIFO. The latency then drops by one sample, and
-once the FIFO runs empty the front end restarts at its fixed fill.
+While the front end runs, ``adc_valid`` must be high in every clk_adc
+cycle. Words are taken only while the front end is enabled and the writer
+has acknowledged the enable. At any other time, in idle and in any reset
+included, ``adc_valid`` is ignored and nothing is counted as an overflow. A
+word that finds the FIFO full is dropped and sets STATUS.fifo_overflow.
+
+A gap in ``adc_valid`` of fewer than 5 words while the front end runs is
+outside the specification. A gap of 5 words or more empties the FIFO and
+causes a front-end restart, after which the outputs resume at the stated
+latency. What a shorter gap does is described in "Hairstreak-HRE
+specification", Known limitations.
 
 Output
 ------
@@ -177,9 +181,9 @@ high. Frames may follow each other with no gap.
      - data, least significant byte first
 
 The node forwards every byte to ``ring_out`` two clk_ring cycles after it
-arrives. A byte sampled at rising edge ``n`` is driven on ``ring_out`` by the
-flops that update at edge ``n + 2``. The header and data are changed as
-follows.
+arrives. A byte on ``ring_in`` in cycle ``n`` is sampled at the edge that
+ends cycle ``n`` and is on ``ring_out`` in cycle ``n + 2``. The header and
+data are changed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -192,19 +196,27 @@ follows.
    * - served = 0, hop not 0
      - forwards the frame with hop decreased by 1
    * - served = 0, hop = 0, write
-     - serves it: sets served, stores the data (as described below) when byte
-       5 arrives, and forwards the stored value in the data bytes
+     - serves it: sets served, stores the data (as described below) and
+       forwards the stored value in the data bytes
    * - served = 0, hop = 0, read
      - serves it: sets served and forwards, in the data bytes, the register
-       value sampled when byte 1 arrives
+       value as described below
+
+A write lands in the register file in the cycle after byte 5 arrives, at
+the edge that ends cycle ``n + 1`` for byte 5 in cycle ``n``. A read
+returns the value that the register holds at the edge that ends cycle
+``n + 1`` for byte 1 in cycle ``n``.
 
 For a write, each stored byte depends only on its own data byte, so it can
 be forwarded before byte 5 arrives. Unused bits are stored and forwarded as
-0, and DELAY stores ``min(max(byte 2, 8), 200)``. A write to a read-only or
-unused address changes nothing and forwards what a read would return. If
-``ring_in_valid`` drops before byte 5, the frame ends there. Nothing is
-written, the bytes already received are forwarded, and the next byte with
-``ring_in_valid`` high is taken as a header.
+0. DELAY takes bits [7:0] of the data alone and clamps them to 8 to 200, so
+it stores ``min(max(byte 2, 8), 200)`` and a write of ``0x105`` stores 8. A
+write to a read-only or unused address changes nothing and forwards what a
+read would return.
+
+A gap in ``ring_in_valid`` ends a frame. If it comes before byte 5, nothing
+is written, the bytes already received are forwarded, and the next byte
+with ``ring_in_valid`` high is taken as a header.
 
 Examples, with ``hre`` as the first node of the ring (bytes in hex):
 
@@ -224,6 +236,9 @@ Examples, with ``hre`` as the first node of the ring (bytes in hex):
    * - write DELAY = 250 (clamped)
      - 80 05 FA 00 00 00
      - C0 05 C8 00 00 00
+   * - write DELAY = 0x105 (bits [7:0] clamped)
+     - 80 05 05 01 00 00
+     - C0 05 08 00 00 00
    * - read BAND, for the third node
      - 02 02 00 00 00 00
      - 01 02 00 00 00 00
@@ -277,7 +292,7 @@ Addresses 0x0A to 0xFF read 0 and ignore writes. Unused bits read 0.
      - H5 is off in a band whose bit is 0
    * - 0x05
      - DELAY
-     - [7:0] D, writes clamp to 8 to 200
+     - [7:0] D, bits [7:0] of a write clamped to 8 to 200
      - 8
      - RW
      - delay of the wanted channel in samples
@@ -299,8 +314,9 @@ Addresses 0x0A to 0xFF read 0 and ignore writes. Unused bits read 0.
        [4] fifo_overflow
      - 0
      - RO
-     - snapshot from the core, fifo_overflow sticky until ``rst_core_n`` or
-       ``rst_adc_n``
+     - snapshot from the core. fe_running is 1 while samples flow,
+       h3_on and h5_on while the canceller is on in the current slot, and
+       fifo_overflow is sticky until ``rst_core_n`` or ``rst_adc_n``.
    * - 0x09
      - ERRPOW
      - [31:0] error power P
@@ -321,11 +337,15 @@ Delivery to the core
 Each of the seven core registers (CTRL to DC) has a dirty bit in the
 register file, which a write sets, also when the value does not change. The
 sender passes dirty registers to the core one at a time, lowest address
-first, and clears a register's dirty bit when it takes the value. The core
-keeps a pending copy and applies it at the next slot boundary, never while
-the clear runs. A transfer must take at most 6 clk_ring periods, so after a
-release that marks all seven they reach the core within 46 clk_ring periods
-(2.3 us), counting 4 periods for the release to be seen.
+first, and clears a register's dirty bit when it takes the value. A transfer
+takes three or four clk_ring periods, so after a release that marks all
+seven they reach the core within 32 clk_ring periods (1.6 us), counting 4
+periods for the release to be seen. These figures follow from the
+synchronizer stages and have not been measured.
+
+The core takes a value into a pending copy. It is planned at the next slot
+boundary outside the coefficient clear and in force one boundary later, so
+it takes effect 1 to 2 slots after the core receives it.
 
 After ``rst_core_n`` is released, and after ``rst_ring_n`` is released,
 every core register is marked dirty and sent again. The core therefore
@@ -342,7 +362,7 @@ Where requests meet
      - Outcome
    * - Read, update and write of one coefficient pair
      - Slot ``s`` reads pair ``j`` in cycle ``8s+j+1`` and writes it in
-       ``8s+j+4``, and slot ``s + 1`` reads it in ``8s+j+9``. A read and a
+       ``8s+j+5``, and slot ``s + 1`` reads it in ``8s+j+9``. A read and a
        write of one address never fall in one cycle, and slot ``s + 1``
        always reads the value that slot ``s`` wrote.
    * - Clear against the LMS
@@ -350,20 +370,22 @@ Where requests meet
        nothing. The clear ends with every coefficient of every band at 0,
        and its end restarts the sample count.
    * - Clear against band, mask, freeze and other register writes
-     - The writes wait and apply at the first slot boundary after the clear.
-       If a register arrives twice during the clear the later value applies.
+     - The writes wait and are planned at the first slot boundary after the
+       clear. If a register arrives twice during the clear the later value
+       applies.
    * - Band, mask or freeze change against the slot in flight
-     - The change applies at boundary ``S``. Slot ``S - 1`` finishes with
-       the old band, on state and freeze, and its last write (to the old
-       band) is at ``8S+3``. Slot ``S`` reads the new band from ``8S``.
+     - The change is in force at boundary ``S``. Slot ``S - 1`` finishes
+       with the old band, on state and freeze, and its last write (to the
+       old band) is at ``8S+4``. Slot ``S`` reads the new band from
+       ``8S+1``.
    * - Band and freeze, or band and D, applied at one boundary
      - All apply together. A band or D change restarts adaptation whatever
        else changes.
    * - Delay line read and write
-     - One write of the new wanted sample and one read of ``w(s-D)`` per
-       sample slot, in different fixed cycles. The addresses never match
-       because D is 8 to 200 and the line holds 256 samples. A new D applies
-       at a boundary, and that slot reads ``w(s-D)`` with the new D.
+     - One write of the new wanted sample (``8s+3``) and one read of
+       ``w(s-D)`` (``8s+10``) per sample slot. The addresses never match
+       because D is 8 to 200 and the line holds 256 samples. A new D is in
+       force from a boundary, and that slot reads ``w(s-D)`` with the new D.
    * - Two ring writes to one register before it is sent
      - Only the later value is sent. The core never sees the earlier one.
    * - Ring write to a register whose transfer is in flight
@@ -371,8 +393,8 @@ Where requests meet
        applied at a later boundary.
    * - Ring writes to different registers
      - They reach the core in address order, not in the order written. They
-       may apply at one boundary or at different ones. A controller that
-       needs two changes to act together must stop the canceller (or
+       may take effect at one boundary or at different ones. A controller
+       that needs two changes to act together must stop the canceller (or
        CTRL.run) around them.
    * - Ring read and write of one register
      - A read whose byte 1 arrives after a write's byte 5 returns the new
@@ -386,8 +408,11 @@ Where requests meet
        may run with reset values for the registers still to come.
    * - Reset of either side of a crossing during a transfer
      - A register transfer is applied whole or not at all, and any that is
-       lost is covered by the resend. A FIFO word is read once or discarded,
-       and never replayed. No transfer is taken from a side in reset.
+       lost is covered by the resend. A write already in flight when the
+       ring resets may still be applied with its held value, before the
+       resend of the reset values. A FIFO word is read once or discarded,
+       and never replayed. Apart from that in-flight write, no transfer is
+       taken from a side in reset.
    * - CTRL.run set again before the stop has completed
      - The start waits until the writer has acknowledged the stop and the
        FIFO is flushed, then starts at the fixed fill.
@@ -428,7 +453,8 @@ that meets the reset synchronizer's recovery time after the rise.
    * - ``rst_ring_n``
      - 200 ns
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. The core keeps
-       its settings and takes no register writes.
+       its settings and takes no register writes, apart from one already in
+       flight.
      - A frame whose header arrives on the third clk_ring edge after the
        rise, or later, is served. The resend of the reset values sets
        CTRL.run to 0, so the core drains to idle.
@@ -440,9 +466,10 @@ reset except ``rst_core_n``.
 Idle entry and exit
 ===================
 
-Idle entry is a write of CTRL.run = 0. It applies at the next boundary
-``S``. The outputs of samples already read still appear, the last
-``dem_valid`` at ``8S+11``, and no further word is taken from the ADC. Once
+Idle entry is a write of CTRL.run = 0. It is in force from boundary ``S``,
+1 to 2 slots after the core receives it, and no slot carries a sample from
+``S`` on. The outputs of samples already read still appear, the last
+``dem_valid`` at ``8S+12``, and no further word is taken from the ADC. Once
 the regions have drained every clock gate closes and STATUS shows
 fe_running, h3_on and h5_on at 0.
 
@@ -463,32 +490,35 @@ term is that word is
 
 .. code-block:: text
 
-   (8D + 48) clk_core cycles, within one cycle,  =  D + 6 samples
+   8D + 49 + phi clk_core cycles, or one cycle more,  =  D + 6 samples
 
-at every setting of D. The one-cycle uncertainty comes from the pointer
-synchronizer and the clock phase, and the constant (48 cycles) is to be
-confirmed by the workload run. For the measurement we turn both cancellers
-off and DC removal off (K = 0), so that ``dem = 4 w`` identifies each word.
+at every setting of D. ``phi`` (0 < phi <= 1) is the fixed phase from a
+clk_adc edge to the next clk_core edge, in core cycles, and the extra cycle
+comes when the pointer synchronizer resolves late at a start. For a given
+phase the latency therefore takes one of two values a cycle apart, and it
+is the same after every start while the ADC stream has no gap. The
+testbench's workload run measures it at every start. A simulation of the
+current RTL measured ``8D + 49.28`` cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 25 25
+   :widths: 20 30 20 30
 
    * - D
      - Core cycles
      - Samples
      - Time
    * - 8
-     - 112 +- 1
+     - more than 113, at most 115
      - 14
-     - 0.842 us
+     - 0.850 to 0.865 us
    * - 100
-     - 848 +- 1
+     - more than 849, at most 851
      - 106
-     - 6.375 us
+     - 6.383 to 6.398 us
    * - 200
-     - 1,648 +- 1
+     - more than 1,649, at most 1,651
      - 206
-     - 12.390 us
+     - 12.397 to 12.412 us
 
 For other values of D the figure follows from the formula.

@@ -39,8 +39,8 @@ Units
    * - Front end
      - ``u_fe``
      - clk_adc (write), ``u_cg_fe`` (read)
-     - asynchronous FIFO of 8 words of 72 bits with Gray pointers, DC-offset
-       removal on the six real streams
+     - asynchronous FIFO of 8 words of 72 bits with Gray pointers, reader
+       control, DC-offset removal on the six real streams
    * - H3 canceller
      - ``u_h3``
      - ``u_cg_h3``, ``u_cg_h3_upd``
@@ -58,7 +58,8 @@ Units
    * - Sequencer
      - ``u_seq``
      - clk_core, ungated
-     - slot counter, register copies, gate enables, coefficient clear
+     - slot counter, register copies, per-canceller control, gate enables,
+       coefficient clear
    * - Register ring
      - ``u_ring``
      - clk_ring
@@ -72,11 +73,67 @@ RAM has its ``*_DLY`` pins tied to 1, its bit masks to all ones and its BIST
 inputs off. SRAMs, clock gates, clock muxes, synchronizers and reset
 synchronizers are always instantiated through their wrappers.
 
-``TAPS`` is even, from 12 to 16, and defaults to 16. At the first synthesis
-the cells are counted and ``TAPS`` is set to the value that comes nearest
-31,000 cells. The planned split is about 11,500 cells for each canceller,
-3,000 for ``u_out``, 2,000 for ``u_fe``, 2,000 for the sequencer and ring,
-and 1,000 for clocks, resets and scan.
+Sizing
+------
+
+``TAPS`` is even, from 12 to 16, and is 16. The plan was to set it at the
+first synthesis to the value that comes nearest the requirements' figure of
+about 31,000 cells, with about 11,500 cells for each canceller, 3,000 for
+``u_out``, 2,000 for ``u_fe``, 2,000 for the sequencer and ring, and 1,000
+for clocks, resets and scan. The first synthesis (run place-1) came out well
+above that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Unit
+     - Plan (cells)
+     - Synthesized (cells)
+     - Area (um2)
+   * - ``u_h3``
+     - 11,500
+     - 15,970
+     - 204,333
+   * - ``u_h5``
+     - 11,500
+     - 15,934
+     - 203,743
+   * - ``u_fe``
+     - 2,000
+     - 5,706
+     - 89,987
+   * - ``u_out``
+     - 3,000
+     - 2,936
+     - 45,851
+   * - ``u_seq``
+     - 2,000 with ``u_ring``
+     - 975
+     - 17,515
+   * - ``u_ring``
+     -
+     - 1,630
+     - 28,695
+   * - flat netlist, ``TAPS`` = 16
+     - 31,000
+     - 42,441
+     - 584,787
+
+The unit counts come from a synthesis that keeps the units apart, and the
+flat netlist that the flow places is within 2% of their sum. The flat
+netlist has 4,755 flops.
+
+``TAPS`` moves the count very little, because the two complex MACs, the
+update datapath and the RAM interface are the same for every tap count and
+only the window and its selection shrink. On one revision the flat count
+was 41,485 cells at ``TAPS`` = 12 and 42,353 at 16. No setting from 12 to 16
+comes near 31,000. We keep ``TAPS`` at the planned 16, since 12 would save
+2% of the cells and cancel less of the leakage. The overshoot lies in the
+units' structure (the cancellers at 39% over their share, the front end at
+nearly three times its share), and it stays an open finding in
+"Hairstreak-HRE design review". The floorplan is sized from the synthesized
+area, so the 52% utilization target still holds.
 
 Data formats
 ============
@@ -135,7 +192,9 @@ Each of the six real streams has a 28-bit signed estimate ``acc`` that is
 
 ``acc`` changes only in slots that carry a sample. The estimate follows the
 offset with a time constant of about 2^K samples, so the reset value
-``K = 10`` gives about 1,024 samples (62 us).
+``K = 10`` gives about 1,024 samples (62 us). The step can never carry
+``acc`` past the rail it moves towards, so the RTL builds no saturation for
+``sat28``.
 
 Window and replica
 ------------------
@@ -150,8 +209,8 @@ separately. The replica is
    R_i = sum over k = 0 .. TAPS-1 of ( ci_k * xi(s-k) - cq_k * xq(s-k) )
    R_q = sum over k = 0 .. TAPS-1 of ( ci_k * xq(s-k) + cq_k * xi(s-k) )
 
-computed exactly in 32 bits. A product is at most 2^24 in magnitude and 16
-taps of two products stay below 2^30, so 32 bits cannot overflow. The
+computed exactly. A product is at most 2^24 in magnitude and 16 taps of two
+products stay below 2^30, so the 31-bit accumulator cannot overflow. The
 canceller's contribution is ``C = R >>> 11`` for each component.
 
 Output and error
@@ -207,9 +266,15 @@ Pipeline and LMS schedule
 
 Slot ``s`` starts at core cycle ``8s``, and ``u_seq`` keeps the cycle
 within the slot (``slot_cycle``, 0 to 7). In cycle ``j`` of a slot each
-canceller starts tap pair ``(2j, 2j+1)``. The coefficient address is
+canceller issues tap pair ``(2j, 2j+1)``. The coefficient address is
 ``{band[4:0], j[2:0]}``, so 32 sets of 8 pairs fill the 256 words. With
-``TAPS`` below 16 the pairs from ``TAPS / 2`` on are never used.
+``TAPS`` below 16 the pairs from ``TAPS / 2`` on are never issued.
+
+A strobe (``x_valid``, ``rep_valid``, ``dem_valid``, ``err_valid``) is
+listed in the cycle in which it is high. Every other step is listed in the
+cycle at whose closing edge its register or RAM takes the value. For
+example, pair 3 of slot ``s`` reads the RAM at the edge that ends cycle
+``8s+4`` and writes it back at the edge that ends ``8s+8``.
 
 .. list-table::
    :header-rows: 1
@@ -220,72 +285,95 @@ canceller starts tap pair ``(2j, 2j+1)``. The coefficient address is
      - Action
    * - FIFO read
      - ``8s``
-     - ``fe_rd`` loads the FIFO word into the front-end output register
+     - ``fe_rd`` loads the FIFO word into the front-end word register
    * - DC removal
      - ``8s+1``
-     - one stage, registered
+     - subtract and saturate, registered
    * - Sample valid
      - ``8s+2``
-     - ``x_valid`` with ``x_w``, ``x_h3`` and ``x_h5``, and the window
-       shifts at the edge that ends this cycle
+     - ``x_valid`` with ``x_w``, ``x_h3`` and ``x_h5``. The window shifts
+       and the delay line's write is registered at the end of the cycle.
+   * - DC estimate
+     - ``8s+3``
+     - the estimate is written (its step was registered in ``8s+2``)
    * - Address
      - ``8s+j``
      - ``{band, j}`` registered for port B
-   * - Access
+   * - RAM read
      - ``8s+j+1``
-     - RAM read
-   * - Read register
+     - port B access
+   * - Read register and step
      - ``8s+j+2``
-     - flops at the RAM pins with no logic in between
-   * - Update
+     - flops at the RAM pins with no logic in between. The step, already
+       shifted by ``mu``, is formed from window positions ``2j+3`` and
+       ``2j+4`` and the slot's signs.
+   * - Update stage 1
      - ``8s+j+3``
-     - ``c'`` from positions ``2j+3`` and ``2j+4``, FIR operands from
-       positions ``2j`` and ``2j+1``
-   * - Write and use
+     - ``c + step`` and the leak term ``c >>> L`` registered side by side.
+       The FIR samples (positions ``2j`` and ``2j+1``) and the stored
+       coefficients are taken.
+   * - Update stage 2
      - ``8s+j+4``
-     - ``c'`` to port A, operand register takes ``c'[31:18]`` (or
-       ``c[31:18]`` when not adapting)
+     - leak subtracted and the result saturated to ``c'``
+   * - Write and operand
+     - ``8s+j+5``
+     - ``c'`` to port A, and the operand register takes ``c'[31:18]`` (or
+       the stored ``c[31:18]`` when not adapting)
    * - Multiply
-     - ``8s+j+5``, ``+6``
-     - 12 x 14 products in two stages
-   * - Accumulate
+     - ``8s+j+6``
+     - partial products of both complex MACs
+   * - Pair sum
      - ``8s+j+7``
-     - complex combine and accumulate
+     - the two products of the pair added
+   * - Accumulate
+     - ``8s+j+8``
+     - pair sum added to the replica
+   * - Delay-line read
+     - ``8s+10``
+     - ``w(s-D)`` read, and registered at the RAM pins in ``8s+11``
    * - Replica
-     - ``8s+15``
-     - ``rep_valid`` with ``rep_i`` and ``rep_q``
+     - ``8s+16``
+     - ``rep_valid`` with ``rep_i`` and ``rep_q``, taken by the combiner
    * - Output
-     - ``8s+19``
+     - ``8s+20``
      - ``dem_valid`` pulse with ``e(s)``
    * - Error sign
-     - ``8s+21``
+     - ``8s+22``
      - ``err_valid`` with ``err_sign_i`` and ``err_sign_q`` at both cancellers
-   * - Sign capture
-     - ``8(s+3)+2``
-     - each update unit copies the latest sign into its slot sign register
+   * - Error power
+     - ``8s+23``
+     - ``P`` written
+   * - Sign copy
+     - ``8(s+3)+1``
+     - each canceller copies the latest sign, with ``mu``, into its slot
+       registers
 
-The window is stable from ``8s+3`` to ``8s+10``. The FIR reads positions 0
+The window shifts at the end of ``8s+2``. Pair 0 forms its step in that
+same cycle, before the shift, so it takes taps 3 and 4 from positions 2
+and 3, which hold the same samples. The last FIR samples are taken at the
+end of ``8s+10``, together with the next shift. The FIR reads positions 0
 to ``TAPS - 1`` and the update reads positions 3 to ``TAPS + 2``, so with
 ``TAPS = 16`` positions 0 to 18 of the 20 are in use.
 
 The LMS loop closes as the requirements demand (Hairstreak-HRE
-requirements, Known risks), with the error
-of sample ``n`` changing every coefficient used for sample ``n + 3``. The
-sign of ``e(s)`` reaches both update units at ``8s+21``, and the first
-update that needs it is pair 0 of slot ``s + 3`` at ``8s+27``. The sign is
-captured at ``8s+26``, which leaves five cycles for stages that timing
-closure may add. Each update unit holds the captured sign for the whole slot,
-so ``e(s+1)``, which arrives at ``8s+29`` in the middle of slot ``s + 3``,
-never mixes with ``e(s)``.
+requirements, Known risks), with the error of sample ``n`` changing every
+coefficient used for sample ``n + 3``. The sign of ``e(s)`` reaches both
+cancellers at ``8s+22``, is copied at ``8s+25`` and is first used by the
+step of pair 0 of slot ``s + 3`` at ``8s+26``. A sign arriving as late as
+``8s+24`` would still be copied, so the loop has two cycles to spare. The
+timing fix that split the update into two stages used three of the five
+spare cycles that the plan kept. Each canceller holds the copied sign for
+the whole slot, so ``e(s+1)``, which arrives at ``8s+30`` in the middle of
+slot ``s + 3``, never mixes with ``e(s)``.
 
-A pair is written at ``8s+j+4`` and its address is read again in
-``8s+j+9``. Port A and port B therefore never meet on one address in one
-cycle and no bypass is needed.
+A pair is read at ``8s+j+1``, written at ``8s+j+5`` and read again by the
+next slot at ``8s+j+9``. Port A and port B therefore never meet on one
+address in one cycle and no bypass is needed.
 
-The read registers, the operand register and port A's write enable and
-address are clocked by the regional gate, not the update gate, so freezing
-stops only the update arithmetic. A frozen canceller still multiplies by its
-stored coefficients.
+The read registers, the FIR operand registers and port A's write enable and
+address are clocked by the regional gate. Only the step and the two update
+stages run on the update gate, so freezing stops only the update
+arithmetic. A frozen canceller still multiplies by its stored coefficients.
 
 Sample slots, contribution and adaptation
 =========================================
@@ -294,11 +382,13 @@ Sample-valid rule
 -----------------
 
 At cycle 7 of every slot, ``u_seq`` decides whether the next slot carries a
-sample. It does when CTRL.run is 1, the reader is running and the FIFO is
-not empty. A slot without a sample changes no state anywhere. The windows,
-the delay line, the DC estimates, the coefficients and the error power all
-hold, nothing is written to any RAM, and ``dem_valid`` stays low. Counts of
-"samples" in this specification count only slots that carry one.
+sample. It does when CTRL.run is in force, the front end is streaming (it
+has started, and no slot has gone without a sample since), and the reader
+offers a word (``fe_avail``). A slot without a sample changes no state
+anywhere. The windows, the delay line, the DC estimates, the coefficients
+and the error power all hold, nothing is written to any RAM, and
+``dem_valid`` stays low. Counts of "samples" in this specification count
+only slots that carry one.
 
 This keeps the hardware equal to a model that steps once per sample, also
 when the ADC is in reset or the front end is off. With ``rst_adc_n`` held
@@ -329,8 +419,11 @@ the event counts as 0.
    * - Canceller turned on
      - the first slot it runs
 
-A change means a value that differs from the one in use. Writing the value
-that is already in use is not an event. Freeze and unfreeze are not events.
+A change means a value that differs from the one in force. Writing the value
+that is already in force is not an event. Freeze and unfreeze are not
+events. In the RTL the first two rows and the last reduce to one rule: the
+count restarts in the first slot that the canceller runs after a slot in
+which it did not run.
 
 Contribution
 ------------
@@ -366,66 +459,89 @@ Register writes
 ---------------
 
 The ring delivers core registers one at a time as a ``cfg_valid`` pulse
-with ``cfg_addr`` and ``cfg_data``, into a pending copy in ``u_seq``. The
-pending values are applied at the next slot boundary, and never while the
-clear runs. Several registers that arrive in one slot apply at the same
-boundary.
+with ``cfg_addr`` and ``cfg_data``. ``u_seq`` keeps three copies of the
+settings. A write lands in the pending copy. At the next slot boundary
+outside the clear, the pending copy becomes the planned copy, and at the
+boundary after that the planned copy is in force. A write therefore takes
+effect 1 to 2 slots after the core receives it, and several registers that
+arrive in one slot take effect together.
+
+The planned copy exists so that every gate can open a whole slot before the
+slot that needs it. For example, a write of CTRL that turns H5 on, received
+in cycle 3 of slot 40, is planned at the end of slot 40, which opens
+``u_cg_h5`` and ``u_cg_h5_upd`` for slot 41, and H5 runs from slot 42.
 
 Canceller on and off
 --------------------
 
 Canceller X is on in slot ``s`` when CTRL.run, CTRL.X_en and
-X_MASK[BAND] are all 1. The masks turn a canceller off in the LO bands where
-its harmonic falls above the 1 GHz cable band (LO above about 200 MHz for
-H5 and above about 334 MHz for H3). The band numbering is the tuner
-software's. For example, if bands 0 to 11 lie below 200 MHz, H5_MASK is
-``32'h0000_0FFF``.
+X_MASK[BAND] are all 1 in force. The masks turn a canceller off in the LO
+bands where its harmonic falls above the 1 GHz cable band (LO above about
+200 MHz for H5 and above about 334 MHz for H3). The band numbering is the
+tuner software's. For example, if bands 0 to 11 lie below 200 MHz, H5_MASK
+is ``32'h0000_0FFF``.
 
 Changes act at the head of the pipeline. A canceller turned off at boundary
-``S`` starts no slot from ``S``, and the combiner takes 0 for it from sample
-``S``. Slot ``S - 1`` completes with the old state, with its last write at
-``8S+3`` and its last replica at ``8S+7``. The regional gate and the update
-gate close at boundary ``S + 2``. We wait the extra slot so that the
-canceller's output flops, ``rep_valid`` in particular, are back at their idle
-values before the clock stops, since a stopped clock would otherwise hold a
-stale ``rep_valid`` high. A canceller being turned on has its gates opened
-no later than cycle 7 of the slot before the first slot it runs.
+``S`` (the first slot without it is ``S``) starts no slot from ``S``, and the
+combiner takes 0 for it from sample ``S``. Slot ``S - 1`` completes with the
+old state, with its last write at ``8S+4`` and its last replica at
+``8S+8``, which is cycle 0 of slot ``S + 1``. ``rep_valid`` returns to 0 at
+the end of that cycle, so the regional gate and the update gate close at
+boundary ``S + 2`` and no output flop is left stale behind a stopped clock.
+A canceller being turned on has both gates opened at the boundary where the
+change is planned, one slot before the first slot it runs.
 
 Freeze
 ------
 
-Freeze takes effect at a boundary like a band change. From that slot the
-canceller writes nothing and multiplies by the stored coefficients. The
-update gate closes at boundary ``S + 2``, after the last write of slot
-``S - 1``. Unfreeze opens the update gate before the first slot that
-adapts. The sample count is not restarted, so adaptation resumes at once if
-the sign is valid.
+Freeze takes effect at a boundary ``S`` like a band change. From slot ``S``
+the canceller writes nothing and multiplies by the stored coefficients. The
+update gate closes at boundary ``S + 2``, after the last update of slot
+``S - 1``. Unfreeze opens the update gate one slot before the first slot
+that adapts. The sample count is not restarted, so adaptation resumes at
+once if the sign is valid.
 
 Coefficient clear
 -----------------
 
-After every core reset, ``u_seq`` runs the clear. For 256 cycles it writes
-zero to every address of the eight coefficient RAMs (port A) and of the
-delay-line RAM, with ``clear_addr`` counting from 0 to 255. During the clear
-all six gates are open, no slot carries a sample, nothing adapts, the
-cancellers contribute nothing, and every pending register change waits.
-STATUS.clear_busy is 1 while it runs. The clear takes 256 x 7.518 ns =
-1.92 us.
+After every core reset, ``u_seq`` runs the clear. The gate enables reset
+closed, since the kit has no set flop and an inverter between an enable
+flop and its gate would break the single-wire enable path. The clear
+therefore starts in the first cycle after the reset, when the gates pass
+their first edge, and the slot counter resets so that this cycle is cycle 0
+of a slot. For 256 cycles the clear writes zero to every address of the
+eight coefficient RAMs (port A) and of the delay-line RAM, with
+``clear_addr`` counting from 0 to 255. During the clear all six gates are
+open, no slot carries a sample, nothing adapts, the cancellers contribute
+nothing, and pending register changes wait. The gates stay open for one
+slot after the clear, for the units that take the clear a cycle late.
+STATUS.clear_busy is 1 while it runs, for 256 x 7.518 ns = 1.92 us.
 
 Idle
 ----
 
-When CTRL.run goes from 1 to 0 at boundary ``S``, no slot carries a sample
-from ``S`` on. Slots in flight complete, so the output of slot ``S - 1``
-still appears at ``8S+11``. The FIFO writer stops, the reader flushes the
-FIFO, and ``fe_stopped`` is raised once the writer has acknowledged the
-stop. Every gate closes once its region has drained. In idle only the trunk
-to the hub, the sequencer, the ring and the FIFO write side have a clock.
+When CTRL.run goes from 1 to 0 in force at boundary ``S``, no slot carries
+a sample from ``S`` on and ``fe_run`` falls. Slots in flight complete, so
+the output of slot ``S - 1`` still appears at ``8S+12``. The FIFO writer
+stops, and the reader raises ``fe_stopped`` once the writer's acknowledge
+has fallen, about four clk_adc periods later. ``u_cg_out`` stays open for
+the three slots ``S`` to ``S + 2`` and closes at boundary ``S + 3``.
+``u_cg_fe`` stays open until a boundary from ``S + 4`` on at which
+``fe_stopped`` is high. The canceller gates close at ``S + 2`` as above. In
+idle only the trunk to the hub, the sequencer, the ring and the FIFO write
+side have a clock.
 
-When CTRL.run goes from 0 to 1, ``u_cg_fe`` and ``u_cg_out`` open and the
-front end is started as described under Clocks and crossings. If the stop
-has not completed, the start waits for ``fe_stopped``, so every start begins
-from a flushed FIFO. The first sample after idle is a front-end restart.
+When CTRL.run goes from 0 to 1, ``u_cg_fe`` and ``u_cg_out`` open at the
+boundary where it is planned, and ``fe_run`` rises one slot later, when it
+is in force. The front end then starts as described under Clocks and
+crossings. If the stop has not completed, the start waits for
+``fe_stopped``, so every start begins from a flushed FIFO. The first sample
+after idle is a front-end restart.
+
+While samples flow, a slot without a sample is a front-end restart.
+``u_seq`` pulses ``fe_restart`` in cycle 0 of that slot and stops counting
+the front end as running, so STATUS.fe_running is 1 while samples flow.
+The reader returns to its fill and starts again as described below.
 
 Clocks and crossings
 ====================
@@ -460,54 +576,140 @@ so it is treated as asynchronous, like clk_ring. Each functional clock
 passes a clock-mux wrapper (``u_cm_core``, ``u_cm_adc``, ``u_cm_ring``)
 that selects scan_clk when ``scan_mode`` is 1.
 
+Every synchronizer is an instance of ``hre_sync``. Gray pointers and
+handshake requests pass three stages, every other signal two.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 33 45
+   :widths: 22 38 12 28
 
    * - Crossing
-     - Signals
-     - Scheme
+     - Signal
+     - Stages
+     - Use
    * - clk_adc to clk_core
-     - FIFO words and write pointer
-     - Gray pointer through ``hre_sync``, words qualified by it
+     - FIFO write pointer (Gray)
+     - 3
+     - fill, words qualified by it
+   * -
+     - writer out of reset
+     - 2
+     - reader clears its pointer while low
+   * -
+     - writer's acknowledge
+     - 2
+     - reader starts and stops on it
+   * -
+     - overflow flag
+     - 2
+     - STATUS.fifo_overflow
    * - clk_core to clk_adc
-     - read pointer, front-end enable
-     - Gray pointer through ``hre_sync``, enable synchronized with an
-       acknowledge back to clk_core
+     - FIFO read pointer (Gray)
+     - 3
+     - full
+   * -
+     - reader out of reset
+     - 2
+     - writer clears its pointer while low
+   * -
+     - front-end enable
+     - 2
+     - writer starts and stops on it
    * - clk_ring to clk_core
-     - register writes
-     - toggle handshake, payload qualified
+     - register write request (toggle)
+     - 3
+     - payload qualified
+   * -
+     - ring out of reset
+     - 2
+     - core ignores requests while low
    * - clk_core to clk_ring
-     - STATUS and ERRPOW snapshots
-     - toggle handshake, payload qualified, a new snapshot as soon as the
-       last one is acknowledged
+     - write acknowledge (toggle)
+     - 2
+     - next write may be sent
+   * -
+     - snapshot request (toggle)
+     - 3
+     - STATUS and ERRPOW payload qualified
+   * -
+     - core out of reset
+     - 2
+     - snapshot reads 0 and all registers are resent while low
+   * - clk_ring to clk_core
+     - snapshot acknowledge (toggle)
+     - 2
+     - next snapshot may be taken
 
-Every synchronizer is an instance of ``hre_sync`` with two stages.
+The writer raises its acknowledge one clk_adc cycle before its first write
+and lowers it one cycle after its last one, so the reader sees it high
+before the first word and low after the last.
 
 Front-end start
 ---------------
 
 The start is the same after reset, after idle and after any front-end
 restart (an empty FIFO while running, or a reset on the ADC side). The
-reader raises the enable, and the writer starts writing once it has seen the
-enable and acknowledged it. The reader flushes the FIFO, waits until it
-holds 4 words and pulses ``fe_start``. ``u_seq`` then restarts its slot
-counter so that cycle 0 of the first slot comes exactly 2 cycles after
-``fe_start``. The pipeline is always drained at that point, because a start
-comes at least three slots after the last sample.
+reader raises the enable and flushes the FIFO until it sees the writer's
+acknowledge. It then waits until the FIFO holds 4 words and pulses
+``fe_start``. ``u_seq`` restarts its slot counter so that cycle 0 of the
+first slot comes exactly 2 cycles after ``fe_start``. The pipeline is
+always drained at that point, because a start comes at least three slots
+after the last sample. After an underflow the FIFO is already empty, so the
+reader skips the flush and waits for the same fill of 4.
 
 Restarting the slot counter from the fill event fixes the latency. With a
 free-running counter the read could fall one slot earlier or later
 depending on how the pointer synchronizer resolves, and the latency would
 keep that extra slot until the next restart.
 
+Reads are committed a cycle early. ``u_seq`` decides in cycle 7 from
+``fe_avail``, and the reader reads in cycle 0 only if ``fe_avail`` was high
+in cycle 7. A word offered in cycle 7 has been written, so it is delivered
+even if the writer goes into reset in between.
+
 In steady state the FIFO holds three or four words. The reader sees each
-word more than 20 cycles before it reads it, and the writer, whose copy of
-the read pointer lags by two to three clk_adc periods, sees at most seven.
-While the clocks keep their 8 to 1 ratio the FIFO therefore neither runs
-empty nor fills. A word that finds the FIFO full is dropped and sets
-STATUS.fifo_overflow. The latency is then off by one sample until the next
-front-end restart.
+word's pointer more than 20 cycles before it reads it, and the writer,
+whose copy of the read pointer lags by two to three clk_adc periods, sees
+at most seven. While the clocks keep their 8 to 1 ratio and ``adc_valid``
+stays high, the FIFO therefore neither runs empty nor fills. A word that
+finds the FIFO full is dropped and sets STATUS.fifo_overflow.
+
+Latency
+-------
+
+We count latency from the clk_adc edge that captures a word to the
+clk_core edge that raises ``dem_valid`` for the output whose wanted term is
+that word. clk_adc is exactly eight core periods, so once the front end has
+started every word waits the same time in the FIFO as the first one. Taking
+the first word read after a start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - The first word read is the oldest of four, written three clk_adc
+       periods before the fourth
+     - 24
+   * - From the fourth word's write edge to the first clk_core edge that
+       samples its pointer, a phase fixed at power-up
+     - phi, 0 < phi <= 1
+   * - Two more synchronizer stages and the fill compare, to ``fe_start``
+     - 3, or 4 when the first stage resolves late
+   * - ``fe_start`` to cycle 0 of the first slot (FIFO read)
+     - 2
+   * - FIFO read to ``dem_valid`` of the output ``D`` samples later
+     - 8D + 20
+   * - Total
+     - 8D + 49 + phi, or one more
+
+The latency is therefore about ``8D + 49`` core cycles, which is ``D + 6``
+samples. For a given power-up phase it takes one of two values a core cycle
+apart, depending on how the synchronizer resolves at the start. The
+testbench's workload run measures it after every start, and a simulation of
+the current RTL measured ``8D + 49.28`` cycles for the first word.
+"Hairstreak-HRE interface", Latency, gives the figure at the ports.
 
 Resets
 ======
@@ -523,30 +725,33 @@ Crossings
 ---------
 
 A crossing is reset as a whole by the reset of either side. Both FIFO
-pointers and the write enable are reset by ``rst_adc_n`` or ``rst_core_n``,
-and both toggles of each handshake by ``rst_ring_n`` or ``rst_core_n``.
-A foreign reset never clears a flop of a running domain asynchronously.
-Its assertion is first synchronized into the running domain through
-``hre_sync``. The running side then blocks its strobes (FIFO reads,
-register applies) and after that clears its own crossing flops
-synchronously. It keeps them cleared until it sees the foreign release.
+pointers and the writer's enable are reset by ``rst_adc_n`` or
+``rst_core_n``, and both toggles of each handshake by ``rst_ring_n`` or
+``rst_core_n``. A foreign reset never clears a flop of a running domain
+asynchronously. Each side instead sends an "out of reset" flop, which its
+own reset clears and which sets at the first edge after the release. The
+running side synchronizes it, blocks its strobes (FIFO reads and writes,
+register applies) while it is low, clears its own crossing flops
+synchronously and keeps them cleared until it rises again.
 
-Note that the resetting side clears its own crossing flops at once, so their
-change races the synchronized assertion into the running side. To make sure
-the block comes first, the request and pointer paths on the receiving side
-are one register longer than the assertion path (two synchronizer stages and
-a registered compare, against two stages). A handshake's payload register
-has no reset, so a payload can never change under a request that is being
-taken.
+Note that the resetting side clears its own pointer or request at once, so
+that change races the "out of reset" flop into the running side. The
+pointer and request synchronizers have three stages against two, so the
+block always comes first and a cleared pointer or toggle is never taken as
+data. A handshake's payload register has no reset, so a payload never
+changes under a request that is being taken. A register write whose
+request is already passing the synchronizer when the ring resets is still
+taken, with the payload held for it, and the resend of the reset values
+that follows overrides it.
 
 Minimum lengths
 ---------------
 
 A reset must last until every clock that has to see it has done so and has
-cleared its side. The assertion passes a two-stage synchronizer in two or
-three edges of the receiving clock and one more edge clears the crossing
-flops, so we hold each reset for four periods of the slowest clock that must
-see it.
+cleared its side. The "out of reset" flop passes a two-stage synchronizer
+in two or three edges of the receiving clock and one more edge clears the
+crossing flops, so we hold each reset for four periods of the slowest clock
+that must see it.
 
 .. list-table::
    :header-rows: 1
@@ -584,16 +789,18 @@ Reset of one domain alone
      - After the release
    * - ``rst_core_n``
      - Every core flop returns to its reset value, including the register
-       copies, DC estimates, error power and slot counter. The ADC side
-       stops writing and clears its pointers. The ring side stops sending,
-       clears its handshake flops and marks every core register for resend.
-       The register file keeps its values.
+       copies, DC estimates, error power, gate enables and slot counter.
+       The ADC side stops writing and clears its pointers. The ring side
+       stops sending, clears its handshake flops, marks every core register
+       for resend and reads STATUS and ERRPOW as 0. The register file keeps
+       its values.
      - The clear runs. The ring resends CTRL to DC, lowest address first,
        and the core applies them after the clear. If CTRL.run is 1 the
        front end starts. Coefficients of every band and the delay line are
        zero.
    * - ``rst_adc_n``
-     - The core stops reading the FIFO and clears its reader. Words in the
+     - The reader stops reading and clears its pointer. A read already
+       committed completes with a written word, and the other words in the
        FIFO are discarded. Slots carry no sample, so the whole core state
        holds. STATUS.fifo_overflow is cleared.
      - The writer waits for the enable, acknowledges it and the front end
@@ -601,48 +808,24 @@ Reset of one domain alone
    * - ``rst_ring_n``
      - The register file returns to its reset values and the node forwards
        nothing. The core stops taking register writes and keeps its
-       settings.
+       settings, apart from a write that was already in flight.
      - Every core register is resent with its reset value, so CTRL.run
        becomes 0 and the core drains to idle. The coefficient RAMs keep
        their contents.
 
-Latency
-=======
+Known limitations
+=================
 
-We count latency from the clk_adc edge that captures a word to the clk_core
-edge that raises ``dem_valid`` for the output whose wanted term is that
-word. clk_adc is exactly eight core periods, so once the front end has
-started every word waits the same time in the FIFO as the first one. Taking
-the first word read after a start:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Step
-     - Core cycles
-   * - The first word read is the oldest of four, written three clk_adc
-       periods before the fourth
-     - 24
-   * - From the fourth word's write edge to the next clk_core edge, a phase
-       fixed at power-up
-     - phi, 0 < phi <= 1
-   * - Write-pointer synchronizer and registered fill compare to
-       ``fe_start``
-     - 2, or 3 when the first stage resolves late
-   * - ``fe_start`` to cycle 0 of the first slot
-     - 2
-   * - FIFO read to ``dem_valid`` of the output ``D`` samples later
-     - 8D + 19
-   * - Total
-     - 8D + 47 + phi, or one more
-
-The latency is therefore ``8D + 48`` core cycles within one core cycle,
-which is ``D + 6`` samples. The remaining uncertainty of one core cycle
-comes from the synchronizer and from the clock phase. The constant (48
-cycles, 6 samples) rests on the synchronizer and compare stages above and is
-to be confirmed by the workload run. The testbench measures it after every
-start. "Hairstreak-HRE interface", Latency, gives the figure at the ports.
+The ADC stream must not pause while the front end runs (the rule is in
+"Hairstreak-HRE interface", ADC input). A gap of one to three words, shorter
+than the fill of 4, lowers the fill without an underflow. Every later word
+then waits 8 cycles less per missing word, so the latency shortens by one
+sample per missing word and stays short until the next front-end restart.
+For example, with ``D = 24`` a gap of two words moves the latency from about
+241 to about 225 core cycles. A gap as long as the fill or longer empties
+the FIFO, and the front-end restart that follows brings the latency back to
+its stated value. Only gaps of five words or more are specified to do so,
+which leaves a word of margin for the synchronizers.
 
 Floorplan
 =========
@@ -650,9 +833,11 @@ Floorplan
 Area and outline
 ----------------
 
+The floorplan is sized from the synthesized netlist of run place-1.
+
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 60 40
 
    * - Item
      - Area
@@ -660,18 +845,24 @@ Area and outline
      - 770,133 um2
    * - Delay-line RAM, 416.64 x 118.78 um
      - 49,488 um2
-   * - Standard cells, 31,000 with about 4,700 scan flops, after tree and
-       repair (estimate, recomputed at the first synthesis)
-     - about 710,000 um2
+   * - Standard cells as synthesized, 42,441 cells
+     - 584,787 um2
+   * - Scan flops in place of the 4,755 flops
+     - 69,020 um2
+   * - Share for port, timing and tree buffers and hold repair, 12% of the
+       cells
+     - 78,457 um2
    * - Total
-     - about 1,529,600 um2
+     - 1,551,885 um2
 
-At 52% utilization the L-shaped core is 1,529,600 / 0.52 = 2.94 mm2. The
-L is three quarters of its bounding box, so the box is 4/3 x 2.94 =
-3.92 mm2. With ``W = 2H`` that gives ``H = sqrt(3.92 / 2) = 1.40`` mm and
-``W = 2.80`` mm. The notch, the south-west quarter, is then 1.40 x 0.70 mm.
-The RAMs take 28% of the L, so the standard cells fill about a third of the
-area that the RAMs leave.
+At 52% utilization the L-shaped core is 1,551,885 / 0.52 = 2.98 mm2. The L
+is three quarters of its bounding box less a 7.56 um margin, and with
+``W = 2H`` and whole rows that gives a die of 2,857.68 x 1,428.84 um and an
+L-shaped core of 3,013,938 um2. The notch, the south-west quarter, is
+1,428.84 x 714.42 um. The RAMs take 27% of the L. Run place-1 measured
+50.3% after placement, because placement alone adds about 6.5% of cell
+area, and the rest of the share is left for the tree and hold repair. The
+routed run will confirm the die and the utilization.
 
 Utilization is the area of the standard cells (without fill, decap or tap
 cells) and the RAMs over the area of the L, at the routed database. The
@@ -681,7 +872,9 @@ We call the north-west quarter the far leg, the north-east quarter the
 corner and the south-east quarter the short leg. The notch is a hard
 placement and routing blockage on every layer, with no rows, and the LEF
 carries the L outline so that the top level can place the ADC bank and the
-harmonic mixers in it.
+harmonic mixers in it. The first row above the notch is left out west of
+the notch's corner, because its lower rail would lie on the notch's edge
+and the grid would drop it.
 
 Regions
 -------
@@ -695,17 +888,19 @@ Regions
    * - H5 canceller
      - Far leg. The four RAMs form a 2 x 2 block against the north edge, the
        top row R0 with pins south, the second row MX with pins north, and an
-       80 um channel between them for the read registers and the update
-       datapath. The block is 2 x 702.83 = 1,405.7 um wide against a
-       1,400 um leg, so it runs a few microns (plus halos) into the corner
-       quarter. It is 2 x 136.97 + 80 = 354 um tall, and the window and FIR
-       take the 346 um below it, toward the notch.
+       80 um channel between the rows for the read registers and the update
+       datapath. The two columns are 60 um apart, because the block lies
+       against the core's west edge and the channel would otherwise open
+       only to the east. The block is 2 x 702.83 + 60 = 1,465.7 um wide, so
+       it runs about 44 um (plus halos) into the corner quarter. It is
+       2 x 136.97 + 80 = 354 um tall, and the window and FIR take the
+       353 um below it, toward the notch.
    * - H3 canceller
      - Corner and upper short leg. The RAMs are two facing pairs stacked
        against the east edge and centred on ``y = H/2``. In each pair the
        upper RAM is R0 with pins south and the lower MX with pins north,
-       around an 80 um channel. The stack is 703 x 748 um. The window and
-       FIR lie west of it.
+       around an 80 um channel, and the pairs are 40 um apart. The stack is
+       703 x 748 um. The window and FIR lie west of it.
    * - Front end, sequencer, gate hub
      - the inner corner of the L
    * - Output and monitor
@@ -733,16 +928,17 @@ Pins
    * - ``dem_valid``, ``dem_i``, ``dem_q``
      - east edge, below the H3 RAMs
    * - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
-     - north edge
+     - north edge, east of the H5 RAMs
    * - ``clk_core``, ``rst_core_n``
      - south edge, at its west end next to the notch
    * - ``scan_*``
      - south edge
 
 There are 145 signal pins. The busiest edge is the notch's east edge, with
-51 pins on 700 um, a pitch of about 14 um. The pin placer knows only the
-rectangle of the die, so an odb script places the pins on the notch's
-edges. Every port that switches gets a buffer next to its pin.
+51 pins on 714 um, which the pin script places at a 6 um pitch from the
+inner corner. The pin placer knows only the rectangle of the die, so an odb
+script places the pins on the notch's edges. Every port that switches gets
+a buffer next to its pin.
 
 Power grid and IR drop
 ======================
@@ -755,12 +951,12 @@ Metal4 bars (47 um long for VDD on the two-port RAM, 38.8 um on the
 single-port RAM).
 
 The requirements allow 2% of static IR drop per rail (Hairstreak-HRE
-requirements, Targets). The drops of
-the block and of the top level's grid above it add, so the limit is shared
-out. This block gets 1.5%, measured from its TopMetal1 pins, and the top
-level 0.5% (at 1.08 V, 16.2 mV and 5.4 mV). The analysis feeds each rail
-only where the top level's TopMetal2 straps cross our TopMetal1 straps, at
-the pitch that the integration notes state, and never along whole straps.
+requirements, Targets). The drops of the block and of the top level's grid
+above it add, so the limit is shared out. This block gets 1.5%, measured
+from its TopMetal1 pins, and the top level 0.5% (at 1.08 V, 16.2 mV and
+5.4 mV). The analysis feeds each rail only where the top level's TopMetal2
+straps cross our TopMetal1 straps, at the pitch that the integration notes
+state, and never along whole straps.
 
 Clock trunk
 ===========
@@ -779,6 +975,9 @@ branch ends. No clock path passes two gates.
 
 Every gate is ``sg13g2_slgcp_1`` with SCE on ``scan_en``, so shift holds all
 gates open. The enables are flops in ``u_seq``, each driving only its gate.
+
+The figures below are the plan's estimates. The clock-tree and routed runs
+will measure insertion delay, skew and the enable paths.
 
 Insertion delay
 ---------------
@@ -866,7 +1065,8 @@ slew and load, and we plan with 5.4 ns.
    * - slack
      - about 1.7
 
-The read registers sit at the RAM pins with no logic in between. The 0.3 ns
-lead of the RAM clock pin stays within the skew target. At the slow corner
-the RAMs' hold times on address and data are about 1 ns, so their inputs
-need hold repair.
+The read registers sit at the RAM pins with no logic in between. The
+delay line's read data is registered at the pins in the same way, every
+cycle. The 0.3 ns lead of the RAM clock pin stays within the skew target.
+At the slow corner the RAMs' hold times on address and data are about 1 ns,
+so their inputs need hold repair.
