@@ -1,0 +1,1119 @@
+// Self-checking top-level testbench of the enhancer
+module hre_tb;
+
+  // The kit's cell models set a coarser precision for the files after them
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hre_model_pkg::*;
+  import hre_scoreboard_pkg::*;
+
+  // Run selection
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 7.518;
+
+  // Ports
+  logic        clk_core = 0;
+  logic        rst_core_n = 1;
+  logic        clk_adc = 0;
+  logic        rst_adc_n = 1;
+  logic        adc_valid = 0;
+  logic [71:0] adc_data = '0;
+  logic        dem_valid;
+  logic [13:0] dem_i;
+  logic [13:0] dem_q;
+  logic        clk_ring = 0;
+  logic        rst_ring_n = 1;
+  logic        ring_in_valid = 0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic        scan_clk = 0;
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  hre dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_adc        (clk_adc),
+    .rst_adc_n      (rst_adc_n),
+    .adc_valid      (adc_valid),
+    .adc_data       (adc_data),
+    .dem_valid      (dem_valid),
+    .dem_i          (dem_i),
+    .dem_q          (dem_q),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Timing, in ps
+  longint core_ps = 7518;
+  longint adc_ps = 8 * 7518;
+  longint ring_ps = 50000;
+  longint adc_phase_ps = 0;
+  longint ring_phase_ps = 0;
+
+  // Minimum reset lengths of the specification
+  longint core_reset_ps = 4 * 8 * 7518;
+  longint adc_reset_ps = 4 * 8 * 7518;
+  longint ring_reset_ps = 4 * 50000;
+
+  // A byte sampled at the edge that ends cycle n is on ring_out in cycle n + 2. The testbench
+  // drives and samples on falling edges, so it sees the byte 2 ticks later.
+  localparam int RING_FORWARD = 2;
+
+  hre_rng rng = new(1);
+  hre_scoreboard board = new(7518, 50000);
+
+  int failures = 0;
+  bit finished = 0;
+
+  // $realtime is copied before the product, where Verilator 5.046 dropped its fraction
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // The first failures are printed in full, the rest only counted
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 20) $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, text);
+    if (failures == 20) $display("further failures are counted but not printed");
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_ps = longint'(period_ns * 1000.0);
+    adc_ps = 8 * core_ps;
+    core_reset_ps = 4 * adc_ps;
+    adc_reset_ps = 4 * adc_ps;
+    rng = new(longint'(seed));
+    adc_phase_ps = longint'(rng.below(int'(adc_ps)));
+    ring_phase_ps = longint'(rng.below(int'(ring_ps)));
+    board = new(core_ps, ring_ps);
+  end
+
+  initial begin
+    #0.001;
+    forever begin
+      #((core_ps / 2) / 1000.0) clk_core = 1;
+      #((core_ps - core_ps / 2) / 1000.0) clk_core = 0;
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(adc_phase_ps / 1000.0);
+    forever begin
+      clk_adc = 1;
+      #((adc_ps / 2) / 1000.0) clk_adc = 0;
+      #((adc_ps - adc_ps / 2) / 1000.0);
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(ring_phase_ps / 1000.0);
+    forever begin
+      clk_ring = 1;
+      #((ring_ps / 2) / 1000.0) clk_ring = 0;
+      #((ring_ps - ring_ps / 2) / 1000.0);
+    end
+  end
+
+  // ADC source
+  localparam int WORKLOAD = 2500;
+  localparam int SOURCE_FILE = 0;
+  localparam int SOURCE_LEAKAGE = 1;
+  localparam int SOURCE_EXTREME = 2;
+
+  logic [71:0] workload_adc [WORKLOAD];
+  logic [27:0] workload_dem [WORKLOAD];
+  bit adc_on = 0;
+  int adc_source = SOURCE_LEAKAGE;
+  int file_next = 0;
+  int previous_h5_i = 0;
+  int previous_h5_q = 0;
+  longint adc_time[$];
+  logic [71:0] adc_word[$];
+
+  function automatic int clamp12(int value);
+    return int'(saturate(longint'(value), 12));
+  endfunction
+
+  function automatic logic [71:0] pack(int wi, int wq, int h3i, int h3q, int h5i, int h5q);
+    logic [11:0] field [6];
+    field[0] = 12'(clamp12(wi));
+    field[1] = 12'(clamp12(wq));
+    field[2] = 12'(clamp12(h3i));
+    field[3] = 12'(clamp12(h3q));
+    field[4] = 12'(clamp12(h5i));
+    field[5] = 12'(clamp12(h5q));
+    return {field[5], field[4], field[3], field[2], field[1], field[0]};
+  endfunction
+
+  // Wanted channel with a small signal, a DC offset and leakage of both references
+  function automatic logic [71:0] leakage_word();
+    int h3i, h3q, h5i, h5q, wi, wq;
+    h3i = rng.between(-1400, 1400);
+    h3q = rng.between(-1400, 1400);
+    h5i = rng.between(-1400, 1400);
+    h5q = rng.between(-1400, 1400);
+    wi = rng.between(-120, 120) + 60 + (h3i * 3) / 8 - h3q / 8 + previous_h5_i / 4;
+    wq = rng.between(-120, 120) - 40 + (h3q * 3) / 8 + h3i / 8 + previous_h5_q / 4;
+    previous_h5_i = h5i;
+    previous_h5_q = h5q;
+    return pack(wi, wq, h3i, h3q, h5i, h5q);
+  endfunction
+
+  function automatic int extreme();
+    case (rng.below(4))
+      0: return 2047;
+      1: return -2048;
+      default: return rng.between(-2048, 2047);
+    endcase
+  endfunction
+
+  function automatic logic [71:0] extreme_word();
+    return pack(extreme(), extreme(), extreme(), extreme(), extreme(), extreme());
+  endfunction
+
+  always @(posedge clk_adc) begin
+    if (adc_valid) begin
+      adc_time.push_back(now_ps());
+      adc_word.push_back(adc_data);
+    end
+  end
+
+  // Words change half a clk_adc period after the edge that samples them
+  always @(negedge clk_adc) begin
+    if (adc_on && adc_source == SOURCE_FILE && file_next >= WORKLOAD) adc_on = 0;
+    if (adc_on) begin
+      adc_valid <= 1;
+      case (adc_source)
+        SOURCE_FILE: begin
+          adc_data <= workload_adc[file_next];
+          file_next++;
+        end
+        SOURCE_EXTREME: adc_data <= extreme_word();
+        default: adc_data <= leakage_word();
+      endcase
+    end else begin
+      adc_valid <= 0;
+    end
+  end
+
+  // Output monitor
+  bit judging = 0;
+  bit reset_acted = 0;
+  bit after_reset = 1;
+  int calibrate_word = -1;
+  longint latency_ps = -1;
+  longint latency_min_ps = 0;
+  longint latency_max_ps = 0;
+  longint last_dem_ps = 0;
+  longint first_dem_ps = 0;
+  int last_word = -1;
+  int outputs = 0;
+  int restarts = 0;
+  int workload_seen = 0;
+
+  function automatic int find_word(longint dem_ps);
+    longint target;
+    target = dem_ps - latency_ps;
+    for (int n = adc_time.size() - 1; n >= 0; n--) begin
+      if (adc_time[n] < target - 4 * core_ps) return -1;
+      if (adc_time[n] < target + 4 * core_ps) return n;
+    end
+    return -1;
+  endfunction
+
+  function automatic void take_output();
+    longint t;
+    longint latency;
+    int k;
+    bit restart;
+    int seen_i;
+    int seen_q;
+
+    t = now_ps() - (core_ps - core_ps / 2);
+    seen_i = int'($signed(dem_i));
+    seen_q = int'($signed(dem_q));
+
+    if (latency_ps < 0) begin
+      if (calibrate_word < 0 || calibrate_word >= adc_time.size()) begin
+        fail($sformatf("output (%0d,%0d) before any ADC word", seen_i, seen_q));
+        return;
+      end
+      k = calibrate_word;
+      latency_ps = t - adc_time[k];
+      latency_min_ps = latency_ps;
+      latency_max_ps = latency_ps;
+      first_dem_ps = t;
+      $display("latency from adc_valid to dem_valid: 8D + %0.2f core cycles",
+               real'(latency_ps) / real'(core_ps));
+      if (latency_ps <= 49 * core_ps || latency_ps > 51 * core_ps)
+        fail($sformatf("latency of the first word is 8D + %0.2f cycles, outside 49 to 51",
+                       real'(latency_ps) / real'(core_ps)));
+      restart = 1;
+    end else begin
+      k = find_word(t);
+      if (k < 0) begin
+        fail($sformatf("output (%0d,%0d) matches no ADC word at the measured latency",
+                       seen_i, seen_q));
+        return;
+      end
+      latency = t - adc_time[k];
+      if ((latency <= 49 * core_ps || latency > 51 * core_ps) && latency != latency_ps)
+        fail($sformatf("latency of word %0d is %0.2f cycles plus 8D, outside 49 to 51", k,
+                       real'(latency) / real'(core_ps)));
+      if (latency < latency_min_ps) latency_min_ps = latency;
+      if (latency > latency_max_ps) latency_max_ps = latency;
+      if (latency_max_ps - latency_min_ps > core_ps)
+        fail($sformatf("latency moved to %0.1f cycles, range now %0.1f to %0.1f",
+                       real'(latency) / real'(core_ps), real'(latency_min_ps) / real'(core_ps),
+                       real'(latency_max_ps) / real'(core_ps)));
+      restart = after_reset || t - last_dem_ps != 8 * core_ps;
+      if (!restart && k != last_word + 1)
+        fail($sformatf("word %0d follows word %0d in consecutive slots", k, last_word));
+      if (restart && k <= last_word)
+        fail($sformatf("word %0d taken again after a restart (last was %0d)", k, last_word));
+      if (restart) begin
+        restarts++;
+        $display("restart %0d at %0.3f ns: word %0d, latency 8D + %0.2f cycles, %0d ps after the last output", restarts, $realtime,
+                 k, real'(latency) / real'(core_ps), t - last_dem_ps);
+      end
+    end
+    after_reset = 0;
+
+    if (!board.check(t, adc_word[k], restart, seen_i, seen_q))
+      fail($sformatf("output %0d (word %0d) seen (%0d,%0d) expected (%0d,%0d): %s", outputs, k,
+                     seen_i, seen_q, board.expected_i, board.expected_q, board.last_report));
+
+    if (test_name == "workload") begin
+      if (k >= WORKLOAD) begin
+        fail($sformatf("output for word %0d beyond the workload", k));
+      end else begin
+        if (workload_dem[k][13:0] !== dem_i || workload_dem[k][27:14] !== dem_q)
+          fail($sformatf("workload output %0d seen (%0d,%0d) file (%0d,%0d)", k, seen_i, seen_q,
+                         int'($signed(workload_dem[k][13:0])),
+                         int'($signed(workload_dem[k][27:14]))));
+        workload_seen++;
+      end
+    end
+
+    last_dem_ps = t;
+    last_word = k;
+    outputs++;
+  endfunction
+
+  logic [13:0] held_i = '0;
+  logic [13:0] held_q = '0;
+  bit core_was_low = 0;
+
+  // Reset checks start one sample after the assertion, which may fall on this very edge
+  always @(negedge clk_core) begin
+    if (reset_acted && !rst_core_n && core_was_low) begin
+      if (dem_valid || dem_i != 0 || dem_q != 0)
+        fail($sformatf("dem_valid %0b dem (%0d,%0d) while rst_core_n is asserted", dem_valid,
+                       $signed(dem_i), $signed(dem_q)));
+      held_i = '0;
+      held_q = '0;
+    end else if (reset_acted && !rst_core_n) begin
+      held_i = '0;
+      held_q = '0;
+    end else if (reset_acted && !dem_valid && (dem_i !== held_i || dem_q !== held_q)) begin
+      fail($sformatf("dem changed from (%0d,%0d) to (%0d,%0d) without dem_valid",
+                     $signed(held_i), $signed(held_q), $signed(dem_i), $signed(dem_q)));
+      held_i = dem_i;
+      held_q = dem_q;
+    end
+    if (judging && rst_core_n && dem_valid) begin
+      held_i = dem_i;
+      held_q = dem_q;
+      take_output();
+    end
+    core_was_low = !rst_core_n;
+  end
+
+  task automatic wait_outputs(int count);
+    int target;
+    target = outputs + count;
+    while (outputs < target && !finished) @(negedge clk_core);
+  endtask
+
+  task automatic wait_ns(real value);
+    #(value);
+  endtask
+
+  // Register ring driver and monitor
+  class ring_frame;
+    byte unsigned sent[6];
+    byte unsigned expected[6];
+    bit checked[6];
+    bit write;
+    bit served;
+    int hop;
+    int addr;
+    int unsigned data;
+    bit ours;
+    bit accepted;
+    int length = 6;
+    longint tick;
+    bit done;
+    bit dropped;
+    int unsigned seen_data;
+  endclass
+
+  int unsigned mirror[16];
+  bit ring_ready = 0;
+  ring_frame tx_queue[$];
+  ring_frame tx_frame = null;
+  ring_frame rx_queue[$];
+  int rx_byte = 0;
+  int unsigned rx_data = 0;
+  int forward_errors = 0;
+
+  function automatic longint ring_tick();
+    return (now_ps() - ring_phase_ps + ring_ps / 4) / ring_ps;
+  endfunction
+
+  function automatic void mirror_reset();
+    foreach (mirror[a]) mirror[a] = reset_value(a);
+  endfunction
+
+  function automatic int unsigned register_value(int addr);
+    if (addr < 16) return mirror[addr];
+    return 0;
+  endfunction
+
+  function automatic bit readable(int addr);
+    return addr != REG_STATUS && addr != REG_ERRPOW;
+  endfunction
+
+  function automatic ring_frame make_frame(bit write, int addr, int unsigned data, int hop,
+                                           bit served);
+    ring_frame f;
+    f = new();
+    f.write = write;
+    f.served = served;
+    f.hop = hop;
+    f.addr = addr;
+    f.data = data;
+    f.ours = !served && hop == 0;
+    f.sent[0] = {write, served, 6'(hop)};
+    f.sent[1] = 8'(addr);
+    for (int b = 0; b < 4; b++) f.sent[2 + b] = data[8 * b +: 8];
+    f.expected = f.sent;
+    f.checked = '{1, 1, 1, 1, 1, 1};
+    if (f.ours) f.expected[0] = {write, 1'b1, 6'd0};
+    else if (!served) f.expected[0] = {write, 1'b0, 6'(hop - 1)};
+    f.done = 0;
+    f.dropped = 0;
+    return f;
+  endfunction
+
+  // Frames go out one byte per falling edge, back to back while any wait
+  task automatic drive_byte(ring_frame f, int index);
+    int unsigned value;
+    ring_in_valid <= 1;
+    ring_in_data <= f.sent[index];
+    if (index == 0) begin
+      f.tick = ring_tick();
+      f.accepted = ring_ready;
+      if (ring_ready) rx_queue.push_back(f);
+      else f.dropped = 1;
+    end
+    if (!ring_ready) f.accepted = 0;
+
+    // A write forwards its stored value, a read the value when byte 1 arrives
+    if (index == 0 && f.ours && f.write) begin
+      if (f.addr == REG_ID) value = ID_VALUE;
+      else if (is_core_register(f.addr)) value = stored_value(f.addr, f.data);
+      else value = 0;
+      for (int b = 0; b < 4; b++) begin
+        f.expected[2 + b] = value[8 * b +: 8];
+        f.checked[2 + b] = readable(f.addr);
+      end
+    end
+    if (index == 1 && f.ours && !f.write) begin
+      value = register_value(f.addr);
+      for (int b = 0; b < 4; b++) begin
+        f.expected[2 + b] = value[8 * b +: 8];
+        f.checked[2 + b] = readable(f.addr);
+      end
+    end
+    if (index == 5 && f.ours && f.write && f.accepted && is_core_register(f.addr)) begin
+      mirror[f.addr] = stored_value(f.addr, f.data);
+      board.push(f.addr, mirror[f.addr], now_ps() + ring_ps / 2, 2 * ring_ps);
+    end
+  endtask
+
+  initial begin
+    ring_frame f;
+    forever begin
+      @(negedge clk_ring);
+      if (tx_queue.size() == 0) begin
+        ring_in_valid <= 0;
+        ring_in_data <= '0;
+      end else begin
+        f = tx_queue.pop_front();
+        tx_frame = f;
+        for (int index = 0; index < f.length; index++) begin
+          if (index > 0) @(negedge clk_ring);
+          drive_byte(f, index);
+        end
+        tx_frame = null;
+
+        // A frame cut short is ended by a cycle with ring_in_valid low
+        if (f.length < 6) begin
+          @(negedge clk_ring);
+          ring_in_valid <= 0;
+          ring_in_data <= '0;
+        end
+      end
+    end
+  end
+
+  bit ring_was_low = 0;
+
+  always @(negedge clk_ring) begin
+    ring_frame f;
+    longint tick;
+    bit was_low;
+    tick = ring_tick();
+    was_low = ring_was_low;
+    ring_was_low = !rst_ring_n;
+    if (reset_acted && !ring_out_valid && ring_out_data !== 8'h00)
+      fail($sformatf("ring_out_data %02h while ring_out_valid is low", ring_out_data));
+    if (reset_acted && !rst_ring_n) begin
+      if (ring_out_valid && was_low) fail("ring_out_valid while rst_ring_n is asserted");
+    end else if (reset_acted) begin
+      f = rx_queue.size() > 0 ? rx_queue[0] : null;
+      if (ring_out_valid) begin
+        if (f == null) begin
+          fail($sformatf("ring_out byte %02h with no frame in flight", ring_out_data));
+        end else begin
+          // A byte out of step is reported and still checked, so that the run goes on
+          if (tick != f.tick + rx_byte + RING_FORWARD) forward_errors++;
+          if (tick != f.tick + rx_byte + RING_FORWARD && forward_errors <= 3)
+            fail($sformatf("ring_out byte %0d of frame to %02h came %0d ticks after it was driven, not %0d",
+                           rx_byte, f.addr, tick - f.tick - rx_byte, RING_FORWARD));
+          if (f.checked[rx_byte] && ring_out_data !== f.expected[rx_byte])
+            fail($sformatf("ring_out byte %0d of %s to %02h (hop %0d served %0b): %02h, expected %02h",
+                           rx_byte, f.write ? "write" : "read", f.addr, f.hop, f.served,
+                           ring_out_data, f.expected[rx_byte]));
+          if (rx_byte >= 2) rx_data[8 * (rx_byte - 2) +: 8] = ring_out_data;
+          rx_byte++;
+          if (rx_byte == f.length) begin
+            f.seen_data = rx_data;
+            f.done = 1;
+            void'(rx_queue.pop_front());
+            rx_byte = 0;
+          end
+        end
+      end else if (f != null && tick >= f.tick + rx_byte + RING_FORWARD) begin
+        fail($sformatf("ring_out byte %0d of frame to %02h missing", rx_byte, f.addr));
+        void'(rx_queue.pop_front());
+        f.dropped = 1;
+        rx_byte = 0;
+      end
+    end
+  end
+
+  task automatic ring_post(ring_frame f);
+    tx_queue.push_back(f);
+  endtask
+
+  task automatic ring_wait(ring_frame f);
+    while (!f.done && !f.dropped && !finished) @(negedge clk_ring);
+  endtask
+
+  task automatic ring_write(int addr, int unsigned data);
+    ring_frame f = make_frame(1, addr, data, 0, 0);
+    ring_post(f);
+    ring_wait(f);
+  endtask
+
+  task automatic ring_read(int addr, output int unsigned value);
+    ring_frame f = make_frame(0, addr, 0, 0, 0);
+    ring_post(f);
+    ring_wait(f);
+    value = f.seen_data;
+  endtask
+
+  task automatic ring_expect(int addr, int unsigned value, string what);
+    int unsigned seen;
+    ring_read(addr, seen);
+    if (seen !== value) fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addr,
+                                       seen, value));
+  endtask
+
+  // Resets
+  task automatic drop_ring_frames();
+    foreach (rx_queue[n]) rx_queue[n].dropped = 1;
+    rx_queue.delete();
+    rx_byte = 0;
+  endtask
+
+  task automatic core_reset_assert();
+    rst_core_n = 0;
+    judging = 0;
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1;
+    board.core_reset();
+    for (int a = REG_CTRL; a <= REG_DC; a++)
+      board.push(a, mirror[a], now_ps(), 4 * ring_ps);
+    after_reset = 1;
+    judging = 1;
+  endtask
+
+  task automatic ring_reset_assert();
+    rst_ring_n = 0;
+    ring_ready = 0;
+    drop_ring_frames();
+    board.make_optional(now_ps());
+    mirror_reset();
+  endtask
+
+  // The ring port takes frames from the third clk_ring edge after the release
+  task automatic ring_reset_release();
+    rst_ring_n = 1;
+    for (int a = REG_CTRL; a <= REG_DC; a++)
+      board.push(a, mirror[a], now_ps(), 4 * ring_ps);
+    fork
+      begin
+        repeat (2) @(posedge clk_ring);
+        #1;
+        ring_ready = 1;
+      end
+    join_none
+  endtask
+
+  task automatic pulse_core_reset();
+    core_reset_assert();
+    #(core_reset_ps / 1000.0);
+    core_reset_release();
+  endtask
+
+  task automatic pulse_adc_reset();
+    rst_adc_n = 0;
+    #(adc_reset_ps / 1000.0);
+    rst_adc_n = 1;
+  endtask
+
+  task automatic pulse_ring_reset();
+    ring_reset_assert();
+    #(ring_reset_ps / 1000.0);
+    ring_reset_release();
+  endtask
+
+  // Every reset together, each at its minimum length
+  task automatic reset_together();
+    fork
+      begin
+        core_reset_assert();
+        #(core_reset_ps / 1000.0);
+        core_reset_release();
+      end
+      begin
+        rst_adc_n = 0;
+        #(adc_reset_ps / 1000.0);
+        rst_adc_n = 1;
+      end
+      begin
+        ring_reset_assert();
+        #(ring_reset_ps / 1000.0);
+        ring_reset_release();
+      end
+    join
+  endtask
+
+  // Power-up: the design starts from any state, so nothing is judged before this
+  task automatic power_up();
+    mirror_reset();
+    #1;
+    reset_together();
+    reset_acted = 1;
+    wait (ring_ready);
+  endtask
+
+  task automatic wait_clear();
+    int unsigned status;
+    #2000;
+    for (int n = 0; n < 20; n++) begin
+      ring_read(REG_STATUS, status);
+      if (!status[0]) return;
+    end
+    fail("STATUS.clear_busy still set 10 us after the reset");
+  endtask
+
+  task automatic configure(int unsigned dc, int unsigned lms, int unsigned delay,
+                           int unsigned band, int unsigned h3_mask, int unsigned h5_mask,
+                           int unsigned ctrl);
+    ring_write(REG_DC, dc);
+    ring_write(REG_LMS, lms);
+    ring_write(REG_DELAY, delay);
+    ring_write(REG_BAND, band);
+    ring_write(REG_H3MASK, h3_mask);
+    ring_write(REG_H5MASK, h5_mask);
+    ring_write(REG_CTRL, ctrl);
+  endtask
+
+  // The first word after the ADC starts gives the latency reference
+  task automatic start_adc(int source);
+    adc_source = source;
+    if (latency_ps < 0) calibrate_word = adc_time.size();
+    adc_on = 1;
+  endtask
+
+  // A register change in mid-traffic, with time for its window to close
+  task automatic retune(int addr, int unsigned data);
+    ring_write(addr, data);
+    #1500;
+  endtask
+
+  task automatic check_power(string what);
+    int unsigned value;
+    ring_read(REG_ERRPOW, value);
+    if (!board.power_possible(value))
+      fail($sformatf("%s: ERRPOW reads %08h, model holds %08h", what, value,
+                     board.power_expected()));
+  endtask
+
+  task automatic check_status(int unsigned mask, int unsigned value, string what);
+    int unsigned seen;
+    ring_read(REG_STATUS, seen);
+    if ((seen & mask) !== value)
+      fail($sformatf("%s: STATUS reads %02h, expected %02h under mask %02h", what, seen, value,
+                     mask));
+  endtask
+
+  // Runs
+
+  // Sustained workload from the vector files, all regions on (R12, S4)
+  task automatic load_workload();
+    int handle;
+    int lines;
+    string text;
+
+    handle = $fopen("tests/cases/workload_adc.hex", "r");
+    if (handle == 0) begin
+      fail("tests/cases/workload_adc.hex can't be read");
+      return;
+    end
+    lines = 0;
+    while ($fgets(text, handle) > 0) if (text.len() > 1) lines++;
+    $fclose(handle);
+    handle = $fopen("tests/cases/workload_dem.hex", "r");
+    if (handle == 0 || lines != WORKLOAD) begin
+      fail($sformatf("workload files missing or short (%0d ADC words)", lines));
+      return;
+    end
+    $fclose(handle);
+    $readmemh("tests/cases/workload_adc.hex", workload_adc);
+    $readmemh("tests/cases/workload_dem.hex", workload_dem);
+  endtask
+
+  task automatic run_workload();
+    longint span;
+    wait_outputs(WORKLOAD);
+    #1000;
+    if (workload_seen != WORKLOAD)
+      fail($sformatf("%0d of %0d workload outputs seen", workload_seen, WORKLOAD));
+    span = last_dem_ps - first_dem_ps;
+    $display("latency with D = 24: %0.2f core cycles",
+             real'(latency_min_ps + 24 * 8 * core_ps) / real'(core_ps));
+    $display("FIGURE cycles_per_output %0.3f", real'(span) / real'(core_ps) / real'(WORKLOAD - 1));
+    check_power("after the workload");
+  endtask
+
+  // Idle with every regional gate closed and the ADC still running, for idle power (S3)
+  task automatic run_idle();
+    wait_outputs(150);
+    check_status(32'h0F, 32'h0E, "running");
+    ring_write(REG_CTRL, 32'h06);
+    #3000;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    check_status(32'h1F, 32'h00, "idle");
+    check_power("idle");
+    #20000;
+    check_power("end of idle");
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    ring_write(REG_CTRL, 32'h07);
+    wait_outputs(60);
+  endtask
+
+  // Retunes across the H5 edge (bands 7 and 8) and the H3 edge (15 and 16) (R2, R11, S1)
+  task automatic run_retune();
+    int bands[13] = '{6, 7, 8, 7, 9, 15, 16, 17, 16, 15, 8, 7, 6};
+    wait_outputs(80);
+    foreach (bands[n]) begin
+      ring_write(REG_BAND, bands[n]);
+      wait_outputs(60);
+    end
+    check_status(32'h0F, 32'h0E, "back in band 6");
+  endtask
+
+  // Freeze and unfreeze each canceller in mid-traffic (R1)
+  task automatic run_freeze();
+    wait_outputs(80);
+    ring_write(REG_CTRL, 32'h0F);
+    wait_outputs(60);
+    ring_write(REG_CTRL, 32'h1F);
+    wait_outputs(60);
+    ring_write(REG_BAND, 9);
+    wait_outputs(40);
+    ring_write(REG_BAND, 2);
+    wait_outputs(60);
+    ring_write(REG_CTRL, 32'h17);
+    wait_outputs(60);
+    ring_write(REG_CTRL, 32'h07);
+    wait_outputs(60);
+  endtask
+
+  // Band, mask and freeze writes during the clear, then every coefficient seen as zero (R3)
+  task automatic run_clear();
+    wait_outputs(100);
+    retune(REG_BAND, 5);
+    wait_outputs(60);
+    retune(REG_BAND, 31);
+    wait_outputs(60);
+
+    pulse_core_reset();
+    #300;
+    check_status(32'h01, 32'h01, "during the clear");
+    ring_write(REG_BAND, 20);
+    ring_write(REG_H5MASK, 32'h0000_FFFF);
+    ring_write(REG_CTRL, 32'h1F);
+    wait_outputs(40);
+    retune(REG_H5MASK, 32'hFFFF_FFFF);
+    wait_outputs(30);
+    ring_write(REG_CTRL, 32'h07);
+    for (int b = 0; b < BANDS; b++) begin
+      ring_write(REG_BAND, b);
+      wait_outputs(45);
+    end
+  endtask
+
+  // rst_core_n and rst_adc_n alone in mid-traffic at each core cycle of a word's
+  // crossing, each at its minimum length, then all resets together (R4, S2)
+  task automatic run_resets();
+    wait_outputs(60);
+
+    for (int offset = 0; offset < 8; offset++) begin
+      @(posedge clk_adc);
+      repeat (offset) @(posedge clk_core);
+      #(core_ps / 4000.0);
+      pulse_core_reset();
+      ring_write(REG_LMS, offset % 2 == 0 ? 32'h0007 : 32'h0008);
+      wait_outputs(36);
+    end
+
+    // A write and status reads while the core is in reset
+    core_reset_assert();
+    ring_write(REG_DC, 9);
+    check_status(32'h1F, 32'h00, "in rst_core_n");
+    ring_expect(REG_ERRPOW, 0, "in rst_core_n");
+    core_reset_release();
+    wait_outputs(36);
+
+    for (int offset = 0; offset < 8; offset++) begin
+      @(posedge clk_adc);
+      repeat (offset) @(posedge clk_core);
+      #(core_ps / 4000.0);
+      pulse_adc_reset();
+      wait_outputs(36);
+    end
+
+    #(rng.below(60000) / 1000.0);
+    reset_together();
+    wait (ring_ready);
+    ring_expect(REG_CTRL, 0, "first access after every reset");
+    #2500;
+    configure(10, 32'h0008, 8, 1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h07);
+    wait_outputs(36);
+  endtask
+
+  // Idle entry and exit at random clk_adc phase, latency checked at each restart (R5, S4)
+  task automatic run_idle_cycles();
+    int restarts_before;
+    wait_outputs(60);
+    for (int n = 0; n < 8; n++) begin
+      ring_write(REG_CTRL, 32'h06);
+      #(real'(rng.between(1500000, 3000000)) / 1000.0);
+      restarts_before = restarts;
+      ring_write(REG_CTRL, 32'h07);
+      wait_outputs(40);
+      if (restarts != restarts_before + 1) fail($sformatf("%0d restarts after idle exit %0d",
+                                                 restarts - restarts_before, n));
+    end
+  endtask
+
+  // rst_core_n alone after configuration: outputs follow the configured D and band (R6, S1)
+  task automatic run_core_reset();
+    wait_outputs(50);
+    retune(REG_DELAY, 150);
+    retune(REG_H5MASK, ~(32'h1 << 20));
+    retune(REG_BAND, 20);
+    wait_outputs(40);
+    pulse_core_reset();
+    wait_outputs(200);
+    ring_expect(REG_DELAY, 150, "after rst_core_n");
+    ring_expect(REG_BAND, 20, "after rst_core_n");
+    check_status(32'h0F, 32'h06, "band 20 after rst_core_n");
+  endtask
+
+  // Saturation everywhere, leak, and changes of D including both ends (S1)
+  task automatic run_saturation_delay();
+    wait_outputs(220);
+    retune(REG_LMS, 32'h0100);
+    wait_outputs(60);
+    retune(REG_DELAY, 8);
+    wait_outputs(50);
+    retune(REG_DELAY, 200);
+    wait_outputs(50);
+    retune(REG_DC, 1);
+    wait_outputs(60);
+    retune(REG_LMS, 32'h1F03);
+    retune(REG_DELAY, 100);
+    wait_outputs(50);
+    retune(REG_DC, 15);
+    retune(REG_DELAY, 8);
+    wait_outputs(60);
+  endtask
+
+  // Every register through the ring, then rst_ring_n alone at each clk_ring cycle of a
+  // write frame and its transfer to the core (R4, S2)
+  task automatic run_ring();
+    int unsigned patterns[3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0000};
+    int delays[10] = '{0, 3, 7, 8, 9, 100, 199, 200, 201, 255};
+    ring_frame frames[$];
+    ring_frame f;
+
+    ring_expect(REG_ID, ID_VALUE, "reset");
+    for (int a = REG_CTRL; a <= REG_DC; a++) ring_expect(a, reset_value(a), "reset");
+    check_status(32'h1F, 32'h00, "reset");
+    check_power("reset");
+    for (int a = 8'h0A; a < 256; a += 53) ring_expect(a, 0, "unused address");
+
+    foreach (patterns[p]) begin
+      for (int a = 0; a < 16; a++) ring_write(a, patterns[p] ^ (a * 32'h0101_0101));
+      for (int a = 0; a < 16; a++)
+        if (readable(a)) ring_expect(a, register_value(a), "pattern");
+    end
+    ring_write(8'hC3, 32'h1234_5678);
+    ring_expect(8'hC3, 0, "unused address after a write");
+
+    foreach (delays[n]) begin
+      ring_write(REG_DELAY, delays[n]);
+      ring_expect(REG_DELAY, stored_value(REG_DELAY, delays[n]), "clamped DELAY");
+    end
+
+    // Frames for other nodes pass untouched
+    ring_write(REG_CTRL, 0);
+    ring_write(REG_BAND, 4);
+    for (int hop = 1; hop < 64; hop += 9) begin
+      f = make_frame(1, REG_BAND, 17, hop, 0);
+      ring_post(f);
+      ring_wait(f);
+      f = make_frame(0, REG_BAND, 32'hDEAD_BEEF, hop, 0);
+      ring_post(f);
+      ring_wait(f);
+    end
+    f = make_frame(1, REG_BAND, 17, 0, 1);
+    ring_post(f);
+    ring_wait(f);
+    f = make_frame(1, REG_BAND, 17, 5, 1);
+    ring_post(f);
+    ring_wait(f);
+    f = make_frame(0, REG_BAND, 32'h0102_0304, 0, 1);
+    ring_post(f);
+    ring_wait(f);
+    ring_expect(REG_BAND, 4, "after frames for other nodes");
+
+    // A write cut short after byte 2 writes nothing
+    f = make_frame(1, REG_BAND, 23, 0, 0);
+    f.length = 3;
+    f.checked[2] = 0;
+    ring_post(f);
+    ring_wait(f);
+    ring_expect(REG_BAND, 4, "after a frame cut short");
+
+    // Back-to-back frames, each read seeing the write just before it
+    for (int n = 0; n < 12; n++) begin
+      frames.push_back(make_frame(1, REG_BAND + n % 6, rng.next(), 0, 0));
+      frames.push_back(make_frame(0, REG_BAND + n % 6, 0, 0, 0));
+    end
+    frames.push_back(make_frame(1, REG_BAND, 3, 2, 0));
+    frames.push_back(make_frame(0, REG_ID, 0, 0, 0));
+    foreach (frames[n]) ring_post(frames[n]);
+    foreach (frames[n]) ring_wait(frames[n]);
+
+    // The core takes the ring's values
+    configure(10, 32'h0008, 9, 11, 32'hFFFF_FFFF, 32'h0000_0800, 32'h07);
+    #2000;
+    start_adc(SOURCE_LEAKAGE);
+    wait_outputs(60);
+    check_status(32'h0E, 32'h0E, "running in band 11");
+
+    // A frame wholly inside a reset is ignored. It is cut short after byte 4 so that it
+    // ends before the third clk_ring edge after the release.
+    @(negedge clk_ring);
+    #(ring_ps / 4000.0);
+    ring_reset_assert();
+    f = make_frame(1, REG_BAND, 9, 0, 0);
+    f.length = 5;
+    ring_post(f);
+    #(ring_reset_ps / 1000.0);
+    ring_reset_release();
+    wait (ring_ready);
+    ring_expect(REG_BAND, 0, "after a frame inside rst_ring_n");
+    #2500;
+    configure(10, 32'h0008, 9, 11, 32'hFFFF_FFFF, 32'h0000_0800, 32'h07);
+    wait_outputs(30);
+
+    for (int offset = 0; offset < 10; offset++) begin
+      f = make_frame(1, REG_LMS, offset % 2 == 0 ? 32'h0007 : 32'h0008, 0, 0);
+      ring_post(f);
+      while (tx_frame != f) @(negedge clk_ring);
+      repeat (offset) @(negedge clk_ring);
+      #(ring_ps / 4000.0);
+      ring_reset_assert();
+      #(ring_reset_ps / 1000.0);
+      ring_reset_release();
+      wait (ring_ready);
+      ring_expect(REG_BAND, 0, "first access after rst_ring_n");
+      #2500;
+      check_status(32'h03, 32'h00, "after the ring's registers were resent");
+      configure(10, 32'h0008, 9, 11, 32'hFFFF_FFFF, 32'h0000_0800, 32'h07);
+      wait_outputs(30);
+    end
+
+    ring_write(REG_CTRL, 32'h06);
+    #3000;
+    check_power("stopped");
+    check_status(32'h1F, 32'h00, "stopped");
+  endtask
+
+  // rst_adc_n held for 20 us while adapting: nothing drifts and outputs resume at the
+  // same latency (S3)
+  task automatic run_adc_reset();
+    int unsigned first;
+    int unsigned second;
+    wait_outputs(150);
+    rst_adc_n = 0;
+    #2000;
+    check_power("early in rst_adc_n");
+    check_status(32'h03, 32'h00, "in rst_adc_n");
+    ring_read(REG_ERRPOW, first);
+    #16000;
+    ring_read(REG_ERRPOW, second);
+    if (first != second) fail($sformatf("ERRPOW moved from %08h to %08h with the ADC in reset",
+                                        first, second));
+    rst_adc_n = 1;
+    wait_outputs(80);
+  endtask
+
+  // Settings of every run after the clear, and its ADC source
+  function automatic bit run_settings(output int unsigned value[8], output int source);
+    source = SOURCE_LEAKAGE;
+    case (test_name)
+      "workload":         value = '{0, 32'h07, 3, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 24, 32'h0008, 10};
+      "idle":             value = '{0, 32'h07, 3, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 16, 32'h0008, 10};
+      "retune":           value = '{0, 32'h07, 6, 32'h0000_FFFF, 32'h0000_00FF, 20, 32'h0006, 10};
+      "freeze":           value = '{0, 32'h07, 2, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 12, 32'h0005, 10};
+      "clear":            value = '{0, 32'h07, 20, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h0002, 10};
+      "resets":           value = '{0, 32'h07, 1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h0008, 10};
+      "idle_cycles":      value = '{0, 32'h07, 1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h0008, 10};
+      "core_reset":       value = '{0, 32'h07, 0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h0008, 10};
+      "saturation_delay": value = '{0, 32'h07, 4, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 24, 32'h0000, 0};
+      "adc_reset":        value = '{0, 32'h07, 2, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 10, 32'h0006, 10};
+      default:            return 0;
+    endcase
+    if (test_name == "workload") source = SOURCE_FILE;
+    if (test_name == "saturation_delay") source = SOURCE_EXTREME;
+    return 1;
+  endfunction
+
+  // Each run's body is a process of its own, which keeps the simulator's code small
+  bit started = 0;
+  bit body_done = 0;
+
+  initial begin wait (started); if (test_name == "workload") begin run_workload(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "idle") begin run_idle(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "retune") begin run_retune(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "freeze") begin run_freeze(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "clear") begin run_clear(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "resets") begin run_resets(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "idle_cycles") begin run_idle_cycles(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "core_reset") begin run_core_reset(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "saturation_delay") begin run_saturation_delay(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "ring") begin run_ring(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "adc_reset") begin run_adc_reset(); body_done = 1; end end
+
+  // Watchdog
+  initial begin
+    #500_000;
+    fail("watchdog: the run did not finish within 500 us");
+    finished = 1;
+    $display("BENCH FAIL %s", test_name);
+    $finish;
+  end
+
+  // Start, run and verdict
+  initial begin
+    int unsigned value[8];
+    int source;
+    bit configured;
+
+    #0.002;
+    $display("run %s, seed %0d, clk_core %0.3f ns, clk_adc phase %0.3f ns", test_name, seed,
+             real'(core_ps) / 1000.0, real'(adc_phase_ps) / 1000.0);
+    if (test_name == "workload") load_workload();
+    configured = run_settings(value, source);
+    if (!configured && test_name != "ring") begin
+      fail($sformatf("no run named %s", test_name));
+    end else begin
+      power_up();
+      wait_clear();
+      if (configured) begin
+        configure(value[REG_DC], value[REG_LMS], value[REG_DELAY], value[REG_BAND],
+                  value[REG_H3MASK], value[REG_H5MASK], value[REG_CTRL]);
+        #2000;
+        start_adc(source);
+      end
+      started = 1;
+      wait (body_done);
+    end
+
+    #200;
+    finished = 1;
+    $display("%0d outputs checked, %0d restarts, latency 8D + %0.2f to %0.2f core cycles", outputs,
+             restarts, real'(latency_min_ps) / real'(core_ps),
+             real'(latency_max_ps) / real'(core_ps));
+    if (outputs == 0) fail("no output was checked");
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  end
+
+endmodule
