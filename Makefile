@@ -12,11 +12,14 @@ RAM_CELLS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_SETUP := flow/hre/setup.tcl flow/hre/config.tcl $(FLOW_LIB)
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-broken ci-flow clean FORCE
-all: place
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-broken ci-flow clean FORCE \
+	ci model-check vectors-check signoff-function
+all: backend
 
 include tb/bench.mk
 include tools/tools.mk
+include flow/backend.mk
+include scripts/checks.mk
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb
@@ -38,7 +41,8 @@ $(BUILD)/stamp/floorplan: $(BUILD)/stamp/synth FORCE
 	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/floorplan.tcl flow/hre/scan.tcl flow/hre/pins.tcl flow/hre/pdn.tcl $(SDC_FUNC),)
 
 $(BUILD)/stamp/place: $(BUILD)/stamp/floorplan FORCE
-	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/place.tcl flow/hre/constraints.tcl $(SDC_FUNC) $(SDC_SHIFT),)
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/place.tcl flow/hre/scan_stitch.tcl flow/hre/constraints.tcl $(SDC_FUNC) \
+		$(SDC_SHIFT),)
 
 $(BUILD)/stamp/equivalence: $(BUILD)/stamp/place FORCE
 	$(call hash,$@,$< $(EQUIVALENCE_INPUTS),$(EQ_WALL_S))
@@ -60,3 +64,19 @@ ci-flow: place eqcheck early check-floorplan check-floorplan-broken
 
 clean:
 	rm -rf $(BUILD)
+
+# Reference model self-checks, and the committed vectors against a fresh run of their generator
+model-check:
+	python3 model/test_model.py
+	rm -rf $(BUILD)/vectors && mkdir -p $(BUILD)/vectors
+	python3 model/gen_vectors.py --out $(BUILD)/vectors > $(BUILD)/vectors/gen.log
+	cmp tests/cases/workload_adc.hex $(BUILD)/vectors/workload_adc.hex
+	cmp tests/cases/workload_dem.hex $(BUILD)/vectors/workload_dem.hex
+
+# Sign-off of the sources alone: lock, design description and testbench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+signoff-function:
+	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
+
+# Everything that runs on every landing
+ci: model-check signoff-function ci-flow

@@ -45,6 +45,16 @@ set dem_outputs [get_ports {dem_valid dem_i[*] dem_q[*]}]
 set_output_delay -max 3.4 {*}$core_mean $dem_outputs
 set_output_delay -min 0.0 {*}$core_mean $dem_outputs
 
+# Scan ports, against the mean clk_core arrival
+# With scan_en at 0 no chain shifts, but each scan_in still reaches an SCD pin and each scan_out follows the last flop
+# of its chain, so both keep the demodulator's budget.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -max 3.4 {*}$core_mean $scan_inputs
+set_input_delay -min 0.0 {*}$core_mean $scan_inputs
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay -max 3.4 {*}$core_mean $scan_outputs
+set_output_delay -min 0.0 {*}$core_mean $scan_outputs
+
 # Register ring, against the mean clk_ring arrival
 set ring_mean [at_mean_arrival clk_ring]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]

@@ -7,14 +7,15 @@ final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 views: $(BUILD)/views/$(TOP).lef
 eco: $(BUILD)/7_eco.gds $(BUILD)/7_eco.png
 clock-report: $(BUILD)/clock_report.txt
-backend: final views clock-report clock-report-tightened
+backend: eco views clock-report clock-report-tightened
 
 # Sign-off's SPEF of each corner for the ECO, once it has run on the final layout (for example
-# build/signoff/hre/parasitics/slow_1p08V_125C.spef), and the layout that the views and the clock report read
+# build/signoff/hre/parasitics/slow_1p08V_125C.spef). The views and the clock report read the layout after the ECO,
+# which is the one handed off.
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
-VIEW_LAYOUT ?= $(BUILD)/6_final.odb
-CLOCK_LAYOUT ?= $(BUILD)/6_final.odb
+VIEW_LAYOUT ?= $(BUILD)/7_eco.odb
+CLOCK_LAYOUT ?= $(BUILD)/7_eco.odb
 CLOCK_SPEF ?=
 
 $(BUILD)/stamp/cts: $(BUILD)/stamp/place FORCE

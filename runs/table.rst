@@ -1,8 +1,11 @@
 Runs
 ====
 
-Slow corner (1.08 V, 125 C) with OCV derates and uncertainty, ideal clocks. Cell area counts standard cells without
-the RAMs (819,622 um2). DRC is not counted before routing.
+Placement runs give the slow corner (1.08 V, 125 C) with OCV derates and uncertainty and ideal clocks. Routed runs
+that reached the ECO stage give sign-off's worst setup and hold slack over both modes and every corner, with
+extracted parasitics and propagated clocks. route-3 and route-4 give the flow's own figures after repair at global
+route. Cell area counts standard cells without fill and without the RAMs (819,622 um2). DRC is not counted before
+routing.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -12,8 +15,17 @@ place-2                place       failed    --        --         --        --  
 place-3                place       -0.264    -5.2      -0.516     --        --     --           `place-3`_
 place-4                place       -1.501    -48.5     -0.541     0.0995    --     694,803      `place-3`_
 place-4, trial         place       +0.972    0.0       --         --        --     --           `place-3`_
+route-1                eco         +0.350    0.0       +0.122     0         0      820,940      `route-1`_
+route-2                eco         +0.412    0.0       +0.122     0         0      816,411      `route-2`_
+route-3                final       +0.491    0.0       +0.039     0         0      812,946      `route-3`_
+route-4                final       +0.495    0.0       +0.099     0         0      807,432      `route-3`_
+route-5                eco         +0.580    0.0       +0.087     0         0      816,983      `route-5`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
+.. _route-1: route-1.rst
+.. _route-2: route-2.rst
+.. _route-3: route-3.rst
+.. _route-5: route-5.rst

@@ -100,15 +100,41 @@ foreach blockage [$block getBlockages] {
     if {[covers [box [$blockage getBBox]] $notch]} { set placement_blocked 1 }
 }
 result $placement_blocked "placement blockage over the whole notch"
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    set blocked 0
-    foreach obstruction [$block getObstructions] {
-        if {[[$obstruction getBBox] getTechLayer] eq $layer && [covers [box [$obstruction getBBox]] $notch]} {
-            set blocked 1
+# On the layers of the ADC pins the obstruction stops short of the pins, so the notch counts as blocked when the
+# obstructions together cover all of it but a band of 1 um along its inner edges.
+proc covered {boxes area} {
+    lassign $area ax0 ay0 ax1 ay1
+    set xs [list $ax0 $ax1]
+    set ys [list $ay0 $ay1]
+    foreach item $boxes {
+        lassign $item x0 y0 x1 y1
+        foreach x [list $x0 $x1] { if {$x > $ax0 && $x < $ax1} { lappend xs $x } }
+        foreach y [list $y0 $y1] { if {$y > $ay0 && $y < $ay1} { lappend ys $y } }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+            set cell [list $xa $ya $xb $yb]
+            set hit 0
+            foreach item $boxes {
+                if {[covers $item $cell]} { set hit 1; break }
+            }
+            if {!$hit} { return 0 }
         }
     }
-    result $blocked "routing blockage over the whole notch on [$layer getName]"
+    return 1
+}
+set band [expr {round(1.0 * $dbu)}]
+set notch_inside [list $die_x0 $die_y0 [expr {$mid_x - $band}] [expr {$mid_y - $band}]]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set boxes {}
+    foreach obstruction [$block getObstructions] {
+        set rect [$obstruction getBBox]
+        if {[$rect getTechLayer] eq $layer} { lappend boxes [box $rect] }
+    }
+    result [covered $boxes $notch_inside] "routing blockage over the notch on [$layer getName]"
 }
 set wires_in_notch 0
 foreach net [$block getNets] {

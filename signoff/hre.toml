@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/hre/synth/hre.v"
-def = "build/hre/place.def"
+def = "build/hre/7_eco.def"
+gds = "build/hre/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -29,6 +30,18 @@ input_ns = [0.0, 10.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# Scan ports in func: no chain shifts, but scan_in still reaches an SCD pin and scan_out follows the last flop of its
+# chain, so both keep the demodulator's budget against the mean clk_core arrival
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.4]
 
 # Functional ports while shifting: their flops shift with the chains, so they keep the scan ports' budget
 [[timing.port]]

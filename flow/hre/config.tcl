@@ -28,7 +28,12 @@ set macro_count 9
 set ram_halo 10.0
 set ram_channel 80.0
 set ram_pair_gap 40.0
-set ram_row_gap 4.8
+# The H5 block lies against the core's west edge, so with its columns abutting, the channel between its rows opened
+# only to the east and its nets detoured up to 4.5 mm. A 60 um gap opens the channel southward in its middle too.
+set h5_column_gap 60.0
+# Notch obstructions stop this far short of the ADC pins on their layers, because the router ends those wires on the
+# notch edge and reads a wire that touches an obstruction as a short.
+set notch_pin_clearance 0.5
 
 # Scan flops for the flops that synthesis maps
 set scan_swap {

@@ -342,6 +342,9 @@ dict for {region net} $root_nets { lappend roots [$net getName] }
 foreach pattern {u_cm_adc* u_cm_ring*} {
     lappend roots [[pin_net [find_one $pattern sg13g2_mux2_2] X] getName]
 }
+# The builder kept the fanout limit at the leaves only and hung 11 first-level buffers on a branch end, so the limit is
+# set for every net.
+set_max_fanout 8 [current_design]
 clock_tree_synthesis -clk_nets $roots \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
@@ -389,6 +392,49 @@ set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 define_scenes shift
 set ::clock_tree_built 1
 read_mode_constraints {func shift}
+
+# Scan clock into the ADC and ring trees
+# In shift, port budgets count from the mean scan_clk arrival over all registers, which the clk_core trees set at
+# about 2.8 ns, and every port register must lie within 1.2 ns of it. The ADC and ring trees are shallow and came
+# 1.1 and 1.3 ns early. Delay buffers go on the scan_clk input of their muxes until each tree's mean arrival in shift
+# is within 0.3 ns of the core trees'. Func does not pass these buffers.
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
+    expr {$sum / max(1, [llength $iterms])}
+}
+
+set_mode shift
+estimate_parasitics -placement
+set core_sinks {}
+dict for {region iterms} $sinks { lappend core_sinks {*}$iterms }
+set core_mean [mean_arrival $core_sinks]
+set scan_pads {}
+foreach name {adc ring} {
+    set tree_mux [find_one u_cm_${name}* sg13g2_mux2_2]
+    set members [tree_sinks [pin_net $tree_mux X]]
+    set input [$tree_mux findITerm A1]
+    set count 0
+    while {[mean_arrival $members] < $core_mean - 0.3 && $count < 24} {
+        set pad [odb::dbInst_create [block] [$db findMaster sg13g2_buf_2] scan_clk_${name}_pad_$count]
+        set out [new_net scan_clk_${name}_pad_${count}_x]
+        [$pad findITerm A] connect [$input getNet]
+        [$pad findITerm X] connect $out
+        $input disconnect
+        $input connect $out
+        lassign [$tree_mux getLocation] x y
+        put $pad $x $y
+        lappend scan_pads $pad
+        incr count
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %-6s %d scan_clk pads, shift arrivals %.3f ns against %.3f ns at the core trees" $name $count \
+        [mean_arrival $members] $core_mean]
+}
+set_mode func
+detailed_placement
+foreach pad $scan_pads { $pad setPlacementStatus FIRM }
+
 estimate_parasitics -placement
 repair_timing -setup
 # Hold into the RAMs needs a margin, with their hold times near 1 ns at the slow corner.

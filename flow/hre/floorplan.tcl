@@ -86,7 +86,7 @@ set ram_height [to_um [[[dict get $rams u_h5 u_ram_ie] getMaster] getHeight]]
 # H5: 2 x 2 against the north edge of the far leg, rows facing across the channel
 set top_row [expr {$core_y1 - $ram_height}]
 set second_row [expr {$top_row - $ram_channel - $ram_height}]
-set east_column [expr {$core_x0 + $ram_width + $ram_row_gap}]
+set east_column [expr {$core_x0 + $ram_width + $h5_column_gap}]
 place_ram [dict get $rams u_h5 u_ram_ie] $core_x0 $top_row R0
 place_ram [dict get $rams u_h5 u_ram_qe] $east_column $top_row R0
 place_ram [dict get $rams u_h5 u_ram_io] $core_x0 $second_row MX
@@ -120,6 +120,7 @@ source flow/hre/scan.tcl
 
 # Pins
 source flow/hre/pins.tcl
+clear_notch_pins $notch_pin_clearance
 
 # Power grid
 source flow/hre/pdn.tcl

@@ -19,6 +19,10 @@ foreach port {scan_en scan_mode} {
 
 # Placement
 global_placement -timing_driven -density $place_density
+
+# Scan chains
+source flow/hre/scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -42,6 +42,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# Detailed routing is most of the stage, so it starts only with setup met to within 0.1 ns.
+if {[worst_slack -max] < -0.1} { flow_fail "setup misses by [format %.3f [expr {-[worst_slack -max]}]] ns at global route" }
 
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin 10

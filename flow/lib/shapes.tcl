@@ -42,6 +42,64 @@ proc block_notch {} {
     }
 }
 
+# On each layer that has pins along one of the notch's inner edges, the notch obstruction is cut back by clearance
+# beside the span of those pins. Each layer may carry pins on one notch edge only.
+proc clear_notch_pins {clearance} {
+    lassign [notch_box] x0 y0 x1 y1
+    set gap [to_dbu $clearance]
+    set spans [dict create]
+    foreach bterm [[block] getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box yMin] == $y1 && [$box xMax] <= $x1} {
+                    set edge north
+                    set along [list [$box xMin] [$box xMax]]
+                } elseif {[$box xMin] == $x1 && [$box yMax] <= $y1} {
+                    set edge east
+                    set along [list [$box yMin] [$box yMax]]
+                } else {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {[dict exists $spans $layer] && [lindex [dict get $spans $layer] 0] ne $edge} {
+                    flow_fail "$layer has pins on both inner edges of the notch"
+                }
+                if {[dict exists $spans $layer]} {
+                    lassign [dict get $spans $layer] edge low high
+                    lassign $along from to
+                    set along [list [expr {min($low, $from)}] [expr {max($high, $to)}]]
+                }
+                dict set spans $layer [list $edge {*}$along]
+            }
+        }
+    }
+
+    dict for {layer_name span} $spans {
+        lassign $span edge low high
+        set low [expr {$low - $gap}]
+        set high [expr {$high + $gap}]
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        foreach obstruction [[block] getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] eq $layer && [$box xMin] == $x0 && [$box yMin] == $y0 && [$box xMax] == $x1 \
+                && [$box yMax] == $y1} {
+                odb::dbObstruction_destroy $obstruction
+            }
+        }
+        if {$edge eq "north"} {
+            set pieces [list [list $x0 $y0 $x1 [expr {$y1 - $gap}]] \
+                [list $x0 [expr {$y1 - $gap}] $low $y1] [list $high [expr {$y1 - $gap}] $x1 $y1]]
+        } else {
+            set pieces [list [list $x0 $y0 [expr {$x1 - $gap}] $y1] \
+                [list [expr {$x1 - $gap}] $y0 $x1 $low] [list [expr {$x1 - $gap}] $high $x1 $y1]]
+        }
+        foreach piece $pieces {
+            lassign $piece px0 py0 px1 py1
+            if {$px1 > $px0 && $py1 > $py0} { odb::dbObstruction_create [block] $layer $px0 $py0 $px1 $py1 }
+        }
+    }
+}
+
 # Lower-left corner and orientation in microns; MX keeps the footprint, so the corner is the same for both.
 proc place_ram {inst x y orient} {
     $inst setOrient $orient
