@@ -13,7 +13,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_SETUP := flow/hre/setup.tcl flow/hre/config.tcl $(FLOW_LIB)
 
 .PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-broken ci-flow clean FORCE \
-	ci model-check vectors-check signoff-function
+	ci model-check vectors-check signoff-function signoff handoff
 all: backend
 
 include tb/bench.mk
@@ -74,9 +74,26 @@ model-check:
 	cmp tests/cases/workload_dem.hex $(BUILD)/vectors/workload_dem.hex
 
 # Sign-off of the sources alone: lock, design description and testbench
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
 # Everything that runs on every landing
 ci: model-check signoff-function ci-flow
+
+# Hand-off views for chip integration
+HANDOFF := $(BUILD)/handoff
+handoff: backend
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/7_eco.gds $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/7_eco.v $(HANDOFF)/$(TOP).v
+	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_typ.lib \
+		$(BUILD)/views/$(TOP)_fast.lib $(HANDOFF)/
+	cp $(BUILD)/views/$(TOP)_slow.spef $(BUILD)/views/$(TOP)_typ.spef $(BUILD)/views/$(TOP)_fast.spef $(HANDOFF)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	ls $(HANDOFF)
+
+# Whole sign-off of the routed layout, then the checks that the command does not make
+signoff: handoff ir-feeds
+	signoff run signoff/hre.toml -j $(THREADS) --out build/signoff/hre
+	$(MAKE) checks checks-seen-to-fail

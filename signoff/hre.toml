@@ -1,4 +1,4 @@
-include = "signoff/hre.limits.toml"
+include = ["signoff/hre.limits.toml", "signoff/hre.power.toml"]
 design = "design.json"
 
 [files]
@@ -59,3 +59,51 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after placement"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain passes a lockup latch where it goes from one clock tree to another, so shift holds on the skew between trees"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_adc_n", "rst_ring_n"]
+to = ["u_rs_core.stage_q", "u_rs_adc.stage_q", "u_rs_ring.stage_q"]
+reason = "outside reset pins, asserted asynchronously and released through the reset synchronizer of their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe.u_fifo.reader_up_q", "u_fe.u_fifo.writer_up_q", "u_ring.core_up", "u_ring.ring_up"]
+reason = "each side's out-of-reset flag, synchronized into the other side before it blocks or clears the crossing there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe.enable_q", "u_fe.u_fifo.ack_q", "u_fe.u_fifo.overflow_q", "u_fe.u_fifo.rd_gray_q", "u_fe.u_fifo.wr_gray_q", "u_ring.u_cfg_handshake.acknowledge", "u_ring.u_cfg_handshake.request", "u_ring.u_status_handshake.acknowledge", "u_ring.u_status_handshake.request"]
+reason = "front-end enable and its acknowledge, overflow flag, Gray FIFO pointers, and the toggles of both ring handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe.u_fifo.word_q"]
+to = ["u_fe.word_q"]
+reason = "FIFO words, read only after their Gray write pointer has passed the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cfg_handshake.word"]
+to = ["u_ring.u_cfg_handshake.address", "u_ring.u_cfg_handshake.cfg_data"]
+reason = "register word held by the ring side until the acknowledge, taken once the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status_handshake.word"]
+to = ["u_ring.u_status_handshake.snapshot"]
+reason = "status snapshot held by the core side until the acknowledge, taken once the synchronized request toggles"
+
+[[crossing]]
+scheme = "static"
+from = ["u_fe.u_fifo.word_q"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain ends on a FIFO word flop; scan_out carries data only while shifting, and the top level ignores it in functional mode"
