@@ -33,7 +33,7 @@
     {"port": "clk_core", "period_ns": 7.518, "target_ns": 7.518},
     {"port": "clk_adc", "period_ns": 60.144, "target_ns": 60.144},
     {"port": "clk_ring", "period_ns": 50, "target_ns": 50},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40}
+    {"port": "scan_clk", "period_ns": 40, "target_ns": 40}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
@@ -58,7 +58,8 @@
       "+test=core_reset +seed=8",
       "+test=saturation_delay +seed=9",
       "+test=ring +seed=10",
-      "+test=adc_reset +seed=11"
+      "+test=adc_reset +seed=11",
+      "+test=scan +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ module hre_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 7.518;
+  bit scan_run = 0;
 
   // Ports
   logic        clk_core = 0;
@@ -64,6 +65,7 @@ module hre_tb;
   longint ring_ps = 50000;
   longint adc_phase_ps = 0;
   longint ring_phase_ps = 0;
+  longint scan_ps = 40000;
 
   // Minimum reset lengths of the specification
   longint core_reset_ps = 4 * 8 * 7518;
@@ -103,6 +105,11 @@ module hre_tb;
     adc_ps = 8 * core_ps;
     core_reset_ps = 4 * adc_ps;
     adc_reset_ps = 4 * adc_ps;
+
+    // In the scan run the testbench's clk_ring only times the ring driver and monitor
+    scan_run = test_name == "scan";
+    scan_mode = scan_run;
+    if (scan_run) ring_ps = scan_ps;
     rng = new(longint'(seed));
     adc_phase_ps = longint'(rng.below(int'(adc_ps)));
     ring_phase_ps = longint'(rng.below(int'(ring_ps)));
@@ -111,6 +118,7 @@ module hre_tb;
 
   initial begin
     #0.001;
+    if (scan_run) wait (0);
     forever begin
       #((core_ps / 2) / 1000.0) clk_core = 1;
       #((core_ps - core_ps / 2) / 1000.0) clk_core = 0;
@@ -119,6 +127,7 @@ module hre_tb;
 
   initial begin
     #0.001;
+    if (scan_run) wait (0);
     #(adc_phase_ps / 1000.0);
     forever begin
       clk_adc = 1;
@@ -137,11 +146,25 @@ module hre_tb;
     end
   end
 
+  // scan_clk rises 5 ns before each falling edge of clk_ring, where the ring driver puts out
+  // a byte. The monitor samples 5 ns before the next rise, so a ring clocked on the wrong
+  // scan_clk edge shows its bytes a cycle early.
+  initial begin
+    #0.001;
+    if (!scan_run) wait (0);
+    forever begin
+      @(posedge clk_ring);
+      #((ring_ps / 2 - 5000) / 1000.0) scan_clk = 1;
+      #((scan_ps / 2) / 1000.0) scan_clk = 0;
+    end
+  end
+
   // ADC source
   localparam int WORKLOAD = 2500;
   localparam int SOURCE_FILE = 0;
   localparam int SOURCE_LEAKAGE = 1;
   localparam int SOURCE_EXTREME = 2;
+  localparam int SOURCE_TAGGED = 3;
 
   logic [71:0] workload_adc [WORKLOAD];
   logic [27:0] workload_dem [WORKLOAD];
@@ -194,6 +217,14 @@ module hre_tb;
     return pack(extreme(), extreme(), extreme(), extreme(), extreme(), extreme());
   endfunction
 
+  // Wanted I carries the word's index and wanted Q its complement
+  function automatic logic [71:0] tagged_word();
+    logic [11:0] tag;
+    tag = 12'(adc_time.size());
+    return pack(sign12(tag), sign12(~tag), rng.between(-1400, 1400), rng.between(-1400, 1400),
+                rng.between(-1400, 1400), rng.between(-1400, 1400));
+  endfunction
+
   always @(posedge clk_adc) begin
     if (adc_valid) begin
       adc_time.push_back(now_ps());
@@ -212,6 +243,7 @@ module hre_tb;
           file_next++;
         end
         SOURCE_EXTREME: adc_data <= extreme_word();
+        SOURCE_TAGGED: adc_data <= tagged_word();
         default: adc_data <= leakage_word();
       endcase
     end else begin
@@ -344,10 +376,10 @@ module hre_tb;
       held_i = dem_i;
       held_q = dem_q;
     end
-    if (judging && rst_core_n && dem_valid) begin
+    if (rst_core_n && dem_valid) begin
       held_i = dem_i;
       held_q = dem_q;
-      take_output();
+      if (judging) take_output();
     end
     core_was_low = !rst_core_n;
   end
@@ -360,6 +392,63 @@ module hre_tb;
 
   task automatic wait_ns(real value);
     #(value);
+  endtask
+
+  // Tagged outputs. With DC removal and both cancellers off, dem is exactly 4 w(s-D), so
+  // each output names its word. Words may be dropped only once drops_allowed is set, and
+  // words that arrive after restart_ps must come out at the stated latency.
+  bit tag_checking = 0;
+  bit drops_allowed = 0;
+  int tag_outputs = 0;
+  int tag_last = -1;
+  int dropped = 0;
+  int restarted_outputs = 0;
+  longint restart_ps = 0;
+
+  function automatic void take_tagged();
+    longint t;
+    longint latency;
+    int k;
+    int delay;
+
+    t = now_ps() - (core_ps - core_ps / 2);
+    if (dem_i[1:0] != 0 || dem_q[1:0] != 0 || dem_q[13:2] != ~dem_i[13:2]) begin
+      fail($sformatf("output (%0d,%0d) is not a tagged word", $signed(dem_i), $signed(dem_q)));
+      return;
+    end
+
+    k = adc_time.size() - 1;
+    k -= (k - int'(dem_i[13:2])) & 12'hFFF;
+    if (k <= tag_last)
+      fail($sformatf("word %0d comes out after word %0d, so a word was replayed or reordered",
+                     k, tag_last));
+    if (tag_last >= 0 && k > tag_last + 1) begin
+      dropped += k - tag_last - 1;
+      if (!drops_allowed || (restart_ps > 0 && adc_time[tag_last] >= restart_ps))
+        fail($sformatf("words %0d to %0d were dropped", tag_last + 1, k - 1));
+    end
+
+    if (restart_ps > 0 && adc_time[k] >= restart_ps) begin
+      delay = int'(mirror[REG_DELAY]);
+      latency = t - adc_time[k] - 8 * delay * core_ps;
+      if (latency <= 49 * core_ps || latency > 51 * core_ps)
+        fail($sformatf("word %0d after rst_adc_n comes out at 8D + %0.2f cycles", k,
+                       real'(latency) / real'(core_ps)));
+      restarted_outputs++;
+    end
+
+    tag_last = k;
+    tag_outputs++;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (tag_checking && rst_core_n && dem_valid) take_tagged();
+  end
+
+  task automatic wait_tagged(int count);
+    int target;
+    target = tag_outputs + count;
+    while (tag_outputs < target && !finished) @(negedge clk_core);
   endtask
 
   // Register ring driver and monitor
@@ -389,6 +478,7 @@ module hre_tb;
   int rx_byte = 0;
   int unsigned rx_data = 0;
   int forward_errors = 0;
+  int frames_done = 0;
 
   function automatic longint ring_tick();
     return (now_ps() - ring_phase_ps + ring_ps / 4) / ring_ps;
@@ -498,6 +588,7 @@ module hre_tb;
     longint tick;
     bit was_low;
     tick = ring_tick();
+    if (scan_run) #((scan_ps - 10000) / 1000.0);
     was_low = ring_was_low;
     ring_was_low = !rst_ring_n;
     if (reset_acted && !ring_out_valid && ring_out_data !== 8'h00)
@@ -524,6 +615,7 @@ module hre_tb;
           if (rx_byte == f.length) begin
             f.seen_data = rx_data;
             f.done = 1;
+            frames_done++;
             void'(rx_queue.pop_front());
             rx_byte = 0;
           end
@@ -868,6 +960,21 @@ module hre_tb;
     end
   endtask
 
+  // The first reads after the release see 0 or the clear, and a read 1.1 us into the
+  // clear sees a snapshot taken during it
+  task automatic status_after_core_reset();
+    longint release_ps;
+    int unsigned seen;
+    release_ps = now_ps();
+    ring_read(REG_STATUS, seen);
+    if (seen != 32'h00 && seen != 32'h01)
+      fail($sformatf("first read after rst_core_n: STATUS reads %02h, expected 00 or 01", seen));
+    ring_expect(REG_ERRPOW, 0, "first read after rst_core_n");
+    #((release_ps + 1100000 - now_ps()) / 1000.0);
+    check_status(32'hFF, 32'h01, "1.1 us into the clear");
+    ring_expect(REG_ERRPOW, 0, "1.1 us into the clear");
+  endtask
+
   // rst_core_n alone after configuration: outputs follow the configured D and band (R6, S1)
   task automatic run_core_reset();
     wait_outputs(50);
@@ -876,6 +983,7 @@ module hre_tb;
     retune(REG_BAND, 20);
     wait_outputs(40);
     pulse_core_reset();
+    status_after_core_reset();
     wait_outputs(200);
     ring_expect(REG_DELAY, 150, "after rst_core_n");
     ring_expect(REG_BAND, 20, "after rst_core_n");
@@ -1031,6 +1139,82 @@ module hre_tb;
                                         first, second));
     rst_adc_n = 1;
     wait_outputs(80);
+    overflow();
+  endtask
+
+  // FIFO overflow from a fast clk_adc, then rst_adc_n
+  task automatic overflow();
+    check_status(32'h10, 32'h00, "before the overflow");
+    retune(REG_DC, 0);
+    retune(REG_CTRL, 32'h01);
+    adc_source = SOURCE_TAGGED;
+    wait_outputs(20);
+    tag_checking = 1;
+    wait_outputs(10);
+    judging = 0;
+
+    // clk_adc runs a little faster than clk_core here, which leaves the specification's
+    // clock ratio on purpose. The writer then offers about eight words per slot, so the
+    // FIFO fills within a slot and drops most words, and a writer that misjudges the read
+    // pointer overwrites words that are still unread. The drift of its phase against
+    // clk_core reaches every alignment.
+    drops_allowed = 1;
+    adc_ps = core_ps - core_ps / 32;
+    wait_tagged(64);
+    adc_ps = 8 * core_ps;
+    check_status(32'h10, 32'h10, "after the overflow");
+    if (dropped == 0) fail("no word was dropped with the fast clk_adc");
+    $display("%0d words dropped in the overflow", dropped);
+    wait_tagged(8);
+
+    // A snapshot may be 1 us old
+    pulse_adc_reset();
+    restart_ps = now_ps();
+    #1000;
+    check_status(32'h10, 32'h00, "after rst_adc_n");
+    wait_tagged(40);
+    if (restarted_outputs == 0) fail("no word taken after rst_adc_n came out");
+    $display("%0d tagged outputs, %0d from words taken after rst_adc_n", tag_outputs,
+             restarted_outputs);
+  endtask
+
+  // scan_mode = 1 and scan_en = 0, so scan_clk runs every domain with the gates in their
+  // functional use. The core shows the clear on it, and the ring forwards on its edges.
+  task automatic run_scan();
+    ring_frame frames[$];
+    ring_frame f;
+
+    #2000;
+    check_status(32'h1F, 32'h01, "clear on scan_clk");
+    ring_expect(REG_ERRPOW, 0, "clear on scan_clk");
+    #10000;
+    check_status(32'h1F, 32'h00, "after the clear on scan_clk");
+
+    ring_expect(REG_ID, ID_VALUE, "scan_clk");
+    for (int a = 0; a < 16; a++) ring_write(a, 32'hA5A5_5A5A ^ (a * 32'h0101_0101));
+    for (int a = 0; a < 16; a++)
+      if (readable(a)) ring_expect(a, register_value(a), "scan_clk");
+
+    for (int hop = 1; hop < 64; hop += 21) begin
+      f = make_frame(hop % 2, REG_BAND, 17, hop, 0);
+      ring_post(f);
+      ring_wait(f);
+    end
+    for (int n = 0; n < 6; n++) begin
+      frames.push_back(make_frame(1, REG_CTRL + n, rng.next(), 0, 0));
+      frames.push_back(make_frame(0, REG_CTRL + n, 0, 0, 0));
+    end
+    foreach (frames[n]) ring_post(frames[n]);
+    foreach (frames[n]) ring_wait(frames[n]);
+
+    pulse_ring_reset();
+    wait (ring_ready);
+    for (int a = REG_CTRL; a <= REG_DC; a++)
+      ring_expect(a, reset_value(a), "after rst_ring_n on scan_clk");
+
+    pulse_core_reset();
+    #2000;
+    check_status(32'h1F, 32'h01, "clear after rst_core_n on scan_clk");
   endtask
 
   // Settings of every run after the clear, and its ADC source
@@ -1069,6 +1253,7 @@ module hre_tb;
   initial begin wait (started); if (test_name == "saturation_delay") begin run_saturation_delay(); body_done = 1; end end
   initial begin wait (started); if (test_name == "ring") begin run_ring(); body_done = 1; end end
   initial begin wait (started); if (test_name == "adc_reset") begin run_adc_reset(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "scan") begin run_scan(); body_done = 1; end end
 
   // Watchdog
   initial begin
@@ -1090,11 +1275,11 @@ module hre_tb;
              real'(core_ps) / 1000.0, real'(adc_phase_ps) / 1000.0);
     if (test_name == "workload") load_workload();
     configured = run_settings(value, source);
-    if (!configured && test_name != "ring") begin
+    if (!configured && test_name != "ring" && !scan_run) begin
       fail($sformatf("no run named %s", test_name));
     end else begin
       power_up();
-      wait_clear();
+      if (!scan_run) wait_clear();
       if (configured) begin
         configure(value[REG_DC], value[REG_LMS], value[REG_DELAY], value[REG_BAND],
                   value[REG_H3MASK], value[REG_H5MASK], value[REG_CTRL]);
@@ -1107,10 +1292,10 @@ module hre_tb;
 
     #200;
     finished = 1;
-    $display("%0d outputs checked, %0d restarts, latency 8D + %0.2f to %0.2f core cycles", outputs,
-             restarts, real'(latency_min_ps) / real'(core_ps),
+    $display("%0d outputs checked, %0d ring frames, %0d restarts, latency 8D + %0.2f to %0.2f core cycles",
+             outputs, frames_done, restarts, real'(latency_min_ps) / real'(core_ps),
              real'(latency_max_ps) / real'(core_ps));
-    if (outputs == 0) fail("no output was checked");
+    if (scan_run ? frames_done == 0 : outputs == 0) fail("nothing was checked");
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
     $finish;
