@@ -107,3 +107,7 @@ from = ["u_fe.u_fifo.word_q"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a scan chain ends on a FIFO word flop; scan_out carries data only while shifting, and the top level ignores it in functional mode"
+
+# Power and IR drop at the slow corner, where the specification states its targets
+[power]
+corner = "slow_1p08V_125C"
