@@ -7,8 +7,16 @@ it, and a second review of the plan followed. R1 to R14 are the findings of
 the first ("Hairstreak-HRE design review of the first plan") and S1 to S4
 the cases of the second. Each fix is part of the specification. P1 is a
 finding of the first synthesis that is still open. Testbench runs are named
-as in the testbench, and checks of the flow that do not exist yet are
-marked planned.
+as in the testbench, and layout and sign-off runs as in the run table.
+
+Besides the runs named below, the testbench has a scan run, which holds
+``scan_mode`` at 1 and ``scan_en`` at 0 with scan_clk on every clock. In it
+the core runs the clear, the ring forwards frames on scan_clk's edges, and
+the ring and core resets are applied and checked. The adc_reset run ends
+with an overflow test. In it clk_adc runs on purpose far faster than its
+specified 8 core periods, a little faster than clk_core, until the FIFO
+drops words. The test then checks that STATUS.fifo_overflow is set, that
+``rst_adc_n`` clears it and that words are taken again after the release.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +61,7 @@ marked planned.
      - serious
      - Either side's reset resets the whole crossing, each side releasing
        through its own synchronizer.
-     - resets, adc_reset
+     - resets, adc_reset with its overflow test, scan
    * - R5
      - The front-end enable reached the ADC side two to three clk_adc cycles
        late, so each idle episode could move the fill by a word and the
@@ -76,30 +84,32 @@ marked planned.
      - serious
      - Every RAM lies R0 or MX, with a Metal5 macro grid over the pin-side
        supply bands.
-     - signoff grid and macros (planned), placement check in CI (floorplan
-       script, planned)
+     - floorplan check in CI (RAM orientations, 52.1% utilization on
+       route-5), grid and macros of sign-off run full-1 (pass)
    * - R8
      - With OCV, a late 2.70 ns leaf against an early arrival at a 2.2 ns
        leaf gave 0.64 ns of skew.
      - serious
      - Skew is late against early with shared-path credit, and late
        arrivals stay within 0.45 ns, RAM pins included.
-     - skew and insertion script on the routed database (planned)
+     - clock report on route-5 (skew 0.452 ns, insertion 2.601 ns)
    * - R9
      - Update flops behind both a regional and an update gate reached
        2.80 ns of insertion delay.
      - serious
      - The update gates sit at the hub with their own branches, and the
        budget sums to 2.45 ns, 2.57 ns derated.
-     - trunk report (planned), skew and insertion script on the routed
-       database (planned)
+     - trunk report on route-5 (gates 0.87 ns late at their CLK pins,
+       region spreads 0.02 to 0.19 ns), clock report on route-5 (insertion
+       2.601 ns)
    * - R10
      - The block took the whole 2% IR-drop limit, although the top level's
        drop adds to it.
      - serious
      - 1.5% for the block from its TopMetal1 pins and 0.5% for the top
        level, fed only at the TopMetal2 crossings.
-     - signoff ir with TopMetal2 crossing feeds (planned)
+     - ir of sign-off run full-1, fed at 418 VDD and 410 VSS points at the
+       TopMetal2 crossings (0.13% at the typical corner)
    * - R11
      - The first slots after a retune adapted the new band with errors
        formed on the old band's coefficients.
@@ -118,14 +128,15 @@ marked planned.
      - minor
      - The H5 block runs into the corner quarter (about 44 um, with its
        columns 60 um apart), and the ring node lies east of it.
-     - placement check in CI (floorplan script, planned)
+     - floorplan check in CI (route-5)
    * - R14
      - Idle power was to be taken at the typical corner, against a target
        stated at the slow corner.
      - minor
      - Idle and full load are both taken at the slow corner, and typical is
        reported too.
-     - idle-power script (planned), with activity from idle and workload
+     - idle-power script, with activity from idle and workload (5.9% at
+       the slow and at the typical corner)
    * - S1
      - With D = 200, a retune let errors from 20 to 199 samples after it
        count as valid, although their wanted term still came from the old
@@ -146,7 +157,7 @@ marked planned.
        which blocks its strobes first and then clears its own crossing flops
        synchronously. The registers are resent after ``rst_ring_n`` as
        well.
-     - resets, ring
+     - resets, ring, scan
    * - S3
      - With ``rst_adc_n`` held for 100 us, about 1,660 empty slots kept
        shifting the window and adapting, so the converged set drifted or
@@ -164,12 +175,95 @@ marked planned.
        fill event, leaving one core cycle of uncertainty.
      - idle_cycles, workload
    * - P1
-     - The synthesized block has 42,441 cells (run place-1) against the
-       requirements' figure of about 31,000. ``TAPS`` = 12 gives 41,485 and
-       16 gives 42,353 on one revision, so no ``TAPS`` from 12 to 16 comes
-       near the figure. The cancellers (about 15,900 cells each) and the
+     - The synthesized block has 42,441 cells (run place-1), and 43,857 in
+       sign-off run full-1, against the requirements' figure of about
+       31,000. ``TAPS`` = 12 gives 41,485 and 16 gives 42,353 on one
+       revision, so no ``TAPS`` from 12 to 16 comes near the figure. The cancellers (about 15,900 cells each) and the
        front end (5,706) are well over their shares.
      - serious
      - Open. ``TAPS`` stays at 16, because 12 would save 2% of the cells
        and cancel less. The floorplan is sized from the synthesized area.
      - cell count of each synthesis
+
+Mutants
+=======
+
+Sign-off run full-1 caught 21 of the 30 mutants. The overflow test, the
+scan run and a check of STATUS and ERRPOW right after a core reset raised
+this to 23, against a bar of 26. Of the seven survivors, four act only on
+clock-gate enables or on the timing of the core reset synchronizer, which
+no port shows (10, 15, 20 and 27). The other three change nothing at the
+ports in legal operation. Survivor 5 lets the FIR accumulator add in the
+idle cycles after the replica is taken, 13 inverts an output-unit pipeline
+bit that is read only in slot cycle 3, and 17 clears the status request
+one core cycle after the reset. They are listed as pending for sign-off.
+
+Review of the two-stage LMS change
+==================================
+
+After the LMS update was split into two stages, a third review read only
+the requirements and the specification. V1 to V5 are its findings. In
+every case the RTL was already right, and the fix is that the specification
+now states what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The specification did not say how the FIR's samples and stored
+       coefficients get from their capture at ``8s+j+3`` to the operands at
+       ``8s+j+5``, and its wording put them behind the update gate. If they
+       were there, a freeze at ``S`` would corrupt every output from
+       ``S + 1``.
+     - serious
+     - The pipeline table now lists the FIR capture and delay registers on
+       the regional gate, and the operand mux steered by the pair's own
+       adapt bit.
+     - freeze, outputs against the model
+   * - V2
+     - The width of the first update stage was not stated. A 32-bit sum
+       wraps, for example ``c = 2^31 - 1`` with a step of +2^18 and
+       ``L = 20`` lands near the negative rail.
+     - serious
+     - The sum ``c + step`` is 33 bits and is saturated to 32 bits only in
+       the second stage.
+     - the model's self-checks and its saturation arithmetic. An RTL
+       accumulator at a rail is not covered by a directed test.
+   * - V3
+     - Pairs 5 to 7 run their first stage in cycles 0 to 2 of the next
+       slot, so a leak copied in cycle 2 could have met them with the next
+       slot's value.
+     - minor
+     - The copies of the signs, ``mu`` and the leak are each held until the
+       same edge of the next running slot, so every pair uses its own
+       slot's settings. Pair 7 meets the leak with no margin.
+     - not covered by a directed test (saturation_delay changes the leak
+       once while adapting)
+   * - V4
+     - The table gave pair 0's update reads as positions 3 and 4, and the
+       text named them taps 3 and 4, where pair 0 updates taps 0 and 1 from
+       positions 2 and 3 before the shift.
+     - minor
+     - Table and text corrected.
+     - workload, outputs against the model
+   * - V5
+     - "Used three of the five spare cycles" did not follow from the
+       figures. The sign moved from ``8s+21`` to ``8s+22`` against a last
+       useful arrival at ``8s+24``.
+     - minor
+     - The spare is stated as two cycles, one fewer than before the change.
+     - workload, outputs against the model
+
+The review also left four points open, and the RTL settles them. The
+delay-line read of slot ``S - 1`` at ``8S+2`` uses the address formed in
+slot ``S - 1`` with its own D, so a change of D at ``S`` does not reach it.
+``w(s-D)`` is held by the delay-line RAM's output and the flops at its pins
+until the combiner takes it at ``8s+18``. The adapt bit travels with each
+pair, and port B is not read during the clear. The specification,
+Pipeline and LMS schedule, states all four.

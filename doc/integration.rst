@@ -4,9 +4,14 @@ Hairstreak-HRE integration notes
 
 ``hre`` is handed to the top level as one hardened partition. These notes
 give what the top level needs to place it, feed it and time against it.
+Figures are from the routed layout of run route-5 and from sign-off run
+full-1 of that layout.
 
 Views
 =====
+
+``make handoff`` writes the views of the routed layout to
+``build/hre/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -17,26 +22,27 @@ Views
    * - GDS
      - the routed block, with nothing on TopMetal2
    * - LEF
-     - the L outline, pins and the notch as an open area
+     - pins and obstructions, with the L outline drawn on the OVERLAP layer
+       and the notch left open
    * - Liberty
-     - timing model at the slow and fast corners
+     - timing models at the slow, typical and fast corners
+   * - SPEF
+     - parasitics of the routed block at the slow, typical and fast corners
    * - Netlist
      - the final netlist with scan chains
-   * - SPEF
-     - parasitics of the routed block
    * - SDC
      - one file for each mode, ``func`` and ``shift``
-   * - Trunk report
-     - latency at each clock gate and the spread of arrivals in each region
 
 Outline
 =======
 
-The block is an L. Its bounding box is 2,857.68 x 1,428.84 um, with the
-south-west quarter (1,428.84 x 714.42 um) notched out for the ADC bank and
-the harmonic mixers. The notch holds no rows, cells or wires of the block on
-any layer. These figures come from the placement run (place-1), and the
-routed run will confirm them.
+The block is an L. Its bounding box is 2,918.16 x 1,459.08 um, with the
+south-west quarter (1,459.08 x 729.54 um) notched out for the ADC bank and
+the harmonic mixers. The L-shaped core is 3,143,299 um2. The notch holds no
+rows, cells or wires of the block. In the block's own layout it is a
+blockage on every layer, cut back by 0.5 um beside the ADC pins on Metal2
+(the notch's north edge) and Metal3 (its east edge), so that the wires to
+those pins can end on the notch's edge.
 
 Pins
 ====
@@ -66,11 +72,31 @@ Power
 VDD and VSS pins are the block's vertical TopMetal1 straps. TopMetal2 over
 the whole block belongs to the top level. The block's IR analysis feeds
 each rail only where the top level's horizontal TopMetal2 straps cross our
-TopMetal1 straps, and assumes a TopMetal2 strap of each rail at least every
-100 um over the block. The top level's grid must keep that density. The
-static IR drop of 2% per rail is shared: the block keeps within 1.5% from
-its TopMetal1 pins, and the top level must keep its own drop to those pins
-within 0.5%.
+TopMetal1 straps. It assumes these straps, measured from the block's
+lower-left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Rail
+     - Width
+     - Pitch
+     - Centre lines
+   * - VDD
+     - 10 um
+     - 100 um
+     - ``y = 25 + 100k`` um
+   * - VSS
+     - 10 um
+     - 100 um
+     - ``y = 75 + 100k`` um
+
+That gives 418 VDD and 410 VSS feed points, and sign-off run full-1 found
+a drop of 0.13% at the typical corner with them. The top level's grid must
+keep at least that density. The static IR drop of 2% per rail is shared.
+The block keeps within 1.5% from its TopMetal1 pins, and the top level must
+keep its own drop to those pins within 0.5%.
 
 Clocks and resets
 =================
@@ -82,9 +108,24 @@ in every clk_adc cycle while the front end runs, because a gap shortens the
 latency or restarts the front end ("Hairstreak-HRE interface", ADC input).
 
 The top level balances the demodulator's clock to the mean clk_core arrival
-at our flops and RAM clock pins. The budget puts the arrivals between about
-2.0 and 2.45 ns at the slow corner before derating. The mean itself is to be
-filled from the routed run.
+at our port registers, which sign-off run full-1 measured as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Corner
+     - Mean arrival
+   * - slow (1.08 V, 125 C)
+     - 2.369 ns
+   * - typical (1.20 V, 25 C)
+     - 1.508 ns
+   * - fast (1.32 V, -40 C)
+     - 1.035 ns
+
+The ``dem_`` output budget of 3.4 ns is taken against that mean. The clock
+report of run route-5, over all clk_core pins and with the late derate,
+gives a mean late arrival of 2.479 ns at the slow corner.
 
 Each reset can be asserted asynchronously and must be held at least
 240.6 ns (``rst_core_n``, ``rst_adc_n``) or 200 ns (``rst_ring_n``). A reset

@@ -102,7 +102,7 @@ Ports
      - out
      - 8
      - scan_clk
-     - chain outputs, tied 0 until the chains are stitched
+     - chain outputs
 
 Port timing
 -----------
@@ -130,6 +130,9 @@ receiving clock. ``adc_`` budgets are taken against the clock at the pin.
    * - ``ring_out_*``
      - clk_ring
      - output delay 20 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - clk_core
+     - input and output delay 3.4 ns
 
 Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 
@@ -386,6 +389,8 @@ Where requests meet
        ``w(s-D)`` (``8s+10``) per sample slot. The addresses never match
        because D is 8 to 200 and the line holds 256 samples. A new D is in
        force from a boundary, and that slot reads ``w(s-D)`` with the new D.
+       The slot before it keeps the old D, although its read falls in
+       cycle 2 of the new slot.
    * - Two ring writes to one register before it is sent
      - Only the later value is sent. The core never sees the earlier one.
    * - Ring write to a register whose transfer is in flight

@@ -122,7 +122,9 @@ above that.
 
 The unit counts come from a synthesis that keeps the units apart, and the
 flat netlist that the flow places is within 2% of their sum. The flat
-netlist has 4,755 flops.
+netlist has 4,755 flops. The synthesis that sign-off run full-1 checked, of
+the current RTL, has 43,857 cells (42,116 without buffers and ties) and
+5,688 flops.
 
 ``TAPS`` moves the count very little, because the two complex MACs, the
 update datapath and the RAM interface are the same for every tap count and
@@ -230,7 +232,7 @@ LMS update
 
 In slot ``u``, when ``adapt(u)`` is 1, every tap ``k`` of canceller X is
 updated with the reference sample ``x = x_X(u-3-k)`` (window position
-``k + 3``) and the signs of ``e(u-3)``:
+``k + 3`` after the slot's shift) and the signs of ``e(u-3)``:
 
 .. code-block:: text
 
@@ -246,6 +248,14 @@ are -2,048). ``mu`` is LMS.mu (0 to 15) and ``L`` is LMS.leak (0 to 31).
 ``c'`` is written back through port A and its top 14 bits are the operand of
 slot ``u``. When ``adapt(u)`` is 0 nothing is written and the operand is the
 stored ``c``.
+
+Note that ``c + step`` can pass the 32-bit range before ``sat32`` brings it
+back. Because ``c - leak`` always lies between 0 and ``c`` and ``|step|`` is
+at most 2^28, the whole sum is exact in 33 bits. The RTL therefore keeps
+``c + step`` as a 33-bit value and saturates only once, after the leak is
+subtracted. A 32-bit first stage would wrap. For example, with
+``c = 2^31 - 1``, a step of +2^18 and ``L = 20``, a wrapped sum would leave
+``c'`` near -2^31, where the rule gives ``c' = 2^31 - 1``.
 
 As an example, with the reset value ``mu = 10`` a full-scale step
 (``|re| = 4,096``) adds 2^18 to the accumulator, which is one LSB of the
@@ -293,6 +303,9 @@ example, pair 3 of slot ``s`` reads the RAM at the edge that ends cycle
      - ``8s+2``
      - ``x_valid`` with ``x_w``, ``x_h3`` and ``x_h5``. The window shifts
        and the delay line's write is registered at the end of the cycle.
+   * - Leak copy
+     - ``8s+2``
+     - each running canceller copies LMS.leak into its slot register
    * - DC estimate
      - ``8s+3``
      - the estimate is written (its step was registered in ``8s+2``)
@@ -302,23 +315,35 @@ example, pair 3 of slot ``s`` reads the RAM at the edge that ends cycle
    * - RAM read
      - ``8s+j+1``
      - port B access
-   * - Read register and step
+   * - Read register
      - ``8s+j+2``
-     - flops at the RAM pins with no logic in between. The step, already
-       shifted by ``mu``, is formed from window positions ``2j+3`` and
-       ``2j+4`` and the slot's signs.
+     - flops at the RAM pins with no logic in between (regional gate)
+   * - Step
+     - ``8s+j+2``
+     - formed from the pair's two window samples and the slot's signs,
+       already shifted by ``mu`` (update gate). Pair ``j`` reads positions
+       ``2j+3`` and ``2j+4``, and pair 0 reads positions 2 and 3.
    * - Update stage 1
      - ``8s+j+3``
-     - ``c + step`` and the leak term ``c >>> L`` registered side by side.
-       The FIR samples (positions ``2j`` and ``2j+1``) and the stored
-       coefficients are taken.
+     - the 33-bit sum ``c + step`` and the leak term ``c >>> L`` registered
+       side by side (update gate)
+   * - FIR capture
+     - ``8s+j+3``
+     - the FIR samples (positions ``2j`` and ``2j+1``) and the stored
+       ``c[31:18]`` from the read registers (regional gate)
    * - Update stage 2
      - ``8s+j+4``
-     - leak subtracted and the result saturated to ``c'``
+     - leak subtracted and the result saturated to the 32-bit ``c'``
+       (update gate)
+   * - FIR delay
+     - ``8s+j+4``
+     - the captured samples and stored coefficients registered once more,
+       to wait for ``c'`` (regional gate)
    * - Write and operand
      - ``8s+j+5``
-     - ``c'`` to port A, and the operand register takes ``c'[31:18]`` (or
-       the stored ``c[31:18]`` when not adapting)
+     - ``c'`` to port A if the pair adapts. The operand registers take the
+       delayed samples, and ``c'[31:18]`` or the delayed stored
+       ``c[31:18]`` as the pair's adapt bit selects (regional gate).
    * - Multiply
      - ``8s+j+6``
      - partial products of both complex MACs
@@ -330,7 +355,8 @@ example, pair 3 of slot ``s`` reads the RAM at the edge that ends cycle
      - pair sum added to the replica
    * - Delay-line read
      - ``8s+10``
-     - ``w(s-D)`` read, and registered at the RAM pins in ``8s+11``
+     - ``w(s-D)`` read from the address formed in ``8s+2``, and registered
+       at the RAM pins in ``8s+11``
    * - Replica
      - ``8s+16``
      - ``rep_valid`` with ``rep_i`` and ``rep_q``, taken by the combiner
@@ -349,10 +375,12 @@ example, pair 3 of slot ``s`` reads the RAM at the edge that ends cycle
        registers
 
 The window shifts at the end of ``8s+2``. Pair 0 forms its step in that
-same cycle, before the shift, so it takes taps 3 and 4 from positions 2
-and 3, which hold the same samples. The last FIR samples are taken at the
-end of ``8s+10``, together with the next shift. The FIR reads positions 0
-to ``TAPS - 1`` and the update reads positions 3 to ``TAPS + 2``, so with
+same cycle, before the shift, when the samples of taps 0 and 1 (``x(u-3)``
+and ``x(u-4)``) still sit at positions 2 and 3. Every other pair forms its
+step after the shift and reads positions ``2j+3`` and ``2j+4``. The last FIR
+samples are captured at the end of ``8s+10``, at the same edge as the next
+shift, so the capture cannot move a cycle later. The FIR reads positions 0
+to ``TAPS - 1`` and the update reads 2, 3 and 5 to ``TAPS + 2``, so with
 ``TAPS = 16`` positions 0 to 18 of the 20 are in use.
 
 The LMS loop closes as the requirements demand (Hairstreak-HRE
@@ -361,19 +389,50 @@ coefficient used for sample ``n + 3``. The sign of ``e(s)`` reaches both
 cancellers at ``8s+22``, is copied at ``8s+25`` and is first used by the
 step of pair 0 of slot ``s + 3`` at ``8s+26``. A sign arriving as late as
 ``8s+24`` would still be copied, so the loop has two cycles to spare. The
-timing fix that split the update into two stages used three of the five
-spare cycles that the plan kept. Each canceller holds the copied sign for
-the whole slot, so ``e(s+1)``, which arrives at ``8s+30`` in the middle of
-slot ``s + 3``, never mixes with ``e(s)``.
+two-stage update made the pipeline one cycle deeper, which moved the sign
+from ``8s+21`` to ``8s+22`` and used one of the three spare cycles that the
+single-stage update had.
+
+Pairs 6 and 7 form their steps in cycles 0 and 1 of the next slot, and pairs
+5 to 7 run their first update stage in its cycles 0 to 2. The signs and
+``mu`` are copied at the end of cycle 1 and LMS.leak at the end of cycle 2,
+one cycle later because its first use is a cycle later. Each copy is held
+until the same edge of the next running slot, so every pair of a slot uses
+that slot's settings. Pair 7 meets both copies with no margin, since it
+uses the old value at the very edge that loads the new one. As an example,
+an LMS write in force from boundary ``S`` applies whole to slot ``S``, and
+pairs 5 to 7 of slot ``S - 1`` finish with the old ``mu`` and leak. In the
+same way each canceller holds the sign of ``e(s)`` from ``8s+26`` to
+``8s+33``, the steps of pairs 0 to 7 of slot ``s + 3``, so ``e(s+1)``, which
+arrives at ``8s+30``, never mixes with ``e(s)``.
 
 A pair is read at ``8s+j+1``, written at ``8s+j+5`` and read again by the
 next slot at ``8s+j+9``. Port A and port B therefore never meet on one
-address in one cycle and no bypass is needed.
+address in one cycle and no bypass is needed. During the clear no slot
+starts, so port B is not enabled while port A writes the zeros.
 
-The read registers, the FIR operand registers and port A's write enable and
-address are clocked by the regional gate. Only the step and the two update
-stages run on the update gate, so freezing stops only the update
-arithmetic. A frozen canceller still multiplies by its stored coefficients.
+Each pair carries its own valid bit, adapt bit and RAM address down the
+pipeline. The adapt bit is ``adapt(u)`` of the pair's slot, taken when the
+pair issues. It alone enables the pair's port A write and steers its
+operand mux, so the last pairs of a slot follow that slot's adapt even where
+they overlap the next slot. The read registers, the FIR capture and delay
+registers, the operand registers, and port A's write enable and address run
+on the regional gate. Only the step and the two update stages run on the
+update gate. A frozen canceller's pairs carry an adapt bit of 0, so they
+write nothing and take the delayed stored coefficients, and the update
+registers, which stop when the update gate closes, feed nothing that is
+used. A frozen canceller therefore keeps multiplying by its stored
+coefficients for as long as the freeze lasts.
+
+Each sample slot writes ``x_w(s)`` to the delay line at ``8s+3``, and at the
+end of ``8s+2`` it registers the read address of ``w(s-D)`` with the D in
+force in slot ``s``. The read at ``8s+10`` uses that registered address. A
+change of D in force from boundary ``S`` therefore leaves the output of slot
+``S - 1`` on the old D, and slot ``S`` is the first to use the new one. The
+word read is held by the RAM's output, which the next write leaves alone
+because it is made with the read enable low, and by the flops at the RAM's
+pins, which take it every cycle. It is valid there from ``8s+12`` to
+``8s+19``, and the combiner takes it at the end of ``8s+18``.
 
 Sample slots, contribution and adaptation
 =========================================
@@ -495,7 +554,8 @@ Freeze
 ------
 
 Freeze takes effect at a boundary ``S`` like a band change. From slot ``S``
-the canceller writes nothing and multiplies by the stored coefficients. The
+the canceller writes nothing and multiplies by the stored coefficients,
+which reach the multipliers through registers on the regional gate. The
 update gate closes at boundary ``S + 2``, after the last update of slot
 ``S - 1``. Unfreeze opens the update gate one slot before the first slot
 that adapts. The sample count is not restarted, so adaptation resumes at
@@ -862,7 +922,8 @@ L-shaped core of 3,013,938 um2. The notch, the south-west quarter, is
 1,428.84 x 714.42 um. The RAMs take 27% of the L. Run place-1 measured
 50.3% after placement, because placement alone adds about 6.5% of cell
 area, and the rest of the share is left for the tree and hold repair. The
-routed run will confirm the die and the utilization.
+routed layout of run route-5 has a die of 2,918.16 x 1,459.08 um and an L of
+3,143,299 um2 at 52.1% utilization.
 
 Utilization is the area of the standard cells (without fill, decap or tap
 cells) and the RAMs over the area of the L, at the routed database. The
@@ -976,8 +1037,10 @@ branch ends. No clock path passes two gates.
 Every gate is ``sg13g2_slgcp_1`` with SCE on ``scan_en``, so shift holds all
 gates open. The enables are flops in ``u_seq``, each driving only its gate.
 
-The figures below are the plan's estimates. The clock-tree and routed runs
-will measure insertion delay, skew and the enable paths.
+The figures below are the plan's estimates. The clock report of run route-5
+measured 2.601 ns of insertion delay and 0.452 ns of skew, with the gates
+taking the clock 0.87 ns late at their CLK pins and the late arrivals within
+each region spread by 0.02 to 0.19 ns.
 
 Insertion delay
 ---------------

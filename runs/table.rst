@@ -5,7 +5,7 @@ Placement runs give the slow corner (1.08 V, 125 C) with OCV derates and uncerta
 that reached the ECO stage give sign-off's worst setup and hold slack over both modes and every corner, with
 extracted parasitics and propagated clocks. route-3 and route-4 give the flow's own figures after repair at global
 route. Cell area counts standard cells without fill and without the RAMs (819,622 um2). DRC is not counted before
-routing.
+routing. full-1 is the whole sign-off of route-5's layout, with DRC of the GDS.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -20,6 +20,7 @@ route-2                eco         +0.412    0.0       +0.122     0         0   
 route-3                final       +0.491    0.0       +0.039     0         0      812,946      `route-3`_
 route-4                final       +0.495    0.0       +0.099     0         0      807,432      `route-3`_
 route-5                eco         +0.580    0.0       +0.087     0         0      816,983      `route-5`_
+full-1                 signoff     +0.580    0.0       +0.087     --        0      816,983      `signoff-1`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -29,3 +30,4 @@ route-5                eco         +0.580    0.0       +0.087     0         0   
 .. _route-2: route-2.rst
 .. _route-3: route-3.rst
 .. _route-5: route-5.rst
+.. _signoff-1: signoff-1.rst
