@@ -12,7 +12,7 @@ RAM_CELLS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_SETUP := flow/hre/setup.tcl flow/hre/config.tcl $(FLOW_LIB)
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-broken ci-flow clean FORCE \
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-broken ci-flow clean FORCE equivalence \
 	ci model-check vectors-check signoff-function signoff handoff
 all: backend
 
@@ -24,7 +24,7 @@ include scripts/checks.mk
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
-eqcheck: $(BUILD)/equivalence/pass
+equivalence: $(BUILD)/equivalence/pass
 
 # Stages rerun when the content of their inputs changes. Each stamp holds a hash of its inputs, the stamp of the
 # stage before included, and is rewritten only when that hash changes.
@@ -60,7 +60,7 @@ check-floorplan-broken: $(BUILD)/place.odb
 	python3 scripts/break_floorplan.py $(PLACED_DEF) $(BUILD)/broken.def
 	! CHECK_DEF=$(BUILD)/broken.def openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-ci-flow: place eqcheck early check-floorplan check-floorplan-broken
+ci-flow: place equivalence early check-floorplan check-floorplan-broken
 
 clean:
 	rm -rf $(BUILD)
