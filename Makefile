@@ -91,6 +91,7 @@ handoff: backend
 		$(BUILD)/views/$(TOP)_fast.lib $(HANDOFF)/
 	cp $(BUILD)/views/$(TOP)_slow.spef $(BUILD)/views/$(TOP)_typ.spef $(BUILD)/views/$(TOP)_fast.spef $(HANDOFF)/
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	cp $(BUILD)/clock_report.txt $(HANDOFF)/$(TOP)_trunk_report.txt
 	ls $(HANDOFF)
 
 # Whole sign-off of the routed layout, then the checks that the command does not make

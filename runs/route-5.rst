@@ -53,3 +53,36 @@ Not checked in this run: DRC and LVS of the GDS, power and IR drop, the function
 own checks (scan shift, four-state simulation, idle power, TopMetal2 spacing). The ECO stage read its own extraction,
 not sign-off's parasitics. Sign-off's unjudged ``clock_skew_ns`` figure read 0.620 ns, while the clock report, with
 the shared-path credit that the specification defines, reads 0.452 ns.
+
+Trunk report
+------------
+
+The clock report on the ECO layout, as ``make handoff`` copies it for integration (slow corner, extracted
+parasitics at maximum RC, 5% derates)::
+
+  clk_core at the slow corner, derates as the constraints set them, parasitics extracted, capacitance at 112%
+  
+  Latency at each gate (ns)
+    gate                   CLK_late CLK_early GCLK_late
+    u_cg_h5.u_icg             0.867    0.766    1.018
+    u_cg_out.u_icg            0.867    0.766    1.015
+    u_cg_h5_upd.u_icg         0.867    0.766    1.017
+    u_cg_h3_upd.u_icg         0.867    0.766    1.030
+    u_cg_h3.u_icg             0.867    0.766    1.033
+    u_cg_fe.u_icg             0.867    0.766    1.024
+  
+  Spread of arrivals within each region (ns)
+    region                  sinks late_min late_max   spread early_min
+    u_cg_h5.u_icg            1261    2.312    2.500    0.188    2.048
+    u_cg_out.u_icg            448    2.358    2.421    0.063    2.092
+    u_cg_h5_upd.u_icg         509    2.428    2.458    0.029    2.153
+    u_cg_h3_upd.u_icg         508    2.456    2.545    0.089    2.175
+    u_cg_h3.u_icg            1261    2.521    2.601    0.080    2.230
+    u_cg_fe.u_icg             525    2.456    2.477    0.021    2.174
+    ungated                   314    2.452    2.477    0.025    2.178
+  
+  Clock pins: 4826, of which RAM pins: 17
+  Mean late arrival: 2.479 ns
+  Insertion delay: 2.601 ns at u_h3.u_fir.keep_qo\[9\]$_DFF_P_/CLK (limit 2.700)
+  Skew: 0.452 ns, u_h3.u_fir.keep_qo\[9\]$_DFF_P_/CLK late against u_h5.u_ram_ie.u_mem/A_CLK early (limit 0.600)
+  PASS

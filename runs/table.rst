@@ -21,6 +21,7 @@ route-3                final       +0.491    0.0       +0.039     0         0   
 route-4                final       +0.495    0.0       +0.099     0         0      807,432      `route-3`_
 route-5                eco         +0.580    0.0       +0.087     0         0      816,983      `route-5`_
 full-1                 signoff     +0.580    0.0       +0.087     --        0      816,983      `signoff-1`_
+full-2                 signoff     +0.580    0.0       +0.087     --        0      816,983      `signoff-2`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -31,3 +32,4 @@ full-1                 signoff     +0.580    0.0       +0.087     --        0   
 .. _route-3: route-3.rst
 .. _route-5: route-5.rst
 .. _signoff-1: signoff-1.rst
+.. _signoff-2: signoff-2.rst
