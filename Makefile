@@ -20,6 +20,7 @@ include tb/bench.mk
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include tools/poppy.mk
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb
@@ -79,7 +80,7 @@ signoff-function:
 	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
 # Everything that runs on every landing
-ci: model-check signoff-function ci-flow
+ci: model-check bench-poppy signoff-function ci-flow
 
 # Hand-off views for chip integration
 HANDOFF := $(BUILD)/handoff
