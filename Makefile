@@ -60,6 +60,7 @@ check-floorplan: $(BUILD)/place.odb
 check-floorplan-broken: $(BUILD)/place.odb
 	python3 scripts/break_floorplan.py $(PLACED_DEF) $(BUILD)/broken.def
 	! CHECK_DEF=$(BUILD)/broken.def openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	@echo 'floorplan check failed on the broken copy, as it must'
 
 ci-flow: place equivalence early check-floorplan check-floorplan-broken
 
