@@ -64,3 +64,12 @@ $(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt
 $(BUILD)/%.png: $(BUILD)/%.def flow/hre/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
 		flow/hre/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Floorplan picture for the README, cells coloured by unit and the clk_core trunk drawn over them
+.PHONY: picture
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/7_eco.def scripts/picture.py
+	klayout -zz -rd layout_def=$< -rd lefs="$(LAYOUT_LEFS)" -rd picture=$@ -rd threads=$(THREADS) \
+		-r scripts/picture.py > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
+	grep '^picture:' $(BUILD)/layout_picture.log
