@@ -63,3 +63,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_output"
 max = 8.0
+
+# Outline at RTL freeze: the L at 52% utilization in a 2,918.16 x 1,459.08 um bounding box
+[[goal]]
+figure = "die_area_um2"
+min = 4257000
+max = 4258500
