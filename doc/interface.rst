@@ -43,8 +43,8 @@ Ports
      - in
      - 1
      - clk_adc
-     - a word on ``adc_data`` in this cycle, high in every cycle while the
-       front end runs
+     - a word on ``adc_data`` in this cycle. A cycle with it low while the
+       front end runs is a gap (see ADC input)
    * - ``adc_data``
      - in
      - 72
@@ -139,23 +139,34 @@ Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
 ADC input
 ---------
 
-While the front end runs, ``adc_valid`` must be high in every clk_adc
-cycle. Words are taken only while the front end is enabled and the writer
-has acknowledged the enable. At any other time, in idle and in any reset
-included, ``adc_valid`` is ignored and nothing is counted as an overflow. A
-word that finds the FIFO full is dropped and sets STATUS.fifo_overflow.
+Words are taken only while the front end is enabled and the writer has
+acknowledged the enable. From then on the FIFO takes an entry in every
+clk_adc cycle, and ``adc_valid`` tells whether that cycle carries a word.
+``adc_data`` is ignored in a cycle with ``adc_valid`` low. At any other time,
+in idle and in any reset included, both are ignored and nothing is counted
+as an overflow. An entry that finds the FIFO full is dropped and sets
+STATUS.fifo_overflow, which cannot happen while clk_adc stays at 8
+clk_core periods.
 
-A gap in ``adc_valid`` of fewer than 5 words while the front end runs is
-outside the specification. A gap of 5 words or more empties the FIFO and
-causes a front-end restart, after which the outputs resume at the stated
-latency. What a shorter gap does is described in "Hairstreak-HRE
-specification", Known limitations.
+``adc_valid`` may be low for any number of cycles while the front end runs,
+also before the first word after a start. Such a gap changes neither the
+latency nor the alignment of the outputs, and the front end keeps running
+through it (STATUS.fe_running stays 1). The demodulator sees every word
+with ``adc_valid`` high once, at the latency given under Latency. A gap of
+``g`` words appears as ``g`` missing ``dem_valid`` pulses in the slots where
+those words would have come out, ``D`` slots after the gap, and
+``dem_i`` and ``dem_q`` hold through them. After a gap the cancellers start
+again as after a front-end restart. Counting the first word after the gap
+as 0, they subtract their replicas again from word ``TAPS + 4`` (20) on and
+adapt from word ``D + TAPS + 7`` on ("Hairstreak-HRE specification", Gaps in
+the ADC stream).
 
 Output
 ------
 
-While samples flow, ``dem_valid`` pulses for one core cycle exactly every 8
-cycles. ``dem_i`` and ``dem_q`` change only in the cycle of the pulse and
+While the front end runs, ``dem_valid`` pulses for one core cycle in every
+slot of 8 cycles whose delayed word is present, so exactly every 8 cycles
+while the ADC stream has no gap. ``dem_i`` and ``dem_q`` change only in the cycle of the pulse and
 hold in between. They are 0 during and after a core reset until the first
 output. There is no pulse during the coefficient clear, in idle, while a
 reset holds either the core or the ADC side, or in the slots of a front-end
@@ -317,7 +328,7 @@ Addresses 0x0A to 0xFF read 0 and ignore writes. Unused bits read 0.
        [4] fifo_overflow
      - 0
      - RO
-     - snapshot from the core. fe_running is 1 while samples flow,
+     - snapshot from the core. fe_running is 1 while the front end streams, gaps included,
        h3_on and h5_on while the canceller is on in the current slot, and
        fifo_overflow is sticky until ``rst_core_n`` or ``rst_adc_n``.
    * - 0x09
@@ -386,7 +397,7 @@ Where requests meet
        else changes.
    * - Delay line read and write
      - One write of the new wanted sample (``8s+3``) and one read of
-       ``w(s-D)`` (``8s+10``) per sample slot. The addresses never match
+       ``w(s-D)`` (``8s+10``) per slot with a word, sample or gap. The addresses never match
        because D is 8 to 200 and the line holds 256 samples. A new D is in
        force from a boundary, and that slot reads ``w(s-D)`` with the new D.
        The slot before it keeps the old D, although its read falls in
@@ -452,9 +463,10 @@ that meets the reset synchronizer's recovery time after the rise.
      - ADC words are ignored, and the words in the FIFO are discarded.
        ``dem_valid`` stops once the samples already read have come out.
        Every coefficient, window, DC estimate and the error power hold.
-     - ADC words are taken from the enable handshake on. Outputs resume at
-       the same latency and continue the sample sequence from the first word
-       taken.
+     - ADC words are taken from the enable handshake on, and each comes out
+       at the stated latency. The ``D`` words that were still in the delay
+       line at the reset come out first, in the ``D`` slots before, later
+       than the stated latency.
    * - ``rst_ring_n``
      - 200 ns
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. The core keeps
@@ -501,9 +513,10 @@ at every setting of D. ``phi`` (0 < phi <= 1) is the fixed phase from a
 clk_adc edge to the next clk_core edge, in core cycles, and the extra cycle
 comes when the pointer synchronizer resolves late at a start. For a given
 phase the latency therefore takes one of two values a cycle apart, and it
-is the same after every start while the ADC stream has no gap. The
-testbench's workload run measures it at every start. A simulation of the
-current RTL measured ``8D + 49.28`` cycles.
+is the same after every start. It holds for every word, whatever gaps the
+ADC stream has, because a gap keeps its slots in the delay line (see ADC
+input). The testbench's workload run measures it at every start. A
+simulation of the current RTL measured ``8D + 49.28`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -527,3 +540,7 @@ current RTL measured ``8D + 49.28`` cycles.
      - 12.397 to 12.412 us
 
 For other values of D the figure follows from the formula.
+
+A stop (CTRL.run = 0) or a front-end restart is the exception. The words of
+the last ``D`` slots before it are still in the delay line, and they come out
+after the next start, ahead of the first new word.

@@ -39,8 +39,9 @@ Units
    * - Front end
      - ``u_fe``
      - clk_adc (write), ``u_cg_fe`` (read)
-     - asynchronous FIFO of 8 words of 72 bits with Gray pointers, reader
-       control, DC-offset removal on the six real streams
+     - asynchronous FIFO of 8 entries of 73 bits (the ADC word and its
+       valid bit) with Gray pointers, reader control, DC-offset removal on
+       the six real streams
    * - H3 canceller
      - ``u_h3``
      - ``u_cg_h3``, ``u_cg_h3_upd``
@@ -227,6 +228,13 @@ Output and error
 clear. The error is the output, ``e(s) = dem(s)``, and its sign bits are
 ``si = e_i[13]`` and ``sq = e_q[13]`` (the sign is +1 when the bit is 0).
 
+The delay line counts every slot that carries a word, gap slots included
+(see Sample-valid rule), so ``w(s-D)`` is the entry written ``D`` such slots
+earlier. A gap slot writes an entry that is marked missing. A slot whose
+entry ``D`` slots back is missing has no output, no error and no error-power
+update. A gap slot whose delayed entry is present has an output, with
+``C3 = C5 = 0``.
+
 LMS update
 ----------
 
@@ -295,14 +303,16 @@ example, pair 3 of slot ``s`` reads the RAM at the edge that ends cycle
      - Action
    * - FIFO read
      - ``8s``
-     - ``fe_rd`` loads the FIFO word into the front-end word register
+     - ``fe_rd`` loads the FIFO entry (word and marker) into the front-end
+       word register
    * - DC removal
      - ``8s+1``
      - subtract and saturate, registered
    * - Sample valid
      - ``8s+2``
-     - ``x_valid`` with ``x_w``, ``x_h3`` and ``x_h5``. The window shifts
-       and the delay line's write is registered at the end of the cycle.
+     - ``x_valid`` with ``x_w``, ``x_h3`` and ``x_h5``, in sample slots
+       only. The window shifts at the end of the cycle, and the delay
+       line's write is registered then in every slot with a word.
    * - Leak copy
      - ``8s+2``
      - each running canceller copies LMS.leak into its slot register
@@ -424,15 +434,21 @@ registers, which stop when the update gate closes, feed nothing that is
 used. A frozen canceller therefore keeps multiplying by its stored
 coefficients for as long as the freeze lasts.
 
-Each sample slot writes ``x_w(s)`` to the delay line at ``8s+3``, and at the
-end of ``8s+2`` it registers the read address of ``w(s-D)`` with the D in
-force in slot ``s``. The read at ``8s+10`` uses that registered address. A
+Each slot with a word writes the delay line at ``8s+3``. A sample slot
+writes ``x_w(s)`` with bit 24 of the RAM word, the missing flag, at 0, and a
+gap slot writes 0 with the flag at 1. The clear writes 0 to every bit, so a
+cleared entry is present with the value 0. At the end of ``8s+2`` every slot
+with a word registers the read address of ``w(s-D)`` with the D in force in
+slot ``s``. The read at ``8s+10`` uses that registered address. A
 change of D in force from boundary ``S`` therefore leaves the output of slot
 ``S - 1`` on the old D, and slot ``S`` is the first to use the new one. The
 word read is held by the RAM's output, which the next write leaves alone
 because it is made with the read enable low, and by the flops at the RAM's
 pins, which take it every cycle. It is valid there from ``8s+12`` to
-``8s+19``, and the combiner takes it at the end of ``8s+18``.
+``8s+19``, and the combiner takes it at the end of ``8s+18``. When its
+missing flag is 1, the combiner raises neither ``dem_valid`` nor
+``err_valid`` in that slot, ``dem_i`` and ``dem_q`` hold, and the error power
+is not written.
 
 Sample slots, contribution and adaptation
 =========================================
@@ -441,18 +457,34 @@ Sample-valid rule
 -----------------
 
 At cycle 7 of every slot, ``u_seq`` decides whether the next slot carries a
-sample. It does when CTRL.run is in force, the front end is streaming (it
-has started, and no slot has gone without a sample since), and the reader
-offers a word (``fe_avail``). A slot without a sample changes no state
-anywhere. The windows, the delay line, the DC estimates, the coefficients
-and the error power all hold, nothing is written to any RAM, and
-``dem_valid`` stays low. Counts of "samples" in this specification count
-only slots that carry one.
+word. It does when CTRL.run is in force, the front end is streaming (it has
+started, and no slot has gone without a word since), and the reader offers
+a FIFO entry (``fe_avail``). The entry's marker (``fe_marker``) is the
+``adc_valid`` that the writer stored with the word, and it makes the slot a
+sample slot or a gap slot.
 
-This keeps the hardware equal to a model that steps once per sample, also
-when the ADC is in reset or the front end is off. With ``rst_adc_n`` held
-low for 100 us, about 1,660 empty slots pass and every coefficient keeps its
-value.
+A sample slot (marker 1) does all that the previous sections describe. DC
+is removed, the windows shift, the running cancellers form their replicas
+and adapt, the delay line takes ``x_w(s)`` and the combiner forms the output.
+
+A gap slot (marker 0) passes no sample. ``x_valid`` stays low, the DC
+estimates, windows and coefficients hold, and no canceller runs, so no
+coefficient RAM is written and ``rep_valid`` stays low. The delay line still
+advances. It takes a missing entry and reads the entry ``D`` slots back,
+and the output follows the rule of "Output and error". A gap slot is not a
+front-end restart. The FIFO is neither flushed nor refilled, the slot
+counter runs on and STATUS.fe_running stays 1.
+
+A slot without a word changes no state anywhere. The windows, the delay
+line and its pointer, the DC estimates, the coefficients and the error power
+all hold, nothing is written to any RAM, and ``dem_valid`` stays low. Counts
+of "samples" in this specification count only sample slots, while ``D``
+counts slots with a word.
+
+This keeps the hardware equal to a model that steps once per slot with a
+word, also when the ADC is in reset or the front end is off. With
+``rst_adc_n`` held low for 100 us, about 1,660 empty slots pass and every
+coefficient keeps its value.
 
 Restart events
 --------------
@@ -469,8 +501,10 @@ the event counts as 0.
    * - Core reset, with the clear that follows it
      - the first sample after the clear
    * - Front-end restart
-     - the first sample after one or more slots without a sample while
+     - the first sample after one or more slots without a word while
        CTRL.run is 1, including the first sample after idle
+   * - Gap
+     - the first sample after one or more gap slots
    * - Band change
      - the first slot with the new band
    * - Change of D
@@ -480,18 +514,19 @@ the event counts as 0.
 
 A change means a value that differs from the one in force. Writing the value
 that is already in force is not an event. Freeze and unfreeze are not
-events. In the RTL the first two rows and the last reduce to one rule: the
-count restarts in the first slot that the canceller runs after a slot in
-which it did not run.
+events. In the RTL the first three rows and the last reduce to one rule:
+the count restarts in the first slot that the canceller runs after a slot
+in which it did not run. A gap slot is such a slot, although the front end
+keeps streaming through it.
 
 Contribution
 ------------
 
 A canceller contributes to the output in slot ``s`` when it runs in slot
 ``s`` and at least ``TAPS + 4`` samples have passed since it was last turned
-on, since the last front-end restart or since the end of the clear. A band
-change alone does not stop the contribution, because the new band's set is
-already converged.
+on, since the last front-end restart or gap, or since the end of the clear.
+A band change alone does not stop the contribution, because the new band's
+set is already converged.
 
 Sign valid and adaptation
 -------------------------
@@ -502,7 +537,9 @@ sample count since the canceller's last restart event, taken at slot ``u``,
 is at least ``D + TAPS + 7``. The error ``e(u-3)`` was then formed at least
 ``D + TAPS + 4`` samples after the event. Its wanted term has passed through
 the delay line after the event and its replica uses only samples that
-entered the window after it.
+entered the window after it. A gap restarts the count, so no gap slot lies
+between the event and ``u``. Slot and sample numbers therefore agree over
+that span, and ``e(u-3)`` is always an output that exists.
 
 For example, with ``D = 200`` and ``TAPS = 16`` a retune at slot ``S``
 leaves the new band's set untouched until slot ``S + 223``. Without this
@@ -510,6 +547,51 @@ rule the errors of slots ``S + 20`` to ``S + 199`` would carry wanted
 samples from the old band and pull the stored set away from its converged
 values. After a core reset the same rule keeps the LMS away from errors
 formed on cleared delay-line words.
+
+Gaps in the ADC stream
+----------------------
+
+A gap of ``g`` words in ``adc_valid`` becomes ``g`` gap slots in a row.
+Each of them advances the delay line by one missing entry, so the words on
+both sides of the gap keep their places and every word comes out ``D``
+slots after its own slot. The output shows the gap again, ``D`` slots
+later, as ``g`` slots without ``dem_valid``, and every other output keeps
+the fixed latency. The gap slots themselves output the wanted words of
+``D`` slots before, with no replica. After the gap the cancellers count
+from 0, so they contribute again after ``TAPS + 4`` samples and adapt after
+``D + TAPS + 7``, as after a front-end restart. Note that the leakage
+reaches the output uncancelled in the gap slots and in those ``TAPS + 4``
+samples.
+
+As an example, take ``D = 24`` and ``TAPS = 16``, with both cancellers
+running and adapting, and a gap of two words that makes slots 100 and 101
+gap slots. ``w(n)`` stands for the entry written in slot ``n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Slot
+     - What happens
+   * - 100, 101
+     - Gap slots. The delay line takes two missing entries, and the outputs
+       are ``4 w(76)`` and ``4 w(77)``. Windows, DC estimates and
+       coefficients hold.
+   * - 102
+     - The first sample after the gap counts 0 for both cancellers.
+   * - 102 to 121
+     - The outputs are ``4 w(78)`` to ``4 w(97)``, with no replica.
+   * - 122
+     - The count reaches 20 and both cancellers contribute again.
+   * - 124, 125
+     - No ``dem_valid``, no error sign and no error-power update, because
+       the entries of slots 100 and 101 are missing.
+   * - 149
+     - The count reaches 47 and both cancellers adapt again, with the sign
+       of ``e(146)``.
+
+Every word of slots 0 to 99 and from slot 102 on appears at the output
+once, 24 slots after its own slot.
 
 Sequencing and gating
 =====================
@@ -572,7 +654,7 @@ their first edge, and the slot counter resets so that this cycle is cycle 0
 of a slot. For 256 cycles the clear writes zero to every address of the
 eight coefficient RAMs (port A) and of the delay-line RAM, with
 ``clear_addr`` counting from 0 to 255. During the clear all six gates are
-open, no slot carries a sample, nothing adapts, the cancellers contribute
+open, no slot carries a word, nothing adapts, the cancellers contribute
 nothing, and pending register changes wait. The gates stay open for one
 slot after the clear, for the units that take the clear a cycle late.
 STATUS.clear_busy is 1 while it runs, for 256 x 7.518 ns = 1.92 us.
@@ -581,7 +663,7 @@ Idle
 ----
 
 When CTRL.run goes from 1 to 0 in force at boundary ``S``, no slot carries
-a sample from ``S`` on and ``fe_run`` falls. Slots in flight complete, so
+a word from ``S`` on and ``fe_run`` falls. Slots in flight complete, so
 the output of slot ``S - 1`` still appears at ``8S+12``. The FIFO writer
 stops, and the reader raises ``fe_stopped`` once the writer's acknowledge
 has fallen, about four clk_adc periods later. ``u_cg_out`` stays open for
@@ -598,10 +680,11 @@ crossings. If the stop has not completed, the start waits for
 ``fe_stopped``, so every start begins from a flushed FIFO. The first sample
 after idle is a front-end restart.
 
-While samples flow, a slot without a sample is a front-end restart.
+While the front end streams, a slot without a word is a front-end restart.
 ``u_seq`` pulses ``fe_restart`` in cycle 0 of that slot and stops counting
-the front end as running, so STATUS.fe_running is 1 while samples flow.
-The reader returns to its fill and starts again as described below.
+the front end as running, so STATUS.fe_running is 1 while the front end
+streams, gap slots included. The reader returns to its fill and starts
+again as described below.
 
 Clocks and crossings
 ====================
@@ -650,7 +733,7 @@ handshake requests pass three stages, every other signal two.
    * - clk_adc to clk_core
      - FIFO write pointer (Gray)
      - 3
-     - fill, words qualified by it
+     - fill, entries qualified by it
    * -
      - writer out of reset
      - 2
@@ -710,12 +793,14 @@ Front-end start
 The start is the same after reset, after idle and after any front-end
 restart (an empty FIFO while running, or a reset on the ADC side). The
 reader raises the enable and flushes the FIFO until it sees the writer's
-acknowledge. It then waits until the FIFO holds 4 words and pulses
+acknowledge. It then waits until the FIFO holds 4 entries and pulses
 ``fe_start``. ``u_seq`` restarts its slot counter so that cycle 0 of the
 first slot comes exactly 2 cycles after ``fe_start``. The pipeline is
 always drained at that point, because a start comes at least three slots
-after the last sample. After an underflow the FIFO is already empty, so the
-reader skips the flush and waits for the same fill of 4.
+after the last word. After an underflow the FIFO is already empty, so the
+reader skips the flush and waits for the same fill of 4. The fill counts
+entries whatever their marker, so a start never waits for ``adc_valid``,
+and the entries read before the first word make gap slots.
 
 Restarting the slot counter from the fill event fixes the latency. With a
 free-running counter the read could fall one slot earlier or later
@@ -724,24 +809,34 @@ keep that extra slot until the next restart.
 
 Reads are committed a cycle early. ``u_seq`` decides in cycle 7 from
 ``fe_avail``, and the reader reads in cycle 0 only if ``fe_avail`` was high
-in cycle 7. A word offered in cycle 7 has been written, so it is delivered
-even if the writer goes into reset in between.
+in cycle 7. An entry offered in cycle 7 has been written, so it is
+delivered even if the writer goes into reset in between.
 
-In steady state the FIFO holds three or four words. The reader sees each
-word's pointer more than 20 cycles before it reads it, and the writer,
-whose copy of the read pointer lags by two to three clk_adc periods, sees
-at most seven. While the clocks keep their 8 to 1 ratio and ``adc_valid``
-stays high, the FIFO therefore neither runs empty nor fills. A word that
-finds the FIFO full is dropped and sets STATUS.fifo_overflow.
+While the front end streams (the writer is enabled and has acknowledged),
+the writer writes one entry in every clk_adc cycle. The entry is the 72-bit
+word with ``adc_valid`` as a 73rd bit, the marker. ``adc_data`` is not used
+when the marker is 0, so the entry's word may hold anything then. While the
+front end is off the FIFO takes nothing.
+
+The writer therefore adds an entry every 8 core cycles and the reader takes
+one in every slot of 8 cycles, whatever ``adc_valid`` does, so the fill
+stays where the start left it. In steady state the FIFO holds three or four
+entries. The reader sees each entry's pointer more than 20 cycles before it
+reads it, and the writer, whose copy of the read pointer lags by two to
+three clk_adc periods, sees at most seven. While the clocks keep their 8 to
+1 ratio the FIFO therefore neither runs empty nor fills, and only a stopped
+clk_adc or a reset of the ADC side leaves a slot without a word. An entry
+that finds the FIFO full is dropped and sets STATUS.fifo_overflow.
 
 Latency
 -------
 
 We count latency from the clk_adc edge that captures a word to the
 clk_core edge that raises ``dem_valid`` for the output whose wanted term is
-that word. clk_adc is exactly eight core periods, so once the front end has
-started every word waits the same time in the FIFO as the first one. Taking
-the first word read after a start:
+that word. clk_adc is exactly eight core periods and the writer writes an
+entry in every clk_adc cycle, gap entries included, so once the front end
+has started every entry waits the same time in the FIFO as the first one.
+Taking the first entry read after a start:
 
 .. list-table::
    :header-rows: 1
@@ -749,17 +844,17 @@ the first word read after a start:
 
    * - Step
      - Core cycles
-   * - The first word read is the oldest of four, written three clk_adc
+   * - The first entry read is the oldest of four, written three clk_adc
        periods before the fourth
      - 24
-   * - From the fourth word's write edge to the first clk_core edge that
+   * - From the fourth entry's write edge to the first clk_core edge that
        samples its pointer, a phase fixed at power-up
      - phi, 0 < phi <= 1
    * - Two more synchronizer stages and the fill compare, to ``fe_start``
      - 3, or 4 when the first stage resolves late
    * - ``fe_start`` to cycle 0 of the first slot (FIFO read)
      - 2
-   * - FIFO read to ``dem_valid`` of the output ``D`` samples later
+   * - FIFO read to ``dem_valid`` of the output ``D`` slots later
      - 8D + 20
    * - Total
      - 8D + 49 + phi, or one more
@@ -770,6 +865,13 @@ apart, depending on how the synchronizer resolves at the start. The
 testbench's workload run measures it after every start, and a simulation of
 the current RTL measured ``8D + 49.28`` cycles for the first word.
 "Hairstreak-HRE interface", Latency, gives the figure at the ports.
+
+The latency holds for every word, also across gaps, because a gap slot
+advances the delay line exactly as a sample slot does. A gap only removes
+its own outputs, ``D`` slots later (see Gaps in the ADC stream). A stop or
+a front-end restart is different. The delay line holds through the slots
+without a word, so the ``D`` words still in it at that point come out after
+the next start, later than the figure.
 
 Resets
 ======
@@ -860,8 +962,8 @@ Reset of one domain alone
        zero.
    * - ``rst_adc_n``
      - The reader stops reading and clears its pointer. A read already
-       committed completes with a written word, and the other words in the
-       FIFO are discarded. Slots carry no sample, so the whole core state
+       committed completes with a written entry, and the other entries in
+       the FIFO are discarded. Slots carry no word, so the whole core state
        holds. STATUS.fifo_overflow is cleared.
      - The writer waits for the enable, acknowledges it and the front end
        starts at the fixed fill. The first sample is a front-end restart.
@@ -872,20 +974,6 @@ Reset of one domain alone
      - Every core register is resent with its reset value, so CTRL.run
        becomes 0 and the core drains to idle. The coefficient RAMs keep
        their contents.
-
-Known limitations
-=================
-
-The ADC stream must not pause while the front end runs (the rule is in
-"Hairstreak-HRE interface", ADC input). A gap of one to three words, shorter
-than the fill of 4, lowers the fill without an underflow. Every later word
-then waits 8 cycles less per missing word, so the latency shortens by one
-sample per missing word and stays short until the next front-end restart.
-For example, with ``D = 24`` a gap of two words moves the latency from about
-241 to about 225 core cycles. A gap as long as the fill or longer empties
-the FIFO, and the front-end restart that follows brings the latency back to
-its stated value. Only gaps of five words or more are specified to do so,
-which leaves a word of margin for the synchronizers.
 
 Floorplan
 =========

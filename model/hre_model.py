@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Bit-exact sample-level reference model of the Hairstreak-HRE datapath.
+"""Bit-exact slot-level reference model of the Hairstreak-HRE datapath.
 
-One step() is one slot that carries a sample. It takes the 72-bit ADC word and
-returns (dem_i, dem_q) as signed integers, or None while CTRL.run is 0, when no
-slot carries a sample. A configure() call acts from the next step, like a write
-applied at the slot boundary before that sample. fe_restart() stands for a slot
-without a sample while running, and reset() for a core reset with its clear.
+One step() is one slot that carries a word. It takes the 72-bit ADC word, or
+None for a gap slot (a word with adc_valid low), and returns (dem_i, dem_q) as
+signed integers, or None when the slot raises no dem_valid (CTRL.run is 0, or
+the delay-line entry D slots back is missing). A configure() call acts from the
+next step, like a write applied at the slot boundary before that slot.
+fe_restart() stands for a slot without a word while running, and reset() for a
+core reset with its clear.
 
 Choices made where the working rules leave room:
 - A write that leaves a field at its old value (same band, same D) is no restart event.
@@ -19,6 +21,8 @@ Choices made where the working rules leave room:
 - A ring reset returns the register file to its reset values, which then reach the core as writes.
 - A canceller's window holds while it is off, which no output shows because contribute waits TAPS+4 samples.
 - STATUS reads fe_running as CTRL.run, and clear_busy and fifo_overflow as 0, since the model has no cycles.
+- A slot without an output keeps the latest error sign, as the RTL's sign registers do. No slot that adapts
+  can use it, because the gap behind it restarted the counts.
 """
 
 import argparse
@@ -272,8 +276,8 @@ class HreModel:
         if not core:
             return
         self.dc_accumulators = [0] * 6
-        self.delay_ram = [0] * DELAY_WORDS
-        self.samples_written = 0
+        self.delay_ram = [(0, 0)] * DELAY_WORDS
+        self.slots_written = 0
         self.error_power = 0
         self.combiner_saturations = 0
         self.signs = [(0, 0)] * 3
@@ -283,11 +287,13 @@ class HreModel:
             canceller.on = False
         self._follow_on_state()
 
-    # one sample slot
+    # one slot with a word
 
     def step(self, word):
         if not self.run:
             return None
+        if word is None:
+            return self._gap_slot()
 
         # DC removal
         shift = self.registers[0x07]
@@ -321,13 +327,50 @@ class HreModel:
                 contributions.append((0, 0))
             flags.append((adapt, contribute))
 
-        # delay line
-        source = self.samples_written - self.delay
-        wanted = self.delay_ram[source % DELAY_WORDS] if source >= 0 else (0, 0)
-        self.delay_ram[self.samples_written % DELAY_WORDS] = x_wanted
-        self.samples_written += 1
+        wanted = self._advance_delay_line(x_wanted)
+        output = self._combine(wanted, contributions)
+        self.trace = {
+            "gap": False,
+            "x": streams,
+            "wanted": wanted,
+            "contributions": contributions,
+            "flags": flags,
+            "sign": sign,
+        }
+        return output
 
-        # combiner and monitor
+    def _gap_slot(self):
+        # the first sample after a gap slot restarts both counts, as after an FE restart
+        for canceller in self.cancellers:
+            canceller.restart(contribute_too=True)
+
+        sign = self.signs[0]
+        contributions = [(0, 0), (0, 0)]
+        wanted = self._advance_delay_line(None)
+        output = self._combine(wanted, contributions)
+        self.trace = {
+            "gap": True,
+            "x": None,
+            "wanted": wanted,
+            "contributions": contributions,
+            "flags": [(False, False), (False, False)],
+            "sign": sign,
+        }
+        return output
+
+    def _advance_delay_line(self, entry):
+        # a gap slot writes None, the missing entry
+        source = self.slots_written - self.delay
+        wanted = self.delay_ram[source % DELAY_WORDS] if source >= 0 else (0, 0)
+        self.delay_ram[self.slots_written % DELAY_WORDS] = entry
+        self.slots_written += 1
+        return wanted
+
+    def _combine(self, wanted, contributions):
+        if wanted is None:
+            self.signs = self.signs[1:] + [self.signs[-1]]
+            return None
+
         before = [(wanted[part] << 2) - contributions[0][part] - contributions[1][part] for part in (0, 1)]
         dem_i = combine(wanted[0], contributions[0][0], contributions[1][0])
         dem_q = combine(wanted[1], contributions[0][1], contributions[1][1])
@@ -335,21 +378,13 @@ class HreModel:
             self.combiner_saturations += 1
         self.error_power = power_update(self.error_power, dem_i, dem_q)
         self.signs = self.signs[1:] + [(dem_i < 0, dem_q < 0)]
-
-        self.trace = {
-            "x": streams,
-            "wanted": wanted,
-            "contributions": contributions,
-            "flags": flags,
-            "sign": sign,
-        }
         return dem_i, dem_q
 
 
 def replay(words, actions=None, taps=16):
-    """Run words through a fresh model; actions maps a sample index to a list of
-    ("write", register, value), ("restart",) or ("reset", core, ring), applied
-    before that sample."""
+    """Run words through a fresh model, None being a gap slot; actions maps a slot
+    index to a list of ("write", register, value), ("restart",) or
+    ("reset", core, ring), applied before that slot."""
     model = HreModel(taps)
     actions = actions or {}
     outputs = []

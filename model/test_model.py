@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Self-checks of the reference model"""
 
+import copy
 import os
+import random
 import sys
 import traceback
 
@@ -34,6 +36,37 @@ def workload_model(samples):
 
 def snapshot(model, index, band):
     return [list(pair) for pair in model.cancellers[index].accumulators[band]]
+
+
+def held_state(model):
+    return copy.deepcopy((model.dc_accumulators,
+                          [canceller.window for canceller in model.cancellers],
+                          [canceller.accumulators for canceller in model.cancellers]))
+
+
+def tagged_word(tag):
+    return pack_adc([tag & 0x7FF, tag >> 11, 0, 0, 0, 0])
+
+
+def tag_of(output):
+    return (output[0] >> 2) | (output[1] >> 2) << 11
+
+
+def gapped_slots(generator, samples, gap_first):
+    # every gap length from 1 to 8 three times, at random points
+    lengths = list(range(1, 9)) * 3
+    generator.shuffle(lengths)
+    slots = []
+    if gap_first:
+        slots += [None] * lengths.pop()
+    tag = 1
+    while tag <= samples:
+        for _ in range(generator.randrange(1, 60)):
+            slots.append(tag)
+            tag += 1
+        if lengths:
+            slots += [None] * lengths.pop()
+    return slots
 
 
 def test_arithmetic_by_hand():
@@ -203,9 +236,112 @@ def test_run_off_drops_words():
     power = model.error_power
     model.configure("CTRL", 0x06)
     expect(model.step(words[100]) is None and model.error_power == power, "run = 0 changes nothing")
+    written = model.slots_written
+    expect(model.step(None) is None and model.slots_written == written, "run = 0 takes no gap either")
     model.configure("CTRL", 0x07)
     model.step(words[101])
     expect(model.trace["flags"] == [(False, False), (False, False)], "run rising is a restart")
+
+
+def test_gap_alignment():
+    for delay in (8, 24, 200):
+        for gap_first in (False, True):
+            generator = random.Random(delay * 2 + gap_first)
+            slots = gapped_slots(generator, 1200, gap_first)
+            restarts = set(generator.sample(range(len(slots)), 3))
+            model = plain_model(delay=delay)
+            outputs = []
+            for index, tag in enumerate(slots):
+                if index in restarts:
+                    model.fe_restart()
+                power = model.error_power
+                outputs.append(model.step(None if tag is None else tagged_word(tag)))
+                if outputs[-1] is None:
+                    expect(model.error_power == power, f"D = {delay}: error power moved in slot {index}")
+
+            for index, output in enumerate(outputs):
+                where = f"D = {delay}, slot {index}"
+                if index < delay:
+                    expect(output == (0, 0), f"{where}: {output} from a cleared entry")
+                elif slots[index - delay] is None:
+                    expect(output is None, f"{where}: output {output} for a missing entry")
+                else:
+                    expect(output is not None and tag_of(output) == slots[index - delay],
+                           f"{where}: {output} is not word {slots[index - delay]}")
+
+            sent = [tag for tag in slots[:len(slots) - delay] if tag is not None]
+            taken = [tag_of(output) for output in outputs[delay:] if output is not None]
+            expect(taken == sent, f"D = {delay}: present words out of order, repeated or lost")
+
+
+def test_gap_slot_holds():
+    model, words, _ = workload_model(600)
+    for length in range(1, 9):
+        gapped = copy.deepcopy(model)
+        state = held_state(gapped)
+        power = gapped.error_power
+        for _ in range(length):
+            gapped.step(None)
+            expect(gapped.trace["contributions"] == [(0, 0), (0, 0)], "a canceller contributed in a gap slot")
+            expect(gapped.read("STATUS") & 0x02, "fe_running fell in a gap slot")
+        expect(held_state(gapped) == state, f"a gap of {length} changed a window, DC estimate or coefficient")
+        expect(gapped.error_power != power, "outputs of present entries in a gap slot update the error power")
+
+    # frozen tap 0 of H3 at a gain of 1000 / 8192, reference 2000
+    for length in (1, 8):
+        model = plain_model(delay=24, ctrl=0x0B)
+        model.cancellers[0].accumulators[0][0][0] = 1000 << 18
+        slots = [(100 + s) for s in range(60)] + [None] * length + [(200 + s) for s in range(60)]
+        outputs = [model.step(None if wanted is None else pack_adc([wanted, 0, 2000, 0, 0, 0]))
+                   for wanted in slots]
+        replica = (1000 * 2000) >> 11
+        for index, output in enumerate(outputs):
+            if index < 24:
+                continue
+            if slots[index - 24] is None:
+                expect(output is None, f"slot {index}: output {output} for a missing entry")
+                continue
+            wanted = 4 * slots[index - 24]
+            after_gap = index - 60 - length
+            if slots[index] is None or 0 <= after_gap < 20:
+                expect(output == (wanted, 0), f"slot {index}: {output}, no replica expected")
+            else:
+                expect(output == (wanted - replica, 0), f"slot {index}: {output}, replica expected")
+
+
+def test_gap_restarts_counts():
+    model, words, _ = workload_model(600)
+    for length in range(1, 9):
+        gapped = copy.deepcopy(model)
+        for _ in range(length):
+            gapped.step(None)
+            expect(gapped.trace["flags"] == [(False, False), (False, False)], "a canceller ran in a gap slot")
+        flags = []
+        for word in words[600:660]:
+            gapped.step(word)
+            flags.append(gapped.trace["flags"])
+        expect(flags[19] == [(False, False)] * 2 and flags[20] == [(False, True)] * 2,
+               f"gap of {length}: contribution should resume 20 samples after it")
+        expect(flags[46] == [(False, True)] * 2 and flags[47] == [(True, True)] * 2,
+               f"gap of {length}: adaption should resume 47 samples after it")
+
+    # a second gap inside the wait starts it again
+    gapped = copy.deepcopy(model)
+    for slot in [None] * 3 + words[600:630] + [None] + words[630:677]:
+        gapped.step(slot)
+    expect(gapped.trace["flags"] == [(False, True)] * 2, "adapted 46 samples after the second gap")
+    gapped.step(words[677])
+    expect(gapped.trace["flags"] == [(True, True)] * 2, "no adaption 47 samples after the second gap")
+
+
+def test_stream_without_gaps_unchanged():
+    cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    words = hre_model.read_hex(os.path.join(cases, "workload_adc.hex"))
+    expected = hre_model.read_hex(os.path.join(cases, "workload_dem.hex"))
+    _, outputs = gen_vectors.run_workload(words, 16)
+    expect(len(expected) == len(words), "committed vectors differ in length")
+    expect([hre_model.pack_dem(*output) for output in outputs] == expected,
+           "the committed workload no longer matches")
 
 
 def main():
