@@ -49,3 +49,15 @@ $(BUILD)/equivalence/pass: $(BUILD)/stamp/equivalence | $(BUILD)/place.odb
 		tclsh tools/eqcheck_job.tcl $(BUILD)/place.v $(BUILD)/equivalence
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 		test $$status -eq 0 && touch pass
+
+# Cell counts by unit, from a second synthesis that keeps the unit modules apart
+UNIT_MODULES := hre_canceller hre_out hre_fe hre_seq hre_ring
+.PHONY: unit-cells
+unit-cells: $(BUILD)/synth_units/$(TOP).v
+	python3 scripts/count_cells.py $< $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(BUILD)/synth_units/$(TOP).v: $(BUILD)/stamp/synth
+	rm -rf $(BUILD)/synth_units && mkdir -p $(BUILD)/synth_units
+	SYNTH_DIR=$(BUILD)/synth_units SYNTH_KEEP='$(UNIT_MODULES)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+		RTL_FILES='$(RTL_FILES)' SDC_FUNC=$(SDC_FUNC) $(GATESYN) tools/synth.tcl > $(BUILD)/synth_units/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/synth_units/synth.log; exit 1; }
