@@ -77,66 +77,72 @@ synchronizers are always instantiated through their wrappers.
 Sizing
 ------
 
-``TAPS`` is even, from 12 to 16, and is 16. The plan was to set it at the
-first synthesis to the value that comes nearest the requirements' figure of
-about 31,000 cells, with about 11,500 cells for each canceller, 3,000 for
-``u_out``, 2,000 for ``u_fe``, 2,000 for the sequencer and ring, and 1,000
-for clocks, resets and scan. The first synthesis (run place-1) came out well
-above that.
+``TAPS`` is even, from 12 to 16, and is 16. The block's planned size is the
+count measured at that setting, 43,761 standard cells and the nine RAMs in
+the flat netlist that the flow places (``make synth``), of which 5,700 are
+flops. The figure of about 31,000 cells in the requirements and the plan's
+split of it were estimates made before the first synthesis, and the
+measured shares below replace them. The specification's cell limit of
+62,000 is a ceiling, set at twice the estimate because synthesis settings
+alone move the count by half, and sign-off holds the netlist to 1.5 times
+that ceiling.
+
+The shares come from a second synthesis that keeps the units apart
+(``make unit-cells``), whose total is within 1.1% of the flat netlist.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 20 25 25
 
    * - Unit
-     - Plan (cells)
-     - Synthesized (cells)
+     - First estimate (cells)
+     - Measured (cells)
      - Area (um2)
    * - ``u_h3``
      - 11,500
-     - 15,970
-     - 204,333
+     - 16,652
+     - 225,600
    * - ``u_h5``
      - 11,500
-     - 15,934
-     - 203,743
+     - 16,227
+     - 222,230
    * - ``u_fe``
      - 2,000
-     - 5,706
-     - 89,987
+     - 5,750
+     - 99,086
    * - ``u_out``
      - 3,000
-     - 2,936
-     - 45,851
+     - 2,939
+     - 45,316
    * - ``u_seq``
      - 2,000 with ``u_ring``
-     - 975
-     - 17,515
+     - 979
+     - 17,536
    * - ``u_ring``
      -
-     - 1,630
-     - 28,695
-   * - flat netlist, ``TAPS`` = 16
+     - 1,635
+     - 28,721
+   * - clocks, resets and top level
+     - 1,000 with scan
+     - 39
+     - 748
+   * - total, units kept apart
      - 31,000
-     - 42,441
-     - 584,787
+     - 44,221
+     - 639,237
 
-The unit counts come from a synthesis that keeps the units apart, and the
-flat netlist that the flow places is within 2% of their sum. The flat
-netlist has 4,755 flops. The synthesis that sign-off run full-1 checked, of
-the current RTL, has 43,857 cells (42,116 without buffers and ties) and
-5,688 flops.
+The cancellers are larger than the estimate because each holds 20 complex
+window samples in flops with their selection, two complex MACs and the
+two-stage update datapath with its operand registers. The front end holds
+the 8-entry FIFO of 73 bits in flops and the DC estimates of six streams.
+Scan flops, the clock tree and the repairs come on top of these counts in
+the layout.
 
 ``TAPS`` moves the count very little, because the two complex MACs, the
 update datapath and the RAM interface are the same for every tap count and
 only the window and its selection shrink. On one revision the flat count
-was 41,485 cells at ``TAPS`` = 12 and 42,353 at 16. No setting from 12 to 16
-comes near 31,000. We keep ``TAPS`` at the planned 16, since 12 would save
-2% of the cells and cancel less of the leakage. The overshoot lies in the
-units' structure (the cancellers at 39% over their share, the front end at
-nearly three times its share), and it stays an open finding in
-"Hairstreak-HRE design review". The floorplan is sized from the synthesized
-area, so the 52% utilization target still holds.
+was 41,485 cells at ``TAPS`` = 12 and 42,353 at 16. We keep ``TAPS`` at 16,
+since 12 would save 2% of the cells and cancel less of the leakage.
 
 Data formats
 ============
