@@ -165,6 +165,7 @@ module hre #(
 
   // Front-end results
   logic        fe_avail;
+  logic        fe_marker;
   logic        fe_start;
   logic        fe_stopped;
   logic        fe_overflow;
@@ -202,6 +203,7 @@ module hre #(
     .fe_restart  (fe_restart),
     .dc_shift    (dc_shift),
     .fe_avail    (fe_avail),
+    .fe_marker   (fe_marker),
     .fe_start    (fe_start),
     .fe_stopped  (fe_stopped),
     .fe_overflow (fe_overflow),
@@ -295,6 +297,7 @@ module hre #(
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
     .fe_avail       (fe_avail),
+    .fe_marker      (fe_marker),
     .fe_start       (fe_start),
     .fe_stopped     (fe_stopped),
     .fe_overflow    (fe_overflow),

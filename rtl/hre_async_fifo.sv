@@ -1,5 +1,7 @@
 // ADC word FIFO from clk_adc to the front-end clock, with the writer's enable handshake.
-// The pointers cross as Gray codes through three-stage synchronizers, one stage more than
+// Once enabled and acknowledged, the writer stores an entry in every clk_adc cycle, the
+// word with adc_valid above it as bit 72, so a gap in adc_valid keeps its place. The
+// pointers cross as Gray codes through three-stage synchronizers, one stage more than
 // the synchronizers that carry each side's reset to the other. When a reset of one side
 // jumps its pointer, the other side therefore sees the reset no later than the corrupted
 // pointer, blocks its strobes on it and then clears its own pointer on its own clock.
@@ -18,10 +20,10 @@ module hre_async_fifo (
   output logic        writer_ready,
   output logic [3:0]  fill,
   output logic        overflow,
-  output logic [71:0] rdata
+  output logic [72:0] rdata
 );
 
-  logic [71:0] word_q [8];
+  logic [72:0] word_q [8];
   logic [3:0] wr_bin_q;
   logic [3:0] wr_gray_q;
   logic [3:0] rd_gray_sync;
@@ -77,7 +79,7 @@ module hre_async_fifo (
 
   assign full = (wr_bin_q[3] != rd_bin_sync[3]) && (wr_bin_q[2:0] == rd_bin_sync[2:0]);
   assign wr_allowed = accept_q && core_ready_sync;
-  assign write = adc_valid && wr_allowed && !full;
+  assign write = wr_allowed && !full;
   assign wr_bin_next = wr_bin_q + 4'd1;
 
   // The acknowledge rises with accept_q but falls a clk_adc cycle after it, so the
@@ -109,7 +111,7 @@ module hre_async_fifo (
         wr_bin_q <= wr_bin_next;
         wr_gray_q <= wr_bin_next ^ (wr_bin_next >> 1);
       end
-      if (adc_valid && wr_allowed && full) begin
+      if (wr_allowed && full) begin
         overflow_q <= 1'b1;
       end
     end
@@ -117,7 +119,7 @@ module hre_async_fifo (
 
   always_ff @(posedge clk_adc) begin
     if (write) begin
-      word_q[wr_bin_q[2:0]] <= adc_data;
+      word_q[wr_bin_q[2:0]] <= {adc_valid, adc_data};
     end
   end
 

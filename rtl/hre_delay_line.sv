@@ -1,18 +1,21 @@
 // Wanted-channel delay line, a circular buffer in the single-port RAM.
-// Each sample slot writes x_w(s) at the write pointer (RAM edge 8s+3) and reads w(s-D)
-// from D words behind it (RAM edge 8s+10, in the next slot's cycle 2). The read data is
-// registered at the RAM pins and stays valid from 8s+12 to 8s+19. During the clear every
-// cycle writes zero, so words not written since then read as zero.
+// Each slot with a word writes x_w(s), or zero with the missing flag in bit 24 for a gap, at
+// the write pointer (RAM edge 8s+3) and reads the entry D slots behind it (RAM edge 8s+10,
+// in the next slot's cycle 2). The read data is registered at the RAM pins and stays valid
+// from 8s+12 to 8s+19. During the clear every cycle writes zero, so entries not written
+// since then read as present and zero.
 module hre_delay_line (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        x_valid,
   input  logic [23:0] x_w,
   input  logic [7:0]  delay,
+  input  logic        write_slot,
   input  logic        read_slot,
   input  logic        clear,
   input  logic [7:0]  clear_addr,
-  output logic [23:0] w
+  output logic [23:0] w,
+  output logic        missing
 );
 
   logic [7:0]  wr_ptr_q;
@@ -21,17 +24,17 @@ module hre_delay_line (
   logic        mem_write_q;
   logic        mem_read_q;
   logic [7:0]  mem_addr_q;
-  logic [23:0] mem_wdata_q;
+  logic [24:0] mem_wdata_q;
   logic [31:0] mem_rdata;
-  logic [7:0]  mem_rdata_unused;
-  logic [23:0] rdata_q;
+  logic [6:0]  mem_rdata_unused;
+  logic [24:0] rdata_q;
 
   // Pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr_q <= '0;
       rd_addr_q <= '0;
-    end else if (x_valid) begin
+    end else if (write_slot) begin
       wr_ptr_q <= wr_ptr_q + 8'd1;
       rd_addr_q <= wr_ptr_q - delay;
     end
@@ -51,12 +54,12 @@ module hre_delay_line (
       mem_read_q <= 1'b0;
       mem_addr_q <= clear_addr;
       mem_wdata_q <= '0;
-    end else if (x_valid) begin
+    end else if (write_slot) begin
       mem_enable_q <= 1'b1;
       mem_write_q <= 1'b1;
       mem_read_q <= 1'b0;
       mem_addr_q <= wr_ptr_q;
-      mem_wdata_q <= x_w;
+      mem_wdata_q <= x_valid ? {1'b0, x_w} : {1'b1, 24'd0};
     end else if (read_slot) begin
       mem_enable_q <= 1'b1;
       mem_write_q <= 1'b0;
@@ -75,7 +78,7 @@ module hre_delay_line (
     .write  (mem_write_q),
     .read   (mem_read_q),
     .addr   (mem_addr_q),
-    .wdata  ({8'd0, mem_wdata_q}),
+    .wdata  ({7'd0, mem_wdata_q}),
     .rdata  (mem_rdata)
   );
 
@@ -85,11 +88,12 @@ module hre_delay_line (
     if (!rst_n) begin
       rdata_q <= '0;
     end else begin
-      rdata_q <= mem_rdata[23:0];
+      rdata_q <= mem_rdata[24:0];
     end
   end
 
-  assign mem_rdata_unused = mem_rdata[31:24];
-  assign w = rdata_q;
+  assign mem_rdata_unused = mem_rdata[31:25];
+  assign w = rdata_q[23:0];
+  assign missing = rdata_q[24];
 
 endmodule

@@ -1,8 +1,9 @@
 // Front end: ADC word FIFO, reader control and DC removal on the six streams.
 // On fe_run we start the writer, wait for its acknowledge, flush the FIFO and pulse fe_start
 // once the fill reaches four words, so every start leaves the same fill. A slot without a
-// sample (fe_restart) or a reset of the ADC side sends the reader back to wait for that
-// fill. The six DC-corrected streams are registered one cycle after each read.
+// word (fe_restart) or a reset of the ADC side sends the reader back to wait for that fill.
+// The marker of the FIFO head is copied ahead of its read for the sequencer, and only a
+// word marked as a sample moves the DC estimates and raises x_valid.
 module hre_fe (
   input  logic        clk_adc,
   input  logic        adc_rst_n,
@@ -16,6 +17,7 @@ module hre_fe (
   input  logic        fe_restart,
   input  logic [3:0]  dc_shift,
   output logic        fe_avail,
+  output logic        fe_marker,
   output logic        fe_start,
   output logic        fe_stopped,
   output logic        fe_overflow,
@@ -39,12 +41,15 @@ module hre_fe (
   logic        enable_q;
   logic        avail_q;
   logic        read;
+  logic        head;
+  logic        head_valid_q;
+  logic        sample;
   logic        flush;
   logic        writer_on;
   logic        writer_ready;
   logic [3:0]  fill;
-  logic [71:0] rdata;
-  logic [71:0] word_q;
+  logic [72:0] rdata;
+  logic [72:0] word_q;
   logic        word_valid_q;
   logic [71:0] stream;
   logic [3:0]  dc_shift_q;
@@ -117,15 +122,23 @@ module hre_fe (
       state_q <= IDLE;
       enable_q <= 1'b0;
       avail_q <= 1'b0;
+      head_valid_q <= 1'b0;
     end else begin
       state_q <= state_next;
       enable_q <= (state_next != IDLE) && (state_next != STOP);
       avail_q <= fe_avail;
+      head_valid_q <= head && !read;
     end
   end
 
+  // Head marker. The sequencer needs the marker of the next word in cycle 7, before the
+  // read, so bit 72 of the word register follows the FIFO head whenever the FIFO holds a
+  // word, and the FIFO words still reach this one register alone. A slot is offered only
+  // if the head was there a cycle earlier, so that marker and fe_avail name one entry.
+  assign head = (fill != 4'd0) && writer_ready;
   assign flush = (state_q == IDLE) || (state_q == WAIT_ACK);
-  assign fe_avail = (state_q == RUN) && (fill != 4'd0) && writer_ready;
+  assign fe_avail = (state_q == RUN) && head_valid_q && writer_ready;
+  assign fe_marker = word_q[72];
   assign fe_start = (state_q == START);
   assign fe_stopped = (state_q == IDLE);
 
@@ -134,7 +147,9 @@ module hre_fe (
   assign read = fe_rd && avail_q;
 
   // Word register. The shift is registered here too, to take the sequencer wire off the
-  // estimate update. It changes only at a slot boundary, so cycles 1 and 2 agree.
+  // estimate update. It changes only at a slot boundary, so cycles 1 and 2 agree. In the
+  // cycle after a read the marker is still that of the word read, because the read
+  // pointer moves at the same edge.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dc_shift_q <= '0;
@@ -144,19 +159,24 @@ module hre_fe (
     end else begin
       dc_shift_q <= dc_shift;
       word_valid_q <= read;
-      x_valid <= word_valid_q;
+      x_valid <= sample;
       if (read) begin
-        word_q <= rdata;
+        word_q[71:0] <= rdata[71:0];
+      end
+      if (head) begin
+        word_q[72] <= rdata[72];
       end
     end
   end
+
+  assign sample = word_valid_q && word_q[72];
 
   // DC removal, I and Q of wanted, H3 and H5
   for (genvar n = 0; n < 6; n++) begin : g_dc
     hre_dc_remove u_dc (
       .clk    (clk),
       .rst_n  (core_rst_n),
-      .load   (word_valid_q),
+      .load   (sample),
       .update (x_valid),
       .shift  (dc_shift_q),
       .sample (word_q[12*n +: 12]),

@@ -1,7 +1,9 @@
 // Output and monitor unit: delay line, combiner, output registers and error power.
-// Each slot with a sample sets a bit in a three-slot history, and the history and the
-// slot cycle select the fixed cycles of that sample's later steps: the delay-line read
-// in 8s+9, the replica capture in 8s+16 and the output register in 8s+19.
+// Each slot with a word, sample or gap, sets a bit in a three-slot history, and the history
+// and the slot cycle select the fixed cycles of that slot's later steps: the delay-line
+// write in 8s+2 and read in 8s+9, the replica capture in 8s+16 and the output register in
+// 8s+19. The output is registered only when the entry read back is present, so a gap
+// reaches the output D slots later as a slot without dem_valid.
 module hre_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,12 +30,15 @@ module hre_out (
 );
 
   logic [2:0]  sample_q;
+  logic        write_slot;
   logic        read_slot;
   logic        capture;
   logic        finish;
+  logic        deliver;
   logic [23:0] w;
+  logic        missing;
 
-  // Sample history, shifted at cycle 0 of each slot. The oldest bit is cleared once its
+  // Slot history, shifted at cycle 0 of each slot. The oldest bit is cleared once its
   // output is registered, so a region gate closed after that leaves no stale bit behind.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,10 +50,12 @@ module hre_out (
     end
   end
 
+  assign write_slot = (slot_cycle == 3'd2) && sample_q[0];
   assign read_slot = (slot_cycle == 3'd1) && sample_q[1];
   // The capture in cycle 0 of slot s+2 sees sample_q before that cycle's shift
   assign capture = (slot_cycle == 3'd0) && sample_q[1];
   assign finish = (slot_cycle == 3'd3) && sample_q[2];
+  assign deliver = finish && !missing;
 
   hre_delay_line u_delay_line (
     .clk        (clk),
@@ -56,17 +63,19 @@ module hre_out (
     .x_valid    (x_valid),
     .x_w        (x_w),
     .delay      (delay),
+    .write_slot (write_slot),
     .read_slot  (read_slot),
     .clear      (clear),
     .clear_addr (clear_addr),
-    .w          (w)
+    .w          (w),
+    .missing    (missing)
   );
 
   hre_combiner u_combiner (
     .clk          (clk),
     .rst_n        (rst_n),
     .capture      (capture),
-    .finish       (finish),
+    .finish       (deliver),
     .w            (w),
     .h3_rep_valid (h3_rep_valid),
     .h3_rep_i     (h3_rep_i),

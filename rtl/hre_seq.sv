@@ -1,8 +1,9 @@
 // Slot sequencer. A slot is eight core cycles, and in its last cycle we decide whether the
-// next slot carries a sample. Register writes land in a pending copy, which moves to a
-// planned copy at a slot boundary and is in force one boundary later, so every gate enable
-// can open a whole slot before the slot that needs it. After reset we clear the RAMs for 256
-// cycles with every gate open, and fe_start re-phases the slot counter.
+// next slot reads a word, and whether that word is a sample for the cancellers or a gap.
+// Register writes land in a pending copy, which moves to a planned copy at a slot boundary
+// and is in force one boundary later, so every gate enable can open a whole slot before the
+// slot that needs it. After reset we clear the RAMs for 256 cycles with every gate open, and
+// fe_start re-phases the slot counter.
 module hre_seq #(
   parameter int TAPS = 16
 ) (
@@ -12,6 +13,7 @@ module hre_seq #(
   input  logic [3:0]  cfg_addr,
   input  logic [31:0] cfg_data,
   input  logic        fe_avail,
+  input  logic        fe_marker,
   input  logic        fe_start,
   input  logic        fe_stopped,
   input  logic        fe_overflow,
@@ -81,6 +83,7 @@ module hre_seq #(
   logic        clear_drain_next;
   logic        gates_open_next;
   logic        accept_start;
+  logic        word;
   logic        sample;
   logic        streaming;
   logic        fe_run_next;
@@ -223,9 +226,11 @@ module hre_seq #(
   assign h5_band = band;
 
   // Front-end control
-  // A slot carries a sample only while we stream, and a slot without one while running
-  // sends the reader back to its fill (fe_restart).
-  assign sample = boundary & streaming & plan_run & fe_avail;
+  // A slot reads a word only while we stream, and a slot without one while running sends
+  // the reader back to its fill (fe_restart). A word whose marker is 0 makes a gap slot,
+  // which keeps the stream going but runs no canceller.
+  assign word = boundary & streaming & plan_run & fe_avail;
+  assign sample = word & fe_marker;
   assign fe_stop = boundary & fe_run & !plan_run;
   assign fe_run_next = boundary ? plan_run & (fe_run | !stopping) : fe_run;
   assign stop_slots_next = fe_stop ? 2'd3 : stop_slots - {1'b0, boundary & (stop_slots != 2'd0)};
@@ -241,10 +246,10 @@ module hre_seq #(
       fe_restart <= 1'b0;
     end else begin
       fe_run <= fe_run_next;
-      streaming <= accept_start | (streaming & !(boundary & !sample));
+      streaming <= accept_start | (streaming & !(boundary & !word));
       stopping <= stopping_next;
       stop_slots <= stop_slots_next;
-      fe_rd <= sample;
+      fe_rd <= word;
       fe_restart <= boundary & streaming & plan_run & !fe_avail;
     end
   end
@@ -253,7 +258,7 @@ module hre_seq #(
 
   // Front-end and output gates
   // The front end stays open until the reader reports the writer stopped, the output
-  // for three slots after the last sample slot.
+  // for three slots after the last slot with a word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       en_fe <= 1'b0;
