@@ -5,9 +5,13 @@ Hairstreak-HRE design review
 The plan was reviewed before design work by reviewers who had no part in
 it, and a second review of the plan followed. R1 to R14 are the findings of
 the first ("Hairstreak-HRE design review of the first plan") and S1 to S4
-the cases of the second. Each fix is part of the specification. P1 is a
-finding of the first synthesis that is still open. Testbench runs are named
-as in the testbench, and layout and sign-off runs as in the run table.
+the cases of the second. Two later changes of the architecture got the same
+review, in which a reviewer with only the requirements and the
+specification worked cases through the change. V1 to V5 are the findings on
+the two-stage LMS update and G1 to G11 those on the ADC gaps. Each fix is
+part of the specification. P1 is a finding of the first synthesis.
+Testbench runs are named as in the testbench, the model's self-checks by
+what they check, and layout and sign-off runs as in the run table.
 
 Besides the runs named below, the testbench has a scan run, which holds
 ``scan_mode`` at 1 and ``scan_en`` at 0 with scan_clk on every clock. In it
@@ -269,3 +273,150 @@ slot ``S - 1`` with its own D, so a change of D at ``S`` does not reach it.
 until the combiner takes it at ``8s+18``. The adapt bit travels with each
 pair, and port B is not read during the clear. The specification,
 Pipeline and LMS schedule, states all four.
+
+Review of the ADC-gap change
+============================
+
+The change turns a word with ``adc_valid`` low into a gap slot that
+advances the delay line, so that the latency stays fixed across gaps. A
+reviewer with only the requirements, the specification and the interface
+worked cases through it, and G1 to G11 are the findings. None of them
+changes the RTL or the model. Each fix states in the documents what the
+design does, and G5 and G8 give the reason for keeping the design as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The text held every state in a gap slot and in a slot without a
+       word. Yet for a gap slot ``g`` after adapting slots, pairs 3 to 7 of
+       slot ``g - 1`` write port A at ``8g`` to ``8g+4`` and the output of
+       slot ``g - 2`` comes at ``8g+4``. After a stop at ``S`` the outputs
+       of ``S - 2`` and ``S - 1`` come at ``8S+4`` and ``8S+12``. Strobes
+       qualified with the current slot's word would cut off part of an
+       update and lose the last outputs before a stop.
+     - serious
+     - Such a slot starts no work of its own, and the work of earlier slots
+       completes as the pipeline table states, each pair and output
+       carrying its own valid and adapt bits. The specification gives the
+       gap and stop examples.
+     - gap checks in the workload and adc_reset runs, outputs against the
+       model. The pulses at ``8S+4`` and ``8S+12`` after a stop need a
+       directed check.
+   * - G2
+     - With ``D = 24`` and gap slots 100 and 101, pulses continue in slots
+       100 and 101 and are missing in 124 and 125, against "every 8 cycles
+       while the stream has no gap". After ``rst_adc_n`` the slots already
+       read still pulse and write the error power, against "no pulse while
+       a reset holds the ADC side".
+     - minor
+     - The interface states that a gap removes the pulses ``D`` slots after
+       it, and that the slots already read complete after a stop, an
+       ADC-side reset or an underflow.
+     - gap checks in the workload and adc_reset runs
+   * - G3
+     - The first pulse after a start comes from the first slot, 49 + phi
+       cycles after the first entry, and carries a held or cleared entry,
+       against "the first output follows at the stated latency".
+     - minor
+     - The first ``D`` outputs after a start carry held or cleared entries
+       and start 49 + phi cycles after the first entry. The first new word
+       follows at the stated latency.
+     - not covered. A check of the time and value of the first pulses
+       after each start in the idle_cycles and core_reset runs would cover
+       it.
+   * - G4
+     - "Every word with ``adc_valid`` high appears once" fails after a
+       stop, which flushes the words not read by slot ``S - 1``, after
+       ``rst_adc_n``, which discards three or four entries, after a change
+       of D while running, which skips or repeats ``|D2 - D1|`` words, and
+       after D is raised in idle, which repeats words.
+     - minor
+     - The interface lists these cases with the words affected and what
+       the ports show.
+     - the model's checks that a change of D reads the new delay at once
+       and that a word taken while run is 0 changes nothing, and the
+       adc_reset run. Raising D in idle is not covered, and a run that
+       does it and expects the repeated words would cover it.
+   * - G5
+     - A clk_adc 100 ppm fast fills the FIFO within about 0.6 ms, and the
+       dropped entries start no restart, so windows and delay line lose
+       their alignment.
+     - minor
+     - None. clk_adc comes from the reference of clk_core, so the ratio is
+       exactly 8 and an offset is a clock fault, which
+       STATUS.fifo_overflow reports. The specification derives the phase
+       margin at the fill of 4, 8 core cycles early and 25 late.
+     - the overflow test of the adc_reset run
+   * - G6
+     - The decision in cycle 7 was said to use CTRL.run in force, which
+       still holds 1 at the last decision before a stop at ``S``. Slot
+       ``S`` would then read a word, against the last pulse at ``8S+12``.
+     - minor
+     - The decision uses the planned copy, which is in force in the next
+       slot.
+     - not covered. A stop whose last pulse is checked at ``8S+12``, with
+       none at ``8S+20``, would cover it.
+   * - G7
+     - One sample count was restarted by all six events, but contribution
+       ignored band and D changes. With ``D = 24``, gap slots 100 and 101
+       and a band change in force at 110, the rule gives contribution from
+       slot 122 and a single count 130.
+     - minor
+     - Two counts, the contribution count (clear, front-end restart, gap,
+       turn-on) and the adaptation count (all six events), named wherever
+       the text counted samples, the gap example included.
+     - the model's checks that a change of D stops adaptation only, that a
+       retune keeps contributing and that a gap restarts both counts
+   * - G8
+     - Entries held in the delay line across a stop, an ADC-side reset or a
+       stopped clk_adc come out after the next start, later than the fixed
+       latency of the requirements.
+     - minor
+     - None. A stop or an interruption of the ADC stream ends the stream
+       whose latency the requirements fix, and every word taken while the
+       front end streams keeps it. Marking held entries missing would need
+       a change of the delay line that we did not make. Both documents
+       state the exception.
+     - the model's gap alignment check, which restarts the front end three
+       times, and the gap checks in the adc_reset run
+   * - G9
+     - The interface's idle exit waited for "a fill of 4 words", while the
+       specification counts 4 entries whatever their marker.
+     - minor
+     - "4 entries, counted whether ``adc_valid`` is high or low".
+     - the model's gap alignment check with gaps at the start, and the gap
+       checks in the workload and adc_reset runs
+   * - G10
+     - DELAY was described as a delay in samples, but D counts slots with a
+       word, gaps included.
+     - note
+     - DELAY is given in ADC periods (slots with a word), gaps included.
+     - the model's gap alignment check at ``D`` = 8, 24 and 200
+   * - G11
+     - The restart table did not say what happens when an event is in
+       force at a gap slot, for example a band change in the gap.
+     - note
+     - The count restarts at the first sample slot that the canceller runs
+       after the event, so the latest event decides. The interface has a
+       row for a gap against a setting change.
+     - not covered. A model check with a band change, a change of D and a
+       turn-on in force at a gap slot would cover it.
+
+The reviewer also worked these cases and found no fault: gaps of 1, 4, 5
+and 8 words at ``D`` = 8 and 200, the ``D = 24`` example, two gaps within
+``TAPS + 4`` samples, a gap longer than ``D``, a gap at the start, a gap
+together with a band change, a change of D, a turn-on, a turn-off or a
+freeze, the clear, a stop and restart with gaps, a gap with ``rst_adc_n``,
+the FIFO at exactly 8 to 1 in every phase (a constant wait of 30 to 32
+cycles with neither underflow nor overflow, and the latency of
+``8D + 49 + phi``), the LMS sign pipeline and the coefficient RAM ports
+across a gap, one delay-line write and one read per slot with a word, the
+error-power monitor, the held DC estimates, and the spacing between the
+last word and the next start.

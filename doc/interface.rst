@@ -151,8 +151,9 @@ clk_core periods.
 ``adc_valid`` may be low for any number of cycles while the front end runs,
 also before the first word after a start. Such a gap changes neither the
 latency nor the alignment of the outputs, and the front end keeps running
-through it (STATUS.fe_running stays 1). The demodulator sees every word
-with ``adc_valid`` high once, at the latency given under Latency. A gap of
+through it (STATUS.fe_running stays 1). While the front end streams, the
+demodulator sees every word with ``adc_valid`` high once, at the latency
+given under Latency, apart from the cases in the table below. A gap of
 ``g`` words appears as ``g`` missing ``dem_valid`` pulses in the slots where
 those words would have come out, ``D`` slots after the gap, and
 ``dem_i`` and ``dem_q`` hold through them. After a gap the cancellers start
@@ -161,16 +162,61 @@ as 0, they subtract their replicas again from word ``TAPS + 4`` (20) on and
 adapt from word ``D + TAPS + 7`` on ("Hairstreak-HRE specification", Gaps in
 the ADC stream).
 
+In the table, entries are numbered by the slot with a word that wrote them
+into the delay line, so slots without a word take no number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - Words affected
+     - What the ports show
+   * - Stop, CTRL.run = 0 in force from boundary ``S``
+     - every word taken after the one that slot ``S - 1`` read, both those
+       in the FIFO at ``S`` and those written before the writer sees the
+       enable fall
+     - never output, because the next start flushes the FIFO
+   * - ``rst_adc_n``
+     - the three or four entries in the FIFO that no slot has committed to
+       read
+     - never output
+   * - Stop, ``rst_adc_n``, or underflow (a slot without an entry while
+       the front end streams)
+     - the last ``D`` entries written before the interruption
+     - output once, in the first ``D`` slots of the next stream, later
+       than the stated latency by the slots without a word in between.
+       Missing entries among them give no pulse.
+   * - D changed from ``D1`` to ``D2``, first used in slot ``S``
+     - lowered, the entries of slots ``S - D1`` to ``S - D2 - 1``. Raised,
+       the entries of slots ``S - D2`` to ``S - D1 - 1``.
+     - lowered, never output. Raised, output a second time, in slots ``S``
+       to ``S + D2 - D1 - 1``.
+   * - D changed in idle, with ``S`` the first slot of the next stream
+     - the same as above, so raising D repeats words that came out before
+       the stop
+     - the same as above
+   * - ``rst_core_n``
+     - every word in the FIFO, the delay line and the pipeline
+     - never output. The first ``D`` outputs after the start are 0.
+   * - Overflow, with clk_adc off its ratio of 8
+     - each entry that finds the FIFO full
+     - never output, and STATUS.fifo_overflow is set
+
 Output
 ------
 
-While the front end runs, ``dem_valid`` pulses for one core cycle in every
-slot of 8 cycles whose delayed word is present, so exactly every 8 cycles
-while the ADC stream has no gap. ``dem_i`` and ``dem_q`` change only in the cycle of the pulse and
+While the front end streams, ``dem_valid`` pulses for one core cycle in
+every slot of 8 cycles whose delayed entry is present. A gap of ``g`` words
+therefore removes the pulses of the ``g`` slots that come ``D`` slots after
+it, while the gap slots themselves still pulse for the entries that they
+read. ``dem_i`` and ``dem_q`` change only in the cycle of the pulse and
 hold in between. They are 0 during and after a core reset until the first
-output. There is no pulse during the coefficient clear, in idle, while a
-reset holds either the core or the ADC side, or in the slots of a front-end
-restart.
+output. There is no pulse while ``rst_core_n`` holds the core or during the
+coefficient clear. After a stop, a reset of the ADC side or an underflow,
+the slots already read still complete, so pulses can come up to 20 core
+cycles after cycle 0 of the last slot with a word. After that there is no
+pulse until the next stream begins.
 
 Register ring
 =============
@@ -309,7 +355,8 @@ Addresses 0x0A to 0xFF read 0 and ignore writes. Unused bits read 0.
      - [7:0] D, bits [7:0] of a write clamped to 8 to 200
      - 8
      - RW
-     - delay of the wanted channel in samples
+     - delay of the wanted channel in ADC periods (slots with a word),
+       gaps included
    * - 0x06
      - LMS
      - [3:0] mu, [12:8] leak
@@ -382,7 +429,8 @@ Where requests meet
    * - Clear against the LMS
      - No slot carries a sample during the clear, so the LMS writes
        nothing. The clear ends with every coefficient of every band at 0,
-       and its end restarts the sample count.
+       and its end restarts the contribution and adaptation counts of both
+       cancellers.
    * - Clear against band, mask, freeze and other register writes
      - The writes wait and are planned at the first slot boundary after the
        clear. If a register arrives twice during the clear the later value
@@ -395,6 +443,14 @@ Where requests meet
    * - Band and freeze, or band and D, applied at one boundary
      - All apply together. A band or D change restarts adaptation whatever
        else changes.
+   * - Gap against a setting change
+     - A band change, a change of D, a freeze or a turn-on or turn-off in
+       force at a gap slot takes effect there as at any boundary, and a new
+       D already selects the entry that the gap slot reads. The gap restarts
+       both counts, so the first sample that a canceller runs after it
+       counts 0 in both, whatever the change. Of several restart events
+       before one sample the latest decides ("Hairstreak-HRE
+       specification", Restart events).
    * - Delay line read and write
      - One write of the new wanted sample (``8s+3``) and one read of
        ``w(s-D)`` (``8s+10``) per slot with a word, sample or gap. The addresses never match
@@ -455,18 +511,24 @@ that meets the reset synchronizer's recovery time after the rise.
        The ring forwards frames, register writes are stored, and STATUS and
        ERRPOW read 0.
      - The clear (1.92 us) runs, and then, with CTRL.run at 1, the front end
-       starts. ADC words are taken from the enable handshake on, and the
-       first output follows at the stated latency. The first D outputs are 0
-       because the delay line is cleared.
+       starts. ADC words are taken from the enable handshake on. The first
+       ``D`` outputs are 0, because they read the cleared delay line, and
+       the first of them comes 49 + phi core cycles (or one more) after the
+       clk_adc edge that takes the first entry. The first word then comes
+       out at the stated latency.
    * - ``rst_adc_n``
      - 240.6 ns
-     - ADC words are ignored, and the words in the FIFO are discarded.
-       ``dem_valid`` stops once the samples already read have come out.
-       Every coefficient, window, DC estimate and the error power hold.
+     - ADC words are ignored, and the entries in the FIFO that no slot has
+       committed to read are discarded. The slots already read complete, so
+       ``dem_valid`` can pulse up to three times more, the last 20 core
+       cycles after cycle 0 of the last slot with a word, and the error
+       power and coefficients take their updates. After that every
+       coefficient, window, DC estimate and the error power hold.
      - ADC words are taken from the enable handshake on, and each comes out
-       at the stated latency. The ``D`` words that were still in the delay
-       line at the reset come out first, in the ``D`` slots before, later
-       than the stated latency.
+       at the stated latency. The ``D`` entries that were still in the delay
+       line at the reset come out first, in the first ``D`` slots of the new
+       stream and later than the stated latency, and those of gap slots give
+       no pulse.
    * - ``rst_ring_n``
      - 200 ns
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. The core keeps
@@ -484,16 +546,22 @@ Idle entry and exit
 ===================
 
 Idle entry is a write of CTRL.run = 0. It is in force from boundary ``S``,
-1 to 2 slots after the core receives it, and no slot carries a sample from
-``S`` on. The outputs of samples already read still appear, the last
-``dem_valid`` at ``8S+12``, and no further word is taken from the ADC. Once
+1 to 2 slots after the core receives it, and no slot carries a word from
+``S`` on. The outputs of slots already read still appear, the last
+``dem_valid`` at ``8S+12``. The writer takes words until it sees the enable
+fall, a few clk_adc periods later, and the words after the one that slot
+``S - 1`` read never come out (see ADC input). Once
 the regions have drained every clock gate closes and STATUS shows
 fe_running, h3_on and h5_on at 0.
 
 Idle exit is a write of CTRL.run = 1. The front end goes through its start
-(enable handshake, flush, fill of 4 words, ``fe_start``), and the first
-output follows at the stated latency. The words taken before idle are not
-repeated. The first sample is a front-end restart, so the cancellers
+(enable handshake, flush, a fill of 4 entries counted whether ``adc_valid``
+is high or low, ``fe_start``). The first ``D`` slots output the entries held
+in the delay line since the stop, the first of them 49 + phi core cycles (or
+one more) after the clk_adc edge that takes the first entry, and every new
+word then comes out at the stated latency. Words that came out before idle
+are not repeated unless D was raised in idle (see ADC input). The first
+sample is a front-end restart, so the cancellers
 contribute after ``TAPS + 4`` samples and adapt after ``D + TAPS + 7``.
 The latency is the same after every exit, within one core cycle, whatever
 the phase of clk_adc.
@@ -513,9 +581,9 @@ at every setting of D. ``phi`` (0 < phi <= 1) is the fixed phase from a
 clk_adc edge to the next clk_core edge, in core cycles, and the extra cycle
 comes when the pointer synchronizer resolves late at a start. For a given
 phase the latency therefore takes one of two values a cycle apart, and it
-is the same after every start. It holds for every word, whatever gaps the
-ADC stream has, because a gap keeps its slots in the delay line (see ADC
-input). The testbench's workload run measures it at every start. A
+is the same after every start. It holds for every word taken while the
+front end streams, whatever gaps the ADC stream has, because a gap keeps
+its slots in the delay line (see ADC input). The testbench's workload run measures it at every start. A
 simulation of the current RTL measured ``8D + 49.28`` cycles.
 
 .. list-table::
@@ -541,6 +609,9 @@ simulation of the current RTL measured ``8D + 49.28`` cycles.
 
 For other values of D the figure follows from the formula.
 
-A stop (CTRL.run = 0) or a front-end restart is the exception. The words of
-the last ``D`` slots before it are still in the delay line, and they come out
-after the next start, ahead of the first new word.
+The entries held in the delay line across a stop (CTRL.run = 0), a reset of
+the ADC side or an underflow are the exception. They are the last ``D``
+entries written before the interruption, and they come out at the start of
+the next stream, ahead of its first word and later than the stated latency
+by the slots without a word in between. The stream that the interruption
+ended kept the latency for every word it took, and so does the next one.

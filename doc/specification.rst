@@ -463,89 +463,159 @@ Sample-valid rule
 -----------------
 
 At cycle 7 of every slot, ``u_seq`` decides whether the next slot carries a
-word. It does when CTRL.run is in force, the front end is streaming (it has
-started, and no slot has gone without a word since), and the reader offers
-a FIFO entry (``fe_avail``). The entry's marker (``fe_marker``) is the
-``adc_valid`` that the writer stored with the word, and it makes the slot a
-sample slot or a gap slot.
+word. It does when CTRL.run is 1 in the planned copy (see Register writes),
+which is the copy in force in that next slot, the front end is streaming (it
+has started, and no slot has gone without a word since), and the reader
+offers a FIFO entry (``fe_avail``). The copy in force would read one slot
+too many before a stop, because at the last decision it still holds 1. The
+entry's marker (``fe_marker``) is the ``adc_valid`` that the writer stored
+with the word, and it makes the slot a sample slot or a gap slot.
 
 A sample slot (marker 1) does all that the previous sections describe. DC
 is removed, the windows shift, the running cancellers form their replicas
 and adapt, the delay line takes ``x_w(s)`` and the combiner forms the output.
 
 A gap slot (marker 0) passes no sample. ``x_valid`` stays low, the DC
-estimates, windows and coefficients hold, and no canceller runs, so no
-coefficient RAM is written and ``rep_valid`` stays low. The delay line still
+estimates and windows hold, and no canceller runs, so the gap slot issues no
+coefficient pair and has no replica of its own. The delay line still
 advances. It takes a missing entry and reads the entry ``D`` slots back,
 and the output follows the rule of "Output and error". A gap slot is not a
 front-end restart. The FIFO is neither flushed nor refilled, the slot
 counter runs on and STATUS.fe_running stays 1.
 
-A slot without a word changes no state anywhere. The windows, the delay
-line and its pointer, the DC estimates, the coefficients and the error power
-all hold, nothing is written to any RAM, and ``dem_valid`` stays low. Counts
-of "samples" in this specification count only sample slots, while ``D``
-counts slots with a word.
+A slot without a word reads no entry, shifts no window, writes nothing to
+the delay line and runs no canceller. Once the slots before it have
+completed, the windows, the delay line and its pointer, the DC estimates,
+the coefficients and the error power hold, no RAM is written and
+``dem_valid`` stays low. The contribution and adaptation counts (see Restart
+events) count only sample slots, while ``D`` counts slots with a word.
 
-This keeps the hardware equal to a model that steps once per slot with a
-word, also when the ADC is in reset or the front end is off. With
-``rst_adc_n`` held low for 100 us, about 1,660 empty slots pass and every
-coefficient keeps its value.
+Neither a gap slot nor a slot without a word starts work of its own, but
+neither stops the work of the slots before it. A slot's work runs on into
+the next two slots, with its last coefficient write at ``8s+12``, its output
+at ``8s+20`` and its error-power update at ``8s+23``. Each pair and each
+output carries its own valid and adapt bits down the pipeline, so that work
+completes as the pipeline table states whatever the later slots carry. Note
+that no strobe of that work may be qualified with whether the current slot
+has a word, or a gap would cut off part of an update and a stop would lose
+the last outputs.
+
+As an example, take a gap slot ``g`` after two adapting sample slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Cycle
+     - Slot
+     - Work
+   * - ``8g`` to ``8g+4``
+     - ``g - 1``
+     - port A writes of pairs 3 to 7
+   * - ``8g``
+     - ``g - 2``
+     - ``rep_valid``
+   * - ``8g+2``
+     - ``g - 1``
+     - delay-line read of ``w(g-1-D)``
+   * - ``8g+3``
+     - ``g``
+     - delay-line write of a missing entry
+   * - ``8g+4``, ``8g+6``, ``8g+7``
+     - ``g - 2``
+     - ``dem_valid``, ``err_valid`` and the error-power write
+   * - ``8g+8``
+     - ``g - 1``
+     - ``rep_valid``
+   * - ``8g+12``, ``8g+14``, ``8g+15``
+     - ``g - 1``
+     - ``dem_valid``, ``err_valid`` and the error-power write
+   * - ``8g+20``
+     - ``g``
+     - ``dem_valid`` with ``4 w(g-D)`` and no replica, if that entry is
+       present
+
+In the same way, a stop at boundary ``S`` leaves slots ``S`` and ``S + 1``
+without a word, and the outputs of slots ``S - 2`` and ``S - 1`` still
+appear at ``8S+4`` and ``8S+12``.
+
+Counting only slots with a word keeps the hardware equal to a model that
+steps once per slot with a word, also when the ADC is in reset or the front
+end is off. With ``rst_adc_n`` held low for 100 us, about 1,660 empty slots
+pass and every coefficient keeps its value.
 
 Restart events
 --------------
 
-A canceller restarts its sample count at each of these events. The slot of
-the event counts as 0.
+Each canceller keeps two counts of sample slots. The contribution count
+decides when it contributes, and the adaptation count when its error sign
+is valid. Both restart at the first four events below and the adaptation
+count alone at the last two. The slot of the event counts as 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 20 50
 
    * - Event
+     - Restarts
      - Slot that counts 0
    * - Core reset, with the clear that follows it
+     - both counts
      - the first sample after the clear
    * - Front-end restart
+     - both counts
      - the first sample after one or more slots without a word while
        CTRL.run is 1, including the first sample after idle
    * - Gap
+     - both counts
      - the first sample after one or more gap slots
+   * - Canceller turned on
+     - both counts
+     - the first slot it runs
    * - Band change
+     - adaptation count
      - the first slot with the new band
    * - Change of D
+     - adaptation count
      - the first slot with the new D
-   * - Canceller turned on
-     - the first slot it runs
 
 A change means a value that differs from the one in force. Writing the value
 that is already in force is not an event. Freeze and unfreeze are not
-events. In the RTL the first three rows and the last reduce to one rule:
-the count restarts in the first slot that the canceller runs after a slot
-in which it did not run. A gap slot is such a slot, although the front end
-keeps streaming through it.
+events. The sequencer reduces the four events that restart both counts to
+one rule: both counts restart in the first slot that the canceller runs
+after a slot in which it did not run. A gap slot is such a slot, although
+the front end keeps streaming through it.
+
+When the slot that would count 0 is one that the canceller does not run (a
+gap slot, a slot without a word, or a slot in which it is off), the count
+restarts instead at the first sample slot that it runs after the event.
+Several events before that slot restart a count only once, so the latest
+event decides. A band change in force at a gap slot therefore has the same
+result as the gap alone, and the first sample after the gap counts 0 in
+both counts.
 
 Contribution
 ------------
 
 A canceller contributes to the output in slot ``s`` when it runs in slot
-``s`` and at least ``TAPS + 4`` samples have passed since it was last turned
-on, since the last front-end restart or gap, or since the end of the clear.
-A band change alone does not stop the contribution, because the new band's
-set is already converged.
+``s`` and its contribution count is at least ``TAPS + 4``. Its window then
+holds only samples taken since it was turned on, since the last front-end
+restart or gap, or since the end of the clear. A band change or a change of
+D does not stop the contribution, because the new band's set is already
+converged and the replica does not depend on D.
 
 Sign valid and adaptation
 -------------------------
 
 ``adapt(u)`` is 1 when the canceller runs in slot ``u``, is not frozen, the
 clear is not running and the sign is valid. The sign is valid when the
-sample count since the canceller's last restart event, taken at slot ``u``,
-is at least ``D + TAPS + 7``. The error ``e(u-3)`` was then formed at least
-``D + TAPS + 4`` samples after the event. Its wanted term has passed through
-the delay line after the event and its replica uses only samples that
-entered the window after it. A gap restarts the count, so no gap slot lies
-between the event and ``u``. Slot and sample numbers therefore agree over
-that span, and ``e(u-3)`` is always an output that exists.
+adaptation count, taken at slot ``u``, is at least ``D + TAPS + 7``. The
+error ``e(u-3)`` was then formed at least ``D + TAPS + 4`` samples after the
+event that last restarted the count. Its wanted term has passed through the
+delay line after that event and its replica uses only samples that entered
+the window after it. A gap restarts the adaptation count, so no gap slot
+lies between the event and ``u``. Slot and sample numbers therefore agree
+over that span, and ``e(u-3)`` is always an output that exists.
 
 For example, with ``D = 200`` and ``TAPS = 16`` a retune at slot ``S``
 leaves the new band's set untouched until slot ``S + 223``. Without this
@@ -563,9 +633,9 @@ both sides of the gap keep their places and every word comes out ``D``
 slots after its own slot. The output shows the gap again, ``D`` slots
 later, as ``g`` slots without ``dem_valid``, and every other output keeps
 the fixed latency. The gap slots themselves output the wanted words of
-``D`` slots before, with no replica. After the gap the cancellers count
-from 0, so they contribute again after ``TAPS + 4`` samples and adapt after
-``D + TAPS + 7``, as after a front-end restart. Note that the leakage
+``D`` slots before, with no replica. After the gap both counts start from
+0, so the cancellers contribute again after ``TAPS + 4`` samples and adapt
+after ``D + TAPS + 7``, as after a front-end restart. Note that the leakage
 reaches the output uncancelled in the gap slots and in those ``TAPS + 4``
 samples.
 
@@ -584,20 +654,24 @@ gap slots. ``w(n)`` stands for the entry written in slot ``n``.
        are ``4 w(76)`` and ``4 w(77)``. Windows, DC estimates and
        coefficients hold.
    * - 102
-     - The first sample after the gap counts 0 for both cancellers.
+     - The first sample after the gap counts 0 in the contribution and the
+       adaptation count of both cancellers.
    * - 102 to 121
      - The outputs are ``4 w(78)`` to ``4 w(97)``, with no replica.
    * - 122
-     - The count reaches 20 and both cancellers contribute again.
+     - The contribution count reaches 20 and both cancellers contribute
+       again.
    * - 124, 125
      - No ``dem_valid``, no error sign and no error-power update, because
        the entries of slots 100 and 101 are missing.
    * - 149
-     - The count reaches 47 and both cancellers adapt again, with the sign
-       of ``e(146)``.
+     - The adaptation count reaches 47 and both cancellers adapt again,
+       with the sign of ``e(146)``.
 
 Every word of slots 0 to 99 and from slot 102 on appears at the output
-once, 24 slots after its own slot.
+once, 24 slots after its own slot. A band change in force at slot 110 would
+restart only the adaptation count. The cancellers would still contribute
+from slot 122 and would adapt from slot 157.
 
 Sequencing and gating
 =====================
@@ -646,8 +720,8 @@ the canceller writes nothing and multiplies by the stored coefficients,
 which reach the multipliers through registers on the regional gate. The
 update gate closes at boundary ``S + 2``, after the last update of slot
 ``S - 1``. Unfreeze opens the update gate one slot before the first slot
-that adapts. The sample count is not restarted, so adaptation resumes at
-once if the sign is valid.
+that adapts. Neither count is restarted, so adaptation resumes at once if
+the sign is valid.
 
 Coefficient clear
 -----------------
@@ -671,9 +745,12 @@ Idle
 When CTRL.run goes from 1 to 0 in force at boundary ``S``, no slot carries
 a word from ``S`` on and ``fe_run`` falls. Slots in flight complete, so
 the output of slot ``S - 1`` still appears at ``8S+12``. The FIFO writer
-stops, and the reader raises ``fe_stopped`` once the writer's acknowledge
-has fallen, about four clk_adc periods later. ``u_cg_out`` stays open for
-the three slots ``S`` to ``S + 2`` and closes at boundary ``S + 3``.
+stops once it sees the enable fall, and the reader raises ``fe_stopped``
+once the writer's acknowledge has fallen, about four clk_adc periods later.
+No slot reads the entries left in the FIFO after slot ``S - 1`` or those
+that the writer adds before it stops. The next start flushes them, so their
+words never reach the output. ``u_cg_out`` stays open for the three slots
+``S`` to ``S + 2`` and closes at boundary ``S + 3``.
 ``u_cg_fe`` stays open until a boundary from ``S + 4`` on at which
 ``fe_stopped`` is high. The canceller gates close at ``S + 2`` as above. In
 idle only the trunk to the hub, the sequencer, the ring and the FIFO write
@@ -834,6 +911,33 @@ three clk_adc periods, sees at most seven. While the clocks keep their 8 to
 clk_adc or a reset of the ADC side leaves a slot without a word. An entry
 that finds the FIFO full is dropped and sets STATUS.fifo_overflow.
 
+Starting at a fill of 4 of the 8 entries leaves a margin against a drift of
+clk_adc's phase after the start, which follows from the steps above and the
+latency table below. Every entry is read 30 + phi or 31 + phi core cycles
+after its write edge, at the edge that ends cycle 0 of its slot (the table's
+24 + phi + 3 + 2 cycles to that cycle, and one more).
+
+* Late edges. The decision in cycle 7 of the slot before needs the entry's
+  pointer in the first synchronizer stage by the end of cycle 3, because two
+  more stages, the fill compare and the head register follow. That is
+  5 + phi cycles before the read, so clk_adc edges may come 25 core cycles
+  (188 ns) later than at the start before a slot goes without a word.
+* Early edges. The writer samples the read pointer at the first clk_adc
+  edge after the read and uses it three edges later. An entry written at
+  ``t`` is read by ``t + 32``, and the writer sees that read when it writes
+  at ``t + 56``, seven entries on. It would find the FIFO full at its write
+  at ``t + 64`` only if the read came more than 40 cycles after the write,
+  so clk_adc edges may come 8 core cycles (60 ns) earlier than at the start
+  before an entry is dropped.
+
+Both clocks come from one reference (Hairstreak-HRE requirements, Clocks),
+so the ratio is exactly 8 and only phase wander uses these margins. A
+frequency offset is a clock fault outside this specification. For example,
+a clk_adc 100 ppm fast would use the early margin in 10,000 ADC periods
+(0.6 ms) and then drop entries, which STATUS.fifo_overflow reports. The
+block does not realign by itself, but a stop and start or a reset of the ADC
+side restarts the stream at the fixed fill.
+
 Latency
 -------
 
@@ -866,18 +970,26 @@ Taking the first entry read after a start:
      - 8D + 49 + phi, or one more
 
 The latency is therefore about ``8D + 49`` core cycles, which is ``D + 6``
-samples. For a given power-up phase it takes one of two values a core cycle
-apart, depending on how the synchronizer resolves at the start. The
-testbench's workload run measures it after every start, and a simulation of
-the current RTL measured ``8D + 49.28`` cycles for the first word.
+clk_adc periods. For a given power-up phase it takes one of two values a
+core cycle apart, depending on how the synchronizer resolves at the start.
+The testbench's workload run measures it after every start, and a
+simulation of the current RTL measured ``8D + 49.28`` cycles for the first
+word.
 "Hairstreak-HRE interface", Latency, gives the figure at the ports.
 
-The latency holds for every word, also across gaps, because a gap slot
-advances the delay line exactly as a sample slot does. A gap only removes
-its own outputs, ``D`` slots later (see Gaps in the ADC stream). A stop or
-a front-end restart is different. The delay line holds through the slots
-without a word, so the ``D`` words still in it at that point come out after
-the next start, later than the figure.
+The latency holds for every word that the front end takes while it
+streams, also across gaps, because a gap slot advances the delay line
+exactly as a sample slot does. A gap only removes its own outputs, ``D``
+slots later (see Gaps in the ADC stream). The entries held in the delay
+line across a stop, a reset of the ADC side or an underflow are the
+exception. The delay line holds through the slots without a word, so the
+last ``D`` entries written before the interruption come out in the first
+``D`` slots of the next stream. Each comes out later than the fixed latency
+by the slots without a word between the two streams. A stop or an
+interruption of the ADC stream ends the stream whose latency the
+requirements fix, and the next stream keeps the latency for every word it
+takes. "Hairstreak-HRE interface", ADC input, lists what the ports see in
+these cases.
 
 Resets
 ======
@@ -969,8 +1081,11 @@ Reset of one domain alone
    * - ``rst_adc_n``
      - The reader stops reading and clears its pointer. A read already
        committed completes with a written entry, and the other entries in
-       the FIFO are discarded. Slots carry no word, so the whole core state
-       holds. STATUS.fifo_overflow is cleared.
+       the FIFO are discarded. The slots already read complete, with their
+       coefficient writes, outputs and error-power updates, the last output
+       at ``8L+20`` for the last slot ``L`` with a word. After that no slot
+       carries a word and the core state holds. STATUS.fifo_overflow is
+       cleared.
      - The writer waits for the enable, acknowledges it and the front end
        starts at the fixed fill. The first sample is a front-end restart.
    * - ``rst_ring_n``
