@@ -3,7 +3,7 @@
 POPPY ?= poppy
 POPPY_THREADS ?= 4
 
-.PHONY: bench-poppy
-bench-poppy:
+.PHONY: bench-four-state
+bench-four-state:
 	$(call bench_loop,$(POPPY) sim --threads 1 --build-threads $(POPPY_THREADS) --timescale 1ns/1ps \
-		-DFUNCTIONAL --top $(BENCH_TOP) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_KIT),$(BENCH_DIR)/poppy)
+		-DFUNCTIONAL --top $(BENCH_TOP) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_KIT),$(BENCH_DIR)/four_state)
