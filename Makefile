@@ -20,7 +20,7 @@ include tb/bench.mk
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
-include tools/poppy.mk
+include tools/simulation.mk
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb
@@ -81,20 +81,9 @@ signoff-function:
 	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
 # Everything that runs on every landing
-ci: model-check bench-poppy signoff-function ci-flow
+ci: model-check bench-four-state signoff-function ci-flow
 
-# Hand-off views for chip integration
-HANDOFF := $(BUILD)/handoff
-handoff: backend
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/7_eco.gds $(HANDOFF)/$(TOP).gds
-	cp $(BUILD)/7_eco.v $(HANDOFF)/$(TOP).v
-	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/views/$(TOP)_typ.lib \
-		$(BUILD)/views/$(TOP)_fast.lib $(HANDOFF)/
-	cp $(BUILD)/views/$(TOP)_slow.spef $(BUILD)/views/$(TOP)_typ.spef $(BUILD)/views/$(TOP)_fast.spef $(HANDOFF)/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
-	cp $(BUILD)/clock_report.txt $(HANDOFF)/$(TOP)_trunk_report.txt
-	ls $(HANDOFF)
+include flow/handoff.mk
 
 # Whole sign-off of the routed layout, then the checks that the command does not make
 signoff: handoff ir-feeds

@@ -2,78 +2,138 @@
 Hairstreak-HRE integration notes
 ================================
 
-``hre`` is handed to the top level as one hardened partition. These notes
-give what the top level needs to place it, feed it and time against it.
-Figures are from the routed layout of run route-5 and from sign-off run
-full-1 of that layout.
+``hre`` is handed to the top level as one hardened partition, an L-shaped
+block with nine SRAMs, signal routing on Metal1 to Metal5, its supply grid
+up to TopMetal1 and nothing on TopMetal2. These notes give what the top
+level needs to place it, feed it, time against it and test it.
+
+``make handoff`` writes every view from the layout that make builds
+(``VIEW_LAYOUT``, by default ``build/hre/7_eco.odb``) into
+``build/hre/handoff``, checks each against that layout, and fails if a check
+fails. The figures quoted here come from the routed layout of run route-5
+at commit 3004088, and each table names its source. Once the signed-off
+layout replaces route-5, the files that ``make handoff`` writes hold the
+current figures: the ``set ..._arrival`` lines of the constraints, the
+trunk reports, and the reports in ``handoff/reports``.
 
 Views
 =====
 
-``make handoff`` writes the views of the routed layout to
-``build/hre/handoff``.
-
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 72
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block, with nothing on TopMetal2
-   * - LEF
-     - pins and obstructions, with the L outline drawn on the OVERLAP layer
-       and the notch left open
-   * - Liberty
-     - timing models at the slow, typical and fast corners
-   * - SPEF
-     - parasitics of the routed block at the slow, typical and fast corners
-   * - Netlist
-     - the final netlist with scan chains
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
+   * - ``hre.gds``
+     - the routed block, merged with the cells' and RAMs' GDS
+   * - ``hre.lef``
+     - the abstract with the L outline, pins and obstructions (see Outline
+       and Pins)
+   * - ``hre.v``
+     - the final netlist, with the scan chains stitched
+   * - ``hre_scan.stil``
+     - the scan chains and the shift-mode settings (see Scan access)
+   * - ``hre_slow.lib``, ``hre_typ.lib``, ``hre_fast.lib``
+     - timing models, one cell ``hre`` each, functional mode
+   * - ``hre_slow.spef``, ``hre_typ.spef``, ``hre_fast.spef``
+     - parasitics of the routed block (the slow and fast files are
+       estimates, see Parasitics)
+   * - ``hre_func_CORNER.sdc``, ``hre_shift_CORNER.sdc``
+     - the block's constraints for each mode and corner, self-contained
+   * - ``hre_trunk_slow.txt``, ``hre_trunk_fast.txt``
+     - the clk_core trunk report
+   * - ``reports/``
+     - results of the checks (model comparison of each corner, pins by
+       edge, scan chains, GDS outline)
+
+The corners are the kit's: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C, the RAMs at -55 C). Each corner's model, parasitics and
+constraints are written in a layout-tool session of their own, because with
+several corners loaded the fast model takes the slow clock-to-output and
+hides hold misses at the top.
 
 Outline
 =======
 
 The block is an L. Its bounding box is 2,918.16 x 1,459.08 um, with the
 south-west quarter (1,459.08 x 729.54 um) notched out for the ADC bank and
-the harmonic mixers. The L-shaped core is 3,143,299 um2. The notch holds no
-rows, cells or wires of the block. In the block's own layout it is a
-blockage on every layer, cut back by 0.5 um beside the ADC pins on Metal2
-(the notch's north edge) and Metal3 (its east edge), so that the wires to
-those pins can end on the notch's edge.
+the harmonic mixers, so the L covers 3,193,372 um2 and its core, inside a
+7.56 um margin, 3,143,299 um2 (route-5). The LEF draws the L as a polygon on
+the OVERLAP layer and leaves the notch open. Every layer that the block
+uses, Metal1 to TopMetal1, is obstructed over the whole L except for 0.5 um
+round each pin, so that the top level's wires can end on the pins from
+outside. There is no obstruction, pin or shape on TopMetal2.
+
+Two details of the GDS need care in the notch:
+
+- The standard cells in the first column east of the notch draw their
+  NWell 0.12 um across the notch's east edge (46.5 um2 along its length),
+  as the kit's cells draw NWell up to 0.39 um past their boundary. Keep
+  the ADC bank's own NWell the kit's NWell spacing away from that line.
+- The GDS outline marker (layer 189/4, from the layout's die area) is the
+  bounding box, notch included. The L is given by the LEF alone.
+
+Nothing else of the block lies in the notch. In the block's own layout the
+notch is a blockage on every layer, cut back by 0.5 um beside the ADC pins,
+so that the wires to those pins end on the notch's edge.
 
 Pins
 ====
 
+Signal pins are 0.2 um wide and 1 um deep, inside the L and touching its
+edge. Positions are measured along the edge from its west or south end
+(route-5, ``reports/lef.txt``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 20 10 30
 
    * - Ports
      - Edge
-   * - ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_data[47:0]``
-     - east edge of the notch, near the inner corner
+     - Layer
+     - Span (um)
    * - ``adc_data[71:48]`` (H5 reference)
-     - north edge of the notch, near the inner corner
+     - notch, north edge
+     - Metal2
+     - x = 1,291.20 to 1,428.96
+   * - ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_data[47:0]``
+     - notch, east edge
+     - Metal3
+     - y = 399.42 to 699.72
    * - ``dem_valid``, ``dem_i``, ``dem_q``
-     - east edge, in its lower part
+     - east edge, below the H3 RAMs
+     - Metal3
+     - y = 157.50 to 325.50
    * - ``clk_ring``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
      - north edge, east of the H5 RAMs
+     - Metal2
+     - x = 1,523.52 to 1,637.28
    * - ``clk_core``, ``rst_core_n``
-     - south edge, west end, next to the notch
-   * - ``scan_*``
+     - south edge, west end by the notch
+     - Metal2
+     - x = 1,478.88 to 1,485.12
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south edge
+     - Metal2
+     - x = 1,519.20 to 1,627.20
+
+The four clock ports are marked ``USE CLOCK`` in the LEF. Every input
+carries its antenna gate area and every output its diffusion area there.
 
 Power
 =====
 
-VDD and VSS pins are the block's vertical TopMetal1 straps. TopMetal2 over
-the whole block belongs to the top level. The block's IR analysis feeds
-each rail only where the top level's horizontal TopMetal2 straps cross our
-TopMetal1 straps. It assumes these straps, measured from the block's
-lower-left corner:
+VDD and VSS pins are the block's vertical TopMetal1 straps (38 VDD and 60 VSS
+shapes in the LEF, some VSS straps being drawn in pieces). TopMetal2 over the
+whole block belongs to the top level. The static IR drop of 2% per rail is
+shared between the levels, because their drops add. The block keeps within
+1.5% from its TopMetal1 pins, and the top level must keep its own drop to
+those pins within 0.5% (5.4 mV at 1.08 V).
+
+The block's IR analysis feeds each rail only where the top level's
+horizontal TopMetal2 straps cross our TopMetal1 straps. It assumes these
+straps, measured from the block's lower-left corner:
 
 .. list-table::
    :header-rows: 1
@@ -92,48 +152,400 @@ lower-left corner:
      - 100 um
      - ``y = 75 + 100k`` um
 
-That gives 418 VDD and 410 VSS feed points, and sign-off run full-1 found
-a drop of 0.13% at the typical corner with them. The top level's grid must
-keep at least that density. The static IR drop of 2% per rail is shared.
-The block keeps within 1.5% from its TopMetal1 pins, and the top level must
-keep its own drop to those pins within 0.5%.
+That gives 418 VDD and 410 VSS feed points (``signoff/hre.power.toml``,
+from route-5), and sign-off run full-2 found a drop of 0.135% on the worse
+rail at the slow corner with them. The top level's grid must feed at least
+those points, with TopMetal2 vias onto our straps at each crossing.
 
-Clocks and resets
-=================
+Clocks
+======
 
 clk_adc must be exactly 8 periods of clk_core from the same reference,
 because the FIFO depth relies on equal rates. The two may have any phase.
-clk_ring is asynchronous. The ADC bank must also keep ``adc_valid`` high
-in every clk_adc cycle while the front end runs, because a gap shortens the
-latency or restarts the front end ("Hairstreak-HRE interface", ADC input).
+clk_ring is asynchronous. The ADC bank may hold ``adc_valid`` low for any
+number of clk_adc cycles while the front end runs. A gap keeps the latency,
+appears at the demodulator as missing ``dem_valid`` pulses, and restarts
+the cancellers' counts ("Hairstreak-HRE interface", ADC input).
 
-The top level balances the demodulator's clock to the mean clk_core arrival
-at our port registers, which sign-off run full-1 measured as follows.
+The ``dem_``, ``ring_`` and functional ``scan_`` budgets count from the
+block's mean clock arrival at its registers (RAMs, clock gates and lockup
+latches left out), and the ``adc_`` budgets from the clk_adc pin. The top
+level must balance its receiving clock to that mean. The demodulator's
+registers must take clk_core exactly the mean arrival later than our
+clk_core pin does, at every corner. In a tree builder that is our clk_core
+pin as a sink with that insertion delay, and after the tree it can be
+checked from the top's arrivals at both. The ring's neighbours are balanced
+to the clk_ring figure in the same way, and the test controller to the
+scan_clk figure while shifting.
+
+.. list-table:: Mean arrivals from our clock pins (route-5, ns)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - clk_core
+     - 2.257
+     - 1.411
+     - 0.950
+   * - clk_ring
+     - 0.803
+     - 0.503
+     - 0.337
+   * - scan_clk (shift)
+     - 2.702
+     - 1.653
+     - 1.080
+
+The figures count from a sharp edge at our pin. A slower edge adds to the
+port buffer's delay, as the models' clock-tree tables show. The block's own
+sign-off drove each clock port with ``sg13g2_buf_4``, so its figure counts
+that buffer too (2.369 ns for clk_core at the slow corner in run full-2).
+
+For the demodulator, the budget then means that ``dem_valid``, ``dem_i``
+and ``dem_q`` are valid 3.4 ns before the next clk_core edge at its
+registers and change no earlier than that edge. For example, at the slow corner
+the latest ``dem_`` output (``dem_valid``) is 4.699 ns after the clk_core
+edge at our pin, and the demodulator's next edge comes 7.518 + 2.257 ns
+after it, which leaves 1.46 ns of slack after the 3.4 ns budget and the
+0.22 ns uncertainty.
+
+Trunk report
+------------
+
+``hre_trunk_slow.txt`` and ``hre_trunk_fast.txt`` give the latency at each
+of the six clock gates and the spread of arrivals within each region, from
+our clk_core pin, with the corner's constraints and parasitics and 5%
+derates. The limits are judged at the slow corner only.
+
+.. list-table:: Trunk report (route-5, ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - slow
+     - fast
+   * - gate CLK pins, late arrival (all six)
+     - 0.78
+     - 0.34
+   * - gate GCLK pins, late arrival
+     - 0.93 to 0.95
+     - 0.40 to 0.41
+   * - spread of late arrivals within a region
+     - 0.021 (``u_cg_fe``) to 0.188 (``u_cg_h5``)
+     - 0.007 to 0.072
+   * - insertion delay, latest late arrival
+     - 2.516
+     - 1.058
+   * - skew with shared-path credit
+     - 0.452
+     - 0.188
+
+The specification's insertion figure counts from the input of the driving
+cell, as sign-off does, and the flow's own clock report gives 2.601 ns for
+route-5 against the 2.7 ns limit.
+
+Timing model
+============
+
+Each model is the block as one Liberty cell, written from the routed layout
+with its extracted parasitics and that corner's functional constraints. It
+holds setup and hold at every input, clock-to-output at every output with
+a late and an early arc (the early arc carries ``sdf_cond : "1'b1"``), the
+clock tree's latest and earliest path, and pin loads and limits. The
+constraints that it is written from set no driving cell, because a driving
+cell on a clock port would count into every arc. The delay tables are
+written without the block's 5% derates, which the top level applies to the
+instance as it does to its own cells. A top that derates nothing reads the
+block's clock-to-output 5% short of its late figure.
+
+``make handoff`` reads each model back in a top level of one cell, under
+the same corner's hand-off constraints, and compares it port by port with
+the routed block timed under those constraints and the corner's SPEF. The
+check fails on any difference over 20 ps, and was seen to fail on a copy of
+the slow model with one arc of ``dem_i[0]`` changed. Setup and hold are
+given as the time that an input must arrive before, and stay after, the
+clock edge at our pin, uncertainty included. Clock-to-output counts from
+the same edge. Each row gives the worst figure of the group in the block,
+the model's figure at the same port, and the largest difference at any one
+port of the group (route-5, ``reports/model_CORNER.txt``).
+
+.. list-table:: Slow corner (ns)
+   :header-rows: 1
+   :widths: 14 22 22 14 14 14
+
+   * - Ports
+     - Check
+     - Worst at
+     - Block
+     - Model
+     - Largest difference
+   * - ``adc_``
+     - setup
+     - ``adc_valid``
+     - 5.320
+     - 5.320
+     - 0.000
+   * - ``adc_``
+     - hold
+     - ``adc_valid``
+     - 0.114
+     - 0.114
+     - 0.000
+   * - ``ring_in_``
+     - setup
+     - ``ring_in_valid``
+     - 2.353
+     - 2.353
+     - 0.000
+   * - ``ring_in_``
+     - hold
+     - ``ring_in_valid``
+     - 0.053
+     - 0.053
+     - 0.000
+   * - ``dem_``
+     - clock-to-out, max
+     - ``dem_valid``
+     - 4.699
+     - 4.699
+     - +0.002
+   * - ``dem_``
+     - clock-to-out, min
+     - ``dem_i[0]``
+     - 3.022
+     - 3.022
+     - -0.003
+   * - ``ring_out_``
+     - clock-to-out, max
+     - ``ring_out_data[2]``
+     - 2.546
+     - 2.548
+     - +0.003
+   * - ``ring_out_``
+     - clock-to-out, min
+     - ``ring_out_valid``
+     - 2.133
+     - 2.133
+     - 0.000
+
+.. list-table:: Typical corner (ns)
+   :header-rows: 1
+   :widths: 14 22 22 14 14 14
+
+   * - Ports
+     - Check
+     - Worst at
+     - Block
+     - Model
+     - Largest difference
+   * - ``adc_``
+     - setup
+     - ``adc_valid``
+     - 3.922
+     - 3.922
+     - 0.000
+   * - ``adc_``
+     - hold
+     - ``adc_data[7]``
+     - 0.094
+     - 0.094
+     - 0.000
+   * - ``ring_in_``
+     - setup
+     - ``ring_in_valid``
+     - 2.013
+     - 2.013
+     - 0.000
+   * - ``ring_in_``
+     - hold
+     - ``ring_in_valid``
+     - 0.063
+     - 0.063
+     - 0.000
+   * - ``dem_``
+     - clock-to-out, max
+     - ``dem_valid``
+     - 2.877
+     - 2.877
+     - -0.002
+   * - ``dem_``
+     - clock-to-out, min
+     - ``dem_i[0]``
+     - 1.888
+     - 1.888
+     - -0.002
+   * - ``ring_out_``
+     - clock-to-out, max
+     - ``ring_out_data[2]``
+     - 1.570
+     - 1.571
+     - 0.000
+   * - ``ring_out_``
+     - clock-to-out, min
+     - ``ring_out_valid``
+     - 1.321
+     - 1.320
+     - -0.001
+
+.. list-table:: Fast corner (ns)
+   :header-rows: 1
+   :widths: 14 22 22 14 14 14
+
+   * - Ports
+     - Check
+     - Worst at
+     - Block
+     - Model
+     - Largest difference
+   * - ``adc_``
+     - setup
+     - ``adc_valid``
+     - 3.170
+     - 3.170
+     - 0.000
+   * - ``adc_``
+     - hold
+     - ``adc_data[18]``
+     - 0.091
+     - 0.091
+     - 0.000
+   * - ``ring_in_``
+     - setup
+     - ``ring_in_valid``
+     - 1.828
+     - 1.828
+     - 0.000
+   * - ``ring_in_``
+     - hold
+     - ``ring_in_valid``
+     - 0.071
+     - 0.071
+     - 0.000
+   * - ``dem_``
+     - clock-to-out, max
+     - ``dem_valid``
+     - 1.871
+     - 1.871
+     - 0.000
+   * - ``dem_``
+     - clock-to-out, min
+     - ``dem_i[0]``
+     - 1.270
+     - 1.270
+     - -0.001
+   * - ``ring_out_``
+     - clock-to-out, max
+     - ``ring_out_data[2]``
+     - 1.030
+     - 1.030
+     - 0.000
+   * - ``ring_out_``
+     - clock-to-out, min
+     - ``ring_out_valid``
+     - 0.871
+     - 0.871
+     - 0.000
+
+No difference reaches 20 ps. The largest is 2.6 ps, at ``dem_q[3]`` at the
+slow corner. The ADC setup of 5.3 ns at the slow corner is that of
+``adc_valid``, whose path runs through the FIFO's write-enable decode. The
+data bits ask for 2.2 to 2.8 ns.
+
+The models hold the functional mode only. Shift-mode timing at the top
+level uses the shift constraints and the scan_clk figures above, or the
+netlist with the SPEF.
+
+Constraints
+===========
+
+``hre_func_CORNER.sdc`` and ``hre_shift_CORNER.sdc`` hold the block's
+constraints as sign-off read them, with three changes. They source no
+file. Each states the mean arrivals of its corner (``set clk_core_arrival
+2.2567``) and writes every budget that counts from a mean against the clock
+edge at our pin, so an input delay becomes the budget plus the mean and an
+output delay the budget less it. They set no driving cells. And they come
+in one file for each corner, because the means differ by corner. An example
+from ``hre_func_slow.sdc``::
+
+  set_output_delay -max [expr {3.4 - $clk_core_arrival}] -clock clk_core $dem_outputs
+
+Once the top level's tree is built, set ``::clock_tree_built`` to 1 before
+reading them, so that they propagate the clocks. Clocks, case analysis,
+loads, derates, the reset bounds and the crossing exceptions with their
+reasons are as in the block's own files. In the top level they apply to
+our ports where the top's ports carry the same names (as in the model
+check), and otherwise they state the budgets that the block was closed to.
+
+Parasitics
+==========
+
+The kit gives one set of extraction rules from a reference extractor, the
+nominal one that the kit's flow and sign-off use
+(``IHP_rcx_patterns.rules``). Its min and max rule files come from another
+extractor and give 2.2 to 2.8 times the wire capacitance of the nominal
+rules on this layout (938 and 1,190 pF against 418 pF), and timed with the
+max file the block misses setup by 4.9 ns. We therefore use the nominal
+rules alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30
+   :widths: 20 80
 
    * - Corner
-     - Mean arrival
-   * - slow (1.08 V, 125 C)
-     - 2.369 ns
-   * - typical (1.20 V, 25 C)
-     - 1.508 ns
-   * - fast (1.32 V, -40 C)
-     - 1.035 ns
+     - How the file is made
+   * - typical
+     - extracted from the routed layout with the kit's nominal rules
+   * - slow
+     - the nominal extraction with every capacitance scaled by 1.12
+       (``*C_UNIT 1.12 PF``), as sign-off takes the corner, an estimate
+   * - fast
+     - the nominal extraction with every capacitance scaled by 0.88
+       (``*C_UNIT 0.88 PF``), an estimate
 
-The ``dem_`` output budget of 3.4 ns is taken against that mean. The clock
-report of run route-5, over all clk_core pins and with the late derate,
-gives a mean late arrival of 2.479 ns at the slow corner.
+Each file's second line says how it was made, and the scaled ones begin
+that line with ESTIMATE. Resistance is the nominal one at every corner.
+Our extraction has 3% more wire capacitance than sign-off's (418.4 against
+404.4 pF at nominal, route-5 and full-2). The model check fails if a driven
+net has no parasitics in a file or if a scaled file is not marked.
 
-Each reset can be asserted asynchronously and must be held at least
-240.6 ns (``rst_core_n``, ``rst_adc_n``) or 200 ns (``rst_ring_n``). A reset
-of the ring alone returns every register to its reset value and stops the
-block.
+Resets
+======
 
-Scan modes
-==========
+Each reset is active low, asserted asynchronously and released through a
+synchronizer in its own domain. Every clock named below must run while its
+reset is held, because the length counts its edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Reset
+     - Clocks that must see it
+     - Minimum length
+   * - ``rst_core_n``
+     - clk_core, clk_adc, clk_ring
+     - 240.6 ns (4 clk_adc periods)
+   * - ``rst_adc_n``
+     - clk_adc, clk_core
+     - 240.6 ns
+   * - ``rst_ring_n``
+     - clk_ring, clk_core
+     - 200 ns (4 clk_ring periods)
+
+No release order is required. When resets overlap, the block behaves as for
+each of them, and the last release starts the slowest sequence. At power-up
+the top level holds all three together for 240.6 ns with the clocks
+running and may release them in any order. The ring serves frames from the
+third clk_ring edge after ``rst_ring_n`` rises, and the core clears its
+coefficient and delay-line RAMs for 1.92 us after ``rst_core_n`` rises and
+then applies the settings that the ring resends. A reset of the ring alone
+returns every register to its reset value and stops the block.
+
+Scan access
+===========
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +565,107 @@ Scan modes
 
 In shift the reset synchronizers pass the raw reset ports, so the top level
 holds ``rst_core_n``, ``rst_adc_n`` and ``rst_ring_n`` high while shifting.
+The functional clocks may stop. Only these two modes are constrained, so a
+capture on scan_clk with ``scan_en`` low is not timed.
+
+``hre_scan.stil`` describes the chains in IEEE 1450 (STIL), the form that
+ATPG tools and testers load. A DEF scan section would carry the chains but
+not the shift-mode settings or the clock waveform. The file holds the
+signals, the eight chains with their length and their cells in order from
+``scan_in`` to ``scan_out``, a 40 ns shift cycle (inputs at 0 ns, scan_out
+strobed at 10 ns, scan_clk rising at 20 ns), a ``test_setup`` macro and the
+``load_unload`` procedure with ``scan_mode`` and ``scan_en`` at 1, the
+resets at 1 and the functional clocks at 0. Cell names are the netlist's
+instance names, which are escaped identifiers in ``hre.v``.
+
+Every chain holds 711 flops (5,688 in all). A chain passes a lockup latch
+(``sg13g2_dllrq_1``, open while scan_clk is low) where it goes from one
+clock tree to another, and the file names each one as a comment between the
+flops that it separates. That adds no shift cycle.
+
+.. list-table:: Lockup latches (route-5)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Chains
+     - Lockup latches each
+   * - 1 and 6
+     - 0
+   * - 0, 2, 4, 5 and 7
+     - 1
+   * - 3
+     - 3
+
+While shifting, the scan ports keep 10 ns budgets against the mean scan_clk
+arrival, and every functional port too. In ``func`` the scan ports keep the
+demodulator's 3.4 ns budget against the mean clk_core arrival, and the top
+level must not use ``scan_out`` there.
+
+Metal fill and density
+======================
+
+The block draws no metal, Activ or GatPoly fill, and its DRC ran without
+the kit's density rules (sign-off runs full-1 and full-2). The top level
+must fill the block's area with the rest of the chip and run the density
+rules on the whole chip. Fill must be made from the merged GDS, so that it
+keeps its spacing to our shapes, on every layer from Activ to TopMetal2. A
+fill step that works from the LEF would see our obstructions on Metal1 to
+TopMetal1 and leave the L empty.
+
+Estimates
+=========
+
+These figures rest on an estimate:
+
+- The slow and fast SPEF, and with them the slow and fast models, mean
+  arrivals, constraints and trunk report, scale the nominal capacitance
+  (see Parasitics).
+- The IR drop rests on the TopMetal2 straps assumed above, not on the top
+  level's grid.
+- The mean arrivals and the trunk report assume a sharp clock edge at our
+  pins.
+
+The SRAMs are timed with the kit's own views at each corner.
+
+Checks of the hand-off
+======================
+
+``make handoff`` runs these checks and fails if one fails. Each was seen to
+fail on a copy broken on purpose, in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - View
+     - Compared with
+     - Broken copy
+   * - Liberty, each corner
+     - the routed block under the same constraints and SPEF, port by port,
+       within 20 ps
+     - one arc of ``dem_i[0]`` changed
+   * - SDC, each corner
+     - the mean arrivals of the routed layout, within 1 ps, and read with
+       the block as one cell
+     - the slow clk_core arrival changed
+   * - SPEF, each corner
+     - every driven net of the layout annotated, and a scaled file marked
+     - the slow file's estimate mark removed
+   * - LEF
+     - the layout's die, pins and supply shapes, the floorplan's notch and
+       outline, and the side and layer that the floorplan's pin script
+       gives each pin
+     - one pin moved to another layer
+   * - STIL and netlist
+     - the chains walked in the netlist, with every cell on scan_clk and
+       ``scan_en`` in shift, and the clock muxes on ``scan_mode``
+     - two cells of a chain swapped
+   * - GDS
+     - the LEF's outline, with one top cell inside the die, nothing in the
+       notch beyond the cells' own NWell margin and nothing on TopMetal2
+     - a Metal1 square in the notch
+   * - trunk report
+     - every one of the six gates reached, and the limits at the slow
+       corner (the flow's clock report is also seen to fail on tightened
+       limits)
+     -

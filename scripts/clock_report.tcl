@@ -1,16 +1,24 @@
-# Insertion delay, skew and trunk report of clk_core at the slow corner
+# Insertion delay, skew and trunk report of clk_core at one corner
 
 set insertion_limit 2.7
 set skew_limit 0.6
 if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} { set insertion_limit $::env(CLOCK_INSERTION_LIMIT) }
 if {[info exists ::env(CLOCK_SKEW_LIMIT)]} { set skew_limit $::env(CLOCK_SKEW_LIMIT) }
 
-# Slow corner alone
+# One corner a session
+# The limits hold at the slow corner, where the specification states them. The fast corner is reported alone.
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} { set corner $::env(CLOCK_CORNER) }
+switch $corner {
+    slow { set cell_tag slow_1p08V_125C; set ram_tag slow_1p08V_125C; set capacitance 1.12; set rc maximum }
+    fast { set cell_tag fast_1p32V_m40C; set ram_tag fast_1p32V_m55C; set capacitance 0.88; set rc minimum }
+    default { error "clock report: no corner $corner" }
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set rams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach ram $rams { read_liberty $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib }
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_tag.lib
+foreach ram $rams { read_liberty $kit/sg13g2_sram/lib/${ram}_$ram_tag.lib }
 
 set layout $::env(CLOCK_REPORT_LAYOUT)
 if {[file extension $layout] eq ".def"} {
@@ -27,8 +35,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Parasitics
-# At maximum RC: the given SPEF, or the routed layout extracted with the kit's rules and its capacitance raised 12%,
-# as sign-off takes that corner. An unrouted layout falls back to the placer's estimate, and the report says so.
+# At this corner's RC: the given SPEF, or the routed layout extracted with the kit's rules and its capacitance scaled
+# as sign-off takes the corner. An unrouted layout falls back to the placer's estimate, and the report says so.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
@@ -44,12 +52,12 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
     set file [open $nominal]
     set text [read $file]
     close $file
-    set maximum [file rootname $layout]_clock_max.spef
-    set file [open $maximum w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text {*C_UNIT 1.12 PF}]
+    set scaled [file rootname $layout]_clock_$rc.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance PF"]
     close $file
-    read_spef $maximum
-    set parasitics "extracted, capacitance at 112%"
+    read_spef $scaled
+    set parasitics "extracted, capacitance at [expr {round($capacitance * 100)}]%"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -151,37 +159,47 @@ lassign [subtree root] insertion first_early latest_sink earliest_sink
 lassign $best skew skew_late skew_early
 
 # Report
+# The six gates are named, so that a gate that the walk misses fails the report.
+set gates {u_cg_fe u_cg_h3 u_cg_h5 u_cg_out u_cg_h3_upd u_cg_h5_upd}
 set regions [dict create]
+foreach gate $gates { dict set regions $gate.u_icg {} }
+dict set regions ungated {}
 foreach iterm $sinks {
     set gate [dict get $gate_of $iterm]
-    dict lappend regions [expr {$gate eq "" ? "ungated" : $gate}] $iterm
+    set region [expr {$gate eq "" ? "ungated" : $gate}]
+    if {![dict exists $regions $region]} { error "clock report: clk_core passes the unexpected gate $gate" }
+    dict lappend regions $region $iterm
 }
 set total 0.0
 foreach iterm $sinks { set total [expr {$total + [dict get $late $iterm]}] }
 set ram_pins [llength [lsearch -all [lmap iterm $sinks {[[$iterm getInst] getMaster] isBlock}] 1]]
 
-puts "clk_core at the slow corner, derates as the constraints set them, parasitics $parasitics"
+puts "clk_core at the $corner corner, derates as the constraints set them, parasitics $parasitics"
+puts "Constraints: [file tail $::env(CLOCK_REPORT_SDC)]"
 puts ""
 puts "Latency at each gate (ns)"
-puts [format "  %-22s %8s %8s %8s" gate CLK_late CLK_early GCLK_late]
-dict for {gate members} $regions {
-    if {$gate eq "ungated"} continue
-    set inst [$block findInst $gate]
+puts [format "  %-22s %8s %8s %8s %8s" gate CLK_late CLK_early GCLK_late GCLK_early]
+foreach gate $gates {
+    set inst [$block findInst $gate.u_icg]
+    if {$inst eq "NULL" || ![llength [dict get $regions $gate.u_icg]]} {
+        error "clock report: clk_core reaches no sink through $gate"
+    }
     set clock_pin [$inst findITerm CLK]
     set gated_pin [$inst findITerm GCLK]
-    puts [format "  %-22s %8.3f %8.3f %8.3f" $gate [arrival $clock_pin max] [arrival $clock_pin min] \
-        [arrival $gated_pin max]]
+    puts [format "  %-22s %8.3f %8.3f %8.3f %8.3f" $gate [arrival $clock_pin max] [arrival $clock_pin min] \
+        [arrival $gated_pin max] [arrival $gated_pin min]]
 }
 puts ""
 puts "Spread of arrivals within each region (ns)"
-puts [format "  %-22s %6s %8s %8s %8s %8s" region sinks late_min late_max spread early_min]
-dict for {gate members} $regions {
+puts [format "  %-22s %6s %8s %8s %8s %8s %8s" region sinks late_min late_max spread early_min early_max]
+dict for {region members} $regions {
+    if {![llength $members]} continue
     set late_values [lmap iterm $members {dict get $late $iterm}]
     set early_values [lmap iterm $members {dict get $early $iterm}]
     set low [tcl::mathfunc::min {*}$late_values]
     set high [tcl::mathfunc::max {*}$late_values]
-    puts [format "  %-22s %6d %8.3f %8.3f %8.3f %8.3f" $gate [llength $members] $low $high [expr {$high - $low}] \
-        [tcl::mathfunc::min {*}$early_values]]
+    puts [format "  %-22s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" [lindex [split $region .] 0] [llength $members] \
+        $low $high [expr {$high - $low}] [tcl::mathfunc::min {*}$early_values] [tcl::mathfunc::max {*}$early_values]]
 }
 puts ""
 puts [format "Clock pins: %d, of which RAM pins: %d" [llength $sinks] $ram_pins]
@@ -190,6 +208,10 @@ puts [format "Insertion delay: %.3f ns at %s (limit %.3f)" $insertion [$latest_s
 puts [format "Skew: %.3f ns, %s late against %s early (limit %.3f)" $skew [$skew_late getName] \
     [$skew_early getName] $skew_limit]
 
+if {$corner ne "slow"} {
+    puts "Limits not applied: they hold at the slow corner"
+    exit 0
+}
 set failed 0
 if {$insertion > $insertion_limit} {
     puts "FAIL: insertion delay over its limit"

@@ -1,0 +1,144 @@
+# Hand-off views for chip integration, and the check of each against the routed layout
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_checks
+VIEWS_DIR := $(BUILD)/views
+VIEW_BASE = $(basename $(VIEW_LAYOUT))
+VIEW_CORNERS := slow typ fast
+CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+
+.PHONY: handoff-views handoff-checks handoff-checks-seen-to-fail \
+	$(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)) handoff-trunk-slow handoff-trunk-fast \
+	handoff-lef handoff-scan handoff-gds handoff-model-broken handoff-sdc-broken handoff-spef-broken handoff-lef-broken \
+	handoff-scan-broken handoff-gds-broken
+
+handoff: handoff-checks handoff-checks-seen-to-fail
+	@echo "hand-off in $(HANDOFF), every check passed"
+	ls $(HANDOFF)
+
+# The views follow the layout that they are made from, and the constraints of both modes.
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_LAYOUT) $(SDC_SHIFT)
+
+handoff-views: backend
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
+	cp $(VIEW_BASE).gds $(HANDOFF)/$(TOP).gds
+	cp $(VIEW_BASE).v $(HANDOFF)/$(TOP).v
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_scan.stil $(HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+		cp $(VIEWS_DIR)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.spef $(VIEWS_DIR)/$(TOP)_func_$$corner.sdc \
+			$(VIEWS_DIR)/$(TOP)_shift_$$corner.sdc $(HANDOFF)/ || exit 1; \
+	done
+
+handoff-checks: $(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)) handoff-trunk-slow handoff-trunk-fast \
+	handoff-lef handoff-scan handoff-gds
+
+handoff-checks-seen-to-fail: handoff-model-broken handoff-sdc-broken handoff-spef-broken handoff-lef-broken \
+	handoff-scan-broken handoff-gds-broken
+
+# Timing model of each corner against the routed block, under that corner's hand-off constraints
+model_run = MODEL_CORNER=$(1) MODEL_SDC=$(HANDOFF)/$(TOP)_func_$(1).sdc \
+	MODEL_FIGURES=$(HANDOFF_WORK)/model_$(1).block.tsv
+
+$(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)): handoff-model-%: handoff-views
+	MODEL_ROLE=block $(call model_run,$*) MODEL_SHIFT_SDC=$(HANDOFF)/$(TOP)_shift_$*.sdc \
+		MODEL_SPEF=$(HANDOFF)/$(TOP)_$*.spef MODEL_LAYOUT=$(VIEW_LAYOUT) \
+		$(CHECK_LAYOUT) scripts/check_timing_model.tcl > $(HANDOFF_WORK)/model_$*.block.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/model_$*.block.log; exit 1; }
+	grep '^timing_model:' $(HANDOFF_WORK)/model_$*.block.log
+	MODEL_ROLE=model $(call model_run,$*) MODEL_LIB=$(HANDOFF)/$(TOP)_$*.lib MODEL_REPORT=$(HANDOFF)/reports/model_$*.txt \
+		$(CHECK_LAYOUT) scripts/check_timing_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+		|| { tail -40 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	sed -n '/^Timing model/,$$p' $(HANDOFF_WORK)/model_$*.log
+
+# One arc of the slow model changed: the first value of dem_i[0]'s first table
+handoff-model-broken: handoff-model-slow
+	sed '/pin("dem_i\[0\]")/,/values(/ s/values("[0-9]/values("9/' $(HANDOFF)/$(TOP)_slow.lib \
+		> $(HANDOFF_WORK)/$(TOP)_slow_broken.lib
+	! cmp -s $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF_WORK)/$(TOP)_slow_broken.lib
+	! MODEL_ROLE=model $(call model_run,slow) MODEL_LIB=$(HANDOFF_WORK)/$(TOP)_slow_broken.lib \
+		MODEL_REPORT=$(HANDOFF_WORK)/model_broken.txt $(CHECK_LAYOUT) scripts/check_timing_model.tcl \
+		> $(HANDOFF_WORK)/model_broken.log 2>&1
+	grep -E '^  dem_i\[0\]|^timing_model: FAIL' $(HANDOFF_WORK)/model_broken.log
+
+# The block's side of the model check on a broken copy of the slow constraints or parasitics
+block_run = MODEL_ROLE=block MODEL_CORNER=slow MODEL_SHIFT_SDC=$(HANDOFF)/$(TOP)_shift_slow.sdc \
+	MODEL_LAYOUT=$(VIEW_LAYOUT) MODEL_FIGURES=$(HANDOFF_WORK)/broken.block.tsv \
+	$(CHECK_LAYOUT) scripts/check_timing_model.tcl
+
+# A wrong clk_core arrival in the slow constraints
+handoff-sdc-broken: handoff-views
+	sed 's/^set clk_core_arrival .*/set clk_core_arrival 9.9999/' $(HANDOFF)/$(TOP)_func_slow.sdc \
+		> $(HANDOFF_WORK)/$(TOP)_func_slow_broken.sdc
+	! cmp -s $(HANDOFF)/$(TOP)_func_slow.sdc $(HANDOFF_WORK)/$(TOP)_func_slow_broken.sdc
+	! MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_func_slow_broken.sdc MODEL_SPEF=$(HANDOFF)/$(TOP)_slow.spef $(block_run) \
+		> $(HANDOFF_WORK)/sdc_broken.log 2>&1
+	grep '^timing_model: FAIL' $(HANDOFF_WORK)/sdc_broken.log
+
+# The slow parasitics without their estimate mark, and without their first net
+handoff-spef-broken: handoff-views
+	sed '2d' $(HANDOFF)/$(TOP)_slow.spef > $(HANDOFF_WORK)/$(TOP)_slow_unmarked.spef
+	! MODEL_SDC=$(HANDOFF)/$(TOP)_func_slow.sdc MODEL_SPEF=$(HANDOFF_WORK)/$(TOP)_slow_unmarked.spef $(block_run) \
+		> $(HANDOFF_WORK)/spef_unmarked.log 2>&1
+	grep '^timing_model: FAIL' $(HANDOFF_WORK)/spef_unmarked.log
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip { print }' \
+		$(HANDOFF)/$(TOP)_slow.spef > $(HANDOFF_WORK)/$(TOP)_slow_short.spef
+	! MODEL_SDC=$(HANDOFF)/$(TOP)_func_slow.sdc MODEL_SPEF=$(HANDOFF_WORK)/$(TOP)_slow_short.spef $(block_run) \
+		> $(HANDOFF_WORK)/spef_short.log 2>&1
+	grep -E '^  no parasitics|^timing_model: FAIL' $(HANDOFF_WORK)/spef_short.log
+	rm -f $(HANDOFF_WORK)/$(TOP)_slow_unmarked.spef $(HANDOFF_WORK)/$(TOP)_slow_short.spef
+
+# Trunk report at the slow and the fast corner, from the clk_core pin
+$(foreach corner,slow fast,handoff-trunk-$(corner)): handoff-trunk-%: handoff-views
+	CLOCK_CORNER=$* CLOCK_REPORT_LAYOUT=$(VIEW_LAYOUT) CLOCK_REPORT_SDC=$(HANDOFF)/$(TOP)_func_$*.sdc \
+		CLOCK_REPORT_SPEF=$(HANDOFF)/$(TOP)_$*.spef $(CHECK_LAYOUT) scripts/clock_report.tcl \
+		> $(HANDOFF_WORK)/trunk_$*.log 2>&1; status=$$?; \
+		sed -n '/^clk_core at/,$$p' $(HANDOFF_WORK)/trunk_$*.log > $(HANDOFF)/$(TOP)_trunk_$*.txt; \
+		cat $(HANDOFF)/$(TOP)_trunk_$*.txt; test $$status -eq 0 || { tail -5 $(HANDOFF_WORK)/trunk_$*.log; exit 1; }
+
+# Abstract against the layout and the floorplan's pin script
+handoff-lef: handoff-views
+	LEF_FILE=$(HANDOFF)/$(TOP).lef LEF_LAYOUT=$(VIEW_LAYOUT) LEF_REPORT=$(HANDOFF)/reports/lef.txt \
+		$(CHECK_LAYOUT) scripts/check_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -30 $(HANDOFF_WORK)/lef.log; exit 1; }
+	sed -n '/^Abstract/,$$p' $(HANDOFF_WORK)/lef.log
+
+# The first pin on Metal3 moved to Metal4
+handoff-lef-broken: handoff-views
+	sed '0,/^      LAYER Metal3 ;$$/s//      LAYER Metal4 ;/' $(HANDOFF)/$(TOP).lef > $(HANDOFF_WORK)/$(TOP)_broken.lef
+	! cmp -s $(HANDOFF)/$(TOP).lef $(HANDOFF_WORK)/$(TOP)_broken.lef
+	! LEF_FILE=$(HANDOFF_WORK)/$(TOP)_broken.lef LEF_LAYOUT=$(VIEW_LAYOUT) LEF_REPORT=$(HANDOFF_WORK)/lef_broken.txt \
+		$(CHECK_LAYOUT) scripts/check_lef.tcl > $(HANDOFF_WORK)/lef_broken.log 2>&1
+	grep -E '^  .*pin script puts|^lef: FAIL' $(HANDOFF_WORK)/lef_broken.log
+
+# Scan description against the netlist
+scan_run = SCAN_NETLIST=$(HANDOFF)/$(TOP).v SCAN_LEFS='$(LAYOUT_LEFS)' SCAN_LIBS='$(KIT_LIBS)' \
+	$(CHECK_LAYOUT) scripts/check_scan_chains.tcl
+
+handoff-scan: handoff-views
+	SCAN_STIL=$(HANDOFF)/$(TOP)_scan.stil $(scan_run) > $(HANDOFF_WORK)/scan.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/scan.log; exit 1; }
+	grep '^scan_chains:' $(HANDOFF_WORK)/scan.log | tee $(HANDOFF)/reports/scan_chains.txt
+
+# The first two cells of the first chain swapped
+handoff-scan-broken: handoff-views
+	awk '/ScanCells/ && !done { at = NR } at && NR == at + 1 { held = $$0; next } \
+		at && NR == at + 2 { print; print held; done = 1; at = 0; next } { print }' \
+		$(HANDOFF)/$(TOP)_scan.stil > $(HANDOFF_WORK)/$(TOP)_scan_broken.stil
+	! cmp -s $(HANDOFF)/$(TOP)_scan.stil $(HANDOFF_WORK)/$(TOP)_scan_broken.stil
+	! SCAN_STIL=$(HANDOFF_WORK)/$(TOP)_scan_broken.stil $(scan_run) > $(HANDOFF_WORK)/scan_broken.log 2>&1
+	grep -E 'differs from the netlist|^scan_chains: FAIL' $(HANDOFF_WORK)/scan_broken.log
+
+# GDS against the abstract's outline
+GDS_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds --lef $(HANDOFF)/$(TOP).lef --top $(TOP) --cells $(CELL_GDS)
+
+handoff-gds: handoff-views
+	$(GDS_CHECK) $(HANDOFF)/$(TOP).gds > $(HANDOFF)/reports/gds.txt || { cat $(HANDOFF)/reports/gds.txt; exit 1; }
+	cat $(HANDOFF)/reports/gds.txt
+
+# A Metal1 square in the middle of the notch
+handoff-gds-broken: handoff-views
+	$(KLAYOUT_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(HANDOFF)/$(TOP).gds'); \
+		layout.top_cell().shapes(layout.layer(8, 0)).insert(db.DBox(700, 300, 710, 310)); \
+		layout.write('$(HANDOFF_WORK)/$(TOP)_broken.gds')"
+	! $(GDS_CHECK) $(HANDOFF_WORK)/$(TOP)_broken.gds > $(HANDOFF_WORK)/gds_broken.txt
+	cat $(HANDOFF_WORK)/gds_broken.txt
+	grep -q '^gds: FAIL' $(HANDOFF_WORK)/gds_broken.txt
