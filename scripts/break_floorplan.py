@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a placed DEF with one standard cell moved into the notch and one RAM turned by 90 degrees."""
+"""Copy of a placed DEF with one standard cell moved into the notch, one RAM turned by 90 degrees, and every
+sg13g2_buf_1 grown to sg13g2_buf_16, which takes utilization over the L above its band."""
 import re
 import sys
 
@@ -24,7 +25,8 @@ def main():
         return found.group(0)
 
     text = placed.sub(damage, text)
-    if not all(moved.values()):
+    text, grown = re.subn(r"(- \S+ )sg13g2_buf_1( )", r"\1sg13g2_buf_16\2", text)
+    if not all(moved.values()) or grown == 0:
         sys.exit("break_floorplan: found nothing to break")
     open(target, "w").write(text)
 

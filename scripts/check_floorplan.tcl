@@ -12,8 +12,10 @@ if {![info exists ::env(CHECK_DEF)] || ![file exists $::env(CHECK_DEF)]} {
 }
 read_def $::env(CHECK_DEF)
 
+# Utilization band
+# CI reads the placed design, 1.5 to 1.8 points below the routed one that the target is set for, so the band holds both.
 set target 52.0
-set tolerance 2.0
+set band {49.5 53.5}
 set block [[[ord::get_db] getChip] getBlock]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -56,6 +58,28 @@ set notch [list $die_x0 $die_y0 $mid_x $mid_y]
 set ratio [expr {double($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 result [expr {abs($ratio - 2.0) < 0.01}] [format "bounding box %.2f x %.2f um, 2:1 (%.3f)" \
     [um [expr {$die_x1 - $die_x0}]] [um [expr {$die_y1 - $die_y0}]] $ratio]
+set die_area [expr {[um [expr {$die_x1 - $die_x0}]] * [um [expr {$die_y1 - $die_y0}]]}]
+# The die area goal is read from the limits, each [[goal]] table ending at the next table.
+set goal_min ""
+set goal_max ""
+set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "signoff/hre.limits.toml"}]
+if {![catch {open $limits_file} limits]} {
+    foreach entry [lrange [split [regsub -all {\[\[goal\]\]} [read $limits] "\x01"] "\x01"] 1 end] {
+        regsub -line {^\[.*} $entry "\x02" entry
+        set entry [lindex [split $entry "\x02"] 0]
+        if {[regexp {figure\s*=\s*"die_area_um2"} $entry]} {
+            regexp -line {^\s*min\s*=\s*([0-9.]+)} $entry -> goal_min
+            regexp -line {^\s*max\s*=\s*([0-9.]+)} $entry -> goal_max
+        }
+    }
+    close $limits
+}
+if {$goal_min eq "" || $goal_max eq ""} {
+    result 0 "die area goal read from $limits_file"
+} else {
+    result [expr {$die_area >= $goal_min && $die_area <= $goal_max}] \
+        [format "die area %.0f um2, goal %.0f to %.0f" $die_area $goal_min $goal_max]
+}
 
 # Utilization over the L
 set cell_area 0.0
@@ -84,9 +108,10 @@ lassign [list [expr {max($core_x0, $die_x0)}] [expr {max($core_y0, $die_y0)}] \
 set l_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]] - \
     max(0.0, [um [expr {$cut_x1 - $cut_x0}]]) * max(0.0, [um [expr {$cut_y1 - $cut_y0}]])}]
 set utilization [expr {100.0 * ($cell_area + $ram_area) / $l_area}]
-result [expr {abs($utilization - $target) <= $tolerance}] [format \
-    "utilization %.1f%% over the L (cells %.0f um2, RAMs %.0f um2, L %.0f um2), target %.0f%% +- %.0f" \
-    $utilization $cell_area $ram_area $l_area $target $tolerance]
+lassign $band low high
+result [expr {$utilization >= $low && $utilization <= $high}] [format \
+    "utilization %.2f%% over the L (cells %.0f um2, RAMs %.0f um2, L %.0f um2), target %.0f%%, band %.1f%% to %.1f%%" \
+    $utilization $cell_area $ram_area $l_area $target $low $high]
 
 # Notch
 result [expr {[llength $cells_in_notch] == 0}] "no instance in the notch [lrange $cells_in_notch 0 4]"

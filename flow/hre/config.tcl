@@ -17,12 +17,12 @@ set sdc_func [env_or SDC_FUNC constraints/hre_func.sdc]
 set sdc_shift [env_or SDC_SHIFT constraints/hre_shift.sdc]
 
 # Floorplan
+# The outline is fixed, so that a netlist change leaves the block where the top level plans it. Each half of the die
+# holds 191 rows between the margin and the notch's edge.
 set site CoreSite
 set row_height 3.78
-set utilization 0.52
-# Cell area added after synthesis (port, fanout and timing buffers, clock tree, hold repair), as a share of the
-# synthesized area with scan flops. Placement alone adds about 6.5%.
-set later_growth 0.12
+set die_width 2918.16
+set die_height 1459.08
 set core_margin 7.56
 set macro_count 9
 set ram_halo 10.0
@@ -31,6 +31,9 @@ set ram_pair_gap 40.0
 # The H5 block lies against the core's west edge, so with its columns abutting, the channel between its rows opened
 # only to the east and its nets detoured up to 4.5 mm. A 60 um gap opens the channel southward in its middle too.
 set h5_column_gap 60.0
+# Band of the dem_ output registers, this far inside the core's east edge, where the port buffers sit
+set output_band_gap 20.0
+set output_band_width 40.0
 # Notch obstructions stop this far short of the ADC pins on their layers, because the router ends those wires on the
 # notch edge and reads a wire that touches an obstruction as a short.
 set notch_pin_clearance 0.5

@@ -313,26 +313,19 @@ proc pad_region {region measure target} {
 }
 
 # Branch delays
-# Every branch, the ungated one too, is padded until its last buffer sees the clock when that of the latest branch
-# does, which is the H5 branch on the planned floorplan.
+# Branches are left unpadded here. Padding them to the latest branch and the regions again behind their trees put the
+# latest branch and the deepest tree on one path, about 0.15 ns over what any region needed. The regions are
+# aligned once, below, where a short branch can take a deep tree.
 proc last_buffer_arrival {region} {
     arrival [[lindex [dict get $::branch_buffers $region] end] findITerm A]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set reference h5
 dict for {region buffers} $branch_buffers {
-    if {[last_buffer_arrival $region] > [last_buffer_arrival $reference]} { set reference $region }
+    puts [format "cts: %-6s branch of %2d buffers, last buffer at %.3f ns" $region [llength $buffers] \
+        [last_buffer_arrival $region]]
 }
-set target [last_buffer_arrival $reference]
-dict for {region buffers} $branch_buffers {
-    pad_region $region last_buffer_arrival $target
-    puts [format "cts: %-6s branch of %2d buffers with %d pads, last buffer at %.3f ns, %s at %.3f ns" $region \
-        [llength [dict get $branch_buffers $region]] [llength [dict get $pads $region]] \
-        [last_buffer_arrival $region] $reference $target]
-}
-hold_hand_built
 
 # Region trees
 # Only the nets below the branch ends get a tree, so the trunk and branches stay as built. The adc and ring clocks
@@ -353,8 +346,8 @@ repair_clock_nets
 detailed_placement
 
 # Regions aligned
-# The trees differ in depth, so each region is padded further until the middle of its spread of arrivals meets the
-# latest region's.
+# The branches differ in length and the trees in depth, so each region is padded until the middle of its spread of
+# arrivals meets the latest region's.
 estimate_parasitics -placement
 set sinks [dict create]
 dict for {region net} $root_nets { dict set sinks $region [tree_sinks $net] }

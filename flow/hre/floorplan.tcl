@@ -10,44 +10,15 @@ read_verilog [env_or NETLIST $build_dir/synth/$top.v]
 link_design $top
 read_constraints [list $sdc_func]
 
-# Size of the L
-# Utilization counts standard cells (no fill, decap or tap) and RAMs over the L. We size from the synthesized cells,
-# the scan flops that replace their flops below, and the share that the tree and repairs add later.
-set cell_area 0.0
-set ram_area 0.0
-set scan_area 0.0
-set scan_growth {}
-foreach {plain scan} $scan_swap {
-    set plain_master [[ord::get_db] findMaster $plain]
-    set scan_master [[ord::get_db] findMaster $scan]
-    dict set scan_growth $plain [expr {[to_um [$scan_master getWidth]] * [to_um [$scan_master getHeight]] - \
-        [to_um [$plain_master getWidth]] * [to_um [$plain_master getHeight]]}]
-}
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set ram_area [expr {$ram_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-        if {[dict exists $scan_growth [$master getName]]} {
-            set scan_area [expr {$scan_area + [dict get $scan_growth [$master getName]]}]
-        }
-    }
-}
-set placed_area [expr {($cell_area + $scan_area) * (1 + $later_growth)}]
-set l_area [expr {($placed_area + $ram_area) / $utilization}]
-
-# The L is the W x H core less its south-west quarter, with W = 2H and a margin m all round:
-# (2H - 2m)(H - 2m) - (H - m)(H/2 - m) = 1.5H^2 - 4.5mH + 3m^2.
+# Outline
+# The notch's edge must fall between rows, so each half of the core holds whole rows.
+set width $die_width
+set height $die_height
 set m $core_margin
-set height [expr {(4.5 * $m + sqrt(20.25 * $m * $m - 6.0 * (3.0 * $m * $m - $l_area))) / 3.0}]
-set half_rows [expr {int(ceil(($height / 2.0 - $m) / $row_height))}]
-set height [expr {2.0 * ($m + $half_rows * $row_height)}]
-set width [expr {2.0 * $height}]
-set l_core [expr {($width - 2 * $m) * ($height - 2 * $m) - ($width / 2 - $m) * ($height / 2 - $m)}]
-puts [format "floorplan: cells %.0f um2 (scan %.0f), RAMs %.0f um2, die %.2f x %.2f um, L core %.0f um2, %.1f%% now" \
-    $cell_area $scan_area $ram_area $width $height $l_core [expr {100.0 * ($cell_area + $scan_area + $ram_area) / $l_core}]]
+set half_rows [expr {($height / 2.0 - $m) / $row_height}]
+if {abs($half_rows - round($half_rows)) > 1e-6 || abs($width - 2.0 * $height) > 1e-6} {
+    flow_fail "die $width x $height um is not 2:1 with whole rows in each half"
+}
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
     -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
@@ -118,9 +89,57 @@ check_macros
 # Scan flops
 source flow/hre/scan.tcl
 
+# Utilization now
+# Standard cells (no fill, decap or tap) and RAMs over the L. Placement, the tree and repairs add to it later.
+set cell_area 0.0
+set ram_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set ram_area [expr {$ram_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set l_core [expr {($width - 2 * $m) * ($height - 2 * $m) - ($width / 2 - $m) * ($height / 2 - $m)}]
+puts [format "floorplan: cells %.0f um2, RAMs %.0f um2, die %.2f x %.2f um, L core %.0f um2, %.1f%% now" \
+    $cell_area $ram_area $width $height $l_core [expr {100.0 * ($cell_area + $ram_area) / $l_core}]]
+
 # Pins
 source flow/hre/pins.tcl
 clear_notch_pins $notch_pin_clearance
+
+# Output registers
+# The flops that drive the dem_ ports are kept in a band beside their pins, so that the output unit settles between
+# the pins, the delay-line RAM and the replicas. Left free, the placer drew it north of the gate hub, 1.5 mm from
+# the pins. Synthesis put buffers or inverter pairs after some of these flops, and the search passes them.
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+set output_registers [odb::dbRegion_create [block] output_registers]
+$output_registers setRegionType INCLUSIVE
+set dem_low [to_dbu $height]
+set dem_high 0
+foreach bterm [[block] getBTerms] {
+    if {![string match dem_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set dem_low [expr {min($dem_low, [$box yMin])}]
+    set dem_high [expr {max($dem_high, [$box yMax])}]
+    set driver [output_driver [$bterm getNet]]
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        set driver [output_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} { flow_fail "[$bterm getName] is not driven by a flop" }
+    $output_registers addInst $driver
+}
+odb::dbBox_create $output_registers [to_dbu [expr {$core_x1 - $output_band_gap - $output_band_width}]] \
+    [expr {$dem_low - [to_dbu 10]}] [to_dbu [expr {$core_x1 - $output_band_gap}]] [expr {$dem_high + [to_dbu 10]}]
+puts "floorplan: [llength [$output_registers getRegionInsts]] dem_ drivers kept by their pins"
 
 # Power grid
 source flow/hre/pdn.tcl
