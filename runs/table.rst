@@ -22,6 +22,11 @@ route-4                final       +0.495    0.0       +0.099     0         0   
 route-5                eco         +0.580    0.0       +0.087     0         0      816,983      `route-5`_
 full-1                 signoff     +0.580    0.0       +0.087     --        0      816,983      `signoff-1`_
 full-2                 signoff     +0.580    0.0       +0.087     --        0      816,983      `signoff-2`_
+route-6                eco (flow)  +0.190    0.0       +0.125     0         0      814,921      `route-6`_
+route-7                route       -3.306    --        +0.088     1,072     --     --           `route-6`_
+route-8                eco (flow)  +0.193    0.0       +0.117     0         0      813,976      `route-6`_
+route-9                eco (flow)  +0.328    0.0       +0.118     0         0      816,571      `route-9`_
+route-10               eco         +0.663    0.0       +0.117     0         0      806,740      `route-10`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -33,3 +38,6 @@ full-2                 signoff     +0.580    0.0       +0.087     --        0   
 .. _route-5: route-5.rst
 .. _signoff-1: signoff-1.rst
 .. _signoff-2: signoff-2.rst
+.. _route-6: route-6.rst
+.. _route-9: route-9.rst
+.. _route-10: route-10.rst
