@@ -1102,7 +1102,9 @@ Floorplan
 Area and outline
 ----------------
 
-The floorplan is sized from the synthesized netlist of run place-1.
+The outline is fixed, so that a change of the netlist leaves the block where
+the top level plans it. It was sized once, from the synthesized netlist of
+run place-1.
 
 .. list-table::
    :header-rows: 1
@@ -1125,14 +1127,28 @@ The floorplan is sized from the synthesized netlist of run place-1.
      - 1,551,885 um2
 
 At 52% utilization the L-shaped core is 1,551,885 / 0.52 = 2.98 mm2. The L
-is three quarters of its bounding box less a 7.56 um margin, and with
-``W = 2H`` and whole rows that gives a die of 2,857.68 x 1,428.84 um and an
-L-shaped core of 3,013,938 um2. The notch, the south-west quarter, is
-1,428.84 x 714.42 um. The RAMs take 27% of the L. Run place-1 measured
-50.3% after placement, because placement alone adds about 6.5% of cell
-area, and the rest of the share is left for the tree and hold repair. The
-routed layout of run route-5 has a die of 2,918.16 x 1,459.08 um and an L of
-3,143,299 um2 at 52.1% utilization.
+is three quarters of its bounding box less a 7.56 um margin. With
+``W = 2H``, whole rows and the margin, and after the first layouts had
+shown how much the tree and repairs add, the die was set at 2,918.16 x
+1,459.08 um (4,257,829 um2, the specification's outline goal) with an
+L-shaped core of 3,143,299 um2. Each half of the die holds 191 rows between
+the margin and the notch's edge. The notch, the south-west quarter, is
+1,459.08 x 729.54 um, and the RAMs take 26.1% of the L.
+
+With the outline fixed, only the standard-cell area moves utilization. One
+point is 31,433 um2, about 1,900 cells at the netlist's average of 16.4 um2
+with its scan flops, so a netlist change of a few hundred cells moves it by
+0.1 to 0.3 points. For example, the ADC-gap change added twelve flops with
+their logic and left the placed design at 50.23%. Placement adds port, tie
+and repair buffers, 1.3 points over the synthesized netlist, and the routed
+database adds another 1.5 to 1.8 points for the clock tree, its pads, hold
+repair and the ECO (50.23% placed against 51.74% routed in run route-10).
+Repairs alone scatter the routed figure by about 0.3 points between runs of
+one netlist. The floorplan check judges the placed design in CI and the
+routed one at sign-off against one band, 49.5% to 53.5%. That leaves the
+placed design 0.7 points (about 1,400 cells) of room and the routed one 1.8
+points, so a change of a few hundred cells stays well inside and a netlist
+that grows or shrinks by a few thousand cells fails.
 
 Utilization is the area of the standard cells (without fill, decap or tap
 cells) and the RAMs over the area of the L, at the routed database. The
@@ -1175,8 +1191,12 @@ Regions
      - the inner corner of the L
    * - Output and monitor
      - south-east of the short leg, with the delay-line RAM MX along the
-       south edge (pins north) and the output registers next to the
-       ``dem_`` pins
+       south edge (pins north) and the flops that drive the ``dem_`` pins in
+       a 40 um band, 20 um inside the east edge beside those pins. The rest
+       of the unit follows its data. The replica capture lies between the two
+       cancellers, the subtract and saturate stage over the delay-line RAM,
+       and the error-power register by the ring on the north edge, which
+       reads it.
    * - Ring node
      - north edge, east of the H5 RAM block
 
@@ -1239,17 +1259,18 @@ the gate hub at the inner corner. The four regional gates (``u_cg_fe``,
 (``u_cg_h3_upd``, ``u_cg_h5_upd``) sit together at the hub, and each feeds
 a branch of its own. The branches run about 1.05 mm to the H5 root, 0.9 mm
 to the H3 root, 1.0 mm to the output root and a few tens of microns to the
-front end, which is padded to match. Every branch is built to the H5
-branch's delay, and the tree builder builds only the region trees below the
-branch ends. No clock path passes two gates.
+front end. The tree builder builds only the region trees below the branch
+ends, and each region is then padded once, at its root, until the middle of
+its spread of arrivals meets that of the latest region. Padding the branches
+to the latest branch first, as the plan had it, put the latest branch and
+the deepest tree on one path and took insertion 0.15 ns over what any region
+needed (run route-8). No clock path passes two gates.
 
 Every gate is ``sg13g2_slgcp_1`` with SCE on ``scan_en``, so shift holds all
 gates open. The enables are flops in ``u_seq``, each driving only its gate.
 
-The figures below are the plan's estimates. The clock report of run route-5
-measured 2.601 ns of insertion delay and 0.452 ns of skew, with the gates
-taking the clock 0.87 ns late at their CLK pins and the late arrivals within
-each region spread by 0.02 to 0.19 ns.
+The figures below are the plan's estimates. The clock report of the routed
+layout gives the measured ones (see the README's table and its run).
 
 Insertion delay
 ---------------
