@@ -89,3 +89,4 @@ include flow/handoff.mk
 signoff: handoff ir-feeds
 	signoff run signoff/hre.toml -j $(THREADS) --out build/signoff/hre
 	$(MAKE) checks checks-seen-to-fail
+	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/7_eco.def

@@ -301,8 +301,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} { incr signal_above }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} { incr signal_above }
         }
     }
 }

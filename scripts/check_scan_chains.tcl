@@ -44,6 +44,8 @@ foreach line [split $text "\n"] {
             dict lappend chain cells [list flop $cell]
         } elseif {[regexp {^// lockup latch (\S+)$} $line -> cell]} {
             dict lappend chain cells [list lockup $cell]
+        } elseif {$line eq "!"} {
+            dict lappend chain cells [list invert {}]
         } elseif {$line eq ";"} {
             set in_cells 0
         } else {
@@ -141,13 +143,30 @@ foreach chain $chains {
             set net [net_of $inst D]
         } elseif {[string match sg13g2_buf_* [$master getName]]} {
             set net [net_of $inst A]
+        } elseif {[string match sg13g2_inv_* [$master getName]]} {
+            lappend walked [list invert {}]
+            set net [net_of $inst A]
         } else {
             fail "$name passes [plain [$inst getName]] ([$master getName])"
         }
         if {$net eq "NULL"} { fail "$name is open at [plain [$inst getName]]" }
         if {[llength $walked] > 100000} { fail "$name loops" }
     }
-    set walked [lreverse $walked]
+
+    # Only an odd count of inverters between two cells inverts the data
+    set folded {}
+    set odd 0
+    foreach cell [lreverse $walked] {
+        if {[lindex $cell 0] eq "invert"} {
+            set odd [expr {!$odd}]
+            continue
+        }
+        if {$odd} { lappend folded [list invert {}] }
+        set odd 0
+        lappend folded $cell
+    }
+    if {$odd} { lappend folded [list invert {}] }
+    set walked $folded
     set cells [dict get $chain cells]
     set flops [llength [lsearch -all -index 0 $cells flop]]
     if {$flops != [dict get $chain length]} { mismatch "$name lists $flops cells, ScanLength [dict get $chain length]" }
@@ -161,6 +180,7 @@ foreach chain $chains {
     # Every cell of the chain shifts on the master clock and with scan_en
     foreach cell $walked {
         lassign $cell kind cell_name
+        if {$kind eq "invert"} continue
         set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
         if {$inst eq "NULL"} { set inst [$block findInst $cell_name] }
         set clock_pin [expr {$kind eq "flop" ? "CLK" : "GATE_N"}]

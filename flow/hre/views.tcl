@@ -306,12 +306,33 @@ proc walk_chain {index} {
             set net [pin_net $inst D]
         } elseif {[string match sg13g2_buf_* [$master getName]]} {
             set net [pin_net $inst A]
+        } elseif {[string match sg13g2_inv_* [$master getName]]} {
+            lappend cells [list invert {}]
+            set net [pin_net $inst A]
         } else {
             flow_fail "scan chains: chain $index passes [$inst getName] ([$master getName])"
         }
         if {[llength $cells] > 100000} { flow_fail "scan chains: chain $index loops" }
     }
-    return [lreverse $cells]
+    return [fold_inversions [lreverse $cells]]
+}
+
+# Repair can put inverter pairs into a chain. Only an odd count between two cells inverts the data, and STIL marks
+# that with a '!' between them.
+proc fold_inversions {cells} {
+    set folded {}
+    set odd 0
+    foreach cell $cells {
+        if {[lindex $cell 0] eq "invert"} {
+            set odd [expr {!$odd}]
+            continue
+        }
+        if {$odd} { lappend folded [list invert {}] }
+        set odd 0
+        lappend folded $cell
+    }
+    if {$odd} { lappend folded [list invert {}] }
+    return $folded
 }
 
 set chain_count [llength [lsearch -all [lmap bterm [[block] getBTerms] {$bterm getName}] {scan_out\[*\]}]]
@@ -354,7 +375,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
         "        ScanMasterClock \"scan_clk\";" "        ScanCells"
     foreach cell $cells {
         lassign $cell kind name
-        lappend stil [expr {$kind eq "flop" ? "            \"$name\"" : "            // lockup latch $name"}]
+        switch $kind {
+            flop { lappend stil "            \"$name\"" }
+            lockup { lappend stil "            // lockup latch $name" }
+            invert { lappend stil "            !" }
+        }
     }
     lappend stil "            ;" "    \}"
 }
