@@ -108,6 +108,13 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "a scan chain ends on a FIFO word flop; scan_out carries data only while shifting, and the top level ignores it in functional mode"
 
+[[crossing]]
+scheme = "static"
+from = ["u_ring.u_node.frame_addr"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain ends on a ring address flop; scan_out carries data only while shifting, and the top level ignores it in functional mode"
+
 # Power and IR drop at the slow corner, where the specification states its targets
 [power]
 corner = "slow_1p08V_125C"
