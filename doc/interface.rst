@@ -392,6 +392,50 @@ snapshot, and a snapshot is at most 1 us old while both domains run. While
 the ring side sees the core in reset, and after a ring reset until the first
 snapshot arrives, both read 0.
 
+Snapshot timing
+---------------
+
+The core takes a snapshot of STATUS and ERRPOW at a clk_core edge ``C``,
+from the values they hold in the cycle that ``C`` ends, and passes it to the
+ring by a toggle handshake. The ring loads it at the fourth clk_ring edge
+after ``C``, and the core takes the next snapshot at the third clk_core edge
+after that clk_ring edge, so a new one arrives every 165 to 225 ns. A read
+returns the snapshot loaded before the edge at which it takes its value
+(the edge that ends cycle ``n + 1`` for byte 1 in cycle ``n``).
+
+The resets move the exchange as follows. Edges are counted from the first
+edge of the named clock after the reset's fall or rise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Snapshot
+   * - ``rst_core_n`` falls
+     - The core drops its request at once and overwrites its snapshot word
+       with zeros at its first clk_core edge. A load at the first or second
+       clk_ring edge still takes the word as it is at that moment, so a
+       request in flight delivers the old snapshot only if its load comes
+       before that clk_core edge. From the third clk_ring edge the ring
+       holds 0.
+   * - ``rst_core_n`` rises
+     - The reset synchronizer lets the core run from the third clk_core
+       edge, where the coefficient clear starts. The first snapshot is taken
+       at the fifth, with STATUS 0x01 (clear_busy) and ERRPOW 0, and the
+       ring holds 0 until it loads it.
+   * - ``rst_ring_n`` falls or rises
+     - The ring holds 0 from the fall. After the rise the ring needs two
+       clk_ring edges and the core two clk_core edges to see each other,
+       and the exchange then starts again with a new snapshot.
+
+STATUS.fifo_overflow reaches STATUS through a synchronizer on the front
+end's gated clock. That clock stops in idle, so the bit keeps the value it
+had when the front end stopped, also through a ``rst_adc_n`` in idle. It
+clears when the clock starts again, at the slot boundary at which a write
+of CTRL.run = 1 is planned (see Delivery to the core), and every snapshot
+taken from the third clk_core edge after that boundary reads it as 0.
+
 Delivery to the core
 --------------------
 
@@ -407,6 +451,15 @@ synchronizer stages and have not been measured.
 The core takes a value into a pending copy. It is planned at the next slot
 boundary outside the coefficient clear and in force one boundary later, so
 it takes effect 1 to 2 slots after the core receives it.
+
+With the sender free and no lower address dirty, a write whose byte 5 is
+sampled at clk_ring edge ``W`` is sent at ``W + 2``. The core synchronizes
+the request in three clk_core edges, raises cfg_valid at the fourth and
+takes the value into the pending copy at the fifth. The slot boundaries are
+the clk_core edges that end cycle 7 of a slot. ``dem_valid`` is high in
+cycle 4, so a boundary falls at the fourth edge after the one that raises
+``dem_valid``, and every eighth edge after it, until the next start moves
+the slots.
 
 After ``rst_core_n`` is released, and after ``rst_ring_n`` is released,
 every core register is marked dirty and sent again. The core therefore
@@ -525,7 +578,9 @@ that meets the reset synchronizer's recovery time after the rise.
        power and coefficients take their updates. After that every
        coefficient, window, DC estimate and the error power hold.
      - ADC words are taken from the enable handshake on, and each comes out
-       at the stated latency. The ``D`` entries that were still in the delay
+       at the stated latency. While the core streams it keeps the enable
+       high, so the first entry is the one sampled at the sixth clk_adc edge
+       after the rise. The ``D`` entries that were still in the delay
        line at the reset come out first, in the first ``D`` slots of the new
        stream and later than the stated latency, and those of gap slots give
        no pulse.
@@ -535,12 +590,19 @@ that meets the reset synchronizer's recovery time after the rise.
        its settings and takes no register writes, apart from one already in
        flight.
      - A frame whose header arrives on the third clk_ring edge after the
-       rise, or later, is served. The resend of the reset values sets
+       rise, or later, is served. A byte sampled at an earlier edge is
+       ignored. The resend of the reset values sets
        CTRL.run to 0, so the core drains to idle.
 
 When several resets overlap, the block behaves as for each of them, and the
 last release starts the sequence of the slowest. Coefficients survive every
 reset except ``rst_core_n``.
+
+Every output is 0 from the fall of its reset: ``dem_valid``, ``dem_i`` and
+``dem_q`` with ``rst_core_n``, ``ring_out_valid`` and ``ring_out_data``
+with ``rst_ring_n``. The registers take the reset values of the table
+under Registers from the fall of ``rst_ring_n``, and STATUS and ERRPOW read
+0 as given under Snapshot timing.
 
 Idle entry and exit
 ===================

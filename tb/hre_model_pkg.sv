@@ -1,4 +1,4 @@
-// Sample-level reference model of the enhancer, for the testbench
+// Slot-level reference model of the enhancer, for the testbench
 package hre_model_pkg;
 
   localparam int TAPS   = 16;
@@ -19,6 +19,11 @@ package hre_model_pkg;
   localparam int REG_ERRPOW = 8'h09;
 
   localparam int unsigned ID_VALUE = 32'h4852_4531;
+
+  // What a slot with a word shows at dem_valid
+  localparam int OUT_STOPPED = -1;
+  localparam int OUT_MISSING = 0;
+  localparam int OUT_SHOWN   = 1;
 
   function automatic int unsigned reset_value(int addr);
     case (addr)
@@ -214,7 +219,9 @@ package hre_model_pkg;
     int dc_acc[6];
     int hist_i[];
     int hist_q[];
+    bit hist_missing[];
     int written;
+    bit after_gap;
     int last_band;
     int last_delay;
     bit fresh;
@@ -232,6 +239,7 @@ package hre_model_pkg;
       h5 = new();
       hist_i = new[DEPTH];
       hist_q = new[DEPTH];
+      hist_missing = new[DEPTH];
       reset();
     endfunction
 
@@ -242,8 +250,10 @@ package hre_model_pkg;
       for (int n = 0; n < DEPTH; n++) begin
         hist_i[n] = 0;
         hist_q[n] = 0;
+        hist_missing[n] = 0;
       end
       written = 0;
+      after_gap = 0;
       last_band = 0;
       last_delay = 8;
       fresh = 1;
@@ -266,7 +276,9 @@ package hre_model_pkg;
       m.dc_acc = dc_acc;
       m.hist_i = hist_i;
       m.hist_q = hist_q;
+      m.hist_missing = hist_missing;
       m.written = written;
+      m.after_gap = after_gap;
       m.last_band = last_band;
       m.last_delay = last_delay;
       m.fresh = fresh;
@@ -280,11 +292,13 @@ package hre_model_pkg;
 
     function bit same_as(hre_model o);
       if (regs != o.regs || written != o.written || fresh != o.fresh) return 0;
+      if (after_gap != o.after_gap) return 0;
       if (last_band != o.last_band || last_delay != o.last_delay || power != o.power) return 0;
       if (dc_acc != o.dc_acc || sign_i != o.sign_i || sign_q != o.sign_q) return 0;
       if (!h3.same_as(o.h3) || !h5.same_as(o.h5)) return 0;
       for (int n = 0; n < DEPTH; n++)
-        if (hist_i[n] != o.hist_i[n] || hist_q[n] != o.hist_q[n]) return 0;
+        if (hist_i[n] != o.hist_i[n] || hist_q[n] != o.hist_q[n] ||
+            hist_missing[n] != o.hist_missing[n]) return 0;
       return 1;
     endfunction
 
@@ -339,8 +353,54 @@ package hre_model_pkg;
       c.on = on;
     endfunction
 
-    // One input sample through to its output; returns 0 when no sample may flow
-    function bit step(logic [71:0] word, bit restart, output int dem_i, output int dem_q);
+    // Delay line: the entry D slots back, then this slot's own entry
+    function bit delay_line(int d, bit missing, int x_i, int x_q, output int w_i, output int w_q);
+      int slot;
+      bit present;
+      w_i = 0;
+      w_q = 0;
+      present = 1;
+      if (written >= d) begin
+        slot = (written - d) % DEPTH;
+        w_i = hist_i[slot];
+        w_q = hist_q[slot];
+        present = !hist_missing[slot];
+      end
+      hist_i[written % DEPTH] = missing ? 0 : x_i;
+      hist_q[written % DEPTH] = missing ? 0 : x_q;
+      hist_missing[written % DEPTH] = missing;
+      written++;
+      wanted_i = w_i;
+      wanted_q = w_q;
+      return present;
+    endfunction
+
+    // Combiner and monitor. A slot whose delayed entry is missing has no output and keeps
+    // the latest error sign.
+    function int combine(bit present, int w_i, int w_q, int c_i, int c_q, output int dem_i,
+                         output int dem_q);
+      longint e_i, e_q;
+      int unsigned e2;
+      sign_i[2] = sign_i[1];
+      sign_q[2] = sign_q[1];
+      sign_i[1] = sign_i[0];
+      sign_q[1] = sign_q[0];
+      if (!present) return OUT_MISSING;
+      e_i = saturate(longint'(w_i <<< 2) - c_i, 14);
+      e_q = saturate(longint'(w_q <<< 2) - c_q, 14);
+      dem_i = int'(e_i);
+      dem_q = int'(e_q);
+      sign_i[0] = e_i < 0;
+      sign_q[0] = e_q < 0;
+      e2 = int'(e_i * e_i + e_q * e_q);
+      power = power - (power >> 8) + (e2 >> 4);
+      return OUT_SHOWN;
+    endfunction
+
+    // One slot with a word, a sample or a gap (adc_valid low). Returns OUT_SHOWN with the
+    // output, OUT_MISSING for a slot without dem_valid, or OUT_STOPPED while CTRL.run is 0.
+    function int step(logic [71:0] word, bit gap, bit restart, output int dem_i,
+                      output int dem_q);
       int x[6];
       int d;
       int b;
@@ -356,21 +416,37 @@ package hre_model_pkg;
       bit contribute5;
       int c3_i, c3_q, c5_i, c5_q;
       int w_i, w_q;
-      longint e_i, e_q;
-      int unsigned e2;
-      int slot;
+      bit present;
 
       dem_i = 0;
       dem_q = 0;
-      if (!run()) return 0;
-
+      if (!run()) return OUT_STOPPED;
       d = delay();
+
+      // Gap slot: windows, DC estimates and coefficients hold, the cancellers do not run
+      if (gap) begin
+        after_gap = 1;
+        h3.on = 0;
+        h5.on = 0;
+        h3.adapted = 0;
+        h5.adapted = 0;
+        h3.contributed = 0;
+        h5.contributed = 0;
+        rep3_i = 0;
+        rep3_q = 0;
+        rep5_i = 0;
+        rep5_q = 0;
+        present = delay_line(d, 1, 0, 0, w_i, w_q);
+        return combine(present, w_i, w_q, 0, 0, dem_i, dem_q);
+      end
+
       b = band();
       mu = int'(regs[REG_LMS] & 32'hF);
       leak = int'((regs[REG_LMS] >> 8) & 32'h1F);
       on3 = h3_on();
       on5 = h5_on();
-      restart = restart || fresh;
+      restart = restart || fresh || after_gap;
+      after_gap = 0;
       band_changed = !fresh && b != last_band;
       delay_changed = !fresh && d != last_delay;
       fresh = 0;
@@ -413,35 +489,8 @@ package hre_model_pkg;
       h3.contributed = contribute3;
       h5.contributed = contribute5;
 
-      // Delay line
-      w_i = 0;
-      w_q = 0;
-      if (written >= d) begin
-        slot = (written - d) % DEPTH;
-        w_i = hist_i[slot];
-        w_q = hist_q[slot];
-      end
-      hist_i[written % DEPTH] = x[0];
-      hist_q[written % DEPTH] = x[1];
-      written++;
-      wanted_i = w_i;
-      wanted_q = w_q;
-
-      e_i = saturate(longint'(w_i <<< 2) - c3_i - c5_i, 14);
-      e_q = saturate(longint'(w_q <<< 2) - c3_q - c5_q, 14);
-      dem_i = int'(e_i);
-      dem_q = int'(e_q);
-
-      sign_i[2] = sign_i[1];
-      sign_q[2] = sign_q[1];
-      sign_i[1] = sign_i[0];
-      sign_q[1] = sign_q[0];
-      sign_i[0] = e_i < 0;
-      sign_q[0] = e_q < 0;
-
-      e2 = int'(e_i * e_i + e_q * e_q);
-      power = power - (power >> 8) + (e2 >> 4);
-      return 1;
+      present = delay_line(d, 0, x[0], x[1], w_i, w_q);
+      return combine(present, w_i, w_q, c3_i + c5_i, c3_q + c5_q, dem_i, dem_q);
     endfunction
   endclass
 

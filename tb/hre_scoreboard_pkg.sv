@@ -137,13 +137,13 @@ package hre_scoreboard_pkg;
     endfunction
 
     // Checks one output; returns 0 and fills last_report when no hypothesis explains it
-    function bit check(longint dem_ps, logic [71:0] word, bit restart, int seen_i, int seen_q);
+    function bit check(longint dem_ps, logic [71:0] word, bit gap, bit restart, int seen_i,
+                       int seen_q);
       hre_hypothesis grown[$];
       hre_hypothesis kept[$];
       int got_i;
       int got_q;
-      bit flowing;
-      bit duplicate;
+      int shown;
 
       foreach (hypotheses[n]) expand(hypotheses[n], dem_ps, grown);
 
@@ -151,21 +151,43 @@ package hre_scoreboard_pkg;
       expected_q = 0;
       last_report = "";
       foreach (grown[n]) begin
-        flowing = grown[n].model.step(word, restart, got_i, got_q);
+        shown = grown[n].model.step(word, gap, restart, got_i, got_q);
         if (n == grown.size() - 1) begin
           expected_i = got_i;
           expected_q = got_q;
-          last_report = flowing ? describe(grown[n].model) : "no sample may flow (CTRL.run 0)";
+          if (shown == OUT_STOPPED) last_report = "no slot may carry a word (CTRL.run 0)";
+          else if (shown == OUT_MISSING) last_report = {"no output expected, the delayed entry is missing, ",
+                                                        describe(grown[n].model)};
+          else last_report = describe(grown[n].model);
         end
-        if (flowing && got_i == seen_i && got_q == seen_q) begin
-          duplicate = 0;
-          foreach (kept[m])
-            if (!duplicate && kept[m].next == grown[n].next && kept[m].model.same_as(grown[n].model))
-              duplicate = 1;
-          if (!duplicate) kept.push_back(grown[n]);
-        end
+        if (shown == OUT_SHOWN && got_i == seen_i && got_q == seen_q) keep(grown[n], kept);
       end
+      return settle(grown, kept);
+    endfunction
 
+    // A slot with a word whose output must be missing. Hypotheses that expect an output are
+    // dropped. When none is left the set stays as it was and 0 is returned.
+    function bit pass_slot(longint dem_ps, logic [71:0] word, bit gap, bit restart);
+      hre_hypothesis grown[$];
+      hre_hypothesis kept[$];
+      int got_i;
+      int got_q;
+
+      foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
+      foreach (grown[n])
+        if (grown[n].model.step(word, gap, restart, got_i, got_q) == OUT_MISSING) keep(grown[n], kept);
+      if (kept.size() == 0) return 0;
+      hypotheses = kept;
+      return 1;
+    endfunction
+
+    function void keep(hre_hypothesis h, ref hre_hypothesis kept[$]);
+      foreach (kept[m])
+        if (kept[m].next == h.next && kept[m].model.same_as(h.model)) return;
+      kept.push_back(h);
+    endfunction
+
+    function bit settle(hre_hypothesis grown[$], hre_hypothesis kept[$]);
       checked++;
       if (kept.size() == 0) begin
         mismatches++;
@@ -181,7 +203,34 @@ package hre_scoreboard_pkg;
         return 0;
       end
       hypotheses = kept;
+      prune();
       return 1;
+    endfunction
+
+    // Writes that every hypothesis has passed are dropped
+    function void prune();
+      int passed;
+      passed = hypotheses[0].next;
+      foreach (hypotheses[n])
+        if (hypotheses[n].next < passed) passed = hypotheses[n].next;
+      if (passed < 64) return;
+      writes = writes[passed:$];
+      foreach (hypotheses[n]) hypotheses[n].next -= passed;
+    endfunction
+
+    // Time after which every write sent so far has reached the core
+    function longint settled_ps();
+      return sender_free_ps + 40 * period_ps;
+    endfunction
+
+    // Missing entries among the last D written, whose slots no output would show after a
+    // restart
+    function bit delay_line_gapped();
+      hre_model m;
+      m = hypotheses[hypotheses.size() - 1].model;
+      for (int n = 1; n <= m.delay() && n <= m.written; n++)
+        if (m.hist_missing[(m.written - n) % DEPTH]) return 1;
+      return 0;
     endfunction
 
     // Error power that some hypothesis holds

@@ -173,8 +173,14 @@ module hre_tb;
   int file_next = 0;
   int previous_h5_i = 0;
   int previous_h5_q = 0;
+  int gap_left = 0;
+  int driven_file = -1;
+
+  // Every clk_adc edge is an entry, so that gap slots can be named too
   longint adc_time[$];
   logic [71:0] adc_word[$];
+  bit adc_gap[$];
+  int adc_file[$];
 
   function automatic int clamp12(int value);
     return int'(saturate(longint'(value), 12));
@@ -226,20 +232,27 @@ module hre_tb;
   endfunction
 
   always @(posedge clk_adc) begin
-    if (adc_valid) begin
-      adc_time.push_back(now_ps());
-      adc_word.push_back(adc_data);
-    end
+    adc_time.push_back(now_ps());
+    adc_word.push_back(adc_data);
+    adc_gap.push_back(!adc_valid);
+    adc_file.push_back(adc_valid ? driven_file : -1);
   end
 
-  // Words change half a clk_adc period after the edge that samples them
+  // Words change half a clk_adc period after the edge that samples them. A gap word carries
+  // junk, which the design must ignore.
   always @(negedge clk_adc) begin
     if (adc_on && adc_source == SOURCE_FILE && file_next >= WORKLOAD) adc_on = 0;
-    if (adc_on) begin
+    driven_file = -1;
+    if (adc_on && gap_left > 0) begin
+      gap_left--;
+      adc_valid <= 0;
+      adc_data <= {rng.next(), rng.next(), rng.next()};
+    end else if (adc_on) begin
       adc_valid <= 1;
       case (adc_source)
         SOURCE_FILE: begin
           adc_data <= workload_adc[file_next];
+          driven_file = file_next;
           file_next++;
         end
         SOURCE_EXTREME: adc_data <= extreme_word();
@@ -255,25 +268,54 @@ module hre_tb;
   bit judging = 0;
   bit reset_acted = 0;
   bit after_reset = 1;
-  int calibrate_word = -1;
-  longint latency_ps = -1;
+  bit steady = 0;
   longint latency_min_ps = 0;
   longint latency_max_ps = 0;
+  bit latency_known = 0;
   longint last_dem_ps = 0;
-  longint first_dem_ps = 0;
   int last_word = -1;
   int outputs = 0;
   int restarts = 0;
+  int missing_outputs = 0;
+  int first_entries = 0;
+  int first_entry = -1;
+  bit first_entry_armed = 0;
+  int adc_pulses = 0;
+  int ring_probes = 0;
   int workload_seen = 0;
+  int workload_missing = 0;
+  int workload_missing_late = 0;
+  longint workload_first_ps = -1;
+  longint workload_last_ps = -1;
 
+  // The entry whose slot gives this output, at 49 to 51 core cycles
   function automatic int find_word(longint dem_ps);
-    longint target;
-    target = dem_ps - latency_ps;
+    longint latency;
     for (int n = adc_time.size() - 1; n >= 0; n--) begin
-      if (adc_time[n] < target - 4 * core_ps) return -1;
-      if (adc_time[n] < target + 4 * core_ps) return n;
+      latency = dem_ps - adc_time[n];
+      if (latency > 51 * core_ps) return -1;
+      if (latency > 49 * core_ps) return n;
     end
     return -1;
+  endfunction
+
+  // Entries between two outputs in step with the slots are slots whose delayed entry is
+  // missing. If the model can't take them as such, the stream restarted in between.
+  function automatic bit pass_missing(int first, int last);
+    hre_hypothesis saved[$];
+    saved = board.hypotheses;
+    for (int n = first; n <= last; n++) begin
+      if (!board.pass_slot(last_dem_ps + 8 * core_ps * (n - last_word), adc_word[n], adc_gap[n], 0)) begin
+        board.hypotheses = saved;
+        return 0;
+      end
+    end
+    for (int n = first; n <= last; n++) begin
+      if (adc_file[n] >= 0 && workload_first_ps >= 0) workload_missing_late++;
+      if (adc_file[n] >= 0) workload_missing++;
+    end
+    missing_outputs += last - first + 1;
+    return 1;
   endfunction
 
   function automatic void take_output();
@@ -288,66 +330,70 @@ module hre_tb;
     seen_i = int'($signed(dem_i));
     seen_q = int'($signed(dem_q));
 
-    if (latency_ps < 0) begin
-      if (calibrate_word < 0 || calibrate_word >= adc_time.size()) begin
-        fail($sformatf("output (%0d,%0d) before any ADC word", seen_i, seen_q));
-        return;
-      end
-      k = calibrate_word;
-      latency_ps = t - adc_time[k];
-      latency_min_ps = latency_ps;
-      latency_max_ps = latency_ps;
-      first_dem_ps = t;
+    k = find_word(t);
+    if (k < 0) begin
+      fail($sformatf("output (%0d,%0d) has no clk_adc edge 49 to 51 core cycles before it",
+                     seen_i, seen_q));
+      return;
+    end
+    latency = t - adc_time[k];
+    if (!latency_known) begin
+      latency_min_ps = latency;
+      latency_max_ps = latency;
+      latency_known = 1;
       $display("latency from adc_valid to dem_valid: 8D + %0.2f core cycles",
-               real'(latency_ps) / real'(core_ps));
-      if (latency_ps <= 49 * core_ps || latency_ps > 51 * core_ps)
-        fail($sformatf("latency of the first word is 8D + %0.2f cycles, outside 49 to 51",
-                       real'(latency_ps) / real'(core_ps)));
-      restart = 1;
-    end else begin
-      k = find_word(t);
-      if (k < 0) begin
-        fail($sformatf("output (%0d,%0d) matches no ADC word at the measured latency",
-                       seen_i, seen_q));
+               real'(latency) / real'(core_ps));
+    end
+    if (latency < latency_min_ps) latency_min_ps = latency;
+    if (latency > latency_max_ps) latency_max_ps = latency;
+    if (latency_max_ps - latency_min_ps > core_ps)
+      fail($sformatf("latency moved to %0.1f cycles, range now %0.1f to %0.1f",
+                     real'(latency) / real'(core_ps), real'(latency_min_ps) / real'(core_ps),
+                     real'(latency_max_ps) / real'(core_ps)));
+
+    restart = after_reset;
+    if (!after_reset) begin
+      if (k <= last_word) begin
+        fail($sformatf("entry %0d comes out after entry %0d, so a word was replayed", k, last_word));
         return;
       end
-      latency = t - adc_time[k];
-      if ((latency <= 49 * core_ps || latency > 51 * core_ps) && latency != latency_ps)
-        fail($sformatf("latency of word %0d is %0.2f cycles plus 8D, outside 49 to 51", k,
-                       real'(latency) / real'(core_ps)));
-      if (latency < latency_min_ps) latency_min_ps = latency;
-      if (latency > latency_max_ps) latency_max_ps = latency;
-      if (latency_max_ps - latency_min_ps > core_ps)
-        fail($sformatf("latency moved to %0.1f cycles, range now %0.1f to %0.1f",
-                       real'(latency) / real'(core_ps), real'(latency_min_ps) / real'(core_ps),
-                       real'(latency_max_ps) / real'(core_ps)));
-      restart = after_reset || t - last_dem_ps != 8 * core_ps;
-      if (!restart && k != last_word + 1)
-        fail($sformatf("word %0d follows word %0d in consecutive slots", k, last_word));
-      if (restart && k <= last_word)
-        fail($sformatf("word %0d taken again after a restart (last was %0d)", k, last_word));
-      if (restart) begin
-        restarts++;
-        $display("restart %0d at %0.3f ns: word %0d, latency 8D + %0.2f cycles, %0d ps after the last output", restarts, $realtime,
-                 k, real'(latency) / real'(core_ps), t - last_dem_ps);
-      end
+      if (t - last_dem_ps != 8 * core_ps * (k - last_word)) restart = 1;
+      else if (k > last_word + 1) restart = !pass_missing(last_word + 1, k - 1);
+      if (restart && steady)
+        fail($sformatf("entry %0d after entry %0d: the outputs lost step with an unbroken ADC stream",
+                       k, last_word));
+    end
+    if (restart && first_entry >= 0) begin
+      if (k != first_entry)
+        fail($sformatf("the first entry after rst_adc_n is %0d, not %0d of the sixth clk_adc edge after the release",
+                       k, first_entry));
+      else
+        first_entries++;
+      first_entry = -1;
+      first_entry_armed = 0;
+    end
+    if (restart) begin
+      restarts++;
+      $display("restart %0d at %0.3f ns: entry %0d, latency 8D + %0.2f cycles, %0d ps after the last output",
+               restarts, $realtime, k, real'(latency) / real'(core_ps), t - last_dem_ps);
     end
     after_reset = 0;
 
-    if (!board.check(t, adc_word[k], restart, seen_i, seen_q))
-      fail($sformatf("output %0d (word %0d) seen (%0d,%0d) expected (%0d,%0d): %s", outputs, k,
-                     seen_i, seen_q, board.expected_i, board.expected_q, board.last_report));
+    if (restart && board.delay_line_gapped())
+      fail("the front end restarted with missing entries in the delay line, which the testbench can't place");
+    if (!board.check(t, adc_word[k], adc_gap[k], restart, seen_i, seen_q))
+      fail($sformatf("output %0d (entry %0d, %s) seen (%0d,%0d) expected (%0d,%0d): %s", outputs, k,
+                     adc_gap[k] ? "gap" : "word", seen_i, seen_q, board.expected_i,
+                     board.expected_q, board.last_report));
 
-    if (test_name == "workload") begin
-      if (k >= WORKLOAD) begin
-        fail($sformatf("output for word %0d beyond the workload", k));
-      end else begin
-        if (workload_dem[k][13:0] !== dem_i || workload_dem[k][27:14] !== dem_q)
-          fail($sformatf("workload output %0d seen (%0d,%0d) file (%0d,%0d)", k, seen_i, seen_q,
-                         int'($signed(workload_dem[k][13:0])),
-                         int'($signed(workload_dem[k][27:14]))));
-        workload_seen++;
-      end
+    if (test_name == "workload" && adc_file[k] >= 0) begin
+      if (workload_dem[adc_file[k]][13:0] !== dem_i || workload_dem[adc_file[k]][27:14] !== dem_q)
+        fail($sformatf("workload output %0d seen (%0d,%0d) file (%0d,%0d)", adc_file[k], seen_i,
+                       seen_q, int'($signed(workload_dem[adc_file[k]][13:0])),
+                       int'($signed(workload_dem[adc_file[k]][27:14]))));
+      if (workload_first_ps < 0) workload_first_ps = t;
+      workload_last_ps = t;
+      workload_seen++;
     end
 
     last_dem_ps = t;
@@ -355,6 +401,7 @@ module hre_tb;
     outputs++;
   endfunction
 
+  longint last_pulse_ps = -1;
   logic [13:0] held_i = '0;
   logic [13:0] held_q = '0;
   bit core_was_low = 0;
@@ -377,6 +424,7 @@ module hre_tb;
       held_q = dem_q;
     end
     if (rst_core_n && dem_valid) begin
+      last_pulse_ps = now_ps() - (core_ps - core_ps / 2);
       held_i = dem_i;
       held_q = dem_q;
       if (judging) take_output();
@@ -468,6 +516,9 @@ module hre_tb;
     bit done;
     bit dropped;
     int unsigned seen_data;
+    bit snap_checked;
+    int unsigned snap_expected;
+    int snap;
   endclass
 
   int unsigned mirror[16];
@@ -542,6 +593,10 @@ module hre_tb;
         f.checked[2 + b] = readable(f.addr);
       end
     end
+    if (index == 1 && f.ours && !f.write && (f.addr == REG_STATUS || f.addr == REG_ERRPOW))
+      fork
+        snapshot_seen(f);
+      join_none
     if (index == 1 && f.ours && !f.write) begin
       value = register_value(f.addr);
       for (int b = 0; b < 4; b++) begin
@@ -614,6 +669,9 @@ module hre_tb;
           rx_byte++;
           if (rx_byte == f.length) begin
             f.seen_data = rx_data;
+            if (f.snap_checked && f.seen_data !== f.snap_expected)
+              fail($sformatf("register %02h reads %08h, but the snapshot it sees (%s) holds %08h",
+                             f.addr, f.seen_data, snapshot_name(f.snap), f.snap_expected));
             f.done = 1;
             frames_done++;
             void'(rx_queue.pop_front());
@@ -628,6 +686,153 @@ module hre_tb;
       end
     end
   end
+
+  // Status snapshot timing. The core takes {STATUS, ERRPOW} at a clk_core edge and the ring
+  // holds it from the fourth clk_ring edge after, and the next one is taken at the third
+  // clk_core edge after that. Both resets restart the exchange. This follows the exchange at
+  // the ports, so that reads near a reset can be checked to the exact clk_ring cycle. A
+  // snapshot is named by the core cycle that took it: SNAP_ZERO for a value taken in reset
+  // or one that a reset cleared, n for the n-th clk_core edge after rst_core_n was seen
+  // released, SNAP_OLD for one taken before the last core reset.
+  localparam int SNAP_OLD = -2;
+  localparam int SNAP_ZERO = -1;
+
+  logic [1:0] snap_core_sync = '0;
+  logic [1:0] snap_ring_sync = '0;
+  bit snap_core_up = 0;
+  bit snap_ring_up = 0;
+  logic [1:0] snap_ring_alive = '0;
+  logic [1:0] snap_ack_synced = '0;
+  bit snap_request = 0;
+  int snap_word = SNAP_OLD;
+  longint snap_word_ps = -1;
+  int snap_cycle = 0;
+  logic [1:0] snap_core_alive = '0;
+  logic [2:0] snap_request_synced = '0;
+  bit snap_ack = 0;
+  int snap_held = SNAP_ZERO;
+  longint snap_held_ps = -1;
+  longint snap_core_edge_ps = -1;
+  longint snap_unsure_until_ps = 0;
+  longint ring_edge_ps = -1;
+
+  // Edges of the two clocks at one instant leave the order of events to the simulator, so
+  // the exact checks pause for a while after one
+  always @(posedge clk_ring) begin
+    ring_edge_ps = now_ps();
+    if (ring_edge_ps == snap_core_edge_ps) snap_unsure_until_ps = now_ps() + 4000000;
+  end
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      snap_core_sync <= '0;
+      snap_core_up <= 0;
+      snap_ring_alive <= '0;
+      snap_ack_synced <= '0;
+      snap_request <= 0;
+      snap_cycle <= 0;
+    end else if (!snap_core_sync[1]) begin
+      snap_core_sync <= {snap_core_sync[0], 1'b1};
+    end else begin
+      snap_cycle <= snap_cycle + 1;
+      snap_core_up <= 1;
+      snap_ring_alive <= {snap_ring_alive[0], snap_ring_up};
+      snap_ack_synced <= {snap_ack_synced[0], snap_ack};
+      if (!snap_ring_alive[1]) snap_request <= 0;
+      else if (snap_request == snap_ack_synced[1]) snap_request <= !snap_request;
+    end
+  end
+
+  // The word has no reset and follows the core whenever the exchange is idle
+  always @(posedge clk_core) begin
+    snap_core_edge_ps = now_ps();
+    if (snap_core_edge_ps == ring_edge_ps) snap_unsure_until_ps = now_ps() + 4000000;
+    if (snap_request == snap_ack_synced[1]) begin
+      snap_word <= !rst_core_n || !snap_core_sync[1] ? SNAP_ZERO : snap_cycle + 1;
+      snap_word_ps <= now_ps();
+    end
+  end
+
+  always @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      snap_ring_sync <= '0;
+      snap_ring_up <= 0;
+      snap_core_alive <= '0;
+      snap_request_synced <= '0;
+      snap_ack <= 0;
+      snap_held <= SNAP_ZERO;
+      snap_held_ps <= -1;
+    end else if (!snap_ring_sync[1]) begin
+      snap_ring_sync <= {snap_ring_sync[0], 1'b1};
+    end else begin
+      snap_ring_up <= 1;
+      snap_core_alive <= {snap_core_alive[0], snap_core_up};
+      snap_request_synced <= {snap_request_synced[1:0], snap_request};
+      snap_ack <= snap_request_synced[2];
+      if (!snap_core_alive[1]) begin
+        snap_held <= SNAP_ZERO;
+        snap_held_ps <= -1;
+      end else if (snap_request_synced[2] != snap_ack) begin
+        snap_held <= snap_word;
+        snap_held_ps <= snap_word_ps;
+      end
+    end
+  end
+
+  // A core reset turns every snapshot taken before it into an old one
+  always @(negedge rst_core_n) begin
+    if (snap_word >= 0) snap_word = SNAP_OLD;
+  end
+
+  function automatic string snapshot_name(int snap);
+    if (snap == SNAP_ZERO) return "cleared";
+    if (snap == SNAP_OLD) return "taken before the core reset";
+    return $sformatf("taken %0d clk_core edges after the core reset", snap);
+  endfunction
+
+  // The value is known while the core is in reset (0) and during the coefficient clear,
+  // which starts at the first edge after the release (STATUS 01, ERRPOW 0)
+  function automatic bit snapshot_known(int snap, int addr, output int unsigned value);
+    value = 0;
+    if (snap == SNAP_ZERO || snap == 1) return 1;
+    if (snap >= 2 && snap <= 200) begin
+      value = addr == REG_STATUS ? 32'h01 : 32'h00;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Snapshot that a read's byte 1 sees, at the clk_ring edge after it is sampled
+  task automatic snapshot_seen(ring_frame f);
+    repeat (2) @(posedge clk_ring);
+    f.snap = snap_held;
+    f.snap_checked = !scan_run && now_ps() > snap_unsure_until_ps &&
+                     snapshot_known(f.snap, f.addr, f.snap_expected);
+    if (f.snap_checked) snapshot_checks++;
+  endtask
+
+  // A read of STATUS whose byte 1 is taken one clk_ring edge before the first snapshot
+  // after a core reset arrives, and one right after it, so that the first arrival is seen
+  // to the exact cycle.
+  int snapshot_checks = 0;
+  int snapshot_edges = 0;
+
+  task automatic status_at_first_snapshot();
+    ring_frame ahead;
+    ring_frame behind;
+    while (rst_core_n && snap_cycle < 3) @(posedge clk_core);
+    if (!rst_core_n || !ring_ready || scan_run) return;
+    @(posedge clk_ring);
+    #0.001;
+    if (tx_queue.size() != 0 || tx_frame != null || !ring_ready) return;
+    ahead = make_frame(0, REG_STATUS, 0, 0, 0);
+    behind = make_frame(0, REG_STATUS, 0, 0, 0);
+    ring_post(ahead);
+    ring_post(behind);
+    ring_wait(behind);
+    if (ahead.snap_checked && behind.snap_checked && ahead.snap == SNAP_ZERO && behind.snap >= 2)
+      snapshot_edges++;
+  endtask
 
   task automatic ring_post(ring_frame f);
     tx_queue.push_back(f);
@@ -666,11 +871,16 @@ module hre_tb;
 
   task automatic core_reset_assert();
     rst_core_n = 0;
+    first_entry = -1;
+    first_entry_armed = 0;
     judging = 0;
   endtask
 
   task automatic core_reset_release();
     rst_core_n = 1;
+    fork
+      status_at_first_snapshot();
+    join_none
     board.core_reset();
     for (int a = REG_CTRL; a <= REG_DC; a++)
       board.push(a, mirror[a], now_ps(), 4 * ring_ps);
@@ -680,24 +890,41 @@ module hre_tb;
 
   task automatic ring_reset_assert();
     rst_ring_n = 0;
+    first_entry = -1;
+    first_entry_armed = 0;
     ring_ready = 0;
     drop_ring_frames();
     board.make_optional(now_ps());
     mirror_reset();
   endtask
 
-  // The ring port takes frames from the third clk_ring edge after the release
+  // The ring port takes frames from the third clk_ring edge after the release. With probe
+  // set, a lone header byte is sampled at the second edge, where the node must still ignore
+  // it.
+  bit ring_probe = 0;
+
   task automatic ring_reset_release();
     rst_ring_n = 1;
     for (int a = REG_CTRL; a <= REG_DC; a++)
       board.push(a, mirror[a], now_ps(), 4 * ring_ps);
     fork
-      begin
-        repeat (2) @(posedge clk_ring);
-        #1;
-        ring_ready = 1;
-      end
+      ring_port_opens(ring_probe);
     join_none
+  endtask
+
+  task automatic ring_port_opens(bit probe);
+    ring_frame f;
+    @(posedge clk_ring);
+    #1;
+    if (probe && tx_queue.size() == 0 && tx_frame == null) begin
+      f = make_frame(1, REG_BAND, 0, 0, 0);
+      f.length = 1;
+      ring_post(f);
+      ring_probes++;
+    end
+    @(posedge clk_ring);
+    #1;
+    ring_ready = 1;
   endtask
 
   task automatic pulse_core_reset();
@@ -706,10 +933,34 @@ module hre_tb;
     core_reset_release();
   endtask
 
-  task automatic pulse_adc_reset();
+  // With exact set, the core streams and keeps its enable high, so the writer's first entry
+  // after the release is the word of the sixth clk_adc edge
+  task automatic pulse_adc_reset(bit exact = 0);
+    adc_pulses++;
     rst_adc_n = 0;
+    first_entry = -1;
+    first_entry_armed = 0;
     #(adc_reset_ps / 1000.0);
     rst_adc_n = 1;
+    if (exact)
+      fork
+        expect_first_entry();
+      join_none
+  endtask
+
+  task automatic expect_first_entry();
+    longint release_ps;
+    int pulse;
+    release_ps = now_ps();
+    pulse = adc_pulses;
+    first_entry_armed = 1;
+    repeat (6) @(posedge clk_adc);
+    #0.001;
+
+    // A release on a clk_adc edge leaves the count to the order of events
+    if (first_entry_armed && pulse == adc_pulses && adc_time[adc_time.size() - 6] > release_ps + 1 &&
+        adc_time[adc_time.size() - 7] < release_ps - 1)
+      first_entry = adc_time.size() - 1;
   endtask
 
   task automatic pulse_ring_reset();
@@ -773,7 +1024,6 @@ module hre_tb;
   // The first word after the ADC starts gives the latency reference
   task automatic start_adc(int source);
     adc_source = source;
-    if (latency_ps < 0) calibrate_word = adc_time.size();
     adc_on = 1;
   endtask
 
@@ -825,16 +1075,28 @@ module hre_tb;
     $readmemh("tests/cases/workload_dem.hex", workload_dem);
   endtask
 
+  // The front end streams gap slots until the first word, so the outputs of the first words
+  // whose delayed entries are those gaps are missing. The figure spans the outputs seen,
+  // which must follow each other without a break.
   task automatic run_workload();
-    longint span;
+    wait_outputs(1);
+    steady = 1;
     wait_outputs(WORKLOAD);
-    #1000;
-    if (workload_seen != WORKLOAD)
-      fail($sformatf("%0d of %0d workload outputs seen", workload_seen, WORKLOAD));
-    span = last_dem_ps - first_dem_ps;
+    while (workload_seen + workload_missing < WORKLOAD && !finished) @(negedge clk_core);
+
+    // The gap slots after the last word still show D outputs, so ERRPOW settles later
+    #3000;
+    if (workload_seen + workload_missing != WORKLOAD)
+      fail($sformatf("%0d of %0d workload outputs seen and %0d missing", workload_seen, WORKLOAD,
+                     workload_missing));
+    if (workload_missing_late != 0)
+      fail($sformatf("%0d workload outputs missing after the first one", workload_missing_late));
+    $display("%0d workload outputs, the first %0d missing behind the gap slots before the first word",
+             workload_seen, workload_missing);
     $display("latency with D = 24: %0.2f core cycles",
              real'(latency_min_ps + 24 * 8 * core_ps) / real'(core_ps));
-    $display("FIGURE cycles_per_output %0.3f", real'(span) / real'(core_ps) / real'(WORKLOAD - 1));
+    $display("FIGURE cycles_per_output %0.3f",
+             real'(workload_last_ps - workload_first_ps) / real'(core_ps) / real'(workload_seen - 1));
     check_power("after the workload");
   endtask
 
@@ -858,6 +1120,7 @@ module hre_tb;
   task automatic run_retune();
     int bands[13] = '{6, 7, 8, 7, 9, 15, 16, 17, 16, 15, 8, 7, 6};
     wait_outputs(80);
+    steady = 1;
     foreach (bands[n]) begin
       ring_write(REG_BAND, bands[n]);
       wait_outputs(60);
@@ -868,6 +1131,7 @@ module hre_tb;
   // Freeze and unfreeze each canceller in mid-traffic (R1)
   task automatic run_freeze();
     wait_outputs(80);
+    steady = 1;
     ring_write(REG_CTRL, 32'h0F);
     wait_outputs(60);
     ring_write(REG_CTRL, 32'h1F);
@@ -906,19 +1170,142 @@ module hre_tb;
     end
   endtask
 
-  // rst_core_n and rst_adc_n alone in mid-traffic at each core cycle of a word's
-  // crossing, each at its minimum length, then all resets together (R4, S2)
-  task automatic run_resets();
-    wait_outputs(60);
+  // Resets in mid-traffic, each at its minimum length, alone and all together, asserted in
+  // each core cycle of the four transfers between clocks (R4, S2)
+  localparam int RESET_CORE = 0;
+  localparam int RESET_ADC = 1;
+  localparam int RESET_RING = 2;
+  localparam int RESET_ALL = 3;
+  localparam int TRANSFER_WORD = 0;
+  localparam int TRANSFER_ENABLE = 1;
+  localparam int TRANSFER_WRITE = 2;
+  localparam int TRANSFER_SNAPSHOT = 3;
 
-    for (int offset = 0; offset < 8; offset++) begin
-      @(posedge clk_adc);
-      repeat (offset) @(posedge clk_core);
-      #(core_ps / 4000.0);
-      pulse_core_reset();
-      ring_write(REG_LMS, offset % 2 == 0 ? 32'h0007 : 32'h0008);
-      wait_outputs(36);
-    end
+  string reset_names[4] = '{"rst_core_n", "rst_adc_n", "rst_ring_n", "all resets"};
+  int reset_hits[4][4];
+  int first_writes[4];
+
+  // One reset and the access in the first cycle that its port accepts after it
+  task automatic reset_in_traffic(int kind, int transfer);
+    reset_hits[kind][transfer]++;
+    case (kind)
+      RESET_CORE: pulse_core_reset();
+      RESET_ADC: pulse_adc_reset(1);
+      RESET_RING: begin
+        ring_probe = 1;
+        pulse_ring_reset();
+        ring_probe = 0;
+        first_ring_write(kind);
+      end
+      default: begin
+        ring_probe = 1;
+        reset_together();
+        ring_probe = 0;
+        first_ring_write(kind);
+      end
+    endcase
+
+    // The resend must have landed before the next reset, or the open hypotheses multiply
+    if (now_ps() < board.settled_ps()) #((board.settled_ps() - now_ps()) / 1000.0);
+    wait_outputs(3);
+  endtask
+
+  // After rst_ring_n the register file holds CTRL.run = 0, so the frame taken at the first
+  // edge that the port accepts turns the run on again
+  task automatic first_ring_write(int kind);
+    wait (ring_ready);
+    ring_write(REG_CTRL, 32'h07);
+    first_writes[kind]++;
+  endtask
+
+  task automatic snapshot_load_probe();
+    longint request_ps;
+    longint load_ps;
+    longint edge_ps;
+    @(snap_request);
+    request_ps = now_ps();
+    if (ring_edge_ps >= request_ps) return;
+    load_ps = ring_edge_ps + 4 * ring_ps;
+    edge_ps = request_ps + ((load_ps - 1 - request_ps) / core_ps) * core_ps;
+    fork
+      read_at_snapshot_load();
+    join_none
+    #((edge_ps - core_ps / 2 - now_ps()) / 1000.0);
+    reset_in_traffic(RESET_CORE, TRANSFER_SNAPSHOT);
+  endtask
+
+  task automatic read_at_snapshot_load();
+    ring_frame f;
+    repeat (2) @(posedge clk_ring);
+    #0.001;
+    if (tx_queue.size() != 0 || tx_frame != null || !ring_ready) return;
+    f = make_frame(0, REG_STATUS, 0, 0, 0);
+    ring_post(f);
+  endtask
+
+  // A random point in the middle half of a core cycle
+  task automatic mid_cycle();
+    #((core_ps / 4 + rng.below(int'(core_ps / 2))) / 1000.0);
+  endtask
+
+  task automatic run_resets();
+    ring_frame f;
+    int unsigned mu;
+    wait_outputs(40);
+
+    // FIFO word: each core cycle of a clk_adc period
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = 0; offset < 8; offset++) begin
+        @(posedge clk_adc);
+        repeat (offset) @(posedge clk_core);
+        mid_cycle();
+        reset_in_traffic(kind, TRANSFER_WORD);
+      end
+
+    // FIFO enable handshake, started by a release of rst_adc_n: each core cycle of the six
+    // clk_adc cycles that the writer takes to acknowledge and write
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = 0; offset < 48; offset++) begin
+        pulse_adc_reset(1);
+        repeat (offset) @(posedge clk_core);
+        mid_cycle();
+        reset_in_traffic(kind, TRANSFER_ENABLE);
+      end
+
+    // Register write: each core cycle from the edge that takes byte 5 through the transfer
+    // to the core and its acknowledge
+    mu = 7;
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = 0; offset < 48; offset++) begin
+        mu = mu == 7 ? 8 : 7;
+        f = make_frame(1, REG_LMS, mu, 0, 0);
+        ring_post(f);
+        while (tx_frame != f) @(negedge clk_ring);
+        repeat (5) @(negedge clk_ring);
+        @(posedge clk_ring);
+        repeat (offset) @(posedge clk_core);
+        mid_cycle();
+        reset_in_traffic(kind, TRANSFER_WRITE);
+      end
+
+    // Status snapshot: each core cycle from one request to the next. A read takes the value
+    // at the fourth clk_ring edge after the request, where the ring loads the snapshot, so a
+    // core reset in the cycles before shows whether the word was already cleared.
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = 0; offset < 32; offset++) begin
+        @(snap_request);
+        if (kind == RESET_CORE)
+          fork
+            read_at_snapshot_load();
+          join_none
+        repeat (offset) @(posedge clk_core);
+        mid_cycle();
+        reset_in_traffic(kind, TRANSFER_SNAPSHOT);
+      end
+
+    // rst_core_n asserted in the last clk_core cycle before the ring loads a snapshot: the
+    // core clears the word at its first edge in reset, which comes before the load
+    for (int n = 0; n < 16; n++) snapshot_load_probe();
 
     // A write and status reads while the core is in reset
     core_reset_assert();
@@ -926,23 +1313,28 @@ module hre_tb;
     check_status(32'h1F, 32'h00, "in rst_core_n");
     ring_expect(REG_ERRPOW, 0, "in rst_core_n");
     core_reset_release();
-    wait_outputs(36);
+    wait_outputs(20);
 
-    for (int offset = 0; offset < 8; offset++) begin
-      @(posedge clk_adc);
-      repeat (offset) @(posedge clk_core);
-      #(core_ps / 4000.0);
-      pulse_adc_reset();
-      wait_outputs(36);
-    end
-
+    // All together from a random point, and the register file seen again from the ring
     #(rng.below(60000) / 1000.0);
     reset_together();
     wait (ring_ready);
     ring_expect(REG_CTRL, 0, "first access after every reset");
     #2500;
     configure(10, 32'h0008, 8, 1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h07);
-    wait_outputs(36);
+    wait_outputs(20);
+    for (int a = REG_CTRL; a <= REG_DC; a++) ring_expect(a, mirror[a], "after the resets");
+
+    foreach (reset_hits[kind])
+      $display("%-11s %0d in a FIFO word, %0d in the FIFO enable, %0d in a register write, %0d in a status snapshot",
+               reset_names[kind], reset_hits[kind][TRANSFER_WORD], reset_hits[kind][TRANSFER_ENABLE],
+               reset_hits[kind][TRANSFER_WRITE], reset_hits[kind][TRANSFER_SNAPSHOT]);
+    $display("first accesses: %0d snapshots after rst_core_n seen to the clk_ring edge, %0d first entries after rst_adc_n at the sixth clk_adc edge",
+             snapshot_edges, first_entries);
+    $display("first accesses: %0d frames at the third clk_ring edge after rst_ring_n alone and %0d after all resets, %0d headers ignored at the second",
+             first_writes[RESET_RING], first_writes[RESET_ALL], ring_probes);
+    if (first_entries == 0 || snapshot_edges == 0 || ring_probes == 0)
+      fail("a first access after a reset was never checked");
   endtask
 
   // Idle entry and exit at random clk_adc phase, latency checked at each restart (R5, S4)
@@ -970,7 +1362,7 @@ module hre_tb;
     if (seen != 32'h00 && seen != 32'h01)
       fail($sformatf("first read after rst_core_n: STATUS reads %02h, expected 00 or 01", seen));
     ring_expect(REG_ERRPOW, 0, "first read after rst_core_n");
-    #((release_ps + 1100000 - now_ps()) / 1000.0);
+    if (now_ps() < release_ps + 1100000) #((release_ps + 1100000 - now_ps()) / 1000.0);
     check_status(32'hFF, 32'h01, "1.1 us into the clear");
     ring_expect(REG_ERRPOW, 0, "1.1 us into the clear");
   endtask
@@ -993,12 +1385,18 @@ module hre_tb;
   // Saturation everywhere, leak, and changes of D including both ends (S1)
   task automatic run_saturation_delay();
     wait_outputs(220);
+    steady = 1;
     retune(REG_LMS, 32'h0100);
     wait_outputs(60);
     retune(REG_DELAY, 8);
     wait_outputs(50);
+    insert_gap(8);
+    wait_outputs(12);
+    insert_gap(1);
+    wait_outputs(30);
     retune(REG_DELAY, 200);
     wait_outputs(50);
+    insert_gap(3);
     retune(REG_DC, 1);
     wait_outputs(60);
     retune(REG_LMS, 32'h1F03);
@@ -1128,6 +1526,7 @@ module hre_tb;
     int unsigned first;
     int unsigned second;
     wait_outputs(150);
+    gap_series();
     rst_adc_n = 0;
     #2000;
     check_power("early in rst_adc_n");
@@ -1140,6 +1539,51 @@ module hre_tb;
     rst_adc_n = 1;
     wait_outputs(80);
     overflow();
+  endtask
+
+  // A gap of adc_valid low words, from the next clk_adc cycle on
+  int gap_words = 0;
+
+  task automatic insert_gap(int length);
+    while (gap_left > 0) @(posedge clk_adc);
+    @(posedge clk_adc);
+    gap_left = length;
+    gap_words += length;
+    $display("gap of %0d words from entry %0d", length, adc_time.size());
+  endtask
+
+  // Gaps of 1 to 8 words in random order and at random spacing, some closer than D, so that
+  // the missing outputs of one gap fall after the next. Every output keeps the latency, and
+  // the gaps come out as missing outputs, word for word.
+  task automatic gap_series();
+    int lengths[8] = '{1, 2, 3, 4, 5, 6, 7, 8};
+    int missing_before;
+    int swap;
+    int other;
+
+    for (int n = 7; n > 0; n--) begin
+      other = rng.below(n + 1);
+      swap = lengths[n];
+      lengths[n] = lengths[other];
+      lengths[other] = swap;
+    end
+
+    steady = 1;
+    missing_before = missing_outputs;
+    gap_words = 0;
+    foreach (lengths[n]) begin
+      insert_gap(lengths[n]);
+      check_status(32'h02, 32'h02, "through a gap");
+      wait_outputs(rng.between(2, 60));
+    end
+    wait_outputs(int'(mirror[REG_DELAY]) + 20);
+    steady = 0;
+    if (missing_outputs - missing_before != gap_words)
+      fail($sformatf("%0d gap words gave %0d missing outputs", gap_words,
+                     missing_outputs - missing_before));
+    $display("%0d gap words, %0d missing outputs, latency 8D + %0.2f to %0.2f core cycles", gap_words,
+             missing_outputs - missing_before, real'(latency_min_ps) / real'(core_ps),
+             real'(latency_max_ps) / real'(core_ps));
   endtask
 
   // FIFO overflow from a fast clk_adc, then rst_adc_n
@@ -1176,6 +1620,68 @@ module hre_tb;
     if (restarted_outputs == 0) fail("no word taken after rst_adc_n came out");
     $display("%0d tagged outputs, %0d from words taken after rst_adc_n", tag_outputs,
              restarted_outputs);
+    tag_checking = 0;
+    overflow_in_idle();
+  endtask
+
+  // The front end's clock stops in idle, and STATUS.fifo_overflow with it, so a rst_adc_n in
+  // idle clears the bit only when that clock starts again. It starts at the boundary where
+  // CTRL.run = 1 is planned, and the bit reads 0 from the third clk_core edge after it. A
+  // trial counts once a snapshot taken in the first slot after that boundary is read.
+  task automatic overflow_in_idle();
+    ring_frame f;
+    int unsigned seen;
+    longint boundary_ps;
+    longint clear_ps;
+    longint read_ps;
+    bit hit;
+    int trials;
+
+    hit = 0;
+    trials = 0;
+    while (!hit && trials < 16) begin
+      trials++;
+      adc_ps = core_ps - core_ps / 32;
+      #2000;
+      adc_ps = 8 * core_ps;
+      #1000;
+      check_status(32'h10, 32'h10, "after an overflow");
+      ring_write(REG_CTRL, 32'h06);
+      #4000;
+      pulse_adc_reset();
+      #(real'(1000 + rng.below(400)));
+      check_status(32'h10, 32'h10, "in idle after rst_adc_n, with the front end's clock stopped");
+
+      // CTRL.run = 1: byte 5 at the edge W, the register file at W + 1, the request at W + 2,
+      // the core's three synchronizer edges, cfg_valid at the fourth and the pending copy
+      // at the fifth. The first boundary after that plans it.
+      f = make_frame(1, REG_CTRL, 32'h07, 0, 0);
+      ring_post(f);
+      while (tx_frame != f) @(negedge clk_ring);
+      repeat (5) @(negedge clk_ring);
+      repeat (3) @(posedge clk_ring);
+      repeat (6) @(posedge clk_core);
+      boundary_ps = last_pulse_ps + 4 * core_ps;
+      while (boundary_ps < now_ps()) boundary_ps += 8 * core_ps;
+      clear_ps = boundary_ps + 3 * core_ps;
+
+      // Read the first snapshot taken in the slot after the boundary
+      while (snap_held_ps < boundary_ps) @(posedge clk_ring);
+      read_ps = snap_held_ps;
+      if (read_ps >= clear_ps && read_ps < boundary_ps + 11 * core_ps &&
+          now_ps() > snap_unsure_until_ps) begin
+        #1;
+        ring_read(REG_STATUS, seen);
+        if (seen[4] !== 1'b0)
+          fail($sformatf("STATUS.fifo_overflow reads 1 in a snapshot taken %0d clk_core edges after the boundary that plans CTRL.run = 1",
+                         (read_ps - boundary_ps) / core_ps));
+        hit = 1;
+      end
+      #3000;
+      check_status(32'h10, 32'h00, "running again after rst_adc_n in idle");
+    end
+    $display("STATUS.fifo_overflow after rst_adc_n in idle seen in trial %0d", trials);
+    if (!hit) fail("no snapshot of the first slot after the boundary was read in 16 trials");
   endtask
 
   // scan_mode = 1 and scan_en = 0, so scan_clk runs every domain with the gates in their
@@ -1226,7 +1732,7 @@ module hre_tb;
       "retune":           value = '{0, 32'h07, 6, 32'h0000_FFFF, 32'h0000_00FF, 20, 32'h0006, 10};
       "freeze":           value = '{0, 32'h07, 2, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 12, 32'h0005, 10};
       "clear":            value = '{0, 32'h07, 20, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h0002, 10};
-      "resets":           value = '{0, 32'h07, 1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h0008, 10};
+      "resets":           value = '{0, 32'h07, 0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h000A, 10};
       "idle_cycles":      value = '{0, 32'h07, 1, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h0008, 10};
       "core_reset":       value = '{0, 32'h07, 0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 8, 32'h0008, 10};
       "saturation_delay": value = '{0, 32'h07, 4, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 24, 32'h0000, 0};
@@ -1257,8 +1763,8 @@ module hre_tb;
 
   // Watchdog
   initial begin
-    #500_000;
-    fail("watchdog: the run did not finish within 500 us");
+    #3_000_000;
+    fail("watchdog: the run did not finish within 3 ms");
     finished = 1;
     $display("BENCH FAIL %s", test_name);
     $finish;
@@ -1279,6 +1785,10 @@ module hre_tb;
       fail($sformatf("no run named %s", test_name));
     end else begin
       power_up();
+
+      // The ADC runs from power-up, so that the front end never streams gap slots before
+      // its first word. The workload's vectors start from the first word instead.
+      if (test_name != "workload" && !scan_run) start_adc(SOURCE_LEAKAGE);
       if (!scan_run) wait_clear();
       if (configured) begin
         configure(value[REG_DC], value[REG_LMS], value[REG_DELAY], value[REG_BAND],
@@ -1295,6 +1805,8 @@ module hre_tb;
     $display("%0d outputs checked, %0d ring frames, %0d restarts, latency 8D + %0.2f to %0.2f core cycles",
              outputs, frames_done, restarts, real'(latency_min_ps) / real'(core_ps),
              real'(latency_max_ps) / real'(core_ps));
+    $display("%0d STATUS and ERRPOW reads checked against the exact snapshot, %0d first snapshots after a core reset seen to the cycle",
+             snapshot_checks, snapshot_edges);
     if (scan_run ? frames_done == 0 : outputs == 0) fail("nothing was checked");
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
