@@ -1085,7 +1085,8 @@ Reset of one domain alone
        coefficient writes, outputs and error-power updates, the last output
        at ``8L+20`` for the last slot ``L`` with a word. After that no slot
        carries a word and the core state holds. STATUS.fifo_overflow is
-       cleared.
+       cleared, or in idle once the front end starts again
+       ("Hairstreak-HRE interface", Snapshot timing).
      - The writer waits for the enable, acknowledges it and the front end
        starts at the fixed fill. The first sample is a front-end restart.
    * - ``rst_ring_n``
