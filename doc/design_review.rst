@@ -307,8 +307,8 @@ design does, and G5 and G8 give the reason for keeping the design as it is.
        carrying its own valid and adapt bits. The specification gives the
        gap and stop examples.
      - gap checks in the workload and adc_reset runs, outputs against the
-       model. The pulses at ``8S+4`` and ``8S+12`` after a stop need a
-       directed check.
+       model, and the timed stops of the idle_cycles run, which check the
+       pulses at ``8S+4`` and ``8S+12``
    * - G2
      - With ``D = 24`` and gap slots 100 and 101, pulses continue in slots
        100 and 101 and are missing in 124 and 125, against "every 8 cycles
@@ -328,9 +328,11 @@ design does, and G5 and G8 give the reason for keeping the design as it is.
      - The first ``D`` outputs after a start carry held or cleared entries
        and start 49 + phi cycles after the first entry. The first new word
        follows at the stated latency.
-     - not covered. A check of the time and value of the first pulses
-       after each start in the idle_cycles and core_reset runs would cover
-       it.
+     - the start checks of the idle_cycles, core_reset and
+       saturation_delay runs, after every start at ``D`` = 8, 24, 150 and
+       200. The first ``D`` outputs come one per slot from 49 + phi cycles
+       after the first entry, zero after a core reset, and output ``D`` is
+       the first new word.
    * - G4
      - "Every word with ``adc_valid`` high appears once" fails after a
        stop, which flushes the words not read by slot ``S - 1``, after
@@ -341,9 +343,10 @@ design does, and G5 and G8 give the reason for keeping the design as it is.
      - The interface lists these cases with the words affected and what
        the ports show.
      - the model's checks that a change of D reads the new delay at once
-       and that a word taken while run is 0 changes nothing, and the
-       adc_reset run. Raising D in idle is not covered, and a run that
-       does it and expects the repeated words would cover it.
+       and that a word taken while run is 0 changes nothing, the adc_reset
+       run, and the idle_cycles run, which raises D from 8 to 200 in idle
+       and checks that the first 192 outputs after the start repeat the
+       last 192 before the stop
    * - G5
      - A clk_adc 100 ppm fast fills the FIFO within about 0.6 ms, and the
        dropped entries start no restart, so windows and delay line lose
@@ -361,8 +364,9 @@ design does, and G5 and G8 give the reason for keeping the design as it is.
      - minor
      - The decision uses the planned copy, which is in force in the next
        slot.
-     - not covered. A stop whose last pulse is checked at ``8S+12``, with
-       none at ``8S+20``, would cover it.
+     - the timed stops of the idle_cycles run, whose writes reach the
+       core in each cycle of a slot. Each stop has its last pulse at
+       ``8S+12`` and none at ``8S+20``.
    * - G7
      - One sample count was restarted by all six events, but contribution
        ignored band and D changes. With ``D = 24``, gap slots 100 and 101
@@ -406,8 +410,8 @@ design does, and G5 and G8 give the reason for keeping the design as it is.
      - The count restarts at the first sample slot that the canceller runs
        after the event, so the latest event decides. The interface has a
        row for a gap against a setting change.
-     - not covered. A model check with a band change, a change of D and a
-       turn-on in force at a gap slot would cover it.
+     - the model's check of a band change, a change of D and a turn-on,
+       alone and together, in force at a gap slot
 
 The reviewer also worked these cases and found no fault: gaps of 1, 4, 5
 and 8 words at ``D`` = 8 and 200, the ``D = 24`` example, two gaps within

@@ -334,6 +334,58 @@ def test_gap_restarts_counts():
     expect(gapped.trace["flags"] == [(True, True)] * 2, "no adaption 47 samples after the second gap")
 
 
+def test_events_at_gap_slots():
+    base, words, _ = workload_model(600)
+    changes = {
+        "band change": [("BAND", 4)],
+        "change of D": [("DELAY", 30)],
+        "turn-on": [("H3_MASK", 0xFFFFFFFF)],
+        "all three": [("BAND", 4), ("DELAY", 30), ("H3_MASK", 0xFFFFFFFF)],
+    }
+
+    # For a turn-on, H3 is masked off in bands 3 and 5 before the gap and the mask write turns it on
+    running = copy.deepcopy(base)
+    masked = copy.deepcopy(base)
+    masked.configure("H3_MASK", 0xFFFFFFD7)
+    for word in words[600:630]:
+        running.step(word)
+        masked.step(word)
+    expect(not masked.cancellers[0].on, "H3 should be off before the gap")
+
+    for name, writes in changes.items():
+        for length in (1, 3):
+            for slot in range(length):
+                for early_band in (False, True):
+                    where = f"{name} in gap slot {slot} of {length}" + (", band change before" if early_band else "")
+                    turn_on = ("H3_MASK", 0xFFFFFFFF) in writes
+                    model = copy.deepcopy(masked if turn_on else running)
+
+                    # a band change in force at the last sample before the gap is an earlier event
+                    if early_band:
+                        model.configure("BAND", 5)
+                    model.step(words[630])
+                    expect(model.cancellers[0].on != turn_on, f"{where}: H3 should run before the gap unless turned on in it")
+                    for gap_slot in range(length):
+                        if gap_slot == slot:
+                            for register, value in writes:
+                                model.configure(register, value)
+                        model.step(None)
+
+                    delay = model.delay
+                    flags = []
+                    counts = []
+                    for word in words[631:691]:
+                        model.step(word)
+                        flags.append(model.trace["flags"])
+                        counts.append([(c.contribute_count, c.adapt_count) for c in model.cancellers])
+                    expect(model.cancellers[0].on and model.cancellers[1].on, f"{where}: both should run")
+                    expect(counts[0] == [(0, 0)] * 2, f"{where}: counts {counts[0]} at the first sample")
+                    expect(flags[19] == [(False, False)] * 2 and flags[20] == [(False, True)] * 2,
+                           f"{where}: contribution should resume 20 samples after the gap")
+                    expect(flags[delay + 22] == [(False, True)] * 2 and flags[delay + 23] == [(True, True)] * 2,
+                           f"{where}: adaption should resume {delay + 23} samples after the gap")
+
+
 def test_stream_without_gaps_unchanged():
     cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     words = hre_model.read_hex(os.path.join(cases, "workload_adc.hex"))

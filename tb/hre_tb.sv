@@ -82,6 +82,9 @@ module hre_tb;
   int failures = 0;
   bit finished = 0;
 
+  // Register file as the ring writes it
+  int unsigned mirror[16];
+
   // $realtime is copied before the product, where Verilator 5.046 dropped its fraction
   function automatic longint now_ps();
     real now;
@@ -318,6 +321,126 @@ module hre_tb;
     return 1;
   endfunction
 
+  // First outputs of a stream (G3). Outputs 0 to D - 1 carry the entries held in the delay
+  // line, or zeros after a core reset, one per slot from 49 + phi core cycles (or one more)
+  // after the first entry's clk_adc edge. Output D is the first new word, and its value names
+  // that entry as long as no replica is subtracted. With plain_stream set, every output
+  // before the stop was four times its wanted word, so the held entries are known too, and
+  // after D was raised in idle (G4) the first ones must repeat outputs from before the stop.
+  bit start_checking = 0;
+  bit plain_stream = 0;
+  int start_output = -1;
+  int start_entry = 0;
+  int start_delay = 0;
+  int start_stop_entry = 0;
+  int start_old_delay = 0;
+  longint start_ps = 0;
+  bit start_cleared = 0;
+  bit start_plain = 0;
+  bit start_held_known = 0;
+  int start_shift = 0;
+  int start_mean[2] = '{0, 0};
+  int starts_checked = 0;
+  int held_checked = 0;
+  int repeats_checked = 0;
+  int output_delay = 8;
+  int recent_i[$];
+  int recent_q[$];
+  int stop_i[$];
+  int stop_q[$];
+
+  // Entry j as the output shows it without a replica, after DC removal with the given state
+  function automatic int wanted_term(int j, int part, int shift, int acc);
+    int x;
+    x = sign12(adc_word[j][12 * part +: 12]);
+    if (shift != 0) x = int'(saturate(longint'(x) - longint'(acc >>> 16), 12));
+    return 4 * x;
+  endfunction
+
+  function automatic bit is_entry(int j, int seen_i, int seen_q, int shift, int acc_i, int acc_q);
+    return seen_i == wanted_term(j, 0, shift, acc_i) && seen_q == wanted_term(j, 1, shift, acc_q);
+  endfunction
+
+  function automatic void follow_start(longint t, int k, bit restart, bit cleared, int seen_i,
+                                       int seen_q);
+    hre_model m;
+    int n;
+    int entry;
+    int earlier;
+    int other;
+
+    if (restart) begin
+      start_output = start_checking ? 0 : -1;
+      if (!start_checking) return;
+      m = board.hypotheses[board.hypotheses.size() - 1].model;
+      start_ps = t;
+      start_entry = k;
+      start_delay = int'(mirror[REG_DELAY]);
+      start_cleared = cleared;
+      start_shift = int'(m.regs[REG_DC] & 32'hF);
+      start_mean = '{m.dc_acc[0], m.dc_acc[1]};
+      start_plain = cleared || start_delay < WINDOW || (mirror[REG_CTRL] & 32'h6) == 0;
+      start_held_known = plain_stream && !cleared;
+      start_stop_entry = last_word;
+      start_old_delay = output_delay;
+      stop_i = recent_i;
+      stop_q = recent_q;
+    end else if (start_output >= 0) begin
+      start_output++;
+    end
+    if (start_output < 0) return;
+    n = start_output;
+
+    if (t != start_ps + 8 * core_ps * n) begin
+      fail($sformatf("output %0d after the start came %0d ps after the first, not in the next slots",
+                     n, t - start_ps));
+      start_output = -1;
+      return;
+    end
+
+    // Held or cleared entries
+    if (n < start_delay) begin
+      if (start_cleared && (seen_i != 0 || seen_q != 0))
+        fail($sformatf("output %0d after a core reset is (%0d,%0d), not a cleared entry", n, seen_i,
+                       seen_q));
+      if (start_held_known) begin
+        entry = start_stop_entry - start_delay + 1 + n;
+        if (!is_entry(entry, seen_i, seen_q, 0, 0, 0))
+          fail($sformatf("output %0d after the start (%0d,%0d) is not the held entry %0d", n, seen_i,
+                         seen_q, entry));
+        held_checked++;
+        earlier = stop_i.size() - (start_delay - start_old_delay) + n;
+        if (n < start_delay - start_old_delay) begin
+          if (earlier < 0 || stop_i[earlier] != seen_i || stop_q[earlier] != seen_q)
+            fail($sformatf("output %0d after D was raised from %0d to %0d in idle does not repeat the output of entry %0d",
+                           n, start_old_delay, start_delay, entry));
+          repeats_checked++;
+        end
+      end
+      return;
+    end
+
+    // First new word
+    start_output = -1;
+    if (!start_plain) return;
+    if (is_entry(start_entry, seen_i, seen_q, start_shift, start_mean[0], start_mean[1])) begin
+      starts_checked++;
+      $display("start at %0.3f ns with D = %0d: first pulse %0.2f core cycles after the first entry, first new word at 8D + %0.2f",
+               real'(start_ps) / 1000.0, start_delay,
+               real'(start_ps - adc_time[start_entry]) / real'(core_ps),
+               real'(t - adc_time[start_entry] - 8 * start_delay * core_ps) / real'(core_ps));
+      return;
+    end
+    other = -1;
+    for (int j = start_entry - 8; j <= start_entry + 8; j++)
+      if (j >= 0 && j < adc_time.size() && is_entry(j, seen_i, seen_q, start_shift, start_mean[0], start_mean[1]))
+        other = j;
+    fail($sformatf("output %0d after the start (%0d,%0d) is not the word of entry %0d, whose clk_adc edge is %0.2f core cycles before the first pulse%s",
+                   n, seen_i, seen_q, start_entry,
+                   real'(start_ps - adc_time[start_entry]) / real'(core_ps),
+                   other < 0 ? "" : $sformatf(", but that of entry %0d", other)));
+  endfunction
+
   function automatic void take_output();
     longint t;
     longint latency;
@@ -325,10 +448,12 @@ module hre_tb;
     bit restart;
     int seen_i;
     int seen_q;
+    bit cleared;
 
     t = now_ps() - (core_ps - core_ps / 2);
     seen_i = int'($signed(dem_i));
     seen_q = int'($signed(dem_q));
+    cleared = after_reset;
 
     k = find_word(t);
     if (k < 0) begin
@@ -379,6 +504,7 @@ module hre_tb;
     end
     after_reset = 0;
 
+    follow_start(t, k, restart, cleared, seen_i, seen_q);
     if (restart && board.delay_line_gapped())
       fail("the front end restarted with missing entries in the delay line, which the testbench can't place");
     if (!board.check(t, adc_word[k], adc_gap[k], restart, seen_i, seen_q))
@@ -396,12 +522,21 @@ module hre_tb;
       workload_seen++;
     end
 
+    recent_i.push_back(seen_i);
+    recent_q.push_back(seen_q);
+    if (recent_i.size() > 256) begin
+      void'(recent_i.pop_front());
+      void'(recent_q.pop_front());
+    end
+    output_delay = int'(mirror[REG_DELAY]);
+
     last_dem_ps = t;
     last_word = k;
     outputs++;
   endfunction
 
   longint last_pulse_ps = -1;
+  longint recent_pulses[$];
   logic [13:0] held_i = '0;
   logic [13:0] held_q = '0;
   bit core_was_low = 0;
@@ -425,6 +560,8 @@ module hre_tb;
     end
     if (rst_core_n && dem_valid) begin
       last_pulse_ps = now_ps() - (core_ps - core_ps / 2);
+      recent_pulses.push_back(last_pulse_ps);
+      if (recent_pulses.size() > 32) void'(recent_pulses.pop_front());
       held_i = dem_i;
       held_q = dem_q;
       if (judging) take_output();
@@ -521,7 +658,6 @@ module hre_tb;
     int snap;
   endclass
 
-  int unsigned mirror[16];
   bit ring_ready = 0;
   ring_frame tx_queue[$];
   ring_frame tx_frame = null;
@@ -1337,12 +1473,83 @@ module hre_tb;
       fail("a first access after a reset was never checked");
   endtask
 
-  // Idle entry and exit at random clk_adc phase, latency checked at each restart (R5, S4)
+  // Stop whose write reaches the core in a given cycle of a slot. Byte 5 of a frame is
+  // sampled at the clk_ring edge W, the write is sent at W + 2 and the core takes it into its
+  // pending copy at the fifth clk_core edge after that. It is planned at the next boundary
+  // and in force at the one after, S, so slot S - 1 reads the last word and its output at
+  // 8S+12 is the last. The frame is held back until its timing lands in the wanted cycle,
+  // away from a clk_core edge at the send.
+  int stop_cycles[8] = '{default: 0};
+
+  task automatic timed_stop(int cycle);
+    ring_frame f;
+    longint edge_ps;
+    longint request_ps;
+    longint first_ps;
+    longint pending_ps;
+    longint stop_ps;
+    int landed;
+    int tries;
+    int words;
+    bit fourth;
+    bit twelfth;
+    bit found;
+
+    found = 0;
+    tries = 0;
+    while (tries < 400 && !found) begin
+      tries++;
+      @(negedge clk_ring);
+      edge_ps = now_ps();
+      #1;
+      if (tx_queue.size() != 0 || tx_frame != null || now_ps() - last_pulse_ps > 9 * core_ps) continue;
+      request_ps = edge_ps + 6 * ring_ps + (ring_ps - ring_ps / 2) + 2 * ring_ps;
+      first_ps = snap_core_edge_ps + ((request_ps - snap_core_edge_ps) / core_ps + 1) * core_ps;
+      if (first_ps - request_ps < 300 || request_ps - (first_ps - core_ps) < 300) continue;
+      pending_ps = first_ps + 4 * core_ps;
+      landed = int'(((pending_ps - last_pulse_ps) / core_ps - 5) % 8);
+      found = landed == cycle;
+    end
+    if (!found) begin
+      fail($sformatf("no stop could be timed to reach the core in cycle %0d", cycle));
+      ring_write(REG_CTRL, 32'h06);
+      return;
+    end
+
+    f = make_frame(1, REG_CTRL, 32'h06, 0, 0);
+    ring_post(f);
+    stop_ps = pending_ps + (cycle == 7 ? 16 : 15 - cycle) * core_ps;
+    #((stop_ps + 40 * core_ps - now_ps()) / 1000.0);
+    ring_wait(f);
+
+    words = 0;
+    fourth = 0;
+    twelfth = 0;
+    foreach (recent_pulses[n]) begin
+      if (recent_pulses[n] - 20 * core_ps >= pending_ps) words++;
+      if (recent_pulses[n] == stop_ps + 4 * core_ps) fourth = 1;
+      if (recent_pulses[n] == stop_ps + 12 * core_ps) twelfth = 1;
+    end
+    if (!fourth || !twelfth || last_pulse_ps != stop_ps + 12 * core_ps)
+      fail($sformatf("stop in cycle %0d, in force at %0.3f ns: pulse at 8S+4 %0b, at 8S+12 %0b, last pulse at 8S + %0d",
+                     cycle, real'(stop_ps) / 1000.0, fourth, twelfth,
+                     (last_pulse_ps - stop_ps) / core_ps));
+    if (words != (cycle == 7 ? 2 : 1))
+      fail($sformatf("stop in cycle %0d: %0d words read after the write reached the core, expected %0d",
+                     cycle, words, cycle == 7 ? 2 : 1));
+    stop_cycles[cycle]++;
+    $display("stop in cycle %0d, in force at %0.3f ns after %0d clk_ring periods of waiting: last pulse at 8S+12, words read after the write reached the core: %0d",
+             cycle, real'(stop_ps) / 1000.0, tries, words);
+  endtask
+
+  // Idle entry and exit at random clk_adc phase, latency checked at each restart (R5, S4), with
+  // each stop reaching the core in another cycle of a slot (G6). Then D is raised in idle
+  // (G4), and a core reset follows at D = 200 (G3).
   task automatic run_idle_cycles();
     int restarts_before;
     wait_outputs(60);
     for (int n = 0; n < 8; n++) begin
-      ring_write(REG_CTRL, 32'h06);
+      timed_stop(n);
       #(real'(rng.between(1500000, 3000000)) / 1000.0);
       restarts_before = restarts;
       ring_write(REG_CTRL, 32'h07);
@@ -1350,6 +1557,27 @@ module hre_tb;
       if (restarts != restarts_before + 1) fail($sformatf("%0d restarts after idle exit %0d",
                                                  restarts - restarts_before, n));
     end
+    foreach (stop_cycles[c])
+      if (stop_cycles[c] == 0) fail($sformatf("no stop reached the core in cycle %0d", c));
+
+    // With DC removal and both cancellers off, every output is four times its wanted word
+    ring_write(REG_DC, 0);
+    ring_write(REG_CTRL, 32'h01);
+    wait_outputs(230);
+    plain_stream = 1;
+    ring_write(REG_CTRL, 32'h00);
+    #3000;
+    ring_write(REG_DELAY, 200);
+    ring_write(REG_CTRL, 32'h01);
+    wait_outputs(210);
+
+    pulse_core_reset();
+    wait_outputs(210);
+
+    $display("%0d starts checked, %0d held entries, %0d of them repeated after D was raised in idle",
+             starts_checked, held_checked, repeats_checked);
+    if (starts_checked != 11 || held_checked != 200 || repeats_checked != 192)
+      fail("the first outputs of some start were not checked");
   endtask
 
   // The first reads after the release see 0 or the clear, and a read 1.1 us into the
@@ -1380,6 +1608,7 @@ module hre_tb;
     ring_expect(REG_DELAY, 150, "after rst_core_n");
     ring_expect(REG_BAND, 20, "after rst_core_n");
     check_status(32'h0F, 32'h06, "band 20 after rst_core_n");
+    if (starts_checked != 2) fail($sformatf("the first outputs of %0d of 2 starts were checked", starts_checked));
   endtask
 
   // Saturation everywhere, leak, and changes of D including both ends (S1)
@@ -1405,6 +1634,7 @@ module hre_tb;
     retune(REG_DC, 15);
     retune(REG_DELAY, 8);
     wait_outputs(60);
+    if (starts_checked != 1) fail("the first outputs after the start were not checked");
   endtask
 
   // Every register through the ring, then rst_ring_n alone at each clk_ring cycle of a
@@ -1781,6 +2011,8 @@ module hre_tb;
              real'(core_ps) / 1000.0, real'(adc_phase_ps) / 1000.0);
     if (test_name == "workload") load_workload();
     configured = run_settings(value, source);
+    start_checking = test_name == "idle_cycles" || test_name == "core_reset" ||
+                     test_name == "saturation_delay";
     if (!configured && test_name != "ring" && !scan_run) begin
       fail($sformatf("no run named %s", test_name));
     end else begin
