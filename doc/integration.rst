@@ -10,11 +10,13 @@ level needs to place it, feed it, time against it and test it.
 ``make handoff`` writes every view from the layout that make builds
 (``VIEW_LAYOUT``, by default ``build/hre/7_eco.odb``) into
 ``build/hre/handoff``, checks each against that layout, and fails if a check
-fails. The figures quoted here come from the routed layout of run route-5
-at commit 3004088, and each table names its source. Once the signed-off
-layout replaces route-5, the files that ``make handoff`` writes hold the
-current figures: the ``set ..._arrival`` lines of the constraints, the
-trunk reports, and the reports in ``handoff/reports``.
+fails. The figures quoted here come from the layout of commit 34fa1b0,
+built with the flow of run route-10, from the ``make handoff`` run on that
+layout and from the whole sign-off run full-3 of it, which passed. Each
+table names its source. After any later change of the layout, the files
+that ``make handoff`` writes hold the current figures: the
+``set ..._arrival`` lines of the constraints, the trunk reports, and the
+reports in ``handoff/reports``.
 
 Views
 =====
@@ -58,19 +60,22 @@ Outline
 
 The block is an L. Its bounding box is 2,918.16 x 1,459.08 um, with the
 south-west quarter (1,459.08 x 729.54 um) notched out for the ADC bank and
-the harmonic mixers, so the L covers 3,193,372 um2 and its core, inside a
-7.56 um margin, 3,143,299 um2 (route-5). The LEF draws the L as a polygon on
-the OVERLAP layer and leaves the notch open. Every layer that the block
-uses, Metal1 to TopMetal1, is obstructed over the whole L except for 0.5 um
-round each pin, so that the top level's wires can end on the pins from
-outside. There is no obstruction, pin or shape on TopMetal2.
+the harmonic mixers, so the L covers 3,193,372 um2 (``reports/lef.txt``) and
+its core, inside a 7.56 um margin, 3,143,299 um2. The outline is fixed and
+does not follow the netlist, so a change of the block's logic leaves its
+size and notch where the top level has planned them. The LEF draws the L
+as a polygon on the OVERLAP layer and leaves the notch open. Every layer
+that the block uses, Metal1 to TopMetal1, is obstructed over the whole L
+except for 0.5 um round each pin, so that the top level's wires can end on
+the pins from outside. There is no obstruction, pin or shape on TopMetal2.
 
 Two details of the GDS need care in the notch:
 
 - The standard cells in the first column east of the notch draw their
-  NWell 0.12 um across the notch's east edge (46.5 um2 along its length),
-  as the kit's cells draw NWell up to 0.39 um past their boundary. Keep
-  the ADC bank's own NWell the kit's NWell spacing away from that line.
+  NWell 0.12 um across the notch's east edge (46.5 um2 along its length,
+  ``reports/gds.txt``), as the kit's cells draw NWell up to 0.39 um past
+  their boundary. Keep the ADC bank's own NWell the kit's NWell spacing
+  away from that line.
 - The GDS outline marker (layer 189/4, from the layout's die area) is the
   bounding box, notch included. The L is given by the LEF alone.
 
@@ -83,7 +88,7 @@ Pins
 
 Signal pins are 0.2 um wide and 1 um deep, inside the L and touching its
 edge. Positions are measured along the edge from its west or south end
-(route-5, ``reports/lef.txt``).
+(commit 34fa1b0, ``reports/lef.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +157,14 @@ straps, measured from the block's lower-left corner:
      - 100 um
      - ``y = 75 + 100k`` um
 
-That gives 418 VDD and 410 VSS feed points (``signoff/hre.power.toml``,
-from route-5), and sign-off run full-2 found a drop of 0.135% on the worse
-rail at the slow corner with them. The top level's grid must feed at least
-those points, with TopMetal2 vias onto our straps at each crossing.
+That gives 418 VDD and 410 VSS feed points on the layout of commit 34fa1b0
+(``signoff/hre.power.toml``). With them, sign-off run full-3 found a drop
+of 0.135% (1.46 mV) on VDD and 0.125% (1.35 mV) on VSS at the slow corner.
+The top level's grid must feed at least those points, with TopMetal2 vias
+onto our straps at each crossing. The drop rests on the block's power in
+the testbench's sustained workload at the slow corner, 99.6 mW, of which
+44.7 mW is in the RAMs (full-3 power). That activity comes from a
+simulation without cell delays, so glitch power is not included.
 
 Clocks
 ======
@@ -163,9 +172,11 @@ Clocks
 clk_adc must be exactly 8 periods of clk_core from the same reference,
 because the FIFO depth relies on equal rates. The two may have any phase.
 clk_ring is asynchronous. The ADC bank may hold ``adc_valid`` low for any
-number of clk_adc cycles while the front end runs. A gap keeps the latency,
-appears at the demodulator as missing ``dem_valid`` pulses, and restarts
-the cancellers' counts ("Hairstreak-HRE interface", ADC input).
+number of clk_adc cycles while the front end runs. Such a gap keeps the
+latency. A gap of ``g`` words appears at the demodulator as ``g`` missing
+``dem_valid`` pulses ``D`` slots after it, with ``dem_i`` and ``dem_q``
+held through them, and it restarts the cancellers' counts
+("Hairstreak-HRE interface", ADC input).
 
 The ``dem_``, ``ring_`` and functional ``scan_`` budgets count from the
 block's mean clock arrival at its registers (RAMs, clock gates and lockup
@@ -178,7 +189,7 @@ checked from the top's arrivals at both. The ring's neighbours are balanced
 to the clk_ring figure in the same way, and the test controller to the
 scan_clk figure while shifting.
 
-.. list-table:: Mean arrivals from our clock pins (route-5, ns)
+.. list-table:: Mean arrivals from our clock pins (commit 34fa1b0, ``set ..._arrival`` lines, ns)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -187,30 +198,33 @@ scan_clk figure while shifting.
      - typical
      - fast
    * - clk_core
-     - 2.257
-     - 1.411
-     - 0.950
+     - 2.248
+     - 1.404
+     - 0.942
    * - clk_ring
-     - 0.803
-     - 0.503
-     - 0.337
+     - 0.711
+     - 0.446
+     - 0.300
    * - scan_clk (shift)
-     - 2.702
-     - 1.653
-     - 1.080
+     - 2.668
+     - 1.631
+     - 1.063
 
 The figures count from a sharp edge at our pin. A slower edge adds to the
 port buffer's delay, as the models' clock-tree tables show. The block's own
 sign-off drove each clock port with ``sg13g2_buf_4``, so its figure counts
-that buffer too (2.369 ns for clk_core at the slow corner in run full-2).
+that buffer too (2.359 ns for clk_core at the slow corner in run full-3).
 
 For the demodulator, the budget then means that ``dem_valid``, ``dem_i``
 and ``dem_q`` are valid 3.4 ns before the next clk_core edge at its
-registers and change no earlier than that edge. For example, at the slow corner
-the latest ``dem_`` output (``dem_valid``) is 4.699 ns after the clk_core
-edge at our pin, and the demodulator's next edge comes 7.518 + 2.257 ns
-after it, which leaves 1.46 ns of slack after the 3.4 ns budget and the
-0.22 ns uncertainty.
+registers and change no earlier than that edge. The flops that drive the
+``dem_`` pins are placed in a band beside those pins, which keeps their
+paths to the pins short. For example, at the slow corner the latest
+``dem_`` output (``dem_q[13]``) is 3.549 ns after the clk_core edge at our
+pin, and the demodulator's next edge comes 7.518 + 2.248 ns after it,
+which leaves 2.60 ns of slack after the 3.4 ns budget and the 0.22 ns
+uncertainty. Sign-off run full-3, which takes the budget against the clock
+pin of one register at the mean arrival, gives 2.742 ns on the same path.
 
 Trunk report
 ------------
@@ -220,7 +234,7 @@ of the six clock gates and the spread of arrivals within each region, from
 our clk_core pin, with the corner's constraints and parasitics and 5%
 derates. The limits are judged at the slow corner only.
 
-.. list-table:: Trunk report (route-5, ns)
+.. list-table:: Trunk report (commit 34fa1b0, ns)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -228,24 +242,25 @@ derates. The limits are judged at the slow corner only.
      - slow
      - fast
    * - gate CLK pins, late arrival (all six)
-     - 0.78
+     - 0.79
      - 0.34
    * - gate GCLK pins, late arrival
-     - 0.93 to 0.95
-     - 0.40 to 0.41
+     - 0.93 to 1.01 (``u_cg_out``)
+     - 0.40 to 0.44
    * - spread of late arrivals within a region
-     - 0.021 (``u_cg_fe``) to 0.188 (``u_cg_h5``)
-     - 0.007 to 0.072
+     - 0.027 (ungated) to 0.218 (``u_cg_h5``)
+     - 0.009 to 0.082
    * - insertion delay, latest late arrival
-     - 2.516
-     - 1.058
+     - 2.455
+     - 1.036
    * - skew with shared-path credit
-     - 0.452
-     - 0.188
+     - 0.407
+     - 0.167
 
 The specification's insertion figure counts from the input of the driving
-cell, as sign-off does, and the flow's own clock report gives 2.601 ns for
-route-5 against the 2.7 ns limit.
+cell, as sign-off does. For this layout the flow's own clock report gives
+2.539 ns of insertion delay against the 2.7 ns limit and 0.407 ns of skew
+against 0.6 ns (``build/hre/clock_report.txt``, as in run route-10).
 
 Timing model
 ============
@@ -270,7 +285,8 @@ given as the time that an input must arrive before, and stay after, the
 clock edge at our pin, uncertainty included. Clock-to-output counts from
 the same edge. Each row gives the worst figure of the group in the block,
 the model's figure at the same port, and the largest difference at any one
-port of the group (route-5, ``reports/model_CORNER.txt``).
+port of the group, to 0.1 ps as the reports give them (commit 34fa1b0,
+``reports/model_CORNER.txt``).
 
 .. list-table:: Slow corner (ns)
    :header-rows: 1
@@ -284,52 +300,52 @@ port of the group (route-5, ``reports/model_CORNER.txt``).
      - Largest difference
    * - ``adc_``
      - setup
-     - ``adc_valid``
-     - 5.320
-     - 5.320
-     - 0.000
+     - ``adc_data[20]``
+     - 2.4947
+     - 2.4947
+     - 0.0000
    * - ``adc_``
      - hold
-     - ``adc_valid``
-     - 0.114
-     - 0.114
-     - 0.000
+     - ``adc_data[14]``
+     - 0.3048
+     - 0.3048
+     - 0.0000
    * - ``ring_in_``
      - setup
      - ``ring_in_valid``
-     - 2.353
-     - 2.353
-     - 0.000
+     - 2.4585
+     - 2.4585
+     - 0.0000
    * - ``ring_in_``
      - hold
-     - ``ring_in_valid``
-     - 0.053
-     - 0.053
-     - 0.000
+     - ``ring_in_data[2]``
+     - 0.0286
+     - 0.0286
+     - 0.0000
    * - ``dem_``
      - clock-to-out, max
-     - ``dem_valid``
-     - 4.699
-     - 4.699
-     - +0.002
+     - ``dem_q[13]``
+     - 3.5491
+     - 3.5494
+     - +0.0004
    * - ``dem_``
      - clock-to-out, min
-     - ``dem_i[0]``
-     - 3.022
-     - 3.022
-     - -0.003
+     - ``dem_q[0]``
+     - 2.9527
+     - 2.9503
+     - -0.0025
    * - ``ring_out_``
      - clock-to-out, max
-     - ``ring_out_data[2]``
-     - 2.546
-     - 2.548
-     - +0.003
+     - ``ring_out_data[1]``
+     - 2.4526
+     - 2.4527
+     - +0.0007
    * - ``ring_out_``
      - clock-to-out, min
-     - ``ring_out_valid``
-     - 2.133
-     - 2.133
-     - 0.000
+     - ``ring_out_data[3]``
+     - 1.9970
+     - 1.9955
+     - -0.0014
 
 .. list-table:: Typical corner (ns)
    :header-rows: 1
@@ -343,52 +359,52 @@ port of the group (route-5, ``reports/model_CORNER.txt``).
      - Largest difference
    * - ``adc_``
      - setup
-     - ``adc_valid``
-     - 3.922
-     - 3.922
-     - 0.000
+     - ``adc_data[20]``
+     - 2.2180
+     - 2.2180
+     - 0.0000
    * - ``adc_``
      - hold
-     - ``adc_data[7]``
-     - 0.094
-     - 0.094
-     - 0.000
+     - ``adc_data[14]``
+     - 0.2040
+     - 0.2040
+     - 0.0000
    * - ``ring_in_``
      - setup
      - ``ring_in_valid``
-     - 2.013
-     - 2.013
-     - 0.000
+     - 2.0675
+     - 2.0675
+     - 0.0000
    * - ``ring_in_``
      - hold
-     - ``ring_in_valid``
-     - 0.063
-     - 0.063
-     - 0.000
+     - ``ring_in_data[2]``
+     - 0.0449
+     - 0.0449
+     - 0.0000
    * - ``dem_``
      - clock-to-out, max
-     - ``dem_valid``
-     - 2.877
-     - 2.877
-     - -0.002
+     - ``dem_q[13]``
+     - 2.1955
+     - 2.1956
+     - +0.0002
    * - ``dem_``
      - clock-to-out, min
-     - ``dem_i[0]``
-     - 1.888
-     - 1.888
-     - -0.002
+     - ``dem_q[0]``
+     - 1.8371
+     - 1.8371
+     - 0.0000
    * - ``ring_out_``
      - clock-to-out, max
-     - ``ring_out_data[2]``
-     - 1.570
-     - 1.571
-     - 0.000
+     - ``ring_out_data[7]``
+     - 1.5076
+     - 1.5080
+     - +0.0004
    * - ``ring_out_``
      - clock-to-out, min
-     - ``ring_out_valid``
-     - 1.321
-     - 1.320
-     - -0.001
+     - ``ring_out_data[3]``
+     - 1.2362
+     - 1.2358
+     - -0.0003
 
 .. list-table:: Fast corner (ns)
    :header-rows: 1
@@ -402,57 +418,58 @@ port of the group (route-5, ``reports/model_CORNER.txt``).
      - Largest difference
    * - ``adc_``
      - setup
-     - ``adc_valid``
-     - 3.170
-     - 3.170
-     - 0.000
+     - ``adc_data[20]``
+     - 2.0693
+     - 2.0694
+     - 0.0000
    * - ``adc_``
      - hold
-     - ``adc_data[18]``
-     - 0.091
-     - 0.091
-     - 0.000
+     - ``adc_data[14]``
+     - 0.1508
+     - 0.1508
+     - 0.0000
    * - ``ring_in_``
      - setup
      - ``ring_in_valid``
-     - 1.828
-     - 1.828
-     - 0.000
+     - 1.8533
+     - 1.8533
+     - 0.0000
    * - ``ring_in_``
      - hold
-     - ``ring_in_valid``
-     - 0.071
-     - 0.071
-     - 0.000
+     - ``ring_in_data[2]``
+     - 0.0544
+     - 0.0544
+     - 0.0000
    * - ``dem_``
      - clock-to-out, max
-     - ``dem_valid``
-     - 1.871
-     - 1.871
-     - 0.000
+     - ``dem_q[13]``
+     - 1.4385
+     - 1.4387
+     - +0.0001
    * - ``dem_``
      - clock-to-out, min
-     - ``dem_i[0]``
-     - 1.270
-     - 1.270
-     - -0.001
+     - ``dem_q[1]``
+     - 1.2146
+     - 1.2146
+     - 0.0000
    * - ``ring_out_``
      - clock-to-out, max
-     - ``ring_out_data[2]``
-     - 1.030
-     - 1.030
-     - 0.000
+     - ``ring_out_data[7]``
+     - 0.9825
+     - 0.9828
+     - +0.0005
    * - ``ring_out_``
      - clock-to-out, min
-     - ``ring_out_valid``
-     - 0.871
-     - 0.871
-     - 0.000
+     - ``ring_out_data[3]``
+     - 0.8168
+     - 0.8166
+     - -0.0002
 
-No difference reaches 20 ps. The largest is 2.6 ps, at ``dem_q[3]`` at the
-slow corner. The ADC setup of 5.3 ns at the slow corner is that of
-``adc_valid``, whose path runs through the FIFO's write-enable decode. The
-data bits ask for 2.2 to 2.8 ns.
+No difference reaches 20 ps. The largest is 2.5 ps, at ``dem_i[13]`` on
+its early clock-to-output at the slow corner. At the slow corner the ADC
+data bits ask for 2.03 to 2.49 ns of setup and ``adc_valid`` for 2.33 ns.
+The FIFO stores ``adc_valid`` with each word and takes an entry in every
+clk_adc cycle, so its path is like that of a data bit.
 
 The models hold the functional mode only. Shift-mode timing at the top
 level uses the shift constraints and the scan_clk figures above, or the
@@ -464,7 +481,7 @@ Constraints
 ``hre_func_CORNER.sdc`` and ``hre_shift_CORNER.sdc`` hold the block's
 constraints as sign-off read them, with three changes. They source no
 file. Each states the mean arrivals of its corner (``set clk_core_arrival
-2.2567``) and writes every budget that counts from a mean against the clock
+2.2476``) and writes every budget that counts from a mean against the clock
 edge at our pin, so an input delay becomes the budget plus the mean and an
 output delay the budget less it. They set no driving cells. And they come
 in one file for each corner, because the means differ by corner. An example
@@ -485,10 +502,11 @@ Parasitics
 The kit gives one set of extraction rules from a reference extractor, the
 nominal one that the kit's flow and sign-off use
 (``IHP_rcx_patterns.rules``). Its min and max rule files come from another
-extractor and give 2.2 to 2.8 times the wire capacitance of the nominal
-rules on this layout (938 and 1,190 pF against 418 pF), and timed with the
-max file the block misses setup by 4.9 ns. We therefore use the nominal
-rules alone.
+extractor and gave 2.2 to 2.8 times the wire capacitance of the nominal
+rules on the layout of run route-5 (938 and 1,190 pF against 418 pF), and
+timed with the max file that layout missed setup by 4.9 ns. We therefore
+use the nominal rules alone. The comparison was not repeated on the
+layout of commit 34fa1b0.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +525,10 @@ rules alone.
 
 Each file's second line says how it was made, and the scaled ones begin
 that line with ESTIMATE. Resistance is the nominal one at every corner.
-Our extraction has 3% more wire capacitance than sign-off's (418.4 against
-404.4 pF at nominal, route-5 and full-2). The model check fails if a driven
-net has no parasitics in a file or if a scaled file is not marked.
+Our extraction has 3.6% more wire capacitance than sign-off's (403.6
+against 389.6 pF at nominal, the sum over ``hre_typ.spef`` and full-3's
+``wire_capacitance`` figure). The model check fails if a driven net has no
+parasitics in a file or if a scaled file is not marked.
 
 Resets
 ======
@@ -578,23 +597,27 @@ strobed at 10 ns, scan_clk rising at 20 ns), a ``test_setup`` macro and the
 resets at 1 and the functional clocks at 0. Cell names are the netlist's
 instance names, which are escaped identifiers in ``hre.v``.
 
-Every chain holds 711 flops (5,688 in all). A chain passes a lockup latch
+Chains 0, 2, 4 and 6 hold 713 flops and chains 1, 3, 5 and 7 hold 712
+(5,700 in all, ``reports/scan_chains.txt``). A chain passes a lockup latch
 (``sg13g2_dllrq_1``, open while scan_clk is low) where it goes from one
 clock tree to another, and the file names each one as a comment between the
-flops that it separates. That adds no shift cycle.
+flops that it separates. That adds no shift cycle. Buffers and inverters
+between two flops of a chain are left out of the file. An odd number of
+inverters between two flops would be marked with STIL's ``!``, and the
+current chains need none.
 
-.. list-table:: Lockup latches (route-5)
+.. list-table:: Lockup latches (commit 34fa1b0, ``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 50 50
 
    * - Chains
      - Lockup latches each
-   * - 1 and 6
+   * - 1
      - 0
-   * - 0, 2, 4, 5 and 7
+   * - 0, 2, 3, 4, 5 and 6
      - 1
-   * - 3
-     - 3
+   * - 7
+     - 2
 
 While shifting, the scan ports keep 10 ns budgets against the mean scan_clk
 arrival, and every functional port too. In ``func`` the scan ports keep the
@@ -605,12 +628,12 @@ Metal fill and density
 ======================
 
 The block draws no metal, Activ or GatPoly fill, and its DRC ran without
-the kit's density rules (sign-off runs full-1 and full-2). The top level
-must fill the block's area with the rest of the chip and run the density
-rules on the whole chip. Fill must be made from the merged GDS, so that it
-keeps its spacing to our shapes, on every layer from Activ to TopMetal2. A
-fill step that works from the LEF would see our obstructions on Metal1 to
-TopMetal1 and leave the L empty.
+the kit's density rules (sign-off run full-3). The top level must fill the
+block's area with the rest of the chip and run the density rules on the
+whole chip. Fill must be made from the merged GDS, so that it keeps its
+spacing to our shapes, on every layer from Activ to TopMetal2. A fill step
+that works from the LEF would see our obstructions on Metal1 to TopMetal1
+and leave the L empty.
 
 Estimates
 =========
@@ -650,7 +673,8 @@ fail on a copy broken on purpose, in the same run.
      - the slow clk_core arrival changed
    * - SPEF, each corner
      - every driven net of the layout annotated, and a scaled file marked
-     - the slow file's estimate mark removed
+     - the slow file's estimate mark removed, and one net's parasitics
+       removed
    * - LEF
      - the layout's die, pins and supply shapes, the floorplan's notch and
        outline, and the side and layer that the floorplan's pin script
