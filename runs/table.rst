@@ -5,7 +5,8 @@ Placement runs give the slow corner (1.08 V, 125 C) with OCV derates and uncerta
 that reached the ECO stage give sign-off's worst setup and hold slack over both modes and every corner, with
 extracted parasitics and propagated clocks. route-3 and route-4 give the flow's own figures after repair at global
 route. Cell area counts standard cells without fill and without the RAMs (819,622 um2). DRC is not counted before
-routing. full-1 is the whole sign-off of route-5's layout, with DRC of the GDS.
+routing. full-1 and full-2 are whole sign-off runs of route-5's layout and full-3 of route-10's flow on the
+ADC-gap RTL, each with DRC of the GDS.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -27,6 +28,7 @@ route-7                route       -3.306    --        +0.088     1,072     --  
 route-8                eco (flow)  +0.193    0.0       +0.117     0         0      813,976      `route-6`_
 route-9                eco (flow)  +0.328    0.0       +0.118     0         0      816,571      `route-9`_
 route-10               eco         +0.663    0.0       +0.117     0         0      806,740      `route-10`_
+full-3                 signoff     +0.663    0.0       +0.117     --        0      806,740      `signoff-3`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -41,3 +43,4 @@ route-10               eco         +0.663    0.0       +0.117     0         0   
 .. _route-6: route-6.rst
 .. _route-9: route-9.rst
 .. _route-10: route-10.rst
+.. _signoff-3: signoff-3.rst
