@@ -499,14 +499,19 @@ check), and otherwise they state the budgets that the block was closed to.
 Parasitics
 ==========
 
-The kit gives one set of extraction rules from a reference extractor, the
-nominal one that the kit's flow and sign-off use
-(``IHP_rcx_patterns.rules``). Its min and max rule files come from another
-extractor and gave 2.2 to 2.8 times the wire capacitance of the nominal
-rules on the layout of run route-5 (938 and 1,190 pF against 418 pF), and
-timed with the max file that layout missed setup by 4.9 ns. We therefore
-use the nominal rules alone. The comparison was not repeated on the
-layout of commit 34fa1b0.
+The kit gives two sets of extraction rules. The reference set, which the
+kit's flow and sign-off use, has a nominal file only
+(``IHP_rcx_patterns.rules``). The other set, derived from another
+extractor, has min, nominal and max files (``ihp-sg13g2.*.magic.rules``),
+and on the layout of commit 34fa1b0 it gives 865, 984 and 1,097 pF of wire
+capacitance against the reference set's 403.6 pF (``scripts/extract_spef.tcl``
+with each file, summed over the nets of the SPEF). That set is calibrated
+about 2.4 times higher than the reference one, and timed with its max file
+the layout of run route-5 missed setup by 4.9 ns, so we do not take its
+files as they are. Its own spread, 0.879 and 1.115 times its nominal, is
+the spread of sign-off's corners (0.88 and 1.12), so we scale the reference
+extraction by those factors. The scaled files remain estimates, because the
+spread of each net can differ from that of the total.
 
 .. list-table::
    :header-rows: 1
