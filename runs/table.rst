@@ -29,6 +29,8 @@ route-8                eco (flow)  +0.193    0.0       +0.117     0         0   
 route-9                eco (flow)  +0.328    0.0       +0.118     0         0      816,571      `route-9`_
 route-10               eco         +0.663    0.0       +0.117     0         0      806,740      `route-10`_
 full-3                 signoff     +0.663    0.0       +0.117     --        0      806,740      `signoff-3`_
+full-4, clean clone    signoff     +0.663    0.0       +0.117     --        0      806,740      `release-1`_
+release-1              release     +0.663    0.0       +0.117     --        0      806,740      `release-1`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -44,3 +46,4 @@ full-3                 signoff     +0.663    0.0       +0.117     --        0   
 .. _route-9: route-9.rst
 .. _route-10: route-10.rst
 .. _signoff-3: signoff-3.rst
+.. _release-1: release-1.rst
