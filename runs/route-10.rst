@@ -57,7 +57,7 @@ The last three rows come from the ECO stage's own extraction, as in route-6. Sig
 ``clock_latency_ns`` and ``clock_skew_ns`` read 2.757 ns and 0.522 ns (2.791 ns and 0.620 ns in route-5). They take
 no credit for the shared path, so the clock report stands for both targets.
 
-The CI flow passed on this build: placement, equivalence of the placed netlist with the RTL (eqcheck, 10 s), the
+The CI flow passed on this build: placement, equivalence of the placed netlist with the RTL (10 s), the
 early sign-off, and the floorplan check on the placed design and on its broken copy. Not checked in this run: DRC
 and LVS of the GDS, power and IR drop, the function and logic groups of sign-off, the views and the hand-off, and
 the project's own checks (scan shift, four-state simulation, idle power, TopMetal2 spacing).
