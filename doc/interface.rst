@@ -375,9 +375,11 @@ Addresses 0x0A to 0xFF read 0 and ignore writes. Unused bits read 0.
        [4] fifo_overflow
      - 0
      - RO
-     - snapshot from the core. fe_running is 1 while the front end streams, gaps included,
-       h3_on and h5_on while the canceller is on in the current slot, and
-       fifo_overflow is sticky until ``rst_core_n`` or ``rst_adc_n``.
+     - snapshot from the core. fe_running is 1 while the front end
+       streams, gaps included, h3_on and h5_on while the canceller is on in
+       the current slot, and fifo_overflow is sticky until ``rst_core_n`` or
+       ``rst_adc_n`` (in idle, until the front end starts again, see
+       Snapshot timing).
    * - 0x09
      - ERRPOW
      - [31:0] error power P
