@@ -151,19 +151,31 @@ clk_core periods.
 ``adc_valid`` may be low for any number of cycles while the front end runs,
 also before the first word after a start. Such a gap changes neither the
 latency nor the alignment of the outputs, and the front end keeps running
-through it (STATUS.fe_running stays 1). While the front end streams, the
-demodulator sees every word with ``adc_valid`` high once, at the latency
-given under Latency, apart from the cases in the table below. A gap of
-``g`` words appears as ``g`` missing ``dem_valid`` pulses in the slots where
-those words would have come out, ``D`` slots after the gap, and
-``dem_i`` and ``dem_q`` hold through them. After a gap the cancellers start
+through it (STATUS.fe_running stays 1). After a gap the cancellers start
 again as after a front-end restart. Counting the first word after the gap
 as 0, they subtract their replicas again from word ``TAPS + 4`` (20) on and
 adapt from word ``D + TAPS + 7`` on ("Hairstreak-HRE specification", Gaps in
 the ADC stream).
 
-In the table, entries are numbered by the slot with a word that wrote them
-into the delay line, so slots without a word take no number.
+A stream is the run of slots with a word from a start of the front end to
+the next slot without one (a stop, an underflow, ``rst_adc_n`` or
+``rst_core_n``). Every ``dem_valid`` pulse carries a word that the front
+end took with ``adc_valid`` high in the current stream, exactly once, at
+the latency given under Latency for the D in force. A slot whose word
+would come from an earlier stream, would be a repeat or would be a gap
+gives no pulse, and ``dem_i`` and ``dem_q`` hold through it.
+
+Entries are numbered by the slot with a word that wrote them into the delay
+line, so slots without a word take no number, and ``w(n)`` is the entry of
+slot ``n``. Take a stream whose first slot is ``S0`` and a slot ``s`` of it
+with ``D`` in force. Slot ``s`` reads ``w(s - D)`` when ``s - D`` is at
+least ``S0`` and larger than ``s' - D'`` for every earlier slot ``s'`` of
+the stream (each with its own ``D'``). It pulses when it reads an entry
+whose ``adc_valid`` was high. Any other slot gives no pulse, which means
+that ``dem_valid`` stays low in it, ``dem_i`` and ``dem_q`` hold, and the
+error power is not updated.
+
+The table gives the cases that follow from this rule.
 
 .. list-table::
    :header-rows: 1
@@ -172,51 +184,80 @@ into the delay line, so slots without a word take no number.
    * - Case
      - Words affected
      - What the ports show
+   * - Start of a stream, with ``S`` its first slot (after ``rst_core_n``,
+       idle, ``rst_adc_n`` or an underflow)
+     - none of the new stream
+     - no pulse in slots ``S`` to ``S + D - 1``. Slot ``S + D`` carries
+       ``w(S)``, the first of the stream, at the stated latency (no pulse
+       if it is a gap).
+   * - End of a stream by a stop, ``rst_adc_n`` or an underflow
+     - the entries of the stream that had not come out, the last ``D``
+       (fewer if it ends while a raised D waits)
+     - never output. The slots already read still pulse, the last 20 core
+       cycles after cycle 0 of the last slot with a word.
    * - Stop, CTRL.run = 0 in force from boundary ``S``
-     - every word taken after the one that slot ``S - 1`` read, both those
-       in the FIFO at ``S`` and those written before the writer sees the
-       enable fall
+     - also every word taken after the one that slot ``S - 1`` read, both
+       those in the FIFO at ``S`` and those written before the writer sees
+       the enable fall
      - never output, because the next start flushes the FIFO
    * - ``rst_adc_n``
-     - the three or four entries in the FIFO that no slot has committed to
-       read
+     - also the three or four entries in the FIFO that no slot has
+       committed to read
      - never output
-   * - Stop, ``rst_adc_n``, or underflow (a slot without an entry while
-       the front end streams)
-     - the last ``D`` entries written before the interruption
-     - output once, in the first ``D`` slots of the next stream, later
-       than the stated latency by the slots without a word in between.
-       Missing entries among them give no pulse.
-   * - D changed from ``D1`` to ``D2``, first used in slot ``S``
-     - lowered, the entries of slots ``S - D1`` to ``S - D2 - 1``. Raised,
-       the entries of slots ``S - D2`` to ``S - D1 - 1``.
-     - lowered, never output. Raised, output a second time, in slots ``S``
-       to ``S + D2 - D1 - 1``.
-   * - D changed in idle, with ``S`` the first slot of the next stream
-     - the same as above, so raising D repeats words that came out before
-       the stop
-     - the same as above
    * - ``rst_core_n``
      - every word in the FIFO, the delay line and the pipeline
-     - never output. The first ``D`` outputs after the start are 0.
+     - never output
+   * - D raised from ``D1`` to ``D2`` in run, first used in slot ``S``
+     - none
+     - no pulse in slots ``S`` to ``S + D2 - D1 - 1``. Slot
+       ``S + D2 - D1`` carries ``w(S - D1)``, the word after the last one
+       output, and every later slot ``s`` carries ``w(s - D2)``.
+   * - D lowered from ``D1`` to ``D2`` in run, first used in slot ``S``
+     - the entries of slots ``S - D1`` to ``S - D2 - 1``
+     - never output. Slot ``S`` carries ``w(S - D2)``.
+   * - D changed in idle
+     - none
+     - the next stream starts as above with the new D. No word from before
+       the stop comes out.
+   * - Gap of ``g`` words in slots ``n`` to ``n + g - 1``
+     - none
+     - no pulse in slots ``n + D`` to ``n + g - 1 + D``. The gap slots
+       themselves pulse for the words that they read.
    * - Overflow, with clk_adc off its ratio of 8
      - each entry that finds the FIFO full
      - never output, and STATUS.fifo_overflow is set
+
+The rules combine. For example, with ``D = 24``, gap slots 100 and 101 and
+D raised to 30 from slot 110, slots 110 to 115 give no pulse, slots 116 to
+129 carry ``w(86)`` to ``w(99)``, slots 130 and 131 give no pulse for the
+gap, and slot 132 carries ``w(102)``. Had D been lowered to 20 instead,
+slot 110 would carry ``w(90)``, the words of slots 86 to 89 would never
+come out, and slots 120 and 121 would give no pulse.
+
+Release 1.0 behaved differently in three cases and gave pulses that 1.1
+does not. After a stop, ``rst_adc_n`` or an underflow the entries that the
+old stream had not output came out in the first ``D`` slots of the next
+stream, later than the stated latency by the slots without a word between.
+After ``rst_core_n`` the first ``D`` outputs were 0 with ``dem_valid``
+high. A raised D, in run or changed in idle, output the entries of slots
+``S - D2`` to ``S - D1 - 1`` a second time in slots ``S`` to
+``S + D2 - D1 - 1``. A lowered D lost the same words in both releases.
 
 Output
 ------
 
 While the front end streams, ``dem_valid`` pulses for one core cycle in
-every slot of 8 cycles whose delayed entry is present. A gap of ``g`` words
-therefore removes the pulses of the ``g`` slots that come ``D`` slots after
-it, while the gap slots themselves still pulse for the entries that they
-read. ``dem_i`` and ``dem_q`` change only in the cycle of the pulse and
-hold in between. They are 0 during and after a core reset until the first
-output. There is no pulse while ``rst_core_n`` holds the core or during the
-coefficient clear. After a stop, a reset of the ADC side or an underflow,
-the slots already read still complete, so pulses can come up to 20 core
-cycles after cycle 0 of the last slot with a word. After that there is no
-pulse until the next stream begins.
+every slot of 8 cycles whose delayed entry is present and belongs to the
+current stream (see ADC input). A gap of ``g`` words therefore removes the
+pulses of the ``g`` slots that come ``D`` slots after it, while the gap
+slots themselves still pulse for the entries that they read. ``dem_i`` and
+``dem_q`` change only in the cycle of the pulse and hold in between. They
+are 0 during and after a core reset until the first output. There is no
+pulse while ``rst_core_n`` holds the core or during the coefficient clear.
+After a stop, a reset of the ADC side or an underflow, the slots already
+read still complete, so pulses can come up to 20 core cycles after cycle 0
+of the last slot with a word. After that there is no pulse until the next
+stream begins.
 
 Register ring
 =============
@@ -507,12 +548,14 @@ Where requests meet
        before one sample the latest decides ("Hairstreak-HRE
        specification", Restart events).
    * - Delay line read and write
-     - One write of the new wanted sample (``8s+3``) and one read of
-       ``w(s-D)`` (``8s+10``) per slot with a word, sample or gap. The addresses never match
+     - One write of the new wanted sample (``8s+3``) per slot with a word,
+       sample or gap, and one read of ``w(s-D)`` (``8s+10``) in each of
+       those slots whose entry is current. The addresses never match
        because D is 8 to 200 and the line holds 256 samples. A new D is in
-       force from a boundary, and that slot reads ``w(s-D)`` with the new D.
-       The slot before it keeps the old D, although its read falls in
-       cycle 2 of the new slot.
+       force from a boundary, and that slot reads ``w(s-D)`` with the new D,
+       or gives no pulse while a raised D waits (see ADC input). The slot
+       before it keeps the old D, although its read falls in cycle 2 of the
+       new slot.
    * - Two ring writes to one register before it is sent
      - Only the later value is sent. The core never sees the earlier one.
    * - Ring write to a register whose transfer is in flight
@@ -567,10 +610,8 @@ that meets the reset synchronizer's recovery time after the rise.
        ERRPOW read 0.
      - The clear (1.92 us) runs, and then, with CTRL.run at 1, the front end
        starts. ADC words are taken from the enable handshake on. The first
-       ``D`` outputs are 0, because they read the cleared delay line, and
-       the first of them comes 49 + phi core cycles (or one more) after the
-       clk_adc edge that takes the first entry. The first word then comes
-       out at the stated latency.
+       ``D`` slots give no pulse, and the first pulse carries the first
+       word at the stated latency.
    * - ``rst_adc_n``
      - 240.6 ns
      - ADC words are ignored, and the entries in the FIFO that no slot has
@@ -582,10 +623,9 @@ that meets the reset synchronizer's recovery time after the rise.
      - ADC words are taken from the enable handshake on, and each comes out
        at the stated latency. While the core streams it keeps the enable
        high, so the first entry is the one sampled at the sixth clk_adc edge
-       after the rise. The ``D`` entries that were still in the delay
-       line at the reset come out first, in the first ``D`` slots of the new
-       stream and later than the stated latency, and those of gap slots give
-       no pulse.
+       after the rise. The entries still in the delay line at the reset
+       never come out, and the first ``D`` slots of the new stream give no
+       pulse.
    * - ``rst_ring_n``
      - 200 ns
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. The core keeps
@@ -620,11 +660,9 @@ fe_running, h3_on and h5_on at 0.
 
 Idle exit is a write of CTRL.run = 1. The front end goes through its start
 (enable handshake, flush, a fill of 4 entries counted whether ``adc_valid``
-is high or low, ``fe_start``). The first ``D`` slots output the entries held
-in the delay line since the stop, the first of them 49 + phi core cycles (or
-one more) after the clk_adc edge that takes the first entry, and every new
-word then comes out at the stated latency. Words that came out before idle
-are not repeated unless D was raised in idle (see ADC input). The first
+is high or low, ``fe_start``). The first ``D`` slots give no pulse, and
+every new word comes out at the stated latency. No word taken before the
+stop comes out, whether or not D changed in idle (see ADC input). The first
 sample is a front-end restart, so the cancellers
 contribute after ``TAPS + 4`` samples and adapt after ``D + TAPS + 7``.
 The latency is the same after every exit, within one core cycle, whatever
@@ -644,11 +682,12 @@ term is that word is
 at every setting of D. ``phi`` (0 < phi <= 1) is the fixed phase from a
 clk_adc edge to the next clk_core edge, in core cycles, and the extra cycle
 comes when the pointer synchronizer resolves late at a start. For a given
-phase the latency therefore takes one of two values a cycle apart, and it
-is the same after every start. It holds for every word taken while the
-front end streams, whatever gaps the ADC stream has, because a gap keeps
-its slots in the delay line (see ADC input). The testbench's workload run measures it at every start. A
-simulation of the current RTL measured ``8D + 49.28`` cycles.
+phase the latency therefore takes one of two values a cycle apart, and it is
+the same after every start. It holds for every pulse, whatever gaps the ADC
+stream has, because a gap keeps its slots in the delay line (see ADC input).
+D is the one in force in the slot of the pulse. The testbench's workload run
+measures it at every start. A simulation of the current RTL measured
+``8D + 49.28`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -672,10 +711,3 @@ simulation of the current RTL measured ``8D + 49.28`` cycles.
      - 12.397 to 12.412 us
 
 For other values of D the figure follows from the formula.
-
-The entries held in the delay line across a stop (CTRL.run = 0), a reset of
-the ADC side or an underflow are the exception. They are the last ``D``
-entries written before the interruption, and they come out at the start of
-the next stream, ahead of its first word and later than the stated latency
-by the slots without a word in between. The stream that the interruption
-ended kept the latency for every word it took, and so does the next one.

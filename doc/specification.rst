@@ -229,17 +229,17 @@ Output and error
 
    dem = sat14( (w(s-D) <<< 2) - C3 - C5 )      for I and Q
 
-``Cn`` is 0 when canceller n does not contribute in slot ``s``.
-``w(s-D)`` is 0 for a sample that has not been written since the last
-clear. The error is the output, ``e(s) = dem(s)``, and its sign bits are
-``si = e_i[13]`` and ``sq = e_q[13]`` (the sign is +1 when the bit is 0).
+``Cn`` is 0 when canceller n does not contribute in slot ``s``. The error
+is the output, ``e(s) = dem(s)``, and its sign bits are ``si = e_i[13]`` and
+``sq = e_q[13]`` (the sign is +1 when the bit is 0).
 
 The delay line counts every slot that carries a word, gap slots included
 (see Sample-valid rule), so ``w(s-D)`` is the entry written ``D`` such slots
-earlier. A gap slot writes an entry that is marked missing. A slot whose
-entry ``D`` slots back is missing has no output, no error and no error-power
-update. A gap slot whose delayed entry is present has an output, with
-``C3 = C5 = 0``.
+earlier. A gap slot writes an entry that is marked missing. A slot has an
+output only when its entry ``D`` slots back is present and belongs to the
+current stream (see Current stream). Any other slot has no output, no error
+and no error-power update. A gap slot whose delayed entry qualifies has an
+output, with ``C3 = C5 = 0``.
 
 LMS update
 ----------
@@ -456,6 +456,12 @@ missing flag is 1, the combiner raises neither ``dem_valid`` nor
 ``err_valid`` in that slot, ``dem_i`` and ``dem_q`` hold, and the error power
 is not written.
 
+At the same edge as the read address, the end of ``8s+2``, ``u_out``
+decides from its stream age whether the entry is current (see Current
+stream). A slot whose entry is stale still writes its own entry at
+``8s+3``, but it does not read at ``8s+10``, and its output, error sign and
+error-power steps are dropped as for a missing entry.
+
 Sample slots, contribution and adaptation
 =========================================
 
@@ -487,7 +493,8 @@ A slot without a word reads no entry, shifts no window, writes nothing to
 the delay line and runs no canceller. Once the slots before it have
 completed, the windows, the delay line and its pointer, the DC estimates,
 the coefficients and the error power hold, no RAM is written and
-``dem_valid`` stays low. The contribution and adaptation counts (see Restart
+``dem_valid`` stays low. A slot without a word also ends the stream (see
+Current stream). The contribution and adaptation counts (see Restart
 events) count only sample slots, while ``D`` counts slots with a word.
 
 Neither a gap slot nor a slot without a word starts work of its own, but
@@ -621,23 +628,23 @@ For example, with ``D = 200`` and ``TAPS = 16`` a retune at slot ``S``
 leaves the new band's set untouched until slot ``S + 223``. Without this
 rule the errors of slots ``S + 20`` to ``S + 199`` would carry wanted
 samples from the old band and pull the stored set away from its converged
-values. After a core reset the same rule keeps the LMS away from errors
-formed on cleared delay-line words.
+values. The first ``D`` slots of a stream have no output (see Current
+stream), and the same rule keeps the LMS away from them.
 
 Gaps in the ADC stream
 ----------------------
 
-A gap of ``g`` words in ``adc_valid`` becomes ``g`` gap slots in a row.
-Each of them advances the delay line by one missing entry, so the words on
-both sides of the gap keep their places and every word comes out ``D``
-slots after its own slot. The output shows the gap again, ``D`` slots
-later, as ``g`` slots without ``dem_valid``, and every other output keeps
-the fixed latency. The gap slots themselves output the wanted words of
-``D`` slots before, with no replica. After the gap both counts start from
-0, so the cancellers contribute again after ``TAPS + 4`` samples and adapt
-after ``D + TAPS + 7``, as after a front-end restart. Note that the leakage
-reaches the output uncancelled in the gap slots and in those ``TAPS + 4``
-samples.
+A gap of ``g`` words in ``adc_valid`` becomes ``g`` gap slots in a row. Each
+of them advances the delay line by one missing entry, so the words on both
+sides of the gap keep their places and every word comes out ``D`` slots
+after its own slot. The output shows the gap again, ``D`` slots later, as
+``g`` slots without ``dem_valid``, and every other output keeps the fixed
+latency. The gap slots themselves output the wanted words of ``D`` slots
+before, with no replica, when those entries are current. After the gap both
+counts start from 0, so the cancellers contribute again after ``TAPS + 4``
+samples and adapt after ``D + TAPS + 7``, as after a front-end restart. Note
+that the leakage reaches the output uncancelled in the gap slots and in
+those ``TAPS + 4`` samples.
 
 As an example, take ``D = 24`` and ``TAPS = 16``, with both cancellers
 running and adapting, and a gap of two words that makes slots 100 and 101
@@ -672,6 +679,85 @@ Every word of slots 0 to 99 and from slot 102 on appears at the output
 once, 24 slots after its own slot. A band change in force at slot 110 would
 restart only the adaptation count. The cancellers would still contribute
 from slot 122 and would adapt from slot 157.
+
+Current stream
+--------------
+
+A stream is a run of slots with a word, gap slots included, and every slot
+without a word ends it: a stop, an underflow, a reset of the ADC side, the
+clear, or the wait before the first start. The delay line and its write
+pointer hold across the end of a stream, so entries of an earlier stream
+and of the clear still sit behind the pointer when the next one begins. A
+slot may output only an entry of its own stream that no earlier slot has
+read.
+
+``u_out`` keeps an 8-bit stream age ``A``, which ``rst_core_n`` resets to 0
+and every slot without a word sets to 0. ``A`` is the number of entries
+behind the write pointer that belong to the current stream and have not
+yet been passed by a read. In every slot with a word, at the end of
+``8s+2`` and with the D in force in slot ``s``:
+
+* ``D <= A``: the entry ``D`` slots back is current, and ``A`` becomes
+  ``D``.
+* ``D > A``: the entry is stale, and ``A`` becomes ``A + 1``.
+
+A slot with a stale entry behaves as one whose entry is missing (see Output
+and error), and a current entry that is missing still gives no output. D is
+at most 200, so ``A`` never exceeds 200.
+
+The rule has these results, with slot ``S`` the first slot of a stream or
+the first slot with a new D:
+
+* A stream has no output in its first ``D`` slots, and slot ``S + D``
+  outputs the stream's first entry. After a core reset the cleared entries
+  are therefore never read, and after a change of D in idle the new D
+  simply applies to the next stream.
+* A raise from ``D1`` to ``D2`` in run gives no output in slots ``S`` to
+  ``S + D2 - D1 - 1``. Slot ``S + D2 - D1`` outputs ``w(S - D1)``, the entry
+  after the last one that came out, and from there each entry comes out
+  ``D2`` slots after its own.
+* A lowered D outputs ``w(S - D2)`` in slot ``S`` at once. The entries
+  ``w(S - D1)`` to ``w(S - D2 - 1)`` are skipped and never come out.
+* The entries that a stream has not output when it ends (the last ``D`` in
+  steady state) never come out.
+
+As an example, take the stream of the gap example above (``D = 24``, gap
+slots 100 and 101) with D raised to 30 in force at slot 110.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Slot
+     - ``A`` before
+     - What happens
+   * - 109
+     - 24
+     - output with ``w(85)``
+   * - 110 to 115
+     - 24 to 29
+     - no output, stale entries
+   * - 116 to 129
+     - 30
+     - outputs with ``w(86)`` to ``w(99)``
+   * - 130, 131
+     - 30
+     - no output, because the entries of gap slots 100 and 101 are missing
+   * - 132 on
+     - 30
+     - outputs with ``w(102)`` on, each 30 slots after its own slot
+
+Had D been lowered to 20 instead, slot 110 would output ``w(90)``, the
+entries of slots 86 to 89 would never come out, and slots 120 and 121
+would have no output.
+
+Release 1.1 adds this rule. Release 1.0 read the entry ``D`` slots back in
+every slot with a word, whatever stream wrote it. After a stop, an
+underflow or a reset of the ADC side, the last ``D`` entries of the old
+stream came out in the first ``D`` slots of the next one, later than the
+fixed latency. After a core reset the first ``D`` outputs were zeros from
+the cleared line, and a raised D output the entries ``w(S - D2)`` to
+``w(S - D1 - 1)`` a second time.
 
 Sequencing and gating
 =====================
@@ -977,19 +1063,13 @@ simulation of the current RTL measured ``8D + 49.28`` cycles for the first
 word.
 "Hairstreak-HRE interface", Latency, gives the figure at the ports.
 
-The latency holds for every word that the front end takes while it
-streams, also across gaps, because a gap slot advances the delay line
-exactly as a sample slot does. A gap only removes its own outputs, ``D``
-slots later (see Gaps in the ADC stream). The entries held in the delay
-line across a stop, a reset of the ADC side or an underflow are the
-exception. The delay line holds through the slots without a word, so the
-last ``D`` entries written before the interruption come out in the first
-``D`` slots of the next stream. Each comes out later than the fixed latency
-by the slots without a word between the two streams. A stop or an
-interruption of the ADC stream ends the stream whose latency the
-requirements fix, and the next stream keeps the latency for every word it
-takes. "Hairstreak-HRE interface", ADC input, lists what the ports see in
-these cases.
+The latency holds for every output, also across gaps, because a gap slot
+advances the delay line exactly as a sample slot does. A gap only removes
+its own outputs, ``D`` slots later (see Gaps in the ADC stream). An output
+only ever carries an entry of its own stream (see Current stream), so no
+word comes out late. The words that are lost instead, at the end of a
+stream and when D is lowered, are listed in "Hairstreak-HRE interface",
+ADC input.
 
 Resets
 ======
@@ -1077,7 +1157,7 @@ Reset of one domain alone
      - The clear runs. The ring resends CTRL to DC, lowest address first,
        and the core applies them after the clear. If CTRL.run is 1 the
        front end starts. Coefficients of every band and the delay line are
-       zero.
+       zero, and the first ``D`` slots of the stream have no output.
    * - ``rst_adc_n``
      - The reader stops reading and clears its pointer. A read already
        committed completes with a written entry, and the other entries in
@@ -1088,7 +1168,8 @@ Reset of one domain alone
        cleared, or in idle once the front end starts again
        ("Hairstreak-HRE interface", Snapshot timing).
      - The writer waits for the enable, acknowledges it and the front end
-       starts at the fixed fill. The first sample is a front-end restart.
+       starts at the fixed fill. The first sample is a front-end restart,
+       and the entries written before the reset never come out.
    * - ``rst_ring_n``
      - The register file returns to its reset values and the node forwards
        nothing. The core stops taking register writes and keeps its
@@ -1364,3 +1445,31 @@ delay line's read data is registered at the pins in the same way, every
 cycle. The 0.3 ns lead of the RAM clock pin stays within the skew target.
 At the slow corner the RAMs' hold times on address and data are about 1 ns,
 so their inputs need hold repair.
+
+Release 1.1
+===========
+
+Release 1.1 is an ECO on the routed layout of release 1.0. It changes only
+which slots raise ``dem_valid`` (see Current stream). The latency, the
+gap rule, the throughput of one output per 8 cycles, the registers, the
+resets, scan, the pins and the outline are those of release 1.0.
+
+The rule needs state that release 1.0 does not have. Nothing in 1.0
+records which delay-line entries belong to the current stream or have
+already been read, and the missing flag marks gaps only. A flag stored with
+each entry is written only when the entry is, so it cannot tell an entry
+that a smaller D has already read from one read for the first time, and
+marking a whole stream stale would take 256 writes at every stop. What the
+rule needs is how far back the current stream's unread entries reach. That
+count must reach 200 at a start with ``D = 200`` and 192 after a raise from
+8 to 200, so it takes 8 bits. We therefore added one internal 8-bit
+register, the stream age, with its compare, increment and load logic in
+``u_out``. It is not in the register map, and no port, status bit or cycle
+changes.
+
+The synthesis that keeps the units apart (``make unit-cells``), run on the
+sources of both releases, counts 3,006 cells in ``u_out`` with the stream
+age against 2,939 without it, 67 more, of which 8 are flops. The other
+units, whose RTL is the same in both, move by at most 26 cells between the
+two runs.
+

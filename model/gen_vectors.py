@@ -88,7 +88,7 @@ def make_workload(seed=SEED, samples=SAMPLES):
 
 
 def run_workload(words, taps):
-    model = hre_model.HreModel(taps)
+    model = hre_model.HreModel(taps, release="1.0")
     for register, value in CONFIGURATION:
         model.configure(register, value)
     outputs = [model.step(word) for word in words]

@@ -4,10 +4,11 @@
 One step() is one slot that carries a word. It takes the 72-bit ADC word, or
 None for a gap slot (a word with adc_valid low), and returns (dem_i, dem_q) as
 signed integers, or None when the slot raises no dem_valid (CTRL.run is 0, or
-the delay-line entry D slots back is missing). A configure() call acts from the
-next step, like a write applied at the slot boundary before that slot.
-fe_restart() stands for a slot without a word while running, and reset() for a
-core reset with its clear.
+the delay-line entry D slots back is missing or, from release 1.1, not of the
+current stream). A configure() call acts from the next step, like a write
+applied at the slot boundary before that slot. fe_restart() stands for a slot
+without a word while running, and reset() for a core reset with its clear.
+HreModel(release="1.0") keeps the output rule of release 1.0, for its own bench.
 
 Choices made where the working rules leave room:
 - A write that leaves a field at its old value (same band, same D) is no restart event.
@@ -22,7 +23,9 @@ Choices made where the working rules leave room:
 - A canceller's window holds while it is off, which no output shows because contribute waits TAPS+4 samples.
 - STATUS reads fe_running as CTRL.run, and clear_busy and fifo_overflow as 0, since the model has no cycles.
 - A slot without an output keeps the latest error sign, as the RTL's sign registers do. No slot that adapts
-  can use it, because the gap behind it restarted the counts.
+  can use it, because the gap, start or change of D behind it restarted the counts.
+- Release 1.1 counts the stream age in slots with a word. An FE restart (a rising run included) and a core
+  reset stand for the slots without a word that end a stream, and set it to 0.
 """
 
 import argparse
@@ -71,6 +74,8 @@ BAND_SETS = 32
 DELAY_WORDS = 256
 DELAY_MIN = 8
 DELAY_MAX = 200
+
+RELEASES = ("1.0", "1.1")
 
 
 def address_of(register):
@@ -196,10 +201,13 @@ class Canceller:
 
 class HreModel:
 
-    def __init__(self, taps=16):
+    def __init__(self, taps=16, release="1.1"):
         if taps % 2 or not 12 <= taps <= 16:
             raise ValueError("TAPS must be even, 12 to 16")
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
         self.taps = taps
+        self.release = release
         self.registers = dict(RESET_VALUES)
         self.cancellers = [Canceller(taps), Canceller(taps)]
         self.reset()
@@ -266,6 +274,7 @@ class HreModel:
     # restarts and resets
 
     def fe_restart(self):
+        self.stream_age = 0
         for canceller in self.cancellers:
             canceller.restart(contribute_too=True)
 
@@ -278,6 +287,8 @@ class HreModel:
         self.dc_accumulators = [0] * 6
         self.delay_ram = [(0, 0)] * DELAY_WORDS
         self.slots_written = 0
+        self.stream_age = 0
+        self.current = True
         self.error_power = 0
         self.combiner_saturations = 0
         self.signs = [(0, 0)] * 3
@@ -336,6 +347,7 @@ class HreModel:
             "contributions": contributions,
             "flags": flags,
             "sign": sign,
+            "current": self.current,
         }
         return output
 
@@ -355,6 +367,7 @@ class HreModel:
             "contributions": contributions,
             "flags": [(False, False), (False, False)],
             "sign": sign,
+            "current": self.current,
         }
         return output
 
@@ -364,6 +377,14 @@ class HreModel:
         wanted = self.delay_ram[source % DELAY_WORDS] if source >= 0 else (0, 0)
         self.delay_ram[self.slots_written % DELAY_WORDS] = entry
         self.slots_written += 1
+        self.current = True
+
+        # An entry older than the stream, or one already read under a smaller D, is stale and reads as missing
+        if self.release != "1.0":
+            self.current = self.delay <= self.stream_age
+            self.stream_age = self.delay if self.current else self.stream_age + 1
+            if not self.current:
+                return None
         return wanted
 
     def _combine(self, wanted, contributions):
@@ -381,11 +402,11 @@ class HreModel:
         return dem_i, dem_q
 
 
-def replay(words, actions=None, taps=16):
+def replay(words, actions=None, taps=16, release="1.1"):
     """Run words through a fresh model, None being a gap slot; actions maps a slot
     index to a list of ("write", register, value), ("restart",) or
     ("reset", core, ring), applied before that slot."""
-    model = HreModel(taps)
+    model = HreModel(taps, release)
     actions = actions or {}
     outputs = []
     for index, word in enumerate(words):
@@ -411,6 +432,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Replay ADC words through the model and print dem words.")
     parser.add_argument("adc_hex")
     parser.add_argument("--taps", type=int, default=16)
+    parser.add_argument("--release", choices=RELEASES, default="1.1")
     parser.add_argument("--write", action="append", default=[], metavar="INDEX:REGISTER=VALUE")
     parser.add_argument("--restart", action="append", default=[], type=int, metavar="INDEX")
     arguments = parser.parse_args(argv)
@@ -424,7 +446,7 @@ def main(argv=None):
     for index in arguments.restart:
         actions.setdefault(index, []).append(("restart",))
 
-    _, outputs = replay(read_hex(arguments.adc_hex), actions, arguments.taps)
+    _, outputs = replay(read_hex(arguments.adc_hex), actions, arguments.taps, arguments.release)
     for output in outputs:
         if output is not None:
             print(f"{pack_dem(*output):07x}")

@@ -19,13 +19,20 @@ def expect(condition, message):
         raise AssertionError(message)
 
 
-def plain_model(taps=16, ctrl=0x01, delay=8, lms=10):
-    model = HreModel(taps)
+def plain_model(taps=16, ctrl=0x01, delay=8, lms=10, release="1.1"):
+    model = HreModel(taps, release)
     model.configure("DC", 0)
     model.configure("DELAY", delay)
     model.configure("LMS", lms)
     model.configure("CTRL", ctrl)
     return model
+
+
+def workload_run(words, release):
+    model = HreModel(16, release)
+    for register, value in gen_vectors.CONFIGURATION:
+        model.configure(register, value)
+    return [model.step(word) for word in words]
 
 
 def workload_model(samples):
@@ -67,6 +74,83 @@ def gapped_slots(generator, samples, gap_first):
         if lengths:
             slots += [None] * lengths.pop()
     return slots
+
+
+class StreamOracle:
+    """Which entry each slot with a word may output, from slot indices alone"""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.entries = {}
+        self.slot = 0
+        self.interrupt()
+
+    def interrupt(self):
+        self.furthest = self.slot - 1
+
+    # a slot reads its entry only when it lies further on than every entry that an earlier slot of the stream aimed at
+    def step(self, tag, delay):
+        source = self.slot - delay
+        self.entries[self.slot] = tag
+        self.slot += 1
+        if source <= self.furthest:
+            return None
+        self.furthest = source
+        return self.entries[source]
+
+
+def run_scenario(events, delay, release="1.1"):
+    """events: tags (None for a gap), ("delay", D), "restart", "stop", ("idle_delay", D) or "reset".
+    Returns the model, one record per slot with a word (its index, the tag written, D, the output's tag and the
+    oracle's) and the stream age after each of those slots."""
+    model = plain_model(delay=delay, release=release)
+    oracle = StreamOracle()
+    records = []
+    ages = []
+    for event in events:
+        if event == "restart":
+            model.fe_restart()
+            oracle.interrupt()
+        elif event == "stop":
+            model.configure("CTRL", 0x00)
+            expect(model.step(tagged_word(4000)) is None, "a word taken in idle gave an output")
+            model.configure("CTRL", 0x01)
+            oracle.interrupt()
+        elif event == "reset":
+            model.reset()
+            oracle.reset()
+        elif isinstance(event, tuple) and event[0] in ("delay", "idle_delay"):
+            if event[0] == "idle_delay":
+                model.configure("CTRL", 0x00)
+            model.configure("DELAY", event[1])
+            if event[0] == "idle_delay":
+                model.configure("CTRL", 0x01)
+                oracle.interrupt()
+        else:
+            power = model.error_power
+            output = model.step(None if event is None else tagged_word(event))
+            if output is None:
+                expect(model.error_power == power, f"error power moved in slot {oracle.slot} without an output")
+            expected = oracle.step(event, model.delay)
+            records.append((len(records), event, model.delay, None if output is None else tag_of(output),
+                            expected))
+            ages.append(model.stream_age)
+    return model, records, ages
+
+
+def check_current_stream(records, where):
+    # the rule as the demodulator sees it: a present word of the current stream, once, D slots after its own
+    written = {slot: tag for slot, tag, _, _, _ in records}
+    seen = set()
+    for slot, _, delay, output, expected in records:
+        expect(output == expected, f"{where}, slot {slot}: output {output}, expected {expected}")
+        if output is None:
+            continue
+        expect(output not in seen, f"{where}, slot {slot}: word {output} given a second time")
+        expect(written.get(slot - delay) == output, f"{where}, slot {slot}: word {output} is not from {delay} slots back")
+        seen.add(output)
 
 
 def test_arithmetic_by_hand():
@@ -115,8 +199,8 @@ def test_dc_removal():
     expect(hre_model.dc_remove(77, 12345, 0) == (77, 12345), "K = 0 passes and holds")
 
 
-def test_delay_line():
-    model = plain_model()
+def test_delay_line_release_1_0():
+    model = plain_model(release="1.0")
     outputs = {}
     for s in range(300):
         if s == 100:
@@ -244,34 +328,45 @@ def test_run_off_drops_words():
 
 
 def test_gap_alignment():
-    for delay in (8, 24, 200):
-        for gap_first in (False, True):
-            generator = random.Random(delay * 2 + gap_first)
-            slots = gapped_slots(generator, 1200, gap_first)
-            restarts = set(generator.sample(range(len(slots)), 3))
-            model = plain_model(delay=delay)
-            outputs = []
-            for index, tag in enumerate(slots):
-                if index in restarts:
-                    model.fe_restart()
-                power = model.error_power
-                outputs.append(model.step(None if tag is None else tagged_word(tag)))
-                if outputs[-1] is None:
-                    expect(model.error_power == power, f"D = {delay}: error power moved in slot {index}")
+    for release in ("1.0", "1.1"):
+        for delay in (8, 24, 200):
+            for gap_first in (False, True):
+                generator = random.Random(delay * 2 + gap_first)
+                slots = gapped_slots(generator, 1200, gap_first)
+                restarts = sorted(generator.sample(range(delay + 1, len(slots)), 3))
+                model = plain_model(delay=delay, release=release)
+                outputs = []
+                for index, tag in enumerate(slots):
+                    if index in restarts:
+                        model.fe_restart()
+                    power = model.error_power
+                    outputs.append(model.step(None if tag is None else tagged_word(tag)))
+                    if outputs[-1] is None:
+                        expect(model.error_power == power, f"D = {delay}: error power moved in slot {index}")
 
-            for index, output in enumerate(outputs):
-                where = f"D = {delay}, slot {index}"
-                if index < delay:
-                    expect(output == (0, 0), f"{where}: {output} from a cleared entry")
-                elif slots[index - delay] is None:
-                    expect(output is None, f"{where}: output {output} for a missing entry")
+                # 1.0 outputs held entries after a restart and cleared ones after the clear, 1.1 neither
+                for index, output in enumerate(outputs):
+                    where = f"release {release}, D = {delay}, slot {index}"
+                    start = max([0] + [restart for restart in restarts if restart <= index])
+                    if release == "1.1" and index - delay < start:
+                        expect(output is None, f"{where}: output {output} from before the stream")
+                    elif index < delay:
+                        expect(output == (0, 0), f"{where}: {output} from a cleared entry")
+                    elif slots[index - delay] is None:
+                        expect(output is None, f"{where}: output {output} for a missing entry")
+                    else:
+                        expect(output is not None and tag_of(output) == slots[index - delay],
+                               f"{where}: {output} is not word {slots[index - delay]}")
+
+                taken = [tag_of(output) for output in outputs[delay:] if output is not None]
+                if release == "1.0":
+                    sent = [tag for tag in slots[:len(slots) - delay] if tag is not None]
                 else:
-                    expect(output is not None and tag_of(output) == slots[index - delay],
-                           f"{where}: {output} is not word {slots[index - delay]}")
-
-            sent = [tag for tag in slots[:len(slots) - delay] if tag is not None]
-            taken = [tag_of(output) for output in outputs[delay:] if output is not None]
-            expect(taken == sent, f"D = {delay}: present words out of order, repeated or lost")
+                    ends = restarts + [len(slots)]
+                    starts = [0] + restarts
+                    sent = [tag for start, end in zip(starts, ends) for tag in slots[start:end - delay]
+                            if tag is not None]
+                expect(taken == sent, f"release {release}, D = {delay}: present words out of order, repeated or lost")
 
 
 def test_gap_slot_holds():
@@ -390,10 +485,125 @@ def test_stream_without_gaps_unchanged():
     cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     words = hre_model.read_hex(os.path.join(cases, "workload_adc.hex"))
     expected = hre_model.read_hex(os.path.join(cases, "workload_dem.hex"))
-    _, outputs = gen_vectors.run_workload(words, 16)
     expect(len(expected) == len(words), "committed vectors differ in length")
+    outputs = workload_run(words, "1.0")
     expect([hre_model.pack_dem(*output) for output in outputs] == expected,
-           "the committed workload no longer matches")
+           "the committed workload no longer matches release 1.0")
+
+    # 1.1 drops only the outputs of the cleared entries
+    delay = dict(gen_vectors.CONFIGURATION)["DELAY"]
+    outputs = workload_run(words, "1.1")
+    expect(all(output is None for output in outputs[:delay]), "1.1 gave an output from a cleared entry")
+    expect([hre_model.pack_dem(*output) for output in outputs[delay:]] == expected[delay:],
+           "1.1 differs from the committed workload after the first D slots")
+
+
+def test_stream_start_after_each_interruption():
+    kinds = ("restart", "stop", "reset", "idle_delay")
+    for release in ("1.0", "1.1"):
+        for delay in (8, 24, 200):
+            for kind in kinds:
+                where = f"release {release}, D = {delay}, {kind}"
+                first = list(range(1, 301))
+                second = list(range(1001, 1301))
+                interruption = [("idle_delay", delay)] if kind == "idle_delay" else [kind]
+                model, records, _ = run_scenario(first + interruption + second, delay, release)
+                outputs = [output for _, _, _, output, _ in records[300:]]
+                if release == "1.1":
+                    check_current_stream(records, where)
+                    expect(all(output is None for output in outputs[:delay]), f"{where}: output in the first D slots")
+                    expect(outputs[delay:] == second[:len(second) - delay], f"{where}: new words late, lost or repeated")
+                elif kind == "reset":
+                    expect(outputs[:delay] == [0] * delay, f"{where}: 1.0 gives zeros after a core reset")
+                else:
+                    expect(outputs[:delay] == first[-delay:], f"{where}: 1.0 gives the held entries first")
+
+    # the error power stays at 0 through the first D slots after a core reset
+    model, _, _ = run_scenario(list(range(1, 41)) + ["reset"] + list(range(101, 125)), 24)
+    expect(model.error_power == 0, f"error power {model.error_power} before the first output after a core reset")
+
+
+def test_delay_raised_in_run():
+    for release in ("1.0", "1.1"):
+        for low, high in ((8, 9), (24, 30), (8, 200)):
+            where = f"release {release}, D raised from {low} to {high}"
+            tags = list(range(1, 601))
+            model, records, ages = run_scenario(tags[:400] + [("delay", high)] + tags[400:], low, release)
+            outputs = [output for _, _, _, output, _ in records]
+            if release == "1.1":
+                check_current_stream(records, where)
+                expect(all(output is None for output in outputs[400:400 + high - low]),
+                       f"{where}: output in the {high - low} slots after the change")
+                expect(outputs[400 + high - low] == 401 - low, f"{where}: the next word is not the one after the last")
+                expect(max(ages) == high, f"{where}: stream age peaked at {max(ages)}")
+            else:
+                expect(outputs[400:400 + high - low] == tags[400 - high:400 - low],
+                       f"{where}: 1.0 repeats {high - low} words")
+
+
+def test_delay_lowered_in_run():
+    for release in ("1.0", "1.1"):
+        for high, low in ((9, 8), (30, 24), (200, 8)):
+            where = f"release {release}, D lowered from {high} to {low}"
+            tags = list(range(1, 601))
+            model, records, _ = run_scenario(tags[:400] + [("delay", low)] + tags[400:], high, release)
+            outputs = [output for _, _, _, output, _ in records]
+            if release == "1.1":
+                check_current_stream(records, where)
+            expect(outputs[399] == 400 - high and outputs[400] == 401 - low, f"{where}: the new D acts at once")
+            skipped = set(range(401 - high, 401 - low))
+            expect(not skipped & set(outputs), f"{where}: a skipped word came out")
+
+
+def test_gaps_across_a_change_of_delay():
+    # D = 24 with gap slots 100 and 101, then D changed in force at slot 110
+    tags = [slot + 1 for slot in range(200)]
+    tags[100] = tags[101] = None
+    for new, silent, missing in ((30, range(110, 116), (130, 131)), (20, (), (120, 121))):
+        model, records, _ = run_scenario(tags[:110] + [("delay", new)] + tags[110:], 24)
+        where = f"gap slots 100 and 101, D from 24 to {new} at slot 110"
+        check_current_stream(records, where)
+        outputs = {slot: output for slot, _, _, output, _ in records}
+        for slot in range(110, 200):
+            if slot in silent or slot in missing:
+                expect(outputs[slot] is None, f"{where}: output {outputs[slot]} in slot {slot}")
+            else:
+                expect(outputs[slot] == tags[slot - new], f"{where}: slot {slot} gave {outputs[slot]}")
+        if new < 24:
+            expect(not {tags[slot] for slot in range(86, 90)} & set(outputs.values()),
+                   f"{where}: a word skipped by the lower D came out")
+
+    # a raise whose silent slots cover the gap keeps the gap's place
+    tags = [slot + 1 for slot in range(200)]
+    tags[95] = None
+    model, records, _ = run_scenario(tags[:90] + [("delay", 40)] + tags[90:], 8)
+    check_current_stream(records, "gap slot 95 inside the wait after a raise from 8 to 40")
+    outputs = {slot: output for slot, _, _, output, _ in records}
+    expect(all(outputs[slot] is None for slot in range(90, 122)), "output inside the wait")
+    expect(outputs[135] is None and outputs[134] == tags[94] and outputs[136] == tags[96],
+           "the gap of slot 95 should come out 40 slots later")
+
+
+def test_random_streams_against_slot_indices():
+    for seed in range(20):
+        generator = random.Random(1000 + seed)
+        delay = generator.choice((8, 24, 200))
+        events = []
+        tag = 1
+        for _ in range(3000):
+            roll = generator.random()
+            if roll < 0.01:
+                events.append(("delay", generator.randrange(8, 201)))
+            elif roll < 0.013:
+                events.append(generator.choice(("restart", "stop", "reset", ("idle_delay", generator.randrange(8, 201)))))
+            elif roll < 0.05:
+                events.append(None)
+            else:
+                events.append(tag)
+                tag += 1
+        _, records, ages = run_scenario(events, delay)
+        check_current_stream(records, f"seed {seed}")
+        expect(max(ages) <= 200, f"seed {seed}: stream age reached {max(ages)}")
 
 
 def main():

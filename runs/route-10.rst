@@ -53,9 +53,34 @@ delay-line read, RAM to read register, slow (ns)       1.012            1.189
 error sign to the LMS units, setup and hold (ns)       5.670, 0.187     4.968, 0.191
 =====================================================  ===============  ===============
 
-The last three rows come from the ECO stage's own extraction, as in route-6. Sign-off's unjudged figures
-``clock_latency_ns`` and ``clock_skew_ns`` read 2.757 ns and 0.522 ns (2.791 ns and 0.620 ns in route-5). They take
-no credit for the shared path, so the clock report stands for both targets.
+The last three rows come from the ECO stage's own extraction, as in route-6.
+
+F1, corrected. This record first read sign-off's ``clock_latency_ns`` of 2.757 ns as clk_core's insertion delay,
+over the 2.7 ns target, and put the difference down to "no credit for the shared path", which has no meaning for an
+insertion delay. The figure is not clk_core's. In the report.json of the clean-checkout sign-off
+(``build/signoff/hre/report.json``) it equals ``clock_arrival_scan_clk_shift_slow_1p08V_125C_ns``, the mean arrival
+of scan_clk in shift at the slow corner, the largest of the mean arrivals that the report lists::
+
+  clock_latency_ns                                  2.7574680988086895
+  clock_arrival_scan_clk_shift_slow_1p08V_125C_ns   2.7574680988086895
+  clock_arrival_clk_core_func_slow_1p08V_125C_ns    2.3592583427503118
+  port_skew/func/slow_1p08V_125C/clk_core  ... u_fe.g_dc[5].u_dc.step_q[2]$_DFFE_PP0P_/CLK at 2.409, mean 2.359
+
+The 2.791 ns quoted for route-5 is the same scan_clk figure of that sign-off (with clk_core's mean at 2.369 ns).
+
+=============================================================  ===============
+clk_core at the slow corner                                    route-10 (ns)
+=============================================================  ===============
+mean arrival, sign-off (no derate)                             2.359
+mean late arrival, clock report                                2.468
+insertion delay, latest late arrival with OCV, clock report    2.539
+target                                                         2.7
+=============================================================  ===============
+
+Sign-off does not judge either figure. The clk_core insertion and skew targets stay judged by the clock report, which
+uses the specification's definitions: 2.539 ns against 2.7 ns and 0.407 ns against 0.6 ns. Sign-off's
+``clock_skew_ns`` reads 0.522 ns (0.620 ns in route-5). The report gives no definition for it and we did not trace
+it, so it is quoted here and not used.
 
 The CI flow passed on this build: placement, equivalence of the placed netlist with the RTL (10 s), the
 early sign-off, and the floorplan check on the placed design and on its broken copy. Not checked in this run: DRC
