@@ -8,7 +8,9 @@ the first ("Hairstreak-HRE design review of the first plan") and S1 to S4
 the cases of the second. Two later changes of the architecture got the same
 review, in which a reviewer with only the requirements and the
 specification worked cases through the change. V1 to V5 are the findings on
-the two-stage LMS update and G1 to G11 those on the ADC gaps. Each fix is
+the two-stage LMS update and G1 to G11 those on the ADC gaps. E1 to E7 are
+those on the output rule of release 1.1 (see Review of the release 1.1
+output rule). Each fix is
 part of the specification. P1 is a finding of the first synthesis.
 Testbench runs are named as in the testbench, the model's self-checks by
 what they check, and layout and sign-off runs as in the run table.
@@ -383,11 +385,11 @@ design does, and G5 and G8 give the reason for keeping the design as it is.
        stopped clk_adc come out after the next start, later than the fixed
        latency of the requirements.
      - minor
-     - None. A stop or an interruption of the ADC stream ends the stream
-       whose latency the requirements fix, and every word taken while the
-       front end streams keeps it. Marking held entries missing would need
-       a change of the delay line that we did not make. Both documents
-       state the exception.
+     - None in release 1.0. A stop or an interruption of the ADC stream
+       ends the stream whose latency the requirements fix, and every word
+       taken while the front end streams keeps it. Release 1.1 closes the
+       case with the stream age (see Review of the release 1.1 output
+       rule).
      - the model's gap alignment check, which restarts the front end three
        times, and the gap checks in the adc_reset run
    * - G9
@@ -424,3 +426,114 @@ cycles with neither underflow nor overflow, and the latency of
 across a gap, one delay-line write and one read per slot with a word, the
 error-power monitor, the held DC estimates, and the spacing between the
 last word and the next start.
+
+Review of the release 1.1 output rule
+=====================================
+
+Release 1.1 lets a slot output only an unread entry of its own stream, by
+an 8-bit stream age in ``u_out`` (specification, Current stream). A
+reviewer with only the requirements and the changed specification worked
+the stop in each of the 8 slot phases, ``rst_adc_n`` in mid-stream, an
+underflow, D raised and lowered in run and a second change of D during a
+raise, D changed in idle, ``rst_core_n`` with the clear, and gaps before,
+during and after each of them. The reviewer also ran the rule over 20,000
+random slot sequences in a scratch script and found no read of an older
+stream or of the clear, no entry read twice, and no age above 200. The
+faults were all in the text around the rule.
+
+The testbench runs named below are those of the patch of release 1.1,
+which checks at every stream start that the first pulse carries the first
+unread word of the stream at ``8D + 49 + phi`` (or one more), that entries
+come out in order and each exactly once, that a raised D silences exactly
+``D2 - D1`` slots and a lowered one skips exactly ``D1 - D2`` words, and
+that ``dem_i`` and ``dem_q`` hold through every slot without ``dem_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The listed results of the rule assumed that the age equals the old
+       D. With D raised from 24 to 30 at slot 110 and to 40 at slot 113,
+       the age is 27 at slot 113, slots 110 to 125 are silent and slot 126
+       outputs w(86), while the text predicted w(83) in slot 123, a word
+       that came out in slot 107. A raise or lowering in the first D slots
+       of a stream was wrong in the same way.
+     - moderate
+     - The results are stated in terms of the age A in slot S: a new D at
+       most A outputs w(S - D) at once and skips the older unread entries,
+       a larger one silences ``D - A`` slots and then outputs w(S - A).
+       The specification gives the 24, 30, 40 example.
+     - the model's random runs against a slot-index oracle, and the order
+       check of every pulse in the saturation_delay, core_reset and ring
+       runs
+   * - E2
+     - The release 1.1 section said that only ``dem_valid`` changes, but a
+       silent slot also drops its ``err_valid`` and error-power update, so
+       ERRPOW after a start or a raise differs from release 1.0.
+     - moderate
+     - The section says so. The LMS is unaffected, because its sign-valid
+       rule never uses those slots.
+     - the ERRPOW reads against the model after the workload, in idle and
+       after the resets
+   * - E3
+     - Nothing said whether the eight new flops are scanned, so the scan
+       shift simulation could not be written from the specification.
+     - moderate
+     - They are plain flops on no chain. The eight chains, their order and
+       the STIL of release 1.0 stay as they are.
+     - the scan-shift script on the ECO layout (8 chains of 712 and 713)
+   * - E4
+     - The sizing sentence gave 192 as the count the age must reach after
+       a raise from 8 to 200. That is the number of silent slots, and the
+       age climbs to 200.
+     - minor
+     - The age never exceeds the D in force, at most 200, so it takes
+       8 bits.
+     - the model's random runs, which check that the age stays at or
+       below 200
+   * - E5
+     - The sample-valid rule still said that a model stepping once per
+       slot with a word equals the hardware, and the gap example said that
+       every word appears once. Neither holds across a stream end.
+     - minor
+     - The model is also told where each stream ends, and the gap example
+       says "until the stream ends".
+     - the model's check of a stream start after each kind of
+       interruption
+   * - E6
+     - The output condition said "present and belongs to the current
+       stream", which also fits the entries that a raised D silences.
+     - minor
+     - "present and current (see Current stream)".
+     - the saturation_delay run's raise of D
+   * - E7
+     - The boundary at which a write in cycle 7 of a slot is planned was
+       not stated, and the sizing figures did not say that they are those
+       of release 1.0.
+     - minor
+     - Both are stated.
+     - the timed stops of the idle_cycles run, one in each cycle of a slot
+
+The reviewer also worked these cases and found no fault: a stop in cycles
+0 to 6 of a slot and the restart, ``rst_adc_n`` in mid-stream with a read
+already committed, an underflow and the late word that restarts the
+stream, D raised from 24 to 30 and from 8 to 200, lowered from 30 to 20
+and from 24 to 20, D changed in idle, ``rst_core_n`` with the clear, gap
+entries at the start, at slot ``S + D`` and unread at a stop, the LMS sign
+rule after a raise (adaptation resumes at slot 163 with ``e(160)``), the
+age against the delay line's pointers, the latency of ``8D + 49 + phi``,
+and the added cells (67 cells, 8 of them flops, in ``u_out``).
+
+The testbench patch was seen to fail on the release 1.0 RTL in eleven of
+its twelve runs (the scan run has no ADC traffic): held entries after a
+stop, ``rst_adc_n`` and an underflow, repeats after a raised D, and the
+zeros after ``rst_core_n`` each fail a named check (run record eco1-1). A
+mutant of the release 1.1 RTL that loads ``dem_i`` and ``dem_q`` in silent
+slots failed nine runs, and one that reads a lowered D's entry a slot late
+failed the saturation_delay run.

@@ -189,7 +189,7 @@ The table gives the cases that follow from this rule.
      - none of the new stream
      - no pulse in slots ``S`` to ``S + D - 1``. Slot ``S + D`` carries
        ``w(S)``, the first of the stream, at the stated latency (no pulse
-       if it is a gap).
+       if it is a gap), as long as D does not change in those slots.
    * - End of a stream by a stop, ``rst_adc_n`` or an underflow
      - the entries of the stream that had not come out, the last ``D``
        (fewer if it ends while a raised D waits)
@@ -207,12 +207,19 @@ The table gives the cases that follow from this rule.
    * - ``rst_core_n``
      - every word in the FIFO, the delay line and the pipeline
      - never output
-   * - D raised from ``D1`` to ``D2`` in run, first used in slot ``S``
+   * - D changed to ``D2`` in run, first used in slot ``S``, with ``w(m)``
+       the oldest entry of the stream that no slot has read
+     - the entries of slots ``m`` to ``S - D2 - 1``, when ``S - D2 > m``
+     - If ``S - D2 >= m``, slot ``S`` carries ``w(S - D2)``. Otherwise
+       slots ``S`` to ``m + D2 - 1`` give no pulse and slot ``m + D2``
+       carries ``w(m)``, if D stays at ``D2`` until then. Each later slot
+       ``s`` carries ``w(s - D2)`` until D changes again.
+   * - D raised from ``D1`` to ``D2`` in steady state (``m = S - D1``)
      - none
      - no pulse in slots ``S`` to ``S + D2 - D1 - 1``. Slot
        ``S + D2 - D1`` carries ``w(S - D1)``, the word after the last one
-       output, and every later slot ``s`` carries ``w(s - D2)``.
-   * - D lowered from ``D1`` to ``D2`` in run, first used in slot ``S``
+       output.
+   * - D lowered from ``D1`` to ``D2`` in steady state (``m = S - D1``)
      - the entries of slots ``S - D1`` to ``S - D2 - 1``
      - never output. Slot ``S`` carries ``w(S - D2)``.
    * - D changed in idle
@@ -234,23 +241,39 @@ gap, and slot 132 carries ``w(102)``. Had D been lowered to 20 instead,
 slot 110 would carry ``w(90)``, the words of slots 86 to 89 would never
 come out, and slots 120 and 121 would give no pulse.
 
+A change can also come while a raise is still silent or in the first ``D``
+slots of a stream. With D raised from 24 to 30 at slot 110 and on to 40 at
+slot 113 (``m = 86``), slots 110 to 125 give no pulse, slot 126 carries
+``w(86)`` and slots 140 and 141 give no pulse for the gap. With D back to 24
+at slot 113 instead, slot 113 carries ``w(89)`` and only the words of slots
+86 to 88 are lost. A stream that starts at slot 0 with ``D = 30`` and has D
+raised to 40 from slot 10 carries ``w(0)`` in slot 40. One that starts with
+``D = 200`` carries ``w(0)`` in slot 100 when D is lowered to 100 from slot
+50, and ``w(30)`` in slot 50 when D is lowered to 20 there, so that the
+words of slots 0 to 29 are lost.
+
 Release 1.0 behaved differently in three cases and gave pulses that 1.1
 does not. After a stop, ``rst_adc_n`` or an underflow the entries that the
 old stream had not output came out in the first ``D`` slots of the next
 stream, later than the stated latency by the slots without a word between.
 After ``rst_core_n`` the first ``D`` outputs were 0 with ``dem_valid``
-high. A raised D, in run or changed in idle, output the entries of slots
-``S - D2`` to ``S - D1 - 1`` a second time in slots ``S`` to
-``S + D2 - D1 - 1``. A lowered D lost the same words in both releases.
+high. A raised D, in steady state or changed in idle, output the entries of
+slots ``S - D2`` to ``S - D1 - 1`` a second time in slots ``S`` to
+``S + D2 - D1 - 1``. A lowered D in steady state lost the same words in both
+releases. Release 1.0 also raised ``err_valid`` and updated the error power
+in the slots where it gave those pulses, so ERRPOW after a start or a raise
+of D differs between the releases, except after the first start that
+follows ``rst_core_n``, where those pulses carried 0. The coefficients
+never differ, because the LMS never uses the error of those slots.
 
 Output
 ------
 
 While the front end streams, ``dem_valid`` pulses for one core cycle in
-every slot of 8 cycles whose delayed entry is present and belongs to the
-current stream (see ADC input). A gap of ``g`` words therefore removes the
-pulses of the ``g`` slots that come ``D`` slots after it, while the gap
-slots themselves still pulse for the entries that they read. ``dem_i`` and
+every slot of 8 cycles that reads an entry under the rule of ADC input and
+finds it present. A gap of ``g`` words therefore removes the pulses of the
+``g`` slots that come ``D`` slots after it, while the gap slots themselves
+still pulse for the entries that they read. ``dem_i`` and
 ``dem_q`` change only in the cycle of the pulse and hold in between. They
 are 0 during and after a core reset until the first output. There is no
 pulse while ``rst_core_n`` holds the core or during the coefficient clear.
@@ -493,7 +516,13 @@ synchronizer stages and have not been measured.
 
 The core takes a value into a pending copy. It is planned at the next slot
 boundary outside the coefficient clear and in force one boundary later, so
-it takes effect 1 to 2 slots after the core receives it.
+it takes effect 1 to 2 slots after the core receives it. The plan samples
+the pending copy as it was before the boundary edge, so a value that the
+pending copy takes at a boundary edge itself (``cfg_valid`` high in cycle 7)
+is planned at the boundary after. For example, a value taken at the edge
+that ends cycle 3 of slot 40 is in force from slot 42, and one taken at the
+edge that ends cycle 7 of slot 40 is planned at the end of slot 41 and in
+force from slot 43.
 
 With the sender free and no lower address dirty, a write whose byte 5 is
 sampled at clk_ring edge ``W`` is sent at ``W + 2``. The core synchronizes

@@ -78,17 +78,19 @@ Sizing
 ------
 
 ``TAPS`` is even, from 12 to 16, and is 16. The block's planned size is the
-count measured at that setting, 43,761 standard cells and the nine RAMs in
-the flat netlist that the flow places (``make synth``), of which 5,700 are
-flops. The figure of about 31,000 cells in the requirements and the plan's
-split of it were estimates made before the first synthesis, and the
-measured shares below replace them. The specification's cell limit of
+count measured at that setting in release 1.0, 43,761 standard cells and
+the nine RAMs in the flat netlist that the flow places (``make synth``), of
+which 5,700 are flops. The figure of about 31,000 cells in the requirements
+and the plan's split of it were estimates made before the first synthesis,
+and the measured shares below replace them. The specification's cell limit of
 62,000 is a ceiling, set at twice the estimate because synthesis settings
 alone move the count by half, and sign-off holds the netlist to 1.5 times
 that ceiling.
 
 The shares come from a second synthesis that keeps the units apart
-(``make unit-cells``), whose total is within 1.1% of the flat netlist.
+(``make unit-cells``), whose total is within 1.1% of the flat netlist. Like
+the flat count, they are release 1.0's. Release 1.1 adds the stream age to
+``u_out``, whose count it gives (see Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +98,8 @@ The shares come from a second synthesis that keeps the units apart
 
    * - Unit
      - First estimate (cells)
-     - Measured (cells)
-     - Area (um2)
+     - Measured in 1.0 (cells)
+     - Area in 1.0 (um2)
    * - ``u_h3``
      - 11,500
      - 16,652
@@ -136,7 +138,8 @@ window samples in flops with their selection, two complex MACs and the
 two-stage update datapath with its operand registers. The front end holds
 the 8-entry FIFO of 73 bits in flops and the DC estimates of six streams.
 Scan flops, the clock tree and the repairs come on top of these counts in
-the layout.
+the layout. Every flop of release 1.0 is replaced by a scan flop, while the
+eight flops that release 1.1 adds stay plain flops (see Release 1.1).
 
 ``TAPS`` moves the count very little, because the two complex MACs, the
 update datapath and the RAM interface are the same for every tap count and
@@ -236,10 +239,10 @@ is the output, ``e(s) = dem(s)``, and its sign bits are ``si = e_i[13]`` and
 The delay line counts every slot that carries a word, gap slots included
 (see Sample-valid rule), so ``w(s-D)`` is the entry written ``D`` such slots
 earlier. A gap slot writes an entry that is marked missing. A slot has an
-output only when its entry ``D`` slots back is present and belongs to the
-current stream (see Current stream). Any other slot has no output, no error
-and no error-power update. A gap slot whose delayed entry qualifies has an
-output, with ``C3 = C5 = 0``.
+output only when its entry ``D`` slots back is present and current (see
+Current stream). Any other slot has no output, no error and no error-power
+update. A gap slot whose delayed entry qualifies has an output, with
+``C3 = C5 = 0``.
 
 LMS update
 ----------
@@ -547,9 +550,10 @@ without a word, and the outputs of slots ``S - 2`` and ``S - 1`` still
 appear at ``8S+4`` and ``8S+12``.
 
 Counting only slots with a word keeps the hardware equal to a model that
-steps once per slot with a word, also when the ADC is in reset or the front
-end is off. With ``rst_adc_n`` held low for 100 us, about 1,660 empty slots
-pass and every coefficient keeps its value.
+steps once per slot with a word and is told where each stream ends, also
+when the ADC is in reset or the front end is off. With ``rst_adc_n`` held
+low for 100 us, about 1,660 empty slots pass and every coefficient keeps
+its value.
 
 Restart events
 --------------
@@ -675,10 +679,10 @@ gap slots. ``w(n)`` stands for the entry written in slot ``n``.
      - The adaptation count reaches 47 and both cancellers adapt again,
        with the sign of ``e(146)``.
 
-Every word of slots 0 to 99 and from slot 102 on appears at the output
-once, 24 slots after its own slot. A band change in force at slot 110 would
-restart only the adaptation count. The cancellers would still contribute
-from slot 122 and would adapt from slot 157.
+Every word of slots 0 to 99 and from slot 102 on, until the stream ends,
+appears at the output once, 24 slots after its own slot. A band change in
+force at slot 110 would restart only the adaptation count. The cancellers
+would still contribute from slot 122 and would adapt from slot 157.
 
 Current stream
 --------------
@@ -702,24 +706,42 @@ yet been passed by a read. In every slot with a word, at the end of
 * ``D > A``: the entry is stale, and ``A`` becomes ``A + 1``.
 
 A slot with a stale entry behaves as one whose entry is missing (see Output
-and error), and a current entry that is missing still gives no output. D is
-at most 200, so ``A`` never exceeds 200.
+and error), and a current entry that is missing still gives no output.
+Every update leaves ``A`` at or below the D in force.
 
-The rule has these results, with slot ``S`` the first slot of a stream or
-the first slot with a new D:
+The results follow from ``A`` alone. Take a slot ``S`` whose D in force,
+``D2``, differs from that of slot ``S - 1`` or which is the first of its
+stream, with ``A`` the stream age before slot ``S``. The oldest unread entry
+of the stream is then ``w(S - A)``.
 
-* A stream has no output in its first ``D`` slots, and slot ``S + D``
-  outputs the stream's first entry. After a core reset the cleared entries
-  are therefore never read, and after a change of D in idle the new D
-  simply applies to the next stream.
-* A raise from ``D1`` to ``D2`` in run gives no output in slots ``S`` to
-  ``S + D2 - D1 - 1``. Slot ``S + D2 - D1`` outputs ``w(S - D1)``, the entry
-  after the last one that came out, and from there each entry comes out
-  ``D2`` slots after its own.
-* A lowered D outputs ``w(S - D2)`` in slot ``S`` at once. The entries
-  ``w(S - D1)`` to ``w(S - D2 - 1)`` are skipped and never come out.
-* The entries that a stream has not output when it ends (the last ``D`` in
-  steady state) never come out.
+* When ``D2 <= A``, slot ``S`` outputs ``w(S - D2)`` at once, and the
+  entries ``w(S - A)`` to ``w(S - D2 - 1)`` never come out.
+* When ``D2 > A``, slots ``S`` to ``S + D2 - A - 1`` have no output, and
+  slot ``S + D2 - A`` outputs ``w(S - A)`` if D stays at ``D2`` until
+  then.
+
+From its first output on, each entry comes out ``D2`` slots after its own
+until D changes again or the stream ends. The entries that a stream has not
+output when it ends (``A`` of them, the last ``D`` in steady state) never
+come out. Some common cases:
+
+* A stream starts with ``A = 0``, so it has no output in its first ``D``
+  slots, and slot ``S + D`` outputs the stream's first entry as long as D
+  stays the same over those ``D`` slots. After a core reset the cleared
+  entries are therefore never read, and after a change of D in idle the
+  new D simply applies to the next stream.
+* In steady state ``A`` equals the old D, ``D1``. A lowered D outputs
+  ``w(S - D2)`` in slot ``S``, and the entries ``w(S - D1)`` to
+  ``w(S - D2 - 1)`` are skipped. A raise gives ``D2 - D1`` slots without
+  output, and slot ``S + D2 - D1`` outputs ``w(S - D1)``, the entry after
+  the last one that came out.
+* A change in the first ``D`` slots of a stream, or while a raise is still
+  silent, meets an ``A`` below the old D. For example, a stream that starts
+  at slot 0 with ``D = 30``, with D raised to 40 in force at slot 10
+  (``A = 10``), outputs ``w(0)`` in slot 40. A stream that starts with
+  ``D = 200`` and has D lowered to 100 at slot 50 (``A = 50``) stays silent
+  up to slot 99 and outputs ``w(0)`` in slot 100. Lowered to 20 instead,
+  slot 50 outputs ``w(30)``, and ``w(0)`` to ``w(29)`` never come out.
 
 As an example, take the stream of the gap example above (``D = 24``, gap
 slots 100 and 101) with D raised to 30 in force at slot 110.
@@ -751,13 +773,20 @@ Had D been lowered to 20 instead, slot 110 would output ``w(90)``, the
 entries of slots 86 to 89 would never come out, and slots 120 and 121
 would have no output.
 
+A second change can follow before the raise has ended. If D goes on from
+30 to 40 in force at slot 113, ``A`` is 27 there. Slots 110 to 125 then
+have no output, slot 126 outputs ``w(86)``, and from there each entry comes
+out 40 slots after its own, so the gap shows in slots 140 and 141. If D
+instead goes back to 24 at slot 113, slot 113 outputs ``w(89)``, and only
+``w(86)`` to ``w(88)`` are lost.
+
 Release 1.1 adds this rule. Release 1.0 read the entry ``D`` slots back in
 every slot with a word, whatever stream wrote it. After a stop, an
 underflow or a reset of the ADC side, the last ``D`` entries of the old
 stream came out in the first ``D`` slots of the next one, later than the
 fixed latency. After a core reset the first ``D`` outputs were zeros from
-the cleared line, and a raised D output the entries ``w(S - D2)`` to
-``w(S - D1 - 1)`` a second time.
+the cleared line, and a raise in steady state output the entries
+``w(S - D2)`` to ``w(S - D1 - 1)`` a second time.
 
 Sequencing and gating
 =====================
@@ -771,7 +800,11 @@ settings. A write lands in the pending copy. At the next slot boundary
 outside the clear, the pending copy becomes the planned copy, and at the
 boundary after that the planned copy is in force. A write therefore takes
 effect 1 to 2 slots after the core receives it, and several registers that
-arrive in one slot take effect together.
+arrive in one slot take effect together. A write lands at the edge that
+ends its ``cfg_valid`` cycle, so one whose pulse falls in cycle 7 lands at
+the boundary edge itself, where the planned copy still takes the old
+pending value. It is planned one boundary later ("Hairstreak-HRE
+interface", Delivery to the core).
 
 The planned copy exists so that every gate can open a whole slot before the
 slot that needs it. For example, a write of CTRL that turns H5 on, received
@@ -1449,10 +1482,18 @@ so their inputs need hold repair.
 Release 1.1
 ===========
 
-Release 1.1 is an ECO on the routed layout of release 1.0. It changes only
-which slots raise ``dem_valid`` (see Current stream). The latency, the
-gap rule, the throughput of one output per 8 cycles, the registers, the
-resets, scan, the pins and the outline are those of release 1.0.
+Release 1.1 is an ECO on the routed layout of release 1.0. It changes
+which slots give an output (see Current stream). A slot with a stale entry
+raises neither ``dem_valid`` nor ``err_valid`` and leaves the error power
+alone, where release 1.0 output the stale entry and updated ``P`` with it.
+ERRPOW after a start or a raise of D therefore differs from release 1.0.
+The first start after a core reset is the exception, because ``P`` is
+still 0 there and the outputs that 1.0 gave from the cleared line were all
+0. The coefficients never differ, because the sign-valid rule (see Sign
+valid and adaptation) never uses the error of those slots. The latency, the
+gap rule, the throughput of one output per 8 cycles, the register map, the
+resets, the scan chains, the pins and the outline are those of release
+1.0.
 
 The rule needs state that release 1.0 does not have. Nothing in 1.0
 records which delay-line entries belong to the current stream or have
@@ -1460,12 +1501,13 @@ already been read, and the missing flag marks gaps only. A flag stored with
 each entry is written only when the entry is, so it cannot tell an entry
 that a smaller D has already read from one read for the first time, and
 marking a whole stream stale would take 256 writes at every stop. What the
-rule needs is how far back the current stream's unread entries reach. That
-count must reach 200 at a start with ``D = 200`` and 192 after a raise from
-8 to 200, so it takes 8 bits. We therefore added one internal 8-bit
-register, the stream age, with its compare, increment and load logic in
-``u_out``. It is not in the register map, and no port, status bit or cycle
-changes.
+rule needs is how far back the current stream's unread entries reach. Each
+update leaves that count at or below the D in force, which is at most 200,
+so it takes 8 bits. A raise from 8 to 200, for example, leaves 192 slots
+without output while the count climbs from 8 to 200. We therefore added
+one internal 8-bit register, the stream age, with its compare, increment
+and load logic in ``u_out``. It is not in the register map, and no port,
+status bit or cycle changes.
 
 The synthesis that keeps the units apart (``make unit-cells``), run on the
 sources of both releases, counts 3,006 cells in ``u_out`` with the stream
@@ -1473,3 +1515,61 @@ age against 2,939 without it, 67 more, of which 8 are flops. The other
 units, whose RTL is the same in both, move by at most 26 cells between the
 two runs.
 
+The 8 flops of the stream age are plain flops (``sg13g2_dfrbpq_1``) on no
+scan chain. Stitching them in would lengthen a chain, rewire frozen cells
+of that chain and change the STIL description that the top level already
+holds. The ECO therefore leaves the eight chains of 713 and 712 flops,
+their order and the STIL description of release 1.0 unchanged. The
+stream-age logic cannot be observed through scan, and its 8 flops are 0.14%
+of the 5,708 flops of release 1.1.
+
+
+Layout change
+-------------
+
+The ECO works on the routed database of release 1.0 and keeps its cells,
+their places, the pins, the outline, the clock tree and the supply grid.
+The patched RTL is synthesized with the flow's own script, and the fan-in
+cones of the new and changed registers are copied gate by gate from that
+netlist, back to the outputs of registers that the layout already has
+(``scripts/eco_cones.py``). The eight age registers are new, and
+``u_out.sample_q[0]`` is the one changed register. Its old next-state
+logic loses its last load and goes. The cones join the layout at 21
+register outputs: ``delay``, ``slot_cycle`` and ``fe_rd`` in ``u_seq``, and
+``sample_q[0]`` and the age itself in ``u_out``.
+
+The sizes below are derived from that netlist, and the ECO's own
+sign-off configuration holds the layout to them as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Ceiling
+     - Derivation
+   * - Cells moved
+     - 0
+     - Only new cells are placed. Every other cell is locked while they
+       are legalized into free sites beside the cells that they connect
+       to.
+   * - Cells added
+     - 100
+     - 79 cells of the cones (8 flops and 71 gates), one clock leaf buffer
+       for the 8 flops, one buffer for each net that the new loads would
+       take over the fanout limit of 8, and the rest kept for hold and
+       setup repair.
+   * - Nets routed again
+     - 150
+     - The cones' 79 output nets, the 21 nets that they join, the reset
+       and clock nets of the new flops and the nets of the fanout
+       buffers, about 105 in all, with half as much again for neighbours
+       that the router must move aside.
+
+The new flops hang on a new leaf buffer, a copy of the leaf buffer of
+``sample_q[0]`` on the same parent net, because the leaves near them
+already drive 8 flops. Two of the joined nets were full: ``slot_cycle[0]``
+drives 8 loads directly from its flop, so a buffer takes the three new
+loads and the nearest old gate input, and the reset leaf of
+``sample_q[0]`` drives 8 flops, so the new flops take their reset from a
+buffer on a neighbouring net of the same reset tree.
