@@ -81,12 +81,16 @@ signoff-function:
 	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
 # Everything that runs on every landing
-ci: model-check bench-four-state signoff-function ci-flow
+ci: model-check bench-four-state signoff-function eco1-function ci-flow
 
 include flow/handoff.mk
+include eco/eco.mk
 
-# Whole sign-off of the routed layout, then the checks that the command does not make
+# Whole sign-off of the routed 1.0 layout and of ECO 1, each followed by the checks that the command does not make
 signoff: handoff ir-feeds
 	signoff run signoff/hre.toml -j $(THREADS) --out build/signoff/hre
 	$(MAKE) checks checks-seen-to-fail
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/7_eco.def
+	$(MAKE) eco1-handoff
+	signoff run signoff/hre_eco1.toml -j $(THREADS) --out build/signoff/hre_eco1
+	$(MAKE) eco1-checks

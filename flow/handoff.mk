@@ -5,6 +5,7 @@ HANDOFF_WORK := $(BUILD)/handoff_checks
 VIEWS_DIR := $(BUILD)/views
 VIEW_BASE = $(basename $(VIEW_LAYOUT))
 VIEW_CORNERS := slow typ fast
+HANDOFF_SOURCE ?= backend
 CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 
 .PHONY: handoff-views handoff-checks handoff-checks-seen-to-fail \
@@ -19,7 +20,7 @@ handoff: handoff-checks handoff-checks-seen-to-fail
 # The views follow the layout that they are made from, and the constraints of both modes.
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_LAYOUT) $(SDC_SHIFT)
 
-handoff-views: backend
+handoff-views: $(HANDOFF_SOURCE)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
 	cp $(VIEW_BASE).gds $(HANDOFF)/$(TOP).gds
 	cp $(VIEW_BASE).v $(HANDOFF)/$(TOP).v

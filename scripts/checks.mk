@@ -80,7 +80,8 @@ $(OWN_SPEF): $(FINAL_DEF)
 		|| { tail -20 $(dir $@)extract.log; exit 1; }
 
 # Idle power against the workload's
-IDLE_POWER = scripts/idle_power --netlist $(FINAL_NETLIST) --models $(KIT_MODELS) \
+IDLE_DESIGN ?= design.json
+IDLE_POWER = scripts/idle_power --netlist $(FINAL_NETLIST) --design $(IDLE_DESIGN) --models $(KIT_MODELS) \
 	--simulator '$(CHECK_SIM)' --activity-simulator '$(CHECK_SIM_ACTIVITY)' \
 	--spef slow=$(call spef_for,slow_1p08V_125C) --spef typical=$(call spef_for,typ_1p20V_25C) \
 	--libs 'slow=$(call corner_libs,slow_1p08V_125C)' --libs 'typical=$(call corner_libs,typ_1p20V_25C)' \
