@@ -13,7 +13,7 @@ eco1-synth: $(ECO)/synth/$(TOP).v
 # Patched sources
 # A copy of the sources that the patches touch, patched anew whenever the patches or the sources change.
 $(ECO)/stamp/sources: FORCE
-	$(call hash,$@,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*) design.json eco/eco.mk,)
+	$(call hash,$@,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*) design.json,)
 
 $(ECO_SRC)/applied: $(ECO)/stamp/sources
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -89,3 +89,10 @@ eco1-checks: $(ECO)/8_eco1.gds eco1-clock-report
 .PHONY: eco1-function
 eco1-function: eco1-sources
 	signoff run signoff/hre_eco1.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/eco1_function
+
+# README picture of the changed layout, drawn as for 1.0
+.PHONY: eco1-picture
+eco1-picture: $(ECO)/8_eco1.def scripts/picture.py
+	klayout -zz -rd layout_def=$< -rd lefs="$(LAYOUT_LEFS)" -rd picture=doc/layout.png -rd threads=$(THREADS) \
+		-r scripts/picture.py > $(ECO)/layout_picture.log 2>&1 || { tail -20 $(ECO)/layout_picture.log; exit 1; }
+	grep '^picture:' $(ECO)/layout_picture.log
