@@ -18,6 +18,48 @@ that ``make handoff`` writes hold the current figures: the
 ``set ..._arrival`` lines of the constraints, the trunk reports, and the
 reports in ``handoff/reports``.
 
+Release 1.1
+===========
+
+Release 1.1 changes which slots raise ``dem_valid`` ("Hairstreak-HRE
+specification", Current stream) by an ECO on the routed layout of release
+1.0. Nothing changes at the boundary: the pins, their order and shapes,
+the outline, the notch, the supply shapes, the scan chains and their STIL
+description, the clocks, the modes and the port budgets are those of 1.0.
+The LEF and the STIL file of 1.1 equal those of 1.0 byte for byte. The
+Liberty, SPEF, netlist and GDS are renewed and must replace the 1.0 files
+together. ``make eco1-handoff`` writes them into ``build/eco1/handoff``
+and runs the checks below on them, as ``make handoff`` does for 1.0.
+
+The 82 added cells sit inside the block (eight plain flops of the stream
+age, 71 gates, a clock leaf buffer and two fanout buffers), none of them
+near a pin. The timing models of both releases agree at every port within
+0.3 ps, and each 1.1 model agrees with the routed 1.1 block as closely as
+the 1.0 model did with its own:
+
+.. list-table:: Timing model against the routed block (``make eco1-handoff``, layout of commit 71d396b)
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Corner
+     - Largest model error, 1.0 and 1.1
+     - Where
+   * - slow
+     - 2.5 ps
+     - ``dem_`` minimum clock-to-output (2.953 ns in the block)
+   * - typical
+     - 0.4 ps
+     - ``ring_out_`` maximum clock-to-output (1.508 ns)
+   * - fast
+     - 0.5 ps
+     - ``ring_out_`` maximum clock-to-output (0.983 ns)
+
+The largest change of a Liberty value from 1.0 to 1.1 is 0.26 ps (slow),
+0.15 ps (typical) and 0.09 ps (fast), and the mean clk_core arrival in the
+hand-off constraints moved by 0.1 ps. The clk_core trunk report adds the
+eight new sinks to the ``u_cg_out`` region (458 sinks) with the same
+spread as before. A top level balanced to the 1.0 views needs no change.
+
 Views
 =====
 
@@ -603,7 +645,9 @@ resets at 1 and the functional clocks at 0. Cell names are the netlist's
 instance names, which are escaped identifiers in ``hre.v``.
 
 Chains 0, 2, 4 and 6 hold 713 flops and chains 1, 3, 5 and 7 hold 712
-(5,700 in all, ``reports/scan_chains.txt``). A chain passes a lockup latch
+(5,700 in all, ``reports/scan_chains.txt``). The eight flops that release 1.1 adds
+(the stream age in ``u_out``) are plain flops on no chain, so the chains and
+the STIL file are those of release 1.0. A chain passes a lockup latch
 (``sg13g2_dllrq_1``, open while scan_clk is low) where it goes from one
 clock tree to another, and the file names each one as a comment between the
 flops that it separates. That adds no shift cycle. Buffers and inverters

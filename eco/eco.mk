@@ -83,7 +83,9 @@ eco1-checks: $(ECO)/8_eco1.gds eco1-clock-report
 		SIGNOFF_PARASITICS=$(ECO_PARASITICS) IDLE_DESIGN=$(ECO)/design.json
 	$(XPROP) --work $(ECO)/checks/xprop_rtl $(ECO_RTL_FILES)
 	$(XPROP) --work $(ECO)/checks/xprop_netlist --netlist $(ECO)/8_eco1.v
-	$(MAKE) check-floorplan PLACED_DEF=$(ECO)/8_eco1.def
+	CHECK_PLAIN_FLOPS='u_out.age_q*' $(MAKE) check-floorplan PLACED_DEF=$(ECO)/8_eco1.def
+	! $(MAKE) check-floorplan PLACED_DEF=$(ECO)/8_eco1.def > $(ECO)/checks/floorplan_unlisted.log 2>&1
+	grep 'FAIL  every flop is a scan flop' $(ECO)/checks/floorplan_unlisted.log
 
 # Sign-off of the patched sources alone: lock, design description, testbench, coverage and mutants
 .PHONY: eco1-function

@@ -6,7 +6,9 @@ that reached the ECO stage give sign-off's worst setup and hold slack over both 
 extracted parasitics and propagated clocks. route-3 and route-4 give the flow's own figures after repair at global
 route. Cell area counts standard cells without fill and without the RAMs (819,622 um2). DRC is not counted before
 routing. full-1 and full-2 are whole sign-off runs of route-5's layout and full-3 of route-10's flow on the
-ADC-gap RTL, each with DRC of the GDS.
+ADC-gap RTL, each with DRC of the GDS. eco1-1 and eco1-2 are the layout change of release 1.1 on route-10's routed
+layout, and full-5 the whole sign-off of eco1-2 under the ECO's own configuration; their area includes the ECO's
+82 cells.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -31,6 +33,9 @@ route-10               eco         +0.663    0.0       +0.117     0         0   
 full-3                 signoff     +0.663    0.0       +0.117     --        0      806,740      `signoff-3`_
 full-4, clean clone    signoff     +0.663    0.0       +0.117     --        0      806,740      `release-1`_
 release-1              release     +0.663    0.0       +0.117     --        0      806,740      `release-1`_
+eco1-1                 eco1        +0.663    0.0       +0.117     --        0      807,760      `eco1-1`_
+eco1-2                 eco1        +0.663    0.0       +0.117     --        0      807,780      `eco1-1`_
+full-5                 signoff     +0.663    0.0       +0.117     --        0      807,780      `eco1-1`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -47,3 +52,4 @@ release-1              release     +0.663    0.0       +0.117     --        0   
 .. _route-10: route-10.rst
 .. _signoff-3: signoff-3.rst
 .. _release-1: release-1.rst
+.. _eco1-1: eco1-1.rst

@@ -326,7 +326,17 @@ foreach net {VDD VSS} {
 }
 
 # Scan
-result [expr {[llength $plain_flops] == 0}] "every flop is a scan flop ($flops scan, [llength $plain_flops] plain)"
+# An ECO may add plain flops that the specification names (CHECK_PLAIN_FLOPS, glob patterns), and no others.
+set allowed_plain [expr {[info exists ::env(CHECK_PLAIN_FLOPS)] ? $::env(CHECK_PLAIN_FLOPS) : ""}]
+set unlisted {}
+foreach name $plain_flops {
+    set listed 0
+    foreach pattern $allowed_plain {
+        if {[string match $pattern [string map {\\ ""} $name]]} { set listed 1 }
+    }
+    if {!$listed} { lappend unlisted $name }
+}
+result [expr {[llength $unlisted] == 0}] "every flop is a scan flop but those listed ($flops scan, [llength $plain_flops] plain, [llength $unlisted] unlisted)"
 set scan_en_ok 1
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
