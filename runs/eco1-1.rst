@@ -44,7 +44,8 @@ The first version copied the cones and hung the new flops on the nearest clock l
 leaves were 455 to 587 um away, because the leaves around ``sample_q[0]`` already drive 8 flops each, and the long
 leaf wire put a 1.19 ns hold miss on a lockup latch of the same leaf. We then gave the new flops their own leaf
 buffer, a copy of ``sample_q[0]``'s ``sg13g2_buf_8`` on the same parent net (2 sinks before), placed among them
-(8 to 42 um away). That layout met timing, but sign-off's electrical group failed on fanout::
+(8 to 42 um away). That layout (80 cells added, 2 removed, 0 moved, 114 nets routed again by sign-off's count)
+met timing and passed DRC, LVS and the equivalence check, but sign-off's electrical group failed on fanout::
 
   fail fanout/func/slow_1p08V_125C: 2 pins over; worst rebuffer6011/X 16 (at most 8),
     u_seq.slot_cycle[0]$_DFF_PP1_/Q 11 (at most 8)
