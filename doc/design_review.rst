@@ -431,8 +431,8 @@ Review of the release 1.1 output rule
 =====================================
 
 Release 1.1 lets a slot output only an unread entry of its own stream, by
-an 8-bit stream age in ``u_out`` (specification, Current stream). A
-reviewer with only the requirements and the changed specification worked
+an 8-bit stream age in ``u_out`` ("Hairstreak-HRE specification", Current
+stream). A reviewer with only the requirements and the changed specification worked
 the stop in each of the 8 slot phases, ``rst_adc_n`` in mid-stream, an
 underflow, D raised and lowered in run and a second change of D during a
 raise, D changed in idle, ``rst_core_n`` with the clear, and gaps before,
