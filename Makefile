@@ -81,7 +81,7 @@ signoff-function:
 	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
 # Everything that runs on every landing
-ci: model-check bench-four-state signoff-function eco1-function ci-flow
+ci: model-check bench-four-state eco1-bench-four-state signoff-function eco1-function ci-flow
 
 include flow/handoff.mk
 include eco/eco.mk

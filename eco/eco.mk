@@ -92,6 +92,12 @@ eco1-checks: $(ECO)/8_eco1.gds eco1-clock-report
 eco1-function: eco1-sources
 	signoff run signoff/hre_eco1.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/eco1_function
 
+# The patched testbench on the patched RTL in the four-state simulator, as bench-four-state runs those of 1.0
+.PHONY: eco1-bench-four-state
+eco1-bench-four-state: eco1-sources
+	$(MAKE) bench-four-state BENCH_RTL="$(ECO_RTL_FILES)" BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))" \
+		BENCH_DIR=$(ECO)/bench
+
 # README picture of the changed layout, drawn as for 1.0
 .PHONY: eco1-picture
 eco1-picture: $(ECO)/8_eco1.def scripts/picture.py

@@ -175,7 +175,45 @@ diff -ruN a/tb/hre_model_pkg.sv b/tb/hre_model_pkg.sv
 diff -ruN a/tb/hre_scoreboard_pkg.sv b/tb/hre_scoreboard_pkg.sv
 --- a/tb/hre_scoreboard_pkg.sv
 +++ b/tb/hre_scoreboard_pkg.sv
-@@ -158,6 +158,9 @@
+@@ -13,14 +13,20 @@
+   endclass
+ 
+   // One history of when the pending writes reached the core
++  // A history also carries the last entry that came out under it and the D of that slot, so
++  // that the order of entries is judged with the D that this history has in force.
+   class hre_hypothesis;
+     hre_model model;
+     int next;
++    int last_delivered = -1;
++    int last_delay = 0;
+ 
+     function hre_hypothesis copy();
+       hre_hypothesis h = new();
+       h.model = model.copy();
+       h.next = next;
++      h.last_delivered = last_delivered;
++      h.last_delay = last_delay;
+       return h;
+     endfunction
+   endclass
+@@ -49,10 +55,16 @@
+       core_reset();
+     endfunction
+ 
++    // The order of entries holds across a core reset, so the last entry out is carried over
+     function void core_reset();
+       hre_hypothesis h = new();
+       h.model = new();
+       h.next = 0;
++      foreach (hypotheses[n])
++        if (hypotheses[n].last_delivered > h.last_delivered) begin
++          h.last_delivered = hypotheses[n].last_delivered;
++          h.last_delay = hypotheses[n].last_delay;
++        end
+       writes.delete();
+       hypotheses.delete();
+       hypotheses.push_back(h);
+@@ -158,6 +170,9 @@
            if (shown == OUT_STOPPED) last_report = "no slot may carry a word (CTRL.run 0)";
            else if (shown == OUT_MISSING) last_report = {"no output expected, the delayed entry is missing, ",
                                                          describe(grown[n].model)};
@@ -185,13 +223,13 @@ diff -ruN a/tb/hre_scoreboard_pkg.sv b/tb/hre_scoreboard_pkg.sv
            else last_report = describe(grown[n].model);
          end
          if (shown == OUT_SHOWN && got_i == seen_i && got_q == seen_q) keep(grown[n], kept);
-@@ -172,15 +175,92 @@
+@@ -172,18 +187,96 @@
        hre_hypothesis kept[$];
        int got_i;
        int got_q;
 +      int shown;
- 
-       foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
++
++      foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
 +      foreach (grown[n]) begin
 +        shown = grown[n].model.step(word, gap, restart, got_i, got_q);
 +        if (shown == OUT_MISSING || shown == OUT_STALE) keep(grown[n], kept);
@@ -200,12 +238,12 @@ diff -ruN a/tb/hre_scoreboard_pkg.sv b/tb/hre_scoreboard_pkg.sv
 +      hypotheses = kept;
 +      return 1;
 +    endfunction
-+
+ 
 +    // A slot of a stream that no output shows
 +    function bit pass_unseen(longint dem_ps, logic [71:0] word, bit gap);
 +      hre_hypothesis grown[$];
 +      hre_hypothesis kept[$];
-+      foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
+       foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
        foreach (grown[n])
 -        if (grown[n].model.step(word, gap, restart, got_i, got_q) == OUT_MISSING) keep(grown[n], kept);
 +        if (grown[n].model.unseen_step(word, gap)) keep(grown[n], kept);
@@ -278,8 +316,13 @@ diff -ruN a/tb/hre_scoreboard_pkg.sv b/tb/hre_scoreboard_pkg.sv
 +
      function void keep(hre_hypothesis h, ref hre_hypothesis kept[$]);
        foreach (kept[m])
-         if (kept[m].next == h.next && kept[m].model.same_as(h.model)) return;
-@@ -223,14 +303,20 @@
+-        if (kept[m].next == h.next && kept[m].model.same_as(h.model)) return;
++        if (kept[m].next == h.next && kept[m].last_delivered == h.last_delivered &&
++            kept[m].last_delay == h.last_delay && kept[m].model.same_as(h.model)) return;
+       kept.push_back(h);
+     endfunction
+ 
+@@ -223,16 +316,29 @@
        return sender_free_ps + 40 * period_ps;
      endfunction
  
@@ -294,18 +337,26 @@ diff -ruN a/tb/hre_scoreboard_pkg.sv b/tb/hre_scoreboard_pkg.sv
        m = hypotheses[hypotheses.size() - 1].model;
 -      for (int n = 1; n <= m.delay() && n <= m.written; n++)
 -        if (m.hist_missing[(m.written - n) % DEPTH]) return 1;
--      return 0;
 +      d = m.delay() > written_delay ? m.delay() : written_delay;
 +      if (d > m.age) return 1;
 +      return m.hist_missing[(m.written - d) % DEPTH];
 +    endfunction
 +
-+    // D in force at the last output
-+    function int delay_now();
-+      return hypotheses[hypotheses.size() - 1].model.delay();
++    // Whether some history has D in force at the last output
++    function bit delay_possible(int delay);
++      foreach (hypotheses[n])
++        if (hypotheses[n].model.delay() == delay) return 1;
+       return 0;
      endfunction
  
++    // D in force at the last output, in the last history
++    function int delay_now();
++      return hypotheses[hypotheses.size() - 1].model.delay();
++    endfunction
++
      // Error power that some hypothesis holds
+     function bit power_possible(int unsigned value);
+       foreach (hypotheses[n])
 diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
 --- a/tb/hre_tb.sv
 +++ b/tb/hre_tb.sv
@@ -382,7 +433,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
  
    // Entry j as the output shows it without a replica, after DC removal with the given state
    function automatic int wanted_term(int j, int part, int shift, int acc);
-@@ -361,86 +354,105 @@
+@@ -361,86 +354,138 @@
      return seen_i == wanted_term(j, 0, shift, acc_i) && seen_q == wanted_term(j, 1, shift, acc_q);
    endfunction
  
@@ -501,58 +552,91 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
 +  // Every pulse carries entry k - D, with D in force in slot k. Entries come out in order and
 +  // once, and between two pulses of a stream only gap entries and the words that a lowered D
 +  // skips are left out. A raised D silences D2 - D1 slots and resumes with the next unread
-+  // word, a lowered one resumes at once.
-+  int last_delivered = -1;
-+  int last_delay = 0;
++  // word, a lowered one resumes at once. While a DELAY write may or may not have reached the
++  // core, the histories of the scoreboard hold different D, and saturated outputs can leave
++  // several of them open; each history is judged with its own D and its own last entry, and
++  // those that break the rule are dropped. The rule is broken when no history keeps it.
 +  int raised_checked = 0;
 +  int lowered_checked = 0;
 +  int silent_slots = 0;
 +
-+  function automatic void follow_delivery(int k, bit restart);
++  // Judges slot k in one history and moves it on; returns why it breaks the rule, or ""
++  function automatic string follow_one(hre_hypothesis h, int k, bit restart, output bit raised,
++                                       output bit lowered);
 +    int delay;
 +    int delivered;
 +    int lost;
 +    bit gapped;
++    string why;
 +
-+    delay = board.delay_now();
++    raised = 0;
++    lowered = 0;
++    why = "";
++    delay = h.model.delay();
 +    delivered = k - delay;
-+    if (delivered <= last_delivered)
-+      fail($sformatf("slot %0d with D = %0d carries entry %0d, which came out before or was skipped (last entry out %0d)",
-+                     k, delay, delivered, last_delivered));
++    if (delivered <= h.last_delivered)
++      why = $sformatf("slot %0d with D = %0d carries entry %0d, which came out before or was skipped (last entry out %0d)",
++                      k, delay, delivered, h.last_delivered);
 +
-+    if (!restart && last_delivered >= 0 && delivered > last_delivered) begin
++    if (why == "" && !restart && h.last_delivered >= 0 && delivered > h.last_delivered) begin
 +      lost = 0;
 +      gapped = 0;
-+      for (int n = last_delivered + 1; n < delivered; n++)
++      for (int n = h.last_delivered + 1; n < delivered; n++)
 +        if (adc_gap[n]) gapped = 1;
 +        else lost++;
-+      if (delay > last_delay && !gapped) begin
-+        if (k - last_word - 1 != delay - last_delay || delivered != last_delivered + 1)
-+          fail($sformatf("D raised from %0d to %0d: %0d silent slots, then entry %0d after entry %0d",
-+                         last_delay, delay, k - last_word - 1, delivered, last_delivered));
++      if (delay > h.last_delay && !gapped) begin
++        if (k - last_word - 1 != delay - h.last_delay || delivered != h.last_delivered + 1)
++          why = $sformatf("D raised from %0d to %0d: %0d silent slots, then entry %0d after entry %0d",
++                          h.last_delay, delay, k - last_word - 1, delivered, h.last_delivered);
 +        else
-+          raised_checked++;
-+      end else if (delay < last_delay && !gapped) begin
-+        if (k != last_word + 1 || lost != last_delay - delay)
-+          fail($sformatf("D lowered from %0d to %0d: %0d silent slots, then entry %0d after entry %0d",
-+                         last_delay, delay, k - last_word - 1, delivered, last_delivered));
++          raised = 1;
++      end else if (delay < h.last_delay && !gapped) begin
++        if (k != last_word + 1 || lost != h.last_delay - delay)
++          why = $sformatf("D lowered from %0d to %0d: %0d silent slots, then entry %0d after entry %0d",
++                          h.last_delay, delay, k - last_word - 1, delivered, h.last_delivered);
 +        else
-+          lowered_checked++;
-+      end else if (delay == last_delay && lost != 0) begin
-+        fail($sformatf("%0d words between entries %0d and %0d never came out", lost, last_delivered,
-+                       delivered));
++          lowered = 1;
++      end else if (delay == h.last_delay && lost != 0) begin
++        why = $sformatf("%0d words between entries %0d and %0d never came out", lost, h.last_delivered,
++                        delivered);
 +      end
 +    end
 +
-+    if (restart) silent_slots += delay;
-+    last_delivered = delivered;
-+    last_delay = delay;
++    h.last_delivered = delivered;
++    h.last_delay = delay;
++    return why;
++  endfunction
++
++  function automatic void follow_delivery(int k, bit restart);
++    hre_hypothesis kept[$];
++    string why;
++    bit raised;
++    bit lowered;
++    bit any_raised;
++    bit any_lowered;
++
++    any_raised = 0;
++    any_lowered = 0;
++    foreach (board.hypotheses[n]) begin
++      why = follow_one(board.hypotheses[n], k, restart, raised, lowered);
++      if (why == "") begin
++        board.keep(board.hypotheses[n], kept);
++        any_raised |= raised;
++        any_lowered |= lowered;
++      end
++    end
++    // With no history left, the set stays as it is, each moved on to this slot
++    if (kept.size() == 0) fail(why);
++    else board.hypotheses = kept;
++    if (any_raised) raised_checked++;
++    if (any_lowered) lowered_checked++;
++    if (restart) silent_slots += board.delay_now();
 +  endfunction
 +
    function automatic void take_output();
      longint t;
      longint latency;
-@@ -449,6 +461,8 @@
+@@ -449,6 +494,8 @@
      int seen_i;
      int seen_q;
      bit cleared;
@@ -561,7 +645,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
  
      t = now_ps() - (core_ps - core_ps / 2);
      seen_i = int'($signed(dem_i));
-@@ -488,29 +502,45 @@
+@@ -488,29 +535,45 @@
          fail($sformatf("entry %0d after entry %0d: the outputs lost step with an unbroken ADC stream",
                         k, last_word));
      end
@@ -611,7 +695,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
 +
 +    if (restart && first_entry >= 0) begin
 +      first = k - board.delay_now();
-+      if (first != first_entry)
++      if (!board.delay_possible(k - first_entry))
 +        fail($sformatf("the first word after %s is entry %0d, not %0d", first_entry_cause, first,
 +                       first_entry));
 +      else
@@ -622,7 +706,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
  
      if (test_name == "workload" && adc_file[k] >= 0) begin
        if (workload_dem[adc_file[k]][13:0] !== dem_i || workload_dem[adc_file[k]][27:14] !== dem_q)
-@@ -522,14 +552,8 @@
+@@ -522,14 +585,8 @@
        workload_seen++;
      end
  
@@ -639,7 +723,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
      last_dem_ps = t;
      last_word = k;
      outputs++;
-@@ -613,6 +637,8 @@
+@@ -613,6 +670,8 @@
          fail($sformatf("words %0d to %0d were dropped", tag_last + 1, k - 1));
      end
  
@@ -648,7 +732,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
      if (restart_ps > 0 && adc_time[k] >= restart_ps) begin
        delay = int'(mirror[REG_DELAY]);
        latency = t - adc_time[k] - 8 * delay * core_ps;
-@@ -742,6 +768,8 @@
+@@ -742,6 +801,8 @@
      end
      if (index == 5 && f.ours && f.write && f.accepted && is_core_register(f.addr)) begin
        mirror[f.addr] = stored_value(f.addr, f.data);
@@ -657,7 +741,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
        board.push(f.addr, mirror[f.addr], now_ps() + ring_ps / 2, 2 * ring_ps);
      end
    endtask
-@@ -1090,13 +1118,16 @@
+@@ -1090,13 +1151,16 @@
      release_ps = now_ps();
      pulse = adc_pulses;
      first_entry_armed = 1;
@@ -677,7 +761,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
    endtask
  
    task automatic pulse_ring_reset();
-@@ -1217,7 +1248,6 @@
+@@ -1217,7 +1281,6 @@
    task automatic run_workload();
      wait_outputs(1);
      steady = 1;
@@ -685,7 +769,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
      while (workload_seen + workload_missing < WORKLOAD && !finished) @(negedge clk_core);
  
      // The gap slots after the last word still show D outputs, so ERRPOW settles later
-@@ -1563,8 +1593,7 @@
+@@ -1563,8 +1626,7 @@
      // With DC removal and both cancellers off, every output is four times its wanted word
      ring_write(REG_DC, 0);
      ring_write(REG_CTRL, 32'h01);
@@ -695,7 +779,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
      ring_write(REG_CTRL, 32'h00);
      #3000;
      ring_write(REG_DELAY, 200);
-@@ -1574,10 +1603,10 @@
+@@ -1574,10 +1636,10 @@
      pulse_core_reset();
      wait_outputs(210);
  
@@ -710,7 +794,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
    endtask
  
    // The first reads after the release see 0 or the clear, and a read 1.1 us into the
-@@ -1634,7 +1663,10 @@
+@@ -1634,7 +1696,10 @@
      retune(REG_DC, 15);
      retune(REG_DELAY, 8);
      wait_outputs(60);
@@ -722,7 +806,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
    endtask
  
    // Every register through the ring, then rst_ring_n alone at each clk_ring cycle of a
-@@ -1659,13 +1691,16 @@
+@@ -1659,13 +1724,16 @@
      ring_write(8'hC3, 32'h1234_5678);
      ring_expect(8'hC3, 0, "unused address after a write");
  
@@ -740,7 +824,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
      ring_write(REG_BAND, 4);
      for (int hop = 1; hop < 64; hop += 9) begin
        f = make_frame(1, REG_BAND, 17, hop, 0);
-@@ -1767,8 +1802,32 @@
+@@ -1767,8 +1835,32 @@
      if (first != second) fail($sformatf("ERRPOW moved from %08h to %08h with the ADC in reset",
                                          first, second));
      rst_adc_n = 1;
@@ -773,7 +857,7 @@ diff -ruN a/tb/hre_tb.sv b/tb/hre_tb.sv
    endtask
  
    // A gap of adc_valid low words, from the next clk_adc cycle on
-@@ -2039,6 +2098,8 @@
+@@ -2039,6 +2131,8 @@
               real'(latency_max_ps) / real'(core_ps));
      $display("%0d STATUS and ERRPOW reads checked against the exact snapshot, %0d first snapshots after a core reset seen to the cycle",
               snapshot_checks, snapshot_edges);
