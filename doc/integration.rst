@@ -7,14 +7,15 @@ block with nine SRAMs, signal routing on Metal1 to Metal5, its supply grid
 up to TopMetal1 and nothing on TopMetal2. These notes give what the top
 level needs to place it, feed it, time against it and test it.
 
-``make handoff`` writes every view from the layout that make builds
-(``VIEW_LAYOUT``, by default ``build/hre/7_eco.odb``) into
-``build/hre/handoff``, checks each against that layout, and fails if a check
-fails. The figures quoted here come from the layout of commit 34fa1b0,
+``make handoff`` writes the views of both releases and checks each against
+its layout, failing if a check fails. Those of release 1.0 come from the
+layout that make builds (``VIEW_LAYOUT``, by default
+``build/hre/7_eco.odb``) into ``build/hre/handoff`` (``make handoff-1.0``
+alone); those of release 1.1 follow (see Release 1.1). The figures quoted here come from the layout of commit 34fa1b0,
 built with the flow of run route-10, from the ``make handoff`` run on that
 layout and from the whole sign-off run full-3 of it, which passed. Each
 table names its source. After any later change of the layout, the files
-that ``make handoff`` writes hold the current figures: the
+that ``make handoff-1.0`` writes hold the current figures: the
 ``set ..._arrival`` lines of the constraints, the trunk reports, and the
 reports in ``handoff/reports``.
 
@@ -28,8 +29,9 @@ the outline, the notch, the supply shapes, the scan chains and their STIL
 description, the clocks, the modes and the port budgets are those of 1.0.
 The LEF and the STIL file of 1.1 equal those of 1.0 byte for byte. The
 Liberty, SPEF, netlist and GDS are renewed and must replace the 1.0 files
-together. ``make eco1-handoff`` writes them into ``build/eco1/handoff``
-and runs the checks below on them, as ``make handoff`` does for 1.0.
+together. ``make eco1-handoff`` (the second half of ``make handoff``)
+writes them into ``build/eco1/handoff`` and runs the checks below on them,
+as ``make handoff-1.0`` does for 1.0.
 
 The 82 added cells sit inside the block (eight plain flops of the stream
 age, 71 gates, a clock leaf buffer and two fanout buffers), none of them

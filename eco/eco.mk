@@ -72,7 +72,7 @@ $(ECO)/clock_report.txt: $(ECO_LAYOUT) scripts/clock_report.tcl $(SDC_FUNC)
 	$(CLOCK_RUN) > $@.log 2>&1; status=$$?; sed -n '/^clk_core at/,$$p' $@.log > $@; cat $@; exit $$status
 
 eco1-handoff: $(ECO)/8_eco1.gds eco1-clock-report
-	$(MAKE) handoff HANDOFF_SOURCE=eco1-views VIEW_LAYOUT=$(ECO_LAYOUT) VIEWS_DIR=$(ECO)/views \
+	$(MAKE) handoff-layout HANDOFF_SOURCE=eco1-views VIEW_LAYOUT=$(ECO_LAYOUT) VIEWS_DIR=$(ECO)/views \
 		HANDOFF=$(ECO)/handoff HANDOFF_WORK=$(ECO)/handoff_checks
 
 # Own checks of the changed layout: the scan chains of 1.0 are unchanged, and the four-state run reads the patched

@@ -8,12 +8,13 @@ VIEW_CORNERS := slow typ fast
 HANDOFF_SOURCE ?= backend
 CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 
-.PHONY: handoff-views handoff-checks handoff-checks-seen-to-fail \
+.PHONY: handoff-layout handoff-views handoff-checks handoff-checks-seen-to-fail \
 	$(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)) handoff-trunk-slow handoff-trunk-fast \
 	handoff-lef handoff-scan handoff-gds handoff-model-broken handoff-sdc-broken handoff-spef-broken handoff-lef-broken \
 	handoff-scan-broken handoff-gds-broken
 
-handoff: handoff-checks handoff-checks-seen-to-fail
+# Hand-off of one layout: 1.0 by default, the changed layout of an ECO through its own target
+handoff-layout: handoff-checks handoff-checks-seen-to-fail
 	@echo "hand-off in $(HANDOFF), every check passed"
 	ls $(HANDOFF)
 
