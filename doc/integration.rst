@@ -11,9 +11,10 @@ level needs to place it, feed it, time against it and test it.
 its layout, failing if a check fails. Those of release 1.0 come from the
 layout that make builds (``VIEW_LAYOUT``, by default
 ``build/hre/7_eco.odb``) into ``build/hre/handoff`` (``make handoff-1.0``
-alone); those of release 1.1 follow (see Release 1.1). The figures quoted here come from the layout of commit 34fa1b0,
-built with the flow of run route-10, from the ``make handoff`` run on that
-layout and from the whole sign-off run full-3 of it, which passed. Each
+alone); those of release 1.1 follow (see Release 1.1). The figures
+quoted here come from the layout of commit 34fa1b0, built with the flow of
+run route-10, from the ``make handoff`` run on that layout and from the
+whole sign-off run full-3 of it, which passed. Each
 table names its source. After any later change of the layout, the files
 that ``make handoff-1.0`` writes hold the current figures: the
 ``set ..._arrival`` lines of the constraints, the trunk reports, and the
@@ -32,6 +33,11 @@ Liberty, SPEF, netlist and GDS are renewed and must replace the 1.0 files
 together. ``make eco1-handoff`` (the second half of ``make handoff``)
 writes them into ``build/eco1/handoff`` and runs the checks below on them,
 as ``make handoff-1.0`` does for 1.0.
+
+Release 1.1 is not signed off. Its one open sign-off item is the
+testbench's mutant bar (25 of 30 caught against 26); timing, power, the
+layout checks and the hand-off checks of the ECO layout passed (run record
+release-3).
 
 The 82 added cells sit inside the block (eight plain flops of the stream
 age, 71 gates, a clock leaf buffer and two fanout buffers), none of them

@@ -9,7 +9,8 @@ routing. full-1 and full-2 are whole sign-off runs of route-5's layout and full-
 ADC-gap RTL, each with DRC of the GDS. eco1-1 and eco1-2 are the layout change of release 1.1 on route-10's routed
 layout, and full-5 the whole sign-off of eco1-2 under the ECO's own configuration; their area includes the ECO's
 82 cells. full-6 is the clean-checkout ``make signoff`` of both releases, and release-2 the release run of 1.1.
-eco1-3 ran the testbench alone: a seed sweep, its fix, and a sweep of the mutant survivors.
+eco1-3 ran the testbench alone: a seed sweep, its fix, and a sweep of the mutant survivors. full-7 and release-3
+repeat full-6 and release-2 at commit a343335.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -41,6 +42,9 @@ full-6, 1.0            signoff     +0.663    0.0       +0.117     --        0   
 full-6, 1.1            signoff     +0.663    0.0       +0.117     --        0      807,780      `release-2`_
 release-2, 1.1         release     +0.663    0.0       +0.117     --        0      807,780      `release-2`_
 eco1-3                 testbench   --        --        --         --        --     --           `eco1-3`_
+full-7, 1.0            signoff     +0.663    0.0       +0.117     --        0      806,740      `release-3`_
+full-7, 1.1            signoff     +0.663    0.0       +0.117     --        0      807,780      `release-3`_
+release-3, 1.1         release     +0.663    0.0       +0.117     --        0      807,780      `release-3`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -60,3 +64,4 @@ eco1-3                 testbench   --        --        --         --        --  
 .. _eco1-1: eco1-1.rst
 .. _release-2: release-2.rst
 .. _eco1-3: eco1-3.rst
+.. _release-3: release-3.rst
