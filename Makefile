@@ -13,7 +13,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_SETUP := flow/hre/setup.tcl flow/hre/config.tcl $(FLOW_LIB)
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-broken ci-flow clean FORCE equivalence \
-	ci model-check vectors-check signoff-function signoff handoff handoff-1.0
+	ci model-check vectors-check signoff-function signoff handoff
 all: backend
 
 include tb/bench.mk
@@ -81,23 +81,15 @@ signoff-function:
 	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
 # Everything that runs on every landing
-ci: model-check bench-four-state eco1-bench-four-state signoff-function eco1-function ci-flow
+ci: model-check bench-four-state signoff-function ci-flow
 
 include flow/handoff.mk
-include eco/eco.mk
 
-# Hand-off of release 1.0 (build/hre/handoff) and of release 1.1, the layout of ECO 1 (build/eco1/handoff), one
-# after the other
-handoff-1.0: handoff-layout
+# Hand-off of the routed layout (build/hre/handoff)
+handoff: handoff-layout
 
-handoff:
-	$(MAKE) handoff-1.0
-	$(MAKE) eco1-handoff
-
-# Whole sign-off of the routed 1.0 layout and of ECO 1, each followed by the checks that the command does not make
+# Whole sign-off of the routed layout, followed by the checks that the command does not make
 signoff: handoff ir-feeds
 	signoff run signoff/hre.toml -j $(THREADS) --out build/signoff/hre
 	$(MAKE) checks checks-seen-to-fail
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/7_eco.def
-	signoff run signoff/hre_eco1.toml -j $(THREADS) --out build/signoff/hre_eco1
-	$(MAKE) eco1-checks

@@ -110,10 +110,10 @@ reason = "a scan chain ends on a FIFO word flop; scan_out carries data only whil
 
 [[crossing]]
 scheme = "static"
-from = ["u_ring.u_node.frame_addr"]
+from = ["u_rs_ring.stage_q"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "a scan chain ends on a ring address flop; scan_out carries data only while shifting, and the top level ignores it in functional mode"
+reason = "a scan chain ends on the last stage of the ring's reset synchronizer; scan_out carries data only while shifting, and the top level ignores it in functional mode"
 
 # Power and IR drop at the slow corner, where the specification states its targets
 [power]

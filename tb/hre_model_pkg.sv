@@ -24,6 +24,7 @@ package hre_model_pkg;
   localparam int OUT_STOPPED = -1;
   localparam int OUT_MISSING = 0;
   localparam int OUT_SHOWN   = 1;
+  localparam int OUT_STALE   = 2;
 
   function automatic int unsigned reset_value(int addr);
     case (addr)
@@ -221,6 +222,7 @@ package hre_model_pkg;
     int hist_q[];
     bit hist_missing[];
     int written;
+    int age;
     bit after_gap;
     int last_band;
     int last_delay;
@@ -253,6 +255,7 @@ package hre_model_pkg;
         hist_missing[n] = 0;
       end
       written = 0;
+      age = 0;
       after_gap = 0;
       last_band = 0;
       last_delay = 8;
@@ -278,6 +281,7 @@ package hre_model_pkg;
       m.hist_q = hist_q;
       m.hist_missing = hist_missing;
       m.written = written;
+      m.age = age;
       m.after_gap = after_gap;
       m.last_band = last_band;
       m.last_delay = last_delay;
@@ -290,15 +294,19 @@ package hre_model_pkg;
       return m;
     endfunction
 
+    // Entries are compared from the newest back, and only those that a later slot can still
+    // read, the last A written. Two histories that differ in older entries or in their
+    // count behave alike.
     function bit same_as(hre_model o);
-      if (regs != o.regs || written != o.written || fresh != o.fresh) return 0;
-      if (after_gap != o.after_gap) return 0;
+      if (regs != o.regs || fresh != o.fresh) return 0;
+      if (after_gap != o.after_gap || age != o.age) return 0;
       if (last_band != o.last_band || last_delay != o.last_delay || power != o.power) return 0;
       if (dc_acc != o.dc_acc || sign_i != o.sign_i || sign_q != o.sign_q) return 0;
       if (!h3.same_as(o.h3) || !h5.same_as(o.h5)) return 0;
-      for (int n = 0; n < DEPTH; n++)
-        if (hist_i[n] != o.hist_i[n] || hist_q[n] != o.hist_q[n] ||
-            hist_missing[n] != o.hist_missing[n]) return 0;
+      for (int n = 1; n <= age; n++)
+        if (hist_i[(written - n) % DEPTH] != o.hist_i[(o.written - n) % DEPTH] ||
+            hist_q[(written - n) % DEPTH] != o.hist_q[(o.written - n) % DEPTH] ||
+            hist_missing[(written - n) % DEPTH] != o.hist_missing[(o.written - n) % DEPTH]) return 0;
       return 1;
     endfunction
 
@@ -353,18 +361,23 @@ package hre_model_pkg;
       c.on = on;
     endfunction
 
-    // Delay line: the entry D slots back, then this slot's own entry
-    function bit delay_line(int d, bit missing, int x_i, int x_q, output int w_i, output int w_q);
+    // Delay line: the entry D slots back, then this slot's own entry. The entry is read only
+    // when the stream is at least D slots old, so that no entry of an earlier stream, of the
+    // clear or of a raised D comes out.
+    function int delay_line(int d, bit missing, int x_i, int x_q, output int w_i, output int w_q);
       int slot;
-      bit present;
+      int shown;
       w_i = 0;
       w_q = 0;
-      present = 1;
-      if (written >= d) begin
+      shown = OUT_STALE;
+      if (d <= age) begin
         slot = (written - d) % DEPTH;
         w_i = hist_i[slot];
         w_q = hist_q[slot];
-        present = !hist_missing[slot];
+        shown = hist_missing[slot] ? OUT_MISSING : OUT_SHOWN;
+        age = d;
+      end else begin
+        age++;
       end
       hist_i[written % DEPTH] = missing ? 0 : x_i;
       hist_q[written % DEPTH] = missing ? 0 : x_q;
@@ -372,12 +385,12 @@ package hre_model_pkg;
       written++;
       wanted_i = w_i;
       wanted_q = w_q;
-      return present;
+      return shown;
     endfunction
 
-    // Combiner and monitor. A slot whose delayed entry is missing has no output and keeps
-    // the latest error sign.
-    function int combine(bit present, int w_i, int w_q, int c_i, int c_q, output int dem_i,
+    // Combiner and monitor. A slot whose delayed entry is missing or not read has no output
+    // and keeps the latest error sign.
+    function int combine(int shown, int w_i, int w_q, int c_i, int c_q, output int dem_i,
                          output int dem_q);
       longint e_i, e_q;
       int unsigned e2;
@@ -385,7 +398,7 @@ package hre_model_pkg;
       sign_q[2] = sign_q[1];
       sign_i[1] = sign_i[0];
       sign_q[1] = sign_q[0];
-      if (!present) return OUT_MISSING;
+      if (shown != OUT_SHOWN) return shown;
       e_i = saturate(longint'(w_i <<< 2) - c_i, 14);
       e_q = saturate(longint'(w_q <<< 2) - c_q, 14);
       dem_i = int'(e_i);
@@ -397,8 +410,19 @@ package hre_model_pkg;
       return OUT_SHOWN;
     endfunction
 
+    // A slot of a stream that ended before its first output. Of all that such a slot
+    // changes, only the DC estimates can reach a later output: the next stream restarts the
+    // sample counts, refills the windows before they are used and never reads this entry.
+    function bit unseen_step(logic [71:0] word, bit gap);
+      if (!run()) return 0;
+      if (gap) return 1;
+      for (int n = 0; n < 6; n++) void'(dc_remove(n, sign12(word[12 * n +: 12])));
+      return 1;
+    endfunction
+
     // One slot with a word, a sample or a gap (adc_valid low). Returns OUT_SHOWN with the
-    // output, OUT_MISSING for a slot without dem_valid, or OUT_STOPPED while CTRL.run is 0.
+    // output, OUT_MISSING or OUT_STALE for a slot without dem_valid, or OUT_STOPPED while
+    // CTRL.run is 0. With restart set the slot is the first of a stream.
     function int step(logic [71:0] word, bit gap, bit restart, output int dem_i,
                       output int dem_q);
       int x[6];
@@ -416,12 +440,13 @@ package hre_model_pkg;
       bit contribute5;
       int c3_i, c3_q, c5_i, c5_q;
       int w_i, w_q;
-      bit present;
+      int shown;
 
       dem_i = 0;
       dem_q = 0;
       if (!run()) return OUT_STOPPED;
       d = delay();
+      if (restart) age = 0;
 
       // Gap slot: windows, DC estimates and coefficients hold, the cancellers do not run
       if (gap) begin
@@ -436,8 +461,8 @@ package hre_model_pkg;
         rep3_q = 0;
         rep5_i = 0;
         rep5_q = 0;
-        present = delay_line(d, 1, 0, 0, w_i, w_q);
-        return combine(present, w_i, w_q, 0, 0, dem_i, dem_q);
+        shown = delay_line(d, 1, 0, 0, w_i, w_q);
+        return combine(shown, w_i, w_q, 0, 0, dem_i, dem_q);
       end
 
       b = band();
@@ -489,8 +514,8 @@ package hre_model_pkg;
       h3.contributed = contribute3;
       h5.contributed = contribute5;
 
-      present = delay_line(d, 0, x[0], x[1], w_i, w_q);
-      return combine(present, w_i, w_q, c3_i + c5_i, c3_q + c5_q, dem_i, dem_q);
+      shown = delay_line(d, 0, x[0], x[1], w_i, w_q);
+      return combine(shown, w_i, w_q, c3_i + c5_i, c3_q + c5_q, dem_i, dem_q);
     endfunction
   endclass
 

@@ -13,14 +13,20 @@ package hre_scoreboard_pkg;
   endclass
 
   // One history of when the pending writes reached the core
+  // A history also carries the last entry that came out under it and the D of that slot, so
+  // that the order of entries is judged with the D that this history has in force.
   class hre_hypothesis;
     hre_model model;
     int next;
+    int last_delivered = -1;
+    int last_delay = 0;
 
     function hre_hypothesis copy();
       hre_hypothesis h = new();
       h.model = model.copy();
       h.next = next;
+      h.last_delivered = last_delivered;
+      h.last_delay = last_delay;
       return h;
     endfunction
   endclass
@@ -49,10 +55,16 @@ package hre_scoreboard_pkg;
       core_reset();
     endfunction
 
+    // The order of entries holds across a core reset, so the last entry out is carried over
     function void core_reset();
       hre_hypothesis h = new();
       h.model = new();
       h.next = 0;
+      foreach (hypotheses[n])
+        if (hypotheses[n].last_delivered > h.last_delivered) begin
+          h.last_delivered = hypotheses[n].last_delivered;
+          h.last_delay = hypotheses[n].last_delay;
+        end
       writes.delete();
       hypotheses.delete();
       hypotheses.push_back(h);
@@ -158,6 +170,9 @@ package hre_scoreboard_pkg;
           if (shown == OUT_STOPPED) last_report = "no slot may carry a word (CTRL.run 0)";
           else if (shown == OUT_MISSING) last_report = {"no output expected, the delayed entry is missing, ",
                                                         describe(grown[n].model)};
+          else if (shown == OUT_STALE)
+            last_report = {$sformatf("no output expected, the stream is %0d slots old, ", grown[n].model.age - 1),
+                           describe(grown[n].model)};
           else last_report = describe(grown[n].model);
         end
         if (shown == OUT_SHOWN && got_i == seen_i && got_q == seen_q) keep(grown[n], kept);
@@ -172,18 +187,96 @@ package hre_scoreboard_pkg;
       hre_hypothesis kept[$];
       int got_i;
       int got_q;
+      int shown;
 
       foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
-      foreach (grown[n])
-        if (grown[n].model.step(word, gap, restart, got_i, got_q) == OUT_MISSING) keep(grown[n], kept);
+      foreach (grown[n]) begin
+        shown = grown[n].model.step(word, gap, restart, got_i, got_q);
+        if (shown == OUT_MISSING || shown == OUT_STALE) keep(grown[n], kept);
+      end
       if (kept.size() == 0) return 0;
       hypotheses = kept;
       return 1;
     endfunction
 
+    // A slot of a stream that no output shows
+    function bit pass_unseen(longint dem_ps, logic [71:0] word, bit gap);
+      hre_hypothesis grown[$];
+      hre_hypothesis kept[$];
+      foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
+      foreach (grown[n])
+        if (grown[n].model.unseen_step(word, gap)) keep(grown[n], kept);
+      if (kept.size() == 0) return 0;
+      hypotheses = kept;
+      return 1;
+    endfunction
+
+    // First output of a stream, in slot k. The stream started D slots before it, for some D
+    // that a hypothesis holds or a pending write brings, and those D slots had no output.
+    // Gap slots before that start are left out, since they change nothing that a later slot
+    // of the stream reads. With unseen set, an earlier stream may have started at that entry
+    // and ended before its first output. A slot's time is that of its entry's clk_adc edge
+    // plus the latency seen in slot k.
+    function bit check_start(longint dem_ps, int k, ref longint times[$], ref logic [71:0] words[$],
+                             ref bit gaps[$], input int unseen, input int seen_i, input int seen_q);
+      hre_hypothesis saved[$];
+      hre_hypothesis found[$];
+      int delays[$];
+      int first;
+      int longest;
+      bit ok;
+
+      foreach (hypotheses[n]) begin
+        delays.push_back(hypotheses[n].model.delay());
+        foreach (writes[m])
+          if (m >= hypotheses[n].next && writes[m].addr == REG_DELAY) delays.push_back(int'(writes[m].data));
+      end
+      delays = delays.unique();
+
+      saved = hypotheses;
+      foreach (delays[c]) begin
+        first = k - delays[c];
+        if (first < 0) continue;
+        longest = 0;
+        if (unseen >= 0 && unseen < first) longest = first - unseen < delays[c] ? first - unseen : delays[c] - 1;
+        for (int length = 0; length <= longest; length++) begin
+          hypotheses = saved;
+          ok = 1;
+          for (int n = unseen; n < unseen + length && ok; n++)
+            ok = pass_unseen(dem_ps - times[k] + times[n], words[n], gaps[n]);
+          for (int n = first; n < k && ok; n++)
+            ok = pass_slot(dem_ps - times[k] + times[n], words[n], gaps[n], n == first);
+          if (ok && explains(dem_ps, words[k], gaps[k], seen_i, seen_q))
+            foreach (hypotheses[h]) keep(hypotheses[h], found);
+        end
+      end
+
+      // With no start that explains the silence, the model starts the stream in slot k
+      // itself, so that the report names the rule that the output breaks
+      if (found.size() == 0) begin
+        hypotheses = saved;
+        return check(dem_ps, words[k], gaps[k], 1, seen_i, seen_q);
+      end
+      hypotheses = found;
+      return check(dem_ps, words[k], gaps[k], 0, seen_i, seen_q);
+    endfunction
+
+    // Whether some hypothesis shows this output, leaving the set as it is
+    function bit explains(longint dem_ps, logic [71:0] word, bit gap, int seen_i, int seen_q);
+      hre_hypothesis grown[$];
+      int got_i;
+      int got_q;
+      foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
+      foreach (grown[n])
+        if (grown[n].model.step(word, gap, 0, got_i, got_q) == OUT_SHOWN && got_i == seen_i &&
+            got_q == seen_q) return 1;
+      return 0;
+    endfunction
+
     function void keep(hre_hypothesis h, ref hre_hypothesis kept[$]);
       foreach (kept[m])
-        if (kept[m].next == h.next && kept[m].model.same_as(h.model)) return;
+        if (kept[m].next == h.next && kept[m].last_delivered == h.last_delivered &&
+            kept[m].last_delay == h.last_delay && kept[m].model.same_as(h.model)) return;
       kept.push_back(h);
     endfunction
 
@@ -223,14 +316,27 @@ package hre_scoreboard_pkg;
       return sender_free_ps + 40 * period_ps;
     endfunction
 
-    // Missing entries among the last D written, whose slots no output would show after a
-    // restart
-    function bit delay_line_gapped();
+    // Slots after the last output that would give none, so that a stream ending there leaves
+    // slots that no output places. D is the larger of the model's and the one last written.
+    function bit tail_hidden(int written_delay);
       hre_model m;
+      int d;
       m = hypotheses[hypotheses.size() - 1].model;
-      for (int n = 1; n <= m.delay() && n <= m.written; n++)
-        if (m.hist_missing[(m.written - n) % DEPTH]) return 1;
+      d = m.delay() > written_delay ? m.delay() : written_delay;
+      if (d > m.age) return 1;
+      return m.hist_missing[(m.written - d) % DEPTH];
+    endfunction
+
+    // Whether some history has D in force at the last output
+    function bit delay_possible(int delay);
+      foreach (hypotheses[n])
+        if (hypotheses[n].model.delay() == delay) return 1;
       return 0;
+    endfunction
+
+    // D in force at the last output, in the last history
+    function int delay_now();
+      return hypotheses[hypotheses.size() - 1].model.delay();
     endfunction
 
     // Error power that some hypothesis holds

@@ -66,6 +66,7 @@ module hre_tb;
   longint adc_phase_ps = 0;
   longint ring_phase_ps = 0;
   longint scan_ps = 40000;
+  bit adc_paused = 0;
 
   // Minimum reset lengths of the specification
   longint core_reset_ps = 4 * 8 * 7518;
@@ -136,6 +137,7 @@ module hre_tb;
       clk_adc = 1;
       #((adc_ps / 2) / 1000.0) clk_adc = 0;
       #((adc_ps - adc_ps / 2) / 1000.0);
+      wait (!adc_paused);
     end
   end
 
@@ -283,6 +285,12 @@ module hre_tb;
   int first_entries = 0;
   int first_entry = -1;
   bit first_entry_armed = 0;
+  string first_entry_cause = "rst_adc_n";
+
+  // First entry after the last exact rst_adc_n release. A stream that starts there can be
+  // ended by another reset before its first output, and its slots then still moved the DC
+  // estimates.
+  int unseen_first = -1;
   int adc_pulses = 0;
   int ring_probes = 0;
   int workload_seen = 0;
@@ -321,33 +329,18 @@ module hre_tb;
     return 1;
   endfunction
 
-  // First outputs of a stream (G3). Outputs 0 to D - 1 carry the entries held in the delay
-  // line, or zeros after a core reset, one per slot from 49 + phi core cycles (or one more)
-  // after the first entry's clk_adc edge. Output D is the first new word, and its value names
-  // that entry as long as no replica is subtracted. With plain_stream set, every output
-  // before the stop was four times its wanted word, so the held entries are known too, and
-  // after D was raised in idle (G4) the first ones must repeat outputs from before the stop.
+  // First output of a stream (G3, G4). The first D slots of a stream would read entries of
+  // an earlier stream or of the clear, so they give no pulse. The first pulse comes in slot D
+  // with the stream's first word, 8D + 49 + phi core cycles (or one more) after that word's
+  // clk_adc edge, and its value names the entry as long as no replica is subtracted. A D
+  // raised in idle (G4) changes only the number of silent slots.
   bit start_checking = 0;
-  bit plain_stream = 0;
-  int start_output = -1;
-  int start_entry = 0;
-  int start_delay = 0;
-  int start_stop_entry = 0;
-  int start_old_delay = 0;
-  longint start_ps = 0;
-  bit start_cleared = 0;
-  bit start_plain = 0;
-  bit start_held_known = 0;
-  int start_shift = 0;
-  int start_mean[2] = '{0, 0};
   int starts_checked = 0;
-  int held_checked = 0;
-  int repeats_checked = 0;
-  int output_delay = 8;
-  int recent_i[$];
-  int recent_q[$];
-  int stop_i[$];
-  int stop_q[$];
+  int raised_starts = 0;
+  int stop_delay = 8;
+
+  // Largest D written since the last output while CTRL.run was 1
+  int tail_delay = 8;
 
   // Entry j as the output shows it without a replica, after DC removal with the given state
   function automatic int wanted_term(int j, int part, int shift, int acc);
@@ -361,84 +354,136 @@ module hre_tb;
     return seen_i == wanted_term(j, 0, shift, acc_i) && seen_q == wanted_term(j, 1, shift, acc_q);
   endfunction
 
-  function automatic void follow_start(longint t, int k, bit restart, bit cleared, int seen_i,
-                                       int seen_q);
+  // Called before the model takes the output, so that the DC estimates are those that the
+  // stream's first sample meets
+  function automatic void follow_start(longint t, int k, bit cleared, int seen_i, int seen_q);
     hre_model m;
-    int n;
+    int delay;
     int entry;
-    int earlier;
     int other;
+    int shift;
+    int mean[2];
+    bit plain;
+    longint latency;
 
-    if (restart) begin
-      start_output = start_checking ? 0 : -1;
-      if (!start_checking) return;
-      m = board.hypotheses[board.hypotheses.size() - 1].model;
-      start_ps = t;
-      start_entry = k;
-      start_delay = int'(mirror[REG_DELAY]);
-      start_cleared = cleared;
-      start_shift = int'(m.regs[REG_DC] & 32'hF);
-      start_mean = '{m.dc_acc[0], m.dc_acc[1]};
-      start_plain = cleared || start_delay < WINDOW || (mirror[REG_CTRL] & 32'h6) == 0;
-      start_held_known = plain_stream && !cleared;
-      start_stop_entry = last_word;
-      start_old_delay = output_delay;
-      stop_i = recent_i;
-      stop_q = recent_q;
-    end else if (start_output >= 0) begin
-      start_output++;
-    end
-    if (start_output < 0) return;
-    n = start_output;
+    if (!start_checking) return;
+    m = board.hypotheses[board.hypotheses.size() - 1].model;
+    delay = int'(mirror[REG_DELAY]);
+    entry = k - delay;
+    shift = int'(m.regs[REG_DC] & 32'hF);
+    mean = '{m.dc_acc[0], m.dc_acc[1]};
+    plain = cleared || delay < WINDOW || (mirror[REG_CTRL] & 32'h6) == 0;
 
-    if (t != start_ps + 8 * core_ps * n) begin
-      fail($sformatf("output %0d after the start came %0d ps after the first, not in the next slots",
-                     n, t - start_ps));
-      start_output = -1;
+    latency = t - adc_time[entry] - 8 * delay * core_ps;
+    if (latency <= 49 * core_ps || latency > 51 * core_ps) begin
+      fail($sformatf("first pulse after the start with D = %0d carries entry %0d at 8D + %0.2f core cycles",
+                     delay, entry, real'(latency) / real'(core_ps)));
       return;
     end
-
-    // Held or cleared entries
-    if (n < start_delay) begin
-      if (start_cleared && (seen_i != 0 || seen_q != 0))
-        fail($sformatf("output %0d after a core reset is (%0d,%0d), not a cleared entry", n, seen_i,
-                       seen_q));
-      if (start_held_known) begin
-        entry = start_stop_entry - start_delay + 1 + n;
-        if (!is_entry(entry, seen_i, seen_q, 0, 0, 0))
-          fail($sformatf("output %0d after the start (%0d,%0d) is not the held entry %0d", n, seen_i,
-                         seen_q, entry));
-        held_checked++;
-        earlier = stop_i.size() - (start_delay - start_old_delay) + n;
-        if (n < start_delay - start_old_delay) begin
-          if (earlier < 0 || stop_i[earlier] != seen_i || stop_q[earlier] != seen_q)
-            fail($sformatf("output %0d after D was raised from %0d to %0d in idle does not repeat the output of entry %0d",
-                           n, start_old_delay, start_delay, entry));
-          repeats_checked++;
-        end
-      end
+    if (last_word >= 0 && entry <= last_word) begin
+      fail($sformatf("first pulse after the start carries entry %0d, which the stream before read in its slot (last slot %0d)",
+                     entry, last_word));
       return;
     end
-
-    // First new word
-    start_output = -1;
-    if (!start_plain) return;
-    if (is_entry(start_entry, seen_i, seen_q, start_shift, start_mean[0], start_mean[1])) begin
+    if (!plain) return;
+    if (is_entry(entry, seen_i, seen_q, shift, mean[0], mean[1])) begin
       starts_checked++;
-      $display("start at %0.3f ns with D = %0d: first pulse %0.2f core cycles after the first entry, first new word at 8D + %0.2f",
-               real'(start_ps) / 1000.0, start_delay,
-               real'(start_ps - adc_time[start_entry]) / real'(core_ps),
-               real'(t - adc_time[start_entry] - 8 * start_delay * core_ps) / real'(core_ps));
+      if (delay > stop_delay && !cleared) raised_starts++;
+      $display("start with D = %0d: %0d silent slots, first pulse at %0.3f ns with the first word at 8D + %0.2f core cycles",
+               delay, delay, real'(t) / 1000.0, real'(latency) / real'(core_ps));
       return;
     end
     other = -1;
-    for (int j = start_entry - 8; j <= start_entry + 8; j++)
-      if (j >= 0 && j < adc_time.size() && is_entry(j, seen_i, seen_q, start_shift, start_mean[0], start_mean[1]))
+    for (int j = entry - 8; j <= entry + 8; j++)
+      if (j >= 0 && j < adc_time.size() && is_entry(j, seen_i, seen_q, shift, mean[0], mean[1]))
         other = j;
-    fail($sformatf("output %0d after the start (%0d,%0d) is not the word of entry %0d, whose clk_adc edge is %0.2f core cycles before the first pulse%s",
-                   n, seen_i, seen_q, start_entry,
-                   real'(start_ps - adc_time[start_entry]) / real'(core_ps),
+    fail($sformatf("first pulse after the start with D = %0d is (%0d,%0d), not the word of entry %0d%s",
+                   delay, seen_i, seen_q, entry,
                    other < 0 ? "" : $sformatf(", but that of entry %0d", other)));
+  endfunction
+
+  // Every pulse carries entry k - D, with D in force in slot k. Entries come out in order and
+  // once, and between two pulses of a stream only gap entries and the words that a lowered D
+  // skips are left out. A raised D silences D2 - D1 slots and resumes with the next unread
+  // word, a lowered one resumes at once. While a DELAY write may or may not have reached the
+  // core, the histories of the scoreboard hold different D, and saturated outputs can leave
+  // several of them open; each history is judged with its own D and its own last entry, and
+  // those that break the rule are dropped. The rule is broken when no history keeps it.
+  int raised_checked = 0;
+  int lowered_checked = 0;
+  int silent_slots = 0;
+
+  // Judges slot k in one history and moves it on; returns why it breaks the rule, or ""
+  function automatic string follow_one(hre_hypothesis h, int k, bit restart, output bit raised,
+                                       output bit lowered);
+    int delay;
+    int delivered;
+    int lost;
+    bit gapped;
+    string why;
+
+    raised = 0;
+    lowered = 0;
+    why = "";
+    delay = h.model.delay();
+    delivered = k - delay;
+    if (delivered <= h.last_delivered)
+      why = $sformatf("slot %0d with D = %0d carries entry %0d, which came out before or was skipped (last entry out %0d)",
+                      k, delay, delivered, h.last_delivered);
+
+    if (why == "" && !restart && h.last_delivered >= 0 && delivered > h.last_delivered) begin
+      lost = 0;
+      gapped = 0;
+      for (int n = h.last_delivered + 1; n < delivered; n++)
+        if (adc_gap[n]) gapped = 1;
+        else lost++;
+      if (delay > h.last_delay && !gapped) begin
+        if (k - last_word - 1 != delay - h.last_delay || delivered != h.last_delivered + 1)
+          why = $sformatf("D raised from %0d to %0d: %0d silent slots, then entry %0d after entry %0d",
+                          h.last_delay, delay, k - last_word - 1, delivered, h.last_delivered);
+        else
+          raised = 1;
+      end else if (delay < h.last_delay && !gapped) begin
+        if (k != last_word + 1 || lost != h.last_delay - delay)
+          why = $sformatf("D lowered from %0d to %0d: %0d silent slots, then entry %0d after entry %0d",
+                          h.last_delay, delay, k - last_word - 1, delivered, h.last_delivered);
+        else
+          lowered = 1;
+      end else if (delay == h.last_delay && lost != 0) begin
+        why = $sformatf("%0d words between entries %0d and %0d never came out", lost, h.last_delivered,
+                        delivered);
+      end
+    end
+
+    h.last_delivered = delivered;
+    h.last_delay = delay;
+    return why;
+  endfunction
+
+  function automatic void follow_delivery(int k, bit restart);
+    hre_hypothesis kept[$];
+    string why;
+    bit raised;
+    bit lowered;
+    bit any_raised;
+    bit any_lowered;
+
+    any_raised = 0;
+    any_lowered = 0;
+    foreach (board.hypotheses[n]) begin
+      why = follow_one(board.hypotheses[n], k, restart, raised, lowered);
+      if (why == "") begin
+        board.keep(board.hypotheses[n], kept);
+        any_raised |= raised;
+        any_lowered |= lowered;
+      end
+    end
+    // With no history left, the set stays as it is, each moved on to this slot
+    if (kept.size() == 0) fail(why);
+    else board.hypotheses = kept;
+    if (any_raised) raised_checked++;
+    if (any_lowered) lowered_checked++;
+    if (restart) silent_slots += board.delay_now();
   endfunction
 
   function automatic void take_output();
@@ -449,6 +494,8 @@ module hre_tb;
     int seen_i;
     int seen_q;
     bit cleared;
+    bit matched;
+    int first;
 
     t = now_ps() - (core_ps - core_ps / 2);
     seen_i = int'($signed(dem_i));
@@ -488,29 +535,45 @@ module hre_tb;
         fail($sformatf("entry %0d after entry %0d: the outputs lost step with an unbroken ADC stream",
                        k, last_word));
     end
+    if (restart) begin
+      restarts++;
+      $display("restart %0d at %0.3f ns: slot of entry %0d, latency 8D + %0.2f cycles, %0d ps after the last output",
+               restarts, $realtime, k, real'(latency) / real'(core_ps), t - last_dem_ps);
+    end
+    after_reset = 0;
+
+    if (restart) follow_start(t, k, cleared, seen_i, seen_q);
+    if (restart && !cleared && board.tail_hidden(tail_delay))
+      fail("the stream before this start may have ended in slots without output, which the testbench can't place");
+    if (restart) begin
+      if (unseen_first <= last_word) unseen_first = -1;
+      matched = board.check_start(t, k, adc_time, adc_word, adc_gap, unseen_first, seen_i, seen_q);
+      unseen_first = -1;
+    end
+    else begin
+      matched = board.check(t, adc_word[k], adc_gap[k], 0, seen_i, seen_q);
+    end
+    if (!matched)
+      fail($sformatf("output %0d (slot of entry %0d, %s) seen (%0d,%0d) expected (%0d,%0d): %s", outputs, k,
+                     adc_gap[k] ? "gap" : "word", seen_i, seen_q, board.expected_i,
+                     board.expected_q, board.last_report));
+    follow_delivery(k, restart);
+
+    // The silent slots of a start carry workload words too
+    if (restart && test_name == "workload")
+      for (int n = k - board.delay_now(); n < k; n++)
+        if (n >= 0 && adc_file[n] >= 0) workload_missing++;
+
     if (restart && first_entry >= 0) begin
-      if (k != first_entry)
-        fail($sformatf("the first entry after rst_adc_n is %0d, not %0d of the sixth clk_adc edge after the release",
-                       k, first_entry));
+      first = k - board.delay_now();
+      if (!board.delay_possible(k - first_entry))
+        fail($sformatf("the first word after %s is entry %0d, not %0d", first_entry_cause, first,
+                       first_entry));
       else
         first_entries++;
       first_entry = -1;
       first_entry_armed = 0;
     end
-    if (restart) begin
-      restarts++;
-      $display("restart %0d at %0.3f ns: entry %0d, latency 8D + %0.2f cycles, %0d ps after the last output",
-               restarts, $realtime, k, real'(latency) / real'(core_ps), t - last_dem_ps);
-    end
-    after_reset = 0;
-
-    follow_start(t, k, restart, cleared, seen_i, seen_q);
-    if (restart && board.delay_line_gapped())
-      fail("the front end restarted with missing entries in the delay line, which the testbench can't place");
-    if (!board.check(t, adc_word[k], adc_gap[k], restart, seen_i, seen_q))
-      fail($sformatf("output %0d (entry %0d, %s) seen (%0d,%0d) expected (%0d,%0d): %s", outputs, k,
-                     adc_gap[k] ? "gap" : "word", seen_i, seen_q, board.expected_i,
-                     board.expected_q, board.last_report));
 
     if (test_name == "workload" && adc_file[k] >= 0) begin
       if (workload_dem[adc_file[k]][13:0] !== dem_i || workload_dem[adc_file[k]][27:14] !== dem_q)
@@ -522,14 +585,8 @@ module hre_tb;
       workload_seen++;
     end
 
-    recent_i.push_back(seen_i);
-    recent_q.push_back(seen_q);
-    if (recent_i.size() > 256) begin
-      void'(recent_i.pop_front());
-      void'(recent_q.pop_front());
-    end
-    output_delay = int'(mirror[REG_DELAY]);
-
+    stop_delay = board.delay_now();
+    tail_delay = int'(mirror[REG_DELAY]);
     last_dem_ps = t;
     last_word = k;
     outputs++;
@@ -613,6 +670,8 @@ module hre_tb;
         fail($sformatf("words %0d to %0d were dropped", tag_last + 1, k - 1));
     end
 
+    if (restart_ps > 0 && t > restart_ps && adc_time[k] < restart_ps)
+      fail($sformatf("word %0d, taken before rst_adc_n, comes out after it", k));
     if (restart_ps > 0 && adc_time[k] >= restart_ps) begin
       delay = int'(mirror[REG_DELAY]);
       latency = t - adc_time[k] - 8 * delay * core_ps;
@@ -742,6 +801,8 @@ module hre_tb;
     end
     if (index == 5 && f.ours && f.write && f.accepted && is_core_register(f.addr)) begin
       mirror[f.addr] = stored_value(f.addr, f.data);
+      if (f.addr == REG_DELAY && mirror[REG_CTRL][0] && int'(mirror[REG_DELAY]) > tail_delay)
+        tail_delay = int'(mirror[REG_DELAY]);
       board.push(f.addr, mirror[f.addr], now_ps() + ring_ps / 2, 2 * ring_ps);
     end
   endtask
@@ -1090,13 +1151,16 @@ module hre_tb;
     release_ps = now_ps();
     pulse = adc_pulses;
     first_entry_armed = 1;
+    first_entry_cause = "rst_adc_n";
     repeat (6) @(posedge clk_adc);
     #0.001;
 
     // A release on a clk_adc edge leaves the count to the order of events
-    if (first_entry_armed && pulse == adc_pulses && adc_time[adc_time.size() - 6] > release_ps + 1 &&
-        adc_time[adc_time.size() - 7] < release_ps - 1)
-      first_entry = adc_time.size() - 1;
+    if (pulse == adc_pulses && adc_time[adc_time.size() - 6] > release_ps + 1 &&
+        adc_time[adc_time.size() - 7] < release_ps - 1) begin
+      unseen_first = adc_time.size() - 1;
+      if (first_entry_armed) first_entry = adc_time.size() - 1;
+    end
   endtask
 
   task automatic pulse_ring_reset();
@@ -1217,7 +1281,6 @@ module hre_tb;
   task automatic run_workload();
     wait_outputs(1);
     steady = 1;
-    wait_outputs(WORKLOAD);
     while (workload_seen + workload_missing < WORKLOAD && !finished) @(negedge clk_core);
 
     // The gap slots after the last word still show D outputs, so ERRPOW settles later
@@ -1563,8 +1626,7 @@ module hre_tb;
     // With DC removal and both cancellers off, every output is four times its wanted word
     ring_write(REG_DC, 0);
     ring_write(REG_CTRL, 32'h01);
-    wait_outputs(230);
-    plain_stream = 1;
+    wait_outputs(60);
     ring_write(REG_CTRL, 32'h00);
     #3000;
     ring_write(REG_DELAY, 200);
@@ -1574,10 +1636,10 @@ module hre_tb;
     pulse_core_reset();
     wait_outputs(210);
 
-    $display("%0d starts checked, %0d held entries, %0d of them repeated after D was raised in idle",
-             starts_checked, held_checked, repeats_checked);
-    if (starts_checked != 11 || held_checked != 200 || repeats_checked != 192)
-      fail("the first outputs of some start were not checked");
+    $display("%0d starts checked, %0d of them after D was raised in idle, %0d silent slots",
+             starts_checked, raised_starts, silent_slots);
+    if (starts_checked != 11 || raised_starts != 1)
+      fail("the first output of some start was not checked");
   endtask
 
   // The first reads after the release see 0 or the clear, and a read 1.1 us into the
@@ -1634,7 +1696,10 @@ module hre_tb;
     retune(REG_DC, 15);
     retune(REG_DELAY, 8);
     wait_outputs(60);
-    if (starts_checked != 1) fail("the first outputs after the start were not checked");
+    $display("D raised in run %0d times and lowered %0d times, each checked at the first word after it",
+             raised_checked, lowered_checked);
+    if (starts_checked != 1) fail("the first output after the start was not checked");
+    if (raised_checked == 0 || lowered_checked == 0) fail("a change of D in run was not checked");
   endtask
 
   // Every register through the ring, then rst_ring_n alone at each clk_ring cycle of a
@@ -1659,13 +1724,16 @@ module hre_tb;
     ring_write(8'hC3, 32'h1234_5678);
     ring_expect(8'hC3, 0, "unused address after a write");
 
+    // The last pattern leaves CTRL.run at 1. The stream stops here, before DELAY is raised,
+    // because a stream that ends in the slots that a raised D silences leaves slots that no
+    // output shows.
+    ring_write(REG_CTRL, 0);
     foreach (delays[n]) begin
       ring_write(REG_DELAY, delays[n]);
       ring_expect(REG_DELAY, stored_value(REG_DELAY, delays[n]), "clamped DELAY");
     end
 
     // Frames for other nodes pass untouched
-    ring_write(REG_CTRL, 0);
     ring_write(REG_BAND, 4);
     for (int hop = 1; hop < 64; hop += 9) begin
       f = make_frame(1, REG_BAND, 17, hop, 0);
@@ -1767,8 +1835,32 @@ module hre_tb;
     if (first != second) fail($sformatf("ERRPOW moved from %08h to %08h with the ADC in reset",
                                         first, second));
     rst_adc_n = 1;
+    fork
+      expect_first_entry();
+    join_none
     wait_outputs(80);
+    underflow();
     overflow();
+    $display("%0d first words checked against their entry, %0d silent slots", first_entries,
+             silent_slots);
+    if (first_entries != 2) fail("the first word after rst_adc_n or the underflow was not checked");
+  endtask
+
+  // clk_adc stops for 2 us, so the reader finds the FIFO empty and waits for a new fill of 4
+  // without a flush. The first entry of the next stream is then the word of the first edge
+  // after the pause.
+  task automatic underflow();
+    int restarts_before;
+    restarts_before = restarts;
+    @(negedge clk_adc);
+    adc_paused = 1;
+    #2000;
+    first_entry = adc_time.size();
+    first_entry_cause = "the underflow";
+    adc_paused = 0;
+    wait_outputs(40);
+    if (restarts != restarts_before + 1)
+      fail($sformatf("%0d restarts after the underflow", restarts - restarts_before));
   endtask
 
   // A gap of adc_valid low words, from the next clk_adc cycle on
@@ -2039,6 +2131,8 @@ module hre_tb;
              real'(latency_max_ps) / real'(core_ps));
     $display("%0d STATUS and ERRPOW reads checked against the exact snapshot, %0d first snapshots after a core reset seen to the cycle",
              snapshot_checks, snapshot_edges);
+    $display("%0d silent slots after starts, %0d starts checked to the first word, %0d first words matched to their entry, D raised in run %0d and lowered %0d times checked",
+             silent_slots, starts_checked, first_entries, raised_checked, lowered_checked);
     if (scan_run ? frames_done == 0 : outputs == 0) fail("nothing was checked");
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failures", test_name, failures);
