@@ -12,7 +12,7 @@ RAM_CELLS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_SETUP := flow/hre/setup.tcl flow/hre/config.tcl $(FLOW_LIB)
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-broken ci-flow clean FORCE equivalence \
+.PHONY: all synth floorplan place spares early check-floorplan check-floorplan-broken ci-flow clean FORCE equivalence \
 	ci model-check vectors-check signoff-function signoff handoff
 all: backend
 
@@ -25,6 +25,7 @@ include tools/simulation.mk
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+spares: $(BUILD)/spares.odb
 equivalence: $(BUILD)/equivalence/pass
 
 # Stages rerun when the content of their inputs changes. Each stamp holds a hash of its inputs, the stamp of the
@@ -45,24 +46,27 @@ $(BUILD)/stamp/place: $(BUILD)/stamp/floorplan FORCE
 	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/place.tcl flow/hre/scan_stitch.tcl flow/hre/constraints.tcl $(SDC_FUNC) \
 		$(SDC_SHIFT),)
 
-$(BUILD)/stamp/equivalence: $(BUILD)/stamp/place FORCE
+$(BUILD)/stamp/spares: $(BUILD)/stamp/place FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/spares.tcl scripts/spare_list.tcl,)
+
+$(BUILD)/stamp/equivalence: $(BUILD)/stamp/spares FORCE
 	$(call hash,$@,$< $(EQUIVALENCE_INPUTS),$(EQ_WALL_S))
 
-# Sign-off of the constraints on the placed layout
-early: $(BUILD)/place.odb
-	signoff run signoff/hre.toml -j $(THREADS) --early $(BUILD)/place.def --out $(BUILD)/signoff-early
+# Sign-off of the constraints on the placed layout with its spare cells
+early: $(BUILD)/spares.odb
+	signoff run signoff/hre.toml -j $(THREADS) --early $(BUILD)/spares.def --out $(BUILD)/signoff-early
 
-# Floorplan and scan targets on the placed layout, and once on a copy broken on purpose
-PLACED_DEF ?= $(BUILD)/place.def
-check-floorplan: $(BUILD)/place.odb
+# Floorplan, scan and spare-cell targets on the placed layout, and once on a copy broken on purpose
+PLACED_DEF ?= $(BUILD)/spares.def
+check-floorplan: $(BUILD)/spares.odb
 	CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-check-floorplan-broken: $(BUILD)/place.odb
+check-floorplan-broken: $(BUILD)/spares.odb
 	python3 scripts/break_floorplan.py $(PLACED_DEF) $(BUILD)/broken.def
 	! CHECK_DEF=$(BUILD)/broken.def openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	@echo 'floorplan check failed on the broken copy, as it must'
 
-ci-flow: place equivalence early check-floorplan check-floorplan-broken
+ci-flow: place spares equivalence early check-floorplan check-floorplan-broken
 
 clean:
 	rm -rf $(BUILD)

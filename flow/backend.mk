@@ -18,7 +18,7 @@ VIEW_LAYOUT ?= $(BUILD)/7_eco.odb
 CLOCK_LAYOUT ?= $(BUILD)/7_eco.odb
 CLOCK_SPEF ?=
 
-$(BUILD)/stamp/cts: $(BUILD)/stamp/place FORCE
+$(BUILD)/stamp/cts: $(BUILD)/stamp/spares FORCE
 	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/cts.tcl $(SDC_FUNC),)
 
 $(BUILD)/stamp/route: $(BUILD)/stamp/cts FORCE

@@ -11,9 +11,9 @@ CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 .PHONY: handoff-layout handoff-views handoff-checks handoff-checks-seen-to-fail \
 	$(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)) handoff-trunk-slow handoff-trunk-fast \
 	handoff-lef handoff-scan handoff-gds handoff-model-broken handoff-sdc-broken handoff-spef-broken handoff-lef-broken \
-	handoff-scan-broken handoff-gds-broken
+	handoff-scan-broken handoff-gds-broken handoff-spares handoff-spares-broken
 
-# Hand-off of one layout: 1.0 by default, the changed layout of an ECO through its own target
+# Hand-off of one layout
 handoff-layout: handoff-checks handoff-checks-seen-to-fail
 	@echo "hand-off in $(HANDOFF), every check passed"
 	ls $(HANDOFF)
@@ -32,10 +32,10 @@ handoff-views: $(HANDOFF_SOURCE)
 	done
 
 handoff-checks: $(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)) handoff-trunk-slow handoff-trunk-fast \
-	handoff-lef handoff-scan handoff-gds
+	handoff-lef handoff-scan handoff-gds handoff-spares
 
 handoff-checks-seen-to-fail: handoff-model-broken handoff-sdc-broken handoff-spef-broken handoff-lef-broken \
-	handoff-scan-broken handoff-gds-broken
+	handoff-scan-broken handoff-gds-broken handoff-spares-broken
 
 # Timing model of each corner against the routed block, under that corner's hand-off constraints
 model_run = MODEL_CORNER=$(1) MODEL_SDC=$(HANDOFF)/$(TOP)_func_$(1).sdc \
@@ -144,3 +144,19 @@ handoff-gds-broken: handoff-views
 	! $(GDS_CHECK) $(HANDOFF_WORK)/$(TOP)_broken.gds > $(HANDOFF_WORK)/gds_broken.txt
 	cat $(HANDOFF_WORK)/gds_broken.txt
 	grep -q '^gds: FAIL' $(HANDOFF_WORK)/gds_broken.txt
+
+# Spare-cell list for the next metal change, against the list that the spare stage wrote: the final layout holds every
+# spare with its cell and place
+SPARE_STAGE_LIST := $(BUILD)/spares.tsv
+
+handoff-spares: handoff-views
+	SPARE_LAYOUT=$(VIEW_LAYOUT) SPARE_LIST=$(HANDOFF)/$(TOP)_spares.tsv $(CHECK_LAYOUT) scripts/spare_list.tcl \
+		> $(HANDOFF_WORK)/spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }
+	grep '^spare_list:' $(HANDOFF_WORK)/spares.log
+	cmp $(HANDOFF)/$(TOP)_spares.tsv $(SPARE_STAGE_LIST)
+
+# One spare moved by a site
+handoff-spares-broken: handoff-spares
+	awk -F '\t' 'BEGIN { OFS = FS } NR == 2 { $$4 = sprintf("%.3f", $$4 + 0.48) } { print }' \
+		$(HANDOFF)/$(TOP)_spares.tsv > $(HANDOFF_WORK)/$(TOP)_spares_broken.tsv
+	! cmp -s $(HANDOFF_WORK)/$(TOP)_spares_broken.tsv $(SPARE_STAGE_LIST)

@@ -1,4 +1,4 @@
-# Floorplan and scan targets on a placed DEF
+# Floorplan, scan and spare-cell targets on a placed DEF
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set rams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -84,8 +84,6 @@ if {$goal_min eq "" || $goal_max eq ""} {
 # Utilization over the L
 set cell_area 0.0
 set ram_area 0.0
-set flops 0
-set plain_flops {}
 set cells_in_notch {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -100,8 +98,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
     if {[overlaps [box [$inst getBBox]] $notch]} { lappend cells_in_notch [$inst getName] }
-    if {[string match sg13g2_sdf* [$master getName]]} { incr flops }
-    if {[regexp {^sg13g2_df} [$master getName]]} { lappend plain_flops [$inst getName] }
 }
 lassign [list [expr {max($core_x0, $die_x0)}] [expr {max($core_y0, $die_y0)}] \
     [expr {min($core_x1, $mid_x)}] [expr {min($core_y1, $mid_y)}]] cut_x0 cut_y0 cut_x1 cut_y1
@@ -325,21 +321,309 @@ foreach net {VDD VSS} {
     result [expr {$layers eq "TopMetal1"}] "supply $net pins on TopMetal1 ($layers)"
 }
 
-# Scan
-# An ECO may add plain flops that the specification names (CHECK_PLAIN_FLOPS, glob patterns), and no others.
-set allowed_plain [expr {[info exists ::env(CHECK_PLAIN_FLOPS)] ? $::env(CHECK_PLAIN_FLOPS) : ""}]
-set unlisted {}
-foreach name $plain_flops {
-    set listed 0
-    foreach pattern $allowed_plain {
-        if {[string match $pattern [string map {\\ ""} $name]]} { set listed 1 }
-    }
-    if {!$listed} { lappend unlisted $name }
+# Spare cells
+# A spare is named spare_<region>_<group>_<kind>_<index>, and its group holds the tie cells of its inputs.
+set spare_kinds {
+    flop   sg13g2_sdfrbpq_1 8
+    inv    sg13g2_inv_1     28
+    o21ai  sg13g2_o21ai_1   15
+    a22oi  sg13g2_a22oi_1   12
+    nand2  sg13g2_nand2_1   11
+    nor2   sg13g2_nor2_1    12
+    a21oi  sg13g2_a21oi_1   5
+    xor2   sg13g2_xor2_1    3
+    buf2   sg13g2_buf_2     4
+    clkbuf sg13g2_buf_8     1
+    diode  sg13g2_antennanp 1
 }
-result [expr {[llength $unlisted] == 0}] "every flop is a scan flop but those listed ($flops scan, [llength $plain_flops] plain, [llength $unlisted] unlisted)"
+set spare_regions {fe h3 h5 out seq}
+set spare_reach [expr {150 * $dbu}]
+set tie_fanout 8
+set kind_cell [dict create tielo sg13g2_tielo tiehi sg13g2_tiehi]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+foreach {kind cell need} $spare_kinds { dict set kind_cell $kind $cell }
+
+proc centre {inst} {
+    set rect [$inst getBBox]
+    list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}]
+}
+
+# The first few names of a list, for a result line
+proc first_few {items} {
+    if {![llength $items]} { return "" }
+    return ": [join [lrange $items 0 2] {, }][expr {[llength $items] > 3 ? ", ..." : ""}]"
+}
+
+proc group_of {name} {
+    if {[regexp {^(spare_[a-z0-9]+_\d+)_[a-z0-9]+_\d+$} $name -> group]} { return $group }
+    return ""
+}
+
+proc inputs {inst} {
+    lmap iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set iterm
+    }
+}
+
+proc outputs {inst} {
+    lmap iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+        set iterm
+    }
+}
+
+set spares {}
+set badly_named {}
+set registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* $name]} {
+        if {[regexp {^spare_([a-z0-9]+)_(\d+)_([a-z0-9]+)_(\d+)$} $name -> region number kind index] \
+            && $region in $spare_regions && [dict exists $kind_cell $kind] && [dict get $kind_cell $kind] eq $master} {
+            lappend spares [list $inst $region "spare_${region}_$number" $kind]
+        } else {
+            lappend badly_named "$name ($master)"
+        }
+    } elseif {[string match *dfrbp* $master]} {
+        lappend registers $inst
+    }
+}
+result [expr {[llength $badly_named] == 0}] "spare names and cells agree ([llength $spares] spares,\
+    [llength $badly_named] wrong[first_few $badly_named])"
+
+# Count of every kind in each region
+foreach region $spare_regions {
+    set groups [dict create]
+    set counts [dict create]
+    foreach spare $spares {
+        lassign $spare inst spare_region group kind
+        if {$spare_region ne $region} continue
+        dict set groups $group 1
+        dict incr counts $kind
+    }
+    set short {}
+    foreach {kind cell need} $spare_kinds {
+        set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$have < $need} { lappend short "$kind $have of $need" }
+    }
+    result [expr {[dict size $groups] > 0 && [llength $short] == 0}] \
+        "spares in region $region: [dict size $groups] groups, every kind at least its count[first_few $short]"
+}
+
+# Whole group within reach of every register
+# A group serves a register when each kind has a cell of the group within reach, centre to centre.
+set group_points [dict create]
+foreach spare $spares {
+    lassign $spare inst region group kind
+    if {$kind in {tielo tiehi}} continue
+    dict lappend group_points $group [list $kind {*}[centre $inst]]
+}
+set group_list {}
+dict for {group points} $group_points {
+    set kinds [dict create]
+    foreach point $points {
+        lassign $point kind x y
+        dict lappend kinds $kind [list $x $y]
+    }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::max {*}$ys]]
+    if {[dict size $kinds] == [llength $spare_kinds] / 3} { lappend group_list [list $box $kinds] }
+}
+set worst 0
+set beyond {}
+foreach register $registers {
+    lassign [centre $register] x y
+    set nearest ""
+    foreach group $group_list {
+        lassign $group box kinds
+        lassign $box x0 y0 x1 y1
+        if {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1) > $spare_reach} continue
+        set largest 0
+        dict for {kind points} $kinds {
+            set closest ""
+            foreach point $points {
+                lassign $point cx cy
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$closest eq "" || $distance < $closest} { set closest $distance }
+            }
+            set largest [expr {max($largest, $closest)}]
+        }
+        if {$nearest eq "" || $largest < $nearest} { set nearest $largest }
+    }
+    if {$nearest eq "" || $nearest > $spare_reach} {
+        lappend beyond [$register getName]
+    } else {
+        set worst [expr {max($worst, $nearest)}]
+    }
+}
+result [expr {[llength $registers] > 0 && [llength $beyond] == 0}] [format \
+    "every register has a whole spare group within %.0f um (%d registers, worst %.1f um, %d beyond%s)" \
+    [um $spare_reach] [llength $registers] [um $worst] [llength $beyond] [first_few $beyond]]
+
+# Ties and open outputs
+set tie_faults {}
+set open_faults {}
+set flop_faults {}
+set spare_inputs 0
+foreach spare $spares {
+    lassign $spare inst region group kind
+    set name [$inst getName]
+    if {$kind in {tielo tiehi}} {
+        set net [[lindex [outputs $inst] 0] getNet]
+        if {$net eq "NULL"} { lappend tie_faults "$name drives nothing"; continue }
+        # Antenna diodes that the router's repair may add to a tie net are no loads.
+        set loads [lmap iterm [$net getITerms] {
+            if {$iterm eq [lindex [outputs $inst] 0] || [[$iterm getInst] getMaster] eq $diode} continue
+            set iterm
+        }]
+        if {[llength $loads] > $tie_fanout} { lappend tie_faults "$name drives [llength $loads] pins" }
+        foreach load $loads {
+            if {[group_of [[$load getInst] getName]] ne $group} {
+                lappend tie_faults "$name drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+        }
+        if {[llength [$net getBTerms]]} { lappend tie_faults "$name drives a port" }
+        continue
+    }
+    foreach iterm [inputs $inst] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$kind eq "diode"} {
+            if {$net ne "NULL"} { lappend open_faults "$name/$pin" }
+            continue
+        }
+        incr spare_inputs
+        if {$kind eq "flop"} {
+            set want [expr {$pin eq "RESET_B" ? "tiehi" : "tielo"}]
+        } else {
+            set want {tielo tiehi}
+        }
+        set drivers {}
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[[$other getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$other getInst] }
+            }
+            if {[llength [$net getBTerms]]} { lappend drivers port }
+        }
+        set driver [lindex $drivers 0]
+        if {[llength $drivers] != 1 || $driver eq "port" || [group_of [$driver getName]] ne $group
+            || [[$driver getMaster] getName] ni [lmap tie $want { dict get $kind_cell $tie }]} {
+            lappend tie_faults "$name/$pin is not on a [join $want { or }] of its group"
+            if {$kind eq "flop"} { lappend flop_faults "$name/$pin" }
+        }
+    }
+    foreach iterm [outputs $inst] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend open_faults "$name/[[$iterm getMTerm] getName]"
+            if {$kind eq "flop"} { lappend flop_faults "$name/[[$iterm getMTerm] getName]" }
+        }
+    }
+}
+result [expr {$spare_inputs > 0 && [llength $tie_faults] == 0}] "every spare input is on a tie cell of its own group,\
+    at most $tie_fanout to a tie ($spare_inputs inputs, [llength $tie_faults] faults[first_few $tie_faults])"
+result [expr {[llength $open_faults] == 0}] "spare outputs and antenna diodes left open ([llength $open_faults]\
+    connected[first_few $open_faults])"
+result [expr {[llength $flop_faults] == 0}] "spare flops with CLK, D, SCD and SCE low, RESET_B high and Q open\
+    ([llength $flop_faults] faults[first_few $flop_faults])"
+
+# Against the list that the spare stage wrote beside its layout
+set list_file [expr {[info exists ::env(CHECK_SPARE_LIST)] ? $::env(CHECK_SPARE_LIST) : \
+    "[file dirname $::env(CHECK_DEF)]/spares.tsv"}]
+if {[catch {open $list_file} handle]} {
+    result 0 "spare list $list_file read"
+} else {
+    set listed [dict create]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+        lassign [split $line "\t"] name cell region x y
+        dict set listed $name [list $cell [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    }
+    close $handle
+    set changed {}
+    dict for {name entry} $listed {
+        lassign $entry cell x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend changed "$name missing"
+        } elseif {[[$inst getMaster] getName] ne $cell || [$inst getLocation] ne [list $x $y]} {
+            lappend changed "$name moved or changed"
+        }
+    }
+    foreach spare $spares {
+        set name [[lindex $spare 0] getName]
+        if {![dict exists $listed $name]} { lappend changed "$name not listed" }
+    }
+    result [expr {[dict size $listed] > 0 && [llength $changed] == 0}] "spares as listed in [file tail $list_file]\
+        ([dict size $listed] listed, [llength $changed] differ[first_few $changed])"
+}
+
+# Scan
+# Every chain is walked back from its scan_out pin through scan flops, lockup latches, buffers and inverters.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    return NULL
+}
+
+set chained [dict create]
+set open_chains {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set steps 0
+    while {$net ne "NULL" && [incr steps] < 100000} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} break
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master findMTerm SCD] ne "NULL"} {
+            dict set chained [$inst getName] $index
+            set pin SCD
+        } elseif {[$master findMTerm GATE_N] ne "NULL"} {
+            set pin D
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+            set pin A
+        } else {
+            break
+        }
+        set net [[$inst findITerm $pin] getNet]
+    }
+    if {$driver eq "NULL" || ![string match "*dbBTerm*" $driver] || [$driver getName] ne "scan_in\[$index\]"} {
+        lappend open_chains $index
+    }
+}
+result [expr {[dict size $chained] > 0 && [llength $open_chains] == 0}] \
+    "every chain runs from its scan_in to its scan_out pin ([dict size $chained] flops, [llength $open_chains]\
+    open[first_few $open_chains])"
+
+# The spare flops alone stay off the chains, since a later metal change may stitch them in.
+set unchained {}
+foreach register $registers {
+    if {![dict exists $chained [$register getName]]} { lappend unchained [$register getName] }
+}
+set spare_flops 0
+set spares_chained {}
+foreach spare $spares {
+    lassign $spare inst region group kind
+    if {$kind ne "flop"} continue
+    incr spare_flops
+    if {[dict exists $chained [$inst getName]]} { lappend spares_chained [$inst getName] }
+}
+result [expr {[llength $unchained] == 0 && [llength $spares_chained] == 0}] "every flop is on a chain but the\
+    $spare_flops spare flops ([llength $registers] registers, [llength $spares_chained]\
+    spares on a chain[first_few $spares_chained], [llength $unchained] others off[first_few $unchained])"
 set scan_en_ok 1
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm SCE] getNet]
     set inversions 0
     set hops 0
@@ -362,7 +646,7 @@ foreach inst [$block getInsts] {
         break
     }
 }
-result $scan_en_ok "every SCE follows scan_en through buffers and inverter pairs"
+result $scan_en_ok "every SCE but the spares' follows scan_en through buffers and inverter pairs"
 
 if {$failures} {
     puts "CHECK FAIL: $failures failures"

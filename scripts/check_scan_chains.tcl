@@ -115,6 +115,7 @@ proc source_port {inst pin} {
 
 # Chains, from scan_out back to scan_in
 set described 0
+set chained [dict create]
 foreach chain $chains {
     set name [dict get $chain name]
     foreach key {length in out clock} {
@@ -137,6 +138,7 @@ foreach chain $chains {
         set master [$inst getMaster]
         if {[$master findMTerm SCD] ne "NULL"} {
             lappend walked [list flop [plain [$inst getName]]]
+            dict set chained [plain [$inst getName]] 1
             set net [net_of $inst SCD]
         } elseif {[$master findMTerm GATE_N] ne "NULL"} {
             lappend walked [list lockup [plain [$inst getName]]]
@@ -195,12 +197,30 @@ foreach chain $chains {
         [dict get $chain in] to [dict get $chain out]"
 }
 
-# Every scan flop of the netlist is in a chain
-set scan_flops 0
+# Every flop of the netlist is in a chain but the spares, which stay off so that a later metal change can take
+# them into use.
+set spares_off 0
+set others_off {}
+set spares_on {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set name [plain [$inst getName]]
+    set spare [string match spare_* $name]
+    if {[dict exists $chained $name]} {
+        if {$spare} { lappend spares_on $name }
+    } elseif {$spare} {
+        incr spares_off
+    } else {
+        lappend others_off $name
+    }
 }
-if {$scan_flops != $described} { mismatch "the netlist has $scan_flops scan flops, the chains hold $described" }
+foreach name [lrange $others_off 0 9] { mismatch "$name is on no chain and is no spare" }
+foreach name [lrange $spares_on 0 9] { mismatch "the spare $name is on a chain" }
+if {[llength $others_off] + [llength $spares_on] > 10} {
+    mismatch "[llength $others_off] flops off the chains that are no spares, [llength $spares_on] spares on them"
+}
+puts "scan_chains: $spares_off spare flops off the chains, kept for metal-only changes with CLK, D, SCD and SCE tied\
+    low"
 
 # Clock muxes select scan_clk from scan_mode
 foreach inst [$block getInsts] {

@@ -36,10 +36,11 @@ SCAN_SHIFT = scripts/scan_shift --models $(KIT_MODELS) --simulator '$(CHECK_SIM)
 check-scan-shift:
 	$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS)/scan_shift
 
-# One scan input tied to scan_en, so its chain shifts in ones
+# One scan input of a chain tied to scan_en, so the chain shifts in ones. The spares' scan inputs sit on tie nets and
+# are passed over.
 check-scan-shift-broken:
 	mkdir -p $(CHECKS)/scan_shift_broken
-	sed '0,/\.SCD([^)]*)/s//.SCD(scan_en)/' $(FINAL_NETLIST) > $(CHECKS)/scan_shift_broken/hre.v
+	perl -0pe 's/\.SCD\((?!spare_)[^)]*\)/.SCD(scan_en)/' $(FINAL_NETLIST) > $(CHECKS)/scan_shift_broken/hre.v
 	! cmp -s $(FINAL_NETLIST) $(CHECKS)/scan_shift_broken/hre.v
 	! $(SCAN_SHIFT) --netlist $(CHECKS)/scan_shift_broken/hre.v --chains $(SCAN_CHAINS) \
 		--work $(CHECKS)/scan_shift_broken > $(CHECKS)/scan_shift_broken/result.txt

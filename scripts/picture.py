@@ -1,4 +1,4 @@
-# Floorplan picture of the routed layout, standard cells coloured by unit
+# Floorplan picture of the routed layout, standard cells coloured by unit and spare cells in a colour of their own
 #
 # Run by KLayout: klayout -zz -rd layout_def=DEF -rd lefs="LEF ..." -rd picture=PNG -rd threads=N -r picture.py
 
@@ -19,6 +19,7 @@ UNITS = [
 ]
 GROUP = {"u_h3": "u_h3", "u_h5": "u_h5", "u_out": "u_out", "u_fe": "u_fe", "u_seq": "seq_ring", "u_ring": "seq_ring"}
 CLOCK_CELLS = 0xd62728
+SPARE_CELLS = 0x00c8d8
 CLOCK_WIRES = 0x000000
 OTHER_CELLS = 0xb0b0b0
 RAM_TINT = 0.35
@@ -103,7 +104,10 @@ def wire_segments(words):
 
 
 def unit_of(name):
-    return GROUP.get(name.lstrip("\\").split(".")[0])
+    name = name.lstrip("\\")
+    if name.startswith("spare_"):
+        return "spare"
+    return GROUP.get(name.split(".")[0])
 
 
 sizes, outputs = read_lefs(lefs.split())
@@ -177,7 +181,7 @@ for sweep in range(20):
                 tally[net_unit] += 2
             for other in members:
                 unit = cells[other]["unit"]
-                if other != name and unit not in (None, "clock"):
+                if other != name and unit not in (None, "clock", "spare"):
                     tally[unit] += 1
         if tally:
             votes[name] = tally.most_common(1)[0][0]
@@ -230,6 +234,7 @@ ram_shapes = {unit: layer("ram " + unit, tint(colour, RAM_TINT), frame=colour) f
 cell_shapes = {unit: layer(unit, colour) for unit, _, colour in UNITS}
 cell_shapes[None] = layer("other", OTHER_CELLS)
 cell_shapes["clock"] = layer("clock cells", CLOCK_CELLS)
+cell_shapes["spare"] = layer("spare cells", SPARE_CELLS)
 wire_shapes = layer("clk_core trunk and branches", CLOCK_WIRES)
 outline_shapes = layer("outline", 0x000000, pattern=1, width=2)
 label_shapes = layer("labels", 0x202020)
@@ -254,6 +259,8 @@ for name, ax, ay, bx, by in trunk:
 # Legend in the notch
 entries = [(cell_shapes[unit], text) for unit, text, _ in UNITS]
 entries.append((cell_shapes["clock"], "clock cells"))
+if count["spare"]:
+    entries.append((cell_shapes["spare"], "spare cells"))
 if count[None]:
     entries.append((cell_shapes[None], "cells of no unit"))
 entries.append((wire_shapes, "clk_core trunk and branches"))

@@ -8,7 +8,7 @@ source flow/hre/config.tcl
 source flow/hre/scenes.tcl
 
 # The tree is built in the functional mode alone. Shift joins for the repair behind it.
-read_db $build_dir/place.odb
+read_db $build_dir/spares.odb
 source $platform/setRC.tcl
 define_scenes func
 read_mode_constraints func
