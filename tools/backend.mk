@@ -1,7 +1,11 @@
 # Command lines of the layout tool for the stages after placement
 
-# Clock tree, routing and the final layout
-$(BUILD)/4_cts.odb: $(BUILD)/stamp/cts | $(BUILD)/place.odb
+# Spare cells, clock tree, routing and the final layout
+$(BUILD)/spares.odb: $(BUILD)/stamp/spares | $(BUILD)/place.odb
+	$(LAYOUT_RUN) flow/hre/spares.tcl > $(BUILD)/spares.log 2>&1 || { tail -20 $(BUILD)/spares.log; exit 1; }
+	grep -E '^spares:' $(BUILD)/spares.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamp/cts | $(BUILD)/spares.odb
 	$(LAYOUT_RUN) flow/hre/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
 	grep -E '^cts:|^worst slack|^tns' $(BUILD)/4_cts.log
 

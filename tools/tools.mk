@@ -34,19 +34,19 @@ $(BUILD)/place.odb: $(BUILD)/stamp/place | $(BUILD)/floorplan.odb
 		> $(BUILD)/place.shift.log 2>&1 || { tail -20 $(BUILD)/place.shift.log; exit 1; }
 	grep -E '^worst slack|^tns' $(BUILD)/place.log
 
-# Equivalence of the placed netlist and the RTL, scan held off
+# Equivalence of the placed netlist with its spare cells and the RTL, scan held off
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below.
 EQ_DIR = $(realpath $(BUILD))/equivalence
 EQ_WALL_S ?= 1200
 
-$(BUILD)/equivalence/pass: $(BUILD)/stamp/equivalence | $(BUILD)/place.odb
+$(BUILD)/equivalence/pass: $(BUILD)/stamp/equivalence | $(BUILD)/spares.odb
 	rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/in
 	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
 	$(GATESYN) ref --top $(TOP) -G TAPS=$(TAPS) $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(BUILD)/equivalence/in/findings.txt -o $(BUILD)/equivalence/in/ref.v $(RTL_FILES) \
 		> $(BUILD)/equivalence/ref.log 2>&1 || { tail -20 $(BUILD)/equivalence/ref.log; exit 1; }
 	EQ_LIBS='$(KIT_LIBS)' EQ_CLOCKS='clk_core clk_adc clk_ring' EQ_WALL_S=$(EQ_WALL_S) \
-		tclsh tools/eqcheck_job.tcl $(BUILD)/place.v $(BUILD)/equivalence
+		tclsh tools/eqcheck_job.tcl $(BUILD)/spares.v $(BUILD)/equivalence
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 		test $$status -eq 0 && touch pass
 
