@@ -10,7 +10,8 @@ review, in which a reviewer with only the requirements and the
 specification worked cases through the change. V1 to V5 are the findings on
 the two-stage LMS update and G1 to G11 those on the ADC gaps. E1 to E7 are
 those on the output rule of release 1.1 (see Review of the release 1.1
-output rule). Each fix is
+output rule), and M1 to M14 those on the spare cells of release 2.0 (see
+Review of the release 2.0 spare cells). Each fix is
 part of the specification. P1 is a finding of the first synthesis.
 Testbench runs are named as in the testbench, the model's self-checks by
 what they check, and layout and sign-off runs as in the run table.
@@ -537,3 +538,150 @@ zeros after ``rst_core_n`` each fail a named check (run record eco1-1). A
 mutant of the release 1.1 RTL that loads ``dem_i`` and ``dem_q`` in silent
 slots failed nine runs, and one that reads a lowered D's entry a slot late
 failed the saturation_delay run.
+
+
+Review of the release 2.0 spare cells
+=====================================
+
+Release 2.0 lays the 1.1 function out anew with every functional flop on
+the chains and spare cells in every region ("Hairstreak-HRE
+specification", Spare cells and Release 2.0). A reviewer with only the
+requirements and those changed sections worked a change of ECO 1's size in
+each region, a spare flop taken into use on a leaf, a spare group in the
+path of a chain or the trunk, the fold-in's effect on the chains and on
+each check, the tie-offs and the arithmetic. The reviewer also timed a
+tied-off spare flop in the static timer, which reports its clock pin as
+unclocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The quantity rule counts cells over a whole region, but the cells of
+       one change come from many groups. ECO 1 replayed in the output
+       region needs the inverters of all its groups, and in the H5 region
+       those of 28 groups, so its wires reach well past the 150 um of one
+       group.
+     - serious
+     - The 150 um rule is for one group, the kit for a small fix. A change
+       of ECO 1's size draws on several groups, nearest first, and the
+       specification now says so and gives the distance within which the
+       groups hold the whole change: 341 to 569 um for half the registers
+       of a region and 574 to 1,157 um for all of them. Such a change is
+       timed by its own sign-off, as ECO 1 was.
+     - the floorplan check, which reports that distance for each region
+   * - M2
+     - A spare flop hung on the nearest leaf with room can land under
+       another region's gate. An H3 register clocked from an H5 leaf
+       stops in the bands where H5 is gated off, and no timing check sees
+       it.
+     - serious
+     - The new leaf must hang in the subtree of the same regional gate and
+       update gate as the registers that the flop works with.
+     - a future change's gated runs of the testbench on its netlist; the
+       specification's steps
+   * - M3
+     - Only clk_core leaves were covered, and the nearest reset net could
+       be another domain's.
+     - moderate
+     - The steps now name clk_adc and clk_ring too, and the flop takes
+       the reset tree of its own domain.
+     - the crossing check of a future change's sign-off
+   * - M4
+     - The steps left a used spare flop off the chains, against the rule
+       that every functional flop is scanned.
+     - moderate
+     - The change stitches it into one Q-to-SCD link of a chain of its own
+       clock tree, takes SCE from a scan-enable net with room and writes
+       the STIL again. The chain grows by one.
+     - the scan-shift script and the chain check of a future change
+   * - M5
+     - With the reset synchronizers on the chains, a 0 shifted through the
+       core synchronizer could reset the chains in mid-shift.
+     - none
+     - No fault: in scan mode the synchronizers pass the raw reset port
+       (Resets), as in release 1.0, whose chains held them too.
+     - the scan-shift script through all eight chains
+   * - M6
+     - The area left out the tie cells (3 to 6 a group), so about 15,000
+       um2 was low, and the text said one of each kind in H3, where 26
+       groups hold fewer than 28 inverters.
+     - moderate
+     - The specification gives the counts and area of the release 2.0
+       layout with the ties, and the per-region make-up of a group.
+     - the spare stage's summary and the floorplan check
+   * - M7
+     - CI stopped at placement, before the spare stage, so the band and
+       the spare rule would first be seen at sign-off.
+     - moderate
+     - CI runs the spare stage, and its equivalence, early sign-off and
+       floorplan check read the layout with the spares.
+     - make ci
+   * - M8
+     - Free sites next to the trunk corridor and the gate hub could be
+       taken by fixed spares before the clock stage, which then moves its
+       buffers and changes the branch delays.
+     - moderate
+     - The stage keeps out of the RAM halos and the blockages, and the
+       clock stage legalizes the trunk and hub buffers around the fixed
+       spares. On the 2.0 netlist the branch delays moved by at most 25 ps
+       against a layout without spares, and insertion and skew stay within
+       their targets.
+     - the clock stage's branch delays with and without spares, and the
+       clock report (run record layout-2.0)
+   * - M9
+     - A tied-off spare flop is an unclocked register to the timer, and
+       the chain and equivalence checks find flops with no match.
+     - moderate
+     - The project's checks name the spares and count them. Sign-off's
+       own checks are read as they come.
+     - sign-off run full-8 (constrained, equiv, structure and gatesim
+       pass with the spares), the scan-shift script and the chain check
+   * - M10
+     - A metal change cannot add an antenna diode, and a long new wire to
+       a spare input may need one.
+     - moderate
+     - Every group holds an antenna diode (``sg13g2_antennanp``) with its
+       pin open.
+     - the floorplan check (one diode a group)
+   * - M11
+     - A ``buf2`` fed from a reset net that already has 8 loads takes it
+       to 9.
+     - minor
+     - The buffer takes one of the old loads with the new flop.
+     - a future change's fanout check
+   * - M12
+     - A cover radius just below 150 um lets a packed group break the
+       rule at its far cells.
+     - minor
+     - The stage tries one cell of each kind around every candidate
+       centre and plans each group to reach 145 um with its real cells,
+       then measures the rule on the placed cells and adds groups until it
+       holds (worst 144.9 um on the routed 2.0 layout).
+     - the floorplan check
+   * - M13
+     - A metal change has little for hold repair.
+     - minor
+     - Hold is repaired with the group's ``buf2`` or an inverter pair.
+     - a future change's hold check at the fast corner
+   * - M14
+     - An ``a22oi`` with one inverter gives an inverted mux.
+     - minor
+     - A true mux takes two inverters, and the specification says so.
+     - the mapping table
+
+The reviewer also worked these cases and found no fault: the mapping of
+ECO 1's kinds onto the mix and its counts (99 cells), the quantity rule in
+every region, the chain arithmetic (4 x 713 + 4 x 714 = 5,708), the
+fanout limit of 8 for ties and leaves, the tie-offs (no floating input, no
+contention, no toggling clock or reset), the unknown Q of a spare flop in
+the four-state run (it drives nothing), the leakage of the spares, LVS and
+DRC of cells with open outputs, equivalence at the outputs, chains
+stitched before the spare stage, and the pins, outline and LEF of release
+1.0 with a new STIL description.

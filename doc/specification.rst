@@ -138,8 +138,9 @@ window samples in flops with their selection, two complex MACs and the
 two-stage update datapath with its operand registers. The front end holds
 the 8-entry FIFO of 73 bits in flops and the DC estimates of six streams.
 Scan flops, the clock tree and the repairs come on top of these counts in
-the layout. Every flop of release 1.0 is replaced by a scan flop, while the
-eight flops that release 1.1 adds stay plain flops (see Release 1.1).
+the layout. Every flop of release 1.0 is replaced by a scan flop. The eight
+flops that release 1.1 adds stay plain flops there (see Release 1.1), and
+are scan flops like the rest from release 2.0 on.
 
 ``TAPS`` moves the count very little, because the two complex MACs, the
 update datapath and the RAM interface are the same for every tap count and
@@ -1318,6 +1319,220 @@ Regions
 Every RAM lies R0 or MX. Rotated RAMs would turn their Metal4 supply bars
 horizontal, parallel to the Metal5 straps, where the grid cannot reach them.
 
+Spare cells
+-----------
+
+From release 2.0 on the layout carries spare cells, so that a later fix of
+the function can be made by changing metal alone. A spare is an ordinary
+kit cell that is placed, powered and tied off but drives nothing. A metal
+change cuts a spare's inputs from their tie cell and wires them and its
+output into the logic, and leaves every base layer as it was.
+
+**Mix.** The kinds come from the one real change the block has had, ECO 1
+of release 1.1 (see Release 1.1). Its 82 cells were 8 flops with reset
+(``sg13g2_dfrbpq_1``), 16 inverters, 15 ``o21ai``, 10 ``a22oi``, 6
+``nand2``, 4 ``nor2``, 4 ``a21oi``, 3 ``or2``, 3 ``buf_2``, 2 ``xor2``, 2
+``a221oi``, one clock leaf buffer (``sg13g2_buf_8``) and one each of
+``xnor2``, ``or3``, ``nor2b``, ``nand3``, ``buf_1``, ``and3``, ``and2`` and
+``a21o``. The mix keeps the kinds that it used most and its clock leaf
+buffer, all at the smallest drive that the ECO used. The ``a22oi`` with two
+inverters, one for the select and one at the output, also serves as a
+2-to-1 mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - Kind
+     - Cell
+     - Area (um2)
+     - Use in a metal change
+   * - flop
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+     - register with reset, the design's own scan flop, so that a change
+       can also stitch it into a chain
+   * - inv
+     - ``sg13g2_inv_1``
+     - 5.44
+     - inversion, and with the gates below ``or``, ``and`` and ``a21o``
+   * - nand2
+     - ``sg13g2_nand2_1``
+     - 7.26
+     - gate
+   * - nor2
+     - ``sg13g2_nor2_1``
+     - 7.26
+     - gate
+   * - o21ai
+     - ``sg13g2_o21ai_1``
+     - 9.07
+     - gate
+   * - a21oi
+     - ``sg13g2_a21oi_1``
+     - 9.07
+     - gate
+   * - a22oi
+     - ``sg13g2_a22oi_1``
+     - 10.85
+     - gate, and the mux
+   * - xor2
+     - ``sg13g2_xor2_1``
+     - 14.52
+     - compare and count
+   * - buf2
+     - ``sg13g2_buf_2``
+     - 9.07
+     - fanout and reset-tree buffer
+   * - clkbuf
+     - ``sg13g2_buf_8``
+     - 23.59
+     - new clk_core leaf buffer, the tree's own leaf cell
+
+Each group also holds an antenna diode (``sg13g2_antennanp``, 5.44 um2)
+with its pin open, because a metal change cannot add a diode and a long new
+wire may need one, and its tie cells, ``sg13g2_tielo`` and
+``sg13g2_tiehi``.
+The kinds that the mix leaves out are built from it: ``or2`` is a ``nor2``
+and an inverter, ``a221oi`` an ``a22oi``, an inverter and a ``nor2``,
+``xnor2`` an ``xor2`` and an inverter, ``or3`` a ``nor2``, an inverter and a
+``nand2``, ``nor2b`` a ``nor2`` and an inverter, ``nand3`` two ``nand2`` and
+an inverter, ``and3`` a ``nand2``, an inverter and a ``nor2``, ``and2`` a
+``nand2`` and an inverter, ``a21o`` an ``a21oi`` and an inverter, and
+``buf_1`` a ``buf_2``. Mapped in this way, a change of ECO 1's size needs
+the cells in the table below, 99 in all (about 1,240 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 8 8 8 8 8 8 8
+
+   * - Kind
+     - flop
+     - inv
+     - nand2
+     - nor2
+     - o21ai
+     - a21oi
+     - a22oi
+     - xor2
+     - buf2
+     - clkbuf
+   * - Cells, n
+     - 8
+     - 28
+     - 11
+     - 12
+     - 15
+     - 5
+     - 12
+     - 3
+     - 4
+     - 1
+
+**Regions and quantity.** A spare serves only nearby logic, because a long
+wire in metal would break timing, so each of the five regions must hold a
+change of ECO 1's size on its own. A functional register belongs to the
+region of its unit: front end (``u_fe`` and the ADC reset synchronizer), H3
+canceller (``u_h3``), H5 canceller (``u_h5``), output and monitor
+(``u_out``), and sequencer and ring (``u_seq``, ``u_ring`` and the core and
+ring reset synchronizers). Spares come in groups, and a group belongs to
+the region of most of the registers that it serves. A region with ``G``
+groups puts ``max(1, ceil(n / G))`` cells of each kind into every group,
+so that the region holds at least ``n`` of each kind and every group holds
+at least one. The release 2.0 layout has these groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Region
+     - Groups
+     - Cells of a group besides its ties
+   * - H5 canceller
+     - 27
+     - 2 inverters and one of every other kind
+   * - H3 canceller
+     - 22
+     - 2 inverters and one of every other kind
+   * - Front end
+     - 10
+     - 3 inverters, 2 each of ``o21ai``, ``a22oi``, ``nand2`` and ``nor2``,
+       one of every other kind
+   * - Output and monitor
+     - 8
+     - 4 inverters, 2 each of ``o21ai``, ``a22oi``, ``nand2`` and ``nor2``,
+       one of every other kind
+   * - Sequencer and ring
+     - 5
+     - 2 flops, 6 inverters, 3 each of ``o21ai``, ``a22oi``, ``nand2`` and
+       ``nor2``, one of every other kind
+
+**Spread.** Every functional register must have a whole group, at least one
+cell of every kind, within 150 um, measured as the Manhattan distance
+between cell centres, so that the wires of a change stay short against
+the block's own distances (the trunk alone runs about 0.7 mm). The
+stage places a group's cells in the free sites nearest to its centre. To
+choose the centres it tries one cell of each kind around every point of a
+10 um grid and counts the registers that those cells reach within 145 um,
+5 um short of the rule, because the clock stage later moves a few
+registers by a site or two. A greedy cover of the registers by such points
+comes first, and groups whose registers are all covered by others go. The
+stage then measures the rule on the placed cells and adds groups until it
+holds.
+It keeps the spares out of the RAM halos and the blockages. The trunk, the
+gate hub and the tree buffers come later, and the clock stage legalizes
+them around the fixed spares. On the release 2.0 netlist the branch
+delays of the trunk moved by at most 25 ps against a layout of the same
+netlist without spares, and every tree stayed within its targets.
+
+The 150 um rule is for one group, which holds enough for a small fix near
+any register. A change of ECO 1's size draws on several groups, nearest
+first, so its new wires are longer. On the routed release 2.0 layout the
+groups within 341 to 569 um of half the registers of a region hold such a
+change, and those within 574 to 1,157 um of every register (the floorplan
+check reports the figures for each region). Such a change is timed by its own
+sign-off, as ECO 1 was.
+
+**Area.** The cover of release 2.0 takes 72 groups, 1,027 spare cells and
+321 tie cells, 16,143 um2 in all. That is 2.1% of the other standard cells
+at placement (761,957 um2), at the top of the 1% to 2% that we aimed for,
+and 0.51 points of utilization over the L (3,143,299 um2). The routed
+design therefore stays inside the floorplan check's band of 49.5% to 53.5%
+and close to 52% (see Release 2.0).
+
+**Tie-off and clocking.** Every spare input is tied through a tie cell of
+its own group, so that a metal change can cut it without touching another
+group. A tie cell drives at most 8 inputs, the library's fanout limit. The
+flop's ``RESET_B`` is tied high, and gate inputs fill the rest of that
+``tiehi`` before the others are tied low, which saves a tie cell in most
+groups.
+The flop's ``CLK``, ``D``, ``SCD`` and ``SCE`` are therefore low and its
+reset inactive, so it is off the clock tree, off the scan chains and
+holds no state that matters. Spare outputs and the diode's pin are left
+open. The stage sets the spares and their tie nets don't-touch and locks
+them in place, so
+clock tree synthesis, repair, legalization and the router neither move,
+resize, buffer nor remove them. Names say what a cell is and where, for
+example ``spare_h5_07_inv_1`` and ``spare_h5_07_tielo_0``.
+
+**Taking a spare flop into use.** The flop's clock pin is cut from its tie
+and joined to a leaf of its clock. For clk_core the leaf must lie in the
+subtree of the same regional gate and update gate as the registers that
+the flop works with, or the flop would stop in bands where its neighbours
+run. Leaves drive at most 8 sinks, the library's fanout limit, and most
+near a busy register already have 8. The change then uses the group's
+``clkbuf`` as a new leaf buffer, fed from the parent net of the nearest
+leaf of that subtree with room for one more load, as ECO 1 did with a new
+buffer. A flop on clk_adc or clk_ring hangs on that clock's tree in the same
+way. ``RESET_B`` joins the nearest net of its own domain's reset tree below
+8 loads, or a ``buf2`` of the group that takes one of the old loads of a
+full net with it. The flop is stitched into one Q-to-SCD link of a chain of
+its own clock tree, with SCE from a scan-enable net below 8 loads, and the
+STIL description is written again, so its chain grows by one. Hold on the
+new paths is repaired with a ``buf2`` or a pair of inverters. After the
+change the clock report must show insertion at most 2.7 ns and skew at most
+0.6 ns, and the whole sign-off runs again.
+
 Pins
 ----
 
@@ -1573,3 +1788,29 @@ drives 8 loads directly from its flop, so a buffer takes the three new
 loads and the nearest old gate input, and the reset leaf of
 ``sample_q[0]`` drives 8 flops, so the new flops take their reset from a
 buffer on a neighbouring net of the same reset tree.
+
+
+Release 2.0
+===========
+
+Release 2.0 is the production base of the block. It has the function of
+release 1.1, laid out anew from its own RTL through the whole flow, where
+release 1.1 was an ECO on the routed layout of release 1.0. The RTL of 2.0
+is the RTL of 1.1, with the stream age in ``u_out`` (see Release 1.1), and
+its testbench is the testbench of 1.1. The register map, the resets, the
+latency, the throughput, the pins, the pin order, the outline, the clocks
+and the modes are those of release 1.0.
+
+Two things change in the layout:
+
+- Every functional flop is a scan flop on one of the eight chains, the
+  eight flops of the stream age included. The 5,708 flops make chains of 713
+  and 714 flops, and the STIL description is written anew.
+- Spare cells are placed in every region (see Spare cells), by a stage of
+  the flow between placement and the clock tree, so that the tree, the
+  repairs and the router see them.
+
+Everything else follows from a new synthesis and layout. The netlist, the
+STIL description, the timing views, the parasitics and the GDS are new for
+the top level. The pins, the outline and the LEF abstract stay as in
+release 1.0.

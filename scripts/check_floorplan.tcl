@@ -465,6 +465,60 @@ result [expr {[llength $registers] > 0 && [llength $beyond] == 0}] [format \
     "every register has a whole spare group within %.0f um (%d registers, worst %.1f um, %d beyond%s)" \
     [um $spare_reach] [llength $registers] [um $worst] [llength $beyond] [first_few $beyond]]
 
+# Reach of a whole change
+# A change of ECO 1's size draws on several groups. For each register, the groups are taken nearest first, by the far
+# corner of each, until they hold the count of every kind. The distance reached is reported for each region, and
+# judges nothing.
+set region_units {fe {u_fe u_rs_adc} h3 {u_h3} h5 {u_h5} out {u_out} seq {u_seq u_ring u_rs_core u_rs_ring}}
+set group_counts [dict create]
+foreach spare $spares {
+    lassign $spare inst region group kind
+    if {$kind in {tielo tiehi}} continue
+    dict set group_counts $group $kind [expr {[dict exists $group_counts $group $kind] ? \
+        [dict get $group_counts $group $kind] + 1 : 1}]
+}
+set group_boxes [dict create]
+dict for {group points} $group_points {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    dict set group_boxes $group [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set change_reach [dict create]
+foreach register $registers {
+    set unit [lindex [split [string trimleft [$register getName] "\\"] .] 0]
+    set region ""
+    dict for {name units} $region_units { if {$unit in $units} { set region $name } }
+    if {$region eq ""} continue
+    lassign [centre $register] x y
+    set order {}
+    dict for {group box} $group_boxes {
+        lassign $box x0 y0 x1 y1
+        lappend order [list [expr {max(abs($x0 - $x), abs($x1 - $x)) + max(abs($y0 - $y), abs($y1 - $y))}] $group]
+    }
+    set held [dict create]
+    set reached ""
+    foreach entry [lsort -integer -index 0 $order] {
+        lassign $entry distance group
+        dict for {kind count} [dict get $group_counts $group] { dict incr held $kind $count }
+        set missing 0
+        foreach {kind cell need} $spare_kinds {
+            if {![dict exists $held $kind] || [dict get $held $kind] < $need} { set missing 1; break }
+        }
+        if {!$missing} { set reached $distance; break }
+    }
+    if {$reached ne ""} { dict lappend change_reach $region $reached }
+}
+foreach region $spare_regions {
+    if {![dict exists $change_reach $region]} {
+        puts "info  region $region: no register finds a whole change among the spares"
+        continue
+    }
+    set distances [lsort -integer [dict get $change_reach $region]]
+    puts [format "info  region %s: a change of ECO 1's size lies within %.0f um of half its registers, %.0f um of all" \
+        $region [um [lindex $distances [expr {[llength $distances] / 2}]]] [um [lindex $distances end]]]
+}
+
 # Ties and open outputs
 set tie_faults {}
 set open_faults {}
