@@ -5,68 +5,275 @@ Hairstreak-HRE integration notes
 ``hre`` is handed to the top level as one hardened partition, an L-shaped
 block with nine SRAMs, signal routing on Metal1 to Metal5, its supply grid
 up to TopMetal1 and nothing on TopMetal2. These notes give what the top
-level needs to place it, feed it, time against it and test it.
+level needs to place it, feed it, time against it, test it and change it
+later in metal.
 
-``make handoff`` writes the views of both releases and checks each against
-its layout, failing if a check fails. Those of release 1.0 come from the
-layout that make builds (``VIEW_LAYOUT``, by default
-``build/hre/7_eco.odb``) into ``build/hre/handoff`` (``make handoff-1.0``
-alone); those of release 1.1 follow (see Release 1.1). The figures
-quoted here come from the layout of commit 34fa1b0, built with the flow of
-run route-10, from the ``make handoff`` run on that layout and from the
-whole sign-off run full-3 of it, which passed. Each
-table names its source. After any later change of the layout, the files
-that ``make handoff-1.0`` writes hold the current figures: the
-``set ..._arrival`` lines of the constraints, the trunk reports, and the
+``make handoff`` writes the views of the layout that make builds
+(``VIEW_LAYOUT``, by default ``build/hre/7_eco.odb``) into
+``build/hre/handoff`` and checks each of them against that layout, failing
+if a check fails. The figures quoted here are those of release 2.0. They
+come from the layout of commit 0e2dbcf, from the ``make handoff`` run on
+that layout and from the whole sign-off run full-8 of it, and each table
+names its source. After any later change of the layout, the files that
+``make handoff`` writes hold the current figures: the ``set ..._arrival``
+lines of the constraints, the trunk reports, the spare-cell list and the
 reports in ``handoff/reports``.
+
+Release 2.0
+===========
+
+Release 2.0 has the function of release 1.1, laid out anew through the
+whole flow from its own RTL ("Hairstreak-HRE specification", Release 2.0).
+Every functional flop is now on a scan chain, and the layout carries spare
+cells for later changes in metal alone.
+
+Nothing changes at the boundary. The pins, their order and shapes, the
+outline, the notch, the obstructions, the supply shapes, the clocks, the
+modes and the port budgets are those of release 1.0. We compared the 2.0
+LEF with that of 1.1 line by line. Leaving out the pins' ``ANTENNA*``
+lines, the two files hold the same 1,774 lines. The antenna lines (924 in
+1.1, 860 in 2.0) differ at 125 of the 145 signal pins, because they
+describe the wiring and the cells behind each pin, which the new layout
+built afresh. The metal and cut areas and their ratios change at 121 pins.
+The gate area changes at 11 inputs, where repair left a buffer of the other
+size (``sg13g2_buf_1`` or ``sg13g2_buf_2``, 0.1807 or 0.2132 um2) next to
+the pin, and the diffusion area of every output stays as it was. The LEF
+should be replaced with the other views, so that the top level's antenna
+check sees the new figures.
+
+The netlist, the STIL description, the timing model of each corner, the
+SPEF and the GDS are new and must replace the 1.1 files together, since
+each describes the new layout. The constraints keep their budgets but state
+new mean arrivals, and the spare-cell list ``hre_spares.tsv`` is a new
+file.
+
+Every functional flop, 5,708 in all, now lies on one of the eight chains,
+the eight flops of the stream age (``u_out.age_q``, on chain 7) included.
+Chains 0, 2, 4 and 6 hold 714 flops and chains 1, 3, 5 and 7 hold 713,
+where release 1.1 had 713 and 712 with the stream age on no chain. The
+chains were stitched anew on the new placement, so the cells of each chain
+and their order differ from 1.1, and test patterns must be generated again
+from the new netlist and STIL file. Each chain keeps its number of lockup
+latches (see Scan access).
+
+Timing against 1.1
+------------------
+
+Each 2.0 model matches the routed 2.0 block within 2.5 ps (see Timing
+model). Against 1.1 the port figures move by up to half a nanosecond,
+because the logic and wires between the pins and their registers were
+placed and repaired again. The first table gives the worst figure of each
+group at the slow corner in both releases, and the second the largest
+change at any one port, 2.0 less 1.1, with that port. Both come from the
+block's side of the model checks (``handoff_checks/model_CORNER.block.tsv``
+of the release 1.1 hand-off and of the 2.0 hand-off).
+
+.. list-table:: Worst figure of each group, slow corner (ns)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Ports
+     - Check
+     - 1.1
+     - 2.0
+   * - ``adc_``
+     - setup
+     - 2.495 (``adc_data[20]``)
+     - 2.681 (``adc_data[67]``)
+   * - ``adc_``
+     - hold
+     - 0.305 (``adc_data[14]``)
+     - 0.133 (``adc_data[59]``)
+   * - ``ring_in_``
+     - setup
+     - 2.459 (``ring_in_valid``)
+     - 2.270 (``ring_in_valid``)
+   * - ``ring_in_``
+     - hold
+     - 0.029 (``ring_in_data[2]``)
+     - 0.033 (``ring_in_data[0]``)
+   * - ``dem_``
+     - clock-to-out, max
+     - 3.549 (``dem_q[13]``)
+     - 3.679 (``dem_i[5]``)
+   * - ``dem_``
+     - clock-to-out, min
+     - 2.953 (``dem_q[0]``)
+     - 2.789 (``dem_i[9]``)
+   * - ``ring_out_``
+     - clock-to-out, max
+     - 2.453 (``ring_out_data[1]``)
+     - 2.381 (``ring_out_data[1]``)
+   * - ``ring_out_``
+     - clock-to-out, min
+     - 1.997 (``ring_out_data[3]``)
+     - 1.963 (``ring_out_valid``)
+
+.. list-table:: Largest change at one port, 2.0 less 1.1 (ns)
+   :header-rows: 1
+   :widths: 13 19 23 23 22
+
+   * - Ports
+     - Check
+     - slow
+     - typical
+     - fast
+   * - ``adc_``
+     - setup
+     - +0.492 (``adc_data[8]``)
+     - +0.297 (``adc_data[8]``)
+     - +0.183 (``adc_data[8]``)
+   * - ``adc_``
+     - hold
+     - -0.241 (``adc_data[31]``)
+     - -0.142 (``adc_data[31]``)
+     - -0.083 (``adc_data[31]``)
+   * - ``ring_in_``
+     - setup
+     - -0.188 (``ring_in_valid``)
+     - -0.123 (``ring_in_valid``)
+     - -0.090 (``ring_in_valid``)
+   * - ``ring_in_``
+     - hold
+     - +0.116 (``ring_in_data[4]``)
+     - +0.064 (``ring_in_data[4]``)
+     - +0.035 (``ring_in_data[4]``)
+   * - ``dem_``
+     - clock-to-out, max
+     - -0.269 (``dem_q[7]``)
+     - -0.160 (``dem_i[9]``)
+     - -0.099 (``dem_i[9]``)
+   * - ``dem_``
+     - clock-to-out, min
+     - -0.220 (``dem_i[9]``)
+     - -0.133 (``dem_i[9]``)
+     - -0.081 (``dem_i[9]``)
+   * - ``ring_out_``
+     - clock-to-out, max
+     - -0.172 (``ring_out_valid``)
+     - -0.095 (``ring_out_valid``)
+     - -0.052 (``ring_out_valid``)
+   * - ``ring_out_``
+     - clock-to-out, min
+     - -0.137 (``ring_out_valid``)
+     - -0.074 (``ring_out_valid``)
+     - -0.041 (``ring_out_valid``)
+
+The mean clock arrivals, from which the ``dem_``, ``ring_`` and scan budgets
+count, moved too. The table gives the ``set ..._arrival`` lines of the
+hand-off constraints of both releases.
+
+.. list-table:: Mean arrivals, 1.1 and 2.0 (``set ..._arrival`` lines, ns)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - clk_core
+     - 2.2475 to 2.1536 (-0.094)
+     - 1.4035 to 1.3470 (-0.057)
+     - 0.9421 to 0.9050 (-0.037)
+   * - clk_ring
+     - 0.7107 to 0.7083 (-0.002)
+     - 0.4458 to 0.4444 (-0.001)
+     - 0.2995 to 0.2986 (-0.001)
+   * - scan_clk (shift)
+     - 2.6676 to 2.5963 (-0.071)
+     - 1.6307 to 1.5874 (-0.043)
+     - 1.0628 to 1.0344 (-0.028)
+
+A top level balanced to the 1.1 views must therefore move its clocks. The
+demodulator's registers must take clk_core 94 ps sooner after our clk_core
+pin at the slow corner (57 ps at typical, 37 ps at fast), and the test
+controller must take scan_clk 71 ps sooner (43 and 28 ps). The ring's
+neighbours move by 2 ps at most. The top level's timing must then be run
+again with the 2.0 models, constraints and SPEF. The trunk report keeps its
+six gates and its 4,839 clk_core pins, because the spare flops are off the
+tree, and its latest late arrival at the slow corner falls from 2.455 to
+2.367 ns.
+
+Spare cells
+-----------
+
+The layout carries 1,348 spare cells in 72 groups for later changes in
+metal alone ("Hairstreak-HRE specification", Spare cells). Of these, 1,027
+are logic cells, flops, clock leaf buffers and antenna diodes, and 321 are
+their tie cells. ``hre_spares.tsv`` lists every one of them with its
+instance name, cell, region and the lower-left corner of its place in um,
+one row for each cell, as the final layout holds them.
+
+.. list-table:: Spare cells by region (commit 0e2dbcf, ``hre_spares.tsv``)
+   :header-rows: 1
+   :widths: 28 12 18 14 28
+
+   * - Region
+     - Name
+     - Groups
+     - Spares
+     - Tie cells
+   * - H5 canceller
+     - ``h5``
+     - 27
+     - 324
+     - 108
+   * - H3 canceller
+     - ``h3``
+     - 22
+     - 264
+     - 88
+   * - Front end
+     - ``fe``
+     - 10
+     - 170
+     - 50
+   * - Output and monitor
+     - ``out``
+     - 8
+     - 144
+     - 40
+   * - Sequencer and ring
+     - ``seq``
+     - 5
+     - 125
+     - 35
+
+Every spare input is tied through a tie cell of the spare's own group, and
+every spare output is left open. The 77 spare flops
+(``sg13g2_sdfrbpq_1``) have ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low
+and ``RESET_B`` tied high, so no spare is on a clock tree or a scan chain
+and none holds state that matters. We checked this in the 2.0 netlist,
+where each of the 2,179 spare input pins is driven by a tie cell of its own
+group and no spare output has a load. The STIL check also fails when a
+spare is on a chain. Whoever makes the next metal change starts from this
+list and from the rules of the specification's Spare cells section. Such a
+change renews the netlist, the GDS, the SPEF and the timing models, and the
+STIL file when it takes a spare flop into use, while the base layers and
+the pins stay as they are.
+
+Sign-off
+--------
+
+Release 2.0 is not signed off, like release 1.1, and for the same reason
+alone. Sign-off run full-8 on the layout of commit 0e2dbcf gave the verdict
+OPEN with one open item, the testbench's mutant bar. It caught 25 of 30
+mutants against a bar of 85%, which needs 26, with the same five survivors
+as on release 1.1, and 18 of 20 control mutants (bar 70%). Every other
+check that applies passed, among them timing in both modes at all three
+corners, power, IR drop, DRC, LVS, antennas and the clock and electrical
+checks. The hand-off checks below passed on the same layout.
 
 Release 1.1
 ===========
 
-Release 1.1 changes which slots raise ``dem_valid`` ("Hairstreak-HRE
-specification", Current stream) by an ECO on the routed layout of release
-1.0. Nothing changes at the boundary: the pins, their order and shapes,
-the outline, the notch, the supply shapes, the scan chains and their STIL
-description, the clocks, the modes and the port budgets are those of 1.0.
-The LEF and the STIL file of 1.1 equal those of 1.0 byte for byte. The
-Liberty, SPEF, netlist and GDS are renewed and must replace the 1.0 files
-together. ``make eco1-handoff`` (the second half of ``make handoff``)
-writes them into ``build/eco1/handoff`` and runs the checks below on them,
-as ``make handoff-1.0`` does for 1.0.
-
-Release 1.1 is not signed off. Its one open sign-off item is the
-testbench's mutant bar (25 of 30 caught against 26); timing, power, the
-layout checks and the hand-off checks of the ECO layout passed (run record
-release-3).
-
-The 82 added cells sit inside the block (eight plain flops of the stream
-age, 71 gates, a clock leaf buffer and two fanout buffers), none of them
-near a pin. The timing models of both releases agree at every port within
-0.3 ps, and each 1.1 model agrees with the routed 1.1 block as closely as
-the 1.0 model did with its own:
-
-.. list-table:: Timing model against the routed block (``make eco1-handoff``, layout of commit 71d396b)
-   :header-rows: 1
-   :widths: 16 36 48
-
-   * - Corner
-     - Largest model error, 1.0 and 1.1
-     - Where
-   * - slow
-     - 2.5 ps
-     - ``dem_`` minimum clock-to-output (2.953 ns in the block)
-   * - typical
-     - 0.4 ps
-     - ``ring_out_`` maximum clock-to-output (1.508 ns)
-   * - fast
-     - 0.5 ps
-     - ``ring_out_`` maximum clock-to-output (0.983 ns)
-
-The largest change of a Liberty value from 1.0 to 1.1 is 0.26 ps (slow),
-0.15 ps (typical) and 0.09 ps (fast), and the mean clk_core arrival in the
-hand-off constraints moved by 0.1 ps. The clk_core trunk report adds the
-eight new sinks to the ``u_cg_out`` region (458 sinks) with the same
-spread as before. A top level balanced to the 1.0 views needs no change.
+Release 1.0 (commit b5248a4) is signed off. Release 1.1 (commit a343335)
+changed which slots raise ``dem_valid`` by an ECO on the routed 1.0 layout
+and was released without sign-off, for the same mutant bar. Its pins,
+outline, LEF and STIL file were those of 1.0, its netlist, Liberty, SPEF
+and GDS were new, and a top level balanced to 1.0 needed no change for it.
+Its ECO stage is retired, so the views of both earlier releases are rebuilt
+by ``make handoff`` at commit a343335.
 
 Views
 =====
@@ -83,7 +290,7 @@ Views
      - the abstract with the L outline, pins and obstructions (see Outline
        and Pins)
    * - ``hre.v``
-     - the final netlist, with the scan chains stitched
+     - the final netlist, with the scan chains stitched and the spare cells
    * - ``hre_scan.stil``
      - the scan chains and the shift-mode settings (see Scan access)
    * - ``hre_slow.lib``, ``hre_typ.lib``, ``hre_fast.lib``
@@ -95,6 +302,9 @@ Views
      - the block's constraints for each mode and corner, self-contained
    * - ``hre_trunk_slow.txt``, ``hre_trunk_fast.txt``
      - the clk_core trunk report
+   * - ``hre_spares.tsv``
+     - the spare cells for later metal changes, with instance, cell,
+       region and lower-left corner in um (see Spare cells)
    * - ``reports/``
      - results of the checks (model comparison of each corner, pins by
        edge, scan chains, GDS outline)
@@ -138,7 +348,7 @@ Pins
 
 Signal pins are 0.2 um wide and 1 um deep, inside the L and touching its
 edge. Positions are measured along the edge from its west or south end
-(commit 34fa1b0, ``reports/lef.txt``).
+(commit 0e2dbcf, ``reports/lef.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +417,13 @@ straps, measured from the block's lower-left corner:
      - 100 um
      - ``y = 75 + 100k`` um
 
-That gives 418 VDD and 410 VSS feed points on the layout of commit 34fa1b0
-(``signoff/hre.power.toml``). With them, sign-off run full-3 found a drop
-of 0.135% (1.46 mV) on VDD and 0.125% (1.35 mV) on VSS at the slow corner.
+That gives 418 VDD and 410 VSS feed points on the layout of commit 0e2dbcf
+(``signoff/hre.power.toml``). With them, sign-off run full-8 found a drop
+of 0.155% (1.68 mV) on VDD and 0.162% (1.75 mV) on VSS at the slow corner.
 The top level's grid must feed at least those points, with TopMetal2 vias
 onto our straps at each crossing. The drop rests on the block's power in
-the testbench's sustained workload at the slow corner, 99.6 mW, of which
-44.7 mW is in the RAMs (full-3 power). That activity comes from a
+the testbench's sustained workload at the slow corner, 102.5 mW, of which
+45.4 mW is in the RAMs (full-8 power). That activity comes from a
 simulation without cell delays, so glitch power is not included.
 
 Clocks
@@ -239,7 +449,7 @@ checked from the top's arrivals at both. The ring's neighbours are balanced
 to the clk_ring figure in the same way, and the test controller to the
 scan_clk figure while shifting.
 
-.. list-table:: Mean arrivals from our clock pins (commit 34fa1b0, ``set ..._arrival`` lines, ns)
+.. list-table:: Mean arrivals from our clock pins (commit 0e2dbcf, ``set ..._arrival`` lines, ns)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -248,33 +458,33 @@ scan_clk figure while shifting.
      - typical
      - fast
    * - clk_core
-     - 2.248
-     - 1.404
-     - 0.942
+     - 2.154
+     - 1.347
+     - 0.905
    * - clk_ring
-     - 0.711
-     - 0.446
-     - 0.300
+     - 0.708
+     - 0.444
+     - 0.299
    * - scan_clk (shift)
-     - 2.668
-     - 1.631
-     - 1.063
+     - 2.596
+     - 1.587
+     - 1.034
 
 The figures count from a sharp edge at our pin. A slower edge adds to the
 port buffer's delay, as the models' clock-tree tables show. The block's own
 sign-off drove each clock port with ``sg13g2_buf_4``, so its figure counts
-that buffer too (2.359 ns for clk_core at the slow corner in run full-3).
+that buffer too (2.266 ns for clk_core at the slow corner in run full-8).
 
 For the demodulator, the budget then means that ``dem_valid``, ``dem_i``
 and ``dem_q`` are valid 3.4 ns before the next clk_core edge at its
 registers and change no earlier than that edge. The flops that drive the
 ``dem_`` pins are placed in a band beside those pins, which keeps their
 paths to the pins short. For example, at the slow corner the latest
-``dem_`` output (``dem_q[13]``) is 3.549 ns after the clk_core edge at our
-pin, and the demodulator's next edge comes 7.518 + 2.248 ns after it,
-which leaves 2.60 ns of slack after the 3.4 ns budget and the 0.22 ns
-uncertainty. Sign-off run full-3, which takes the budget against the clock
-pin of one register at the mean arrival, gives 2.742 ns on the same path.
+``dem_`` output (``dem_i[5]``) is 3.679 ns after the clk_core edge at our
+pin, and the demodulator's next edge comes 7.518 + 2.154 ns after it,
+which leaves 2.37 ns of slack after the 3.4 ns budget and the 0.22 ns
+uncertainty. Sign-off run full-8, which takes the budget against the clock
+pin of one register at the mean arrival, gives 2.565 ns on the same path.
 
 Trunk report
 ------------
@@ -284,7 +494,7 @@ of the six clock gates and the spread of arrivals within each region, from
 our clk_core pin, with the corner's constraints and parasitics and 5%
 derates. The limits are judged at the slow corner only.
 
-.. list-table:: Trunk report (commit 34fa1b0, ns)
+.. list-table:: Trunk report (commit 0e2dbcf, ns)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -292,25 +502,25 @@ derates. The limits are judged at the slow corner only.
      - slow
      - fast
    * - gate CLK pins, late arrival (all six)
-     - 0.79
+     - 0.78
      - 0.34
    * - gate GCLK pins, late arrival
-     - 0.93 to 1.01 (``u_cg_out``)
-     - 0.40 to 0.44
+     - 0.93 to 1.00 (``u_cg_out``)
+     - 0.40 to 0.43
    * - spread of late arrivals within a region
-     - 0.027 (ungated) to 0.218 (``u_cg_h5``)
-     - 0.009 to 0.082
+     - 0.026 (``u_cg_fe``) to 0.217 (``u_cg_h5``)
+     - 0.009 to 0.091
    * - insertion delay, latest late arrival
-     - 2.455
-     - 1.036
+     - 2.367
+     - 1.015
    * - skew with shared-path credit
-     - 0.407
-     - 0.167
+     - 0.398
+     - 0.186
 
 The specification's insertion figure counts from the input of the driving
 cell, as sign-off does. For this layout the flow's own clock report gives
-2.539 ns of insertion delay against the 2.7 ns limit and 0.407 ns of skew
-against 0.6 ns (``build/hre/clock_report.txt``, as in run route-10).
+2.451 ns of insertion delay against the 2.7 ns limit and 0.398 ns of skew
+against 0.6 ns (``build/hre/clock_report.txt``).
 
 Timing model
 ============
@@ -335,7 +545,7 @@ given as the time that an input must arrive before, and stay after, the
 clock edge at our pin, uncertainty included. Clock-to-output counts from
 the same edge. Each row gives the worst figure of the group in the block,
 the model's figure at the same port, and the largest difference at any one
-port of the group, to 0.1 ps as the reports give them (commit 34fa1b0,
+port of the group, to 0.1 ps as the reports give them (commit 0e2dbcf,
 ``reports/model_CORNER.txt``).
 
 .. list-table:: Slow corner (ns)
@@ -350,52 +560,52 @@ port of the group, to 0.1 ps as the reports give them (commit 34fa1b0,
      - Largest difference
    * - ``adc_``
      - setup
-     - ``adc_data[20]``
-     - 2.4947
-     - 2.4947
+     - ``adc_data[67]``
+     - 2.6811
+     - 2.6811
      - 0.0000
    * - ``adc_``
      - hold
-     - ``adc_data[14]``
-     - 0.3048
-     - 0.3048
+     - ``adc_data[59]``
+     - 0.1331
+     - 0.1331
      - 0.0000
    * - ``ring_in_``
      - setup
      - ``ring_in_valid``
-     - 2.4585
-     - 2.4585
+     - 2.2702
+     - 2.2702
      - 0.0000
    * - ``ring_in_``
      - hold
-     - ``ring_in_data[2]``
-     - 0.0286
-     - 0.0286
+     - ``ring_in_data[0]``
+     - 0.0332
+     - 0.0332
      - 0.0000
    * - ``dem_``
      - clock-to-out, max
-     - ``dem_q[13]``
-     - 3.5491
-     - 3.5494
-     - +0.0004
+     - ``dem_i[5]``
+     - 3.6785
+     - 3.6788
+     - +0.0005
    * - ``dem_``
      - clock-to-out, min
-     - ``dem_q[0]``
-     - 2.9527
-     - 2.9503
+     - ``dem_i[9]``
+     - 2.7889
+     - 2.7865
      - -0.0025
    * - ``ring_out_``
      - clock-to-out, max
      - ``ring_out_data[1]``
-     - 2.4526
-     - 2.4527
+     - 2.3806
+     - 2.3813
      - +0.0007
    * - ``ring_out_``
      - clock-to-out, min
-     - ``ring_out_data[3]``
-     - 1.9970
-     - 1.9955
-     - -0.0014
+     - ``ring_out_valid``
+     - 1.9630
+     - 1.9629
+     - -0.0018
 
 .. list-table:: Typical corner (ns)
    :header-rows: 1
@@ -409,52 +619,52 @@ port of the group, to 0.1 ps as the reports give them (commit 34fa1b0,
      - Largest difference
    * - ``adc_``
      - setup
-     - ``adc_data[20]``
-     - 2.2180
-     - 2.2180
+     - ``adc_data[67]``
+     - 2.3172
+     - 2.3172
      - 0.0000
    * - ``adc_``
      - hold
-     - ``adc_data[14]``
-     - 0.2040
-     - 0.2040
+     - ``adc_data[46]``
+     - 0.1151
+     - 0.1151
      - 0.0000
    * - ``ring_in_``
      - setup
      - ``ring_in_valid``
-     - 2.0675
-     - 2.0675
+     - 1.9441
+     - 1.9441
      - 0.0000
    * - ``ring_in_``
      - hold
-     - ``ring_in_data[2]``
-     - 0.0449
-     - 0.0449
+     - ``ring_in_data[0]``
+     - 0.0458
+     - 0.0458
      - 0.0000
    * - ``dem_``
      - clock-to-out, max
-     - ``dem_q[13]``
-     - 2.1955
-     - 2.1956
+     - ``dem_i[5]``
+     - 2.2825
+     - 2.2825
      - +0.0002
    * - ``dem_``
      - clock-to-out, min
-     - ``dem_q[0]``
-     - 1.8371
-     - 1.8371
-     - 0.0000
+     - ``dem_i[9]``
+     - 1.7382
+     - 1.7382
+     - -0.0007
    * - ``ring_out_``
      - clock-to-out, max
-     - ``ring_out_data[7]``
-     - 1.5076
-     - 1.5080
+     - ``ring_out_data[1]``
+     - 1.4705
+     - 1.4709
      - +0.0004
    * - ``ring_out_``
      - clock-to-out, min
-     - ``ring_out_data[3]``
-     - 1.2362
-     - 1.2358
-     - -0.0003
+     - ``ring_out_valid``
+     - 1.2177
+     - 1.2176
+     - -0.0010
 
 .. list-table:: Fast corner (ns)
    :header-rows: 1
@@ -468,57 +678,57 @@ port of the group, to 0.1 ps as the reports give them (commit 34fa1b0,
      - Largest difference
    * - ``adc_``
      - setup
-     - ``adc_data[20]``
-     - 2.0693
-     - 2.0694
+     - ``adc_data[49]``
+     - 2.1179
+     - 2.1179
      - 0.0000
    * - ``adc_``
      - hold
-     - ``adc_data[14]``
-     - 0.1508
-     - 0.1508
+     - ``adc_data[46]``
+     - 0.1062
+     - 0.1062
      - 0.0000
    * - ``ring_in_``
      - setup
      - ``ring_in_valid``
-     - 1.8533
-     - 1.8533
+     - 1.7630
+     - 1.7630
      - 0.0000
    * - ``ring_in_``
      - hold
-     - ``ring_in_data[2]``
-     - 0.0544
-     - 0.0544
+     - ``ring_in_data[0]``
+     - 0.0571
+     - 0.0571
      - 0.0000
    * - ``dem_``
      - clock-to-out, max
-     - ``dem_q[13]``
-     - 1.4385
-     - 1.4387
-     - +0.0001
+     - ``dem_i[5]``
+     - 1.4979
+     - 1.4980
+     - +0.0004
    * - ``dem_``
      - clock-to-out, min
      - ``dem_q[1]``
-     - 1.2146
-     - 1.2146
-     - 0.0000
+     - 1.1540
+     - 1.1540
+     - -0.0012
    * - ``ring_out_``
      - clock-to-out, max
-     - ``ring_out_data[7]``
-     - 0.9825
-     - 0.9828
+     - ``ring_out_data[1]``
+     - 0.9616
+     - 0.9620
      - +0.0005
    * - ``ring_out_``
      - clock-to-out, min
-     - ``ring_out_data[3]``
-     - 0.8168
-     - 0.8166
-     - -0.0002
+     - ``ring_out_valid``
+     - 0.8058
+     - 0.8057
+     - -0.0006
 
-No difference reaches 20 ps. The largest is 2.5 ps, at ``dem_i[13]`` on
-its early clock-to-output at the slow corner. At the slow corner the ADC
-data bits ask for 2.03 to 2.49 ns of setup and ``adc_valid`` for 2.33 ns.
-The FIFO stores ``adc_valid`` with each word and takes an entry in every
+No difference reaches 20 ps. The largest is 2.5 ps, at ``dem_q[3]`` on its
+early clock-to-output at the slow corner. At the slow corner the ADC data
+bits ask for 2.25 to 2.68 ns of setup and ``adc_valid`` for 2.46 ns. The
+FIFO stores ``adc_valid`` with each word and takes an entry in every
 clk_adc cycle, so its path is like that of a data bit.
 
 The models hold the functional mode only. Shift-mode timing at the top
@@ -531,7 +741,7 @@ Constraints
 ``hre_func_CORNER.sdc`` and ``hre_shift_CORNER.sdc`` hold the block's
 constraints as sign-off read them, with three changes. They source no
 file. Each states the mean arrivals of its corner (``set clk_core_arrival
-2.2476``) and writes every budget that counts from a mean against the clock
+2.1536``) and writes every budget that counts from a mean against the clock
 edge at our pin, so an input delay becomes the budget plus the mean and an
 output delay the budget less it. They set no driving cells. And they come
 in one file for each corner, because the means differ by corner. An example
@@ -545,6 +755,8 @@ loads, derates, the reset bounds and the crossing exceptions with their
 reasons are as in the block's own files. In the top level they apply to
 our ports where the top's ports carry the same names (as in the model
 check), and otherwise they state the budgets that the block was closed to.
+Between releases 1.1 and 2.0 only the ``set ..._arrival`` lines and the
+name of the layout in the second line changed.
 
 Parasitics
 ==========
@@ -552,16 +764,17 @@ Parasitics
 The kit gives two sets of extraction rules. The reference set, which the
 kit's flow and sign-off use, has a nominal file only
 (``IHP_rcx_patterns.rules``). The other set, derived from another
-extractor, has min, nominal and max files (``ihp-sg13g2.*.magic.rules``),
-and on the layout of commit 34fa1b0 it gives 865, 984 and 1,097 pF of wire
-capacitance against the reference set's 403.6 pF (``scripts/extract_spef.tcl``
-with each file, summed over the nets of the SPEF). That set is calibrated
-about 2.4 times higher than the reference one, and timed with its max file
-the layout of run route-5 missed setup by 4.9 ns, so we do not take its
-files as they are. Its own spread, 0.879 and 1.115 times its nominal, is
-the spread of sign-off's corners (0.88 and 1.12), so we scale the reference
-extraction by those factors. The scaled files remain estimates, because the
-spread of each net can differ from that of the total.
+extractor, has min, nominal and max files (``ihp-sg13g2.*.magic.rules``).
+On the routed database of commit 0e2dbcf it gives 934, 1,063 and 1,185 pF
+of wire capacitance against the reference set's 414.4 pF (each file with
+the same extraction as the views, summed over the nets of the SPEF). That
+set is calibrated about 2.6 times higher than the reference one, and timed
+with its max file the layout of run route-5 missed setup by 4.9 ns, so we
+do not take its files as they are. Its own spread, 0.879 and 1.115 times
+its nominal, is the spread of sign-off's corners (0.88 and 1.12), so we
+scale the reference extraction by those factors. The scaled files remain
+estimates, because the spread of each net can differ from that of the
+total.
 
 .. list-table::
    :header-rows: 1
@@ -580,10 +793,13 @@ spread of each net can differ from that of the total.
 
 Each file's second line says how it was made, and the scaled ones begin
 that line with ESTIMATE. Resistance is the nominal one at every corner.
-Our extraction has 3.6% more wire capacitance than sign-off's (403.6
-against 389.6 pF at nominal, the sum over ``hre_typ.spef`` and full-3's
-``wire_capacitance`` figure). The model check fails if a driven net has no
-parasitics in a file or if a scaled file is not marked.
+Our extraction has 3.5% more wire capacitance than sign-off's (414.4
+against 400.4 pF at nominal, the sum over ``hre_typ.spef`` and full-8's
+``wire_capacitance`` figure). The same rule file applied to the routed DEF
+gives sign-off's 400.4 pF, so the difference lies in how the two
+extractions read the layout and not in the rules. We have not traced it
+further. The model check fails if a driven net has no parasitics in a file
+or if a scaled file is not marked.
 
 Resets
 ======
@@ -652,10 +868,11 @@ strobed at 10 ns, scan_clk rising at 20 ns), a ``test_setup`` macro and the
 resets at 1 and the functional clocks at 0. Cell names are the netlist's
 instance names, which are escaped identifiers in ``hre.v``.
 
-Chains 0, 2, 4 and 6 hold 713 flops and chains 1, 3, 5 and 7 hold 712
-(5,700 in all, ``reports/scan_chains.txt``). The eight flops that release 1.1 adds
-(the stream age in ``u_out``) are plain flops on no chain, so the chains and
-the STIL file are those of release 1.0. A chain passes a lockup latch
+Chains 0, 2, 4 and 6 hold 714 flops and chains 1, 3, 5 and 7 hold 713
+(5,708 in all, ``reports/scan_chains.txt``), which is every functional flop
+of the block. The 77 spare flops lie on no chain, and the file leaves them
+out. A metal change that takes one into use stitches it into a chain and
+writes the file again (see Spare cells). A chain passes a lockup latch
 (``sg13g2_dllrq_1``, open while scan_clk is low) where it goes from one
 clock tree to another, and the file names each one as a comment between the
 flops that it separates. That adds no shift cycle. Buffers and inverters
@@ -663,7 +880,7 @@ between two flops of a chain are left out of the file. An odd number of
 inverters between two flops would be marked with STIL's ``!``, and the
 current chains need none.
 
-.. list-table:: Lockup latches (commit 34fa1b0, ``reports/scan_chains.txt``)
+.. list-table:: Lockup latches (commit 0e2dbcf, ``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 50 50
 
@@ -685,12 +902,13 @@ Metal fill and density
 ======================
 
 The block draws no metal, Activ or GatPoly fill, and its DRC ran without
-the kit's density rules (sign-off run full-3). The top level must fill the
+the kit's density rules (sign-off run full-8). The top level must fill the
 block's area with the rest of the chip and run the density rules on the
 whole chip. Fill must be made from the merged GDS, so that it keeps its
 spacing to our shapes, on every layer from Activ to TopMetal2. A fill step
 that works from the LEF would see our obstructions on Metal1 to TopMetal1
-and leave the L empty.
+and leave the L empty. A later metal change of the block renews its metal
+layers, so the fill over the block must then be made again.
 
 Estimates
 =========
@@ -739,12 +957,17 @@ fail on a copy broken on purpose, in the same run.
      - one pin moved to another layer
    * - STIL and netlist
      - the chains walked in the netlist, with every cell on scan_clk and
-       ``scan_en`` in shift, and the clock muxes on ``scan_mode``
+       ``scan_en`` in shift, the clock muxes on ``scan_mode``, every flop
+       but the spares on a chain and no spare on one
      - two cells of a chain swapped
    * - GDS
      - the LEF's outline, with one top cell inside the die, nothing in the
        notch beyond the cells' own NWell margin and nothing on TopMetal2
      - a Metal1 square in the notch
+   * - spare-cell list
+     - every spare cell of the routed layout with its cell, region and
+       place, against the list that the spare-cell stage wrote
+     - one spare moved by a site
    * - trunk report
      - every one of the six gates reached, and the limits at the slow
        corner (the flow's clock report is also seen to fail on tightened

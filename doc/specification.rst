@@ -1736,7 +1736,8 @@ of that chain and change the STIL description that the top level already
 holds. The ECO therefore leaves the eight chains of 713 and 712 flops,
 their order and the STIL description of release 1.0 unchanged. The
 stream-age logic cannot be observed through scan, and its 8 flops are 0.14%
-of the 5,708 flops of release 1.1.
+of the 5,708 flops of release 1.1. Release 2.0 puts them on the chains
+with every other flop (see Release 2.0).
 
 
 Layout change
@@ -1747,7 +1748,7 @@ their places, the pins, the outline, the clock tree and the supply grid.
 The patched RTL is synthesized with the flow's own script, and the fan-in
 cones of the new and changed registers are copied gate by gate from that
 netlist, back to the outputs of registers that the layout already has
-(``scripts/eco_cones.py``). The eight age registers are new, and
+(``scripts/eco_cones.py``, in release 1.1's commit). The eight age registers are new, and
 ``u_out.sample_q[0]`` is the one changed register. Its old next-state
 logic loses its last load and goes. The cones join the layout at 21
 register outputs: ``delay``, ``slot_cycle`` and ``fe_rd`` in ``u_seq``, and
