@@ -12,9 +12,10 @@ later in metal.
 (``VIEW_LAYOUT``, by default ``build/hre/7_eco.odb``) into
 ``build/hre/handoff`` and checks each of them against that layout, failing
 if a check fails. The figures quoted here are those of release 2.0. They
-come from the layout of commit 0e2dbcf, from the ``make handoff`` run on
-that layout and from the whole sign-off run full-8 of it, and each table
-names its source. After any later change of the layout, the files that
+come from the layout of commit 0c101fe, from the ``make handoff`` run on
+that layout and from the whole sign-off run full-8 of it, which the
+clean-checkout run full-9 repeated byte for byte, and each table names its
+source. After any later change of the layout, the files that
 ``make handoff`` writes hold the current figures: the ``set ..._arrival``
 lines of the constraints, the trunk reports, the spare-cell list and the
 reports in ``handoff/reports``.
@@ -204,7 +205,7 @@ their tie cells. ``hre_spares.tsv`` lists every one of them with its
 instance name, cell, region and the lower-left corner of its place in um,
 one row for each cell, as the final layout holds them.
 
-.. list-table:: Spare cells by region (commit 0e2dbcf, ``hre_spares.tsv``)
+.. list-table:: Spare cells by region (commit 0c101fe, ``hre_spares.tsv``)
    :header-rows: 1
    :widths: 28 12 18 14 28
 
@@ -256,7 +257,7 @@ Sign-off
 --------
 
 Release 2.0 is not signed off, like release 1.1, and for the same reason
-alone. Sign-off run full-8 on the layout of commit 0e2dbcf gave the verdict
+alone. Sign-off run full-8 on the layout of commit 0c101fe gave the verdict
 OPEN with one open item, the testbench's mutant bar. It caught 25 of 30
 mutants against a bar of 85%, which needs 26, with the same five survivors
 as on release 1.1, and 18 of 20 control mutants (bar 70%). Every other
@@ -348,7 +349,7 @@ Pins
 
 Signal pins are 0.2 um wide and 1 um deep, inside the L and touching its
 edge. Positions are measured along the edge from its west or south end
-(commit 0e2dbcf, ``reports/lef.txt``).
+(commit 0c101fe, ``reports/lef.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,7 @@ straps, measured from the block's lower-left corner:
      - 100 um
      - ``y = 75 + 100k`` um
 
-That gives 418 VDD and 410 VSS feed points on the layout of commit 0e2dbcf
+That gives 418 VDD and 410 VSS feed points on the layout of commit 0c101fe
 (``signoff/hre.power.toml``). With them, sign-off run full-8 found a drop
 of 0.155% (1.68 mV) on VDD and 0.162% (1.75 mV) on VSS at the slow corner.
 The top level's grid must feed at least those points, with TopMetal2 vias
@@ -449,7 +450,7 @@ checked from the top's arrivals at both. The ring's neighbours are balanced
 to the clk_ring figure in the same way, and the test controller to the
 scan_clk figure while shifting.
 
-.. list-table:: Mean arrivals from our clock pins (commit 0e2dbcf, ``set ..._arrival`` lines, ns)
+.. list-table:: Mean arrivals from our clock pins (commit 0c101fe, ``set ..._arrival`` lines, ns)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -494,7 +495,7 @@ of the six clock gates and the spread of arrivals within each region, from
 our clk_core pin, with the corner's constraints and parasitics and 5%
 derates. The limits are judged at the slow corner only.
 
-.. list-table:: Trunk report (commit 0e2dbcf, ns)
+.. list-table:: Trunk report (commit 0c101fe, ns)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -536,6 +537,12 @@ written without the block's 5% derates, which the top level applies to the
 instance as it does to its own cells. A top that derates nothing reads the
 block's clock-to-output 5% short of its late figure.
 
+The slow model also gives clk_core a ``minimum_period`` of 7.498 ns, 20 ps
+under the 7.518 ns period (7.065 ns in release 1.1's model). A top level
+that checks it passes, with that little margin. Sign-off itself times the
+block's internal paths at 7.518 ns with the specification's uncertainty
+and finds +0.312 ns of setup slack (run full-8).
+
 ``make handoff`` reads each model back in a top level of one cell, under
 the same corner's hand-off constraints, and compares it port by port with
 the routed block timed under those constraints and the corner's SPEF. The
@@ -545,7 +552,7 @@ given as the time that an input must arrive before, and stay after, the
 clock edge at our pin, uncertainty included. Clock-to-output counts from
 the same edge. Each row gives the worst figure of the group in the block,
 the model's figure at the same port, and the largest difference at any one
-port of the group, to 0.1 ps as the reports give them (commit 0e2dbcf,
+port of the group, to 0.1 ps as the reports give them (commit 0c101fe,
 ``reports/model_CORNER.txt``).
 
 .. list-table:: Slow corner (ns)
@@ -765,7 +772,7 @@ The kit gives two sets of extraction rules. The reference set, which the
 kit's flow and sign-off use, has a nominal file only
 (``IHP_rcx_patterns.rules``). The other set, derived from another
 extractor, has min, nominal and max files (``ihp-sg13g2.*.magic.rules``).
-On the routed database of commit 0e2dbcf it gives 934, 1,063 and 1,185 pF
+On the routed database of commit 0c101fe it gives 934, 1,063 and 1,185 pF
 of wire capacitance against the reference set's 414.4 pF (each file with
 the same extraction as the views, summed over the nets of the SPEF). That
 set is calibrated about 2.6 times higher than the reference one, and timed
@@ -880,7 +887,7 @@ between two flops of a chain are left out of the file. An odd number of
 inverters between two flops would be marked with STIL's ``!``, and the
 current chains need none.
 
-.. list-table:: Lockup latches (commit 0e2dbcf, ``reports/scan_chains.txt``)
+.. list-table:: Lockup latches (commit 0c101fe, ``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 50 50
 

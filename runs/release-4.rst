@@ -1,5 +1,5 @@
-release-4: sign-off of release 2.0
-==================================
+release-4: sign-off and release runs of release 2.0
+===================================================
 
 Run full-8 is the whole sign-off of route-12's layout, ``signoff run signoff/hre.toml --record``, with the
 project's own checks after it. It wrote the figures of release 2.0 into ``runs/signoff.csv`` and stopped on the
@@ -35,6 +35,48 @@ Each check written for the spares was also seen to fail on a broken input in the
 a copy without the output region's spares and with a spare input on a functional net, the scan-shift script on a
 netlist with one chain's scan input tied to ``scan_en``, and the hand-off's spare list against a list with one
 spare moved by a site.
+
+The release run on the same build, ``signoff run signoff/hre.toml --release`` (release-4, 8 minutes), failed on
+the mutant bar alone. DRC ran without the kit's extra rules, which a release of over 10,000 cells leaves out::
+
+  FAIL  mutants      1 of 2 items passed, 476 s
+  PASS  drc          3 of 3 items passed, 442 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL hre (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Clean checkout
+--------------
+
+A fresh clone of commit 0c101fe, with no build folder and an empty home, ran ``make signoff THREADS=8`` in 32
+minutes (full-9). It synthesized and laid out the block, placed the spares, wrote and checked the hand-off, ran
+the whole sign-off and the project's own checks. The routed DEF and the spare list equal those of full-8 byte for
+byte, and the record check found every figure of ``runs/signoff.csv``::
+
+  spare_list: 1348 spare cells of 7_eco.odb in build/hre/handoff/hre_spares.tsv
+  hand-off in build/hre/handoff, every check passed
+  OPEN  mutants      1 of 2 items passed, 658 s
+  PASS  drc          3 of 3 items passed, 1503 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF OPEN hre (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+  scan_shift: PASS 8 chains, 5708 scan flops, lengths 713 to 714 (from build/hre/scan_chains.txt), 64 bits through
+  each, only spare flops off the chains
+  idle_power: PASS idle standard-cell power 3.505 mW is 5.8% of the workload's 59.922 mW at the slow corner
+  (target 15%), 6.0% at typical, all 6 clock gates closed in idle, the 9 RAMs excluded
+  pass  every register has a whole spare group within 150 um (5708 registers, worst 144.9 um, 0 beyond)
+  CHECK PASS
+
+The release run followed in the same clone, ``signoff run signoff/hre.toml --release -j 12`` (release-5, 9
+minutes), and failed on the mutant bar alone, as release-4 did::
+
+  FAIL  mutants      1 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  SIGNOFF FAIL hre (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The mutant bar was missed on the same RTL after three attempts (run record eco1-3) and stays in ``signoff/pending``
+with its figure and cause. For a target missed so ("Hairstreak-HRE requirements", Verification and sign-off),
+release 2.0 goes out from commit 0c101fe and this routed layout, not signed off, as release 1.1 did.
 
 Release 1.1 against release 2.0
 -------------------------------

@@ -11,8 +11,9 @@ layout, and full-5 the whole sign-off of eco1-2 under the ECO's own configuratio
 82 cells. full-6 is the clean-checkout ``make signoff`` of both releases, and release-2 the release run of 1.1.
 eco1-3 ran the testbench alone: a seed sweep, its fix, and a sweep of the mutant survivors. full-7 and release-3
 repeat full-6 and release-2 at commit a343335. route-11 and route-12 lay out the release 2.0 netlist without and
-with the spare cells (route-11's figures come from a sign-off of its layout without the testbench groups), and
-full-8 is the whole sign-off of route-12; their area includes the spares.
+with the spare cells (route-11's figures come from a sign-off of its layout without the testbench groups).
+full-8 is the whole sign-off of route-12 and release-4 its release run, and full-9 and release-5 repeat them from
+a clean checkout of commit 0c101fe; their area includes the spares.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -50,6 +51,9 @@ release-3, 1.1         release     +0.663    0.0       +0.117     --        0   
 route-11               eco         +0.308    0.0       +0.127     0         0      818,130      `route-11`_
 route-12               eco         +0.312    0.0       +0.127     0         0      829,950      `route-11`_
 full-8, 2.0            signoff     +0.312    0.0       +0.127     --        0      829,950      `release-4`_
+release-4, 2.0         release     +0.312    0.0       +0.127     --        0      829,950      `release-4`_
+full-9, 2.0            signoff     +0.312    0.0       +0.127     --        0      829,950      `release-4`_
+release-5, 2.0         release     +0.312    0.0       +0.127     --        0      829,950      `release-4`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
