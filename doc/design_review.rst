@@ -634,7 +634,7 @@ unclocked.
        against a layout without spares, and insertion and skew stay within
        their targets.
      - the clock stage's branch delays with and without spares, and the
-       clock report (run record layout-2.0)
+       clock report (run record route-11)
    * - M9
      - A tied-off spare flop is an unclocked register to the timer, and
        the chain and equivalence checks find flops with no match.
