@@ -160,3 +160,29 @@ handoff-spares-broken: handoff-spares
 	awk -F '\t' 'BEGIN { OFS = FS } NR == 2 { $$4 = sprintf("%.3f", $$4 + 0.48) } { print }' \
 		$(HANDOFF)/$(TOP)_spares.tsv > $(HANDOFF_WORK)/$(TOP)_spares_broken.tsv
 	! cmp -s $(HANDOFF_WORK)/$(TOP)_spares_broken.tsv $(SPARE_STAGE_LIST)
+
+# Mask layers of a metal-only change
+# Each layer of the two GDS files is compared flat from the top cell. Only metal and via layers may differ.
+MASK_BEFORE ?= $(BUILD)/7_eco.gds
+MASK_AFTER ?= $(HANDOFF)/$(TOP).gds
+MASK_LIST ?= $(HANDOFF)/reports/mask_layers.tsv
+MASK_WORK ?= $(HANDOFF_WORK)
+MASK_LAYERS = $(KLAYOUT_PYTHON) scripts/gds_layers.py --threads $(CHECK_THREADS) --top $(TOP)
+
+.PHONY: handoff-mask-layers handoff-mask-layers-broken
+
+handoff-mask-layers:
+	$(MASK_LAYERS) $(MASK_BEFORE) $(MASK_AFTER) --out $(MASK_LIST)
+
+# One GatPoly square added at the centre of a standard cell
+handoff-mask-layers-broken:
+	mkdir -p $(MASK_WORK)
+	$(KLAYOUT_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(MASK_BEFORE)'); \
+		top = layout.cell('$(TOP)'); \
+		centre = next(inst for inst in top.each_inst() if inst.cell.name.startswith('sg13g2_')).bbox().center(); \
+		top.shapes(layout.layer(5, 0)).insert(db.Box(centre.x - 200, centre.y - 200, centre.x + 200, centre.y + 200)); \
+		layout.write('$(MASK_WORK)/$(TOP)_base_broken.gds')"
+	! $(MASK_LAYERS) $(MASK_BEFORE) $(MASK_WORK)/$(TOP)_base_broken.gds --out $(MASK_WORK)/mask_layers_broken.tsv \
+		> $(MASK_WORK)/mask_layers_broken.txt
+	cat $(MASK_WORK)/mask_layers_broken.txt
+	grep -q '^gds_layers: FAIL .*GatPoly.drawing (5/0)' $(MASK_WORK)/mask_layers_broken.txt

@@ -374,6 +374,33 @@ proc outputs {inst} {
     }
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    return NULL
+}
+
+# Spares that a metal change has taken into use, one instance a line in SPARES_USED. They are held to no spare rule,
+# and a used flop counts as a register.
+set used [dict create]
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+if {$used_file ne ""} {
+    if {[catch {open $used_file} handle]} {
+        puts "CHECK FAIL: cannot read the used spares in $used_file"
+        exit 1
+    }
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] ne ""} { dict set used [string trim $line] 1 }
+    }
+    close $handle
+}
+
+proc in_use {inst} { dict exists $::used [$inst getName] }
+
 set spares {}
 set badly_named {}
 set registers {}
@@ -384,6 +411,7 @@ foreach inst [$block getInsts] {
         if {[regexp {^spare_([a-z0-9]+)_(\d+)_([a-z0-9]+)_(\d+)$} $name -> region number kind index] \
             && $region in $spare_regions && [dict exists $kind_cell $kind] && [dict get $kind_cell $kind] eq $master} {
             lappend spares [list $inst $region "spare_${region}_$number" $kind]
+            if {$kind eq "flop" && [in_use $inst]} { lappend registers $inst }
         } else {
             lappend badly_named "$name ($master)"
         }
@@ -393,6 +421,12 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $badly_named] == 0}] "spare names and cells agree ([llength $spares] spares,\
     [llength $badly_named] wrong[first_few $badly_named])"
+if {$used_file ne ""} {
+    set spare_names [lmap spare $spares { [lindex $spare 0] getName }]
+    set unknown [lmap name [dict keys $used] { if {$name in $spare_names} continue; set name }]
+    result [expr {[dict size $used] > 0 && [llength $unknown] == 0}] "spares in use as [file tail $used_file] lists\
+        them ([dict size $used] listed, [llength $unknown] not spares of the layout[first_few $unknown])"
+}
 
 # Count of every kind in each region
 foreach region $spare_regions {
@@ -411,6 +445,24 @@ foreach region $spare_regions {
     }
     result [expr {[dict size $groups] > 0 && [llength $short] == 0}] \
         "spares in region $region: [dict size $groups] groups, every kind at least its count[first_few $short]"
+    if {$used_file eq ""} continue
+    set taken 0
+    set left $counts
+    foreach spare $spares {
+        lassign $spare inst spare_region group kind
+        if {$spare_region ne $region || ![in_use $inst]} continue
+        incr taken
+        dict incr left $kind -1
+    }
+    set short {}
+    foreach {kind cell need} $spare_kinds {
+        set have [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}]
+        if {$have < $need} { lappend short "$kind $have of $need" }
+    }
+    if {$taken} {
+        puts "info  region $region: $taken spares in use, [llength $short] kinds left below their\
+            count[first_few $short]"
+    }
 }
 
 # Whole group within reach of every register
@@ -418,7 +470,7 @@ foreach region $spare_regions {
 set group_points [dict create]
 foreach spare $spares {
     lassign $spare inst region group kind
-    if {$kind in {tielo tiehi}} continue
+    if {$kind in {tielo tiehi} || [in_use $inst]} continue
     dict lappend group_points $group [list $kind {*}[centre $inst]]
 }
 set group_list {}
@@ -461,9 +513,17 @@ foreach register $registers {
         set worst [expr {max($worst, $nearest)}]
     }
 }
-result [expr {[llength $registers] > 0 && [llength $beyond] == 0}] [format \
-    "every register has a whole spare group within %.0f um (%d registers, worst %.1f um, %d beyond%s)" \
-    [um $spare_reach] [llength $registers] [um $worst] [llength $beyond] [first_few $beyond]]
+# After a metal change the rule can no longer hold everywhere, so the spares left are reported and not judged.
+if {$used_file eq ""} {
+    result [expr {[llength $registers] > 0 && [llength $beyond] == 0}] [format \
+        "every register has a whole spare group within %.0f um (%d registers, worst %.1f um, %d beyond%s)" \
+        [um $spare_reach] [llength $registers] [um $worst] [llength $beyond] [first_few $beyond]]
+} else {
+    puts [format "info  spares left: %d of %d registers have no whole group within %.0f um, the others one within\
+        %.1f um" [llength $beyond] [llength $registers] [um $spare_reach] [um $worst]]
+    foreach name [lrange $beyond 0 49] { puts "      $name" }
+    if {[llength $beyond] > 50} { puts "      and [expr {[llength $beyond] - 50}] more" }
+}
 
 # Reach of a whole change
 # A change of ECO 1's size draws on several groups. For each register, the groups are taken nearest first, by the far
@@ -473,7 +533,7 @@ set region_units {fe {u_fe u_rs_adc} h3 {u_h3} h5 {u_h5} out {u_out} seq {u_seq 
 set group_counts [dict create]
 foreach spare $spares {
     lassign $spare inst region group kind
-    if {$kind in {tielo tiehi}} continue
+    if {$kind in {tielo tiehi} || [in_use $inst]} continue
     dict set group_counts $group $kind [expr {[dict exists $group_counts $group $kind] ? \
         [dict get $group_counts $group $kind] + 1 : 1}]
 }
@@ -515,8 +575,9 @@ foreach region $spare_regions {
         continue
     }
     set distances [lsort -integer [dict get $change_reach $region]]
-    puts [format "info  region %s: a change of ECO 1's size lies within %.0f um of half its registers, %.0f um of all" \
-        $region [um [lindex $distances [expr {[llength $distances] / 2}]]] [um [lindex $distances end]]]
+    puts [format "info  region %s: a change of ECO 1's size lies within %.0f um of half its registers, %.0f um of\
+        all%s" $region [um [lindex $distances [expr {[llength $distances] / 2}]]] [um [lindex $distances end]] \
+        [expr {$used_file eq "" ? "" : ", among the spares left"}]]
 }
 
 # Ties and open outputs
@@ -524,9 +585,27 @@ set tie_faults {}
 set open_faults {}
 set flop_faults {}
 set spare_inputs 0
+set used_faults {}
+set used_found 0
 foreach spare $spares {
     lassign $spare inst region group kind
     set name [$inst getName]
+    if {[in_use $inst]} {
+        incr used_found
+        foreach iterm [inputs $inst] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [driver_of $net] eq "NULL"} {
+                lappend used_faults "$name/[[$iterm getMTerm] getName] undriven"
+            }
+        }
+        foreach iterm [outputs $inst] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                lappend used_faults "$name/[[$iterm getMTerm] getName] drives nothing"
+            }
+        }
+        continue
+    }
     if {$kind in {tielo tiehi}} {
         set net [[lindex [outputs $inst] 0] getNet]
         if {$net eq "NULL"} { lappend tie_faults "$name drives nothing"; continue }
@@ -584,6 +663,10 @@ result [expr {[llength $open_faults] == 0}] "spare outputs and antenna diodes le
     connected[first_few $open_faults])"
 result [expr {[llength $flop_faults] == 0}] "spare flops with CLK, D, SCD and SCE low, RESET_B high and Q open\
     ([llength $flop_faults] faults[first_few $flop_faults])"
+if {$used_file ne ""} {
+    result [expr {[llength $used_faults] == 0}] "spares in use with every input driven and every output loaded\
+        ($used_found in use, [llength $used_faults] faults[first_few $used_faults])"
+}
 
 # Against the list that the spare stage wrote beside its layout
 set list_file [expr {[info exists ::env(CHECK_SPARE_LIST)] ? $::env(CHECK_SPARE_LIST) : \
@@ -618,16 +701,6 @@ if {[catch {open $list_file} handle]} {
 
 # Scan
 # Every chain is walked back from its scan_out pin through scan flops, lockup latches, buffers and inverters.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return $iterm }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
-    }
-    return NULL
-}
-
 set chained [dict create]
 set open_chains {}
 foreach bterm [$block getBTerms] {
@@ -659,7 +732,8 @@ result [expr {[dict size $chained] > 0 && [llength $open_chains] == 0}] \
     "every chain runs from its scan_in to its scan_out pin ([dict size $chained] flops, [llength $open_chains]\
     open[first_few $open_chains])"
 
-# The spare flops alone stay off the chains, since a later metal change may stitch them in.
+# The spare flops alone stay off the chains, since a later metal change may stitch them in. A spare flop in use is
+# a register like any other.
 set unchained {}
 foreach register $registers {
     if {![dict exists $chained [$register getName]]} { lappend unchained [$register getName] }
@@ -668,16 +742,18 @@ set spare_flops 0
 set spares_chained {}
 foreach spare $spares {
     lassign $spare inst region group kind
-    if {$kind ne "flop"} continue
+    if {$kind ne "flop" || [in_use $inst]} continue
     incr spare_flops
     if {[dict exists $chained [$inst getName]]} { lappend spares_chained [$inst getName] }
 }
 result [expr {[llength $unchained] == 0 && [llength $spares_chained] == 0}] "every flop is on a chain but the\
-    $spare_flops spare flops ([llength $registers] registers, [llength $spares_chained]\
-    spares on a chain[first_few $spares_chained], [llength $unchained] others off[first_few $unchained])"
+    $spare_flops spare flops[expr {$used_file eq "" ? "" : " left"}] ([llength $registers] registers,\
+    [llength $spares_chained] spares on a chain[first_few $spares_chained], [llength $unchained] others\
+    off[first_few $unchained])"
 set scan_en_ok 1
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]] && ![in_use $inst]} continue
     set net [[$inst findITerm SCE] getNet]
     set inversions 0
     set hops 0

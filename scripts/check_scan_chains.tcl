@@ -20,6 +20,20 @@ set block [ord::get_db_block]
 set failures {}
 proc mismatch {message} { lappend ::failures $message }
 
+# Spares that a metal change has taken into use, one instance a line
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {[catch {open $::env(SPARES_USED)} handle]} { fail "cannot read the used spares in $::env(SPARES_USED)" }
+    foreach line [split [read $handle] "\n"] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        dict set used $name 1
+        if {[$block findInst $name] eq "NULL"} { mismatch "the used spare $name is not in the netlist" }
+    }
+    close $handle
+    if {![dict size $used]} { fail "$::env(SPARES_USED) names no spare" }
+}
+
 # Description
 set file [open $::env(SCAN_STIL)]
 set text [read $file]
@@ -198,29 +212,35 @@ foreach chain $chains {
 }
 
 # Every flop of the netlist is in a chain but the spares, which stay off so that a later metal change can take
-# them into use.
+# them into use. A spare flop that such a change took into use belongs on a chain like any other.
 set spares_off 0
 set others_off {}
 set spares_on {}
+set used_on 0
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
     set name [plain [$inst getName]]
-    set spare [string match spare_* $name]
+    set spare [expr {[string match spare_* $name] && ![dict exists $used $name]}]
     if {[dict exists $chained $name]} {
         if {$spare} { lappend spares_on $name }
+        if {[dict exists $used $name]} { incr used_on }
     } elseif {$spare} {
         incr spares_off
     } else {
         lappend others_off $name
     }
 }
-foreach name [lrange $others_off 0 9] { mismatch "$name is on no chain and is no spare" }
+foreach name [lrange $others_off 0 9] {
+    mismatch [expr {[dict exists $used $name] ? "the spare $name is in use and on no chain" : \
+        "$name is on no chain and is no spare"}]
+}
 foreach name [lrange $spares_on 0 9] { mismatch "the spare $name is on a chain" }
 if {[llength $others_off] + [llength $spares_on] > 10} {
     mismatch "[llength $others_off] flops off the chains that are no spares, [llength $spares_on] spares on them"
 }
 puts "scan_chains: $spares_off spare flops off the chains, kept for metal-only changes with CLK, D, SCD and SCE tied\
     low"
+if {[dict size $used]} { puts "scan_chains: $used_on spare flops in use on the chains" }
 
 # Clock muxes select scan_clk from scan_mode
 foreach inst [$block getInsts] {

@@ -208,6 +208,40 @@ puts [format "Insertion delay: %.3f ns at %s (limit %.3f)" $insertion [$latest_s
 puts [format "Skew: %.3f ns, %s late against %s early (limit %.3f)" $skew [$skew_late getName] \
     [$skew_early getName] $skew_limit]
 
+# Sinks that a metal change added, by instance or pin (CLOCK_NEW_SINKS)
+# Each must be a clock pin that the walk reached, and its leaf net and the cell driving that net are named.
+set new_sinks [expr {[info exists ::env(CLOCK_NEW_SINKS)] ? $::env(CLOCK_NEW_SINKS) : ""}]
+set unreached {}
+if {[llength $new_sinks]} {
+    puts ""
+    puts "New sinks"
+}
+foreach name $new_sinks {
+    set found {}
+    foreach iterm $sinks {
+        if {$name in [list [$iterm getName] [[$iterm getInst] getName]]} { lappend found $iterm }
+    }
+    if {![llength $found]} {
+        lappend unreached $name
+        puts "  $name: reached by no clk_core path"
+        continue
+    }
+    foreach iterm $found {
+        set leaf [$iterm getNet]
+        set driver [net_driver $leaf]
+        set buffer [expr {$driver eq "NULL" ? "the port" : \
+            "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
+        set gate [dict get $gate_of $iterm]
+        puts [format "  %s: late %.3f ns, early %.3f ns, leaf net %s with %d sinks, driven by %s, %s" \
+            [$iterm getName] [dict get $late $iterm] [dict get $early $iterm] [$leaf getName] \
+            [expr {[llength [$leaf getITerms]] - 1}] $buffer [expr {$gate eq "" ? "ungated" : "behind $gate"}]]
+    }
+}
+if {[llength $unreached]} {
+    puts "FAIL: new sinks that clk_core does not reach: [join $unreached {, }]"
+    exit 1
+}
+
 if {$corner ne "slow"} {
     puts "Limits not applied: they hold at the slow corner"
     exit 0

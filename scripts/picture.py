@@ -1,6 +1,7 @@
 # Floorplan picture of the routed layout, standard cells coloured by unit and spare cells in a colour of their own
 #
 # Run by KLayout: klayout -zz -rd layout_def=DEF -rd lefs="LEF ..." -rd picture=PNG -rd threads=N -r picture.py
+# (-rd spares_used=FILE draws the spares that a metal change took into use, one name a line, in a colour of their own)
 
 import collections
 
@@ -20,6 +21,9 @@ UNITS = [
 GROUP = {"u_h3": "u_h3", "u_h5": "u_h5", "u_out": "u_out", "u_fe": "u_fe", "u_seq": "seq_ring", "u_ring": "seq_ring"}
 CLOCK_CELLS = 0xd62728
 SPARE_CELLS = 0x00c8d8
+SPARES_USED = 0xe0208c
+# A spare is a few microns wide, so one in use is drawn with this margin to show at the picture's scale
+USED_MARGIN = 9000
 CLOCK_WIRES = 0x000000
 OTHER_CELLS = 0xb0b0b0
 RAM_TINT = 0.35
@@ -111,6 +115,12 @@ def unit_of(name):
 
 
 sizes, outputs = read_lefs(lefs.split())
+used = set()
+if globals().get("spares_used"):
+    with open(spares_used) as handle:
+        used = {line.strip() for line in handle if line.strip()}
+    if not used:
+        raise RuntimeError("picture: %s names no spare" % spares_used)
 
 # Layout read
 die = None
@@ -181,7 +191,7 @@ for sweep in range(20):
                 tally[net_unit] += 2
             for other in members:
                 unit = cells[other]["unit"]
-                if other != name and unit not in (None, "clock", "spare"):
+                if other != name and unit not in (None, "clock", "spare", "spare in use"):
                     tally[unit] += 1
         if tally:
             votes[name] = tally.most_common(1)[0][0]
@@ -194,6 +204,12 @@ for sweep in range(20):
 for name, cell in cells.items():
     if cell["unit"] is None and any(cells[other]["unit"] == "clock" for _, members in neighbours[name] for other in members):
         cell["unit"] = "clock"
+
+missing = used - set(cells)
+if missing:
+    raise RuntimeError("picture: spares in use not in the layout: %s" % " ".join(sorted(missing)))
+for name in used:
+    cells[name]["unit"] = "spare in use"
 
 count = collections.Counter(cell["unit"] for cell in cells.values() if not cell["master"].startswith("RM_"))
 print("picture: cells by unit " + ", ".join("%s %d" % (unit, number) for unit, number in sorted(count.items(), key=str)))
@@ -235,6 +251,7 @@ cell_shapes = {unit: layer(unit, colour) for unit, _, colour in UNITS}
 cell_shapes[None] = layer("other", OTHER_CELLS)
 cell_shapes["clock"] = layer("clock cells", CLOCK_CELLS)
 cell_shapes["spare"] = layer("spare cells", SPARE_CELLS)
+cell_shapes["spare in use"] = layer("spare cells in use", SPARES_USED, frame=0x000000)
 wire_shapes = layer("clk_core trunk and branches", CLOCK_WIRES)
 outline_shapes = layer("outline", 0x000000, pattern=1, width=2)
 label_shapes = layer("labels", 0x202020)
@@ -250,6 +267,8 @@ for name, cell in cells.items():
         ram_shapes[cell["unit"]].insert(box)
         unit, ram = name.split(".")[0], name.split(".")[-2]
         label("%s %s" % (unit[2:].upper(), ram[6:]), box.center().x, box.center().y, centred=True)
+    elif cell["unit"] == "spare in use":
+        cell_shapes[cell["unit"]].insert(box.enlarged(USED_MARGIN, USED_MARGIN))
     else:
         cell_shapes[cell["unit"]].insert(box)
 
@@ -261,6 +280,8 @@ entries = [(cell_shapes[unit], text) for unit, text, _ in UNITS]
 entries.append((cell_shapes["clock"], "clock cells"))
 if count["spare"]:
     entries.append((cell_shapes["spare"], "spare cells"))
+if count["spare in use"]:
+    entries.append((cell_shapes["spare in use"], "spare cells in use"))
 if count[None]:
     entries.append((cell_shapes[None], "cells of no unit"))
 entries.append((wire_shapes, "clk_core trunk and branches"))
