@@ -277,6 +277,8 @@ still pulse for the entries that they read. ``dem_i`` and
 ``dem_q`` change only in the cycle of the pulse and hold in between. They
 are 0 during and after a core reset until the first output. There is no
 pulse while ``rst_core_n`` holds the core or during the coefficient clear.
+From release 2.1 a pulse whose I or Q difference lay outside -8192 to 8191
+before the saturation sets STATUS.clipped (see Clipped outputs).
 After a stop, a reset of the ADC side or an underflow, the slots already
 read still complete, so pulses can come up to 20 core cycles after cycle 0
 of the last slot with a word. After that there is no pulse until the next
@@ -366,11 +368,15 @@ Examples, with ``hre`` as the first node of the ring (bytes in hex):
    * - read BAND, for the third node
      - 02 02 00 00 00 00
      - 01 02 00 00 00 00
+   * - read REVISION, release 2.1
+     - 00 0A 00 00 00 00
+     - 40 0A 01 00 00 00
 
 Registers
 ---------
 
-Addresses 0x0A to 0xFF read 0 and ignore writes. Unused bits read 0.
+Addresses 0x0B to 0xFF read 0 and ignore writes, and so does 0x0A up to
+release 2.0. Unused bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -436,25 +442,35 @@ Addresses 0x0A to 0xFF read 0 and ignore writes. Unused bits read 0.
    * - 0x08
      - STATUS
      - [0] clear_busy, [1] fe_running, [2] h3_on, [3] h5_on,
-       [4] fifo_overflow
+       [4] fifo_overflow, [5] clipped (from release 2.1)
      - 0
      - RO
      - snapshot from the core. fe_running is 1 while the front end
        streams, gaps included, h3_on and h5_on while the canceller is on in
        the current slot, and fifo_overflow is sticky until ``rst_core_n`` or
        ``rst_adc_n`` (in idle, until the front end starts again, see
-       Snapshot timing).
+       Snapshot timing). clipped is sticky until a write of CTRL or
+       ``rst_core_n`` (see Clipped outputs), and reads 0 up to release 2.0.
    * - 0x09
      - ERRPOW
      - [31:0] error power P
      - 0
      - RO
      - snapshot from the core
+   * - 0x0A
+     - REVISION
+     - [7:0] revision
+     - 1
+     - RO
+     - release of the register map, 1 from release 2.1. The address reads 0
+       in release 2.0 and earlier.
 
 Reads of CTRL to DC return the register file's value, which is the last
-value written (as clamped), even before the core has applied it. STATUS and
-ERRPOW return the latest snapshot from the core. Both come from one
-snapshot, and a snapshot is at most 1 us old while both domains run. While
+value written (as clamped), even before the core has applied it. ID and
+REVISION are constants of the ring side and read the same in every reset
+of the core. STATUS and ERRPOW return the latest snapshot from the core.
+Both come from one snapshot, and a snapshot is at most 1 us old while both
+domains run. While
 the ring side sees the core in reset, and after a ring reset until the first
 snapshot arrives, both read 0.
 
@@ -494,6 +510,30 @@ edge of the named clock after the reset's fall or rise.
      - The ring holds 0 from the fall. After the rise the ring needs two
        clk_ring edges and the core two clk_core edges to see each other,
        and the exchange then starts again with a new snapshot.
+
+STATUS.clipped (from release 2.1) is taken into the snapshot like the other
+bits, from the flag in the cycle that ``C`` ends, so a snapshot shows every
+set and clear made at the edges before ``C``. Around the resets it reads as
+follows.
+
+* ``rst_core_n`` clears the flag when it falls, together with every other
+  core register. As for the other bits, only a snapshot loaded before the
+  core's first edge in reset can still show it, and from the third clk_ring
+  edge the ring holds 0. The first snapshot after the release reads STATUS
+  0x01. The flag stays 0 until a clipped output after the reset, and none
+  can come before the cancellers have adapted, because with the
+  coefficients at 0 every output is ``4w``, which stays within -8192 to
+  8188.
+* ``rst_ring_n`` leaves the flag alone. The ring reads 0 from the fall until
+  the first snapshot after the rise, and that snapshot and the next ones
+  still show a flag set before the ring reset. The resend of the reset
+  values after the rise clears it when CTRL reaches the core. CTRL is the
+  first register resent, so that happens within 8 clk_ring periods of the
+  rise (4 to see the release and one transfer of at most 4), and a read
+  whose byte 1 is sampled 16 clk_ring periods (800 ns) or more after the
+  rise shows it cleared (see Clipped outputs for the margins). If the core
+  was streaming, the outputs that still follow the resent CTRL.run = 0 (see
+  Idle entry and exit) can set it again.
 
 STATUS.fifo_overflow reaches STATUS through a synchronizer on the front
 end's gated clock. That clock stops in idle, so the bit keeps the value it
@@ -536,6 +576,50 @@ the slots.
 After ``rst_core_n`` is released, and after ``rst_ring_n`` is released,
 every core register is marked dirty and sent again. The core therefore
 always ends with the register file's values.
+
+Clipped outputs
+---------------
+
+From release 2.1 STATUS.clipped shows that an output was saturated. The
+core sets the flag at the clk_core edge that raises ``dem_valid`` for a word
+whose I or Q difference, before the saturation to 14 bits, lay outside
+-8192 to 8191, that is whenever the saturation changed the word. One part
+is enough, and the flag is 1 from the cycle in which ``dem_valid`` is high.
+A slot without a pulse never sets it, even where its value would have been
+saturated. That covers the slots that the rule of ADC input keeps silent
+(the first ``D`` slots of a stream, those after a raise of D, and those
+whose entry is a gap) and everything during the clear. The flag stays set until the core
+takes a CTRL value into its pending copy, at the fifth clk_core edge after
+the send (see above), or until ``rst_core_n``. No other register write and
+no read clears it.
+
+Every ring write of CTRL is delivered, also one that writes the value CTRL
+already holds, so firmware clears the flag by writing CTRL with its current
+value. Such a write changes nothing else, and the stream goes on. The flag
+runs on the free core clock, so the same write clears it in idle and in
+gaps. A write that stops the block clears it as well, and the outputs that
+still come after the stop (the last at ``8S+12``, see Idle entry and exit)
+can set it again, so a read in idle shows whether the last outputs clipped.
+
+A read shows the clear once the snapshot that it returns was taken after
+the clearing edge. With byte 5 of the write sampled at clk_ring edge ``W``
+and no other register on its way, the core clears the flag at most
+2 x 50 + 5 x 7.518 = 137.6 ns after ``W``. The first snapshot taken after
+that comes within 225 ns and is loaded at most 4 clk_ring periods (200 ns)
+later, so the ring holds it 562.6 ns after ``W`` at the latest. A read takes
+its value at the clk_ring edge after the one that samples its byte 1, so a
+read whose byte 1 is sampled 11 or more clk_ring periods after ``W``
+(550 ns) sees the clear. A clipped output after the clearing edge sets the
+flag again and shows in the same way. While the resend after a reset is
+still running, a transfer already on its way can hold CTRL back by up to 4
+clk_ring periods, and the read then needs byte 1 at 15 periods or more.
+
+Firmware finds the flag by reading REVISION first. A 0 at 0x0A means
+release 2.0 or earlier, where STATUS bit 5 always reads 0 and says nothing
+about the output. A 1 means release 2.1. For example, firmware that polls
+the flag reads STATUS, acts on clipped, writes CTRL with the value that it
+last wrote, and sends its next read of STATUS so that byte 1 comes 11
+clk_ring periods or more after byte 5 of that write.
 
 Where requests meet
 ===================
@@ -598,6 +682,13 @@ Where requests meet
    * - Ring read and write of one register
      - A read whose byte 1 arrives after a write's byte 5 returns the new
        value.
+   * - CTRL clearing STATUS.clipped against a clipped word (from release
+       2.1)
+     - The clear acts at the edge at which the core takes the CTRL value
+       into its pending copy, and the word sets the flag at the edge that
+       raises its ``dem_valid``. At one edge the word wins and the flag stays
+       set, so no clip is lost. A word one edge before the clear is cleared,
+       and one at the edge after sets the flag again.
    * - Ring write during ``rst_core_n``
      - The register file takes it, and the resend after the release
        delivers it.
@@ -663,7 +754,8 @@ that meets the reset synchronizer's recovery time after the rise.
      - A frame whose header arrives on the third clk_ring edge after the
        rise, or later, is served. A byte sampled at an earlier edge is
        ignored. The resend of the reset values sets
-       CTRL.run to 0, so the core drains to idle.
+       CTRL.run to 0, so the core drains to idle. From release 2.1 it also
+       clears STATUS.clipped (see Snapshot timing).
 
 When several resets overlap, the block behaves as for each of them, and the
 last release starts the sequence of the slowest. Coefficients survive every

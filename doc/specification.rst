@@ -243,7 +243,8 @@ earlier. A gap slot writes an entry that is marked missing. A slot has an
 output only when its entry ``D`` slots back is present and current (see
 Current stream). Any other slot has no output, no error and no error-power
 update. A gap slot whose delayed entry qualifies has an output, with
-``C3 = C5 = 0``.
+``C3 = C5 = 0``. From release 2.1 an output that ``sat14`` changed, in I
+or in Q, sets STATUS.clipped (see Release 2.1).
 
 LMS update
 ----------
@@ -1815,3 +1816,183 @@ Everything else follows from a new synthesis and layout. The netlist, the
 STIL description, the timing views, the parasitics and the GDS are new for
 the top level. The pins, the outline and the LEF abstract stay as in
 release 1.0.
+
+
+Release 2.1
+===========
+
+Release 2.1 adds a sticky STATUS bit that shows output clipping and a
+REVISION register, made as a change in metal on the routed layout of
+release 2.0. Everything else is that of release 2.0: the ``dem_`` ports, the
+latency, the throughput, the other registers and STATUS bits, the resets,
+the scan ports and the pins.
+
+The output is the wanted channel minus both replicas saturated to 14 bits
+(see Output and error). Up to release 2.0 nothing showed when that
+saturation acted. A saturated word looks like any word near full scale to
+the demodulator, and ERRPOW, a slow average of the squared output, cannot
+tell a few clipped words from a loud channel. Firmware therefore had no way
+to see that the output range was exceeded. STATUS bit 5, ``clipped``, is now
+set by every output whose I or Q difference lay outside -8192 to 8191 before
+the saturation, at the edge that raises its ``dem_valid``. Slots without a
+pulse set nothing, so the slots that the current-stream rule keeps silent
+(see Current stream) never report a clip that the demodulator did not
+receive. The flag is read through the existing status snapshot, like the
+other bits.
+
+A sticky flag needs a clear, and we clear it with a write of CTRL. The core
+sees every ring write of CTRL as a ``cfg_valid`` pulse with the CTRL
+address, also one that writes the value CTRL already holds, because the
+register file marks a register dirty on every write ("Hairstreak-HRE
+interface", Delivery to the core).
+A write of CTRL with its own value changes no setting, so firmware can clear
+the flag while the block streams without disturbing the output, and the
+pulse needs no new path. A clear on read would need the ring's read to
+reach the core, which only receives writes of CTRL to DC. A separate clear
+register would need a new dirty bit and a wider address in the register
+crossing, whose 3-bit address carries CTRL to DC alone. The flag lives in
+``u_seq`` on the ungated clk_core, so the clear also works in idle and in
+gaps, when the output unit's gate may be closed. A clipped word at the edge
+of the clear sets the flag, so a clip is never lost. The resend of CTRL
+after ``rst_ring_n`` clears the flag as a side effect, which we accept
+because a ring reset loses every other setting too.
+
+In release 2.0 bit 5 of STATUS always reads 0, and firmware that took that
+0 for "no clip" would be wrong on every earlier part. REVISION at address
+0x0A reads 1, where release 2.0 reads 0 at every address from 0x0A on, so
+firmware reads REVISION first and relies on the bit only where it reads 1.
+ID keeps its value, so software that checks it sees no change.
+
+"Hairstreak-HRE interface" gives the set and clear rules at the edges, the
+snapshot timing across both resets, the outcome when a clear meets a
+clipped word, and the wait after a clearing write after which a read is
+sure to show the clear.
+
+The change in metal
+-------------------
+
+Release 2.1 is made on the routed layout of release 2.0 by changing metal and vias alone: no cell is added,
+removed, moved or resized, every base layer stays as it was, and only the nets that the change touches are
+routed again. The patched RTL is synthesized only to be compared with the changed layout, which the equivalence
+check holds equal to it.
+
+The new logic needs one register and fifteen gates. We take what 2.0 already computes wherever a net of its
+netlist carries it, so that the spares add only what is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Function
+     - Taken from the 2.0 layout
+     - Spare cells
+   * - ``set``: a delivered word clipped in I or Q
+     - the saturation logic's "I below -8192", "Q below -8192", "not delivered", "delivered and I above 8191"
+       and "delivered and Q above 8191"
+     - nand2 and inv (either below -8192), o21ai (delivered and below, or I above), nor2 (nor with Q above),
+       buf2 (the 1 mm wire north)
+   * - ``clipped`` and its next state, ``set`` or kept unless the core takes CTRL
+     - "not (the core takes a CTRL value)", the enable of the pending CTRL copy
+     - flop, nand2 (kept), nand2 (next state)
+   * - ``word[37]`` of the status handshake takes ``clipped`` when idle
+     - "idle" and "held" (the register and gate of the 2.0 bit, which took a constant 0)
+     - a21oi and inv
+   * - REVISION bit 0 at address 0x0A
+     - ``byte_data[3:0]``, "``byte_data[7:4]`` is 0", "not byte 1", and the 2.0 next state of
+       ``frame_value[0]``
+     - nor2, nand2, nor2, inv, nand2, o21ai
+
+Bit 5 of the status snapshot already had its registers in 2.0, on the core side (``word[37]``) and on the ring
+side (``snapshot[37]``), with the read multiplexer behind them. Synthesis kept them because ``word`` has no
+reset, so only ``word[37]``'s input changes. The other 31 bits of REVISION read 0, as the unused address did.
+
+Each new cell takes the nearest unused spare of its kind to the cells of the 2.0 layout that it joins. The
+saturation logic lies along the south edge over 800 um, and the sequencer's CTRL enable and the status handshake
+1 mm north of it. A gate next to each driver takes its signals, so that no net of 2.0 gets a long branch (a first
+arrangement, which loaded one of them with a 1 mm branch, slowed its edge to 2.1 ns), and a spare buffer halfway
+drives the one long wire north. The register hangs on the clk_core leaf of its neighbour on the chain, which has
+room for it within the fanout limit of 8. It runs on the free clock, not the output unit's gated one, so that a
+clear in idle takes effect. It takes the synchronized ``rst_core_n`` and the scan enable from the nearest nets of
+those trees that have room, and joins the chain of ``scan_in[7]`` between two registers of the same leaf, so the
+chains are 713 and 714 flops long.
+
+.. list-table:: Spares taken, of those held, by kind and region
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14
+
+   * - Kind
+     - fe
+     - h3
+     - h5
+     - out
+     - seq
+   * - flop
+     - 0 of 10
+     - 0 of 22
+     - 0 of 27
+     - 0 of 8
+     - 1 of 10
+   * - inv
+     - 0 of 30
+     - 0 of 44
+     - 0 of 54
+     - 1 of 32
+     - 2 of 30
+   * - nand2
+     - 0 of 20
+     - 0 of 22
+     - 0 of 27
+     - 1 of 16
+     - 4 of 15
+   * - nor2
+     - 0 of 20
+     - 0 of 22
+     - 0 of 27
+     - 1 of 16
+     - 2 of 15
+   * - o21ai
+     - 0 of 20
+     - 1 of 22
+     - 0 of 27
+     - 0 of 16
+     - 1 of 15
+   * - a21oi
+     - 0 of 10
+     - 0 of 22
+     - 0 of 27
+     - 0 of 8
+     - 1 of 5
+   * - buf2
+     - 0 of 10
+     - 1 of 22
+     - 0 of 27
+     - 0 of 8
+     - 0 of 5
+
+The seq region, which holds the register file, the ring node and the sequencer, gives 11 of its spares, and two
+of its kinds fall below the planned count: 14 o21ai of 15 and 4 a21oi of 5 are left. Every other kind of every
+region keeps its count. Group seq_02 gave its only a21oi, so 138 of the 5,709 registers no longer have a whole
+group within 150 um, and the other registers have one within 149.6 um. A change of ECO 1's size now lies within
+357 to 569 um of half the registers of a region and within 578 to 1,157 um of all of them. The floorplan check
+reports these figures for the next change and does not judge them.
+
+The touched nets are routed again and nothing else. The router moves neighbours to make way for new wire, so the
+ECO stage holds every other net while it routes: each one's wire is set aside, its shapes stand in as special wire
+that both routers keep clear of, and the wire goes back unchanged afterwards. Where the held wires leave no way into
+a spare's pins, the stage takes the change back, gives that spare up and takes the next one of its kind. On the 2.0
+layout this happened once, to a spare flop whose input a clk_core leaf wire passed over. New wire may use Metal1 to
+Metal5 and their vias, since the tapped nets of 2.0 already run on Metal5 in places, so the change needs new masks
+for Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer stay as they
+are.
+
+The nets that the change routes again follow from the list of cells. Each of the 16 spares drives a new net (16),
+the new gates read 15 nets of the 2.0 layout, one net loses its only load (the old next state of
+``frame_value[0]``), the register takes a clock leaf, a reset net, a scan-enable net and the chain net of its
+neighbour (4), and the inputs of the taken spares come off 15 tie nets of their groups. Sign-off's frozen check
+holds the change to these 51 nets, so a neighbour moved by the router would fail it.
+
+The timing of the change is set by the 1 mm wire north. At the slow corner its path from the saturation logic to
+``clipped`` keeps a slack of 0.76 ns in the stage's own estimate, where the block's worst path has 0.02 ns, and
+the hold of every new path at the fast corner is at least 0.30 ns, on the path from ``clipped`` into
+``word[37]``. The new register arrives at 2.330 ns on its leaf, within the spread of the free clk_core branch, so
+insertion delay and skew stay at 2.451 ns and 0.398 ns.
