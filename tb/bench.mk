@@ -7,7 +7,8 @@ BENCH_TOP := hre_tb
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Sources and runs come from design.json, as sign-off reads them
-bench_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+BENCH_JSON ?= design.json
+bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_JSON)")); print(" ".join($(1)))')
 BENCH_RTL := $(call bench_json,d["files"])
 BENCH_SOURCES := $(call bench_json,d["bench"]["files"])
 
@@ -20,7 +21,7 @@ BENCH_KIT := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # One run per line: its plusargs, then +period_ns last
-BENCH_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))'
 
 # Runs every line of BENCH_RUNS with the command in $(1), one log each, and fails on any
 # run whose last line is not BENCH PASS
