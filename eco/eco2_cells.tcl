@@ -8,7 +8,7 @@
 #
 # The combiner's saturation logic is spread over 800 um along the south edge, and the flag's register sits by the
 # status handshake 1 mm north of it. Each input is taken by a gate next to its driver, so that no net of the 2.0
-# layout gets a long branch, and a spare buffer halfway drives the one long wire north.
+# layout gets a long branch, and two spare buffers, one at the start and one halfway, drive the one long wire north.
 
 set eco_cells {
     negative      nand2 {A {_42762_ Y sg13g2_o21ai_1} B {_42807_ Y sg13g2_o21ai_1} Y eco2_negative} {}
@@ -16,7 +16,8 @@ set eco_cells {
     set_early     o21ai {A1 {_42758_ Y sg13g2_nand2b_1} A2 eco2_negative_n B1 {_42773_ X sg13g2_or3_1}
                          Y eco2_set_early} {}
     set_n         nor2  {A eco2_set_early B {_42813_ Y sg13g2_nor2b_1} Y eco2_set_n} {_42813_}
-    set_far_n     buf2  {A eco2_set_n X eco2_set_far_n} {_42813_ _77014_}
+    set_near_n    buf2  {A eco2_set_n X eco2_set_near_n} {_42813_}
+    set_far_n     buf2  {A eco2_set_near_n X eco2_set_far_n} {_42813_ _77014_}
     keep_n        nand2 {A eco2_clipped B {_77014_ Y sg13g2_nand2_1} Y eco2_keep_n} {}
     next          nand2 {A eco2_set_far_n B eco2_keep_n Y eco2_clipped_next} {_77014_}
     clipped       flop  {D eco2_clipped_next Q eco2_clipped} {_77014_ _40242_}
@@ -31,6 +32,11 @@ set eco_cells {
                          B {u_ring.u_node.byte_data[1]$_DFF_PP0_ Q sg13g2_sdfrbpq_1} Y eco2_high_n} {}
     revision      o21ai {A1 eco2_hit_low_n A2 eco2_high_n B1 {_39766_ Y sg13g2_a22oi_1} Y eco2_revision} {}
 }
+
+# Spares passed over: with every other net held, the router found no way into their pins (a clk_core leaf wire
+# crosses the flop's data input, and a signal wire the gate and buffer of group out_03). The stage names such spares
+# when its route leaves violations next to them.
+set eco_avoid {spare_seq_03_flop_1 spare_out_03_nor2_1 spare_out_03_buf2_0}
 
 # Register inputs that move to a net of the change
 set eco_moves {

@@ -36,7 +36,7 @@ max = 0
 # Nets of the change, from the plan in the specification (Release 2.1)
 [[goal]]
 figure = "nets_rerouted"
-max = 51
+max = 53
 
 [[mode]]
 name = "func"

@@ -258,218 +258,212 @@ proc walk_chains {} {
     list $chain_lengths $links
 }
 
-# Trials
-# A spare whose pins the held wires leave no way into is given up, and the change is made again without it.
-set blocked {}
-for {set attempt 1} {1} {incr attempt} {
-    begin_trial
-
-    # Each new cell takes the nearest unused spare of its kind to the cells that it joins, or to those that the change
-    # places it near.
-    set taken [dict create]
-    set spare_of [dict create]
-    set touched [dict create]
-    foreach {name kind pins near} $eco_cells {
-        set joined [lmap other $near {
-            set inst [[block] findInst $other]
-            if {$inst eq "NULL"} { flow_fail "$other is not in the layout" }
-            set inst
-        }]
-        if {![llength $joined]} { set joined [joined_cells $name] }
-        if {![llength $joined]} {
-            foreach other [neighbours $name] { lappend joined {*}[joined_cells $other] }
-        }
-        if {![llength $joined]} { flow_fail "$name joins no cell of the layout" }
-        set anchor [mean_place $joined]
-        set best ""
-        foreach spare_name [dict get $spares $kind] {
-            if {[dict exists $taken $spare_name] || $spare_name in $blocked} continue
-            set spare [[block] findInst $spare_name]
-            set reach [distance [centre $spare] $anchor]
-            if {$best eq "" || $reach < $best_reach} {
-                set best $spare
-                set best_reach $reach
-            }
-        }
-        if {$best eq ""} { flow_fail "no unused spare of kind $kind is left" }
-        dict set taken [$best getName] $name
-        dict set spare_of $name $best
-        puts [format "eco2: %-10s %-6s %s, %.1f um from the cells it joins" $name $kind [$best getName] [to_um $best_reach]]
-    }
-
-    foreach {name kind pins near} $eco_cells {
-        set spare [dict get $spare_of $name]
-        $spare setDoNotTouch 0
-        foreach iterm [$spare getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                touch [$iterm getNet]
-                [$iterm getNet] setDoNotTouch 0
-                $iterm disconnect
-            }
-        }
-        dict for {pin reference} $pins {
-            set iterm [$spare findITerm $pin]
-            if {$iterm eq "NULL"} { flow_fail "[$spare getName] has no pin $pin" }
-            rewire $iterm [change_net $reference]
-        }
-    }
-
-    foreach {register net} $eco_moves {
-        lassign $register name pin
-        set inst [[block] findInst $name]
-        if {$inst eq "NULL"} { flow_fail "register $name is not in the layout" }
-        rewire [$inst findITerm $pin] [change_net $net]
-    }
-
-    # Clock, reset and scan of the new register
-    # Its clock is the free clk_core tree (the flag must clear in idle, while the region clocks are stopped), on the leaf
-    # of its chain neighbour where that has room. Its reset is rst_core_n's synchronized tree, and it joins a chain of
-    # the shortest length between two registers of the free clk_core tree.
-    set flop [dict get $spare_of clipped]
-    set flop_place [centre $flop]
-
-    lassign [walk_chains] chain_lengths links
-    set shortest [tcl::mathfunc::min {*}$chain_lengths]
-    puts "eco2: chain lengths $chain_lengths"
-
-    set free_clock {^clknet_leaf_\d+_clk_core_root$}
-    set best ""
-    foreach chain $links {
-        lassign $chain port length chain_links
-        if {$length != $shortest} continue
-        foreach link $chain_links {
-            lassign $link before after scd
-            set leaf [[$before findITerm CLK] getNet]
-            set after_leaf [[$after findITerm CLK] getNet]
-            if {![regexp $free_clock [$leaf getName]] || ![regexp $free_clock [$after_leaf getName]]} continue
-            if {[load_count $leaf] >= 8} continue
-            set detour [expr {[distance [centre $before] $flop_place] + [distance $flop_place [centre $after]] \
-                - [distance [centre $before] [centre $after]]}]
-            if {$best eq "" || $detour < $best_detour} {
-                set best [list $port $before $after $scd $leaf]
-                set best_detour $detour
-            }
-        }
-    }
-    if {$best eq ""} { flow_fail "no chain link between free clk_core registers has a leaf with room" }
-    lassign $best chain_port before after after_scd leaf
-
-    rewire [$flop findITerm CLK] $leaf
-    set chain_net [$after_scd getNet]
-    rewire [$flop findITerm SCD] $chain_net
-    rewire $after_scd [[$flop findITerm Q] getNet]
-    puts [format "eco2: [$flop getName] on %s between %s and %s (%.1f um more chain), clock leaf %s" $chain_port \
-        [$before getName] [$after getName] [to_um $best_detour] [$leaf getName]]
-
-    set reset_nets {}
-    set enable_nets {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
-        set reset 0
-        set enable 0
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "RESET_B"} { set reset 1 }
-            if {$pin eq "SCE"} { set enable 1 }
-        }
-        if {!$reset && !$enable} continue
-        lassign [root_of $net] root inverted
-        if {$reset && !$inverted && [core_reset_root $root]} { lappend reset_nets $net }
-        if {$enable && $root eq "scan_en" && !$inverted} { lappend enable_nets $net }
-    }
-    foreach {pin nets what} [list RESET_B $reset_nets "core reset" SCE $enable_nets "scan enable"] {
-        set net [nearest_net_with_room $nets $flop_place]
-        if {$net eq ""} { flow_fail "no $what net has room near [$flop getName]" }
-        rewire [$flop findITerm $pin] $net
-        puts "eco2: [$flop getName]/$pin on [$net getName] ($what, [load_count $net] loads)"
-    }
-
-    # Fanout
-    # Every net that the change loads stays within the kit's fanout limit of 8.
-    dict for {name net} $touched {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        if {[load_count $net] > 8} { flow_fail "$name has [load_count $net] loads" }
-    }
-
-    # Cells unchanged
-    foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $frozen $name]} { flow_fail "$name is new" }
-        lassign [dict get $frozen $name] master place orient status
-        if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [list $master $place $orient]} {
-            flow_fail "$name changed"
-        }
-    }
-    if {[dict size $frozen] != [llength [[block] getInsts]]} { flow_fail "cells were removed" }
-
-    # Routing of the touched nets
-    # The router moves neighbours to make way, so every other net is held: its wire is set aside, its shapes stand in as
-    # special wire that the routers keep clear of, and it gets its own wire back after the route. Every cell is held in
-    # place while the router runs.
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    set held {}
-    set shape [odb::dbShape]
-    set shapes [odb::dbWireShapeItr]
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set stand_in [odb::dbSWire_create $net ROUTED]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                set box [$via getBBox]
-                odb::dbSBox_create $stand_in $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-            } else {
-                odb::dbSBox_create $stand_in [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-        }
-        $wire detach
-        $net setSpecial
-        lappend held [list $net $wire $stand_in]
-    }
-    puts "eco2: [llength $held] nets held"
-
-    foreach inst [[block] getInsts] { $inst setPlacementStatus LOCKED }
-    global_route
-    detailed_route -output_drc $build_dir/8_eco2.drc.rpt -verbose 1
-    set antennas [check_antennas]
-
-    foreach item $held {
-        lassign $item net wire stand_in
-        odb::dbSWire_destroy $stand_in
-        $net clearSpecial
-        $wire attach $net
-    }
-    dict for {name state} $frozen {
-        [[block] findInst $name] setPlacementStatus [lindex $state 3]
-    }
-    global_connect
-    check_placement
-    check_supplies 8_eco2
-    file delete $build_dir/8_eco2.check.rpt
-    detailed_route -check_only -output_drc $build_dir/8_eco2.check.rpt
-    if {![file exists $build_dir/8_eco2.check.rpt]} { flow_fail "the router wrote no check report" }
-    set file [open $build_dir/8_eco2.check.rpt]
-    set report [read $file]
-    set markers [regexp -all -line {^\s*violation type} $report]
-    set marker_boxes [lmap {all x0 y0 x1 y1} [regexp -all -inline \
-        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
-        list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+# The change
+# Spares that the change lists to avoid are passed over: the held wires leave no way into their pins.
+set blocked [expr {[info exists eco_avoid] ? $eco_avoid : {}}]
+# Each new cell takes the nearest unused spare of its kind to the cells that it joins, or to those that the change
+# places it near.
+set taken [dict create]
+set spare_of [dict create]
+set touched [dict create]
+foreach {name kind pins near} $eco_cells {
+    set joined [lmap other $near {
+        set inst [[block] findInst $other]
+        if {$inst eq "NULL"} { flow_fail "$other is not in the layout" }
+        set inst
     }]
-    set marker_reach [to_dbu 5]
-    close $file
-    puts "eco2: $markers routing violations with every net in place"
-
-    if {$markers == 0} {
-        end_trial -keep
-        break
+    if {![llength $joined]} { set joined [joined_cells $name] }
+    if {![llength $joined]} {
+        foreach other [neighbours $name] { lappend joined {*}[joined_cells $other] }
     }
+    if {![llength $joined]} { flow_fail "$name joins no cell of the layout" }
+    set anchor [mean_place $joined]
+    set best ""
+    foreach spare_name [dict get $spares $kind] {
+        if {[dict exists $taken $spare_name] || $spare_name in $blocked} continue
+        set spare [[block] findInst $spare_name]
+        set reach [distance [centre $spare] $anchor]
+        if {$best eq "" || $reach < $best_reach} {
+            set best $spare
+            set best_reach $reach
+        }
+    }
+    if {$best eq ""} { flow_fail "no unused spare of kind $kind is left" }
+    dict set taken [$best getName] $name
+    dict set spare_of $name $best
+    puts [format "eco2: %-10s %-6s %s, %.1f um from the cells it joins" $name $kind [$best getName] [to_um $best_reach]]
+}
+
+foreach {name kind pins near} $eco_cells {
+    set spare [dict get $spare_of $name]
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            touch [$iterm getNet]
+            [$iterm getNet] setDoNotTouch 0
+            $iterm disconnect
+        }
+    }
+    dict for {pin reference} $pins {
+        set iterm [$spare findITerm $pin]
+        if {$iterm eq "NULL"} { flow_fail "[$spare getName] has no pin $pin" }
+        rewire $iterm [change_net $reference]
+    }
+}
+
+foreach {register net} $eco_moves {
+    lassign $register name pin
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} { flow_fail "register $name is not in the layout" }
+    rewire [$inst findITerm $pin] [change_net $net]
+}
+
+# Clock, reset and scan of the new register
+# Its clock is the free clk_core tree (the flag must clear in idle, while the region clocks are stopped), on the leaf
+# of its chain neighbour where that has room. Its reset is rst_core_n's synchronized tree, and it joins a chain of
+# the shortest length between two registers of the free clk_core tree.
+set flop [dict get $spare_of clipped]
+set flop_place [centre $flop]
+
+lassign [walk_chains] chain_lengths links
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+puts "eco2: chain lengths $chain_lengths"
+
+set free_clock {^clknet_leaf_\d+_clk_core_root$}
+set best ""
+foreach chain $links {
+    lassign $chain port length chain_links
+    if {$length != $shortest} continue
+    foreach link $chain_links {
+        lassign $link before after scd
+        set leaf [[$before findITerm CLK] getNet]
+        set after_leaf [[$after findITerm CLK] getNet]
+        if {![regexp $free_clock [$leaf getName]] || ![regexp $free_clock [$after_leaf getName]]} continue
+        if {[load_count $leaf] >= 8} continue
+        set detour [expr {[distance [centre $before] $flop_place] + [distance $flop_place [centre $after]] \
+            - [distance [centre $before] [centre $after]]}]
+        if {$best eq "" || $detour < $best_detour} {
+            set best [list $port $before $after $scd $leaf]
+            set best_detour $detour
+        }
+    }
+}
+if {$best eq ""} { flow_fail "no chain link between free clk_core registers has a leaf with room" }
+lassign $best chain_port before after after_scd leaf
+
+rewire [$flop findITerm CLK] $leaf
+set chain_net [$after_scd getNet]
+rewire [$flop findITerm SCD] $chain_net
+rewire $after_scd [[$flop findITerm Q] getNet]
+puts [format "eco2: [$flop getName] on %s between %s and %s (%.1f um more chain), clock leaf %s" $chain_port \
+    [$before getName] [$after getName] [to_um $best_detour] [$leaf getName]]
+
+set reset_nets {}
+set enable_nets {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+    set reset 0
+    set enable 0
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "RESET_B"} { set reset 1 }
+        if {$pin eq "SCE"} { set enable 1 }
+    }
+    if {!$reset && !$enable} continue
+    lassign [root_of $net] root inverted
+    if {$reset && !$inverted && [core_reset_root $root]} { lappend reset_nets $net }
+    if {$enable && $root eq "scan_en" && !$inverted} { lappend enable_nets $net }
+}
+foreach {pin nets what} [list RESET_B $reset_nets "core reset" SCE $enable_nets "scan enable"] {
+    set net [nearest_net_with_room $nets $flop_place]
+    if {$net eq ""} { flow_fail "no $what net has room near [$flop getName]" }
+    rewire [$flop findITerm $pin] $net
+    puts "eco2: [$flop getName]/$pin on [$net getName] ($what, [load_count $net] loads)"
+}
+
+# Fanout
+# Every net that the change loads stays within the kit's fanout limit of 8.
+dict for {name net} $touched {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[load_count $net] > 8} { flow_fail "$name has [load_count $net] loads" }
+}
+
+# Cells unchanged
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen $name]} { flow_fail "$name is new" }
+    lassign [dict get $frozen $name] master place orient status
+    if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [list $master $place $orient]} {
+        flow_fail "$name changed"
+    }
+}
+if {[dict size $frozen] != [llength [[block] getInsts]]} { flow_fail "cells were removed" }
+
+# Routing of the touched nets
+# The router moves neighbours to make way, so every other net is held: its wire is set aside, its shapes stand in as
+# special wire that the routers keep clear of, and it gets its own wire back after the route. Every cell is held in
+# place while the router runs.
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set stand_in [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set box [$via getBBox]
+            odb::dbSBox_create $stand_in $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+            odb::dbSBox_create $stand_in [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $stand_in]
+}
+puts "eco2: [llength $held] nets held"
+
+foreach inst [[block] getInsts] { $inst setPlacementStatus LOCKED }
+global_route
+detailed_route -output_drc $build_dir/8_eco2.drc.rpt -verbose 1
+set antennas [check_antennas]
+
+foreach item $held {
+    lassign $item net wire stand_in
+    odb::dbSWire_destroy $stand_in
+    $net clearSpecial
+    $wire attach $net
+}
+dict for {name state} $frozen {
+    [[block] findInst $name] setPlacementStatus [lindex $state 3]
+}
+global_connect
+check_placement
+check_supplies 8_eco2
+file delete $build_dir/8_eco2.check.rpt
+drt::check_drc -output_file $build_dir/8_eco2.check.rpt
+if {![file exists $build_dir/8_eco2.check.rpt]} { flow_fail "the router wrote no check report" }
+set file [open $build_dir/8_eco2.check.rpt]
+set report [read $file]
+set markers [regexp -all -line {^\s*violation type} $report]
+set marker_boxes [lmap {all x0 y0 x1 y1} [regexp -all -inline \
+    {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+}]
+set marker_reach [to_dbu 5]
+close $file
+puts "eco2: $markers routing violations with every net in place"
+
+if {$markers > 0} {
     set near_markers {}
-    foreach {marker_box} $marker_boxes {
+    foreach marker_box $marker_boxes {
         lassign $marker_box x0 y0 x1 y1
         foreach {name spare} $spare_of {
             set box [$spare getBBox]
@@ -479,10 +473,7 @@ for {set attempt 1} {1} {incr attempt} {
             }
         }
     }
-    end_trial -undo
-    if {![llength $near_markers] || $attempt == 4} { flow_fail "the routed change leaves $markers violations" }
-    puts "eco2: attempt $attempt leaves $markers violations, given up: [lsort -unique $near_markers]"
-    lappend blocked {*}[lsort -unique $near_markers]
+    flow_fail "the routed change leaves $markers violations, next to [lsort -unique $near_markers]"
 }
 
 # Record of the change
