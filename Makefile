@@ -96,7 +96,7 @@ handoff:
 	$(MAKE) eco2-handoff
 
 # Whole sign-off of the routed 2.0 layout and of ECO 2, each followed by the checks that the command does not make
-signoff: handoff ir-feeds
+signoff: handoff ir-feeds eco2-sources eco2-synth
 	signoff run signoff/hre.toml -j $(THREADS) --out build/signoff/hre
 	$(MAKE) checks checks-seen-to-fail
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/7_eco.def

@@ -10,9 +10,10 @@ review, in which a reviewer with only the requirements and the
 specification worked cases through the change. V1 to V5 are the findings on
 the two-stage LMS update and G1 to G11 those on the ADC gaps. E1 to E7 are
 those on the output rule of release 1.1 (see Review of the release 1.1
-output rule), and M1 to M14 those on the spare cells of release 2.0 (see
-Review of the release 2.0 spare cells). Each fix is
-part of the specification. P1 is a finding of the first synthesis.
+output rule), M1 to M14 those on the spare cells of release 2.0 (see
+Review of the release 2.0 spare cells), and N1 to N14 those on the change
+in metal of release 2.1 (see Review of release 2.1). L1 is a finding on
+the layout of release 2.0. Each fix is part of the specification. P1 is a finding of the first synthesis.
 Testbench runs are named as in the testbench, the model's self-checks by
 what they check, and layout and sign-off runs as in the run table.
 
@@ -685,3 +686,181 @@ the four-state run (it drives nothing), the leakage of the spares, LVS and
 DRC of cells with open outputs, equivalence at the outputs, chains
 stitched before the spare stage, and the pins, outline and LEF of release
 1.0 with a new STIL description.
+
+Review of release 2.1
+=====================
+
+Release 2.1 adds STATUS.clipped and REVISION as a change in metal on the
+routed 2.0 layout ("Hairstreak-HRE specification", Release 2.1, and
+"Hairstreak-HRE interface", Clipped outputs). A reviewer with only the
+requirements and the changed sections worked a clip in I alone and in Q
+alone at both limits, a clipped value in a silent slot, the first output
+after each reset, a clear one edge before, at and after a clipped word,
+the bit through snapshots across a core and a ring reset, the REVISION
+read, the firmware wait after the clearing write, a spare flop on a
+clk_core and on a clk_ring leaf, the new flop on the chains, hold at the
+fast corner, a region whose spares of one kind run out and the ceiling on
+the nets routed again. The reviewer also searched every wiring of the
+listed cells over the nets as the text named them. N10 to N14 were asked
+as questions, and the answer went into the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The table named the tapped saturation nets in true form ("I below
+       -8192"). With those, the listed nand2 and inv compute "both below",
+       a clip at -8193 in I alone is missed, and no wiring of the six cells
+       gives the flag's next state.
+     - serious
+     - None in the layout: the nets are the complements ("not (I below
+       -8192)", "not (delivered and I above 8191)"), and the table now
+       names them so and gives each gate's function. The wiring is the
+       one that the equivalence proof covers.
+     - sign-off's equivalence check of the changed layout against the
+       patched RTL (run full-11), and the saturation_delay run at -8193
+       in I alone and in Q alone
+   * - N2
+     - As N1 for REVISION: with "the 2.0 next state of frame_value[0]" in
+       true form, no wiring of the six cells returns 1 for a read of
+       0x0A.
+     - serious
+     - The tapped net is the complement, the output of the gate ahead of
+       the inverter that drove the data input, and the table says so.
+     - the equivalence check (run full-11), and every run's read of
+       REVISION
+   * - N3
+     - "No clip is lost" is false for the polling example: a clip after
+       the snapshot that the read returned and before the clearing edge
+       is erased, and the next read shows 0.
+     - moderate
+     - The interface states the window and has firmware write CTRL only
+       after it read clipped as 1. The claims now say only that a clip at
+       the clearing edge still shows.
+     - the saturation_delay run's clears one edge before, at and after a
+       clipped output
+   * - N4
+     - "Write CTRL with the value that it last wrote" after a ring reset
+       restarts the block with the register file's reset values of BAND,
+       DELAY, LMS and DC.
+     - moderate
+     - Firmware reads CTRL and writes that value back, and restores its
+       settings after a ring reset before it polls again.
+     - the text alone: the testbench clears with the value that it wrote,
+       and no run follows the read-back procedure
+   * - N5
+     - The text named one group made incomplete. Every H3 group holds one
+       o21ai and one buf2, so h3_20 and h3_12 are incomplete too, and the
+       plan's spread rule and regional counts no longer hold.
+     - moderate
+     - The specification names the four groups, gives the 167 registers
+       without a whole group, and says that after a change the spread
+       rule and the counts are figures for the next change, with seq
+       drawing on neighbouring regions.
+     - the floorplan check with the spares in use (spares left)
+   * - N6
+     - The ceiling seemed to count the old next state of frame_value[0]
+       twice, as read and as unloaded.
+     - minor
+     - They are two nets: the new o21ai reads the complement ahead of the
+       inverter, and the inverter's output loses its load. The text says
+       so, and the stage lists the 53 nets by name.
+     - sign-off's goal on nets_rerouted (53 of at most 53, run full-11)
+   * - N7
+     - "Saves a tie cell in most groups" (2.0 text): the H3 and H5 groups
+       need 4 ties either way.
+     - minor
+     - Reworded: the 23 groups of the front end, output and sequencer
+       regions save one.
+     - the floorplan check's tie count (321)
+   * - N8
+     - A CTRL value in flight when rst_ring_n falls can clear the flag in
+       the reset, and the register table left out the resend.
+     - minor
+     - Reworded in Snapshot timing and the register table.
+     - the resets run's ring reset with the flag set
+   * - N9
+     - The spare-flop rule puts a clk_core flop under its neighbours'
+       gate, but clipped takes data from the output unit and sits on the
+       free clock. No idle-power figure was given after the change.
+     - minor
+     - The rule names the exception for a flag that must act while its
+       neighbours stop. Idle power after the change is 5.9% of full load.
+     - the idle run's clear in idle, and the idle-power script
+   * - N10
+     - Question: can a stale ``set`` with the output gate closed set the
+       flag without a pulse and keep it from clearing?
+     - question
+     - No: the slot's history bit is cleared when its output registers,
+       before the gate closes. The specification says so.
+     - the saturation_delay run's clear in idle (it caught mutant 16,
+       which leaves the history bit set)
+   * - N11
+     - Question: is ``4w`` within -8192 to 8188 after a core reset?
+     - question
+     - Yes, the DC removal limits w to 12 bits; the interface says so.
+     - the reference model's saturation self-checks
+   * - N12
+     - Question: in which mode is the hold figure, and what of the reset's
+       removal?
+     - question
+     - 0.265 ns on the chain link from clipped, in both modes; sign-off's
+       slack check covers recovery and removal.
+     - sign-off's slack check (run full-11)
+   * - N13
+     - Question: what of the spare flop passed over?
+     - question
+     - It stays unused and listed; the next change must expect its pins
+       blocked, and the specification says so.
+     - ``hre_spares_left.tsv``
+   * - N14
+     - Question: the REVISION term sets frame_value[0] on every frame
+       whose byte 1 is 0x0A, writes too.
+     - question
+     - As in the RTL: frame_value takes the read value of every frame, and
+       a write to 0x0A forwards 1, what a read returns.
+     - the scan run's write to 0x0A
+
+The reviewer also worked these cases and found no fault: the limits of
+the set rule (8191 and -8192 set nothing, 8192 and -8193 set), the silent
+slots, the first output after rst_adc_n and rst_ring_n, the outcome of a
+clear one edge before, at and after a clipped word, the snapshots across
+both resets and the 16-period read after a ring reset, REVISION in every
+reset, the 11 and 15 clk_ring periods of the firmware wait (with about
+40 ns to spare), the clk_core leaf's fanout, reset and clock figures (no
+clk_ring flop is needed), the chain lengths and the lockup latches, and
+the counts of the spare plan.
+
+Layout of release 2.0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Release 2.0 closes with +0.31 ns on the H3 RAM reads and on
+       ``u_h5.wr_zero`` into the H5 RAMs, where 1.0 had +0.74 ns on its
+       RAM reads, and the repairs strung the clear flag through 14
+       ``buf_1`` and 8 hold buffers. The cause was not known.
+     - moderate
+     - Placement left two H3 read registers behind their RAM and built the
+       flag's 128 loads as one chain whose head carries the near pins'
+       hold buffers; the spares cost about 0.25 ns on the flag and nothing
+       on the reads, and other seeds give 0.81 to 0.92 ns and 0.17 to
+       1.96 ns. The next full layout places the read registers at their
+       ``B_DOUT`` pins and holds the flag mid-block (1.32 to 1.40 ns and
+       1.79 to 1.94 ns over three draws). The metal change does not touch
+       it, and no RTL changes.
+     - run record g1-ram-paths

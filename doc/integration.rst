@@ -8,10 +8,12 @@ up to TopMetal1 and nothing on TopMetal2. These notes give what the top
 level needs to place it, feed it, time against it, test it and change it
 later in metal.
 
-``make handoff`` writes the views of the layout that make builds
-(``VIEW_LAYOUT``, by default ``build/hre/7_eco.odb``) into
-``build/hre/handoff`` and checks each of them against that layout, failing
-if a check fails. The figures quoted here are those of release 2.0. They
+``make handoff`` writes the views of release 2.0 (``VIEW_LAYOUT``, by
+default ``build/hre/7_eco.odb``) into ``build/hre/handoff``, then those of
+release 2.1, the 2.0 layout changed in metal, into ``build/eco2/handoff``,
+and checks each of them against its layout, failing if a check fails. The
+section Release 2.1 gives what the metal change moved, with figures from
+its hand-off. The other figures quoted here are those of release 2.0. They
 come from the layout of commit 0c101fe, from the ``make handoff`` run on
 that layout and from the whole sign-off run full-8 of it, which the
 clean-checkout run full-9 repeated byte for byte, and each table names its
@@ -19,6 +21,86 @@ source. After any later change of the layout, the files that
 ``make handoff`` writes hold the current figures: the ``set ..._arrival``
 lines of the constraints, the trunk reports, the spare-cell list and the
 reports in ``handoff/reports``.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 changed in metal alone ("Hairstreak-HRE
+specification", Release 2.1). It adds STATUS bit 5, ``clipped``, which
+shows that an output was saturated, and the register REVISION at address
+0x0A, which reads 1. The change takes 17 of the 2.0 spare cells into use and
+routes 53 nets again. No cell is added, removed, moved or resized.
+
+For the top level nothing changes at the boundary. The pins, their order
+and shapes, the outline, the notch, the obstructions, the supply shapes,
+the clocks, the modes and the port budgets are those of release 2.0, and
+the 2.1 LEF equals the 2.0 LEF line for line, antenna figures included
+(compared with ``diff``). Every base layer is
+that of 2.0: the mask comparison of the two GDS files
+(``hre_mask_layers.tsv``, written and checked by ``make handoff``) finds
+differences on Metal1 to Metal5 and Via1 to Via4 alone, so the revision
+needs new masks for those nine layers and reuses every other. TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are unchanged. Fill over the block must be
+made again on the changed metal layers (see Metal fill and density).
+
+The netlist, the STIL description, the timing model of each corner, the
+SPEF and the GDS are new and replace the 2.0 files together. The
+constraints keep their budgets and state new mean arrivals, which move by
+1.1 ps at most. Against 2.0 no port figure of the block moves by more than
+14.4 ps at the slow corner, 8.1 ps at typical and 4.6 ps at fast, all on
+the clock-to-output of ``dem_i[8]``. Each 2.1 model matches the routed 2.1
+block within 2.5 ps at the slow corner, 1.0 ps at typical and 1.2 ps at
+fast (``reports/model_CORNER.txt``). A top level timed with the 2.0 views
+therefore keeps its margins within those figures, and the 2.1 views should
+still replace them.
+
+.. list-table:: Mean clock arrivals in the hand-off constraints (ns)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - clk_core, 2.0
+     - clk_core, 2.1
+     - clk_ring, 2.0
+     - clk_ring, 2.1
+   * - slow
+     - 2.1536
+     - 2.1547
+     - 0.7083
+     - 0.7082
+   * - typ
+     - 1.3470
+     - 1.3476
+     - 0.4444
+     - 0.4443
+   * - fast
+     - 0.9050
+     - 0.9054
+     - 0.2986
+     - 0.2986
+
+The clk_core trunk keeps its insertion delay of 2.451 ns and its skew of
+0.398 ns at the slow corner (clock report). The new register is one more
+sink on an ungated clk_core leaf, at 2.330 ns.
+
+The spare flop taken into use joins chain 7 between two registers of the
+sequencer on the same clk_core leaf, so chain 7 holds 714 flops where it
+held 713, and chains 0, 2, 4, 6 and 7 hold 714 and chains 1, 3 and 5 hold 713
+(5,709 in all). Test patterns must be generated again from the 2.1 netlist
+and STIL file. The lockup latches are those of 2.0.
+
+``hre_spares_used.tsv`` lists the 17 spares in use with the nets on their
+inputs and what their outputs drive, and ``hre_spares_left.tsv`` the 1,331
+left for the next change. ``hre_spares.tsv`` still lists all 1,348, since
+every one keeps its cell and place. Of the spares left, two kinds of the seq
+region fall below the planned count (14 o21ai of 15, 4 a21oi of 5), and 167
+registers no longer have a whole group within 150 um (floorplan check).
+
+Firmware finds the new bit by reading REVISION (0 on 2.0 and earlier, 1 on
+2.1) and clears it by writing CTRL with its current value, which changes no
+setting and keeps the stream going. A read of STATUS whose byte 1 is sampled
+11 clk_ring periods or more after byte 5 of that write shows the clear
+("Hairstreak-HRE interface", Clipped outputs).
 
 Release 2.0
 ===========

@@ -449,7 +449,8 @@ release 2.0. Unused bits read 0.
        streams, gaps included, h3_on and h5_on while the canceller is on in
        the current slot, and fifo_overflow is sticky until ``rst_core_n`` or
        ``rst_adc_n`` (in idle, until the front end starts again, see
-       Snapshot timing). clipped is sticky until a write of CTRL or
+       Snapshot timing). clipped is sticky until the core takes a CTRL value,
+       after a write of CTRL or the resend after ``rst_ring_n``, or until
        ``rst_core_n`` (see Clipped outputs), and reads 0 up to release 2.0.
    * - 0x09
      - ERRPOW
@@ -522,11 +523,13 @@ follows.
   edge the ring holds 0. The first snapshot after the release reads STATUS
   0x01. The flag stays 0 until a clipped output after the reset, and none
   can come before the cancellers have adapted, because with the
-  coefficients at 0 every output is ``4w``, which stays within -8192 to
-  8188.
-* ``rst_ring_n`` leaves the flag alone. The ring reads 0 from the fall until
-  the first snapshot after the rise, and that snapshot and the next ones
-  still show a flag set before the ring reset. The resend of the reset
+  coefficients at 0 every output is ``4w``, and the DC removal limits ``w``
+  to 12 bits, so ``4w`` stays within -8192 to 8188.
+* ``rst_ring_n`` leaves the flag alone, apart from a CTRL value already on
+  its way to the core when the reset falls, which may still be taken and
+  clear it. The ring reads 0 from the fall until the first snapshot after
+  the rise, and the snapshots until the resent CTRL reaches the core still
+  show a flag set before the ring reset. The resend of the reset
   values after the rise clears it when CTRL reaches the core. CTRL is the
   first register resent, so that happens within 8 clk_ring periods of the
   rise (4 to see the release and one transfer of at most 4), and a read
@@ -595,7 +598,10 @@ no read clears it.
 
 Every ring write of CTRL is delivered, also one that writes the value CTRL
 already holds, so firmware clears the flag by writing CTRL with its current
-value. Such a write changes nothing else, and the stream goes on. The flag
+value, which it reads back from CTRL (a read returns the register file's
+value). Such a write changes nothing else, and the stream goes on. After a
+ring reset the register file holds its reset values, so firmware restores
+its settings before it polls the flag again. The flag
 runs on the free core clock, so the same write clears it in idle and in
 gaps. A write that stops the block clears it as well, and the outputs that
 still come after the stop (the last at ``8S+12``, see Idle entry and exit)
@@ -617,9 +623,17 @@ clk_ring periods, and the read then needs byte 1 at 15 periods or more.
 Firmware finds the flag by reading REVISION first. A 0 at 0x0A means
 release 2.0 or earlier, where STATUS bit 5 always reads 0 and says nothing
 about the output. A 1 means release 2.1. For example, firmware that polls
-the flag reads STATUS, acts on clipped, writes CTRL with the value that it
-last wrote, and sends its next read of STATUS so that byte 1 comes 11
-clk_ring periods or more after byte 5 of that write.
+the flag reads STATUS, and only where clipped reads 1 it acts on it, reads
+CTRL, writes that value back, and sends its next read of STATUS so that
+byte 1 comes 11 clk_ring periods or more after byte 5 of that write.
+
+A clear erases every clip between the snapshot that the last read returned
+and the clearing edge. Firmware that writes CTRL only after it read
+clipped as 1 loses nothing, because such clips fall in a period that it
+already knows to have clipped. A CTRL write made for another reason, after
+a read of 0 or with no read at all, can erase a clip that no read showed,
+up to a few hundred nanoseconds of output (the snapshot's age, the frame
+time and the 137.6 ns of the clear).
 
 Where requests meet
 ===================
@@ -687,7 +701,8 @@ Where requests meet
      - The clear acts at the edge at which the core takes the CTRL value
        into its pending copy, and the word sets the flag at the edge that
        raises its ``dem_valid``. At one edge the word wins and the flag stays
-       set, so no clip is lost. A word one edge before the clear is cleared,
+       set and the clip shows in the next snapshot. A word one edge before
+       the clear is cleared,
        and one at the edge after sets the flag again.
    * - Ring write during ``rst_core_n``
      - The register file takes it, and the resend after the release

@@ -1505,8 +1505,8 @@ and close to 52% (see Release 2.0).
 its own group, so that a metal change can cut it without touching another
 group. A tie cell drives at most 8 inputs, the library's fanout limit. The
 flop's ``RESET_B`` is tied high, and gate inputs fill the rest of that
-``tiehi`` before the others are tied low, which saves a tie cell in most
-groups.
+``tiehi`` before the others are tied low, which saves a tie cell in the
+23 groups of the front end, output and sequencer regions.
 The flop's ``CLK``, ``D``, ``SCD`` and ``SCE`` are therefore low and its
 reset inactive, so it is off the clock tree, off the scan chains and
 holds no state that matters. Spare outputs and the diode's pin are left
@@ -1520,7 +1520,9 @@ example ``spare_h5_07_inv_1`` and ``spare_h5_07_tielo_0``.
 and joined to a leaf of its clock. For clk_core the leaf must lie in the
 subtree of the same regional gate and update gate as the registers that
 the flop works with, or the flop would stop in bands where its neighbours
-run. Leaves drive at most 8 sinks, the library's fanout limit, and most
+run. A flop that must act while those registers stop, such as a sticky
+flag that firmware clears in idle, goes on the free clk_core tree instead,
+as ECO 2's ``clipped`` does (see Release 2.1). Leaves drive at most 8 sinks, the library's fanout limit, and most
 near a busy register already have 8. The change then uses the group's
 ``clkbuf`` as a new leaf buffer, fed from the parent net of the nearest
 leaf of that subtree with room for one more load, as ECO 1 did with a new
@@ -1853,7 +1855,10 @@ register would need a new dirty bit and a wider address in the register
 crossing, whose 3-bit address carries CTRL to DC alone. The flag lives in
 ``u_seq`` on the ungated clk_core, so the clear also works in idle and in
 gaps, when the output unit's gate may be closed. A clipped word at the edge
-of the clear sets the flag, so a clip is never lost. The resend of CTRL
+of the clear sets the flag, so a clip at that edge still shows. A clear
+does erase the clips between the snapshot that firmware last read and the
+clearing edge, so firmware writes CTRL to clear only after it read the flag
+as 1 ("Hairstreak-HRE interface", Clipped outputs). The resend of CTRL
 after ``rst_ring_n`` clears the flag as a side effect, which we accept
 because a ring reset loses every other setting too.
 
@@ -1876,8 +1881,8 @@ removed, moved or resized, every base layer stays as it was, and only the nets t
 routed again. The patched RTL is synthesized only to be compared with the changed layout, which the equivalence
 check holds equal to it.
 
-The new logic needs one register and fifteen gates. We take what 2.0 already computes wherever a net of its
-netlist carries it, so that the spares add only what is missing.
+The new logic needs one register and sixteen gates and buffers. We take what 2.0 already computes wherever a net
+of its netlist carries it, so that the spares add only what is missing.
 
 .. list-table::
    :header-rows: 1
@@ -1887,30 +1892,39 @@ netlist carries it, so that the spares add only what is missing.
      - Taken from the 2.0 layout
      - Spare cells
    * - ``set``: a delivered word clipped in I or Q
-     - the saturation logic's "I below -8192", "Q below -8192", "not delivered", "delivered and I above 8191"
-       and "delivered and Q above 8191"
-     - nand2 and inv (either below -8192), o21ai (delivered and below, or I above), nor2 (nor with Q above),
-       buf2 (the 1 mm wire north)
+     - the saturation logic's "not (I below -8192)", "not (Q below -8192)", "not delivered", "not (delivered
+       and I above 8191)" and "delivered and Q above 8191"
+     - nand2 (either below -8192) and inv (neither), o21ai (delivered and below, or I above), nor2 (not
+       ``set``), two buf2 (the 1 mm wire north)
    * - ``clipped`` and its next state, ``set`` or kept unless the core takes CTRL
      - "not (the core takes a CTRL value)", the enable of the pending CTRL copy
-     - flop, nand2 (kept), nand2 (next state)
+     - flop, nand2 (not kept), nand2 (next state from not ``set`` and not kept)
    * - ``word[37]`` of the status handshake takes ``clipped`` when idle
      - "idle" and "held" (the register and gate of the 2.0 bit, which took a constant 0)
      - a21oi and inv
    * - REVISION bit 0 at address 0x0A
-     - ``byte_data[3:0]``, "``byte_data[7:4]`` is 0", "not byte 1", and the 2.0 next state of
-       ``frame_value[0]``
-     - nor2, nand2, nor2, inv, nand2, o21ai
+     - ``byte_data[3:0]``, "``byte_data[7:4]`` is 0", "not byte 1", and "not (the 2.0 next state of
+       ``frame_value[0]``)", the output of the gate ahead of the inverter that drove its data input
+     - nor2 (bits 2 and 0 low), nand2 (and the top half 0), nor2 (and byte 1), inv, nand2 (not bits 3 and 1),
+       o21ai (next state)
 
-Bit 5 of the status snapshot already had its registers in 2.0, on the core side (``word[37]``) and on the ring
+The labels give each net's polarity as the 2.0 netlist has it, and ``eco/eco2_cells.tcl`` lists every pin. The
+equivalence check of sign-off proves the changed layout equal to the resynthesized patched RTL, so the wiring
+stands on that proof and not on this table. Bit 5 of the status snapshot already had its registers in 2.0, on the core side (``word[37]``) and on the ring
 side (``snapshot[37]``), with the read multiplexer behind them. Synthesis kept them because ``word`` has no
 reset, so only ``word[37]``'s input changes. The other 31 bits of REVISION read 0, as the unused address did.
+``frame_value`` takes the read value at byte 1 of every frame, as in the RTL, and only a frame that the node
+serves uses it, so a write to 0x0A forwards 1, what a read returns.
+
+``set`` needs a delivered word, and no word is delivered while the output unit's gate is closed: its history bit
+of the slot is cleared at the edge that registers the output, before the gate can close, so ``clipped``, which
+runs on the free clock, sees no ``set`` in idle.
 
 Each new cell takes the nearest unused spare of its kind to the cells of the 2.0 layout that it joins. The
 saturation logic lies along the south edge over 800 um, and the sequencer's CTRL enable and the status handshake
 1 mm north of it. A gate next to each driver takes its signals, so that no net of 2.0 gets a long branch (a first
-arrangement, which loaded one of them with a 1 mm branch, slowed its edge to 2.1 ns), and a spare buffer halfway
-drives the one long wire north. The register hangs on the clk_core leaf of its neighbour on the chain, which has
+arrangement, which loaded one of them with a 1 mm branch, slowed its edge to 2.1 ns), and two spare buffers, one at
+its start and one halfway, drive the one long wire north. The register hangs on the clk_core leaf of its neighbour on the chain, which has
 room for it within the fanout limit of 8. It runs on the free clock, not the output unit's gated one, so that a
 clear in idle takes effect. It takes the synchronized ``rst_core_n`` and the scan enable from the nearest nets of
 those trees that have room, and joins the chain of ``scan_in[7]`` between two registers of the same leaf, so the
@@ -1966,33 +1980,43 @@ chains are 713 and 714 flops long.
      - 0 of 10
      - 1 of 22
      - 0 of 27
-     - 0 of 8
+     - 1 of 8
      - 0 of 5
 
-The seq region, which holds the register file, the ring node and the sequencer, gives 11 of its spares, and two
-of its kinds fall below the planned count: 14 o21ai of 15 and 4 a21oi of 5 are left. Every other kind of every
-region keeps its count. Group seq_02 gave its only a21oi, so 138 of the 5,709 registers no longer have a whole
-group within 150 um, and the other registers have one within 149.6 um. A change of ECO 1's size now lies within
-357 to 569 um of half the registers of a region and within 578 to 1,157 um of all of them. The floorplan check
-reports these figures for the next change and does not judge them.
+The seq region, which holds the register file, the ring node and the sequencer, gives 11 of its spares, the out
+region 4 and h3 2, and two of the seq region's kinds fall below the planned count: 14 o21ai of 15 and 4 a21oi of 5 are left. Every other kind of every
+region keeps its count. Four groups gave the only cell of a kind that they held (h3_12 its buf2, h3_20 its
+o21ai, out_06 its buf2 and seq_02 its a21oi), so 167 of the 5,709 registers no longer have a whole group within
+150 um, and the other registers have one within 149.6 um. A change of ECO 1's size now lies within
+357 to 569 um of half the registers of a region and within 578 to 1,157 um of all of them, counting every group
+whatever its region, and a change in seq now draws its o21ai and a21oi from neighbouring regions, as this one
+drew on h3 for the output unit's logic. After a change the spread rule and the regional counts are figures for the
+next change, not rules of the layout: the floorplan check reports them for the spares left and does not judge
+them. The three spares passed over stay unused and are listed with the others, and the next change must expect
+their pins blocked.
 
 The touched nets are routed again and nothing else. The router moves neighbours to make way for new wire, so the
 ECO stage holds every other net while it routes: each one's wire is set aside, its shapes stand in as special wire
 that both routers keep clear of, and the wire goes back unchanged afterwards. Where the held wires leave no way into
-a spare's pins, the stage takes the change back, gives that spare up and takes the next one of its kind. On the 2.0
-layout this happened once, to a spare flop whose input a clk_core leaf wire passed over. New wire may use Metal1 to
+a spare's pins, the stage names that spare, and the change lists it to be passed over, so that the next one of its
+kind is taken. On the 2.0 layout three spares were passed over: a flop whose data input a held clk_core leaf wire
+crosses, and a gate and a buffer of group out_03. New wire may use Metal1 to
 Metal5 and their vias, since the tapped nets of 2.0 already run on Metal5 in places, so the change needs new masks
 for Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer stay as they
 are.
 
-The nets that the change routes again follow from the list of cells. Each of the 16 spares drives a new net (16),
+The nets that the change routes again follow from the list of cells. Each of the 17 spares drives a new net (17),
 the new gates read 15 nets of the 2.0 layout, one net loses its only load (the old next state of
-``frame_value[0]``), the register takes a clock leaf, a reset net, a scan-enable net and the chain net of its
-neighbour (4), and the inputs of the taken spares come off 15 tie nets of their groups. Sign-off's frozen check
-holds the change to these 51 nets, so a neighbour moved by the router would fail it.
+``frame_value[0]``, which the new o21ai does not read, since it takes the complement ahead of that inverter), the
+register takes a clock leaf, a reset net, a scan-enable net and the chain net of its neighbour (4), and the inputs
+of the taken spares come off 16 tie nets of their groups. The old data net of ``word[37]`` keeps one load, the new
+a21oi, and counts once among the 15. The stage lists the 53 nets by name in ``8_eco2.changes.txt``. Sign-off's goal holds the
+change to these 53 nets, so a neighbour moved by the router would fail it.
 
 The timing of the change is set by the 1 mm wire north. At the slow corner its path from the saturation logic to
-``clipped`` keeps a slack of 0.76 ns in the stage's own estimate, where the block's worst path has 0.02 ns, and
-the hold of every new path at the fast corner is at least 0.30 ns, on the path from ``clipped`` into
-``word[37]``. The new register arrives at 2.330 ns on its leaf, within the spread of the free clk_core branch, so
-insertion delay and skew stay at 2.451 ns and 0.398 ns.
+``clipped`` keeps a slack of 1.43 ns in the stage's own estimate, where the block's worst path has 0.02 ns, and
+the hold of every new path at the fast corner is at least 0.265 ns, on the chain link from ``clipped`` to the next
+register, in both modes. Sign-off's slack check, recovery and removal of the new register's reset included,
+passes at every corner. The new register arrives at 2.330 ns on its leaf, within the spread of the free clk_core branch, so
+insertion delay and skew stay at 2.451 ns and 0.398 ns, and idle power stays at 5.9% of full load (own idle-power
+script).
