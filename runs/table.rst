@@ -13,7 +13,11 @@ eco1-3 ran the testbench alone: a seed sweep, its fix, and a sweep of the mutant
 repeat full-6 and release-2 at commit a343335. route-11 and route-12 lay out the release 2.0 netlist without and
 with the spare cells (route-11's figures come from a sign-off of its layout without the testbench groups).
 full-8 is the whole sign-off of route-12 and release-4 its release run, and full-9 and release-5 repeat them from
-a clean checkout of commit 0c101fe; their area includes the spares.
+a clean checkout of commit 0c101fe; their area includes the spares. The g1 runs repeat the 2.0 stages from placement with one change each,
+to find why 2.0 lost setup margin; their figures are the ECO stage's own, and the minimum over the seeds. eco2-1 to
+eco2-5 are the change in metal of release 2.1 on the routed 2.0 layout. eco2-1 to eco2-3 give the ECO stage's
+own figures, eco2-4 and eco2-5 sign-off's, from full-10 and full-11, the whole sign-off of each under the ECO's
+configuration. Their area is that of 2.0, since the change adds no cell.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -54,6 +58,19 @@ full-8, 2.0            signoff     +0.312    0.0       +0.127     --        0   
 release-4, 2.0         release     +0.312    0.0       +0.127     --        0      829,950      `release-4`_
 full-9, 2.0            signoff     +0.312    0.0       +0.127     --        0      829,950      `release-4`_
 release-5, 2.0         release     +0.312    0.0       +0.127     --        0      829,950      `release-4`_
+g1, control            eco (flow)  +0.020    0.0       +0.122     0         --     829,950      `g1-ram-paths`_
+g1, nospares           eco (flow)  +0.273    0.0       +0.122     0         --     818,130      `g1-ram-paths`_
+g1, seeds 2 to 4       eco (flow)  +0.165    0.0       +0.118     0         --     --           `g1-ram-paths`_
+g1, flag               eco (flow)  +0.737    0.0       +0.119     0         --     --           `g1-ram-paths`_
+g1, pinned             eco (flow)  +0.613    0.0       +0.027     0         --     --           `g1-ram-paths`_
+g1, both, seeds 1-4    eco (flow)  +0.449    0.0       +0.092     0         --     --           `g1-ram-paths`_
+eco2-1                 eco2        +0.020    0.0       +0.122     --        0      829,950      `eco2-1`_
+eco2-2, nets held      eco2        +0.020    0.0       +0.122     --        0      829,950      `eco2-1`_
+eco2-3, Metal1-4       eco2        -0.016    -0.016    +0.122     --        0      829,950      `eco2-1`_
+eco2-4, one buffer     eco2        +0.312    0.0       +0.127     --        0      829,950      `eco2-1`_
+full-10, 2.1           signoff     +0.312    0.0       +0.127     --        0      829,950      `eco2-1`_
+eco2-5, two buffers    eco2        +0.312    0.0       +0.127     --        0      829,950      `eco2-1`_
+full-11, 2.1           signoff     +0.312    0.0       +0.127     --        0      829,950      `eco2-1`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -76,3 +93,5 @@ release-5, 2.0         release     +0.312    0.0       +0.127     --        0   
 .. _release-3: release-3.rst
 .. _route-11: route-11.rst
 .. _release-4: release-4.rst
+.. _g1-ram-paths: g1-ram-paths.rst
+.. _eco2-1: eco2-1.rst
