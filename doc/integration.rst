@@ -29,7 +29,11 @@ Release 2.1 is release 2.0 changed in metal alone ("Hairstreak-HRE
 specification", Release 2.1). It adds STATUS bit 5, ``clipped``, which
 shows that an output was saturated, and the register REVISION at address
 0x0A, which reads 1. The change takes 17 of the 2.0 spare cells into use and
-routes 53 nets again. No cell is added, removed, moved or resized.
+routes 53 nets again. No cell is added, removed, moved or resized. Release
+2.1 is signed off: the clean-checkout ``make signoff`` of commit a6e4d6e
+and the release run on its build both gave SIGNOFF PASS on the ECO's own
+configuration (runs full-12 and release-6), and the figures below come from
+the hand-off of that layout.
 
 For the top level nothing changes at the boundary. The pins, their order
 and shapes, the outline, the notch, the obstructions, the supply shapes,

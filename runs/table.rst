@@ -17,7 +17,8 @@ a clean checkout of commit 0c101fe; their area includes the spares. The g1 runs 
 to find why 2.0 lost setup margin; their figures are the ECO stage's own, and the minimum over the seeds. eco2-1 to
 eco2-5 are the change in metal of release 2.1 on the routed 2.0 layout. eco2-1 to eco2-3 give the ECO stage's
 own figures, eco2-4 and eco2-5 sign-off's, from full-10 and full-11, the whole sign-off of each under the ECO's
-configuration. Their area is that of 2.0, since the change adds no cell.
+configuration. Their area is that of 2.0, since the change adds no cell. full-12 is the clean-checkout ``make
+signoff`` of both releases at commit a6e4d6e, and release-6 the release run of 2.1 on its build.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -71,6 +72,9 @@ eco2-4, one buffer     eco2        +0.312    0.0       +0.127     --        0   
 full-10, 2.1           signoff     +0.312    0.0       +0.127     --        0      829,950      `eco2-1`_
 eco2-5, two buffers    eco2        +0.312    0.0       +0.127     --        0      829,950      `eco2-1`_
 full-11, 2.1           signoff     +0.312    0.0       +0.127     --        0      829,950      `eco2-1`_
+full-12, 2.0           signoff     +0.312    0.0       +0.127     --        0      829,950      `release-6`_
+full-12, 2.1           signoff     +0.312    0.0       +0.127     --        0      829,950      `release-6`_
+release-6, 2.1         release     +0.312    0.0       +0.127     --        0      829,950      `release-6`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -95,3 +99,4 @@ full-11, 2.1           signoff     +0.312    0.0       +0.127     --        0   
 .. _release-4: release-4.rst
 .. _g1-ram-paths: g1-ram-paths.rst
 .. _eco2-1: eco2-1.rst
+.. _release-6: release-6.rst
