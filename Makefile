@@ -84,21 +84,17 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
-# Everything that runs on every landing, for release 2.0 and for the patched sources of ECO 2
-ci: model-check bench-four-state signoff-function ci-flow eco2-model-check eco2-bench-four-state eco2-function
+# Everything that runs on every landing
+ci: model-check bench-four-state signoff-function ci-flow
 
 include flow/handoff.mk
-include eco/eco.mk
 
-# Hand-off of release 2.0 (build/hre/handoff), then of release 2.1, the layout of ECO 2 (build/eco2/handoff)
+# Hand-off in build/hre/handoff
 handoff:
 	$(MAKE) handoff-layout
-	$(MAKE) eco2-handoff
 
-# Whole sign-off of the routed 2.0 layout and of ECO 2, each followed by the checks that the command does not make
-signoff: handoff ir-feeds eco2-sources eco2-synth
+# Whole sign-off of the routed layout, followed by the checks that the command does not make
+signoff: handoff ir-feeds
 	signoff run signoff/hre.toml -j $(THREADS) --out build/signoff/hre
 	$(MAKE) checks checks-seen-to-fail
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/7_eco.def
-	signoff run signoff/hre_eco2.toml -j $(THREADS) --out build/signoff/hre_eco2
-	$(MAKE) eco2-checks

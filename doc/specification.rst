@@ -1908,7 +1908,7 @@ of its netlist carries it, so that the spares add only what is missing.
      - nor2 (bits 2 and 0 low), nand2 (and the top half 0), nor2 (and byte 1), inv, nand2 (not bits 3 and 1),
        o21ai (next state)
 
-The labels give each net's polarity as the 2.0 netlist has it, and ``eco/eco2_cells.tcl`` lists every pin. The
+The labels give each net's polarity as the 2.0 netlist has it, and the list of that change's cells (``eco/eco2_cells.tcl`` at commit a6e4d6e) names every pin. The
 equivalence check of sign-off proves the changed layout equal to the resynthesized patched RTL, so the wiring
 stands on that proof and not on this table. Bit 5 of the status snapshot already had its registers in 2.0, on the core side (``word[37]``) and on the ring
 side (``snapshot[37]``), with the read multiplexer behind them. Synthesis kept them because ``word`` has no

@@ -8,7 +8,8 @@ the delay-line entry D slots back is missing or, from release 1.1, not of the
 current stream). A configure() call acts from the next step, like a write
 applied at the slot boundary before that slot. fe_restart() stands for a slot
 without a word while running, and reset() for a core reset with its clear.
-HreModel(release="1.0") keeps the output rule of release 1.0, for its own bench.
+HreModel(release="1.0") keeps the output rule of release 1.0, for its own bench, and
+release "1.1" stands for 2.0 as well. Release 2.1 adds STATUS.clipped and REVISION.
 
 Choices made where the working rules leave room:
 - A write that leaves a field at its old value (same band, same D) is no restart event.
@@ -26,12 +27,17 @@ Choices made where the working rules leave room:
   can use it, because the gap, start or change of D behind it restarted the counts.
 - Release 1.1 counts the stream age in slots with a word. An FE restart (a rising run included) and a core
   reset stand for the slots without a word that end a stream, and set it to 0.
+- STATUS.clipped (2.1) is set by an output that the saturation changed, in I or Q, and cleared by every write
+  of CTRL, also one of the value it holds. The write clears it at once and the next step's output can set it
+  again, so a clip and a clear in the same step leave it set. A slot without an output never sets it.
 """
 
 import argparse
 import sys
 
 ID_VALUE = 0x48524531
+REVISION_VALUE = 1
+STATUS_CLIPPED = 0x20
 
 ADDRESSES = {
     "ID": 0x00,
@@ -44,6 +50,7 @@ ADDRESSES = {
     "DC": 0x07,
     "STATUS": 0x08,
     "ERRPOW": 0x09,
+    "REVISION": 0x0A,
 }
 
 FIELD_MASKS = {
@@ -75,7 +82,7 @@ DELAY_WORDS = 256
 DELAY_MIN = 8
 DELAY_MAX = 200
 
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "2.1")
 
 
 def address_of(register):
@@ -201,7 +208,7 @@ class Canceller:
 
 class HreModel:
 
-    def __init__(self, taps=16, release="1.1"):
+    def __init__(self, taps=16, release="2.1"):
         if taps % 2 or not 12 <= taps <= 16:
             raise ValueError("TAPS must be even, 12 to 16")
         if release not in RELEASES:
@@ -241,6 +248,8 @@ class HreModel:
         old = self.registers[address]
         was_running = self.run
         self.registers[address] = value
+        if address == 0x01:
+            self.clipped = False
 
         if address == 0x01 and self.run and not was_running:
             self.fe_restart()
@@ -259,9 +268,13 @@ class HreModel:
             status = 0x02 if self.run else 0
             status |= 0x04 if self.cancellers[0].on else 0
             status |= 0x08 if self.cancellers[1].on else 0
+            if self.release == "2.1" and self.clipped:
+                status |= STATUS_CLIPPED
             return status
         if address == 0x09:
             return self.error_power
+        if address == 0x0A and self.release == "2.1":
+            return REVISION_VALUE
         return 0
 
     def _follow_on_state(self):
@@ -291,6 +304,7 @@ class HreModel:
         self.current = True
         self.error_power = 0
         self.combiner_saturations = 0
+        self.clipped = False
         self.signs = [(0, 0)] * 3
         self.trace = {}
         for canceller in self.cancellers:
@@ -397,12 +411,13 @@ class HreModel:
         dem_q = combine(wanted[1], contributions[0][1], contributions[1][1])
         if (dem_i, dem_q) != tuple(before):
             self.combiner_saturations += 1
+            self.clipped = True
         self.error_power = power_update(self.error_power, dem_i, dem_q)
         self.signs = self.signs[1:] + [(dem_i < 0, dem_q < 0)]
         return dem_i, dem_q
 
 
-def replay(words, actions=None, taps=16, release="1.1"):
+def replay(words, actions=None, taps=16, release="2.1"):
     """Run words through a fresh model, None being a gap slot; actions maps a slot
     index to a list of ("write", register, value), ("restart",) or
     ("reset", core, ring), applied before that slot."""
@@ -432,7 +447,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Replay ADC words through the model and print dem words.")
     parser.add_argument("adc_hex")
     parser.add_argument("--taps", type=int, default=16)
-    parser.add_argument("--release", choices=RELEASES, default="1.1")
+    parser.add_argument("--release", choices=RELEASES, default="2.1")
     parser.add_argument("--write", action="append", default=[], metavar="INDEX:REGISTER=VALUE")
     parser.add_argument("--restart", action="append", default=[], type=int, metavar="INDEX")
     arguments = parser.parse_args(argv)

@@ -185,6 +185,7 @@ module hre #(
   logic        err_sign_i;
   logic        err_sign_q;
   logic [31:0] err_power;
+  logic        out_clip;
 
   // Register writes to the core
   logic        cfg_valid;
@@ -285,7 +286,8 @@ module hre #(
     .err_valid    (err_valid),
     .err_sign_i   (err_sign_i),
     .err_sign_q   (err_sign_q),
-    .err_power    (err_power)
+    .err_power    (err_power),
+    .clip         (out_clip)
   );
 
   hre_seq #(
@@ -301,6 +303,7 @@ module hre #(
     .fe_start       (fe_start),
     .fe_stopped     (fe_stopped),
     .fe_overflow    (fe_overflow),
+    .out_clip       (out_clip),
     .slot_cycle     (slot_cycle),
     .fe_run         (fe_run),
     .fe_rd          (fe_rd),

@@ -1,7 +1,8 @@
 // Output combiner: delayed wanted channel minus both replicas, saturated to 14 bits.
 // The replicas are taken in cycle 8s+16, zero for a canceller without rep_valid, added in
 // the next cycle and subtracted from w <<< 2 in the one after. The saturated result is
-// registered for cycle 8s+20 and its sign bits reach the cancellers two cycles later.
+// registered for cycle 8s+20 and its sign bits reach the cancellers two cycles later. A
+// registered word that the saturation changed in I or Q raises clip in the same cycle.
 module hre_combiner (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,7 +20,8 @@ module hre_combiner (
   output logic [13:0] dem_q,
   output logic        err_valid,
   output logic        err_sign_i,
-  output logic        err_sign_q
+  output logic        err_sign_q,
+  output logic        clip
 );
 
   logic signed [20:0] h3_i_q;
@@ -32,6 +34,8 @@ module hre_combiner (
   logic signed [22:0] diff_q_q;
   logic signed [13:0] sat_i;
   logic signed [13:0] sat_q;
+  logic               clip_i;
+  logic               clip_q;
   logic               sign_valid_q;
   logic               sign_i_q;
   logic               sign_q_q;
@@ -86,6 +90,10 @@ module hre_combiner (
       sat_q = diff_q_q[13:0];
     end
   end
+
+  assign clip_i = (diff_i_q > 23'sd8191) || (diff_i_q < -23'sd8192);
+  assign clip_q = (diff_q_q > 23'sd8191) || (diff_q_q < -23'sd8192);
+  assign clip = finish && (clip_i || clip_q);
 
   // Output registers
   always_ff @(posedge clk or negedge rst_n) begin

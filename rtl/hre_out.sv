@@ -28,7 +28,8 @@ module hre_out (
   output logic        err_valid,
   output logic        err_sign_i,
   output logic        err_sign_q,
-  output logic [31:0] err_power
+  output logic [31:0] err_power,
+  output logic        clip
 );
 
   logic [2:0]  sample_q;
@@ -110,7 +111,8 @@ module hre_out (
     .dem_q        (dem_q),
     .err_valid    (err_valid),
     .err_sign_i   (err_sign_i),
-    .err_sign_q   (err_sign_q)
+    .err_sign_q   (err_sign_q),
+    .clip         (clip)
   );
 
   hre_err_monitor u_monitor (

@@ -23,6 +23,7 @@ module hre_regfile (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4852_4531;
+  localparam logic [31:0] REVISION_VALUE = 32'd1;
   localparam logic [7:0] DELAY_MIN = 8'd8;
   localparam logic [7:0] DELAY_MAX = 8'd200;
 
@@ -36,7 +37,7 @@ module hre_regfile (
   logic [3:0]  dc_shift;
   logic [7:1]  dirty;
 
-  logic [31:0] word [10];
+  logic [31:0] word [11];
   logic [7:0]  delay_clamped;
   logic [7:1]  written;
   logic [7:1]  sent;
@@ -53,8 +54,9 @@ module hre_regfile (
   assign word[7] = {28'd0, dc_shift};
   assign word[8] = {24'd0, core_status[39:32]};
   assign word[9] = core_status[31:0];
+  assign word[10] = REVISION_VALUE;
 
-  assign read_data = (read_addr < 8'd10) ? word[read_addr[3:0]] : 32'd0;
+  assign read_data = (read_addr < 8'd11) ? word[read_addr[3:0]] : 32'd0;
 
   // Value stored by a write
   // Every field lies within one byte, so the ring node can forward each stored byte as soon

@@ -17,6 +17,7 @@ module hre_seq #(
   input  logic        fe_start,
   input  logic        fe_stopped,
   input  logic        fe_overflow,
+  input  logic        out_clip,
   output logic [2:0]  slot_cycle,
   output logic        fe_run,
   output logic        fe_rd,
@@ -95,6 +96,7 @@ module hre_seq #(
   logic        config_change;
   logic        h3_on;
   logic        h5_on;
+  logic        clipped;
 
   // Pending copy
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,7 +316,20 @@ module hre_seq #(
     .update_enable   (en_h5_upd)
   );
 
+  // Clipped output words
+  // The flag runs on the free core clock, so a CTRL write clears it in idle too. A clipped
+  // word in the cycle of the clear sets it again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped <= 1'b0;
+    end else if (out_clip) begin
+      clipped <= 1'b1;
+    end else if (cfg_valid && cfg_addr == ADDR_CTRL) begin
+      clipped <= 1'b0;
+    end
+  end
+
   // Status
-  assign status = {3'b000, fe_overflow, h5_on, h3_on, streaming, clear};
+  assign status = {2'b00, clipped, fe_overflow, h5_on, h3_on, streaming, clear};
 
 endmodule

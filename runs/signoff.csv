@@ -15,19 +15,3 @@ hre,setup_slack_ns,0.31157
 hre,synth_cells,43959
 hre,timed_endpoints,26550
 hre,wire_length_um,2.67875e+06
-hre_eco2,bench_cycles_per_output,8
-hre_eco2,bench_idle_end_ns,41716
-hre_eco2,bench_idle_start_ns,20616
-hre_eco2,cell_area_um2,829950
-hre_eco2,core_area_um2,4.19118e+06
-hre_eco2,die_area_um2,4.25783e+06
-hre_eco2,excepted_endpoints,364
-hre_eco2,exceptions,15
-hre_eco2,hold_slack_ns,0.127477
-hre_eco2,max_delays_ns,12.518
-hre_eco2,period_ns,7.518
-hre_eco2,power_mw,102.578
-hre_eco2,setup_slack_ns,0.311548
-hre_eco2,synth_cells,43956
-hre_eco2,timed_endpoints,26555
-hre_eco2,wire_length_um,2.68416e+06

@@ -17,8 +17,11 @@ package hre_model_pkg;
   localparam int REG_DC     = 8'h07;
   localparam int REG_STATUS = 8'h08;
   localparam int REG_ERRPOW = 8'h09;
+  localparam int REG_REVISION = 8'h0A;
 
   localparam int unsigned ID_VALUE = 32'h4852_4531;
+  localparam int unsigned REVISION_VALUE = 1;
+  localparam int STATUS_CLIPPED = 5;
 
   // What a slot with a word shows at dem_valid
   localparam int OUT_STOPPED = -1;
@@ -29,6 +32,7 @@ package hre_model_pkg;
   function automatic int unsigned reset_value(int addr);
     case (addr)
       REG_ID:     return ID_VALUE;
+      REG_REVISION: return REVISION_VALUE;
       REG_H3MASK: return 32'hFFFF_FFFF;
       REG_H5MASK: return 32'hFFFF_FFFF;
       REG_DELAY:  return 8;
@@ -236,6 +240,12 @@ package hre_model_pkg;
     // Last sample's replicas, for reports
     int rep3_i, rep3_q, rep5_i, rep5_q, wanted_i, wanted_q;
 
+    // Last slot's saturation: clip_i and clip_q for its output, silent_clip when the slot gave
+    // no output but the entry D slots back, had it been shown, would have been saturated
+    bit clip_i;
+    bit clip_q;
+    bit silent_clip;
+
     function new();
       h3 = new();
       h5 = new();
@@ -271,6 +281,9 @@ package hre_model_pkg;
       rep5_q = 0;
       wanted_i = 0;
       wanted_q = 0;
+      clip_i = 0;
+      clip_q = 0;
+      silent_clip = 0;
     endfunction
 
     function hre_model copy();
@@ -388,6 +401,20 @@ package hre_model_pkg;
       return shown;
     endfunction
 
+    // Whether the entry that a stale slot skips would have been saturated, as release 1.0
+    // showed it. Called after the slot's own write.
+    function bit stale_clips(int d, int c_i, int c_q);
+      int slot;
+      longint v_i;
+      longint v_q;
+      if (written - 1 - d < 0) return 0;
+      slot = (written - 1 - d) % DEPTH;
+      if (hist_missing[slot]) return 0;
+      v_i = longint'(hist_i[slot] <<< 2) - c_i;
+      v_q = longint'(hist_q[slot] <<< 2) - c_q;
+      return v_i != saturate(v_i, 14) || v_q != saturate(v_q, 14);
+    endfunction
+
     // Combiner and monitor. A slot whose delayed entry is missing or not read has no output
     // and keeps the latest error sign.
     function int combine(int shown, int w_i, int w_q, int c_i, int c_q, output int dem_i,
@@ -398,9 +425,13 @@ package hre_model_pkg;
       sign_q[2] = sign_q[1];
       sign_i[1] = sign_i[0];
       sign_q[1] = sign_q[0];
+      clip_i = 0;
+      clip_q = 0;
       if (shown != OUT_SHOWN) return shown;
       e_i = saturate(longint'(w_i <<< 2) - c_i, 14);
       e_q = saturate(longint'(w_q <<< 2) - c_q, 14);
+      clip_i = e_i != longint'(w_i <<< 2) - c_i;
+      clip_q = e_q != longint'(w_q <<< 2) - c_q;
       dem_i = int'(e_i);
       dem_q = int'(e_q);
       sign_i[0] = e_i < 0;
@@ -444,6 +475,7 @@ package hre_model_pkg;
 
       dem_i = 0;
       dem_q = 0;
+      silent_clip = 0;
       if (!run()) return OUT_STOPPED;
       d = delay();
       if (restart) age = 0;
@@ -515,6 +547,7 @@ package hre_model_pkg;
       h5.contributed = contribute5;
 
       shown = delay_line(d, 0, x[0], x[1], w_i, w_q);
+      if (shown == OUT_STALE) silent_clip = stale_clips(d, c3_i + c5_i, c3_q + c5_q);
       return combine(shown, w_i, w_q, c3_i + c5_i, c3_q + c5_q, dem_i, dem_q);
     endfunction
   endclass

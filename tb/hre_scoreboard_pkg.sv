@@ -46,12 +46,21 @@ package hre_scoreboard_pkg;
     int expected_i;
     int expected_q;
 
+    // Saturation of the last checked output, in every history that shows it (all) or in
+    // some (any), and the silent slots whose skipped entry would have been saturated
+    bit clip_i_all;
+    bit clip_q_all;
+    bit clip_i_any;
+    bit clip_q_any;
+    int silent_clips;
+
     function new(longint period_ps, longint ring_ps);
       this.period_ps = period_ps;
       this.ring_ps = ring_ps;
       limit = 400;
       checked = 0;
       mismatches = 0;
+      silent_clips = 0;
       core_reset();
     endfunction
 
@@ -162,6 +171,10 @@ package hre_scoreboard_pkg;
       expected_i = 0;
       expected_q = 0;
       last_report = "";
+      clip_i_all = 1;
+      clip_q_all = 1;
+      clip_i_any = 0;
+      clip_q_any = 0;
       foreach (grown[n]) begin
         shown = grown[n].model.step(word, gap, restart, got_i, got_q);
         if (n == grown.size() - 1) begin
@@ -175,7 +188,21 @@ package hre_scoreboard_pkg;
                            describe(grown[n].model)};
           else last_report = describe(grown[n].model);
         end
-        if (shown == OUT_SHOWN && got_i == seen_i && got_q == seen_q) keep(grown[n], kept);
+        if (shown == OUT_SHOWN && got_i == seen_i && got_q == seen_q) begin
+          clip_i_all &= grown[n].model.clip_i;
+          clip_q_all &= grown[n].model.clip_q;
+          clip_i_any |= grown[n].model.clip_i;
+          clip_q_any |= grown[n].model.clip_q;
+          keep(grown[n], kept);
+        end
+      end
+
+      // An output that no history explains may have been saturated or not
+      if (kept.size() == 0) begin
+        clip_i_all = 0;
+        clip_q_all = 0;
+        clip_i_any = 1;
+        clip_q_any = 1;
       end
       return settle(grown, kept);
     endfunction
@@ -188,13 +215,19 @@ package hre_scoreboard_pkg;
       int got_i;
       int got_q;
       int shown;
+      bit silent_clip;
 
+      silent_clip = 1;
       foreach (hypotheses[n]) expand(hypotheses[n].copy(), dem_ps, grown);
       foreach (grown[n]) begin
         shown = grown[n].model.step(word, gap, restart, got_i, got_q);
-        if (shown == OUT_MISSING || shown == OUT_STALE) keep(grown[n], kept);
+        if (shown == OUT_MISSING || shown == OUT_STALE) begin
+          silent_clip &= grown[n].model.silent_clip;
+          keep(grown[n], kept);
+        end
       end
       if (kept.size() == 0) return 0;
+      if (silent_clip) silent_clips++;
       hypotheses = kept;
       return 1;
     endfunction
