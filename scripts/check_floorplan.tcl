@@ -703,6 +703,7 @@ if {[catch {open $list_file} handle]} {
 # Every chain is walked back from its scan_out pin through scan flops, lockup latches, buffers and inverters.
 set chained [dict create]
 set open_chains {}
+set heads [dict create]
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
@@ -714,6 +715,7 @@ foreach bterm [$block getBTerms] {
         set master [$inst getMaster]
         if {[$master findMTerm SCD] ne "NULL"} {
             dict set chained [$inst getName] $index
+            dict set heads $index $inst
             set pin SCD
         } elseif {[$master findMTerm GATE_N] ne "NULL"} {
             set pin D
@@ -731,6 +733,67 @@ foreach bterm [$block getBTerms] {
 result [expr {[dict size $chained] > 0 && [llength $open_chains] == 0}] \
     "every chain runs from its scan_in to its scan_out pin ([dict size $chained] flops, [llength $open_chains]\
     open[first_few $open_chains])"
+
+# Chain heads
+# In func each scan_in keeps the demodulator's budget against the mean clk_core arrival, which leaves about 3 ns at
+# 150 MHz. So every chain must start on a clk_core flop within 300 um of its scan_in pin, and never on a spare or on
+# the first stage of a synchronizer.
+set head_reach [expr {300 * $dbu}]
+
+# The port that a clock pin leads back to in func, through buffers, inverters, clock gates and the functional input
+# of the clock muxes
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        if {[string match "*dbBTerm*" $driver]} { return [$driver getName] }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+            set pin A
+        } elseif {[$master findMTerm GCLK] ne "NULL"} {
+            set pin CLK
+        } elseif {[$master findMTerm A0] ne "NULL" && [$master findMTerm S] ne "NULL"} {
+            set pin A0
+        } else {
+            break
+        }
+        set net [[$source findITerm $pin] getNet]
+    }
+    return none
+}
+
+# A first stage is a synchronizer flop (stage_q) whose D does not come, through buffers, from another one.
+proc first_stage {inst} {
+    if {![string match *stage_q* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} { return 1 }
+        set source [$driver getInst]
+        if {![regexp {^sg13g2_buf_} [[$source getMaster] getName]]} {
+            return [expr {![string match *stage_q* [$source getName]]}]
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 1
+}
+
+foreach index [lsort -integer [dict keys $heads]] {
+    set head [dict get $heads $index]
+    set pin [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    lassign [centre $head] x y
+    set distance [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]
+    set clock [clock_port $head]
+    set faults {}
+    if {$clock ne "clk_core"} { lappend faults "clocked by $clock" }
+    if {$distance > $head_reach} { lappend faults [format "beyond %.0f um" [um $head_reach]] }
+    if {[string match spare_* [$head getName]]} { lappend faults "a spare" }
+    if {[first_stage $head]} { lappend faults "a synchronizer's first stage" }
+    result [expr {![llength $faults]}] [format "chain %d starts on %s, %s, %.0f um from scan_in\[%d\]%s" $index \
+        [$head getName] $clock [um $distance] $index [expr {[llength $faults] ? " ([join $faults {, }])" : ""}]]
+}
 
 # The spare flops alone stay off the chains, since a later metal change may stitch them in. A spare flop in use is
 # a register like any other.

@@ -288,7 +288,7 @@ proc clear_fanout {region} {
             }
             set name [$master getName]
             if {[is_buffer $name]} {
-                regexp {^([a-z_]+?)_?[0-9]*$} [$inst getName] -> prefix
+                set prefix [regsub {_?[0-9]*$} [$inst getName] {}]
                 dict incr kinds "$side: buffer $name ($prefix)"
                 if {$side eq "flag"} {
                     set next [list [expr {$flag_depth + 1}] 0 flag]

@@ -66,6 +66,28 @@ proc clock_tree_of {inst} {
     return none
 }
 
+# The clock port that a clock pin leads back to in func, through buffers, inverters, clock gates and the functional
+# input of the clock muxes
+proc clock_port_of {inst} {
+    set net [pin_net $inst CLK]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} return
+        if {[is_port $driver]} { return [$driver getName] }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[is_buffer_or_inverter $master]} {
+            set net [pin_net $source A]
+        } elseif {[$master findMTerm GCLK] ne "NULL"} {
+            set net [pin_net $source CLK]
+        } elseif {[$master findMTerm A0] ne "NULL" && [$master findMTerm S] ne "NULL"} {
+            set net [pin_net $source A0]
+        } else {
+            return
+        }
+    }
+}
+
 # A first stage of a synchronizer is a stage_q flop whose D does not come from another stage_q flop.
 proc is_first_stage {inst} {
     if {![string match "*stage_q*" [$inst getName]]} { return 0 }
@@ -174,17 +196,54 @@ foreach name $tree_order {
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend ordered [lindex $item 2] }
 }
 
-# Chains of equal length
+# Chain heads
+# In func each scan_in keeps the demodulator's 3.4 ns budget, about 3 ns of the 150 MHz period, so every chain starts
+# on the clk_core flop nearest its pin. A clk_adc FIFO word far from the pin missed that budget by 0.19 ns.
+proc scan_in_centre {index} {
+    set box [[[block] findBTerm "scan_in\[$index\]"] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set candidates {}
+foreach unit $ordered {
+    set flop [lindex $unit 0 0]
+    if {[llength [lindex $unit 0]] == 1 && [clock_port_of $flop] eq "clk_core" && ![is_first_stage $flop]} {
+        lappend candidates $unit
+    }
+}
+set head_reach [to_dbu 300]
+set heads {}
+for {set i 0} {$i < $chain_count} {incr i} {
+    lassign [scan_in_centre $i] pin_x pin_y
+    set best ""
+    foreach unit $candidates {
+        lassign $unit flops name x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $unit
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" || $best_distance > $head_reach} {
+        flow_fail "scan stitch: no clk_core flop within [to_um $head_reach] um of scan_in\[$i\]"
+    }
+    lappend heads $best
+    set candidates [lsearch -all -inline -not -exact $candidates $best]
+    set ordered [lsearch -all -inline -not -exact $ordered $best]
+}
+
+# Chains of equal length, behind their heads
 set flop_total [llength $scan_flops]
+set share [expr {double($flop_total - $chain_count) / $chain_count}]
 set chains {}
-set chain {}
+set chain [list [lindex $heads 0]]
 set count 0
 foreach unit $ordered {
     lappend chain $unit
     incr count [llength [lindex $unit 0]]
-    if {[llength $chains] < $chain_count - 1 && $count >= round(([llength $chains] + 1) * double($flop_total) / $chain_count)} {
+    if {[llength $chains] < $chain_count - 1 && $count >= round(([llength $chains] + 1) * $share)} {
         lappend chains $chain
-        set chain {}
+        set chain [list [lindex $heads [llength $chains]]]
     }
 }
 lappend chains $chain
@@ -325,7 +384,15 @@ foreach {i flops chain_lockups} $report {
     foreach flop $walked { dict incr seen [$flop getName] }
     set end [lindex $walked 0]
     if {[is_first_stage $end]} { flow_fail "scan stitch: chain $i ends on the synchronizer first stage [$end getName]" }
-    puts [format "scan chain %d: %4d flops, %d lockup latches, ends on %s" $i $flops $chain_lockups [$end getName]]
+    set head [lindex $walked end]
+    lassign [scan_in_centre $i] pin_x pin_y
+    lassign [centre $head] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {[clock_port_of $head] ne "clk_core" || $distance > $head_reach} {
+        flow_fail "scan stitch: chain $i starts on [$head getName], [to_um $distance] um from scan_in\[$i\]"
+    }
+    puts [format "scan chain %d: %4d flops, %d lockup latches, starts on %s %.0f um from its pin, ends on %s" \
+        $i $flops $chain_lockups [$head getName] [to_um $distance] [$end getName]]
     puts $listing "chain $i length $flops"
     lappend lengths $flops
 }
