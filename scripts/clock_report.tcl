@@ -4,6 +4,10 @@ set insertion_limit 2.7
 set skew_limit 0.6
 if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} { set insertion_limit $::env(CLOCK_INSERTION_LIMIT) }
 if {[info exists ::env(CLOCK_SKEW_LIMIT)]} { set skew_limit $::env(CLOCK_SKEW_LIMIT) }
+# A RAM's clock must come no later than the earliest of its read registers, and may lead them by what the skew limit
+# leaves. CLOCK_RAM_LEAD asks for a lead of at least that much.
+set ram_lead_min 0.0
+if {[info exists ::env(CLOCK_RAM_LEAD)]} { set ram_lead_min $::env(CLOCK_RAM_LEAD) }
 
 # One corner a session
 # The limits hold at the slow corner, where the specification states them. The fast corner is reported alone.
@@ -103,6 +107,9 @@ while {[llength $queue]} {
         if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
             || $master eq "sg13g2_mux2_2" || ($master eq "sg13g2_slgcp_1" && $pin eq "CLK")} {
             set out [output_net $inst]
+            if {$out eq "NULL" || [llength [$out getITerms]] < 2} {
+                error "clock report: [$inst getName] on the clk_core tree drives nothing"
+            }
             set child [net_driver $out]
             set child_gate [expr {$master eq "sg13g2_slgcp_1" ? [$inst getName] : $gate}]
             dict lappend children $node $child
@@ -208,6 +215,64 @@ puts [format "Insertion delay: %.3f ns at %s (limit %.3f)" $insertion [$latest_s
 puts [format "Skew: %.3f ns, %s late against %s early (limit %.3f)" $skew [$skew_late getName] \
     [$skew_early getName] $skew_limit]
 
+# RAM clocks against their read registers
+# Each data output pin is followed through buffers and inverters to the registers that take it. The RAM's clock pins
+# are compared, late against late, with the earliest of those registers.
+proc read_registers {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set cell [$load getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    lappend nets [output_net $cell]
+                } elseif {[[$cell getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+                    dict set found [$cell getName] [$cell findITerm CLK]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+puts ""
+puts "RAM clocks against their read registers, late arrivals (ns)"
+puts [format "  %-22s %6s %8s %9s %9s %7s" RAM registers RAM_clock first_reg last_reg lead]
+set ram_failures {}
+set ram_count 0
+set ram_insts {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && $inst ni $ram_insts} { lappend ram_insts $inst }
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ram_insts] {
+    incr ram_count
+    set ram_clock 0.0
+    foreach iterm $sinks {
+        if {[$iterm getInst] eq $inst} { set ram_clock [expr {max($ram_clock, [dict get $late $iterm])}] }
+    }
+    set registers [read_registers $inst]
+    if {![llength $registers]} {
+        lappend ram_failures "[$inst getName] has no read register"
+        continue
+    }
+    set register_late [lmap iterm $registers {arrival $iterm max}]
+    set first [tcl::mathfunc::min {*}$register_late]
+    set lead [expr {$first - $ram_clock}]
+    puts [format "  %-22s %6d %8.3f %9.3f %9.3f %7.3f" [string map {.u_mem ""} [$inst getName]] [llength $registers] \
+        $ram_clock $first [tcl::mathfunc::max {*}$register_late] $lead]
+    if {$lead < $ram_lead_min - 1e-6} {
+        lappend ram_failures [format "%s clocked %.3f ns after its first read register (lead at least %.3f)" \
+            [$inst getName] [expr {-$lead}] $ram_lead_min]
+    }
+}
+if {$ram_count == 0} { lappend ram_failures "no RAM clock pin on clk_core" }
+
 # Sinks that a metal change added, by instance or pin (CLOCK_NEW_SINKS)
 # Each must be a clock pin that the walk reached, and its leaf net and the cell driving that net are named.
 set new_sinks [expr {[info exists ::env(CLOCK_NEW_SINKS)] ? $::env(CLOCK_NEW_SINKS) : ""}]
@@ -253,6 +318,10 @@ if {$insertion > $insertion_limit} {
 }
 if {$skew > $skew_limit} {
     puts "FAIL: skew over its limit"
+    set failed 1
+}
+foreach failure $ram_failures {
+    puts "FAIL: $failure"
     set failed 1
 }
 if {!$failed} { puts "PASS" }

@@ -367,6 +367,145 @@ dict for {region net} $root_nets {
 }
 hold_hand_built
 
+# RAM clocks ahead of their read registers
+# A RAM read takes most of the period, so no RAM may be clocked later than its read registers, and a small lead is
+# worth having. A lead counts against the skew limit, so it is aimed between 0.08 and 0.16 ns, which leaves room for the estimate. Where the tree gives
+# less, the RAM's clock pins move to a buffer of their own on a net higher up the tree, padded back if that lands too
+# early.
+proc ram_read_registers {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set cell [$load getInst]
+                if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+                    lappend nets [output_net $cell]
+                } elseif {[[$cell getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+                    dict set found [$cell getName] [$cell findITerm CLK]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc ram_clock_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+proc ram_lead {inst registers} {
+    set first [tcl::mathfunc::min {*}[lmap iterm $registers {arrival $iterm}]]
+    set clock [tcl::mathfunc::max {*}[lmap iterm [ram_clock_pins $inst] {arrival $iterm}]]
+    expr {$first - $clock}
+}
+
+set lead_low 0.08
+set lead_high 0.16
+set ram_buffers {}
+estimate_parasitics -placement
+foreach inst [macros] {
+    set registers [ram_read_registers $inst]
+    if {![llength $registers]} { flow_fail "[$inst getName] has no read register" }
+    set name [string map {. _} [string map {.u_mem ""} [$inst getName]]]
+    set before [ram_lead $inst $registers]
+    if {$before >= $lead_low} {
+        puts [format "cts: %-24s lead %.3f ns as built" $name $before]
+        continue
+    }
+
+    # Nets above the RAM's leaf, up to its region's branch end
+    set pins [ram_clock_pins $inst]
+    set ancestors {}
+    set net [[lindex $pins 0] getNet]
+    while {[llength $ancestors] < 6} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+        set net [pin_net [$driver getInst] A]
+        lappend ancestors $net
+    }
+
+    # The RAM's own buffer, moved up a level at a time until the RAM leads its registers
+    set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_8] clk_${name}_ram]
+    set out [new_net clk_${name}_ram_x]
+    [$buffer findITerm X] connect $out
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $out
+    }
+    lassign [[lindex $pins 0] getAvgXY] ok x y
+    set box [$inst getBBox]
+    set side [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
+    put $buffer $x [expr {$y + $side * [to_dbu 20]}]
+    lappend ram_buffers $buffer
+    set input [$buffer findITerm A]
+    set levels 0
+    foreach net $ancestors {
+        incr levels
+        if {[llength [$net getITerms]] - 1 >= 8} continue
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $net
+        estimate_parasitics -placement
+        if {[ram_lead $inst $registers] >= $lead_low} break
+    }
+    if {[$input getNet] eq "NULL"} { flow_fail "no tree net with room above the clock of $name" }
+
+    # Padded back while too early, each pad sized to land nearest the middle of the window
+    set pads 0
+    set middle [expr {($lead_low + $lead_high) / 2}]
+    while {[ram_lead $inst $registers] > $lead_high && $pads < 12} {
+        set pad [odb::dbInst_create [block] [$db findMaster sg13g2_buf_1] clk_${name}_ram_pad_$pads]
+        set pad_out [new_net clk_${name}_ram_pad_${pads}_x]
+        [$pad findITerm A] connect [$input getNet]
+        [$pad findITerm X] connect $pad_out
+        $input disconnect
+        $input connect $pad_out
+        lassign [$buffer getLocation] bx by
+        put $pad $bx $by
+        lappend ram_buffers $pad
+        incr pads
+        set best ""
+        foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+            $pad swapMaster [$db findMaster $size]
+            estimate_parasitics -placement
+            set lead [ram_lead $inst $registers]
+            set error [expr {abs($lead - $middle)}]
+            if {$best eq "" || $error < $best_error} { set best $size; set best_error $error }
+        }
+        $pad swapMaster [$db findMaster $best]
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %-24s lead %.3f ns as built, %.3f ns on its own buffer %d levels up with %d pads" $name \
+        $before [ram_lead $inst $registers] $levels $pads]
+}
+
+# Tree buffers that the moves left without loads go, with their nets, from the leaves up.
+set swept 0
+while {1} {
+    set idle {}
+    foreach inst [[block] getInsts] {
+        if {![is_buffer $inst]} continue
+        set net [output_net $inst]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1} { lappend idle $inst $net }
+    }
+    if {![llength $idle]} break
+    foreach {inst net} $idle {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr swept
+    }
+}
+puts "cts: $swept tree buffers without loads removed"
+detailed_placement
+foreach inst $ram_buffers { $inst setPlacementStatus FIRM }
+
 # Trunk and branch wiring
 # Double width and spacing on every net above the region trees, kept on Metal4 and Metal5.
 create_ndr -name clk_trunk -width *2 -spacing *2
