@@ -5,6 +5,25 @@ BUILD := build/hre
 THREADS ?= 8
 TAPS ?= 16
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# Speed grades
+# The one layout is signed off at both grades. Each grade gives its clk_core and clk_adc periods (ns), its sign-off
+# configuration and its design description, and scripts/check_grades.py holds those files to these figures.
+GRADES := 133 150
+GRADE_133 := 7.518 60.144 signoff/hre.toml design.json
+GRADE_150 := 6.666 53.328 signoff/hre_150.toml design_150.json
+grade_core = $(word 1,$(GRADE_$(1)))
+grade_adc = $(word 2,$(GRADE_$(1)))
+grade_config = $(word 3,$(GRADE_$(1)))
+grade_design = $(word 4,$(GRADE_$(1)))
+grade_name = $(basename $(notdir $(call grade_config,$(1))))
+grade_periods = CORE_PERIOD=$(call grade_core,$(1)) ADC_PERIOD=$(call grade_adc,$(1))
+
+# Speed grade that the layout is closed at: 150 MHz, so that the 133 MHz grade has margin
+CLOSING_GRADE := 150
+CORE_PERIOD ?= $(call grade_core,$(CLOSING_GRADE))
+ADC_PERIOD ?= $(call grade_adc,$(CLOSING_GRADE))
+export CORE_PERIOD ADC_PERIOD
 SDC_FUNC := constraints/hre_func.sdc
 SDC_SHIFT := constraints/hre_shift.sdc
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -13,7 +32,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW_SETUP := flow/hre/setup.tcl flow/hre/config.tcl $(FLOW_LIB)
 
 .PHONY: all synth floorplan place spares early check-floorplan check-floorplan-broken ci-flow clean FORCE equivalence \
-	ci model-check vectors-check signoff-function signoff handoff
+	ci model-check vectors-check signoff-function signoff-function-150 signoff handoff check-grades check-grades-broken
 all: backend
 
 include tb/bench.mk
@@ -37,7 +56,7 @@ define hash
 endef
 
 $(BUILD)/stamp/synth: FORCE
-	$(call hash,$@,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS),$(TAPS) $(RTL_FILES))
+	$(call hash,$@,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS),$(TAPS) $(RTL_FILES) $(CORE_PERIOD) $(ADC_PERIOD))
 
 $(BUILD)/stamp/floorplan: $(BUILD)/stamp/synth FORCE
 	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/floorplan.tcl flow/hre/scan.tcl flow/hre/pins.tcl flow/hre/pdn.tcl $(SDC_FUNC),)
@@ -52,9 +71,14 @@ $(BUILD)/stamp/spares: $(BUILD)/stamp/place FORCE
 $(BUILD)/stamp/equivalence: $(BUILD)/stamp/spares FORCE
 	$(call hash,$@,$< $(EQUIVALENCE_INPUTS),$(EQ_WALL_S))
 
-# Sign-off of the constraints on the placed layout with its spare cells
-early: $(BUILD)/spares.odb
-	signoff run signoff/hre.toml -j $(THREADS) --early $(BUILD)/spares.def --out $(BUILD)/signoff-early
+# Sign-off of the constraints on the placed layout with its spare cells, at each grade
+EARLY_RUNS := $(addprefix early-,$(GRADES))
+.PHONY: $(EARLY_RUNS)
+early: $(EARLY_RUNS)
+
+$(EARLY_RUNS): early-%: $(BUILD)/spares.odb
+	signoff run $(call grade_config,$*) -j $(THREADS) -D build=$(BUILD) --early $(BUILD)/spares.def \
+		--out $(BUILD)/signoff-early-$*
 
 # Floorplan, scan and spare-cell targets on the placed layout, and once on a copy broken on purpose
 PLACED_DEF ?= $(BUILD)/spares.def
@@ -84,8 +108,32 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/hre.toml -j $(THREADS) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
 
+# The testbench at 150 MHz. Coverage and mutants belong to the RTL and run once, at 133 MHz above.
+signoff-function-150:
+	signoff run signoff/hre_150.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_150
+
+# Both grades' configurations and design descriptions against the grade table, and once on a broken copy
+GRADE_CHECK = python3 scripts/check_grades.py $(foreach grade,$(GRADES),--grade '$(grade) $(GRADE_$(grade))')
+
+check-grades:
+	$(GRADE_CHECK)
+
+# The 150 MHz description with one testbench run left at the 133 MHz period
+GRADES_BROKEN := $(BUILD)/grades_broken
+
+check-grades-broken:
+	mkdir -p $(GRADES_BROKEN)
+	sed '0,/+period_ns=6.666"/s//+period_ns=7.518"/' design_150.json > $(GRADES_BROKEN)/design_150.json
+	! cmp -s design_150.json $(GRADES_BROKEN)/design_150.json
+	sed 's#^design = .*#design = "$(GRADES_BROKEN)/design_150.json"#' signoff/hre_150.toml > $(GRADES_BROKEN)/hre_150.toml
+	! python3 scripts/check_grades.py --grade '133 $(GRADE_133)' \
+		--grade '150 $(wordlist 1,2,$(GRADE_150)) $(GRADES_BROKEN)/hre_150.toml $(GRADES_BROKEN)/design_150.json' \
+		> $(GRADES_BROKEN)/result.txt
+	cat $(GRADES_BROKEN)/result.txt
+	grep -q '^grades: FAIL .*workload' $(GRADES_BROKEN)/result.txt
+
 # Everything that runs on every landing
-ci: model-check bench-four-state signoff-function ci-flow
+ci: model-check check-grades check-grades-broken bench-four-state signoff-function signoff-function-150 ci-flow
 
 include flow/handoff.mk
 
@@ -93,8 +141,19 @@ include flow/handoff.mk
 handoff:
 	$(MAKE) handoff-layout
 
-# Whole sign-off of the routed layout, followed by the checks that the command does not make
+# Whole sign-off of the routed layout at each grade, one run after the other, then the checks that the command does
+# not make. A failing step does not stop the next, and make fails at the end if any failed.
+SIGNOFF_RUNS := $(addprefix signoff-,$(GRADES))
+.PHONY: $(SIGNOFF_RUNS) signoff-steps check-floorplan-final
 signoff: handoff ir-feeds
-	signoff run signoff/hre.toml -j $(THREADS) --out build/signoff/hre
-	$(MAKE) checks checks-seen-to-fail
+	$(MAKE) -k signoff-steps
+
+.NOTPARALLEL: signoff-steps
+signoff-steps: $(SIGNOFF_RUNS) checks checks-seen-to-fail check-floorplan-final
+
+$(SIGNOFF_RUNS): signoff-%:
+	signoff run $(call grade_config,$*) -j $(THREADS) -D build=$(BUILD) --out build/signoff/$(call grade_name,$*)
+
+check-floorplan-final:
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/7_eco.def
+	@echo 'floorplan: the floorplan, scan and spare rules do not depend on the clock periods, so this serves both grades'

@@ -1,11 +1,26 @@
 # Hairstreak-HRE functional mode
 
+# Speed grade
+# Both grades share this file and differ only in the two periods, which the sign-off configuration or the flow gives:
+# 7.518 and 60.144 ns at 133 MHz, 6.666 and 53.328 ns at 150 MHz.
+foreach name {CORE_PERIOD ADC_PERIOD} {
+    if {![info exists $name]} {
+        if {![info exists ::env($name)]} { error "$name is not set, so the speed grade is unknown" }
+        set $name $::env($name)
+    }
+}
+
+# clk_adc must stay exactly eight core periods, or the capture would be timed against the wrong window.
+if {abs($ADC_PERIOD - 8.0 * $CORE_PERIOD) > 0.001} {
+    error "ADC_PERIOD $ADC_PERIOD is not eight times CORE_PERIOD $CORE_PERIOD"
+}
+
 # Clocks
-create_clock -name clk_core -period 7.518 [get_ports clk_core]
+create_clock -name clk_core -period $CORE_PERIOD [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
-create_clock -name clk_adc -period 60.144 [get_ports clk_adc]
+create_clock -name clk_adc -period $ADC_PERIOD [get_ports clk_adc]
 set_clock_uncertainty -setup 1.8 [get_clocks clk_adc]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_adc]
 
@@ -74,22 +89,22 @@ set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_ring_n}]
 # ADC front end crossings
 # FIFO words are read only after their Gray write pointer has passed the two-flop synchronizer, and the pointer changes
 # one bit per word, so one clk_core period bounds every bit.
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
+set_max_delay $CORE_PERIOD -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
 # Synchronized or qualified data, so hold against clk_core does not apply.
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 # The front-end enable, its acknowledge and the foreign reset request each pass a synchronizer in clk_adc. We keep them
 # within one clk_core period so that no change overtakes the one before.
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
+set_max_delay $CORE_PERIOD -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
 # Synchronized in clk_adc, so no hold requirement.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 
 # Register ring crossings
 # Register writes cross by toggle handshake with the data held until the acknowledge, so one clk_core period bounds the
 # toggle and the held word.
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $CORE_PERIOD -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Toggle synchronized and data qualified in clk_core, so no hold requirement.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Status and error-power snapshots cross the same way in the other direction.
-set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $CORE_PERIOD -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Toggle synchronized and data qualified in clk_ring, so no hold requirement.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

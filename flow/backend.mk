@@ -6,7 +6,6 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 views: $(BUILD)/views/$(TOP).lef
 eco: $(BUILD)/7_eco.gds $(BUILD)/7_eco.png
-clock-report: $(BUILD)/clock_report.txt
 backend: eco views clock-report clock-report-tightened
 
 # Sign-off's SPEF of each corner for the ECO, once it has run on the final layout (for example
@@ -18,6 +17,10 @@ VIEW_LAYOUT ?= $(BUILD)/7_eco.odb
 CLOCK_LAYOUT ?= $(BUILD)/7_eco.odb
 CLOCK_SPEF ?=
 
+# Each grade's name and periods, for the views of both grades, and each grade's clock report
+VIEW_GRADES = $(foreach grade,$(GRADES),$(grade) $(call grade_core,$(grade)) $(call grade_adc,$(grade)))
+CLOCK_REPORTS := $(foreach grade,$(GRADES),$(BUILD)/clock_report_$(grade).txt)
+
 $(BUILD)/stamp/cts: $(BUILD)/stamp/spares FORCE
 	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/cts.tcl $(SDC_FUNC),)
 
@@ -28,12 +31,21 @@ $(BUILD)/stamp/final: $(BUILD)/stamp/route FORCE
 	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/finish.tcl,)
 
 $(BUILD)/stamp/views: $(BUILD)/stamp/final FORCE
-	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/views.tcl $(SDC_FUNC),$(VIEW_LAYOUT))
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/views.tcl $(SDC_FUNC) $(SDC_SHIFT),$(VIEW_LAYOUT) $(VIEW_GRADES))
 
 $(BUILD)/stamp/eco: $(BUILD)/stamp/final FORCE
 	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/eco.tcl $(SDC_FUNC) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),)
 
 include tools/backend.mk
+
+# Insertion delay, skew and trunk report of clk_core at each grade, read with that grade's constraints
+clock-report: $(CLOCK_REPORTS)
+	@grep -H -E '^(Speed grade|Insertion delay|Skew|PASS|FAIL)' $^
+
+$(CLOCK_REPORTS): $(BUILD)/clock_report_%.txt: $(CLOCK_LAYOUT) scripts/clock_report.tcl $(SDC_FUNC)
+	$(call grade_periods,$*) $(CLOCK_RUN) > $@.log 2>&1; status=$$?; \
+		{ echo "Speed grade $* MHz: clk_core $(call grade_core,$*) ns, clk_adc $(call grade_adc,$*) ns"; \
+		sed -n '/^clk_core at/,$$p' $@.log; } > $@.new; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 # Each stage writes its DEF and netlist beside its database.
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;

@@ -24,10 +24,15 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 corner_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach ram,$(RAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(ram)_$(1).lib)
 
-.PHONY: checks checks-seen-to-fail ir-feeds check-scan-shift check-scan-shift-broken check-xprop check-xprop-rtl \
-	check-xprop-broken check-idle-power check-idle-power-tight check-tm2-spacing check-tm2-spacing-bad
+# Idle power and the clock report are checked at each grade. Scan shift, the four-state runs, TopMetal2 spacing and the
+# floorplan check do not depend on the clock periods and run once for both.
+IDLE_POWER_CHECKS := $(addprefix check-idle-power-,$(GRADES))
 
-checks: check-scan-shift check-xprop check-idle-power check-tm2-spacing
+.PHONY: checks checks-seen-to-fail ir-feeds check-scan-shift check-scan-shift-broken check-xprop check-xprop-rtl \
+	check-xprop-broken check-idle-power $(IDLE_POWER_CHECKS) check-idle-power-tight check-tm2-spacing \
+	check-tm2-spacing-bad
+
+checks: clock-report check-scan-shift check-xprop check-idle-power check-tm2-spacing
 checks-seen-to-fail: check-scan-shift-broken check-xprop-broken check-idle-power-tight check-tm2-spacing-bad
 
 # Scan shift
@@ -35,6 +40,7 @@ SCAN_SHIFT = scripts/scan_shift --models $(KIT_MODELS) --simulator '$(CHECK_SIM)
 
 check-scan-shift:
 	$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS)/scan_shift
+	@echo 'scan_shift: the chains shift on scan_clk alone, so this result serves both speed grades'
 
 # One scan input of a chain tied to scan_en, so the chain shifts in ones. The spares' scan inputs sit on tie nets and
 # are passed over.
@@ -55,6 +61,7 @@ check-xprop-rtl:
 
 check-xprop: check-xprop-rtl
 	$(XPROP) --work $(CHECKS)/xprop_netlist --netlist $(FINAL_NETLIST)
+	@echo 'xprop: the runs have no delays, so the RTL and netlist results serve both speed grades'
 
 # The sequencer's front-end gate enable loses its reset
 check-xprop-broken:
@@ -80,20 +87,30 @@ $(OWN_SPEF): $(FINAL_DEF)
 		openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/extract_spef.tcl > $(dir $@)extract.log 2>&1 \
 		|| { tail -20 $(dir $@)extract.log; exit 1; }
 
-# Idle power against the workload's
-IDLE_DESIGN ?= design.json
-IDLE_POWER = scripts/idle_power --netlist $(FINAL_NETLIST) --design $(IDLE_DESIGN) --models $(KIT_MODELS) \
+# Idle power against the workload's, at each grade
+# The testbench runs at the grade's period from the grade's design description, and the power analysis reads the
+# constraints with the grade's periods, so both the activity and the clock frequency follow the grade.
+IDLE_POWER = scripts/idle_power --netlist $(FINAL_NETLIST) --models $(KIT_MODELS) \
 	--simulator '$(CHECK_SIM)' --activity-simulator '$(CHECK_SIM_ACTIVITY)' \
 	--spef slow=$(call spef_for,slow_1p08V_125C) --spef typical=$(call spef_for,typ_1p20V_25C) \
 	--libs 'slow=$(call corner_libs,slow_1p08V_125C)' --libs 'typical=$(call corner_libs,typ_1p20V_25C)' \
 	--lefs $(LAYOUT_LEFS) --sdc $(SDC_FUNC) --threads $(CHECK_THREADS)
+idle_power_at = $(call grade_periods,$(1)) $(IDLE_POWER) --design $(call grade_design,$(1))
 
-check-idle-power: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
-	$(IDLE_POWER) --work $(CHECKS)/idle_power
+check-idle-power: $(IDLE_POWER_CHECKS)
 
+$(IDLE_POWER_CHECKS): check-idle-power-%: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
+	mkdir -p $(CHECKS)/idle_power_$*
+	echo "Speed grade $* MHz: clk_core $(call grade_core,$*) ns, clk_adc $(call grade_adc,$*) ns," \
+		"testbench from $(call grade_design,$*)" > $(CHECKS)/idle_power_$*.txt
+	$(call idle_power_at,$*) --work $(CHECKS)/idle_power_$* >> $(CHECKS)/idle_power_$*.txt; status=$$?; \
+		cat $(CHECKS)/idle_power_$*.txt; exit $$status
+
+# Once at the grade that the layout is closed at
 check-idle-power-tight: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
 	mkdir -p $(CHECKS)/idle_power_tight
-	! $(IDLE_POWER) --work $(CHECKS)/idle_power_tight --target-pct 1 > $(CHECKS)/idle_power_tight/result.txt
+	! $(call idle_power_at,$(CLOSING_GRADE)) --work $(CHECKS)/idle_power_tight --target-pct 1 \
+		> $(CHECKS)/idle_power_tight/result.txt
 	cat $(CHECKS)/idle_power_tight/result.txt
 	grep -q '^idle_power: FAIL .*(target 1%)' $(CHECKS)/idle_power_tight/result.txt
 
@@ -115,6 +132,7 @@ ir-feeds:
 check-tm2-spacing:
 	mkdir -p $(CHECKS)
 	$(KLAYOUT_PYTHON) scripts/tm2_spacing $(FINAL_GDS) --top hre --report $(CHECKS)/tm2_spacing.txt
+	@echo 'tm2_spacing: the layout is one, so this result serves both speed grades'
 
 check-tm2-spacing-bad:
 	mkdir -p $(CHECKS)
