@@ -8,10 +8,15 @@ VIEW_CORNERS := slow typ fast
 HANDOFF_SOURCE ?= backend
 CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 
-.PHONY: handoff-layout handoff-views handoff-checks handoff-checks-seen-to-fail \
-	$(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)) handoff-trunk-slow handoff-trunk-fast \
-	handoff-lef handoff-scan handoff-gds handoff-model-broken handoff-sdc-broken handoff-spef-broken handoff-lef-broken \
-	handoff-scan-broken handoff-gds-broken handoff-spares handoff-spares-broken
+# Timing model of each grade and corner, named GRADE-CORNER
+MODEL_CHECKS := $(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),handoff-model-$(grade)-$(corner)))
+stem_grade = $(word 1,$(subst -, ,$(1)))
+stem_corner = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: handoff-layout handoff-views handoff-checks handoff-checks-seen-to-fail $(MODEL_CHECKS) handoff-grades \
+	handoff-trunk-slow handoff-trunk-fast handoff-lef handoff-lef-boundary handoff-scan handoff-gds handoff-model-broken \
+	handoff-model-mixed handoff-sdc-broken handoff-spef-broken handoff-lef-broken handoff-lef-boundary-broken \
+	handoff-scan-broken handoff-gds-broken handoff-spares handoff-spares-broken lef-boundary-reference
 
 # Hand-off of one layout
 handoff-layout: handoff-checks handoff-checks-seen-to-fail
@@ -21,80 +26,116 @@ handoff-layout: handoff-checks handoff-checks-seen-to-fail
 # The views follow the layout that they are made from, and the constraints of both modes.
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_LAYOUT) $(SDC_SHIFT)
 
+# One layout serves both grades: GDS, LEF, netlist, STIL and SPEF are written once, and each grade has its own
+# Liberty and constraints, with the grade in their names.
 handoff-views: $(HANDOFF_SOURCE)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
 	cp $(VIEW_BASE).gds $(HANDOFF)/$(TOP).gds
 	cp $(VIEW_BASE).v $(HANDOFF)/$(TOP).v
 	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_scan.stil $(HANDOFF)/
 	for corner in $(VIEW_CORNERS); do \
-		cp $(VIEWS_DIR)/$(TOP)_$$corner.lib $(VIEWS_DIR)/$(TOP)_$$corner.spef $(VIEWS_DIR)/$(TOP)_func_$$corner.sdc \
-			$(VIEWS_DIR)/$(TOP)_shift_$$corner.sdc $(HANDOFF)/ || exit 1; \
+		cp $(VIEWS_DIR)/$(TOP)_$$corner.spef $(HANDOFF)/ || exit 1; \
+		for grade in $(GRADES); do \
+			cp $(VIEWS_DIR)/$(TOP)_$${grade}_$$corner.lib $(VIEWS_DIR)/$(TOP)_$${grade}_func_$$corner.sdc \
+				$(VIEWS_DIR)/$(TOP)_$${grade}_shift_$$corner.sdc $(HANDOFF)/ || exit 1; \
+		done; \
 	done
 
-handoff-checks: $(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)) handoff-trunk-slow handoff-trunk-fast \
-	handoff-lef handoff-scan handoff-gds handoff-spares
+handoff-checks: $(MODEL_CHECKS) handoff-grades handoff-trunk-slow handoff-trunk-fast handoff-lef handoff-lef-boundary \
+	handoff-scan handoff-gds handoff-spares
 
-handoff-checks-seen-to-fail: handoff-model-broken handoff-sdc-broken handoff-spef-broken handoff-lef-broken \
-	handoff-scan-broken handoff-gds-broken handoff-spares-broken
+handoff-checks-seen-to-fail: handoff-model-broken handoff-model-mixed handoff-sdc-broken handoff-spef-broken \
+	handoff-lef-broken handoff-lef-boundary-broken handoff-scan-broken handoff-gds-broken handoff-spares-broken
 
-# Timing model of each corner against the routed block, under that corner's hand-off constraints
-model_run = MODEL_CORNER=$(1) MODEL_SDC=$(HANDOFF)/$(TOP)_func_$(1).sdc \
-	MODEL_FIGURES=$(HANDOFF_WORK)/model_$(1).block.tsv
+# Timing model of each grade and corner against the routed block, under that grade's hand-off constraints of the
+# corner. The parasitics of the corner serve both grades.
+model_run = MODEL_GRADE=$(1) MODEL_CORNER=$(2) MODEL_SDC=$(HANDOFF)/$(TOP)_$(1)_func_$(2).sdc \
+	MODEL_FIGURES=$(HANDOFF_WORK)/model_$(1)_$(2).block.tsv
 
-$(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner)): handoff-model-%: handoff-views
-	MODEL_ROLE=block $(call model_run,$*) MODEL_SHIFT_SDC=$(HANDOFF)/$(TOP)_shift_$*.sdc \
-		MODEL_SPEF=$(HANDOFF)/$(TOP)_$*.spef MODEL_LAYOUT=$(VIEW_LAYOUT) \
+$(MODEL_CHECKS): handoff-model-%: handoff-views
+	MODEL_ROLE=block $(call model_run,$(call stem_grade,$*),$(call stem_corner,$*)) \
+		MODEL_SHIFT_SDC=$(HANDOFF)/$(TOP)_$(call stem_grade,$*)_shift_$(call stem_corner,$*).sdc \
+		MODEL_SPEF=$(HANDOFF)/$(TOP)_$(call stem_corner,$*).spef MODEL_LAYOUT=$(VIEW_LAYOUT) \
 		$(CHECK_LAYOUT) scripts/check_timing_model.tcl > $(HANDOFF_WORK)/model_$*.block.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/model_$*.block.log; exit 1; }
 	grep '^timing_model:' $(HANDOFF_WORK)/model_$*.block.log
-	MODEL_ROLE=model $(call model_run,$*) MODEL_LIB=$(HANDOFF)/$(TOP)_$*.lib MODEL_REPORT=$(HANDOFF)/reports/model_$*.txt \
+	MODEL_ROLE=model $(call model_run,$(call stem_grade,$*),$(call stem_corner,$*)) \
+		MODEL_LIB=$(HANDOFF)/$(TOP)_$(call stem_grade,$*)_$(call stem_corner,$*).lib \
+		MODEL_REPORT=$(HANDOFF)/reports/model_$(call stem_grade,$*)_$(call stem_corner,$*).txt \
 		$(CHECK_LAYOUT) scripts/check_timing_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 		|| { tail -40 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	sed -n '/^Timing model/,$$p' $(HANDOFF_WORK)/model_$*.log
 
-# One arc of the slow model changed: the first value of dem_i[0]'s first table
-handoff-model-broken: handoff-model-slow
-	sed '/pin("dem_i\[0\]")/,/values(/ s/values("[0-9]/values("9/' $(HANDOFF)/$(TOP)_slow.lib \
-		> $(HANDOFF_WORK)/$(TOP)_slow_broken.lib
-	! cmp -s $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF_WORK)/$(TOP)_slow_broken.lib
-	! MODEL_ROLE=model $(call model_run,slow) MODEL_LIB=$(HANDOFF_WORK)/$(TOP)_slow_broken.lib \
+# Both grades side by side: periods, files and each model's clk_core minimum period
+grade_files = $(TOP)_$(1)_CORNER.lib, $(TOP)_$(1)_func_CORNER.sdc and $(TOP)_$(1)_shift_CORNER.sdc
+
+handoff-grades: $(MODEL_CHECKS)
+	{ echo "$(TOP) hand-off of $(notdir $(VIEW_LAYOUT)) at two speed grades"; \
+		$(foreach grade,$(GRADES),echo "  $(grade) MHz: clk_core $(call grade_core,$(grade)) ns," \
+			"clk_adc $(call grade_adc,$(grade)) ns, $(call grade_files,$(grade))";) \
+		echo "The layout is one, so $(TOP).gds, $(TOP).lef, $(TOP).v, $(TOP)_scan.stil, the parasitics"; \
+		echo "$(TOP)_CORNER.spef, the trunk reports and the spare-cell list serve both grades."; \
+		echo "Minimum period of clk_core in each model, against the grade's period (ns)"; \
+		for grade in $(GRADES); do for corner in $(VIEW_CORNERS); do \
+			sed -n "s/^Speed grade /  $$corner corner, /p" $(HANDOFF)/reports/model_$${grade}_$$corner.txt; \
+		done; done; } > $(HANDOFF)/reports/speed_grades.txt
+	cat $(HANDOFF)/reports/speed_grades.txt
+
+# One arc of the 150 MHz slow model changed: the first value of dem_i[0]'s first table
+BROKEN_LIB := $(TOP)_150_slow.lib
+
+handoff-model-broken: handoff-model-150-slow
+	sed '/pin("dem_i\[0\]")/,/values(/ s/values("[0-9]/values("9/' $(HANDOFF)/$(BROKEN_LIB) \
+		> $(HANDOFF_WORK)/broken_$(BROKEN_LIB)
+	! cmp -s $(HANDOFF)/$(BROKEN_LIB) $(HANDOFF_WORK)/broken_$(BROKEN_LIB)
+	! MODEL_ROLE=model $(call model_run,150,slow) MODEL_LIB=$(HANDOFF_WORK)/broken_$(BROKEN_LIB) \
 		MODEL_REPORT=$(HANDOFF_WORK)/model_broken.txt $(CHECK_LAYOUT) scripts/check_timing_model.tcl \
 		> $(HANDOFF_WORK)/model_broken.log 2>&1
 	grep -E '^  dem_i\[0\]|^timing_model: FAIL' $(HANDOFF_WORK)/model_broken.log
 
-# The block's side of the model check on a broken copy of the slow constraints or parasitics
-block_run = MODEL_ROLE=block MODEL_CORNER=slow MODEL_SHIFT_SDC=$(HANDOFF)/$(TOP)_shift_slow.sdc \
+# The 133 MHz slow model checked with the 150 MHz slow constraints
+handoff-model-mixed: handoff-model-150-slow handoff-model-133-slow
+	! MODEL_ROLE=model $(call model_run,150,slow) MODEL_LIB=$(HANDOFF)/$(TOP)_133_slow.lib \
+		MODEL_REPORT=$(HANDOFF_WORK)/model_mixed.txt $(CHECK_LAYOUT) scripts/check_timing_model.tcl \
+		> $(HANDOFF_WORK)/model_mixed.log 2>&1
+	grep '^timing_model: FAIL .*was not timed with' $(HANDOFF_WORK)/model_mixed.log
+
+# The block's side of the model check on a broken copy of the 150 MHz slow constraints or the slow parasitics
+BROKEN_SDC := $(TOP)_150_func_slow.sdc
+block_run = MODEL_ROLE=block MODEL_CORNER=slow MODEL_SHIFT_SDC=$(HANDOFF)/$(TOP)_150_shift_slow.sdc \
 	MODEL_LAYOUT=$(VIEW_LAYOUT) MODEL_FIGURES=$(HANDOFF_WORK)/broken.block.tsv \
 	$(CHECK_LAYOUT) scripts/check_timing_model.tcl
 
-# A wrong clk_core arrival in the slow constraints
+# A wrong clk_core arrival in the constraints
 handoff-sdc-broken: handoff-views
-	sed 's/^set clk_core_arrival .*/set clk_core_arrival 9.9999/' $(HANDOFF)/$(TOP)_func_slow.sdc \
-		> $(HANDOFF_WORK)/$(TOP)_func_slow_broken.sdc
-	! cmp -s $(HANDOFF)/$(TOP)_func_slow.sdc $(HANDOFF_WORK)/$(TOP)_func_slow_broken.sdc
-	! MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_func_slow_broken.sdc MODEL_SPEF=$(HANDOFF)/$(TOP)_slow.spef $(block_run) \
+	sed 's/^set clk_core_arrival .*/set clk_core_arrival 9.9999/' $(HANDOFF)/$(BROKEN_SDC) \
+		> $(HANDOFF_WORK)/broken_$(BROKEN_SDC)
+	! cmp -s $(HANDOFF)/$(BROKEN_SDC) $(HANDOFF_WORK)/broken_$(BROKEN_SDC)
+	! MODEL_SDC=$(HANDOFF_WORK)/broken_$(BROKEN_SDC) MODEL_SPEF=$(HANDOFF)/$(TOP)_slow.spef $(block_run) \
 		> $(HANDOFF_WORK)/sdc_broken.log 2>&1
 	grep '^timing_model: FAIL' $(HANDOFF_WORK)/sdc_broken.log
 
 # The slow parasitics without their estimate mark, and without their first net
 handoff-spef-broken: handoff-views
 	sed '2d' $(HANDOFF)/$(TOP)_slow.spef > $(HANDOFF_WORK)/$(TOP)_slow_unmarked.spef
-	! MODEL_SDC=$(HANDOFF)/$(TOP)_func_slow.sdc MODEL_SPEF=$(HANDOFF_WORK)/$(TOP)_slow_unmarked.spef $(block_run) \
+	! MODEL_SDC=$(HANDOFF)/$(BROKEN_SDC) MODEL_SPEF=$(HANDOFF_WORK)/$(TOP)_slow_unmarked.spef $(block_run) \
 		> $(HANDOFF_WORK)/spef_unmarked.log 2>&1
 	grep '^timing_model: FAIL' $(HANDOFF_WORK)/spef_unmarked.log
 	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip { print }' \
 		$(HANDOFF)/$(TOP)_slow.spef > $(HANDOFF_WORK)/$(TOP)_slow_short.spef
-	! MODEL_SDC=$(HANDOFF)/$(TOP)_func_slow.sdc MODEL_SPEF=$(HANDOFF_WORK)/$(TOP)_slow_short.spef $(block_run) \
+	! MODEL_SDC=$(HANDOFF)/$(BROKEN_SDC) MODEL_SPEF=$(HANDOFF_WORK)/$(TOP)_slow_short.spef $(block_run) \
 		> $(HANDOFF_WORK)/spef_short.log 2>&1
 	grep -E '^  no parasitics|^timing_model: FAIL' $(HANDOFF_WORK)/spef_short.log
 	rm -f $(HANDOFF_WORK)/$(TOP)_slow_unmarked.spef $(HANDOFF_WORK)/$(TOP)_slow_short.spef
 
-# Trunk report at the slow and the fast corner, from the clk_core pin
+# Trunk report at the slow and the fast corner, from the clk_core pin. Latencies do not depend on the period, so the
+# report is read with the constraints of the grade that the layout is closed at and serves both.
 $(foreach corner,slow fast,handoff-trunk-$(corner)): handoff-trunk-%: handoff-views
-	CLOCK_CORNER=$* CLOCK_REPORT_LAYOUT=$(VIEW_LAYOUT) CLOCK_REPORT_SDC=$(HANDOFF)/$(TOP)_func_$*.sdc \
-		CLOCK_REPORT_SPEF=$(HANDOFF)/$(TOP)_$*.spef $(CHECK_LAYOUT) scripts/clock_report.tcl \
-		> $(HANDOFF_WORK)/trunk_$*.log 2>&1; status=$$?; \
-		sed -n '/^clk_core at/,$$p' $(HANDOFF_WORK)/trunk_$*.log > $(HANDOFF)/$(TOP)_trunk_$*.txt; \
+	CLOCK_CORNER=$* CLOCK_REPORT_LAYOUT=$(VIEW_LAYOUT) \
+		CLOCK_REPORT_SDC=$(HANDOFF)/$(TOP)_$(CLOSING_GRADE)_func_$*.sdc CLOCK_REPORT_SPEF=$(HANDOFF)/$(TOP)_$*.spef \
+		$(CHECK_LAYOUT) scripts/clock_report.tcl > $(HANDOFF_WORK)/trunk_$*.log 2>&1; status=$$?; \
+		{ echo "Both speed grades: the latencies do not depend on the clock periods"; \
+		sed -n '/^clk_core at/,$$p' $(HANDOFF_WORK)/trunk_$*.log; } > $(HANDOFF)/$(TOP)_trunk_$*.txt; \
 		cat $(HANDOFF)/$(TOP)_trunk_$*.txt; test $$status -eq 0 || { tail -5 $(HANDOFF_WORK)/trunk_$*.log; exit 1; }
 
 # Abstract against the layout and the floorplan's pin script
@@ -110,6 +151,29 @@ handoff-lef-broken: handoff-views
 	! LEF_FILE=$(HANDOFF_WORK)/$(TOP)_broken.lef LEF_LAYOUT=$(VIEW_LAYOUT) LEF_REPORT=$(HANDOFF_WORK)/lef_broken.txt \
 		$(CHECK_LAYOUT) scripts/check_lef.tcl > $(HANDOFF_WORK)/lef_broken.log 2>&1
 	grep -E '^  .*pin script puts|^lef: FAIL' $(HANDOFF_WORK)/lef_broken.log
+
+# Boundary of the abstract against release 2.1's: size, outline, obstructions, pins and their order must be equal,
+# and antenna figures are listed where they differ
+LEF_BOUNDARY = python3 scripts/lef_boundary.py
+LEF_REFERENCE := tests/cases/hre_2.1_boundary.txt
+
+handoff-lef-boundary: handoff-views
+	$(LEF_BOUNDARY) $(HANDOFF)/$(TOP).lef --compare $(LEF_REFERENCE) --report $(HANDOFF)/reports/lef_boundary.txt
+
+# The first pin moved by one track along its edge
+handoff-lef-boundary-broken: handoff-views
+	awk '!done && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42; done = 1 } { print }' $(HANDOFF)/$(TOP).lef \
+		> $(HANDOFF_WORK)/$(TOP)_moved_pin.lef
+	! cmp -s $(HANDOFF)/$(TOP).lef $(HANDOFF_WORK)/$(TOP)_moved_pin.lef
+	! $(LEF_BOUNDARY) $(HANDOFF_WORK)/$(TOP)_moved_pin.lef --compare $(LEF_REFERENCE) \
+		--report $(HANDOFF_WORK)/lef_boundary_broken.txt > $(HANDOFF_WORK)/lef_boundary_broken.log
+	grep -E '^  [-+] pin |^lef_boundary: FAIL' $(HANDOFF_WORK)/lef_boundary_broken.log
+
+# The reference, written once from the LEF of release 2.1 (build/eco2/views/hre.lef of a make handoff at a6e4d6e)
+LEF_REFERENCE_SOURCE ?= build/eco2/views/hre.lef
+
+lef-boundary-reference:
+	$(LEF_BOUNDARY) $(LEF_REFERENCE_SOURCE) --title 'release 2.1 (commit a6e4d6e)' > $(LEF_REFERENCE)
 
 # Scan description against the netlist
 scan_run = SCAN_NETLIST=$(HANDOFF)/$(TOP).v SCAN_LEFS='$(LAYOUT_LEFS)' SCAN_LIBS='$(KIT_LIBS)' \

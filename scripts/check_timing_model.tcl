@@ -188,6 +188,30 @@ if {[regexp -line {^\s*source\s} $text]} { fail "[file tail $sdc] sources anothe
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# The model's grade and minimum period
+# Each model names the constraints that it was timed with, so a model of one grade is refused with the other grade's
+# constraints. Its clk_core minimum_period is set against the period of those constraints.
+set handle [open $::env(MODEL_LIB)]
+set library [read $handle]
+close $handle
+if {![regexp {comment : "([^"]*)";} $library -> comment]} { fail "[file tail $::env(MODEL_LIB)] has no comment" }
+if {[string first [file tail $sdc] $comment] < 0} {
+    fail "[file tail $::env(MODEL_LIB)] was not timed with [file tail $sdc]: $comment"
+}
+set pattern {related_pin : "clk_core";\s*timing_type : minimum_period;\s*}
+append pattern {rise_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\}\s*}
+append pattern {fall_constraint\(scalar\) \{\s*values\("([^"]+)"\);}
+set found [regexp -all -inline $pattern $library]
+if {[llength $found] != 3} { fail "[file tail $::env(MODEL_LIB)] states no single minimum_period of clk_core" }
+set minimum_period [expr {max([lindex $found 1], [lindex $found 2])}]
+set core_period [get_property [get_clocks clk_core] period]
+set margin [expr {$core_period - $minimum_period}]
+set grade [expr {[info exists ::env(MODEL_GRADE)] ? "$::env(MODEL_GRADE) MHz" : "that of [file tail $sdc]"}]
+set margin_line [format "Speed grade %s: clk_core minimum_period %.4f ns against the period of %.3f ns," \
+    $grade $minimum_period $core_period]
+append margin_line [format " margin %+.4f ns" $margin]
+if {$margin < 0} { append margin_line ", short of the period" }
+
 # Comparison
 set block [dict create]
 set file [open $figures]
@@ -237,6 +261,7 @@ foreach {group direction patterns} $groups {
     }
 }
 puts $out [format "Tolerance %.3f ns" $tolerance]
+puts $out $margin_line
 close $out
 set file [open $::env(MODEL_REPORT)]
 puts -nonewline [read $file]

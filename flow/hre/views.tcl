@@ -24,10 +24,16 @@ set layout_name [file tail $layout]
 set views_dir $build_dir/views
 file mkdir $views_dir
 
+# Speed grades, each with its clk_core and clk_adc periods in ns
+set grades [env_or VIEW_GRADES ""]
+if {![llength $grades] || [llength $grades] % 3} { flow_fail "VIEW_GRADES gives no name and two periods of each grade" }
+
 # Scenes
-# The flow's two modes give the mean clock arrivals. The hand-off mode is timed from the file written below, and the
-# timing model is written from it.
-foreach mode {func shift handoff} {
+# The flow's modes give the mean clock arrivals, with a functional mode for each grade. Each grade's hand-off mode is
+# timed from the file written below, and its timing model is written from it.
+set modes shift
+foreach {grade core_period adc_period} $grades { lappend modes func_$grade handoff_$grade }
+foreach mode $modes {
     set_mode $mode
     define_scene $mode -mode $mode -liberty $libs
 }
@@ -64,7 +70,14 @@ read_spef $spef
 # The mean arrivals are taken from our clock pins, as the hand-off files leave the driving cells out. With them, every
 # arrival would carry the delay of the driving cell on the clock port.
 set ::clock_tree_built 1
-foreach {mode source} [list func $sdc_func shift $sdc_shift] {
+set flow_modes [list shift $sdc_shift {} {}]
+foreach {grade core_period adc_period} $grades { lappend flow_modes func_$grade $sdc_func $core_period $adc_period }
+foreach {mode source core_period adc_period} $flow_modes {
+    # The functional constraints take the grade's periods from these variables before the environment.
+    if {$core_period ne ""} {
+        set ::CORE_PERIOD $core_period
+        set ::ADC_PERIOD $adc_period
+    }
     set file [open $source]
     set lines [split [read $file] "\n"]
     close $file
@@ -79,11 +92,24 @@ foreach {mode source} [list func $sdc_func shift $sdc_shift] {
 # Hand-off constraints
 # The flow's files count port budgets from the mean clock arrival through sign-off's helper, which the top level
 # cannot run. Each budget is written here against the clock edge at our port, with this corner's mean arrival
-# resolved to a number, and the driving cells are left out.
-proc write_handoff_constraints {source mode target} {
+# resolved to a number, and the driving cells are left out. The functional file reads its periods from the
+# environment, and each grade's copy sets them instead.
+proc write_handoff_constraints {source mode target grade periods} {
     set file [open $source]
     set lines [split [string trimright [read $file] "\n"] "\n"]
     close $file
+
+    set joined {}
+    set command {}
+    foreach line $lines {
+        lappend command $line
+        if {[info complete [join $command "\n"]]} {
+            lappend joined [join $command "\n"]
+            set command {}
+        }
+    }
+    if {[llength $command]} { flow_fail "[file tail $source] ends inside a command" }
+    set lines $joined
 
     set origins [dict create]
     foreach line $lines {
@@ -97,10 +123,15 @@ proc write_handoff_constraints {source mode target} {
         dict set arrivals $clock [format %.4f [mean_clock_arrival $clock $mode]]
     }
 
-    set out [list [lindex $lines 0] "# Hand-off constraints of $::layout_name at the $::corner corner, written by the\
-        flow from [file tail $source]"]
+    set out [list [lindex $lines 0] "# Hand-off constraints of $::layout_name at the $::corner corner for the\
+        $grade MHz speed grade, written by the flow from [file tail $source]"]
     foreach line [lrange $lines 1 end] {
-        if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
+        if {[regexp {::env\(} $line]} {
+            if {![dict size $periods]} { flow_fail "[file tail $source] reads the environment" }
+            while {[string match "#*" [lindex $out end]]} { set out [lrange $out 0 end-1] }
+            lappend out "# Speed grade $grade MHz"
+            dict for {name value} $periods { lappend out "set $name $value" }
+        } elseif {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
             lappend out "# Mean register arrivals at the $::corner corner (ns), from which the port budgets count"
             dict for {clock time} $arrivals { lappend out "set ${clock}_arrival $time" }
         } elseif {[regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s} $line]} {
@@ -120,7 +151,7 @@ proc write_handoff_constraints {source mode target} {
     }
 
     set text [join $out "\n"]
-    foreach leftover {{^\s*source\s} {at_mean_arrival} {mean_clock_arrival} {\{\*\}\$}} {
+    foreach leftover {{^\s*source\s} {at_mean_arrival} {mean_clock_arrival} {\{\*\}\$} {::env\(}} {
         if {[regexp -line $leftover $text]} { flow_fail "[file tail $source]: '$leftover' left in $target" }
     }
     set file [open $target w]
@@ -129,32 +160,43 @@ proc write_handoff_constraints {source mode target} {
     dict for {clock time} $arrivals { puts "views: $::corner $mode mean arrival $clock $time ns" }
 }
 
-set sdc_handoff_func $views_dir/${top}_func_$corner.sdc
-write_handoff_constraints $sdc_func func $sdc_handoff_func
-write_handoff_constraints $sdc_shift shift $views_dir/${top}_shift_$corner.sdc
+# Hand-off constraints and timing model of each grade
+# The files of a grade carry its name, so that a top level cannot take one grade's model with the other's constraints.
+foreach {grade core_period adc_period} $grades {
+    set sdc_handoff_func $views_dir/${top}_${grade}_func_$corner.sdc
+    write_handoff_constraints $sdc_func func_$grade $sdc_handoff_func $grade \
+        [dict create CORE_PERIOD $core_period ADC_PERIOD $adc_period]
+    write_handoff_constraints $sdc_shift shift $views_dir/${top}_${grade}_shift_$corner.sdc $grade {}
 
-watch_queries
-read_sdc -mode handoff $sdc_handoff_func
-if {[llength $::unmatched_queries]} {
-    foreach query $::unmatched_queries { puts "  matches nothing: $query" }
-    flow_fail "[llength $::unmatched_queries] queries of the hand-off constraints match nothing"
+    watch_queries
+    read_sdc -mode handoff_$grade $sdc_handoff_func
+    if {[llength $::unmatched_queries]} {
+        foreach query $::unmatched_queries { puts "  matches nothing: $query" }
+        flow_fail "[llength $::unmatched_queries] queries of the hand-off constraints match nothing"
+    }
+    set_mode handoff_$grade
+    foreach {clock period} [list clk_core $core_period clk_adc $adc_period] {
+        set read_period [get_property [get_clocks $clock] period]
+        if {abs($read_period - $period) > 1e-6} {
+            flow_fail "[file tail $sdc_handoff_func] gives $clock a period of $read_period ns, the grade $period ns"
+        }
+    }
+
+    set model $views_dir/${top}_${grade}_$corner.lib
+    write_timing_model -scene handoff_$grade -library_name ${top}_${grade}_$corner -cell_name $top $model
+    set file [open $model]
+    set text [read $file]
+    close $file
+    set comment "$top at the $corner corner for the $grade MHz speed grade from $layout_name, timed with\
+        [file tail $sdc_handoff_func] and [file tail $spef]"
+    if {$capacitance != 1.0} { append comment " (an estimate: nominal extraction, capacitance scaled by $capacitance)" }
+    if {![regsub {comment : "[^"]*";} $text "comment : \"$comment\";" text]} { flow_fail "no comment in $model" }
+    set file [open $model w]
+    puts -nonewline $file $text
+    close $file
+    puts "views: $corner $grade MHz model and constraints written"
 }
-
-# Timing model
-set_mode handoff
-set model $views_dir/${top}_$corner.lib
-write_timing_model -scene handoff -library_name ${top}_$corner -cell_name $top $model
-set file [open $model]
-set text [read $file]
-close $file
-set comment "$top at the $corner corner from $layout_name, timed with [file tail $sdc_handoff_func] and\
-    [file tail $spef]"
-if {$capacitance != 1.0} { append comment " (an estimate: nominal extraction, capacitance scaled by $capacitance)" }
-if {![regsub {comment : "[^"]*";} $text "comment : \"$comment\";" text]} { flow_fail "no comment in $model" }
-set file [open $model w]
-puts -nonewline $file $text
-close $file
-report_clock_latency -scenes handoff -clock clk_core
+report_clock_latency -scenes handoff_[lindex $grades 0] -clock clk_core
 
 if {$corner ne "slow"} { exit }
 
@@ -250,7 +292,7 @@ lappend obstructions "  END"
 set text "[string range $text 0 $start][join $obstructions "\n"][string range $text [expr {$end + 6}] end]"
 
 # Clock ports
-foreach mode {func shift} {
+foreach mode $modes {
     set_mode $mode
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
