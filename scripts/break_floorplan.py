@@ -2,7 +2,8 @@
 """Copy of a placed DEF with one standard cell moved into the notch, one RAM turned by 90 degrees, every
 sg13g2_buf_1 grown to sg13g2_buf_16, which takes utilization over the L above its band, the spare cells of one
 region removed, one input of another spare moved from its tie cell onto a functional net, the first flop of scan
-chain 0 moved far from its scan_in pin and that of chain 1 clocked from the clk_adc pin."""
+chain 0 moved far from its scan_in pin and that of chain 1 clocked from the clk_adc pin, and the first read register
+of the delay line moved far from its RAM."""
 import re
 import sys
 
@@ -101,6 +102,15 @@ def break_scan_heads(text, heads, far):
     return text[:start.end()] + ";".join(nets) + text[end:]
 
 
+def break_read_register(text, far):
+    """Move the first read register of the delay line to far."""
+    text, moved = re.subn(r"(^\s*- (u_out\.u_delay_line\.rdata_q\S*) \w+ [^;]*?\+ (?:PLACED|FIXED|FIRM) \( )-?\d+ -?\d+( \))",
+                          rf"\g<1>{far[0]} {far[1]}\g<3>", text, count=1, flags=re.M)
+    if not moved:
+        sys.exit("break_floorplan: no read register of the delay line found")
+    return text
+
+
 def main():
     source, target = sys.argv[1], sys.argv[2]
     text = open(source).read()
@@ -127,11 +137,12 @@ def main():
     text, removed = drop_region_spares(text, "out")
     text, load = rewire_spare_input(text)
     text = break_scan_heads(text, heads, (x0 + (x1 - x0) * 9 // 10, y0 + (y1 - y0) * 9 // 10))
+    text = break_read_register(text, (x0 + (x1 - x0) * 6 // 10, y0 + (y1 - y0) * 9 // 10))
     if not all(moved.values()) or grown == 0 or removed == 0:
         sys.exit("break_floorplan: found nothing to break")
     open(target, "w").write(text)
     print(f"break_floorplan: {removed} spares of region out removed, {load} moved onto a functional net, "
-          f"{heads[0]} moved away from scan_in[0], {heads[1]} clocked from clk_adc")
+          f"{heads[0]} moved away from scan_in[0], {heads[1]} clocked from clk_adc, a delay-line read register moved")
 
 
 if __name__ == "__main__":

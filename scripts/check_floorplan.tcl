@@ -222,6 +222,46 @@ foreach inst $line {
         "[$inst getName] MX along the south edge of the short leg"
 }
 
+# Read registers at their RAM pins
+# A RAM read leaves about 0.3 ns at 150 MHz, so every read register must sit beside the data pin it takes, through
+# buffers or inverters at most, never behind its RAM.
+set read_limit 40.0
+set read_far {}
+set read_count 0
+set read_worst 0.0
+foreach inst $macros {
+    set data_pins [expr {[[$inst getMaster] findMTerm {B_DOUT[0]}] ne "NULL" ? "B_DOUT*" : "A_DOUT*"}]
+    foreach iterm [$inst getITerms] {
+        if {![string match $data_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                if {[[$load getMTerm] getIoType] ne "INPUT"} continue
+                set cell [$load getInst]
+                if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+                    foreach out [$cell getITerms] {
+                        if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                    }
+                } elseif {[[$load getMTerm] getName] eq "D"} {
+                    lassign [$load getAvgXY] ok x y
+                    set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                    incr read_count
+                    set read_worst [expr {max($read_worst, $distance)}]
+                    if {$distance > $read_limit} {
+                        lappend read_far [format "%s %.0f um from %s/%s" [$cell getName] $distance [$inst getName] \
+                            [[$iterm getMTerm] getName]]
+                    }
+                }
+            }
+        }
+    }
+}
+result [expr {$read_count > 0 && [llength $read_far] == 0}] [format "every read register within %.0f um of its RAM\
+    data pin (%d registers, worst %.1f um, %d beyond%s)" $read_limit $read_count $read_worst [llength $read_far] \
+    [expr {[llength $read_far] ? ": [join [lrange $read_far 0 2] {, }]" : ""}]]
+
 # Pins by edge
 proc pin_box {bterm} {
     set pins [$bterm getBPins]

@@ -5,8 +5,10 @@ set skew_limit 0.6
 if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} { set insertion_limit $::env(CLOCK_INSERTION_LIMIT) }
 if {[info exists ::env(CLOCK_SKEW_LIMIT)]} { set skew_limit $::env(CLOCK_SKEW_LIMIT) }
 # A RAM's clock must come no later than the earliest of its read registers, and may lead them by what the skew limit
-# leaves. CLOCK_RAM_LEAD asks for a lead of at least that much.
+# leaves. CLOCK_RAM_LEAD asks for a lead of at least that much, to see the rule fail.
+# A lead beyond 0.2 ns would take most of what the skew limit leaves.
 set ram_lead_min 0.0
+set ram_lead_max 0.2
 if {[info exists ::env(CLOCK_RAM_LEAD)]} { set ram_lead_min $::env(CLOCK_RAM_LEAD) }
 
 # One corner a session
@@ -266,6 +268,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set lead [expr {$first - $ram_clock}]
     puts [format "  %-22s %6d %8.3f %9.3f %9.3f %7.3f" [string map {.u_mem ""} [$inst getName]] [llength $registers] \
         $ram_clock $first [tcl::mathfunc::max {*}$register_late] $lead]
+    if {$lead > $ram_lead_max + 1e-6} {
+        lappend ram_failures [format "%s leads its first read register by %.3f ns (at most %.3f)" [$inst getName] \
+            $lead $ram_lead_max]
+    }
     if {$lead < $ram_lead_min - 1e-6} {
         lappend ram_failures [format "%s clocked %.3f ns after its first read register (lead at least %.3f)" \
             [$inst getName] [expr {-$lead}] $ram_lead_min]

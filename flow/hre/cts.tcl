@@ -369,9 +369,9 @@ hold_hand_built
 
 # RAM clocks ahead of their read registers
 # A RAM read takes most of the period, so no RAM may be clocked later than its read registers, and a small lead is
-# worth having. A lead counts against the skew limit, so it is aimed between 0.08 and 0.16 ns, which leaves room for the estimate. Where the tree gives
-# less, the RAM's clock pins move to a buffer of their own on a net higher up the tree, padded back if that lands too
-# early.
+# worth having. A lead counts against the skew limit, so it is aimed between 0.08 and 0.16 ns, which leaves room for
+# the placement estimate. A RAM outside that window gets a buffer of its own: higher up its region tree when it leads
+# too little, padded back if that lands too early, and on its own leaf net with pads when it leads too much.
 proc ram_read_registers {inst} {
     set found {}
     foreach iterm [$inst getITerms] {
@@ -416,23 +416,24 @@ foreach inst [macros] {
     if {![llength $registers]} { flow_fail "[$inst getName] has no read register" }
     set name [string map {. _} [string map {.u_mem ""} [$inst getName]]]
     set before [ram_lead $inst $registers]
-    if {$before >= $lead_low} {
+    if {$before >= $lead_low && $before <= $lead_high} {
         puts [format "cts: %-24s lead %.3f ns as built" $name $before]
         continue
     }
 
-    # Nets above the RAM's leaf, up to its region's branch end
+    # The RAM's leaf and the nets above it, up to its region's branch end. A RAM that leads too much stays on its leaf
+    # net, behind a buffer and pads of its own.
     set pins [ram_clock_pins $inst]
-    set ancestors {}
     set net [[lindex $pins 0] getNet]
-    while {[llength $ancestors] < 6} {
+    set ancestors [list $net]
+    while {[llength $ancestors] < 7} {
         set driver [net_driver $net]
         if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
         set net [pin_net [$driver getInst] A]
         lappend ancestors $net
     }
 
-    # The RAM's own buffer, moved up a level at a time until the RAM leads its registers
+    # The RAM's own buffer, moved up a level at a time until the RAM leads its registers enough
     set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_8] clk_${name}_ram]
     set out [new_net clk_${name}_ram_x]
     [$buffer findITerm X] connect $out
@@ -446,9 +447,10 @@ foreach inst [macros] {
     put $buffer $x [expr {$y + $side * [to_dbu 20]}]
     lappend ram_buffers $buffer
     set input [$buffer findITerm A]
-    set levels 0
+    set levels -1
     foreach net $ancestors {
         incr levels
+        if {$levels == 0 && $before < $lead_low} continue
         if {[llength [$net getITerms]] - 1 >= 8} continue
         if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect $net

@@ -143,9 +143,9 @@ foreach repeater $repeaters {
 }
 
 # Read registers at their pins
-# Each B_DOUT pin of a coefficient RAM is followed to its read register, which goes to the first row outside the halo
-# beside the pin. Left to the placer, some registers went behind their RAM, and their read data took up to 2.3 mm of
-# wire round it. The buffers and inverter pairs that the placer had put between then serve nothing and go. Only a
+# Each read-data pin of a RAM (B_DOUT of the coefficient RAMs, A_DOUT of the delay line) is followed to its read
+# register, which goes to the first row outside the halo beside the pin. Left to the placer, some registers went
+# behind their RAM, and their read data took up to 2.3 mm of wire round it. The buffers and inverter pairs that the placer had put between then serve nothing and go. Only a
 # chain that inverts or branches would move along with its register.
 set row_ys [lsort -integer -unique [lmap row [[block] getRows] { [$row getBBox] yMin }]]
 set row_pitch [to_dbu $row_height]
@@ -154,13 +154,14 @@ set read_pairs {}
 set read_moved 0
 set read_removed 0
 foreach ram [macros] {
-    if {[[$ram getMaster] findMTerm {B_DOUT[0]}] eq "NULL"} continue
+    set data_pins [expr {[[$ram getMaster] findMTerm {B_DOUT[0]}] ne "NULL" ? "B_DOUT*" : "A_DOUT*"}]
     set box [$ram getBBox]
     set below [lindex $row_ys [lsearch -integer -bisect $row_ys [expr {[$box yMin] - $halo - $row_pitch}]]]
     set above [lindex $row_ys [expr {[lsearch -integer -bisect $row_ys [expr {[$box yMax] + $halo - 1}]] + 1}]]
     foreach iterm [$ram getITerms] {
-        if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        if {![string match $data_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
+        if {![llength [lsearch -all -inline -not [lmap load [$net getITerms] {$load isInputSignal}] 0]]} continue
         set chain {}
         set inverted 0
         set branched 0
@@ -210,7 +211,7 @@ foreach ram [macros] {
         incr read_moved [llength $chain]
     }
 }
-if {![llength $read_pairs]} { flow_fail "no read register found behind a B_DOUT pin" }
+if {![llength $read_pairs]} { flow_fail "no read register found behind a RAM's data pin" }
 
 # Scan chains
 source flow/hre/scan_stitch.tcl
@@ -231,7 +232,7 @@ foreach {iterm register} $read_pairs {
     lassign [[$register findITerm D] getAvgXY] ok x y
     set worst [expr {max($worst, abs($x - $pin_x) + abs($y - $pin_y))}]
 }
-puts [format "place: %d read registers put beside their B_DOUT pins and held, %d buffers between removed and %d moved\
+puts [format "place: %d read registers put beside their RAM data pins and held, %d buffers between removed and %d moved\
     with them, worst register %.1f um from its pin" [expr {[llength $read_pairs] / 2}] $read_removed $read_moved \
     [to_um $worst]]
 lassign [box_centre [$flag getBBox]] flag_x flag_y
