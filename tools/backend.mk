@@ -16,11 +16,11 @@ $(BUILD)/5_route.odb: $(BUILD)/stamp/route | $(BUILD)/4_cts.odb
 $(BUILD)/6_final.odb: $(BUILD)/stamp/final | $(BUILD)/5_route.odb
 	$(LAYOUT_RUN) flow/hre/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
 
-# Views, one session a corner
+# Views, one session a corner, each with both grades
 $(BUILD)/views/$(TOP).lef: $(BUILD)/stamp/views | $(VIEW_LAYOUT)
 	for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner VIEW_DB=$(VIEW_LAYOUT) $(LAYOUT_RUN) flow/hre/views.tcl > $(BUILD)/views.$$corner.log 2>&1 \
-			|| { tail -20 $(BUILD)/views.$$corner.log; exit 1; }; \
+		VIEW_CORNER=$$corner VIEW_GRADES='$(VIEW_GRADES)' VIEW_DB=$(VIEW_LAYOUT) $(LAYOUT_RUN) flow/hre/views.tcl \
+			> $(BUILD)/views.$$corner.log 2>&1 || { tail -20 $(BUILD)/views.$$corner.log; exit 1; }; \
 	done
 
 # Timing ECO on the final layout, with sign-off's parasitics where they are named
@@ -33,9 +33,6 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamp/eco | $(BUILD)/6_final.odb
 CLOCK_RUN = CLOCK_REPORT_LAYOUT=$(CLOCK_LAYOUT) CLOCK_REPORT_SDC=$(SDC_FUNC) CLOCK_REPORT_SPEF=$(CLOCK_SPEF) \
 	$(LAYPNR) -threads $(THREADS) -exit scripts/clock_report.tcl
 
-$(BUILD)/clock_report.txt: $(CLOCK_LAYOUT) scripts/clock_report.tcl $(SDC_FUNC)
-	$(CLOCK_RUN) > $@.log 2>&1; status=$$?; sed -n '/^clk_core at/,$$p' $@.log > $@; cat $@; exit $$status
-
 clock-report-tightened: $(CLOCK_LAYOUT)
-	! CLOCK_INSERTION_LIMIT=2.0 CLOCK_SKEW_LIMIT=0.1 $(CLOCK_RUN) > $(BUILD)/clock_report.tightened.log 2>&1
+	! CLOCK_INSERTION_LIMIT=2.0 CLOCK_SKEW_LIMIT=0.1 CLOCK_RAM_LEAD=0.5 $(CLOCK_RUN) > $(BUILD)/clock_report.tightened.log 2>&1
 	grep -E '^FAIL' $(BUILD)/clock_report.tightened.log
