@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 133 MHz (7.518 ns)
+     - core clock (see Clocks)
    * - ``rst_core_n``
      - in
      - 1
@@ -32,8 +32,7 @@ Ports
      - in
      - 1
      -
-     - forwarded ADC clock, exactly 8 clk_core periods (60.144 ns), unknown
-       phase
+     - forwarded ADC clock, exactly 8 clk_core periods, unknown phase
    * - ``rst_adc_n``
      - in
      - 1
@@ -66,7 +65,7 @@ Ports
      - in
      - 1
      -
-     - ring clock, 20 MHz (50 ns)
+     - ring clock
    * - ``rst_ring_n``
      - in
      - 1
@@ -87,7 +86,7 @@ Ports
      - in
      - 1
      -
-     - scan shift clock, 25 MHz
+     - scan shift clock
    * - ``scan_mode``, ``scan_en``
      - in
      - 1 each
@@ -104,12 +103,69 @@ Ports
      - scan_clk
      - chain outputs
 
+Clocks
+------
+
+Release 3.0 comes in two speed grades, which differ only in the frequency
+of clk_core and with it clk_adc. Both are one layout, signed off with
+clk_core at 133 MHz and at 150 MHz. A part runs with clk_core at its
+grade's frequency or slower, and clk_adc always at exactly one eighth of
+clk_core. Releases 2.1 and earlier are 133 MHz parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - Clock
+     - 133 MHz grade
+     - 150 MHz grade
+     - Rule
+   * - ``clk_core``
+     - 133 MHz (7.518 ns) at most
+     - 150 MHz (6.666 ns) at most
+     - signed off at the grade's frequency
+   * - ``clk_adc``
+     - clk_core / 8, 16.625 MHz (60.144 ns) at 133 MHz
+     - clk_core / 8, 18.75 MHz (53.328 ns) at 150 MHz
+     - exactly one eighth of clk_core's frequency, from the same reference,
+       any phase
+   * - ``clk_ring``
+     - 20 MHz (50 ns)
+     - 20 MHz (50 ns)
+     - asynchronous to the others
+   * - ``scan_clk``
+     - up to 25 MHz (40 ns)
+     - up to 25 MHz (40 ns)
+     - shift only
+
+clk_adc must keep the ratio of 8 exactly, because the FIFO is sized for
+equal rates and only absorbs phase wander. At the ports both grades behave
+the same when counted in core cycles: the latency of ``8D + 49 + phi``
+cycles (see Latency), one output per 8 cycles, the error of sample ``n``
+changing every coefficient used for sample ``n + 3``, and the register map
+with REVISION reading 1. The port budgets in ns are the same in both
+grades.
+
+A time that follows from core cycles is given as the number of cycles times
+the core period, with its figure at 133 MHz and at 150 MHz. A slower
+clk_core makes it longer by the same factor. A rule with a clk_ring term is
+given in clk_ring periods or in ns, never in core cycles, because clk_ring
+keeps its 50 ns in both grades. The reset minimums count clk_adc and
+clk_ring periods (see Resets). The handshake times between the ring and the
+core also hold a few core cycles, and each is given for both grades.
+
+REVISION does not tell the grade. It reads 1 in releases 2.1 and 3.0, since
+3.0 keeps the register map of 2.1, and so it tells those releases from 2.0
+and earlier. A top level that must know the grade of its part reads it from
+its own identification.
+
 Port timing
 -----------
 
-Budgets are at the slow corner. ``dem_`` and ``ring_`` budgets are taken
-against the block's mean clock arrival, to which the top level balances the
-receiving clock. ``adc_`` budgets are taken against the clock at the pin.
+Budgets are at the slow corner and the same in both speed grades. ``dem_``
+and ``ring_`` budgets are taken against the block's mean clock arrival, to
+which the top level balances the receiving clock. ``adc_`` budgets are
+taken against the clock at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +191,12 @@ receiving clock. ``adc_`` budgets are taken against the clock at the pin.
      - input and output delay 3.4 ns
 
 Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+
+``scan_out`` carries data only while shifting, and the top level must not
+use it in ``func``. Its output budget holds for the chains that end on a
+clk_core flop. A chain that ends on a clk_adc or clk_ring flop is timed in
+``func`` as a static crossing to ``scan_out``, with no budget
+("Hairstreak-HRE specification", Port paths).
 
 ADC input
 ---------
@@ -368,7 +430,7 @@ Examples, with ``hre`` as the first node of the ring (bytes in hex):
    * - read BAND, for the third node
      - 02 02 00 00 00 00
      - 01 02 00 00 00 00
-   * - read REVISION, release 2.1
+   * - read REVISION, release 2.1 or 3.0
      - 00 0A 00 00 00 00
      - 40 0A 01 00 00 00
 
@@ -463,8 +525,9 @@ release 2.0. Unused bits read 0.
      - [7:0] revision
      - 1
      - RO
-     - release of the register map, 1 from release 2.1. The address reads 0
-       in release 2.0 and earlier.
+     - release of the register map, 1 in releases 2.1 and 3.0, which have
+       one map. The address reads 0 in release 2.0 and earlier. REVISION
+       does not tell the speed grade (see Clocks).
 
 Reads of CTRL to DC return the register file's value, which is the last
 value written (as clamped), even before the core has applied it. ID and
@@ -482,7 +545,9 @@ The core takes a snapshot of STATUS and ERRPOW at a clk_core edge ``C``,
 from the values they hold in the cycle that ``C`` ends, and passes it to the
 ring by a toggle handshake. The ring loads it at the fourth clk_ring edge
 after ``C``, and the core takes the next snapshot at the third clk_core edge
-after that clk_ring edge, so a new one arrives every 165 to 225 ns. A read
+after that clk_ring edge. A new one therefore arrives every three to four
+clk_ring periods and two to three core cycles, 165 to 223 ns at 133 MHz and
+163 to 220 ns at 150 MHz. A read
 returns the snapshot loaded before the edge at which it takes its value
 (the edge that ends cycle ``n + 1`` for byte 1 in cycle ``n``).
 
@@ -552,10 +617,12 @@ Each of the seven core registers (CTRL to DC) has a dirty bit in the
 register file, which a write sets, also when the value does not change. The
 sender passes dirty registers to the core one at a time, lowest address
 first, and clears a register's dirty bit when it takes the value. A transfer
-takes three or four clk_ring periods, so after a release that marks all
-seven they reach the core within 32 clk_ring periods (1.6 us), counting 4
-periods for the release to be seen. These figures follow from the
-synchronizer stages and have not been measured.
+takes three or four clk_ring periods in both grades, because the core's
+part of it, five core cycles (37.6 ns at 133 MHz, 33.3 ns at 150 MHz),
+fits within one clk_ring period. After a release that marks all seven
+registers they therefore reach the core within 32 clk_ring periods
+(1.6 us), counting 4 periods for the release to be seen. These figures
+follow from the synchronizer stages and have not been measured.
 
 The core takes a value into a pending copy. It is planned at the next slot
 boundary outside the coefficient clear and in force one boundary later, so
@@ -609,23 +676,33 @@ can set it again, so a read in idle shows whether the last outputs clipped.
 
 A read shows the clear once the snapshot that it returns was taken after
 the clearing edge. With byte 5 of the write sampled at clk_ring edge ``W``
-and no other register on its way, the core clears the flag at most
-2 x 50 + 5 x 7.518 = 137.6 ns after ``W``. The first snapshot taken after
-that comes within 225 ns and is loaded at most 4 clk_ring periods (200 ns)
-later, so the ring holds it 562.6 ns after ``W`` at the latest. A read takes
-its value at the clk_ring edge after the one that samples its byte 1, so a
-read whose byte 1 is sampled 11 or more clk_ring periods after ``W``
-(550 ns) sees the clear. A clipped output after the clearing edge sets the
-flag again and shows in the same way. While the resend after a reset is
+and no other register on its way, the core clears the flag at most two
+clk_ring periods and five core cycles after ``W``. The first snapshot taken
+after that comes within four clk_ring periods and three core cycles, and
+the ring loads it at most four clk_ring periods later. The ring therefore
+holds it at most ten clk_ring periods and eight core cycles after ``W``:
+
+.. code-block:: text
+
+   10 x 50 + 8 x 7.518 = 560.1 ns at 133 MHz
+   10 x 50 + 8 x 6.666 = 553.3 ns at 150 MHz
+
+A read takes its value at the clk_ring edge after the one that samples its
+byte 1, so a read whose byte 1 is sampled 11 or more clk_ring periods after
+``W`` takes its value 600 ns or more after ``W`` and sees the clear. The
+rule holds for any clk_core of 80 MHz or faster, where the eight core
+cycles take at most 100 ns. A clipped output after the clearing edge sets
+the flag again and shows in the same way. While the resend after a reset is
 still running, a transfer already on its way can hold CTRL back by up to 4
 clk_ring periods, and the read then needs byte 1 at 15 periods or more.
 
 Firmware finds the flag by reading REVISION first. A 0 at 0x0A means
 release 2.0 or earlier, where STATUS bit 5 always reads 0 and says nothing
-about the output. A 1 means release 2.1. For example, firmware that polls
-the flag reads STATUS, and only where clipped reads 1 it acts on it, reads
-CTRL, writes that value back, and sends its next read of STATUS so that
-byte 1 comes 11 clk_ring periods or more after byte 5 of that write.
+about the output. A 1 means release 2.1 or 3.0. For example, firmware
+that polls the flag reads STATUS, and only where clipped reads 1 it acts on
+it, reads CTRL, writes that value back, and sends its next read of STATUS
+so that byte 1 comes 11 clk_ring periods or more after byte 5 of that
+write.
 
 A clear erases every clip between the snapshot that the last read returned
 and the clearing edge. Firmware that writes CTRL only after it read
@@ -633,7 +710,7 @@ clipped as 1 loses nothing, because such clips fall in a period that it
 already knows to have clipped. A CTRL write made for another reason, after
 a read of 0 or with no read at all, can erase a clip that no read showed,
 up to a few hundred nanoseconds of output (the snapshot's age, the frame
-time and the 137.6 ns of the clear).
+time and the time that the clear takes to reach the core).
 
 Where requests meet
 ===================
@@ -727,8 +804,11 @@ Resets
 
 Each reset may be asserted at any time, asynchronously. It must be held at
 least for the length below, which covers every clock, pipeline and handshake
-that it must clear. Edges are counted from the first edge of the named clock
-that meets the reset synchronizer's recovery time after the rise.
+that it must clear. Each minimum counts periods of clk_adc or clk_ring,
+the slowest clock that must see the reset. Four clk_adc periods are longer
+than four clk_ring periods (200 ns) in both grades, and grow with a slower
+clk_core. Edges are counted from the first edge of the named clock that
+meets the reset synchronizer's recovery time after the rise.
 
 .. list-table::
    :header-rows: 1
@@ -739,16 +819,17 @@ that meets the reset synchronizer's recovery time after the rise.
      - Seen at the ports during it
      - First transfer after it
    * - ``rst_core_n``
-     - 240.6 ns
+     - four clk_adc periods, 240.6 ns at 133 MHz, 213.3 ns at 150 MHz
      - ``dem_valid``, ``dem_i`` and ``dem_q`` are 0. ADC words are ignored.
        The ring forwards frames, register writes are stored, and STATUS and
        ERRPOW read 0.
-     - The clear (1.92 us) runs, and then, with CTRL.run at 1, the front end
-       starts. ADC words are taken from the enable handshake on. The first
-       ``D`` slots give no pulse, and the first pulse carries the first
-       word at the stated latency.
+     - The clear (256 core cycles, 1.92 us at 133 MHz, 1.71 us at
+       150 MHz) runs, and then, with CTRL.run at 1, the front end starts.
+       ADC words are taken from the enable handshake on. The first ``D``
+       slots give no pulse, and the first pulse carries the first word at
+       the stated latency.
    * - ``rst_adc_n``
-     - 240.6 ns
+     - as ``rst_core_n``
      - ADC words are ignored, and the entries in the FIFO that no slot has
        committed to read are discarded. The slots already read complete, so
        ``dem_valid`` can pulse up to three times more, the last 20 core
@@ -762,7 +843,7 @@ that meets the reset synchronizer's recovery time after the rise.
        never come out, and the first ``D`` slots of the new stream give no
        pulse.
    * - ``rst_ring_n``
-     - 200 ns
+     - four clk_ring periods, 200 ns
      - ``ring_out_valid`` is 0 and ``ring_in`` is ignored. The core keeps
        its settings and takes no register writes, apart from one already in
        flight.
@@ -827,23 +908,27 @@ measures it at every start. A simulation of the current RTL measured
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 20 30
+   :widths: 10 30 12 24 24
 
    * - D
      - Core cycles
      - Samples
-     - Time
+     - Time at 133 MHz
+     - Time at 150 MHz
    * - 8
      - more than 113, at most 115
      - 14
      - 0.850 to 0.865 us
+     - 0.753 to 0.767 us
    * - 100
      - more than 849, at most 851
      - 106
      - 6.383 to 6.398 us
+     - 5.659 to 5.673 us
    * - 200
      - more than 1,649, at most 1,651
      - 206
      - 12.397 to 12.412 us
+     - 10.992 to 11.006 us
 
 For other values of D the figure follows from the formula.

@@ -7,13 +7,13 @@ Design
 
 Hairstreak-HRE removes from the wanted channel of a cable and terrestrial TV
 tuner the products that the mixer's third and fifth harmonics fold into it.
-The ADC bank sends three complex 12-bit streams at 16.625 MS/s on its own
-forwarded clock: the wanted channel and the H3 and H5 mixer references. For
-each reference an adaptive complex FIR of ``TAPS`` taps builds a replica of
-the leakage, and the block outputs the delayed wanted channel minus both
-replicas, saturated to 14 bits. A sign-error leaky LMS adapts the
-coefficients, which are kept for 32 LO bands in SRAM, so a retune starts
-from a converged set.
+The ADC bank sends three complex 12-bit streams on its own forwarded clock,
+at one eighth of the core clock: the wanted channel and the H3 and H5 mixer
+references. For each reference an adaptive complex FIR of ``TAPS`` taps
+builds a replica of the leakage, and the block outputs the delayed wanted
+channel minus both replicas, saturated to 14 bits. A sign-error leaky LMS
+adapts the coefficients, which are kept for 32 LO bands in SRAM, so a
+retune starts from a converged set.
 
 The block is one level, ``hre``, built flat in IHP SG13G2 and handed to chip
 integration as a partition. Because there is only one level, flat timing
@@ -21,9 +21,11 @@ across a hierarchy does not apply. Ports and registers are specified in
 "Hairstreak-HRE interface", and what the top level needs is in
 "Hairstreak-HRE integration notes".
 
-Everything in the core runs in slots of 8 clk_core cycles (133 MHz). One
-slot carries at most one sample, so the output rate equals the ADC rate of
-133 MHz / 8 = 16.625 MS/s.
+Everything in the core runs in slots of 8 clk_core cycles. One slot
+carries at most one sample, so the output rate equals the ADC rate of
+clk_core / 8. The block comes in two speed grades from one layout, with
+clk_core at 133 MHz (16.625 MS/s) or at 150 MHz (18.75 MS/s), and every
+port behaves the same in core cycles in both (see Speed grade).
 
 Units
 -----
@@ -205,9 +207,9 @@ Each of the six real streams has a 28-bit signed estimate ``acc`` that is
 
 ``acc`` changes only in slots that carry a sample. The estimate follows the
 offset with a time constant of about 2^K samples, so the reset value
-``K = 10`` gives about 1,024 samples (62 us). The step can never carry
-``acc`` past the rail it moves towards, so the RTL builds no saturation for
-``sat28``.
+``K = 10`` gives about 1,024 samples (62 us at 133 MHz, 55 us at 150 MHz).
+The step can never carry ``acc`` past the rail it moves towards, so the RTL
+builds no saturation for ``sat28``.
 
 Window and replica
 ------------------
@@ -279,7 +281,7 @@ subtracted. A 32-bit first stage would wrap. For example, with
 As an example, with the reset value ``mu = 10`` a full-scale step
 (``|re| = 4,096``) adds 2^18 to the accumulator, which is one LSB of the
 14-bit coefficient. A leak of ``L = 20`` decays an idle coefficient with a
-time constant of 2^20 samples (63 ms).
+time constant of 2^20 samples (63 ms at 133 MHz, 56 ms at 150 MHz).
 
 Error power
 -----------
@@ -554,8 +556,8 @@ appear at ``8S+4`` and ``8S+12``.
 Counting only slots with a word keeps the hardware equal to a model that
 steps once per slot with a word and is told where each stream ends, also
 when the ADC is in reset or the front end is off. With ``rst_adc_n`` held
-low for 100 us, about 1,660 empty slots pass and every coefficient keeps
-its value.
+low for 100 us, about 1,660 empty slots pass at 133 MHz (1,875 at 150 MHz)
+and every coefficient keeps its value.
 
 Restart events
 --------------
@@ -858,7 +860,8 @@ eight coefficient RAMs (port A) and of the delay-line RAM, with
 open, no slot carries a word, nothing adapts, the cancellers contribute
 nothing, and pending register changes wait. The gates stay open for one
 slot after the clear, for the units that take the clear a cycle late.
-STATUS.clear_busy is 1 while it runs, for 256 x 7.518 ns = 1.92 us.
+STATUS.clear_busy is 1 while it runs, for 256 core cycles (1.92 us at
+133 MHz, 1.71 us at 150 MHz).
 
 Idle
 ----
@@ -895,33 +898,29 @@ Clocks and crossings
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 25 45
+   :widths: 20 20 60
 
    * - Clock
      - Port
-     - Period
      - Drives
    * - clk_core
      - ``clk_core``
-     - 7.518 ns
      - everything except the FIFO write side and the ring
    * - clk_adc
      - ``clk_adc``
-     - 60.144 ns, 8 x clk_core
      - FIFO write side
    * - clk_ring
      - ``clk_ring``
-     - 50 ns
      - ring node and register file
    * - scan_clk
      - ``scan_clk``
-     - 40 ns
      - every flop, in shift only
 
-clk_adc comes from the same reference as clk_core with an unknown phase,
-so it is treated as asynchronous, like clk_ring. Each functional clock
-passes a clock-mux wrapper (``u_cm_core``, ``u_cm_adc``, ``u_cm_ring``)
-that selects scan_clk when ``scan_mode`` is 1.
+The periods of both speed grades are given under Speed grade. clk_adc is
+always exactly 8 clk_core periods and comes from the same reference as
+clk_core with an unknown phase, so it is treated as asynchronous, like
+clk_ring. Each functional clock passes a clock-mux wrapper (``u_cm_core``,
+``u_cm_adc``, ``u_cm_ring``) that selects scan_clk when ``scan_mode`` is 1.
 
 Every synchronizer is an instance of ``hre_sync``. Gray pointers and
 handshake requests pass three stages, every other signal two.
@@ -1042,22 +1041,24 @@ after its write edge, at the edge that ends cycle 0 of its slot (the table's
   pointer in the first synchronizer stage by the end of cycle 3, because two
   more stages, the fill compare and the head register follow. That is
   5 + phi cycles before the read, so clk_adc edges may come 25 core cycles
-  (188 ns) later than at the start before a slot goes without a word.
+  (188 ns at 133 MHz, 167 ns at 150 MHz) later than at the start before a
+  slot goes without a word.
 * Early edges. The writer samples the read pointer at the first clk_adc
   edge after the read and uses it three edges later. An entry written at
   ``t`` is read by ``t + 32``, and the writer sees that read when it writes
   at ``t + 56``, seven entries on. It would find the FIFO full at its write
   at ``t + 64`` only if the read came more than 40 cycles after the write,
-  so clk_adc edges may come 8 core cycles (60 ns) earlier than at the start
-  before an entry is dropped.
+  so clk_adc edges may come 8 core cycles (60 ns at 133 MHz, 53 ns at
+  150 MHz) earlier than at the start before an entry is dropped.
 
 Both clocks come from one reference (Hairstreak-HRE requirements, Clocks),
 so the ratio is exactly 8 and only phase wander uses these margins. A
 frequency offset is a clock fault outside this specification. For example,
 a clk_adc 100 ppm fast would use the early margin in 10,000 ADC periods
-(0.6 ms) and then drop entries, which STATUS.fifo_overflow reports. The
-block does not realign by itself, but a stop and start or a reset of the ADC
-side restarts the stream at the fixed fill.
+(0.60 ms at 133 MHz, 0.53 ms at 150 MHz) and then drop entries, which
+STATUS.fifo_overflow reports. The block does not realign by itself, but a
+stop and start or a reset of the ADC side restarts the stream at the fixed
+fill.
 
 Latency
 -------
@@ -1150,7 +1151,7 @@ that must see it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 18 22
+   :widths: 16 36 14 34
 
    * - Reset
      - Clocks that must see it
@@ -1159,15 +1160,21 @@ that must see it.
    * - ``rst_core_n``
      - clk_core, clk_adc (FIFO writer), clk_ring (handshakes)
      - clk_adc
-     - 4 x 60.144 = 240.6 ns
+     - 4 x 60.144 = 240.6 ns at 133 MHz, 4 x 53.328 = 213.3 ns at 150 MHz
    * - ``rst_adc_n``
      - clk_adc, clk_core (FIFO reader)
      - clk_adc
-     - 240.6 ns
+     - as ``rst_core_n``
    * - ``rst_ring_n``
      - clk_ring, clk_core (handshakes)
      - clk_ring
      - 4 x 50 = 200 ns
+
+Each minimum counts periods of clk_adc or clk_ring, never core cycles.
+clk_adc is eight core periods, 53.3 ns or more, and clk_ring 50 ns in both
+grades, so clk_adc is the slowest clock of ``rst_core_n`` in both, and
+four clk_ring periods (200 ns) fit within its minimum. A slower clk_core
+lengthens clk_adc and these two minimums with it.
 
 The coefficient clear after a core reset is not part of its length. It runs
 after the release.
@@ -1645,15 +1652,22 @@ early. The skew is then 2.70 - 2.04 - 0.07 = 0.59 ns against the 0.6 ns
 target. At the estimated 2.57 ns it is 0.58 ns. The margin is small, so the
 0.45 ns spread is the figure that the trunk report watches.
 
+A RAM's lead over its read registers (see RAM read path) must fit inside
+that spread, not on top of it. With the latest sink at 2.70 ns and the read
+registers at the early edge, 2.25 ns, a RAM 0.16 ns ahead of them arrives at
+2.09 ns late and 1.89 ns early, and the skew becomes 2.70 - 1.89 - 0.07 =
+0.74 ns. The lead's own limit therefore does not guard the skew, and the
+clock report checks the skew over every sink, RAM clock pins included.
+
 Gate enables
 ------------
 
 The enable flops are leaves of the tree at about 2.25 to 2.7 ns, while the
-gates take the clock at the hub at about 0.7 ns. An enable therefore has
-7.52 - (2.70 - 0.70) - 0.22 = 5.30 ns, less the flop's clock-to-output and
-the gate's setup (about 0.4 ns together), so about 4.9 ns. That is enough for
-a single flop-to-gate wire from beside the hub, and no gate enable has a
-timing exception. Hold at the gates is met by the late launch.
+gates take the clock at the hub at about 0.7 ns, so an enable loses about
+2 ns of the period to the clock's offset. What is left in each grade is
+derived under Speed grade. It is enough for a single flop-to-gate wire from
+beside the hub, and no gate enable has a timing exception. Hold at the gates
+is met by the late launch.
 
 Idle power
 ----------
@@ -1668,34 +1682,481 @@ the testbench.
 RAM read path
 =============
 
-The RAM read is the tightest path in the block. The kit's slow-corner
-model gives 5.25 to 5.57 ns from ``B_CLK`` to ``B_DOUT`` over its range of
-slew and load, and we plan with 5.4 ns.
+The RAM read is the tightest path in the block, because the access alone
+takes more than 80% of the 150 MHz period. The read registers sit at the RAM
+pins with no logic in between, and the delay line's read data is registered
+at its pins in the same way, every cycle. Two rules keep the path within
+its budget:
+
+* The read registers of all nine RAMs are placed beside their pins after
+  global placement and held there, those of the coefficient RAMs at
+  ``B_DOUT`` and those of the delay line at ``A_DOUT``. The buffers that
+  the placer had put between a pin and its register are removed. Left
+  free, the placer draws some registers
+  toward their loads beyond the RAM, and the read data then runs around the
+  RAM on a long wire (run record g1-ram-paths). The CI floorplan check
+  fails when any read register lies more than 40 um from its pin.
+* No RAM clock pin comes later than the first of its read registers, and a
+  RAM may lead them only a little, because the lead counts against the
+  skew limit (see Skew). The clock stage aims each RAM's lead at 0.08 to
+  0.16 ns by its placement estimate. It pads back a RAM that leads by more
+  and moves the clock pins of one that leads by less to a buffer higher up
+  the region tree. The clock report fails when a RAM comes later than its
+  first read register or leads it by more than 0.2 ns, and it checks the
+  skew limit in the same run. The 0.2 ns is what the skew limit left on
+  the release 2.0 tree (see Clock tree and crossings), and the window
+  below it leaves 0.04 ns for the estimate's error against the routed
+  tree.
+
+The budget of the read and of the RAM inputs, setup and hold, is derived
+under Speed grade for both periods.
+
+Speed grade
+===========
+
+A faster grade serves tuners whose ADC bank runs at 18.75 MS/s. Both
+grades are the same part. One layout is closed at 150 MHz and signed off at
+133 MHz and at 150 MHz, and at 133 MHz it keeps the margin of the faster
+clock. Only the periods of clk_core and clk_adc differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 65 35
+   :widths: 25 25 25 25
 
-   * - Item
-     - ns
-   * - period
-     - 7.518
-   * - setup uncertainty
-     - -0.22
-   * - access, 5.4 with 5% late derate
-     - -5.67
-   * - read-register setup and the short wire to it
-     - -0.20
-   * - RAM clock up to 0.3 ns ahead of its read registers
-     - +0.30
-   * - slack
-     - about 1.7
+   * - Clock
+     - 133 MHz grade
+     - 150 MHz grade
+     - Relation
+   * - clk_core
+     - 7.518 ns
+     - 6.666 ns
+     - main clock
+   * - clk_adc
+     - 60.144 ns
+     - 53.328 ns
+     - exactly 8 clk_core periods
+   * - clk_ring
+     - 50 ns
+     - 50 ns
+     - asynchronous
+   * - scan_clk
+     - 40 ns
+     - 40 ns
+     - shift only
 
-The read registers sit at the RAM pins with no logic in between. The
-delay line's read data is registered at the pins in the same way, every
-cycle. The 0.3 ns lead of the RAM clock pin stays within the skew target.
-At the slow corner the RAMs' hold times on address and data are about 1 ns,
-so their inputs need hold repair.
+clk_adc stays exactly eight core periods in both grades. The reader takes
+one FIFO entry in every slot of 8 core cycles and the writer writes one in
+every clk_adc cycle, and only equal rates keep the fill where the start left
+it (see Front-end start). The 8-entry FIFO has room for phase wander, not
+for a difference in rate. One word per slot also keeps the whole schedule
+in core cycles, which is why the pipeline, the LMS loop and the latency are
+the same in both grades. The functional constraints take the two periods
+from the flow or from the sign-off configuration (``CORE_PERIOD`` and
+``ADC_PERIOD``), and both grades are timed from that one source. They stop
+with an error unless ``ADC_PERIOD`` is eight times ``CORE_PERIOD`` within
+1 ps, because a grade timed with clk_adc off its ratio would pass unseen.
+At 150 MHz with ``ADC_PERIOD`` left at 60.144 ns, for example, the ADC
+capture would be timed against 34.34 ns instead of 27.53 ns.
+
+Everything else is the same in both grades:
+
+* the clock uncertainties: 0.22 ns for setup on clk_core and scan_clk,
+  1.8 ns on clk_adc, 1.5 ns on clk_ring, and 0.05 ns for hold on every clock
+* every port budget in ns ("Hairstreak-HRE interface", Port timing)
+* clk_core insertion delay at most 2.7 ns and skew at most 0.6 ns
+* every gate enable meets setup and hold with no timing exception
+* idle power at most 15% of full load
+* static IR drop at most 1.5%, this block's share (see Power grid and IR
+  drop)
+* the outline, the pins and their order
+* the two modes and the eight scan chains
+* at every port, the behaviour in core cycles: the latency of
+  ``8D + 49 + phi`` cycles, one output per 8 cycles, the LMS loop within 24
+  cycles, and the register map with REVISION reading 1
+
+Times that follow from a count of core cycles, such as the clear or the
+latency in microseconds, shrink with the period. Where this specification
+gives such a time, it gives the count of cycles and the time at each grade.
+The part also runs with clk_core slower than its grade's frequency, and
+such a time then grows by the same factor.
+
+clk_ring runs at 50 ns in both grades, so one ring period is 6.65 core
+cycles at 133 MHz and 7.5 at 150 MHz. A rule with a clk_ring term is
+therefore given in clk_ring periods or in ns and never in core cycles. For
+example, 150 ns of ring settling written as 20 core cycles would be met at
+133 MHz and fall 17 ns short at 150 MHz. The reset minimums (see Minimum
+lengths) and the handshake times of "Hairstreak-HRE interface" were checked
+in this way at both core periods.
+
+Budgets at 6.666 ns
+-------------------
+
+The layout is closed at 150 MHz. The budgets below are taken at 6.666 ns
+at the slow corner with 5% derates, and hold at the fast corner. The
+133 MHz grade has 0.852 ns more on every clk_core path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Path
+     - At 6.666 ns
+     - From
+   * - RAM read, ``B_CLK`` or ``A_CLK`` to the read register
+     - 0.33 ns of slack, 0.46 ns on the delay line
+     - slow Liberty of the RAM and of the flop
+   * - RAM write, registers into port A
+     - 5.48 ns for wire and hold buffers on the enables, 6.52 ns or more on
+       address and data
+     - slow Liberty of the RAM and of the flop
+   * - hold on the RAM inputs
+     - a string on every data, address and enable pin, about 0.73 ns on
+       data at the slow corner, sized by the hold repair at both corners
+     - fast and slow Liberty of the RAM and of the flop
+   * - H5 clear, ``u_h5.wr_zero`` to the far ``A_DIN`` pins
+     - 0.94 to 1.09 ns of slack
+     - run record g1-ram-paths
+   * - FIR multiply and LMS update, one cycle each as in release 2.1
+     - -0.40 to -0.12 ns of slack estimated, -0.392 ns in the first
+       placement at 6.666 ns, closed by the placement fixes and repair
+     - run records g1-ram-paths, trial-1, route-13 and route-14
+   * - gate enable, flop to gate
+     - 3.86 ns for the wire
+     - slow Liberty of the flop and of the gate
+   * - ``dem_`` outputs and the functional ``scan_`` ports
+     - 3.05 ns from the mean clk_core arrival to the pin (for
+       ``scan_out``, on chains that end on a clk_core flop)
+     - port budget
+   * - ADC capture
+     - 27.53 ns from the pin to the capture flops
+     - port budget
+   * - clk_core insertion and skew
+     - 2.7 ns and 0.6 ns, with each RAM's clock lead aimed at 0.08 to
+       0.16 ns and at most 0.2 ns measured
+     - the specification's limits, run record release-4
+   * - crossings
+     - ``set_max_delay`` of 6.666 ns
+     - functional constraints
+
+The cells are those of the layout: the scan flop ``sg13g2_sdfrbpq_1`` for
+every register, ``sg13g2_slgcp_1`` for every clock gate, and
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+for the RAMs, read in the kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C
+for the cells, -55 C for the RAMs) Liberty. Table values are read at clock
+and data slews of about 0.1 to 0.2 ns. The flop takes 0.41 ns from clock to
+output at the slow corner (0.43 ns with the late derate) and 0.16 ns at the
+fast corner (0.15 ns with the early derate).
+
+RAM read budget
+---------------
+
+The slow model of the two-port RAM gives 5.25 to 5.57 ns from ``B_CLK`` to
+``B_DOUT`` over its table of clock slew and load. A read register at the
+pins loads an output with about 10 fF, where a clock slew of up to 0.35 ns
+gives at most 5.39 ns. We plan with 5.40 ns, or 5.67 ns with the late
+derate. The single-port RAM of the delay line is 0.13 ns faster from
+``A_CLK`` to ``A_DOUT``, and its read fits the same budget. The read
+register's setup on ``D`` is 0.34 ns rising and 0.36 ns falling with a
+sharp clock, and 0.30 ns with a clock slew of 0.2 ns, and we take 0.36 ns.
+The RAM and its read registers share the clock path down to their region
+tree, and the 5% late and early derates on the tree below, about 0.9 ns
+(see Insertion delay), cost 0.09 ns. That leaves
+
+.. code-block:: text
+
+   6.666 - 0.22 - 5.67 - 0.36 - 0.09 = 0.33 ns
+
+against 1.18 ns at 7.518 ns, and 0.46 ns for the faster delay line.
+Measured figures agree. Release 2.0 with its coefficient read registers
+held beside their pins had 1.32 to 1.40 ns over three draws (run record
+g1-ram-paths), which is 0.47 to 0.55 ns at 6.666 ns. The delay-line read
+had the least slack of release 1.0's RAM reads, 1.189 ns at 7.518 ns (run
+record route-10), which is 0.34 ns at 6.666 ns.
+
+The slack holds only with the read register beside its pin and no buffer
+between, and with the RAM's clock no later than its read registers, because
+a later RAM clock costs its delay one for one. The release 2.0 layout shows
+what a register behind its RAM costs. Its read register
+``u_h3.u_lms.read_qo[22]`` took 2,304 um of wire and a buffer for pins
+173 um apart and kept 0.310 ns at 7.518 ns, which would be -0.54 ns at
+6.666 ns. The delay line's registers face the same risk, since their loads
+in the combiner lie away from the RAM, and one drawn off as far would end
+near -0.6 ns. So the delay line's read registers are placed and held at
+their ``A_DOUT`` pins like the coefficient RAMs' (see RAM read path).
+
+The kit's Liberty of the two RAMs, slow and fast, holds no minimum cycle
+time. Beside the access, setup and hold figures used here it gives only a
+minimum clock-high pulse of 0.4 ns. Port B of every coefficient RAM reads
+in every cycle, port A writes in every cycle, and the delay line reads and
+writes in back-to-back cycles, with the access at 79% to 84% of the
+150 MHz period. The RAMs' operation at 6.666 ns therefore rests on those
+figures and is not checked against a cycle-time limit.
+
+RAM inputs
+----------
+
+Port A takes the address, data and write enable of a pair at one clock
+edge from registers of the pair's pipeline, and port B takes its address
+and enables in the same way. The two models ask for these times, rising and
+falling, at slews of about 0.2 ns on the clock and 0.1 to 0.2 ns on the pin
+at the slow corner, and 0.06 to 0.11 ns at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pin
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - address (``A_ADDR``, ``B_ADDR``)
+     - -0.73, -0.59
+     - 0.70 to 0.94
+     - 0.24 to 0.38
+   * - data (``A_DIN``)
+     - -0.80, -0.74
+     - 0.85 to 0.98
+     - 0.29 to 0.37
+   * - write, read and memory enables (``A_WEN``, ``A_MEN``, ``B_REN``,
+       ``B_MEN``)
+     - 0.45 at most
+     - 0.36 to 0.50
+     - 0.12 to 0.23
+
+A negative setup lets the pin change after the clock edge. An enable
+register therefore has
+
+.. code-block:: text
+
+   6.666 - 0.22 - 0.09 - 0.43 - 0.45 = 5.48 ns
+
+for its wire and any hold buffers, and the address and data registers have
+6.52 to 6.73 ns. At the slowest data edge in the tables the enables' setup
+rises to 0.97 ns, which still leaves 4.96 ns. The write path therefore has
+ample room for the hold strings below.
+
+Hold does not depend on the period, and it sets the buffering of the RAM
+inputs in both grades. A register that feeds a RAM pin launches its new
+value at its early clock-to-output, 0.39 ns after the edge at the slow
+corner and 0.15 ns at the fast corner. The pin must keep its old value for
+the RAM's hold time, the 0.05 ns hold uncertainty, and the OCV of the clock
+paths below the point that the register and the RAM share. That OCV is 10%
+of the region tree below it, about 0.9 ns at the slow corner and 0.4 ns at
+the fast one, so 0.09 ns and 0.04 ns. A pin fed straight from a register
+therefore misses hold by
+
+.. code-block:: text
+
+   ns         slow corner                       fast corner
+   data       0.98 + 0.05 + 0.09 - 0.39 = 0.73   0.37 + 0.05 + 0.04 - 0.15 = 0.31
+   address    0.94 + 0.05 + 0.09 - 0.39 = 0.69   0.38 + 0.05 + 0.04 - 0.15 = 0.32
+   enables    0.50 + 0.05 + 0.09 - 0.39 = 0.25   0.23 + 0.05 + 0.04 - 0.15 = 0.17
+
+and every data, address and enable input of every RAM gets a string of hold
+buffers. Buffers and delay cells are 2.0 to 2.2 times slower at the slow
+corner than at the fast one (``sg13g2_buf_1`` 0.158 against 0.078 ns,
+``sg13g2_dlygate4sd3_1`` 0.636 against 0.294 ns). A data string of 0.73 ns
+at the slow corner is therefore 0.33 to 0.37 ns at the fast corner, more
+than the 0.31 ns needed there, and the slow corner sets the data strings.
+On an address pin the two corners ask for about the same string, and on an
+enable the fast corner asks for more (its 0.17 ns is 0.34 to 0.37 ns at the
+slow corner). The flow's hold repair sizes every string against both
+corners at once, and sign-off's hold check at both corners judges them.
+Each string sits on its own pin's branch beside the RAM and never on a net
+that also feeds far pins, where it would delay their setup too (run record
+g1-ram-paths).
+
+H5 clear
+--------
+
+During the clear one flop in each canceller, ``wr_zero``, forces the write
+data of its four RAMs to 0 through 128 ``nor2b`` gates at the ``A_DIN``
+pins. In the H5 block those pins lie along 1.4 mm of pin rows, and the
+flag's reach sets the path, not its logic. The flag launches at its leaf
+and the far RAM captures one period later. Because ``A_DIN``'s setup is
+-0.74 ns, the zeros may arrive that long after the ``A_CLK`` edge, and the
+flag's clock-to-output, its tree and the gate have
+
+.. code-block:: text
+
+   6.666 - 0.22 - 0.09 + 0.74 = 7.10 ns
+
+less any lead of ``A_CLK`` over the flag's clock (0.39 ns in release 2.0).
+
+``u_h5.wr_zero`` is held in the middle of the H5 RAM block, where the
+channel between the RAM rows crosses the gap between the two columns. The
+``A_DIN`` pins face the channel, so no pin lies farther from the flag than
+half the block's width and half the channel, 733 + 40 = 773 um. The
+farthest one lies about 760 um away at placement (757 um in run record
+trial-1) and took 806 um of routed wire on the first 3.0 layout, against
+1.4 mm from the east end of the block, where the placer had left the flag
+in release 2.0.
+
+The placement stage builds the flag's tree from there, within the
+library's fanout limit of 8. The flag drives one ``sg13g2_buf_8`` root,
+which drives 4 branch buffers (``sg13g2_buf_8``) in the channel, and each
+branch drives up to 4 leaf buffers (``sg13g2_buf_4``), so 16 leaves each
+drive a group of at most 8 of the 128 gates. The buffers that synthesis and
+the placer had put on the flag are removed. Near and far pins therefore
+hang on leaves of their own, and the hold repair puts the near pins' hold
+buffers behind their own leaves.
+
+With the flag held so and the read registers at their pins, release 2.0
+had 1.79 to 1.94 ns on this path over three draws at 7.518 ns (run record
+g1-ram-paths), which is 0.94 to 1.09 ns at 6.666 ns. Those figures come
+from the kit's extraction, which reads this path about 0.29 ns pessimistic
+against sign-off. Left free in release 2.0, the flag's 128 loads were
+strung as one chain of 14 buffers, the hold repair put the near pins'
+buffers at its head, and the clear kept 0.31 ns at 7.518 ns, which would be
+-0.54 ns at 6.666 ns. The H3 flag stays free, since its worst clear path
+had 1.785 ns on release 2.0, or 0.93 ns at 6.666 ns.
+
+FIR multiply and LMS update
+---------------------------
+
+Nothing in these paths but the period changes, so each loses 0.852 ns.
+With both placement fixes, release 2.0's worst paths moved to the FIR and
+the LMS update, at 0.449 to 0.729 ns over three draws at 7.518 ns (run
+record g1-ram-paths), which is -0.40 to -0.12 ns at 6.666 ns. The first
+placement at 6.666 ns, with the committed flow of release 2.1, agreed. Its
+worst path, at -0.392 ns, ran through the FIR multiply from
+``u_h5.u_fir.operand_*`` to the partial-product registers
+``u_h5.u_fir.u_mac_*.real_high`` (run record trial-1).
+
+The same netlist placed with both fixes had +0.007 ns on the FIR classes and
+its worst path, -0.351 ns, in the error-power monitor, and the clock stage's
+repair closed both. Sign-off timed the routed layout at +0.513 ns at
+6.666 ns (run record route-13), so the pipeline of release 2.1 stands and
+the pipeline table holds for both grades.
+
+Should a later layout need a cycle on these paths, it must be freed
+elsewhere in the pipeline. A stage simply added to the FIR or the update
+would move ``rep_valid`` to ``8s+17``, ``dem_valid`` to ``8s+21``, the
+error sign to ``8s+23`` and the latency to ``8D + 50 + phi``. The LMS loop
+would still close, since a sign that arrives by ``8s+24`` is copied in time
+(see Pipeline and LMS schedule), but the ports would no longer have the
+latency of release 2.1. The port latency, not the loop, is therefore the
+limit, and ``dem_valid`` stays at ``8s+20``. A cycle can be freed in two
+places:
+
+* In the combiner. Between ``rep_valid`` and the output register it has
+  three stages, the replica capture, the sum of the two replicas and the
+  difference from the wanted word. Merging two of them into one
+  three-input sum, ``(w <<< 2) - C3 - C5``, frees one cycle, and merging
+  all three frees two, so the replica may come at ``8s+17`` or ``8s+18``.
+  The wanted word is valid at the delay line's pins from ``8s+12`` to
+  ``8s+19`` and is taken at the end of ``8s+18``, so the combiner can take
+  it at most one cycle later than it does.
+* In the FIR. Merging the pair sum (``8s+j+7``) and the accumulate
+  (``8s+j+8``) into one three-input sum of the pair's two products and the
+  replica frees a cycle for the multiply, and ``rep_valid`` stays at
+  ``8s+16``.
+
+The loop's two spare cycles lie after the output and serve neither path.
+Run record trial-1 tried one change of each kind, the multiply in two
+cycles with the combiner's sum and difference merged, and the products
+registered with the pair sum formed from all of them. Both passed the
+testbench at both periods, and release 3.0 takes neither, because the
+layout closed with the pipeline of release 2.1.
+
+Gate enable paths
+-----------------
+
+Each enable is launched by a flop in ``u_seq`` that may be the latest leaf
+of the tree, at up to 2.7 ns, and is taken by its gate at the hub at about
+0.7 ns. The flop takes 0.43 ns from clock to output with its derate, and
+the gate's ``GATE`` pin needs 0.13 to 0.16 ns of setup. The wire from flop
+to gate then has
+
+.. code-block:: text
+
+   6.666 - (2.70 - 0.70) - 0.22 - 0.43 - 0.16 = 3.86 ns
+
+against 4.71 ns at 7.518 ns. Both are ample for a single flop-to-gate wire
+from beside the hub, and no gate enable needs a timing exception in either
+grade. Hold at the gates does not depend on the period.
+
+Port paths
+----------
+
+The demodulator takes ``dem_valid``, ``dem_i`` and ``dem_q`` 3.4 ns before
+its next clk_core edge, counted from the block's mean clock arrival. With
+the 0.22 ns uncertainty that leaves
+
+.. code-block:: text
+
+   6.666 - 3.4 - 0.22 = 3.05 ns
+
+from the mean arrival to the pin, against 3.90 ns at 7.518 ns, for the
+launching flop's offset from the mean, its clock-to-output, the wire and
+the port buffer. The flops that drive the ``dem_`` pins sit in a band
+beside them. On release 2.0 the latest ``dem_`` output left the pin
+1.53 ns after the mean arrival ("Hairstreak-HRE integration notes",
+Clocks).
+
+In ``func`` the scan ports keep the same 3.4 ns budget, so ``scan_in`` also
+has 3.05 ns from the mean arrival for its port buffer, its wire and the
+setup of the first flop of its chain. On release 1.0 the worst setup path
+of the block ran from ``scan_in[3]`` to a FIFO word flop on clk_adc, with
+0.663 ns against one core period of 7.518 ns (run record route-10), which
+is -0.19 ns at 6.666 ns. Each chain therefore starts on the clk_core flop
+nearest its ``scan_in`` pin, which must lie within 300 um of it, so that the
+path is short and is timed as an ordinary clk_core path instead of a
+crossing. A spare, a synchronizer's first stage and a flop of another clock
+never head a chain. The stitch fails when a pin has no such flop within
+reach, and the CI floorplan and scan check holds the placed chains to the
+rule. In run record trial-1 the heads lay 183 to 226 um from their pins.
+
+The tails of the chains stay where the stitch ends them. ``scan_out`` has
+3.05 ns from the last flop of a chain that ends on a clk_core flop. A chain
+that ends on a FIFO word flop on clk_adc, or on the last stage of the
+ring's reset synchronizer, has a functional path to ``scan_out`` from
+another clock. ``scan_out`` carries data only while shifting, so that path
+is a static crossing. The sign-off configuration names both cases with that
+reason, and the path has no budget in ``func``.
+
+The ``adc_`` inputs are timed against clk_adc at the pin and arrive at
+most 24 ns after its edge. With the 1.8 ns uncertainty, the port buffer and
+the wire to the capture flops of the FIFO's write side have
+
+.. code-block:: text
+
+   53.328 - 24 - 1.8 = 27.53 ns
+
+plus clk_adc's insertion delay to those flops, against 34.34 ns at
+60.144 ns. The 2 ns minimum and the hold at the capture flops do not
+depend on the period. The ``ring_`` budgets are taken against clk_ring,
+which does not change.
+
+Clock tree and crossings
+------------------------
+
+The tree does not depend on the period, and its limits stay at 2.7 ns of
+insertion delay and 0.6 ns of skew. Release 2.0 measured 2.451 ns and
+0.398 ns (run record release-4). A RAM clock pin may lead its read
+registers, which adds to the read's slack, but the lead counts in the skew
+wherever it makes the RAM's pin the earliest sink. On the release 2.0 tree
+that leaves 0.6 - 0.398 = 0.20 ns for a lead, which is the clock report's
+limit. The clock stage aims lower, at 0.08 to 0.16 ns (see RAM read path),
+and pads back a RAM that its tree gives more, because a RAM left 0.30 ns
+ahead would take that tree's skew to about 0.67 ns. The read budget above
+takes no lead.
+
+Every crossing keeps a ``set_max_delay`` of one core period, which the
+constraints take from ``CORE_PERIOD``. At 150 MHz the bound is 6.666 ns.
+It holds each Gray pointer bit, handshake toggle and held word between its
+launch and the first synchronizer stage, so that no change overtakes the
+one before. The synchronizers count clock edges, and their stages do not
+change.
+
+Power at 150 MHz
+----------------
+
+Dynamic power rises with the clock, by about 13% from 133 to 150 MHz, and
+the static IR drop with it. Release 2.0 had 0.162% of drop against the
+1.5% limit (run record release-4). Idle power is a share of full load at
+the same clocks. The part of it that the faster clock does not raise, the
+ring on its own clock and the leakage, only lowers that share.
 
 Release 1.1
 ===========
@@ -2020,3 +2481,83 @@ register, in both modes. Sign-off's slack check, recovery and removal of the new
 passes at every corner. The new register arrives at 2.330 ns on its leaf, within the spread of the free clk_core branch, so
 insertion delay and skew stay at 2.451 ns and 0.398 ns, and idle power stays at 5.9% of full load (own idle-power
 script).
+
+
+Release 3.0
+===========
+
+Release 3.0 is the 150 MHz speed grade (see Speed grade) with the function
+of release 2.1. The change in metal of release 2.1 is folded into the RTL
+and the testbench, so the clipped flag and REVISION are built like every
+other register. The function, the register map, the ports, the pins, the
+pin order and the outline are those of release 2.1, and every port behaves
+the same in core cycles. REVISION therefore reads 1 as in release 2.1. It
+tells releases 2.1 and 3.0 from 2.0 and earlier and says nothing of the
+speed grade ("Hairstreak-HRE interface", Clocks).
+
+One new layout is built from that RTL through the whole flow and closed at
+150 MHz. It is signed off twice, at 133 MHz with the limits of release 2.1
+and at 150 MHz with the same limits at the faster clocks. Beside the new
+netlist, the layout differs from that of release 2.0 in these points:
+
+* The placement fixes found in run record g1-ram-paths are part of the
+  placement stage and cover the delay line too. The read registers of all
+  nine RAMs are put beside their pins after global placement and held
+  there, and the buffers between are removed (see RAM read path).
+  ``u_h5.wr_zero`` is held in the middle of the H5 RAM block, and its
+  buffer tree is built from there (see H5 clear).
+* The clock stage clocks no RAM later than its read registers and aims
+  each RAM's lead at 0.08 to 0.16 ns, and the clock report holds the
+  measured lead to 0.2 ns at most (see RAM read path).
+* Every scan chain starts on a clk_core flop within 300 um of its
+  ``scan_in`` pin (see Port paths).
+* The pipeline is that of release 2.1, which takes neither way of freeing
+  a cycle (see FIR multiply and LMS update).
+* The spare cells are placed anew on the new netlist, by the plan of Spare
+  cells, as below.
+
+The RAMs run at 6.666 ns on the access, setup, hold and pulse-width
+figures of the kit's Liberty alone. The kit gives no minimum cycle time for
+them, so their operation at 150 MHz is not checked against one (see RAM
+read budget).
+
+The spare stage renewed the plan on the 3.0 netlist (run route-14). Its
+cover takes 71 groups, one fewer than on release 2.0, and the worst
+register lies 145.0 um from a whole group, within the rule of 150 um. The
+quantity rule gives the make-up of release 2.0 again, apart from three
+regions. The front end has 13 groups instead of 10, which need only one
+each of ``a22oi``, ``nand2`` and ``nor2``, and the output region and the
+sequencer and ring have 6 groups each, instead of 8 and 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Region
+     - Groups
+     - Cells of a group besides its ties
+   * - H5 canceller
+     - 23
+     - 2 inverters and one of every other kind
+   * - H3 canceller
+     - 23
+     - 2 inverters and one of every other kind
+   * - Front end
+     - 13
+     - 3 inverters, 2 ``o21ai``, one of every other kind
+   * - Output and monitor
+     - 6
+     - 2 flops, 5 inverters, 3 ``o21ai``, 2 each of ``a22oi``, ``nand2`` and
+       ``nor2``, one of every other kind
+   * - Sequencer and ring
+     - 6
+     - 2 flops, 5 inverters, 3 ``o21ai``, 2 each of ``a22oi``, ``nand2`` and
+       ``nor2``, one of every other kind
+
+In all the layout holds 83 flops, 191 inverters, 108 ``o21ai``, 83 each of
+``a22oi``, ``nand2`` and ``nor2``, and 71 each of ``a21oi``, ``xor2``,
+``buf2``, ``clkbuf`` and antenna diodes, 986 spare cells and 1,294 with the
+ties. They take 16,014 um2, 2.09% of the other standard cells at placement.
+
+The netlist, the STIL description, the timing views and parasitics of both
+grades and the GDS are new for the top level.
