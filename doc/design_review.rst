@@ -13,9 +13,12 @@ those on the output rule of release 1.1 (see Review of the release 1.1
 output rule), M1 to M14 those on the spare cells of release 2.0 (see
 Review of the release 2.0 spare cells), and N1 to N14 those on the change
 in metal of release 2.1 (see Review of release 2.1). L1 is a finding on
-the layout of release 2.0. Each fix is part of the specification. P1 is a finding of the first synthesis.
-Testbench runs are named as in the testbench, the model's self-checks by
-what they check, and layout and sign-off runs as in the run table.
+the layout of release 2.0. K1 to K3 are the plan's own findings on the
+150 MHz speed grade and F1 to F11 those of its review (see Review of the
+150 MHz speed grade). Each fix is part of the specification. P1 is a
+finding of the first synthesis. Testbench runs are named as in the
+testbench, the model's self-checks by what they check, and layout and
+sign-off runs as in the run table.
 
 Besides the runs named below, the testbench has a scan run, which holds
 ``scan_mode`` at 1 and ``scan_en`` at 0 with scan_clk on every clock. In it
@@ -864,3 +867,238 @@ Layout of release 2.0
        1.79 to 1.94 ns over three draws). The metal change does not touch
        it, and no RTL changes.
      - run record g1-ram-paths
+
+
+Review of the 150 MHz speed grade
+=================================
+
+Release 3.0 closes the function of release 2.1 at 150 MHz on one new
+layout ("Hairstreak-HRE specification", Speed grade and Release 3.0). K1 to
+K3 are the findings S1 to S3 of the plan's own review of the grade
+("Hairstreak-HRE design review of the first plan", Review of the 150 MHz
+speed grade), renamed because S1 to S4 are taken here. The changed sections
+of the specification and the interface then went to one reviewer, who had
+only those sections, the requirements and the kit's Liberty, recomputed the
+budgets at 6.666 ns and worked the cases through. F1 to F11 are that
+review's findings. It found no serious fault, seven moderate and four
+minor. Sign-off run full-13 is the whole sign-off at 150 MHz of the first
+3.0 layout (run route-13), and the fixes to the placement and clock stages
+(F1 and F2) came after it, in run route-14, whose whole sign-offs are
+full-14 at 150 MHz and full-15 at 133 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Pair 7 reads at ``8s+8`` and accumulates at ``8s+15``, so
+       ``rep_valid`` comes at ``8s+16`` and the combiner fills ``8s+16`` to
+       ``8s+19``. One more FIR or update stage moves ``dem_valid`` to
+       ``8s+21`` and the latency to ``8D + 50 + phi``, which the
+       idle_cycles run catches. With both placement fixes the FIR and
+       update paths of release 2.0 are 0.12 to 0.40 ns short at 6.666 ns.
+     - serious
+     - No stage is added without a cycle freed elsewhere, so ``dem_valid``
+       stays at ``8s+20`` and the error sign at ``8s+22``. The plan took
+       the cycle from the combiner alone, and F7 gives both ways. The
+       layout closed with the pipeline of release 2.1.
+     - the locked testbench at 6.666 ns on RTL and netlist in the 150 MHz
+       sign-off, and setup at 150 MHz (full-13, +0.513 ns)
+   * - K2
+     - With the worst read's register at 2.156 ns and the latest sink at
+       2.451 ns, clocking a RAM 0.3 ns ahead of its read registers gives
+       about 0.67 ns of skew. Delaying the registers instead costs their
+       paths into update stage 1.
+     - moderate
+     - No RAM clock comes later than its read registers, and a lead counts
+       in the skew. F2 sets the lead's window and limit.
+     - the clock report's RAM-lead section and its skew check at 150 MHz
+       (full-13)
+   * - K3
+     - The worst setup path of release 1.0 ran from ``scan_in[3]`` into a
+       FIFO word flop on clk_adc, with 0.663 ns against a core period of
+       7.518 ns, which is -0.19 ns at 6.666 ns.
+     - moderate
+     - Every chain starts on the clk_core flop nearest its ``scan_in`` pin,
+       within 300 um of it, and never on a spare, a synchronizer's first
+       stage or a flop of another clock. No exception is needed.
+     - setup in ``func`` at 150 MHz (full-13), and the chain-head rule of
+       the CI floorplan and scan check
+   * - F1
+     - Only the coefficient RAMs' read registers were put at their pins
+       and held. The delay line's read had the least slack of release
+       1.0's RAM reads, 1.189 ns at 7.518 ns or 0.34 ns at 6.666 ns, and a
+       register drawn toward the combiner, as ``read_qo[22]`` was in 2.0,
+       would lose about 1 ns and end near -0.6 ns.
+     - moderate
+     - The placement stage also puts the delay line's read registers beside
+       its ``A_DOUT`` pins and holds them, and removes the buffers between
+       in both cases. The CI floorplan check fails when a read register of
+       any of the nine RAMs lies more than 40 um from its pin.
+     - the CI floorplan check (281 registers, worst 35.1 um on route-14),
+       and setup at 150 MHz from ``A_CLK`` to the read registers in
+       sign-off (full-14)
+   * - F2
+     - The lead had a floor only and three ceilings in the text: about
+       0.2 ns, at most 0.16 ns, and only the 0.45 ns spread. With the
+       latest sink at 2.70 ns and the registers at 2.25 ns, a RAM padded to
+       0.16 ns ahead arrives at 2.09 ns late and 1.89 ns early, for
+       2.70 - 1.89 - 0.07 = 0.74 ns of skew. A RAM that already led by
+       0.30 ns was left alone, for about 0.67 ns on the 2.0 tree.
+     - moderate
+     - The clock stage keeps every RAM's lead at 0.08 to 0.16 ns by its
+       placement estimate, padding back those with more and moving those
+       with less up the tree. The clock report fails a RAM later than its
+       first read register or more than 0.2 ns ahead, and checks the
+       0.6 ns skew with shared-path credit. Every section gives that one
+       figure.
+     - the clock report's RAM-lead section and skew check, at both grades
+       (route-14: leads 0.062 to 0.143 ns, skew 0.430 ns)
+   * - F3
+     - REVISION reads 1 in 3.0 as in 2.1, so software cannot tell a 3.0
+       part from a 2.1 part, which would not run at 150 MHz: its layout at
+       6.666 ns would have -0.40 to -0.12 ns on the FIR and update paths
+       and -0.54 ns on the clear and on ``read_qo[22]``.
+     - moderate
+     - None in the register map. Release 3.0 keeps the map of 2.1 with
+       REVISION at 1, as the release requires. The interface says that
+       REVISION tells 2.1 and later from 2.0 and earlier but not the grade,
+       that 2.1 and earlier are 133 MHz parts, and that a top level that
+       must know the grade reads it from its own identification.
+     - every testbench run's read of REVISION, at both periods; the
+       interface
+   * - F4
+     - "Every reset and handshake rule the same in core cycles" cannot
+       hold for a rule with a clk_ring term, since clk_ring keeps its
+       50 ns. One ring period is 6.65 core cycles at 133 MHz and 7.5 at
+       150 MHz, so 150 ns of ring settling written as 20 core cycles is
+       17 ns short at 150 MHz.
+     - moderate
+     - Every rule with a clk_ring term is given in clk_ring periods or in
+       ns. Each reset minimum and handshake time was checked at 50 ns and
+       both core periods, and all hold: the minimums of four clk_adc
+       periods (213.3 ns at 150 MHz, above four clk_ring periods) and of
+       200 ns, the register transfer, and the 11 and 15 clk_ring periods
+       of the firmware wait. The snapshot interval and the clear's delay
+       are now given for each grade.
+     - the resets, core_reset, adc_reset and ring runs at 6.666 ns, resets
+       at their minimum lengths, in the 150 MHz sign-off (full-13)
+   * - F5
+     - The interface gave clk_core as "up to 133 MHz" and "up to
+       150 MHz", yet its times from core cycles as figures for both grades
+       or as a bound in both, and such bounds fail below 133 MHz. At
+       120 MHz every such time is 10.8% longer than at 7.518 ns, at
+       100 MHz 33%.
+     - moderate
+     - The interface states the two frequencies signed off, with clk_core
+       at most its grade's and clk_adc at exactly clk_core / 8. A time from
+       core cycles is given as cycles times the core period, with its
+       figure at each grade, and a slower clk_core makes it longer by the
+       same factor.
+     - the interface; the two frequencies are those of the two sign-off
+       configurations
+   * - F6
+     - Only the chain heads were ruled. ``scan_out``'s 3.05 ns from the
+       last flop holds only where that flop is on clk_core, and a chain
+       that ends on a clk_adc or clk_ring flop makes its functional path to
+       ``scan_out`` a crossing, the mirror of the ``scan_in[3]`` path.
+     - moderate
+     - None in the flow. The tails stay where the stitch ends them. A
+       chain that ends on a FIFO word flop on clk_adc or on the last stage
+       of the ring's reset synchronizer has a static crossing to
+       ``scan_out``, since ``scan_out`` carries data only while shifting,
+       and the sign-off configuration names both with that reason. The
+       3.05 ns applies to chains that end on a clk_core flop.
+     - sign-off's crossing check with the two static crossings, and the
+       ``scan_out`` budget at 150 MHz for the other chains (full-13)
+   * - F7
+     - The account of where a cycle can come from was inexact. One more
+       stage gives ``dem_valid`` at ``8s+21``, the sign at ``8s+23`` and a
+       latency of ``8D + 50 + phi`` while the LMS loop still closes, so the
+       limit is the port latency. Merging the pair sum and the accumulate
+       frees a cycle inside the FIR with ``rep_valid`` at ``8s+16``.
+       Merging all three combiner stages frees two cycles. The wanted word
+       is valid at the delay line's pins only from ``8s+12`` to ``8s+19``.
+     - minor
+     - The specification states these limits and both ways to free a
+       cycle. Release 3.0 takes neither (run record trial-1).
+     - the variants of run record trial-1, which passed the testbench at
+       both periods, and the locked testbench at 6.666 ns (full-13)
+   * - F8
+     - The hold derivation on the RAM inputs was wrong in four places.
+       Buffers and delay cells are 2.0 to 2.2 times slower at the slow
+       corner, not 2.6 (``sg13g2_buf_1`` 0.158 against 0.078 ns). The
+       enables need hold too, up to about 0.22 ns at the fast corner and
+       0.49 ns at the slow one. Address hold at the fast corner reaches
+       0.38 ns, which leaves 0.28 ns to make up, not 0.24 ns. The OCV below
+       the shared point was left out, and with it a data pin needs about
+       0.73 ns at the slow corner and 0.31 ns at the fast one.
+     - minor
+     - The derivation is corrected. The slow corner sets the data strings,
+       at about 0.73 ns, the address and enable pins get strings too, and
+       the OCV is counted (0.09 ns slow, 0.04 ns fast). The flow's hold
+       repair sizes the strings against both corners, and sign-off's hold
+       check at both corners judges them.
+     - hold at the slow and fast corners in sign-off (full-13)
+   * - F9
+     - Figures disagreed between sections: the H5 clear tree as "the flag
+       drives 2 buffers, those drive 16" and as "16 leaves on 4 branches",
+       a reach "halved to about 805 um" from 1.4 mm with no derivation,
+       read-path buffers placed beside the pins in one section and removed
+       in another, and the H3 clear at 1.79 ns becoming 0.93 ns where the
+       H5 one became 0.94 ns.
+     - minor
+     - One topology as built: the flag drives one ``sg13g2_buf_8`` root,
+       the root 4 branch buffers, each branch up to 4 ``sg13g2_buf_4``
+       leaves, 16 leaves of at most 8 gates. The farthest ``A_DIN`` pin
+       lies about 760 um from the flag at placement, within the 773 um of
+       half the block and half the channel, and 806 um of wire away when
+       routed on the first layout. Read-path buffers are removed. The H3
+       figure is 1.785 ns, or 0.93 ns.
+     - the placement stage's report of the flag's tree and farthest pin
+       (757 um in run record trial-1)
+   * - F10
+     - Nothing showed that the RAMs can cycle at 6.666 ns. The slow and
+       fast Liberty of both RAMs hold no minimum period, only a 0.4 ns
+       minimum clock-high pulse, while port B reads and port A writes in
+       every cycle and the delay line reads and writes in back-to-back
+       cycles, with the access at 79% to 84% of the period.
+     - moderate
+     - Listed. The specification says, where the read budget is derived
+       and in Release 3.0, that the RAMs' operation at 6.666 ns rests on
+       the access, setup and pulse-width figures of the kit's Liberty and
+       is not checked against a cycle-time limit, because the kit gives
+       none.
+     - not checked; setup and hold at 150 MHz against the Liberty's figures
+       (full-13)
+   * - F11
+     - ``CORE_PERIOD`` and ``ADC_PERIOD`` were set independently, so a
+       grade could be timed with clk_adc off its ratio. At 150 MHz with
+       ``ADC_PERIOD`` left at 60.144 ns, the ADC capture is timed against
+       34.34 ns instead of 27.53 ns, 6.8 ns optimistic, with no warning.
+     - minor
+     - The functional constraints stop with an error unless
+       ``ADC_PERIOD`` is eight times ``CORE_PERIOD`` within 1 ps.
+     - the constraints' own check, in every flow stage and sign-off run
+       that reads them
+
+The reviewer also worked these cases and found no fault: the pipeline with
+``dem_valid`` at ``8s+20``, the error sign at ``8s+22``, the error power at
+``8s+23`` and the latency of ``8D + 49 + phi``, the LMS schedule with no
+meeting of the RAM ports, the RAM read at 0.33 ns of slack, a read register
+behind its RAM (-0.54 ns, which the held placement prevents), a RAM clocked
+later than its registers, the RAM write with 4.96 ns left at the enables'
+slowest edge, the H5 clear at 0.94 to 1.09 ns, each gate enable from its
+latest leaf (3.86 ns), the ``dem_`` outputs (3.05 ns against 1.53 ns used),
+``scan_in`` with a clk_core head within 300 um (about 2.4 ns left), the ADC
+capture (27.53 ns), the FIFO at the exact ratio, the crossings' bound of
+6.666 ns, a ring write and a STATUS snapshot at 7.5 core cycles per ring
+cycle, insertion (2.57 ns) and skew (0.594 ns at a latest sink of 2.70 ns),
+idle power and IR drop at 150 MHz (0.162% becomes about 0.183%), and the
+combiner against the saturation, the clipped flag and the first output
+after each reset.
