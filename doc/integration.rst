@@ -8,19 +8,412 @@ up to TopMetal1 and nothing on TopMetal2. These notes give what the top
 level needs to place it, feed it, time against it, test it and change it
 later in metal.
 
-``make handoff`` writes the views of release 2.0 (``VIEW_LAYOUT``, by
-default ``build/hre/7_eco.odb``) into ``build/hre/handoff``, then those of
-release 2.1, the 2.0 layout changed in metal, into ``build/eco2/handoff``,
-and checks each of them against its layout, failing if a check fails. The
-section Release 2.1 gives what the metal change moved, with figures from
-its hand-off. The other figures quoted here are those of release 2.0. They
-come from the layout of commit 0c101fe, from the ``make handoff`` run on
-that layout and from the whole sign-off run full-8 of it, which the
-clean-checkout run full-9 repeated byte for byte, and each table names its
-source. After any later change of the layout, the files that
-``make handoff`` writes hold the current figures: the ``set ..._arrival``
-lines of the constraints, the trunk reports, the spare-cell list and the
-reports in ``handoff/reports``.
+``make handoff`` writes the views of release 3.0 from its one layout
+(``VIEW_LAYOUT``, by default ``build/hre/7_eco.odb``) into
+``build/hre/handoff``, for both speed grades, and checks each of them
+against the layout, failing if a check fails. The section Release 3.0 gives
+what a top level changes when it takes 3.0 in place of 2.1, with figures
+from that hand-off. The sections from Views on describe the 3.0 views.
+Where they still quote figures of release 2.0, as for the parasitics, the
+power and the IR drop, these come from the layout of commit 0c101fe and its
+sign-off run full-8, and the text names that source. The views of releases
+2.0 and 2.1 are rebuilt by ``make handoff`` at commit a6e4d6e, which writes
+those of 2.1 into ``build/eco2/handoff``. After any later change of the
+layout, the files that ``make handoff`` writes hold the current figures:
+the ``set ..._arrival`` lines of the constraints, the trunk reports, the
+spare-cell list and the reports in ``handoff/reports``.
+
+Release 3.0
+===========
+
+Release 3.0 has the function of release 2.1, laid out anew through the
+whole flow and closed with clk_core at 150 MHz ("Hairstreak-HRE
+specification", Release 3.0). It comes in two speed grades, 133 MHz and
+150 MHz. Both grades are one part, because the one layout is signed off at
+both. The top level therefore takes the same GDS, LEF, netlist and
+parasitics for either grade and only picks the timing views of its own.
+
+Clocks of each grade
+--------------------
+
+.. list-table:: Clocks that each grade accepts
+   :header-rows: 1
+   :widths: 14 26 26 34
+
+   * - Clock
+     - 133 MHz grade
+     - 150 MHz grade
+     - Rule
+   * - clk_core
+     - 133 MHz (7.518 ns) at most
+     - 150 MHz (6.666 ns) at most
+     - main clock
+   * - clk_adc
+     - 16.625 MHz (60.144 ns) with clk_core at 133 MHz
+     - 18.75 MHz (53.328 ns) with clk_core at 150 MHz
+     - exactly clk_core / 8, from the same reference, at any phase
+   * - clk_ring
+     - 20 MHz (50 ns) at most
+     - 20 MHz (50 ns) at most
+     - asynchronous to the others
+   * - scan_clk
+     - 25 MHz (40 ns) at most
+     - 25 MHz (40 ns) at most
+     - shift only
+
+A part may run clk_core slower than its grade allows, and clk_adc then
+follows at one eighth. Releases 2.1 and earlier are 133 MHz parts, so a top
+level that keeps its 133 MHz clocks can take a part of either grade. Times
+that count core cycles, such as the latency of ``8D + 49 + phi`` cycles or
+the clear after ``rst_core_n``, are shorter at 150 MHz by the ratio of the
+periods ("Hairstreak-HRE interface", Clocks).
+
+REVISION reads 1, as on release 2.1, because 3.0 keeps the register map of
+2.1. It tells 2.1 and 3.0 from 2.0 and earlier but does not tell one grade
+from the other, so a top level that must know the grade of its part reads
+it from its own identification.
+
+What stays
+----------
+
+The boundary is that of release 2.1. ``make handoff`` compares the 3.0 LEF
+with the boundary of the 2.1 LEF (``reports/lef_boundary.txt``), 842 facts
+in all: the size, origin and class, the obstructions on seven layers with
+the outline, the 147 pins with their direction, use and shapes, and the pin
+order along five edges. None of 2.1's facts is missing and none is added,
+so the outline, the notch, the pins and their order, the obstructions and
+the supply straps stay where the top level has them (see Outline, Pins and
+Power). Only the antenna figures differ, at 126 of the 147 pins, because
+the wiring and the cells behind each pin were built again. The 3.0 LEF
+should replace 2.1's, so that the top level's antenna check sees the new
+figures.
+
+The port budgets in ns ("Hairstreak-HRE interface", Port timing), the two
+modes and their settings, the register map and the behaviour of every port
+in core cycles are those of 2.1. The block still has eight scan chains of
+713 or 714 flops, 5,709 in all.
+
+What changes
+------------
+
+The netlist, the STIL description, the GDS, the SPEF and every timing view
+are new and replace the 2.1 files together. Every mask is new, since the
+layout was built afresh, and fill over the block must be made again (see
+Metal fill and density). The chains were stitched anew on the new
+placement. They hold other cells in another order and pass 15 lockup
+latches where 2.1 had 8 (see Scan access), so test patterns must be
+generated again from the 3.0 netlist and STIL file.
+
+One GDS, LEF, netlist, STIL file and set of parasitics serve both grades,
+with the trunk reports and the spare list. Each grade has its own timing
+models and constraints, with the grade in their names (``hre_150_slow.lib``
+and ``hre_150_func_slow.sdc``, for example), and ``reports/speed_grades.txt``
+lists them (see Views and Constraints). The top level must read the views
+of the grade that its clocks run at and never mix them, because the other
+grade's constraints time the block at the other periods. The two grades'
+models hold the same arcs, and each names in its comment the constraints
+that it was timed with. The hand-off's model check refuses a model read
+with the other grade's constraints, and was seen to refuse
+``hre_133_slow.lib`` under ``hre_150_func_slow.sdc``.
+
+Clock arrivals
+--------------
+
+The top level balances the demodulator, the ring's neighbours and the test
+controller to the block's mean clock arrivals (see Clocks), and all three
+moved. The tree does not depend on the period, so both grades' constraints
+state the same figures.
+
+.. list-table:: Mean arrivals, 2.1 and 3.0 (``set ..._arrival`` lines, ns)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - clk_core
+     - 2.1547 to 2.1947 (+0.040)
+     - 1.3476 to 1.3729 (+0.025)
+     - 0.9054 to 0.9234 (+0.018)
+   * - clk_ring
+     - 0.7082 to 0.9600 (+0.252)
+     - 0.4443 to 0.5935 (+0.149)
+     - 0.2986 to 0.3840 (+0.085)
+   * - scan_clk (shift)
+     - 2.5973 to 2.6339 (+0.037)
+     - 1.5880 to 1.6106 (+0.023)
+     - 1.0348 to 1.0501 (+0.015)
+
+A top level balanced to the 2.1 views must therefore move its clocks.
+Counted from our clock pins, the demodulator's registers must take clk_core
+40 ps later than before at the slow corner (25 ps at typical, 18 ps at
+fast), the ring's neighbours must take clk_ring 252 ps later (149 and
+85 ps), and the test controller must take scan_clk 37 ps later (23 and
+15 ps).
+
+Each mean lies midway between the early and the late arrival at each
+register, so it is lower than the trunk report's mean of late arrivals,
+which also counts the RAMs' clock pins.
+
+.. list-table:: clk_core in the trunk reports, 2.1 and 3.0 (ns)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - slow, 2.1
+     - slow, 3.0
+     - fast, 2.1
+     - fast, 3.0
+   * - mean late arrival of all clock pins
+     - 2.287
+     - 2.328
+     - 0.964
+     - 0.983
+   * - insertion delay, latest late arrival
+     - 2.367
+     - 2.417
+     - 1.017
+     - 1.022
+   * - skew with shared-path credit
+     - 0.398
+     - 0.430
+     - 0.188
+     - 0.185
+
+The trunk reports count from a sharp edge at our clk_core pin. The flow's
+clock reports drive that pin with ``sg13g2_buf_4``, as sign-off does, and
+give 2.501 ns of insertion delay against the 2.7 ns limit, the same
+0.430 ns of skew against 0.6 ns, and a mean late arrival of 2.413 ns at the
+slow corner (``build/hre/clock_report_133.txt`` and
+``clock_report_150.txt``, which agree). The latest sink is a read register
+of the H5 canceller (``u_h5.u_lms.read_qo[19]``), and the earliest sink of
+the skew is the clock pin of an H3 RAM, because each RAM is now clocked a
+little ahead of its read registers (see Trunk report).
+
+Minimum period
+--------------
+
+A top level that checks clock periods holds clk_core to each model's
+``minimum_period``. The 2.1 slow model left 20 ps of margin at 133 MHz. The
+3.0 layout is closed at 150 MHz, so its slow model leaves 0.530 ns at
+150 MHz and 1.382 ns at 133 MHz.
+
+.. list-table:: clk_core ``minimum_period`` of each model and its margin (ns)
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Corner
+     - 2.1, margin at 133 MHz
+     - 3.0
+     - 3.0, margin at 133 MHz
+     - 3.0, margin at 150 MHz
+   * - slow
+     - 7.498, +0.020
+     - 6.136
+     - +1.382
+     - +0.530
+   * - typical
+     - 4.899, +2.619
+     - 3.879
+     - +3.639
+     - +2.787
+   * - fast
+     - 3.217, +4.301
+     - 2.625
+     - +4.893
+     - +4.041
+
+Port figures
+------------
+
+Against 2.1 the port figures move by up to 0.9 ns, because the logic and
+wires between the pins and their registers and both clock trees were built
+again. The first table gives the worst figure of each group at the slow
+corner in both releases, and the second the change of that worst figure at
+each corner. Both come from the model reports of the two hand-offs
+(``reports/model_GRADE_CORNER.txt`` of 3.0, ``reports/model_CORNER.txt`` of
+2.1), and both grades give the same figures. The worst figure may lie at
+another port in 3.0, so a change is that of the group and not of one port.
+The figures are taken at our clock pins, as described under Timing model.
+
+.. list-table:: Worst figure of each group, slow corner (ns)
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Ports
+     - Check
+     - 2.1
+     - 3.0
+   * - ``adc_``
+     - setup
+     - 2.681 (``adc_data[67]``)
+     - 2.603 (``adc_data[58]``)
+   * - ``adc_``
+     - hold
+     - 0.133 (``adc_data[59]``)
+     - 0.167 (``adc_data[16]``)
+   * - ``ring_in_``
+     - setup
+     - 2.268 (``ring_in_valid``)
+     - 2.082 (``ring_in_valid``)
+   * - ``ring_in_``
+     - hold
+     - 0.034 (``ring_in_data[0]``)
+     - 0.346 (``ring_in_valid``)
+   * - ``dem_``
+     - clock-to-out, max
+     - 3.679 (``dem_i[5]``)
+     - 3.766 (``dem_q[7]``)
+   * - ``dem_``
+     - clock-to-out, min
+     - 2.789 (``dem_i[9]``)
+     - 2.868 (``dem_i[2]``)
+   * - ``ring_out_``
+     - clock-to-out, max
+     - 2.381 (``ring_out_data[1]``)
+     - 3.292 (``ring_out_data[4]``)
+   * - ``ring_out_``
+     - clock-to-out, min
+     - 1.963 (``ring_out_valid``)
+     - 2.313 (``ring_out_data[0]``)
+
+.. list-table:: Change of each group's worst figure, 3.0 less 2.1 (ns)
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Ports
+     - Check
+     - slow
+     - typical
+     - fast
+   * - ``adc_``
+     - setup
+     - -0.078
+     - -0.051
+     - -0.029
+   * - ``adc_``
+     - hold
+     - +0.034
+     - +0.020
+     - +0.016
+   * - ``ring_in_``
+     - setup
+     - -0.186
+     - -0.100
+     - -0.048
+   * - ``ring_in_``
+     - hold
+     - +0.311
+     - +0.193
+     - +0.119
+   * - ``dem_``
+     - clock-to-out, max
+     - +0.086
+     - +0.061
+     - +0.042
+   * - ``dem_``
+     - clock-to-out, min
+     - +0.079
+     - +0.057
+     - +0.042
+   * - ``ring_out_``
+     - clock-to-out, max
+     - +0.911
+     - +0.550
+     - +0.347
+   * - ``ring_out_``
+     - clock-to-out, min
+     - +0.351
+     - +0.200
+     - +0.111
+
+The ring's figures moved most, and most of that is the later clk_ring tree,
+which the ring's neighbours follow once they are balanced to the new mean.
+Counted from the mean arrival, the latest ``ring_out_`` output moves by
+0.66 ns at the slow corner, well inside the 20 ns budget. The ``dem_``
+outputs move by 46 ps counted from the mean clk_core arrival (1.571 against
+1.525 ns at the slow corner).
+
+What the top level re-times
+---------------------------
+
+Every path into and out of the block must be timed again with the 3.0
+models, constraints and parasitics of the grade, once the clocks are
+balanced to the new means. Setup is checked at the slow corner with
+``hre_GRADE_slow.lib`` and hold at the fast corner with
+``hre_GRADE_fast.lib``. The 2.1 fast model no longer stands for the block,
+since the early arcs moved too. At the slow corner the demodulator keeps
+1.48 ns of setup slack at 150 MHz (see Clocks). At the fast corner the
+earliest ``dem_`` output (``dem_q[6]``) leaves 1.196 ns after the clk_core
+edge at our pin, 0.273 ns after the mean arrival, where 2.1's earliest left
+0.249 ns after it. The ``ring_in_`` inputs must now be held 0.176 ns after
+the clk_ring edge at our pin at the fast corner, against 0.057 ns on 2.1,
+while the clock of the ring's neighbours moves 85 ps later there.
+Shift-mode paths are timed with the shift constraints of the grade, or the
+netlist with the SPEF, as before.
+
+Power
+-----
+
+The supply straps are those of 2.1, as the LEF comparison shows, and the
+block still draws nothing on TopMetal2 (``reports/gds.txt``). The TopMetal2
+straps that Power assumes, 10 um wide every 100 um on each rail, therefore
+need no change and feed our straps at the same crossings. The block keeps
+its 1.5% share of the static drop and the top level its 0.5%. The drop and
+power figures quoted under Power are those of release 2.0 at 133 MHz. At
+150 MHz the dynamic power rises by about 13% ("Hairstreak-HRE
+specification", Power at 150 MHz).
+
+Spare cells
+-----------
+
+The spare cells were placed anew on the 3.0 netlist, so the spare lists of
+2.1 (``hre_spares.tsv`` with 1,348 cells, ``hre_spares_left.tsv`` and
+``hre_spares_used.tsv``) no longer apply. The 3.0 ``hre_spares.tsv`` lists
+1,294 cells in 71 groups, 986 spares and their 308 tie cells, in the same
+columns as before. The spares are 83 flops, 191 inverters, 108 ``o21ai``,
+83 each of ``a22oi``, ``nand2`` and ``nor2``, and 71 each of ``a21oi``,
+``xor2``, ``buf_2``, clock leaf buffers (``sg13g2_buf_8``) and antenna
+diodes. The 83 spare flops have ``CLK``, ``D``, ``SCD`` and ``SCE`` tied
+low and lie on no chain (``reports/scan_chains.txt``). A later metal change
+of 3.0 starts from this list and from the rules of the specification's
+Spare cells section.
+
+.. list-table:: Spare cells by region (``hre_spares.tsv``)
+   :header-rows: 1
+   :widths: 28 12 18 14 28
+
+   * - Region
+     - Name
+     - Groups
+     - Spares
+     - Tie cells
+   * - H5 canceller
+     - ``h5``
+     - 23
+     - 276
+     - 92
+   * - H3 canceller
+     - ``h3``
+     - 23
+     - 276
+     - 92
+   * - Front end
+     - ``fe``
+     - 13
+     - 182
+     - 52
+   * - Output and monitor
+     - ``out``
+     - 6
+     - 126
+     - 36
+   * - Sequencer and ring
+     - ``seq``
+     - 6
+     - 126
+     - 36
 
 Release 2.1
 ===========
@@ -380,27 +773,35 @@ Views
      - the final netlist, with the scan chains stitched and the spare cells
    * - ``hre_scan.stil``
      - the scan chains and the shift-mode settings (see Scan access)
-   * - ``hre_slow.lib``, ``hre_typ.lib``, ``hre_fast.lib``
-     - timing models, one cell ``hre`` each, functional mode
-   * - ``hre_slow.spef``, ``hre_typ.spef``, ``hre_fast.spef``
-     - parasitics of the routed block (the slow and fast files are
-       estimates, see Parasitics)
-   * - ``hre_func_CORNER.sdc``, ``hre_shift_CORNER.sdc``
-     - the block's constraints for each mode and corner, self-contained
+   * - ``hre_133_CORNER.lib``, ``hre_150_CORNER.lib``
+     - timing models of the 133 MHz and the 150 MHz grade at each corner
+       (``slow``, ``typ``, ``fast``), one cell ``hre`` each, functional mode
+   * - ``hre_CORNER.spef``
+     - parasitics of the routed block at each corner, for both grades (the
+       slow and fast files are estimates, see Parasitics)
+   * - ``hre_GRADE_func_CORNER.sdc``, ``hre_GRADE_shift_CORNER.sdc``
+     - the block's constraints for each grade (``133`` or ``150``), mode
+       and corner, self-contained
    * - ``hre_trunk_slow.txt``, ``hre_trunk_fast.txt``
-     - the clk_core trunk report
+     - the clk_core trunk report, for both grades
    * - ``hre_spares.tsv``
      - the spare cells for later metal changes, with instance, cell,
-       region and lower-left corner in um (see Spare cells)
+       region and lower-left corner in um (see Release 3.0)
    * - ``reports/``
-     - results of the checks (model comparison of each corner, pins by
-       edge, scan chains, GDS outline)
+     - results of the checks: the model comparison of each grade and
+       corner (``model_GRADE_CORNER.txt``), both grades with each model's
+       clk_core minimum period (``speed_grades.txt``), pins by edge
+       (``lef.txt``), the boundary against release 2.1
+       (``lef_boundary.txt``), the scan chains (``scan_chains.txt``) and
+       the GDS outline (``gds.txt``)
 
 The corners are the kit's: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C, the RAMs at -55 C). Each corner's model, parasitics and
 constraints are written in a layout-tool session of their own, because with
 several corners loaded the fast model takes the slow clock-to-output and
-hides hold misses at the top.
+hides hold misses at the top. The flow's clock reports of the two grades,
+``build/hre/clock_report_133.txt`` and ``clock_report_150.txt``, lie beside
+the hand-off.
 
 Outline
 =======
@@ -435,7 +836,7 @@ Pins
 
 Signal pins are 0.2 um wide and 1 um deep, inside the L and touching its
 edge. Positions are measured along the edge from its west or south end
-(commit 0c101fe, ``reports/lef.txt``).
+(``reports/lef.txt``, the same from release 2.0 to 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -534,54 +935,37 @@ clk_core pin does, at every corner. In a tree builder that is our clk_core
 pin as a sink with that insertion delay, and after the tree it can be
 checked from the top's arrivals at both. The ring's neighbours are balanced
 to the clk_ring figure in the same way, and the test controller to the
-scan_clk figure while shifting.
-
-.. list-table:: Mean arrivals from our clock pins (commit 0c101fe, ``set ..._arrival`` lines, ns)
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Clock
-     - slow
-     - typical
-     - fast
-   * - clk_core
-     - 2.154
-     - 1.347
-     - 0.905
-   * - clk_ring
-     - 0.708
-     - 0.444
-     - 0.299
-   * - scan_clk (shift)
-     - 2.596
-     - 1.587
-     - 1.034
+scan_clk figure while shifting. The hand-off constraints state each mean
+in their ``set ..._arrival`` lines, and the section Release 3.0 gives them
+for 3.0 and 2.1. The means are the same in both grades.
 
 The figures count from a sharp edge at our pin. A slower edge adds to the
 port buffer's delay, as the models' clock-tree tables show. The block's own
-sign-off drove each clock port with ``sg13g2_buf_4``, so its figure counts
-that buffer too (2.266 ns for clk_core at the slow corner in run full-8).
+sign-off and the flow's clock reports drive each clock port with
+``sg13g2_buf_4``, so their figures count that buffer too.
 
 For the demodulator, the budget then means that ``dem_valid``, ``dem_i``
 and ``dem_q`` are valid 3.4 ns before the next clk_core edge at its
 registers and change no earlier than that edge. The flops that drive the
 ``dem_`` pins are placed in a band beside those pins, which keeps their
 paths to the pins short. For example, at the slow corner the latest
-``dem_`` output (``dem_i[5]``) is 3.679 ns after the clk_core edge at our
-pin, and the demodulator's next edge comes 7.518 + 2.154 ns after it,
-which leaves 2.37 ns of slack after the 3.4 ns budget and the 0.22 ns
-uncertainty. Sign-off run full-8, which takes the budget against the clock
-pin of one register at the mean arrival, gives 2.565 ns on the same path.
+``dem_`` output of 3.0 (``dem_q[7]``) is 3.766 ns after the clk_core edge
+at our pin. At 150 MHz the demodulator's next edge comes 6.666 + 2.195 ns
+after it, which leaves 1.48 ns of slack after the 3.4 ns budget and the
+0.22 ns uncertainty. At 133 MHz the same path has 2.33 ns.
 
 Trunk report
 ------------
 
 ``hre_trunk_slow.txt`` and ``hre_trunk_fast.txt`` give the latency at each
-of the six clock gates and the spread of arrivals within each region, from
-our clk_core pin, with the corner's constraints and parasitics and 5%
-derates. The limits are judged at the slow corner only.
+of the six clock gates, the spread of arrivals within each region, the
+insertion delay and the skew, from our clk_core pin, with the corner's
+constraints and parasitics and 5% derates. They also compare each RAM's
+clock with its read registers. The latencies do not depend on the clock
+periods, so the reports are read with the 150 MHz constraints and serve
+both grades. The limits are judged at the slow corner only.
 
-.. list-table:: Trunk report (commit 0c101fe, ns)
+.. list-table:: Trunk report (ns)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -592,22 +976,19 @@ derates. The limits are judged at the slow corner only.
      - 0.78
      - 0.34
    * - gate GCLK pins, late arrival
-     - 0.93 to 1.00 (``u_cg_out``)
+     - 0.92 to 1.00 (``u_cg_out``)
      - 0.40 to 0.43
    * - spread of late arrivals within a region
-     - 0.026 (``u_cg_fe``) to 0.217 (``u_cg_h5``)
-     - 0.009 to 0.091
-   * - insertion delay, latest late arrival
-     - 2.367
-     - 1.015
-   * - skew with shared-path credit
-     - 0.398
-     - 0.186
+     - 0.030 (``u_cg_fe``) to 0.205 (``u_cg_h3``)
+     - 0.010 to 0.082
+   * - lead of a RAM's clock over its first read register
+     - 0.062 (delay line) to 0.143 (``u_h3.u_ram_qe``)
+     - 0.020 to 0.060
 
-The specification's insertion figure counts from the input of the driving
-cell, as sign-off does. For this layout the flow's own clock report gives
-2.451 ns of insertion delay against the 2.7 ns limit and 0.398 ns of skew
-against 0.6 ns (``build/hre/clock_report.txt``).
+The section Release 3.0 gives the insertion delay and the skew beside
+those of 2.1. The specification's insertion figure counts from the input of
+the driving cell, as sign-off does, and so does the flow's clock report of
+each grade, which also holds every RAM's lead to 0.2 ns at most.
 
 Timing model
 ============
@@ -623,205 +1004,27 @@ written without the block's 5% derates, which the top level applies to the
 instance as it does to its own cells. A top that derates nothing reads the
 block's clock-to-output 5% short of its late figure.
 
-The slow model also gives clk_core a ``minimum_period`` of 7.498 ns, 20 ps
-under the 7.518 ns period (7.065 ns in release 1.1's model). A top level
-that checks it passes, with that little margin. Sign-off itself times the
-block's internal paths at 7.518 ns with the specification's uncertainty
-and finds +0.312 ns of setup slack (run full-8).
+Each model also gives clk_core a ``minimum_period``.
+``reports/speed_grades.txt`` gives each model's minimum period against its
+grade's period, and the section Release 3.0 lists them beside those of 2.1.
 
 ``make handoff`` reads each model back in a top level of one cell, under
-the same corner's hand-off constraints, and compares it port by port with
-the routed block timed under those constraints and the corner's SPEF. The
-check fails on any difference over 20 ps, and was seen to fail on a copy of
-the slow model with one arc of ``dem_i[0]`` changed. Setup and hold are
-given as the time that an input must arrive before, and stay after, the
-clock edge at our pin, uncertainty included. Clock-to-output counts from
-the same edge. Each row gives the worst figure of the group in the block,
-the model's figure at the same port, and the largest difference at any one
-port of the group, to 0.1 ps as the reports give them (commit 0c101fe,
-``reports/model_CORNER.txt``).
+the hand-off constraints of its grade and corner, and compares it port by
+port with the routed block timed under those constraints and the corner's
+SPEF. The check fails on any difference over 20 ps, and was seen to fail on
+a copy of the 150 MHz slow model with one arc of ``dem_i[0]`` changed. It
+also fails when the model's comment names other constraints than those it
+is read with. Setup and hold are given as the time that an input must
+arrive before, and stay after, the clock edge at our pin, uncertainty
+included. Clock-to-output counts from the same edge. Each report
+(``reports/model_GRADE_CORNER.txt``) gives the worst figure of each group
+in the block, the model's figure at the same port, and the largest
+difference at any one port of the group.
 
-.. list-table:: Slow corner (ns)
-   :header-rows: 1
-   :widths: 14 22 22 14 14 14
-
-   * - Ports
-     - Check
-     - Worst at
-     - Block
-     - Model
-     - Largest difference
-   * - ``adc_``
-     - setup
-     - ``adc_data[67]``
-     - 2.6811
-     - 2.6811
-     - 0.0000
-   * - ``adc_``
-     - hold
-     - ``adc_data[59]``
-     - 0.1331
-     - 0.1331
-     - 0.0000
-   * - ``ring_in_``
-     - setup
-     - ``ring_in_valid``
-     - 2.2702
-     - 2.2702
-     - 0.0000
-   * - ``ring_in_``
-     - hold
-     - ``ring_in_data[0]``
-     - 0.0332
-     - 0.0332
-     - 0.0000
-   * - ``dem_``
-     - clock-to-out, max
-     - ``dem_i[5]``
-     - 3.6785
-     - 3.6788
-     - +0.0005
-   * - ``dem_``
-     - clock-to-out, min
-     - ``dem_i[9]``
-     - 2.7889
-     - 2.7865
-     - -0.0025
-   * - ``ring_out_``
-     - clock-to-out, max
-     - ``ring_out_data[1]``
-     - 2.3806
-     - 2.3813
-     - +0.0007
-   * - ``ring_out_``
-     - clock-to-out, min
-     - ``ring_out_valid``
-     - 1.9630
-     - 1.9629
-     - -0.0018
-
-.. list-table:: Typical corner (ns)
-   :header-rows: 1
-   :widths: 14 22 22 14 14 14
-
-   * - Ports
-     - Check
-     - Worst at
-     - Block
-     - Model
-     - Largest difference
-   * - ``adc_``
-     - setup
-     - ``adc_data[67]``
-     - 2.3172
-     - 2.3172
-     - 0.0000
-   * - ``adc_``
-     - hold
-     - ``adc_data[46]``
-     - 0.1151
-     - 0.1151
-     - 0.0000
-   * - ``ring_in_``
-     - setup
-     - ``ring_in_valid``
-     - 1.9441
-     - 1.9441
-     - 0.0000
-   * - ``ring_in_``
-     - hold
-     - ``ring_in_data[0]``
-     - 0.0458
-     - 0.0458
-     - 0.0000
-   * - ``dem_``
-     - clock-to-out, max
-     - ``dem_i[5]``
-     - 2.2825
-     - 2.2825
-     - +0.0002
-   * - ``dem_``
-     - clock-to-out, min
-     - ``dem_i[9]``
-     - 1.7382
-     - 1.7382
-     - -0.0007
-   * - ``ring_out_``
-     - clock-to-out, max
-     - ``ring_out_data[1]``
-     - 1.4705
-     - 1.4709
-     - +0.0004
-   * - ``ring_out_``
-     - clock-to-out, min
-     - ``ring_out_valid``
-     - 1.2177
-     - 1.2176
-     - -0.0010
-
-.. list-table:: Fast corner (ns)
-   :header-rows: 1
-   :widths: 14 22 22 14 14 14
-
-   * - Ports
-     - Check
-     - Worst at
-     - Block
-     - Model
-     - Largest difference
-   * - ``adc_``
-     - setup
-     - ``adc_data[49]``
-     - 2.1179
-     - 2.1179
-     - 0.0000
-   * - ``adc_``
-     - hold
-     - ``adc_data[46]``
-     - 0.1062
-     - 0.1062
-     - 0.0000
-   * - ``ring_in_``
-     - setup
-     - ``ring_in_valid``
-     - 1.7630
-     - 1.7630
-     - 0.0000
-   * - ``ring_in_``
-     - hold
-     - ``ring_in_data[0]``
-     - 0.0571
-     - 0.0571
-     - 0.0000
-   * - ``dem_``
-     - clock-to-out, max
-     - ``dem_i[5]``
-     - 1.4979
-     - 1.4980
-     - +0.0004
-   * - ``dem_``
-     - clock-to-out, min
-     - ``dem_q[1]``
-     - 1.1540
-     - 1.1540
-     - -0.0012
-   * - ``ring_out_``
-     - clock-to-out, max
-     - ``ring_out_data[1]``
-     - 0.9616
-     - 0.9620
-     - +0.0005
-   * - ``ring_out_``
-     - clock-to-out, min
-     - ``ring_out_valid``
-     - 0.8058
-     - 0.8057
-     - -0.0006
-
-No difference reaches 20 ps. The largest is 2.5 ps, at ``dem_q[3]`` on its
-early clock-to-output at the slow corner. At the slow corner the ADC data
-bits ask for 2.25 to 2.68 ns of setup and ``adc_valid`` for 2.46 ns. The
-FIFO stores ``adc_valid`` with each word and takes an entry in every
+No difference reaches 20 ps on 3.0, in either grade. The largest is
+2.6 ps, on the late clock-to-output of ``ring_out_data[1]`` at the slow
+corner, and the largest at the typical and fast corners are 1.8 and 0.4 ps.
+The FIFO stores ``adc_valid`` with each word and takes an entry in every
 clk_adc cycle, so its path is like that of a data bit.
 
 The models hold the functional mode only. Shift-mode timing at the top
@@ -831,14 +1034,17 @@ netlist with the SPEF.
 Constraints
 ===========
 
-``hre_func_CORNER.sdc`` and ``hre_shift_CORNER.sdc`` hold the block's
-constraints as sign-off read them, with three changes. They source no
-file. Each states the mean arrivals of its corner (``set clk_core_arrival
-2.1536``) and writes every budget that counts from a mean against the clock
-edge at our pin, so an input delay becomes the budget plus the mean and an
-output delay the budget less it. They set no driving cells. And they come
-in one file for each corner, because the means differ by corner. An example
-from ``hre_func_slow.sdc``::
+``hre_GRADE_func_CORNER.sdc`` and ``hre_GRADE_shift_CORNER.sdc`` hold the
+block's constraints as sign-off read them for the grade, with four changes.
+They source no file, and the functional files set the grade's periods
+themselves (``set CORE_PERIOD 6.666`` and ``set ADC_PERIOD 53.328`` for
+150 MHz). Each states the mean arrivals of its corner (``set
+clk_core_arrival 2.1947``) and writes every budget that counts from a mean
+against the clock edge at our pin, so an input delay becomes the budget
+plus the mean and an output delay the budget less it. They set no driving
+cells. And they come in one file for each grade and corner, because the
+periods differ by grade and the means by corner. An example from
+``hre_150_func_slow.sdc``::
 
   set_output_delay -max [expr {3.4 - $clk_core_arrival}] -clock clk_core $dem_outputs
 
@@ -849,7 +1055,11 @@ reasons are as in the block's own files. In the top level they apply to
 our ports where the top's ports carry the same names (as in the model
 check), and otherwise they state the budgets that the block was closed to.
 Between releases 1.1 and 2.0 only the ``set ..._arrival`` lines and the
-name of the layout in the second line changed.
+name of the layout in the second line changed. In release 3.0 the
+crossings' ``set_max_delay`` is one ``CORE_PERIOD``, and the functional
+files stop with an error unless ``ADC_PERIOD`` is eight times
+``CORE_PERIOD``. The two grades' files differ in those two values and their
+comment lines alone.
 
 Parasitics
 ==========
@@ -910,21 +1120,22 @@ reset is held, because the length counts its edges.
      - Minimum length
    * - ``rst_core_n``
      - clk_core, clk_adc, clk_ring
-     - 240.6 ns (4 clk_adc periods)
+     - 4 clk_adc periods (240.6 ns at 133 MHz, 213.3 ns at 150 MHz)
    * - ``rst_adc_n``
      - clk_adc, clk_core
-     - 240.6 ns
+     - as ``rst_core_n``
    * - ``rst_ring_n``
      - clk_ring, clk_core
      - 200 ns (4 clk_ring periods)
 
 No release order is required. When resets overlap, the block behaves as for
 each of them, and the last release starts the slowest sequence. At power-up
-the top level holds all three together for 240.6 ns with the clocks
-running and may release them in any order. The ring serves frames from the
-third clk_ring edge after ``rst_ring_n`` rises, and the core clears its
-coefficient and delay-line RAMs for 1.92 us after ``rst_core_n`` rises and
-then applies the settings that the ring resends. A reset of the ring alone
+the top level holds all three together for 4 clk_adc periods with the
+clocks running and may release them in any order. The ring serves frames
+from the third clk_ring edge after ``rst_ring_n`` rises, and the core clears
+its coefficient and delay-line RAMs for 256 core cycles after
+``rst_core_n`` rises (1.92 us at 133 MHz, 1.71 us at 150 MHz) and then
+applies the settings that the ring resends. A reset of the ring alone
 returns every register to its reset value and stops the block.
 
 Scan access
@@ -961,9 +1172,9 @@ strobed at 10 ns, scan_clk rising at 20 ns), a ``test_setup`` macro and the
 resets at 1 and the functional clocks at 0. Cell names are the netlist's
 instance names, which are escaped identifiers in ``hre.v``.
 
-Chains 0, 2, 4 and 6 hold 714 flops and chains 1, 3, 5 and 7 hold 713
-(5,708 in all, ``reports/scan_chains.txt``), which is every functional flop
-of the block. The 77 spare flops lie on no chain, and the file leaves them
+Chains 0, 2, 3, 5 and 7 hold 714 flops and chains 1, 4 and 6 hold 713
+(5,709 in all, ``reports/scan_chains.txt``), which is every functional flop
+of the block. The 83 spare flops lie on no chain, and the file leaves them
 out. A metal change that takes one into use stitches it into a chain and
 writes the file again (see Spare cells). A chain passes a lockup latch
 (``sg13g2_dllrq_1``, open while scan_clk is low) where it goes from one
@@ -973,18 +1184,18 @@ between two flops of a chain are left out of the file. An odd number of
 inverters between two flops would be marked with STIL's ``!``, and the
 current chains need none.
 
-.. list-table:: Lockup latches (commit 0c101fe, ``reports/scan_chains.txt``)
+.. list-table:: Lockup latches (``reports/scan_chains.txt``)
    :header-rows: 1
    :widths: 50 50
 
    * - Chains
      - Lockup latches each
-   * - 1
-     - 0
-   * - 0, 2, 3, 4, 5 and 6
+   * - 1 and 4
      - 1
-   * - 7
+   * - 0, 2, 3, 5 and 6
      - 2
+   * - 7
+     - 3
 
 While shifting, the scan ports keep 10 ns budgets against the mean scan_clk
 arrival, and every functional port too. In ``func`` the scan ports keep the
@@ -1031,14 +1242,18 @@ fail on a copy broken on purpose, in the same run.
    * - View
      - Compared with
      - Broken copy
-   * - Liberty, each corner
+   * - Liberty, each grade and corner
      - the routed block under the same constraints and SPEF, port by port,
        within 20 ps
-     - one arc of ``dem_i[0]`` changed
-   * - SDC, each corner
+     - one arc of ``dem_i[0]`` changed in the 150 MHz slow model
+   * - Liberty, against the other grade
+     - the constraints named in the model's comment, so that a model read
+       with the other grade's constraints is refused
+     - the 133 MHz slow model read with the 150 MHz slow constraints
+   * - SDC, each grade and corner
      - the mean arrivals of the routed layout, within 1 ps, and read with
        the block as one cell
-     - the slow clk_core arrival changed
+     - the 150 MHz slow clk_core arrival changed
    * - SPEF, each corner
      - every driven net of the layout annotated, and a scaled file marked
      - the slow file's estimate mark removed, and one net's parasitics
@@ -1048,6 +1263,11 @@ fail on a copy broken on purpose, in the same run.
        outline, and the side and layer that the floorplan's pin script
        gives each pin
      - one pin moved to another layer
+   * - LEF, against release 2.1
+     - the boundary of the 2.1 LEF (size, outline, obstructions, pins with
+       their shapes, and pin order), antenna figures listed where they
+       differ
+     - the first pin moved by one track along its edge
    * - STIL and netlist
      - the chains walked in the netlist, with every cell on scan_clk and
        ``scan_en`` in shift, the clock muxes on ``scan_mode``, every flop
