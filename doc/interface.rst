@@ -808,7 +808,10 @@ that it must clear. Each minimum counts periods of clk_adc or clk_ring,
 the slowest clock that must see the reset. Four clk_adc periods are longer
 than four clk_ring periods (200 ns) in both grades, and grow with a slower
 clk_core. Edges are counted from the first edge of the named clock that
-meets the reset synchronizer's recovery time after the rise.
+meets the reset synchronizer's recovery time after the rise. A rise within
+the synchronizer's recovery and removal window of an edge may be taken at
+that edge or at the next, so a count that starts there may be one edge
+early, and a header that arrives on the second edge may then be served.
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,10 @@ to find why 2.0 lost setup margin; their figures are the ECO stage's own, and th
 eco2-5 are the change in metal of release 2.1 on the routed 2.0 layout. eco2-1 to eco2-3 give the ECO stage's
 own figures, eco2-4 and eco2-5 sign-off's, from full-10 and full-11, the whole sign-off of each under the ECO's
 configuration. Their area is that of 2.0, since the change adds no cell. full-12 is the clean-checkout ``make
-signoff`` of both releases at commit a6e4d6e, and release-6 the release run of 2.1 on its build.
+signoff`` of both releases at commit a6e4d6e, and release-6 the release run of 2.1 on its build. From release 3.0 on
+the clk_core period is 6.666 ns unless the row names 133 MHz. The trial-1 runs place the 2.1 netlist at 6.666 ns with
+the 2.1 flow, with the placement fixes, and two pipeline variants that were not taken. route-13 and route-14 lay out
+release 3.0; full-13 and full-14 are their whole sign-offs at 150 MHz and full-15 that of route-14 at 133 MHz.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -75,6 +78,15 @@ full-11, 2.1           signoff     +0.312    0.0       +0.127     --        0   
 full-12, 2.0           signoff     +0.312    0.0       +0.127     --        0      829,950      `release-6`_
 full-12, 2.1           signoff     +0.312    0.0       +0.127     --        0      829,950      `release-6`_
 release-6, 2.1         release     +0.312    0.0       +0.127     --        0      829,950      `release-6`_
+trial-1, 2.1 flow       place       -0.392    -2.083    -0.519     --        --     --           `trial-1`_
+trial-1, fixes         place       -0.351    -0.671    -0.540     --        --     --           `trial-1`_
+trial-1, variant 1     place       -0.196    -0.622    -0.527     --        --     --           `trial-1`_
+trial-1, variant 2     place       -0.258    -0.546    -0.535     --        --     --           `trial-1`_
+route-13               eco (flow)  +0.282    0.0       +0.094     0         0      --           `route-13`_
+full-13, 150 MHz       signoff     +0.513    0.0       +0.122     --        0      836,870      `route-13`_
+route-14               eco (flow)  +0.530    0.0       +0.119     0         0      --           `route-13`_
+full-14, 150 MHz       signoff     +0.620    0.0       +0.122     --        0      837,630      `route-13`_
+full-15, 133 MHz       signoff     +1.472    0.0       +0.122     --        0      837,630      `route-13`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -100,3 +112,5 @@ release-6, 2.1         release     +0.312    0.0       +0.127     --        0   
 .. _g1-ram-paths: g1-ram-paths.rst
 .. _eco2-1: eco2-1.rst
 .. _release-6: release-6.rst
+.. _trial-1: trial-1.rst
+.. _route-13: route-13.rst
