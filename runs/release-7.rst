@@ -53,6 +53,69 @@ The two idle-power lines are the 133 and the 150 MHz grade. The clock report gav
 and RAM leads of 0.062 to 0.143 ns at both grades. Each check was also seen to fail on its broken input in the same
 run. The constraints were seen to stop when ``ADC_PERIOD`` was left at 60.144 ns with ``CORE_PERIOD`` at 6.666 ns.
 
+Clean checkout (full-16)
+------------------------
+
+A fresh clone of commit b2701f4, with no build folder and an empty home, ran ``make signoff THREADS=8`` in 57
+minutes (full-16). It synthesized and laid out the block, wrote and checked the hand-off of both grades, ran both
+whole sign-offs one after the other and the project's own checks. The routed DEF equals route-14's byte for byte,
+and the record check found every figure of ``runs/signoff.csv`` at both grades::
+
+  SIGNOFF PASS hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  OPEN  mutants      1 of 2 items passed, 661 s
+  SIGNOFF OPEN hre_150 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+  build/hre/clock_report_133.txt:PASS
+  build/hre/clock_report_150.txt:PASS
+  scan_shift: PASS 8 chains, 5709 scan flops, lengths 713 to 714 (from build/hre/scan_chains.txt), 64 bits through
+  each, only spare flops off the chains
+  idle_power: PASS idle standard-cell power 3.522 mW is 5.8% of the workload's 60.478 mW at the slow corner
+  idle_power: PASS idle standard-cell power 3.931 mW is 5.8% of the workload's 68.166 mW at the slow corner
+  CHECK PASS
+
+The release runs followed in the same clone, ``signoff run signoff/hre.toml --release -j 8`` (release-7, 9
+minutes) and ``signoff run signoff/hre_150.toml --release -j 8`` (release-8, 10 minutes). DRC ran without the kit's
+extra rules, which a release of over 10,000 cells leaves out::
+
+  release-7  PASS  mutants      2 of 2 items passed, 551 s
+  release-7  PASS  drc          3 of 3 items passed, 486 s
+  release-7  PASS  record       18 of 18 items passed, 0 s
+  release-7  SIGNOFF PASS hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  release-8  FAIL  mutants      1 of 2 items passed, 605 s
+  release-8  PASS  drc          3 of 3 items passed, 512 s
+  release-8  SIGNOFF FAIL hre_150 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Release 3.0 is therefore signed off at 133 MHz. At 150 MHz it goes out from the same layout, not signed off, for
+the mutant bar alone, which the locked testbench cannot meet at 6.666 ns (below).
+
+Release 2.1 against release 3.0
+-------------------------------
+
+The 2.1 figures are those of run full-11 (run record eco2-1) and its hand-off; the 3.0 figures those of full-14 and
+full-15, the own checks above and the 3.0 hand-off. The timing models' minimum periods are clk_core's, from each
+model's ``minimum_period``.
+
+==========================================  ==================  ==================  ==================
+Figure                                      2.1, 133 MHz        3.0, 133 MHz        3.0, 150 MHz
+==========================================  ==================  ==================  ==================
+setup, slow corner                          +0.312 ns           +1.472 ns           +0.620 ns
+hold, fast corner                           +0.127 ns           +0.122 ns           +0.122 ns
+clk_core insertion delay                    2.451 ns            2.501 ns            2.501 ns
+clk_core skew                               0.398 ns            0.430 ns            0.430 ns
+idle power, share of full load              5.9%                5.8%                5.8%
+static IR drop                              0.162%              0.127%              0.142%
+full-load power, slow corner                102.58 mW           102.97 mW           114.66 mW
+utilization over the L                      52.48%              52.72%              52.72%
+cells at synthesis                          43,956              44,507              44,507
+spare cells                                 1,331 left          1,294               1,294
+DRC, LVS                                    clean               clean               clean
+model minimum period, slow                  7.498 ns            6.136 ns            6.136 ns
+model minimum period, typical               4.899 ns            3.879 ns            3.879 ns
+model minimum period, fast                  3.217 ns            2.625 ns            2.625 ns
+==========================================  ==================  ==================  ==================
+
+The model is one for both grades but for the constraints it is checked with, so its minimum period is the same;
+the margin against the grade's period is 1.382 ns at 133 MHz and 0.530 ns at 150 MHz at the slow corner.
+
 The mutant bar at 150 MHz
 -------------------------
 

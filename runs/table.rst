@@ -22,6 +22,8 @@ signoff`` of both releases at commit a6e4d6e, and release-6 the release run of 2
 the clk_core period is 6.666 ns unless the row names 133 MHz. The trial-1 runs place the 2.1 netlist at 6.666 ns with
 the 2.1 flow, with the placement fixes, and two pipeline variants that were not taken. route-13 and route-14 lay out
 release 3.0; full-13 and full-14 are their whole sign-offs at 150 MHz and full-15 that of route-14 at 133 MHz.
+full-16 is the clean-checkout ``make signoff`` of commit b2701f4 at both grades, and release-7 and release-8 the
+release runs of the 133 and the 150 MHz grade on its build.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -87,6 +89,10 @@ full-13, 150 MHz       signoff     +0.513    0.0       +0.122     --        0   
 route-14               eco (flow)  +0.530    0.0       +0.119     0         0      --           `route-13`_
 full-14, 150 MHz       signoff     +0.620    0.0       +0.122     --        0      837,630      `route-13`_
 full-15, 133 MHz       signoff     +1.472    0.0       +0.122     --        0      837,630      `route-13`_
+full-16, 133 MHz       signoff     +1.472    0.0       +0.122     --        0      837,630      `release-7`_
+full-16, 150 MHz       signoff     +0.620    0.0       +0.122     --        0      837,630      `release-7`_
+release-7, 133 MHz     release     +1.472    0.0       +0.122     --        0      837,630      `release-7`_
+release-8, 150 MHz     release     +0.620    0.0       +0.122     --        0      837,630      `release-7`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -114,3 +120,4 @@ full-15, 133 MHz       signoff     +1.472    0.0       +0.122     --        0   
 .. _release-6: release-6.rst
 .. _trial-1: trial-1.rst
 .. _route-13: route-13.rst
+.. _release-7: release-7.rst
