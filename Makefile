@@ -144,15 +144,29 @@ handoff:
 # Whole sign-off of the routed layout at each grade, one run after the other, then the checks that the command does
 # not make. A failing step does not stop the next, and make fails at the end if any failed.
 SIGNOFF_RUNS := $(addprefix signoff-,$(GRADES))
-.PHONY: $(SIGNOFF_RUNS) signoff-steps check-floorplan-final
+.PHONY: $(SIGNOFF_RUNS) signoff-steps check-floorplan-final check-layout-reference
 signoff: handoff ir-feeds
 	$(MAKE) -k signoff-steps
 
 .NOTPARALLEL: signoff-steps
-signoff-steps: $(SIGNOFF_RUNS) checks checks-seen-to-fail check-floorplan-final
+signoff-steps: $(SIGNOFF_RUNS) checks checks-seen-to-fail check-floorplan-final check-layout-reference
 
 $(SIGNOFF_RUNS): signoff-%:
 	signoff run $(call grade_config,$*) -j $(THREADS) -D build=$(BUILD) --out build/signoff/$(call grade_name,$*)
+
+# The layout against the released one: the DEF byte for byte, the GDS but for the dates that the stream writer stamps.
+# Then a moved DEF coordinate and a renamed GDS structure must fail, and new dates alone must pass.
+LAYOUT_REFERENCE ?= tests/cases/layout_3.0.txt
+LAYOUT_BAD := $(BUILD)/layout_bad
+
+check-layout-reference:
+	python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/7_eco.def $(BUILD)/7_eco.gds
+	rm -rf $(LAYOUT_BAD) && mkdir -p $(LAYOUT_BAD)
+	python3 tests/cases/layout_bad.py $(BUILD)/7_eco.def $(BUILD)/7_eco.gds $(LAYOUT_BAD)
+	! python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(LAYOUT_BAD)/moved.def $(BUILD)/7_eco.gds
+	! python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/7_eco.def $(LAYOUT_BAD)/renamed.gds
+	python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/7_eco.def $(LAYOUT_BAD)/redated.gds
+	@echo 'layout: the moved and renamed copies failed and the redated copy passed, as they must'
 
 check-floorplan-final:
 	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/7_eco.def
