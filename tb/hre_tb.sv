@@ -802,8 +802,11 @@ module hre_tb;
   endfunction
 
   // A planned word comes out saturated in the part that it was meant for and in no other, and
-  // a word planned next to a clear comes out at the edge that the plan counted on
+  // a word planned next to a clear comes out at the edge that the plan counted on. While the
+  // poller runs, its clips are kept apart.
   int planned_clips = 0;
+  bit polling = 0;
+  longint poll_clip_ps[$];
   int plan_entry = -1;
   longint plan_clip_ps = -1;
   longint plan_clear_ps = -1;
@@ -822,7 +825,8 @@ module hre_tb;
       fail($sformatf("the output of entry %0d came at %0.3f ns, not at %0.3f ns as planned", k,
                      real'(t) / 1000.0, real'(plan_clip_ps) / 1000.0));
     clip_kind.delete(k);
-    planned_clips++;
+    if (polling) poll_clip_ps.push_back(t);
+    else planned_clips++;
   endfunction
 
   // Register ring driver and monitor
@@ -2002,12 +2006,242 @@ module hre_tb;
     while (planned_clips < target && !finished) @(negedge clk_core);
   endtask
 
+  // Clipped words at random while the poller runs: single words, bursts of consecutive words
+  // and long quiet spells
+  bit clip_pattern_on = 0;
+
+  task automatic clip_pattern();
+    int quiet;
+    int burst;
+    while (clip_pattern_on) begin
+      quiet = rng.below(5) == 0 ? rng.between(100, 400) : rng.between(1, 40);
+      repeat (quiet) @(posedge clk_adc);
+      burst = rng.below(3) == 0 ? rng.between(2, 12) : 1;
+      repeat (burst) begin
+        @(posedge clk_adc);
+        if (clip_pattern_on) clip_next = CLIP_I;
+      end
+    end
+  endtask
+
+  // Read-back poller, as firmware follows the interface: it reads STATUS, and only after a
+  // read of 1 it reads CTRL, writes that value back and sends its next read of STATUS so that
+  // byte 1 is sampled 11 clk_ring periods or more after byte 5 of the write. It never writes
+  // CTRL otherwise. Writes of H5_MASK with its own value stand for other firmware, and they
+  // must leave the flag alone. A read whose snapshot edge is left open by coincident clock
+  // edges is not judged, and the poller does not act on it.
+  longint poll_snap_ps[$];
+  bit poll_seen[$];
+  longint poll_clear_ps[$];
+  int poll_clear_read[$];
+  int poll_unsure = 0;
+  int poll_mask_writes = 0;
+  int poll_offsets[5] = '{default: 0};
+  int poll_shown = 0;
+  int poll_at_edge = 0;
+  int poll_erased = 0;
+  int poll_before_edge = 0;
+  int poll_lost = 0;
+  int poll_unexplained = 0;
+
+  task automatic poll_read(longint not_before_ps, output bit seen, output bit exact);
+    ring_frame f;
+    do @(negedge clk_ring); while (now_ps() < not_before_ps);
+    #1;
+    f = make_frame(0, REG_STATUS, 0, 0, 0);
+    ring_post(f);
+    ring_wait(f);
+    seen = f.seen_data[STATUS_CLIPPED];
+    exact = f.snap_exact && f.snap != SNAP_ZERO;
+    if (!exact) begin
+      poll_unsure++;
+      return;
+    end
+    poll_snap_ps.push_back(f.snap_ps);
+    poll_seen.push_back(seen);
+  endtask
+
+  // Half of the clears are timed -2 to 2 clk_core edges from a clipped output, the rest come
+  // after a random wait. Either way the clearing edge is known exactly. clear_at_clip writes
+  // the mirror's CTRL, which is the value that the read of CTRL has just returned.
+  task automatic poll_clear(bit timed, output longint fall);
+    ring_frame f;
+    longint pending;
+    int unsigned ctrl;
+    int offset;
+
+    ring_read(REG_CTRL, ctrl);
+    if (timed) begin
+      offset = poll_offsets.sum() % 5 - 2;
+      clear_at_clip(offset);
+      poll_offsets[offset + 2]++;
+      fall = plan_post_ps;
+      pending = plan_clear_ps;
+    end else begin
+      repeat (rng.below(6)) @(negedge clk_ring);
+      pending = -1;
+      while (pending < 0) begin
+        @(negedge clk_ring);
+        fall = now_ps();
+        #1;
+        if (tx_queue.size() == 0 && tx_frame == null && board.sender_free_ps < fall)
+          pending = pending_edge(fall);
+      end
+      f = make_frame(1, REG_CTRL, ctrl, 0, 0);
+      f.clear_ps = pending;
+      ring_post(f);
+      ring_wait(f);
+    end
+    poll_clear_ps.push_back(pending);
+    poll_clear_read.push_back(poll_seen.size() - 1);
+  endtask
+
+  // A snapshot taken at clk_core edge C shows the flag as the edges before C left it. A clip
+  // at edge t is erased by a clearing edge e only where t < e, because a clip at the clearing
+  // edge itself wins. With e the first clearing edge after t, the first read whose snapshot
+  // has t < C <= e must therefore read 1 (shown). Where no read falls there, e erased the
+  // clip. The poller makes e only after a read of 1, whose snapshot then lies at or before t,
+  // so that read already showed the period as clipped (erased after a read of 1). This
+  // covers a clip one edge before e. A clip with neither is lost. Conversely, a read of 1
+  // needs a clip at some t < C with no clearing edge in t < e < C.
+  function automatic void poll_judge();
+    longint t;
+    int clear;
+    int read;
+    bit found;
+
+    foreach (poll_clip_ps[n]) begin
+      t = poll_clip_ps[n];
+      clear = -1;
+      foreach (poll_clear_ps[c]) begin
+        if (poll_clear_ps[c] == t) poll_at_edge++;
+        if (poll_clear_ps[c] == t + core_ps) poll_before_edge++;
+        if (clear < 0 && poll_clear_ps[c] > t) clear = c;
+      end
+      read = -1;
+      foreach (poll_snap_ps[r])
+        if (read < 0 && poll_snap_ps[r] > t) read = r;
+
+      if (read >= 0 && (clear < 0 || poll_snap_ps[read] <= poll_clear_ps[clear])) begin
+        if (poll_seen[read]) begin
+          poll_shown++;
+        end else begin
+          poll_lost++;
+          fail($sformatf("clip at %0.3f ns lost: the first read after it, of a snapshot taken at %0.3f ns, reads clipped 0",
+                         real'(t) / 1000.0, real'(poll_snap_ps[read]) / 1000.0));
+        end
+      end else if (clear >= 0) begin
+        read = poll_clear_read[clear];
+        if (read >= 0 && poll_seen[read] && poll_snap_ps[read] <= t) begin
+          poll_erased++;
+        end else begin
+          poll_lost++;
+          fail($sformatf("clip at %0.3f ns erased by the clear at %0.3f ns, which no read of 1 before it covers",
+                         real'(t) / 1000.0, real'(poll_clear_ps[clear]) / 1000.0));
+        end
+      end else begin
+        poll_lost++;
+        fail($sformatf("clip at %0.3f ns: no read and no clear after it", real'(t) / 1000.0));
+      end
+    end
+
+    foreach (poll_snap_ps[r]) begin
+      if (!poll_seen[r]) continue;
+      found = 0;
+      foreach (poll_clip_ps[n]) begin
+        if (poll_clip_ps[n] >= poll_snap_ps[r]) continue;
+        found = 1;
+        foreach (poll_clear_ps[c])
+          if (poll_clear_ps[c] > poll_clip_ps[n] && poll_clear_ps[c] < poll_snap_ps[r]) found = 0;
+        if (found) break;
+      end
+      if (!found) begin
+        poll_unexplained++;
+        fail($sformatf("read of a snapshot taken at %0.3f ns shows clipped 1, but no clip came after the last clearing edge",
+                       real'(poll_snap_ps[r]) / 1000.0));
+      end
+    end
+
+    // The interface promises that the read after a clear sees it
+    foreach (poll_clear_read[c]) begin
+      read = poll_clear_read[c] + 1;
+      if (read < poll_snap_ps.size() && poll_snap_ps[read] <= poll_clear_ps[c])
+        fail($sformatf("the read after the clear at %0.3f ns returns a snapshot taken at %0.3f ns, before it",
+                       real'(poll_clear_ps[c]) / 1000.0, real'(poll_snap_ps[read]) / 1000.0));
+    end
+  endfunction
+
+  task automatic poll_clipped(longint length_ps);
+    ring_frame f;
+    longint until_ps;
+    longint next_ps;
+    longint fall;
+    bit seen;
+    bit exact;
+    int drain;
+    int ones;
+
+    polling = 1;
+    clip_pattern_on = 1;
+    fork
+      clip_pattern();
+    join_none
+    until_ps = now_ps() + length_ps;
+    next_ps = 0;
+    drain = 0;
+    while (drain < 40) begin
+      poll_read(next_ps, seen, exact);
+      next_ps = now_ps() + rng.below(4) * ring_ps;
+
+      // Drain: every clipped word has come out and a later snapshot reads 0
+      if (now_ps() >= until_ps) begin
+        clip_pattern_on = 0;
+        drain++;
+        if (exact && !seen && clip_kind.size() == 0 &&
+            (poll_clip_ps.size() == 0 || poll_snap_ps[poll_snap_ps.size() - 1] > poll_clip_ps[poll_clip_ps.size() - 1]))
+          break;
+      end
+
+      if (exact && seen) begin
+        poll_clear(clip_pattern_on && rng.below(2) == 0, fall);
+        next_ps = fall + (15 + rng.below(3)) * ring_ps;
+      end else if (clip_pattern_on && rng.below(10) == 0) begin
+        @(negedge clk_ring);
+        fall = now_ps();
+        #1;
+        f = make_frame(1, REG_H5MASK, mirror[REG_H5MASK], 0, 0);
+        ring_post(f);
+        ring_wait(f);
+        poll_mask_writes++;
+        next_ps = fall + 15 * ring_ps;
+      end
+    end
+    if (drain >= 40) fail("the poller found no read of 0 after the last clip");
+    polling = 0;
+
+    poll_judge();
+    ones = 0;
+    foreach (poll_seen[r]) ones += poll_seen[r];
+    $display("STATUS.clipped polled: %0d clips planned, %0d reads judged (%0d of 1, %0d more at coincident edges), %0d clears (timed -2 to 2 edges from a clip %0d %0d %0d %0d %0d times), %0d H5_MASK writes",
+             poll_clip_ps.size(), poll_snap_ps.size(), ones, poll_unsure, poll_clear_ps.size(),
+             poll_offsets[0], poll_offsets[1], poll_offsets[2], poll_offsets[3], poll_offsets[4],
+             poll_mask_writes);
+    $display("STATUS.clipped polled: %0d clips shown by a later read (%0d at a clearing edge), %0d erased after a read of 1 (%0d one edge before the clear), %0d lost, %0d reads of 1 with no clip since the last clear",
+             poll_shown, poll_at_edge, poll_erased, poll_before_edge, poll_lost, poll_unexplained);
+    if (poll_clip_ps.size() == 0 || poll_clear_ps.size() == 0)
+      fail("the poller met no clip or made no clear");
+    if (poll_at_edge == 0 || poll_before_edge == 0)
+      fail("no clip fell at a clearing edge or one edge before it");
+    if (poll_mask_writes == 0) fail("the poller made no write of another register");
+  endtask
+
   // STATUS.clipped: the first clip after a core reset, saturation in I alone and in Q alone,
   // a write of CTRL with its own value while clipping goes on, in a gap, in idle and in the
-  // slots that a raised D keeps silent, a clear next to the edge of a clipped output, and a
-  // ring reset. H3 is trained on the clip source and then frozen.
+  // slots that a raised D keeps silent, a clear next to the edge of a clipped output, a
+  // firmware poller, and a ring reset. H3 is trained on the clip source and then frozen.
   task automatic run_clipped();
     int trials;
+    longint trials_end_ps;
     int silent_before;
     bit seen;
 
@@ -2056,6 +2290,9 @@ module hre_tb;
     end
     check_status(32'h20, 32'h00, "after the clears at the edge of a clip");
 
+    // Firmware polls by the read-back procedure while words clip at random
+    poll_clipped(250000000);
+
     // Every output clips. A clear holds only until the next clipped output, and the stream
     // goes on.
     clip_quiet = 0;
@@ -2065,14 +2302,20 @@ module hre_tb;
     ring_write(REG_CTRL, 32'h0B);
     #1500;
     check_status(32'h20, 32'h20, "cleared while every output clips");
+
+    // At 6.666 ns, 16 clk_ring periods are within 80 ps of 15 slots, so the clear, the slot
+    // and the snapshot exchange keep one alignment for about 33 us at a time, and half of
+    // the alignments have no snapshot in the window. The trials therefore go on for 150 us.
     trials = 0;
     seen = 0;
-    while (!seen && trials < 24) begin
+    trials_end_ps = now_ps() + 150000000;
+    while (!seen && (trials < 24 || now_ps() < trials_end_ps)) begin
       trials++;
       clear_between_clips(seen);
       #500;
     end
-    if (!seen) fail("no snapshot between a clear and the next clipped output was read in 24 trials");
+    if (!seen)
+      fail($sformatf("no snapshot between a clear and the next clipped output was read in %0d trials", trials));
 
     // A gap: its slots and the first slots after it give no saturated output
     insert_gap(48);
