@@ -45,9 +45,12 @@ endef
 .PHONY: bench bench-build
 bench-build: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
+# Verilator groups the C++ files by the -j value once the testbench passes a certain size,
+# and the reference model's queue accesses are then no longer inlined, which made the clear run
+# 60% slower. The files are kept apart.
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) design.json tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps +define+FUNCTIONAL \
+	verilator --binary --timing -j $(BENCH_THREADS) --output-groups 0 --timescale 1ns/1ps +define+FUNCTIONAL \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module $(BENCH_TOP) \
 		-Mdir $(BENCH_DIR)/verilator $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_KIT) \
 		> $(BENCH_DIR)/verilator.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/verilator.log; exit 1; }

@@ -65,6 +65,7 @@ module hre_tb;
   longint ring_ps = 50000;
   longint adc_phase_ps = 0;
   longint ring_phase_ps = 0;
+  longint ring_start_ps = 1;
   longint scan_ps = 40000;
   bit adc_paused = 0;
 
@@ -117,6 +118,7 @@ module hre_tb;
     rng = new(longint'(seed));
     adc_phase_ps = longint'(rng.below(int'(adc_ps)));
     ring_phase_ps = longint'(rng.below(int'(ring_ps)));
+    ring_start_ps = 1 + ring_phase_ps;
     board = new(core_ps, ring_ps);
   end
 
@@ -322,6 +324,8 @@ module hre_tb;
   int first_entry = -1;
   bit first_entry_armed = 0;
   string first_entry_cause = "rst_adc_n";
+  int first_entry_kind = -1;
+  int entry_firsts[4];
 
   // First entry after the last exact rst_adc_n release. A stream that starts there can be
   // ended by another reset before its first output, and its slots then still moved the DC
@@ -613,10 +617,13 @@ module hre_tb;
       if (!board.delay_possible(k - first_entry))
         fail($sformatf("the first word after %s is entry %0d, not %0d", first_entry_cause, first,
                        first_entry));
-      else
+      else begin
         first_entries++;
+        if (first_entry_kind >= 0) entry_firsts[first_entry_kind]++;
+      end
       first_entry = -1;
       first_entry_armed = 0;
+      first_entry_kind = -1;
     end
 
     if (test_name == "workload" && adc_file[k] >= 0) begin
@@ -853,6 +860,8 @@ module hre_tb;
     longint read_ps;
     bit snap_exact;
     longint clear_ps = -1;
+    bit no_gap;
+    bit optional;
   endclass
 
   bit ring_ready = 0;
@@ -911,7 +920,7 @@ module hre_tb;
     if (index == 0) begin
       f.tick = ring_tick();
       f.accepted = ring_ready;
-      if (ring_ready) rx_queue.push_back(f);
+      if (ring_ready || f.optional) rx_queue.push_back(f);
       else f.dropped = 1;
     end
     if (!ring_ready) f.accepted = 0;
@@ -964,7 +973,7 @@ module hre_tb;
         tx_frame = null;
 
         // A frame cut short is ended by a cycle with ring_in_valid low
-        if (f.length < 6) begin
+        if (f.length < 6 && !f.no_gap) begin
           @(negedge clk_ring);
           ring_in_valid <= 0;
           ring_in_data <= '0;
@@ -1016,6 +1025,10 @@ module hre_tb;
             rx_byte = 0;
           end
         end
+      end else if (f != null && f.optional && tick >= f.tick + RING_FORWARD) begin
+        void'(rx_queue.pop_front());
+        f.dropped = 1;
+        rx_byte = 0;
       end else if (f != null && tick >= f.tick + rx_byte + RING_FORWARD) begin
         fail($sformatf("ring_out byte %0d of frame to %02h missing", rx_byte, f.addr));
         void'(rx_queue.pop_front());
@@ -1174,8 +1187,9 @@ module hre_tb;
   // to the exact cycle.
   int snapshot_checks = 0;
   int snapshot_edges = 0;
+  int first_snapshots[4];
 
-  task automatic status_at_first_snapshot();
+  task automatic status_at_first_snapshot(int kind);
     ring_frame ahead;
     ring_frame behind;
     while (rst_core_n && snap_cycle < 3) @(posedge clk_core);
@@ -1188,8 +1202,10 @@ module hre_tb;
     ring_post(ahead);
     ring_post(behind);
     ring_wait(behind);
-    if (ahead.snap_checked && behind.snap_checked && ahead.snap == SNAP_ZERO && behind.snap >= 2)
+    if (ahead.snap_checked && behind.snap_checked && ahead.snap == SNAP_ZERO && behind.snap >= 2) begin
       snapshot_edges++;
+      if (kind >= 0) first_snapshots[kind]++;
+    end
   endtask
 
   task automatic ring_post(ring_frame f);
@@ -1235,10 +1251,14 @@ module hre_tb;
     judging = 0;
   endtask
 
-  task automatic core_reset_release();
+  task automatic core_reset_release(int kind = -1);
     rst_core_n = 1;
+
+    // A release on an edge may be counted from it, which moves the exchange by one edge
+    if (on_core_edge(now_ps())) snap_unsure_until_ps = now_ps() + 4000000;
+
     fork
-      status_at_first_snapshot();
+      status_at_first_snapshot(kind);
     join_none
     board.core_reset();
     for (int a = REG_CTRL; a <= REG_DC; a++)
@@ -1261,43 +1281,89 @@ module hre_tb;
 
   // The ring port takes frames from the third clk_ring edge after the release. With probe
   // set, a lone header byte is sampled at the second edge, where the node must still ignore
-  // it.
-  bit ring_probe = 0;
+  // it, and the first frame may follow it at the third with no gap.
+  //
+  // A release inside the synchronizer's recovery and removal window of an edge may be
+  // counted from that edge, and the header is then served. The synchronizer's flops are
+  // sg13g2_sdfrbpq_1, with recovery 0.20 ns and removal -0.17 ns in the kit's slow Liberty
+  // (1.08 V, 125 C, smallest slews), so the window is about 0.03 ns wide at the flop. Where
+  // it lies against the port edge depends on the insertion delays of clk_ring and of the
+  // reset net, which RTL and the zero-delay netlist leave out. We therefore take the window
+  // as the instant of the edge itself, where the order of events decides. There the header
+  // ends with a gap and may be served or ignored, and the first frame comes at the fourth
+  // edge.
+  int ring_headers[4];
+  int ring_firsts[4];
+  int edge_releases = 0;
+  int edge_counts[2] = '{0, 0};
+  longint ring_third_tick = -1;
+  ring_frame ring_header = null;
 
-  task automatic ring_reset_release();
+  function automatic bit on_ring_edge(longint t);
+    return t >= ring_start_ps && (t - ring_start_ps) % ring_ps == 0;
+  endfunction
+
+  function automatic bit on_core_edge(longint t);
+    return t >= 1 + core_ps / 2 && (t - 1 - core_ps / 2) % core_ps == 0;
+  endfunction
+
+  task automatic ring_reset_release(bit probe = 0);
     rst_ring_n = 1;
     for (int a = REG_CTRL; a <= REG_DC; a++)
       board.push(a, mirror[a], now_ps(), 4 * ring_ps);
     note_clear(now_ps(), board.writes[board.writes.size() - 7].latest_ps);
+    if (on_ring_edge(now_ps())) snap_unsure_until_ps = now_ps() + 4000000;
+    ring_header = null;
+    ring_third_tick = -1;
     fork
-      ring_port_opens(ring_probe);
+      ring_port_opens(probe);
     join_none
   endtask
 
   task automatic ring_port_opens(bit probe);
     ring_frame f;
+    longint release_ps;
+    bit on_edge;
+    string seen;
+    release_ps = now_ps();
+    on_edge = !scan_run && on_ring_edge(release_ps);
     @(posedge clk_ring);
+    if (now_ps() == release_ps) @(posedge clk_ring);
     #1;
     if (probe && tx_queue.size() == 0 && tx_frame == null) begin
       f = make_frame(1, REG_BAND, 0, 0, 0);
       f.length = 1;
+      f.no_gap = !on_edge;
+      f.optional = on_edge;
       ring_post(f);
+      ring_header = f;
       ring_probes++;
     end
+    ring_third_tick = ring_tick() + 1;
     @(posedge clk_ring);
     #1;
     ring_ready = 1;
+    if (!on_edge || f == null) return;
+
+    // Count that the design took, once the header's slot on ring_out has passed
+    edge_releases++;
+    while (!f.done && !f.dropped && !finished) @(negedge clk_ring);
+    edge_counts[f.done ? 0 : 1]++;
+    seen = f.done ? "served, so the port counted from the edge of the release" :
+                    "ignored, so the port counted from the next edge";
+    $display("rst_ring_n released on a clk_ring edge at %0.3f ns: header at the second edge %s",
+             real'(release_ps) / 1000.0, seen);
   endtask
 
-  task automatic pulse_core_reset();
+  task automatic pulse_core_reset(int kind = -1);
     core_reset_assert();
     #(core_reset_ps / 1000.0);
-    core_reset_release();
+    core_reset_release(kind);
   endtask
 
   // With exact set, the core streams and keeps its enable high, so the writer's first entry
   // after the release is the word of the sixth clk_adc edge
-  task automatic pulse_adc_reset(bit exact = 0);
+  task automatic pulse_adc_reset(bit exact = 0, int kind = -1);
     adc_pulses++;
     rst_adc_n = 0;
     first_entry = -1;
@@ -1306,17 +1372,18 @@ module hre_tb;
     rst_adc_n = 1;
     if (exact)
       fork
-        expect_first_entry();
+        expect_first_entry(kind);
       join_none
   endtask
 
-  task automatic expect_first_entry();
+  task automatic expect_first_entry(int kind = -1);
     longint release_ps;
     int pulse;
     release_ps = now_ps();
     pulse = adc_pulses;
     first_entry_armed = 1;
     first_entry_cause = "rst_adc_n";
+    first_entry_kind = kind;
     repeat (6) @(posedge clk_adc);
     #0.001;
 
@@ -1328,19 +1395,19 @@ module hre_tb;
     end
   endtask
 
-  task automatic pulse_ring_reset();
+  task automatic pulse_ring_reset(bit probe = 0);
     ring_reset_assert();
     #(ring_reset_ps / 1000.0);
-    ring_reset_release();
+    ring_reset_release(probe);
   endtask
 
   // Every reset together, each at its minimum length
-  task automatic reset_together();
+  task automatic reset_together(bit probe = 0, int kind = -1);
     fork
       begin
         core_reset_assert();
         #(core_reset_ps / 1000.0);
-        core_reset_release();
+        core_reset_release(kind);
       end
       begin
         rst_adc_n = 0;
@@ -1350,7 +1417,7 @@ module hre_tb;
       begin
         ring_reset_assert();
         #(ring_reset_ps / 1000.0);
-        ring_reset_release();
+        ring_reset_release(probe);
       end
     join
   endtask
@@ -1547,63 +1614,88 @@ module hre_tb;
 
   string reset_names[4] = '{"rst_core_n", "rst_adc_n", "rst_ring_n", "all resets"};
   int reset_hits[4][4];
-  int first_writes[4];
 
   // One reset and the access in the first cycle that its port accepts after it
   task automatic reset_in_traffic(int kind, int transfer);
     reset_hits[kind][transfer]++;
     case (kind)
-      RESET_CORE: pulse_core_reset();
-      RESET_ADC: pulse_adc_reset(1);
+      RESET_CORE: pulse_core_reset(kind);
+      RESET_ADC: pulse_adc_reset(1, kind);
       RESET_RING: begin
-        ring_probe = 1;
-        pulse_ring_reset();
-        ring_probe = 0;
+        pulse_ring_reset(1);
         first_ring_write(kind);
       end
       default: begin
-        ring_probe = 1;
-        reset_together();
-        ring_probe = 0;
+        reset_together(1, kind);
         first_ring_write(kind);
       end
     endcase
+    settle_after_reset();
+  endtask
 
-    // The resend must have landed before the next reset, or the open hypotheses multiply
+  // The resend must have landed before the next reset, or the open hypotheses multiply
+  task automatic settle_after_reset();
     if (now_ps() < board.settled_ps()) #((board.settled_ps() - now_ps()) / 1000.0);
     wait_outputs(3);
   endtask
 
-  // After rst_ring_n the register file holds CTRL.run = 0, so the frame taken at the first
-  // edge that the port accepts turns the run on again
-  task automatic first_ring_write(int kind);
-    wait (ring_ready);
-    ring_write(REG_CTRL, 32'h07);
-    first_writes[kind]++;
+  // rst_ring_n asserted on a clk_ring edge, so that its release falls on one too
+  task automatic ring_release_on_edge(int kind);
+    @(posedge clk_ring);
+    if (kind == RESET_RING) pulse_ring_reset(1);
+    else reset_together(1, kind);
+    first_ring_write(kind);
+    settle_after_reset();
   endtask
 
-  task automatic snapshot_load_probe();
+  // After rst_ring_n the register file holds CTRL.run = 0, so the frame taken at the first
+  // edge that the port accepts turns the run on again. A header posted at the second edge
+  // counts as ignored once this frame has come through.
+  task automatic first_ring_write(int kind);
+    ring_frame header;
+    ring_frame f;
+    wait (ring_ready);
+    header = ring_header;
+    f = make_frame(1, REG_CTRL, 32'h07, 0, 0);
+    ring_post(f);
+    ring_wait(f);
+    if (f.done && f.tick == ring_third_tick) ring_firsts[kind]++;
+    if (f.done && header != null && !header.optional) ring_headers[kind]++;
+  endtask
+
+  // With rising set, only a rising request is taken. A rising probe is judged once its
+  // STATUS read took its value at the clk_ring edge after the load and was checked against
+  // the cleared word.
+  int rising_probes = 0;
+  int rising_judged = 0;
+
+  task automatic snapshot_load_probe(bit rising = 0);
+    ring_frame f;
     longint request_ps;
     longint load_ps;
     longint edge_ps;
-    @(snap_request);
+    if (rising) @(posedge snap_request);
+    else @(snap_request);
     request_ps = now_ps();
     if (ring_edge_ps >= request_ps) return;
     load_ps = ring_edge_ps + 4 * ring_ps;
     edge_ps = request_ps + ((load_ps - 1 - request_ps) / core_ps) * core_ps;
+    f = make_frame(0, REG_STATUS, 0, 0, 0);
     fork
-      read_at_snapshot_load();
+      read_at_snapshot_load(f);
     join_none
     #((edge_ps - core_ps / 2 - now_ps()) / 1000.0);
     reset_in_traffic(RESET_CORE, TRANSFER_SNAPSHOT);
+    if (!rising) return;
+    rising_probes++;
+    if (f.done && f.snap_checked && f.snap == SNAP_ZERO && f.read_ps == load_ps + ring_ps)
+      rising_judged++;
   endtask
 
-  task automatic read_at_snapshot_load();
-    ring_frame f;
+  task automatic read_at_snapshot_load(ring_frame f);
     repeat (2) @(posedge clk_ring);
     #0.001;
     if (tx_queue.size() != 0 || tx_frame != null || !ring_ready) return;
-    f = make_frame(0, REG_STATUS, 0, 0, 0);
     ring_post(f);
   endtask
 
@@ -1615,6 +1707,7 @@ module hre_tb;
   task automatic run_resets();
     ring_frame f;
     int unsigned mu;
+    int edges_before;
     wait_outputs(40);
 
     // FIFO word: each core cycle of a clk_adc period
@@ -1660,7 +1753,7 @@ module hre_tb;
         @(snap_request);
         if (kind == RESET_CORE)
           fork
-            read_at_snapshot_load();
+            read_at_snapshot_load(make_frame(0, REG_STATUS, 0, 0, 0));
           join_none
         repeat (offset) @(posedge clk_core);
         mid_cycle();
@@ -1670,6 +1763,19 @@ module hre_tb;
     // rst_core_n asserted in the last clk_core cycle before the ring loads a snapshot: the
     // core clears the word at its first edge in reset, which comes before the load
     for (int n = 0; n < 16; n++) snapshot_load_probe();
+
+    // The same on a rising request alone. Only a request that has just risen keeps the
+    // exchange busy at that edge, so a request flop that missed the reset would leave the
+    // old word for the load.
+    for (int n = 0; n < 16; n++) snapshot_load_probe(1);
+
+    // rst_ring_n released exactly on a clk_ring edge, alone and with the other resets
+    edges_before = edge_releases;
+    ring_release_on_edge(RESET_RING);
+    ring_release_on_edge(RESET_ALL);
+    if (edge_releases != edges_before + 2)
+      fail($sformatf("%0d of 2 releases of rst_ring_n on a clk_ring edge were followed by a header",
+                     edge_releases - edges_before));
 
     // A write and status reads while the core is in reset
     core_reset_assert();
@@ -1696,10 +1802,23 @@ module hre_tb;
                reset_hits[kind][TRANSFER_WRITE], reset_hits[kind][TRANSFER_SNAPSHOT]);
     $display("first accesses: %0d snapshots after rst_core_n seen to the clk_ring edge, %0d first entries after rst_adc_n at the sixth clk_adc edge",
              snapshot_edges, first_entries);
-    $display("first accesses: %0d frames at the third clk_ring edge after rst_ring_n alone and %0d after all resets, %0d headers ignored at the second",
-             first_writes[RESET_RING], first_writes[RESET_ALL], ring_probes);
+    $display("first accesses after rst_core_n alone: %0d first snapshots seen to the clk_ring edge",
+             first_snapshots[RESET_CORE]);
+    $display("first accesses after rst_adc_n alone: %0d first entries at the sixth clk_adc edge",
+             entry_firsts[RESET_ADC]);
+    $display("first accesses after rst_ring_n alone: %0d frames at the third clk_ring edge, %0d headers ignored at the second",
+             ring_firsts[RESET_RING], ring_headers[RESET_RING]);
+    $display("first accesses after all resets: %0d first snapshots seen to the clk_ring edge, %0d frames at the third clk_ring edge, %0d headers ignored at the second",
+             first_snapshots[RESET_ALL], ring_firsts[RESET_ALL], ring_headers[RESET_ALL]);
+    $display("%0d of %0d load probes on a rising request judged at the load", rising_judged, rising_probes);
+    $display("%0d releases of rst_ring_n on a clk_ring edge: %0d counted from that edge, %0d from the next",
+             edge_releases, edge_counts[0], edge_counts[1]);
     if (first_entries == 0 || snapshot_edges == 0 || ring_probes == 0)
       fail("a first access after a reset was never checked");
+    if (first_snapshots[RESET_CORE] == 0 || entry_firsts[RESET_ADC] == 0 ||
+        ring_firsts[RESET_RING] == 0 || ring_headers[RESET_RING] == 0)
+      fail("a first access after a reset alone was never checked");
+    if (rising_judged == 0) fail("no load probe on a rising request was judged");
   endtask
 
   // Edge at which the core takes a write into its pending copy, for a frame posted just after
