@@ -982,6 +982,21 @@ module hre_tb;
     end
   end
 
+  // Every output is 0 from the fall of its reset. The testbench drives the resets, so 1 ps
+  // after the fall is free of races.
+  always @(negedge rst_core_n) begin
+    #0.001;
+    if (reset_acted && (dem_valid !== 1'b0 || dem_i !== '0 || dem_q !== '0))
+      fail($sformatf("dem_valid %b dem (%0d,%0d) just after rst_core_n fell", dem_valid, $signed(dem_i),
+                     $signed(dem_q)));
+  end
+
+  always @(negedge rst_ring_n) begin
+    #0.001;
+    if (reset_acted && (ring_out_valid !== 1'b0 || ring_out_data !== '0))
+      fail($sformatf("ring_out_valid %b data %02h just after rst_ring_n fell", ring_out_valid, ring_out_data));
+  end
+
   bit ring_was_low = 0;
 
   always @(negedge clk_ring) begin
@@ -1208,6 +1223,36 @@ module hre_tb;
     end
   endtask
 
+  // The first load after rst_core_n alone, to its clk_ring edge. The ring loads the first
+  // snapshot at the fourth clk_ring edge after the request rises. A read that takes its value
+  // at that edge still sees 0, and one that takes it an edge later sees STATUS 0x01. The two
+  // take turns.
+  int first_loads[2] = '{0, 0};
+  int first_load_turn = 0;
+
+  task automatic first_load_probe();
+    ring_frame f;
+    longint request_ps;
+    longint load_ps;
+    int late;
+    late = first_load_turn % 2;
+    first_load_turn++;
+    @(posedge snap_request or negedge rst_core_n);
+    if (!rst_core_n || !ring_ready || scan_run) return;
+    request_ps = now_ps();
+    if (ring_edge_ps >= request_ps) return;
+    load_ps = ring_edge_ps + 4 * ring_ps;
+    repeat (1 + late) @(posedge clk_ring);
+    #0.001;
+    if (tx_queue.size() != 0 || tx_frame != null || !ring_ready) return;
+    f = make_frame(0, REG_STATUS, 0, 0, 0);
+    ring_post(f);
+    ring_wait(f);
+    if (!f.done || !f.snap_checked) return;
+    if (late ? f.snap >= 2 && f.read_ps == load_ps + ring_ps : f.snap == SNAP_ZERO && f.read_ps == load_ps)
+      first_loads[late]++;
+  endtask
+
   task automatic ring_post(ring_frame f);
     tx_queue.push_back(f);
   endtask
@@ -1251,14 +1296,18 @@ module hre_tb;
     judging = 0;
   endtask
 
+  int core_alone_releases = 0;
+
   task automatic core_reset_release(int kind = -1);
     rst_core_n = 1;
 
     // A release on an edge may be counted from it, which moves the exchange by one edge
     if (on_core_edge(now_ps())) snap_unsure_until_ps = now_ps() + 4000000;
 
+    core_alone_releases += kind == RESET_CORE;
     fork
-      status_at_first_snapshot(kind);
+      if (kind == RESET_CORE && core_alone_releases % 2 == 0) first_load_probe();
+      else status_at_first_snapshot(kind);
     join_none
     board.core_reset();
     for (int a = REG_CTRL; a <= REG_DC; a++)
@@ -1295,6 +1344,8 @@ module hre_tb;
   int ring_headers[4];
   int ring_firsts[4];
   int edge_releases = 0;
+  int edge_firsts = 0;
+  bit ring_on_edge = 0;
   int edge_counts[2] = '{0, 0};
   longint ring_third_tick = -1;
   ring_frame ring_header = null;
@@ -1325,8 +1376,10 @@ module hre_tb;
     longint release_ps;
     bit on_edge;
     string seen;
+    f = null;
     release_ps = now_ps();
     on_edge = !scan_run && on_ring_edge(release_ps);
+    ring_on_edge = on_edge;
     @(posedge clk_ring);
     if (now_ps() == release_ps) @(posedge clk_ring);
     #1;
@@ -1640,10 +1693,10 @@ module hre_tb;
   endtask
 
   // rst_ring_n asserted on a clk_ring edge, so that its release falls on one too
-  task automatic ring_release_on_edge(int kind);
+  task automatic ring_release_on_edge(int kind, bit probe = 1);
     @(posedge clk_ring);
-    if (kind == RESET_RING) pulse_ring_reset(1);
-    else reset_together(1, kind);
+    if (kind == RESET_RING) pulse_ring_reset(probe);
+    else reset_together(probe, kind);
     first_ring_write(kind);
     settle_after_reset();
   endtask
@@ -1651,15 +1704,36 @@ module hre_tb;
   // After rst_ring_n the register file holds CTRL.run = 0, so the frame taken at the first
   // edge that the port accepts turns the run on again. A header posted at the second edge
   // counts as ignored once this frame has come through.
+  //
+  // After every other rst_ring_n alone the first frame is a read of STATUS instead, which the
+  // ring must answer with 0 until it loads the first snapshot after the release.
+  int ring_alone_releases = 0;
+  int ring_status_firsts = 0;
+
   task automatic first_ring_write(int kind);
     ring_frame header;
+    ring_frame read;
     ring_frame f;
+    ring_frame first;
+    bit on_edge;
+    read = null;
     wait (ring_ready);
     header = ring_header;
+    on_edge = ring_on_edge;
+    if (kind == RESET_RING) ring_alone_releases++;
+    if (kind == RESET_RING && ring_alone_releases % 2 == 0) begin
+      read = make_frame(0, REG_STATUS, 0, 0, 0);
+      ring_post(read);
+    end
     f = make_frame(1, REG_CTRL, 32'h07, 0, 0);
     ring_post(f);
     ring_wait(f);
-    if (f.done && f.tick == ring_third_tick) ring_firsts[kind]++;
+    first = read != null ? read : f;
+    if (first.done && first.tick == ring_third_tick) begin
+      ring_firsts[kind]++;
+      if (on_edge) edge_firsts++;
+      if (read != null && read.snap_checked && read.snap == SNAP_ZERO) ring_status_firsts++;
+    end
     if (f.done && header != null && !header.optional) ring_headers[kind]++;
   endtask
 
@@ -1676,6 +1750,7 @@ module hre_tb;
     longint edge_ps;
     if (rising) @(posedge snap_request);
     else @(snap_request);
+    rising_probes += rising;
     request_ps = now_ps();
     if (ring_edge_ps >= request_ps) return;
     load_ps = ring_edge_ps + 4 * ring_ps;
@@ -1687,7 +1762,6 @@ module hre_tb;
     #((edge_ps - core_ps / 2 - now_ps()) / 1000.0);
     reset_in_traffic(RESET_CORE, TRANSFER_SNAPSHOT);
     if (!rising) return;
-    rising_probes++;
     if (f.done && f.snap_checked && f.snap == SNAP_ZERO && f.read_ps == load_ps + ring_ps)
       rising_judged++;
   endtask
@@ -1777,6 +1851,12 @@ module hre_tb;
       fail($sformatf("%0d of 2 releases of rst_ring_n on a clk_ring edge were followed by a header",
                      edge_releases - edges_before));
 
+    // The same without a header: the frame at the third edge is served whichever edge counts
+    edges_before = edge_firsts;
+    ring_release_on_edge(RESET_RING, 0);
+    if (edge_firsts != edges_before + 1)
+      fail("the first frame after a release of rst_ring_n on a clk_ring edge was not served at the third edge");
+
     // A write and status reads while the core is in reset
     core_reset_assert();
     ring_write(REG_DC, 9);
@@ -1810,15 +1890,25 @@ module hre_tb;
              ring_firsts[RESET_RING], ring_headers[RESET_RING]);
     $display("first accesses after all resets: %0d first snapshots seen to the clk_ring edge, %0d frames at the third clk_ring edge, %0d headers ignored at the second",
              first_snapshots[RESET_ALL], ring_firsts[RESET_ALL], ring_headers[RESET_ALL]);
+    $display("first accesses after rst_core_n alone: the first load pinned %0d times by a read at the load edge (0) and %0d times one edge later (01)",
+             first_loads[0], first_loads[1]);
+    $display("first accesses after rst_ring_n alone: %0d reads of STATUS at the third clk_ring edge seen as 0",
+             ring_status_firsts);
     $display("%0d of %0d load probes on a rising request judged at the load", rising_judged, rising_probes);
-    $display("%0d releases of rst_ring_n on a clk_ring edge: %0d counted from that edge, %0d from the next",
-             edge_releases, edge_counts[0], edge_counts[1]);
+    $display("%0d releases of rst_ring_n on a clk_ring edge: %0d counted from that edge, %0d from the next, %0d first frames served at the third edge",
+             edge_releases, edge_counts[0], edge_counts[1], edge_firsts);
     if (first_entries == 0 || snapshot_edges == 0 || ring_probes == 0)
       fail("a first access after a reset was never checked");
     if (first_snapshots[RESET_CORE] == 0 || entry_firsts[RESET_ADC] == 0 ||
         ring_firsts[RESET_RING] == 0 || ring_headers[RESET_RING] == 0)
       fail("a first access after a reset alone was never checked");
-    if (rising_judged == 0) fail("no load probe on a rising request was judged");
+    if (first_loads[0] == 0 || first_loads[1] == 0 || ring_status_firsts == 0)
+      fail("the first load after rst_core_n alone or the first STATUS read after rst_ring_n alone was never judged");
+
+    // A probe goes unjudged where clock edges coincide or the ring is busy, which happens in a
+    // few of the 16 at most
+    if (2 * rising_judged < rising_probes)
+      fail($sformatf("only %0d of %0d load probes on a rising request were judged", rising_judged, rising_probes));
   endtask
 
   // Edge at which the core takes a write into its pending copy, for a frame posted just after
