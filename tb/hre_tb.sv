@@ -2216,8 +2216,9 @@ module hre_tb;
   endtask
 
   // Clipped words at random while the poller runs: single words, bursts of consecutive words
-  // and long quiet spells
+  // and long quiet spells. A pause skips words without ending the loop.
   bit clip_pattern_on = 0;
+  bit clip_pattern_paused = 0;
 
   task automatic clip_pattern();
     int quiet;
@@ -2228,7 +2229,7 @@ module hre_tb;
       burst = rng.below(3) == 0 ? rng.between(2, 12) : 1;
       repeat (burst) begin
         @(posedge clk_adc);
-        if (clip_pattern_on) clip_next = CLIP_I;
+        if (clip_pattern_on && !clip_pattern_paused) clip_next = CLIP_I;
       end
     end
   endtask
@@ -2239,12 +2240,20 @@ module hre_tb;
   // CTRL otherwise. Writes of H5_MASK with its own value stand for other firmware, and they
   // must leave the flag alone. A read whose snapshot edge is left open by coincident clock
   // edges is not judged, and the poller does not act on it.
+  //
+  // Before some clears the poller reads STATUS again, or writes H5_MASK and reads again once
+  // the write has reached the core. No clear lies between, so both reads must show 1, which
+  // catches a design whose read or other writes clear the flag.
   longint poll_snap_ps[$];
   bit poll_seen[$];
   longint poll_clear_ps[$];
   int poll_clear_read[$];
+  longint poll_mask_ps[$];
+  int poll_mask_read[$];
   int poll_unsure = 0;
   int poll_mask_writes = 0;
+  int poll_rereads = 0;
+  int poll_mask_decisive = 0;
   int poll_offsets[5] = '{default: 0};
   int poll_shown = 0;
   int poll_at_edge = 0;
@@ -2272,7 +2281,9 @@ module hre_tb;
 
   // Half of the clears are timed -2 to 2 clk_core edges from a clipped output, the rest come
   // after a random wait. Either way the clearing edge is known exactly. clear_at_clip writes
-  // the mirror's CTRL, which is the value that the read of CTRL has just returned.
+  // the mirror's CTRL, which is the value that the read of CTRL has just returned. A timed
+  // clear pauses the clip pattern until the next read, so that no later clip hides whether
+  // the clip next to the clearing edge survived.
   task automatic poll_clear(bit timed, output longint fall);
     ring_frame f;
     longint pending;
@@ -2281,6 +2292,7 @@ module hre_tb;
 
     ring_read(REG_CTRL, ctrl);
     if (timed) begin
+      clip_pattern_paused = 1;
       offset = poll_offsets.sum() % 5 - 2;
       clear_at_clip(offset);
       poll_offsets[offset + 2]++;
@@ -2322,11 +2334,8 @@ module hre_tb;
     foreach (poll_clip_ps[n]) begin
       t = poll_clip_ps[n];
       clear = -1;
-      foreach (poll_clear_ps[c]) begin
-        if (poll_clear_ps[c] == t) poll_at_edge++;
-        if (poll_clear_ps[c] == t + core_ps) poll_before_edge++;
+      foreach (poll_clear_ps[c])
         if (clear < 0 && poll_clear_ps[c] > t) clear = c;
-      end
       read = -1;
       foreach (poll_snap_ps[r])
         if (read < 0 && poll_snap_ps[r] > t) read = r;
@@ -2371,7 +2380,40 @@ module hre_tb;
       end
     end
 
-    // The interface promises that the read after a clear sees it
+    // A clip at the clearing edge must show in the next read, and one a single edge before it
+    // must not. Either counts only where no other clip lies between it and that read's
+    // snapshot, since any later clip would read 1 as well.
+    foreach (poll_clear_ps[c]) begin
+      read = poll_clear_read[c] + 1;
+      if (read >= poll_snap_ps.size()) continue;
+      foreach (poll_clip_ps[n]) begin
+        t = poll_clip_ps[n];
+        if (t != poll_clear_ps[c] && t + core_ps != poll_clear_ps[c]) continue;
+        found = 0;
+        foreach (poll_clip_ps[m])
+          if (poll_clip_ps[m] > t && poll_clip_ps[m] < poll_snap_ps[read]) found = 1;
+        if (found) continue;
+        if (t == poll_clear_ps[c] && poll_seen[read]) poll_at_edge++;
+        else if (t == poll_clear_ps[c])
+          fail($sformatf("clip at the clearing edge %0.3f ns does not show in the next read, of a snapshot taken at %0.3f ns",
+                         real'(t) / 1000.0, real'(poll_snap_ps[read]) / 1000.0));
+        else if (!poll_seen[read]) poll_before_edge++;
+        else
+          fail($sformatf("clip at %0.3f ns, one edge before the clear, still shows in the next read, of a snapshot taken at %0.3f ns",
+                         real'(t) / 1000.0, real'(poll_snap_ps[read]) / 1000.0));
+      end
+    end
+
+    // An H5_MASK write decides only where no clip came between it and the read after it
+    foreach (poll_mask_read[w]) begin
+      found = 0;
+      foreach (poll_clip_ps[n])
+        if (poll_clip_ps[n] >= poll_mask_ps[w] && poll_clip_ps[n] < poll_snap_ps[poll_mask_read[w]]) found = 1;
+      if (!found) poll_mask_decisive++;
+    end
+
+    // Guards the poller's own timing. A read after a clear that returns an older snapshot
+    // would leave the judgement above without a read between the clears.
     foreach (poll_clear_read[c]) begin
       read = poll_clear_read[c] + 1;
       if (read < poll_snap_ps.size() && poll_snap_ps[read] <= poll_clear_ps[c])
@@ -2379,6 +2421,18 @@ module hre_tb;
                        real'(poll_clear_ps[c]) / 1000.0, real'(poll_snap_ps[read]) / 1000.0));
     end
   endfunction
+
+  // A second read after a read of 1, with no clear between, must read 1 again. It is judged
+  // where its snapshot is exact and later than the first read's.
+  task automatic poll_read_again(longint not_before_ps, string what, output bit judged);
+    longint first_ps;
+    bit seen;
+    bit exact;
+    first_ps = poll_snap_ps[poll_snap_ps.size() - 1];
+    poll_read(not_before_ps, seen, exact);
+    if (!seen) fail($sformatf("STATUS.clipped reads 0 %s, with no clear since a read of 1", what));
+    judged = exact && poll_snap_ps[poll_snap_ps.size() - 1] > first_ps;
+  endtask
 
   task automatic poll_clipped(longint length_ps);
     ring_frame f;
@@ -2389,6 +2443,8 @@ module hre_tb;
     bit exact;
     int drain;
     int ones;
+    int choice;
+    bit judged;
 
     polling = 1;
     clip_pattern_on = 1;
@@ -2400,6 +2456,7 @@ module hre_tb;
     drain = 0;
     while (drain < 40) begin
       poll_read(next_ps, seen, exact);
+      clip_pattern_paused = 0;
       next_ps = now_ps() + rng.below(4) * ring_ps;
 
       // Drain: every clipped word has come out and a later snapshot reads 0
@@ -2412,6 +2469,34 @@ module hre_tb;
       end
 
       if (exact && seen) begin
+        choice = rng.below(6);
+
+        // Read again, 0 to 11 clk_ring periods later
+        if (choice < 2) begin
+          poll_read_again(now_ps() + rng.below(12) * ring_ps, "when read again", judged);
+          poll_rereads += judged;
+        end
+
+        // H5_MASK with its own value once every clip already driven has come out, then a read
+        // whose byte 1 is sampled 15 clk_ring periods after byte 5 of the write
+        if (choice == 2 || choice == 3) begin
+          clip_pattern_paused = 1;
+          while (clip_kind.size() != 0) @(negedge clk_ring);
+          @(negedge clk_ring);
+          fall = now_ps();
+          #1;
+          f = make_frame(1, REG_H5MASK, mirror[REG_H5MASK], 0, 0);
+          ring_post(f);
+          ring_wait(f);
+          poll_mask_writes++;
+          poll_read_again(fall + 19 * ring_ps, "after a write of H5_MASK", judged);
+          if (judged) begin
+            poll_mask_ps.push_back(fall);
+            poll_mask_read.push_back(poll_snap_ps.size() - 1);
+          end
+          clip_pattern_paused = 0;
+        end
+
         poll_clear(clip_pattern_on && rng.below(2) == 0, fall);
         next_ps = fall + (15 + rng.below(3)) * ring_ps;
       end else if (clip_pattern_on && rng.below(10) == 0) begin
@@ -2435,13 +2520,17 @@ module hre_tb;
              poll_clip_ps.size(), poll_snap_ps.size(), ones, poll_unsure, poll_clear_ps.size(),
              poll_offsets[0], poll_offsets[1], poll_offsets[2], poll_offsets[3], poll_offsets[4],
              poll_mask_writes);
-    $display("STATUS.clipped polled: %0d clips shown by a later read (%0d at a clearing edge), %0d erased after a read of 1 (%0d one edge before the clear), %0d lost, %0d reads of 1 with no clip since the last clear",
-             poll_shown, poll_at_edge, poll_erased, poll_before_edge, poll_lost, poll_unexplained);
+    $display("STATUS.clipped polled: %0d clips shown by a later read, %0d erased after a read of 1, %0d lost, %0d reads of 1 with no clip since the last clear",
+             poll_shown, poll_erased, poll_lost, poll_unexplained);
+    $display("STATUS.clipped polled: decided by the next read alone, %0d clips at a clearing edge and %0d one edge before it, %0d reads of 1 read again and %0d after an H5_MASK write",
+             poll_at_edge, poll_before_edge, poll_rereads, poll_mask_decisive);
     if (poll_clip_ps.size() == 0 || poll_clear_ps.size() == 0)
       fail("the poller met no clip or made no clear");
     if (poll_at_edge == 0 || poll_before_edge == 0)
-      fail("no clip fell at a clearing edge or one edge before it");
+      fail("no clip at a clearing edge or one edge before it was decided by the next read");
     if (poll_mask_writes == 0) fail("the poller made no write of another register");
+    if (poll_rereads == 0) fail("no read of 1 was read again before the clear");
+    if (poll_mask_decisive == 0) fail("no H5_MASK write between a read of 1 and the clear was decided by the next read");
   endtask
 
   // STATUS.clipped: the first clip after a core reset, saturation in I alone and in Q alone,
@@ -2453,6 +2542,10 @@ module hre_tb;
     longint trials_end_ps;
     int silent_before;
     bit seen;
+    longint rise_ps;
+    longint sample_ps;
+    longint fall;
+    ring_frame early_read;
 
     // Core reset, then H3 trained on the clip source and frozen
     check_status(32'h20, 32'h20, "after saturated outputs");
@@ -2512,9 +2605,10 @@ module hre_tb;
     #1500;
     check_status(32'h20, 32'h20, "cleared while every output clips");
 
-    // At 6.666 ns, 16 clk_ring periods are within 80 ps of 15 slots, so the clear, the slot
-    // and the snapshot exchange keep one alignment for about 33 us at a time, and half of
-    // the alignments have no snapshot in the window. The trials therefore go on for 150 us.
+    // At 6.666 ns, 16 clk_ring periods are 80 ps longer than 15 slots, so the alignment of
+    // the clear, the slot and the snapshot exchange moves by half a core cycle every 33 us
+    // and by a whole cycle every 67 us. Half of the alignments have no snapshot in the
+    // window, so the trials go on for 150 us.
     trials = 0;
     seen = 0;
     trials_end_ps = now_ps() + 150000000;
@@ -2542,6 +2636,8 @@ module hre_tb;
     timed_ctrl_write(32'h0A);
     #3000;
     check_status(32'h3F, 32'h20, "idle after clipped outputs");
+    #1000;
+    check_status(32'h3F, 32'h20, "idle after clipped outputs, read again with no write between");
     ring_write(REG_CTRL, 32'h0A);
     #1500;
     check_status(32'h3F, 32'h00, "cleared in idle");
@@ -2553,8 +2649,28 @@ module hre_tb;
     #3000;
     check_status(32'h3F, 32'h20, "idle before rst_ring_n");
     pulse_ring_reset();
+    rise_ps = now_ps();
     wait (ring_ready);
     ring_expect(REG_REVISION, REVISION_VALUE, "first access after rst_ring_n");
+
+    // The earliest read that must show the resend's clear, byte 1 sampled at the first
+    // clk_ring edge 16 periods after the rise. The block has been idle for 3 us, so no
+    // output can set the flag again.
+    sample_ps = ring_edge_ps;
+    while (sample_ps < rise_ps + 16 * ring_ps) sample_ps += ring_ps;
+    do @(negedge clk_ring); while (now_ps() < sample_ps - 5 * ring_ps / 2);
+    fall = now_ps();
+    #1;
+    early_read = make_frame(0, REG_STATUS, 0, 0, 0);
+    if (fall == sample_ps - 5 * ring_ps / 2 && tx_queue.size() == 0 && tx_frame == null) begin
+      ring_post(early_read);
+      ring_wait(early_read);
+    end
+    if (!early_read.done || early_read.read_ps != sample_ps + ring_ps)
+      fail("no STATUS read had byte 1 sampled 16 clk_ring periods after rst_ring_n rose");
+    else if (early_read.seen_data[STATUS_CLIPPED] !== 1'b0)
+      fail($sformatf("16 clk_ring periods after rst_ring_n rose, STATUS reads %02h with clipped still set (%s)",
+                     early_read.seen_data, snapshot_name(early_read.snap)));
     #2000;
     check_status(32'h3F, 32'h00, "after rst_ring_n and the resend of CTRL");
     configure(0, 32'h0006, 8, 0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0B);
@@ -2577,6 +2693,8 @@ module hre_tb;
 
     $display("STATUS.clipped: %0d planned clips, a snapshot between a clear and the next clip read in trial %0d, %0d silent slots with a saturated value",
              planned_clips, trials, board.silent_clips - silent_before);
+    $display("STATUS.clipped: read 16 clk_ring periods after rst_ring_n rose as %02h, snapshot %s",
+             early_read.seen_data, snapshot_name(early_read.snap));
     if (planned_clips != 7) fail($sformatf("%0d of 7 planned clips came out", planned_clips));
     if (board.silent_clips - silent_before < 150)
       fail($sformatf("only %0d silent slots held a saturated value", board.silent_clips - silent_before));
