@@ -15,7 +15,9 @@ Review of the release 2.0 spare cells), and N1 to N14 those on the change
 in metal of release 2.1 (see Review of release 2.1). L1 is a finding on
 the layout of release 2.0. K1 to K3 are the plan's own findings on the
 150 MHz speed grade and F1 to F11 those of its review (see Review of the
-150 MHz speed grade). Each fix is part of the specification. P1 is a
+150 MHz speed grade). T1 to T13 are the findings on the testbench of
+release 3.1 (see Review of the release 3.1 testbench). Each fix is part of
+the specification or the testbench. P1 is a
 finding of the first synthesis. Testbench runs are named as in the
 testbench, the model's self-checks by what they check, and layout and
 sign-off runs as in the run table.
@@ -1102,3 +1104,147 @@ cycle, insertion (2.57 ns) and skew (0.594 ns at a latest sink of 2.70 ns),
 idle power and IR drop at 150 MHz (0.162% becomes about 0.183%), and the
 combiner against the saturation, the clipped flag and the first output
 after each reset.
+
+Review of the release 3.1 testbench
+===================================
+
+Release 3.1 changes the testbench alone. The rising-request load probes, the
+first ring frame after a release on a clk_ring edge, the first access after
+each reset alone and the STATUS.clipped poller went to one reviewer, who had
+only the interface and the testbench's diff against release 3.0 and looked
+for checks made looser, probes that cannot fail and cases of the Resets
+section that no run reaches. T1 to T13 are that review's findings: one
+serious, eight moderate and four minor. Each fix was seen to fail on a copy
+of the RTL with the fault it is for (run record bench-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The poller followed every read of 1 with a clear of CTRL, so the
+       flag was never read twice while it had to stay set. A design whose
+       STATUS read clears the flag passed, since the judge counted the
+       clips that such a read erased as erased by the clear.
+     - serious
+     - One read of 1 in three is read again before the clear and must
+       read 1, and the idle part reads STATUS twice with no write between.
+       A run with no such read judged fails.
+     - saturation_delay (a copy in which a read clears the flag fails)
+   * - T2
+     - The H5_MASK writes came only after a read of 0, so a wrong clear by
+       them showed only if a clip happened to land in a narrow window.
+       Their counter was met without any of them deciding anything.
+     - moderate
+     - One read of 1 in three is followed, once every driven clip has come
+       out, by a write of H5_MASK with its own value and a read that must
+       still show 1. Only writes with no clip before that read count, and
+       a run with none fails.
+     - saturation_delay (a copy in which any register write clears the
+       flag fails)
+   * - T3
+     - The clip pattern ran on through a timed clear, so a later clip could
+       hide whether a clip at the clearing edge won or one an edge before
+       was erased. The counters of both counted edge matches, not outcomes.
+     - moderate
+     - The pattern pauses from a timed clear to the next read. A clip at
+       the clearing edge must show in that read and one an edge before
+       must not, counted only with no other clip in between, and a run
+       with neither fails.
+     - saturation_delay (a copy in which the clear wins at a clip's edge
+       fails)
+   * - T4
+     - A release of ``rst_core_n`` or ``rst_ring_n`` exactly on an edge of
+       its clock pauses every exact snapshot check for 4 us, which is wider
+       than the one edge that the interface allows.
+     - moderate
+     - Kept. The pause is the one that already follows coincident clock
+       edges, because the testbench's snapshot model does not follow the
+       count that the design took. The header probe of the directed edge
+       releases shows which count the ring port took.
+     - not covered: exact snapshot checks in the 4 us after a release on
+       an edge
+   * - T5
+     - After a release on a clk_ring edge the header at the second edge
+       ended with a gap, so the first frame came at the fourth edge and a
+       design that served only from the fourth edge passed.
+     - moderate
+     - A third directed release on an edge sends no header, and the frame
+       at the third edge must be served whichever edge counts.
+     - resets
+   * - T6
+     - The reads around the first snapshot after ``rst_core_n`` were six
+       clk_ring periods apart, so a first load up to five edges late
+       passed.
+     - moderate
+     - On every other ``rst_core_n`` alone one read takes its value at the
+       load edge and must read 0, or one edge later and must read 01.
+     - resets (a copy whose request synchronizer has a fourth stage fails)
+   * - T7
+     - The rising load probes passed if one of the 16 was judged, and
+       probes that returned early were not counted.
+     - moderate
+     - Every attempt is counted, and at least half must be judged.
+     - resets
+   * - T8
+     - No run reads STATUS between a ring release and the first new
+       snapshot, or at the 16 clk_ring periods after a ring release by
+       which the clipped flag must read 0. No run releases the resets in
+       another order than ``rst_ring_n`` first, nor judges an old
+       snapshot delivered by a load in flight at a core reset, nor the
+       flag around a ring reset while streaming.
+     - moderate
+     - The first frame after every other ``rst_ring_n`` alone is a read of
+       STATUS, which must read 0. The idle ring reset of the clipped part
+       reads STATUS with byte 1 at 16 periods and requires 0. The other
+       cases stay unreached and are listed in the README.
+     - resets, saturation_delay (a copy whose resend sends CTRL last fails
+       only the read at 16 periods)
+   * - T9
+     - Outputs were checked from the first sample after the fall of their
+       reset, where the interface says they are 0 from the fall, so an
+       output register with a synchronous clear passed.
+     - moderate
+     - ``dem_*`` and ``ring_out_*`` are checked 1 ps after every fall of
+       their reset, which the testbench drives.
+     - every run (a copy whose output register clears synchronously
+       fails)
+   * - T10
+     - The check that the read after a clear returns a later snapshot
+       compares the testbench with itself.
+     - minor
+     - Its comment says that it guards the poller's own timing.
+     - saturation_delay
+   * - T11
+     - The wait for the end of the coefficient clear allows about 8 us,
+       where the interface gives 256 core cycles.
+     - minor
+     - Kept. The wait is a time-out, not the check of the clear's length.
+     - not changed
+   * - T12
+     - A comment gave 33 us for one alignment of ring and slot at 6.666 ns,
+       which the 80 ps slip per 800 ns does not give.
+     - minor
+     - It now says half a core cycle every 33 us, a whole one every 67 us.
+     - none needed
+   * - T13
+     - The testbench run list at 150 MHz relies on the testbench taking the
+       first ``+period_ns`` it is given.
+     - minor
+     - Kept. The grade check holds ``design_150.json`` to ``design.json``
+       with the 150 MHz period first on every run.
+     - ``make check-grades`` and its broken copy
+
+The reviewer also worked these cases and found no fault: the header at the
+second edge and the first frame at the third with no gap, the optional
+header only on an edge, the release that meets an edge in the same time
+step, the edge-release counter, the poller's ordering rules against
+Clipped outputs and the CTRL row of Where requests meet, the spacing of
+11 to 13 clk_ring periods after byte 5, the first-entry bookkeeping over
+nested ``rst_adc_n`` pulses, the reset lengths at both periods, and that no
+check of release 3.0 was dropped.
