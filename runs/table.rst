@@ -23,7 +23,10 @@ the clk_core period is 6.666 ns unless the row names 133 MHz. The trial-1 runs p
 the 2.1 flow, with the placement fixes, and two pipeline variants that were not taken. route-13 and route-14 lay out
 release 3.0; full-13 and full-14 are their whole sign-offs at 150 MHz and full-15 that of route-14 at 133 MHz.
 full-16 is the clean-checkout ``make signoff`` of commit b2701f4 at both grades, and release-7 and release-8 the
-release runs of the 133 and the 150 MHz grade on its build.
+release runs of the 133 and the 150 MHz grade on its build. Release 3.1 keeps route-14's layout with a new
+testbench (run record bench-1, a seed sweep of the testbench alone): full-17 and full-18 are its whole sign-offs at
+150 and 133 MHz, full-19 the clean-checkout ``make signoff`` at both grades, and release-9 and release-10 the release
+runs on that build.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -93,6 +96,12 @@ full-16, 133 MHz       signoff     +1.472    0.0       +0.122     --        0   
 full-16, 150 MHz       signoff     +0.620    0.0       +0.122     --        0      837,630      `release-7`_
 release-7, 133 MHz     release     +1.472    0.0       +0.122     --        0      837,630      `release-7`_
 release-8, 150 MHz     release     +0.620    0.0       +0.122     --        0      837,630      `release-7`_
+full-17, 150 MHz       signoff     +0.620    0.0       +0.122     --        0      837,630      `release-9`_
+full-18, 133 MHz       signoff     +1.472    0.0       +0.122     --        0      837,630      `release-9`_
+full-19, 133 MHz       signoff     +1.472    0.0       +0.122     --        0      837,630      `release-9`_
+full-19, 150 MHz       signoff     +0.620    0.0       +0.122     --        0      837,630      `release-9`_
+release-9, 133 MHz     release     +1.472    0.0       +0.122     --        0      837,630      `release-9`_
+release-10, 150 MHz    release     +0.620    0.0       +0.122     --        0      837,630      `release-9`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -121,3 +130,4 @@ release-8, 150 MHz     release     +0.620    0.0       +0.122     --        0   
 .. _trial-1: trial-1.rst
 .. _route-13: route-13.rst
 .. _release-7: release-7.rst
+.. _release-9: release-9.rst
