@@ -23,6 +23,18 @@ layout, the files that ``make handoff`` writes hold the current figures:
 the ``set ..._arrival`` lines of the constraints, the trunk reports, the
 spare-cell list and the reports in ``handoff/reports``.
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with a new testbench and a new sign-off. The
+RTL, the constraints and the layout are those of 3.0, and ``make signoff``
+checks that the rebuilt DEF equals 3.0's byte for byte and the GDS in every
+byte but its header dates. A top level that has taken 3.0 takes no new
+view: the GDS, LEF, netlist, STIL, SPEF, Liberty and SDC of both grades
+stay as ``make handoff`` wrote them for 3.0. What changes is the verdict.
+The 150 MHz grade, which 3.0 shipped with the mutant bar open, is now
+signed off as well, so both grades of the one part are signed off.
+
 Release 3.0
 ===========
 
