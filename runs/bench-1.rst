@@ -54,8 +54,10 @@ Seed 6 of the resets run and seed 9 of saturation_delay print (7.518 ns, then 6.
     5 reads of 1 read again and 18 after an H5_MASK write                                      (4, 3, 10, 18)
   STATUS.clipped: read 16 clk_ring periods after rst_ring_n rose as 00
 
-Both simulators settle a release on an edge the same way, counted from that edge, so the branch in which the
-header is ignored after an edge release has not run.
+Seed 143 at 6.666 ns and seed 531 at 7.518 ns, which failed the 3.0 testbench, pass: each meets one release on an
+edge by chance (at 668.458 us and 1354.612 us) besides the directed ones, and the header was served each time. Both
+simulators settle a release on an edge the same way, counted from that edge, so the branch in which the header is
+ignored after an edge release has not run.
 
 Bad copies
 ----------
@@ -144,6 +146,12 @@ Each mutant is reached, and none reaches a port, for these reasons, read again f
   before any use.
 
 No test was added for them, and the design was not changed. They stay the survivors that the bar allows for.
+
+The control draw leaves 96 and 98, as in every release since 1.0 (run record signoff-3). 96 holds ``runs`` at 1 in
+H3's ``adapt``, which then rises at boundaries of slots that the canceller does not run, where nothing reads it. 98
+holds the output region's clock-gate enable ``en_out`` open, which costs power and changes no value. The same twin
+compared the twelve runs at both periods with each of them on (819,864 cycles each) and found no port difference;
+their causes were not read again from the RTL beyond that.
 
 Seed sweep
 ----------
