@@ -160,14 +160,14 @@ LAYOUT_REFERENCE ?= tests/cases/layout_3.0.txt
 LAYOUT_BAD := $(BUILD)/layout_bad
 
 check-layout-reference:
-	python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/7_eco.def $(BUILD)/7_eco.gds
+	python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/8_recover.def $(BUILD)/8_recover.gds
 	rm -rf $(LAYOUT_BAD) && mkdir -p $(LAYOUT_BAD)
-	python3 tests/cases/layout_bad.py $(BUILD)/7_eco.def $(BUILD)/7_eco.gds $(LAYOUT_BAD)
-	! python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(LAYOUT_BAD)/moved.def $(BUILD)/7_eco.gds
-	! python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/7_eco.def $(LAYOUT_BAD)/renamed.gds
-	python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/7_eco.def $(LAYOUT_BAD)/redated.gds
+	python3 tests/cases/layout_bad.py $(BUILD)/8_recover.def $(BUILD)/8_recover.gds $(LAYOUT_BAD)
+	! python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(LAYOUT_BAD)/moved.def $(BUILD)/8_recover.gds
+	! python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/8_recover.def $(LAYOUT_BAD)/renamed.gds
+	python3 scripts/layout_digest.py check $(LAYOUT_REFERENCE) $(BUILD)/8_recover.def $(LAYOUT_BAD)/redated.gds
 	@echo 'layout: the moved and renamed copies failed and the redated copy passed, as they must'
 
 check-floorplan-final:
-	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/7_eco.def
+	$(MAKE) check-floorplan PLACED_DEF=$(BUILD)/8_recover.def
 	@echo 'floorplan: the floorplan, scan and spare rules do not depend on the clock periods, so this serves both grades'

@@ -1,20 +1,21 @@
-# Stages after placement: clock tree, routing, final layout, views and ECO
+# Stages after placement: clock tree, routing, final layout, timing ECO, sizing recovery and views
 
-.PHONY: cts route final views eco clock-report clock-report-tightened backend
+.PHONY: cts route final views eco recover clock-report clock-report-tightened backend
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 views: $(BUILD)/views/$(TOP).lef
-eco: $(BUILD)/7_eco.gds $(BUILD)/7_eco.png
-backend: eco views clock-report clock-report-tightened
+eco: $(BUILD)/7_eco.odb
+recover: $(BUILD)/8_recover.gds $(BUILD)/8_recover.png
+backend: recover views clock-report clock-report-tightened
 
 # Sign-off's SPEF of each corner for the ECO, once it has run on the final layout (for example
-# build/signoff/hre/parasitics/slow_1p08V_125C.spef). The views and the clock report read the layout after the ECO,
-# which is the one handed off.
+# build/signoff/hre/parasitics/slow_1p08V_125C.spef). The views and the clock report read the layout after the sizing
+# recovery, which is the one handed off.
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
-VIEW_LAYOUT ?= $(BUILD)/7_eco.odb
-CLOCK_LAYOUT ?= $(BUILD)/7_eco.odb
+VIEW_LAYOUT ?= $(BUILD)/8_recover.odb
+CLOCK_LAYOUT ?= $(BUILD)/8_recover.odb
 CLOCK_SPEF ?=
 
 # Each grade's name and periods, for the views of both grades, and each grade's clock report
@@ -36,6 +37,9 @@ $(BUILD)/stamp/views: $(BUILD)/stamp/final FORCE
 $(BUILD)/stamp/eco: $(BUILD)/stamp/final FORCE
 	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/eco.tcl $(SDC_FUNC) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),)
 
+$(BUILD)/stamp/recover: $(BUILD)/stamp/eco FORCE
+	$(call hash,$@,$< $(FLOW_SETUP) flow/hre/recover.tcl $(SDC_FUNC) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),)
+
 include tools/backend.mk
 
 # Insertion delay, skew and trunk report of clk_core at each grade, read with that grade's constraints
@@ -50,6 +54,7 @@ $(CLOCK_REPORTS): $(BUILD)/clock_report_%.txt: $(CLOCK_LAYOUT) scripts/clock_rep
 # Each stage writes its DEF and netlist beside its database.
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v: $(BUILD)/7_eco.odb ;
+$(BUILD)/8_recover.def $(BUILD)/8_recover.v: $(BUILD)/8_recover.odb ;
 
 # GDS
 # KLayout reads the DEF with the layout's own LEF files, given by absolute path in a copy of the kit's technology
@@ -81,7 +86,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/hre/picture.tcl
 .PHONY: picture
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/7_eco.def scripts/picture.py
+doc/layout.png: $(BUILD)/8_recover.def scripts/picture.py
 	klayout -zz -rd layout_def=$< -rd lefs="$(LAYOUT_LEFS)" -rd picture=$@ -rd threads=$(THREADS) \
 		-r scripts/picture.py > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 	grep '^picture:' $(BUILD)/layout_picture.log

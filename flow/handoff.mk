@@ -227,7 +227,7 @@ handoff-spares-broken: handoff-spares
 
 # Mask layers of a metal-only change
 # Each layer of the two GDS files is compared flat from the top cell. Only metal and via layers may differ.
-MASK_BEFORE ?= $(BUILD)/7_eco.gds
+MASK_BEFORE ?= $(BUILD)/8_recover.gds
 MASK_AFTER ?= $(HANDOFF)/$(TOP).gds
 MASK_LIST ?= $(HANDOFF)/reports/mask_layers.tsv
 MASK_WORK ?= $(HANDOFF_WORK)

@@ -4,10 +4,10 @@ include tools/checks.mk
 
 CHECKS := build/checks
 CHECK_THREADS ?= 4
-FINAL_NETLIST ?= $(BUILD)/7_eco.v
-FINAL_DEF ?= $(BUILD)/7_eco.def
-FINAL_GDS ?= $(BUILD)/7_eco.gds
-FINAL_LAYOUT ?= $(BUILD)/7_eco.odb
+FINAL_NETLIST ?= $(BUILD)/8_recover.v
+FINAL_DEF ?= $(BUILD)/8_recover.def
+FINAL_GDS ?= $(BUILD)/8_recover.gds
+FINAL_LAYOUT ?= $(BUILD)/8_recover.odb
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SIGNOFF_PARASITICS ?= build/signoff/hre/parasitics
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

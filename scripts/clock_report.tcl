@@ -96,6 +96,8 @@ if {$port eq "NULL"} { error "clock report: no port clk_core" }
 set children [dict create]
 set sinks {}
 set gate_of [dict create]
+# Fine gates of register groups stand at the leaves, each behind the regional gate of its region, if any.
+set fine_gates [dict create]
 set queue [list [list [$port getNet] root ""]]
 while {[llength $queue]} {
     set queue [lassign $queue item]
@@ -113,7 +115,14 @@ while {[llength $queue]} {
                 error "clock report: [$inst getName] on the clk_core tree drives nothing"
             }
             set child [net_driver $out]
-            set child_gate [expr {$master eq "sg13g2_slgcp_1" ? [$inst getName] : $gate}]
+            set child_gate $gate
+            if {$master eq "sg13g2_slgcp_1"} {
+                if {[string match u_cg_* [$inst getName]]} {
+                    set child_gate [$inst getName]
+                } else {
+                    dict lappend fine_gates [expr {$gate eq "" ? "ungated" : $gate}] $inst
+                }
+            }
             dict lappend children $node $child
             lappend queue [list $out $child $child_gate]
         } elseif {[get_property [get_pins [$iterm getName]] is_register_clock]} {
@@ -210,6 +219,24 @@ dict for {region members} $regions {
     puts [format "  %-22s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" [lindex [split $region .] 0] [llength $members] \
         $low $high [expr {$high - $low}] [tcl::mathfunc::min {*}$early_values] [tcl::mathfunc::max {*}$early_values]]
 }
+puts ""
+puts "Fine gates at the leaves, by region (ns)"
+puts [format "  %-22s %6s %6s %8s %8s %8s" region gates sinks CLK_late GCLK_late GCLK_early]
+set fine_sinks_most 0
+dict for {region members} $fine_gates {
+    set counts [lmap inst $members {expr {[llength [[output_net $inst] getITerms]] - 1}}]
+    set fine_sinks_most [expr {max($fine_sinks_most, [tcl::mathfunc::max {*}$counts])}]
+    set clock_late [lmap inst $members {arrival [$inst findITerm CLK] max}]
+    set gated_late [lmap inst $members {arrival [$inst findITerm GCLK] max}]
+    set gated_early [lmap inst $members {arrival [$inst findITerm GCLK] min}]
+    puts [format "  %-22s %6d %6d %8s %8s %8s" [lindex [split $region .] 0] [llength $members] \
+        [tcl::mathfunc::max {*}$counts] \
+        [format "%.3f-%.3f" [tcl::mathfunc::min {*}$clock_late] [tcl::mathfunc::max {*}$clock_late]] \
+        [format "%.3f-%.3f" [tcl::mathfunc::min {*}$gated_late] [tcl::mathfunc::max {*}$gated_late]] \
+        [format "%.3f-%.3f" [tcl::mathfunc::min {*}$gated_early] [tcl::mathfunc::max {*}$gated_early]]]
+}
+puts [format "Fine gates: %d, at most %d sinks behind one" [llength [concat {*}[dict values $fine_gates]]] \
+    $fine_sinks_most]
 puts ""
 puts [format "Clock pins: %d, of which RAM pins: %d" [llength $sinks] $ram_pins]
 puts [format "Mean late arrival: %.3f ns" [expr {$total / [llength $sinks]}]]

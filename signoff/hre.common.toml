@@ -7,8 +7,8 @@ build = "build/hre"
 
 [files]
 synth = "$build/synth/hre.v"
-def = "$build/7_eco.def"
-gds = "$build/7_eco.gds"
+def = "$build/8_recover.def"
+gds = "$build/8_recover.gds"
 
 # Both grades read one functional SDC, which takes its two periods from the grade's configuration
 [[mode]]

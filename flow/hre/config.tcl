@@ -53,3 +53,8 @@ set clock_layers Metal2-Metal5
 # Placement
 set place_density 0.60
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dllr* sg13g2_dlh* sg13g2_dlygate*}
+
+# Sizing recovery
+# Setup slack at 150 MHz kept in hand when cells are sized down, for the difference between this stage's parasitics
+# and sign-off's
+set recover_setup_margin 0.05

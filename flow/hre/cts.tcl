@@ -40,6 +40,11 @@ proc is_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]
 }
 
+# Fine gates of register groups, each standing at a leaf of a region tree in place of a leaf buffer
+proc is_fine_gate {inst} {
+    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_cg_* [$inst getName]]}
+}
+
 proc find_one {pattern master} {
     set found {}
     foreach inst [[block] getInsts] {
@@ -66,7 +71,7 @@ proc arrival {iterm} {
     get_property [get_pins [$iterm getName]] arrival_max_rise
 }
 
-# Sinks below a net, through the buffers of its tree
+# Sinks below a net, through the buffers of its tree and the fine gates at its leaves
 proc tree_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -75,7 +80,7 @@ proc tree_sinks {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
+            if {[is_buffer $inst] || ([is_fine_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
                 lappend nets [output_net $inst]
             } else {
                 lappend sinks $iterm
@@ -338,9 +343,12 @@ foreach pattern {u_cm_adc* u_cm_ring*} {
 # The builder kept the fanout limit at the leaves only and hung 11 first-level buffers on a branch end, so the limit is
 # set for every net.
 set_max_fanout 8 [current_design]
+# A leaf driver drives at most 8 flops, which sg13g2_buf_2 does within the slew at the registers. Leaves of
+# sg13g2_buf_8, as the builder chose them by itself, took 8.0 of the 13.2 mW of the 3.1 tree at 133 MHz.
 clock_tree_synthesis -clk_nets $roots \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
+    -sink_clustering_buffer sg13g2_buf_2 \
     -max_skew 0.15
 repair_clock_nets
 detailed_placement

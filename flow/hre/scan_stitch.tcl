@@ -51,8 +51,8 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# The tree that a clock pin hangs on: the clock gate, clock mux or port that its net leads back to through
-# buffers and inverters.
+# The tree that a clock pin hangs on: the regional clock gate, clock mux or port that its net leads back to through
+# buffers, inverters and the fine gates of register groups, which stand at the leaves of their region's tree.
 proc clock_tree_of {inst} {
     set net [pin_net $inst CLK]
     while {$net ne "NULL"} {
@@ -60,8 +60,13 @@ proc clock_tree_of {inst} {
         if {$driver eq "NULL"} { return "net:[$net getName]" }
         if {[is_port $driver]} { return "port:[$driver getName]" }
         set source [$driver getInst]
-        if {![is_buffer_or_inverter [$source getMaster]]} { return [$source getName] }
-        set net [pin_net $source A]
+        if {[is_buffer_or_inverter [$source getMaster]]} {
+            set net [pin_net $source A]
+        } elseif {[[$source getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_cg_* [$source getName]]} {
+            set net [pin_net $source CLK]
+        } else {
+            return [$source getName]
+        }
     }
     return none
 }

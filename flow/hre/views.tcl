@@ -18,7 +18,7 @@ set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_tag.lib]
 foreach ram $ram_cells { lappend libs $kit/sg13g2_sram/lib/${ram}_$ram_tag.lib }
 foreach lib $libs { read_liberty $lib }
 
-set layout [env_or VIEW_DB $build_dir/7_eco.odb]
+set layout [env_or VIEW_DB $build_dir/8_recover.odb]
 read_db $layout
 set layout_name [file tail $layout]
 set views_dir $build_dir/views
