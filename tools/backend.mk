@@ -1,6 +1,6 @@
 # Command lines of the layout tool for the stages after placement
 
-# Spare cells, clock tree, routing and the final layout
+# Spare cells, clock tree, routing, the final layout and the changes on it
 $(BUILD)/spares.odb: $(BUILD)/stamp/spares | $(BUILD)/place.odb
 	$(LAYOUT_RUN) flow/hre/spares.tcl > $(BUILD)/spares.log 2>&1 || { tail -20 $(BUILD)/spares.log; exit 1; }
 	grep -E '^spares:' $(BUILD)/spares.log
@@ -27,7 +27,13 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/stamp/views | $(VIEW_LAYOUT)
 $(BUILD)/7_eco.odb: $(BUILD)/stamp/eco | $(BUILD)/6_final.odb
 	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 		$(LAYOUT_RUN) flow/hre/eco.tcl > $(BUILD)/7_eco.log 2>&1 || { tail -20 $(BUILD)/7_eco.log; exit 1; }
-	grep -E '^eco:|^worst slack|^tns' $(BUILD)/7_eco.log
+	grep -E '^7_eco:|^worst slack|^tns' $(BUILD)/7_eco.log
+
+# Sizing recovery on the layout after the timing ECO
+$(BUILD)/8_recover.odb: $(BUILD)/stamp/recover | $(BUILD)/7_eco.odb
+	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+		$(LAYOUT_RUN) flow/hre/recover.tcl > $(BUILD)/8_recover.log 2>&1 || { tail -20 $(BUILD)/8_recover.log; exit 1; }
+	grep -E '^8_recover:|^worst slack|^tns' $(BUILD)/8_recover.log
 
 # Insertion delay, skew and trunk report of clk_core, and once with its targets tightened below the tree
 CLOCK_RUN = CLOCK_REPORT_LAYOUT=$(CLOCK_LAYOUT) CLOCK_REPORT_SDC=$(SDC_FUNC) CLOCK_REPORT_SPEF=$(CLOCK_SPEF) \
