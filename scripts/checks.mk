@@ -29,11 +29,12 @@ corner_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
 IDLE_POWER_CHECKS := $(addprefix check-idle-power-,$(GRADES))
 
 .PHONY: checks checks-seen-to-fail ir-feeds check-scan-shift check-scan-shift-broken check-xprop check-xprop-rtl \
-	check-xprop-broken check-idle-power $(IDLE_POWER_CHECKS) check-idle-power-tight check-tm2-spacing \
-	check-tm2-spacing-bad
+	check-xprop-broken check-idle-power $(IDLE_POWER_CHECKS) check-idle-power-tight check-idle-power-broken \
+	check-tm2-spacing check-tm2-spacing-bad
 
 checks: clock-report check-scan-shift check-xprop check-idle-power check-tm2-spacing
-checks-seen-to-fail: check-scan-shift-broken check-xprop-broken check-idle-power-tight check-tm2-spacing-bad
+checks-seen-to-fail: check-scan-shift-broken check-xprop-broken check-idle-power-tight check-idle-power-broken \
+	check-tm2-spacing-bad
 
 # Scan shift
 SCAN_SHIFT = scripts/scan_shift --models $(KIT_MODELS) --simulator '$(CHECK_SIM)'
@@ -113,6 +114,26 @@ check-idle-power-tight: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
 		> $(CHECKS)/idle_power_tight/result.txt
 	cat $(CHECKS)/idle_power_tight/result.txt
 	grep -q '^idle_power: FAIL .*(target 1%)' $(CHECKS)/idle_power_tight/result.txt
+
+# Two netlists that the script must refuse: one without the output gate, and one whose H3 update gate is always
+# enabled, so that the freeze run has no frozen window
+IDLE_POWER_BROKEN := $(CHECKS)/idle_power_broken
+
+check-idle-power-broken: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
+	mkdir -p $(IDLE_POWER_BROKEN)
+	sed 's/\\u_cg_out\.u_icg /\\u_cg_spare.u_icg /' $(FINAL_NETLIST) > $(IDLE_POWER_BROKEN)/no_gate.v
+	! cmp -s $(FINAL_NETLIST) $(IDLE_POWER_BROKEN)/no_gate.v
+	! $(call idle_power_at,$(CLOSING_GRADE)) --netlist $(IDLE_POWER_BROKEN)/no_gate.v \
+		--work $(IDLE_POWER_BROKEN)/no_gate > $(IDLE_POWER_BROKEN)/no_gate.txt
+	cat $(IDLE_POWER_BROKEN)/no_gate.txt
+	grep -q '^idle_power: FAIL 5 of the 6 regional gates .*missing: u_cg_out' $(IDLE_POWER_BROKEN)/no_gate.txt
+	perl -0pe 's/(\\u_cg_h3_upd\.u_icg\s*\(\.GATE\()[^)]*\)/$${1}1'"'"'b1)/' $(FINAL_NETLIST) \
+		> $(IDLE_POWER_BROKEN)/never_frozen.v
+	! cmp -s $(FINAL_NETLIST) $(IDLE_POWER_BROKEN)/never_frozen.v
+	! $(call idle_power_at,$(CLOSING_GRADE)) --netlist $(IDLE_POWER_BROKEN)/never_frozen.v \
+		--work $(IDLE_POWER_BROKEN)/never_frozen > $(IDLE_POWER_BROKEN)/never_frozen.txt
+	cat $(IDLE_POWER_BROKEN)/never_frozen.txt
+	grep -q '^idle_power: FAIL no frozen window' $(IDLE_POWER_BROKEN)/never_frozen.txt
 
 # Supply feed points for static IR drop
 # The top level's TopMetal2 straps, as the integration notes give them
