@@ -5,6 +5,7 @@
     "rtl/hre_reset_sync.sv",
     "rtl/hre_clock_mux.sv",
     "rtl/hre_clock_gate.sv",
+    "rtl/hre_gated_register.sv",
     "rtl/hre_ram_1p.sv",
     "rtl/hre_ram_2p.sv",
     "rtl/hre_async_fifo.sv",

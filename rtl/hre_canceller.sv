@@ -11,6 +11,7 @@ module hre_canceller #(
   input  logic        clk,
   input  logic        clk_upd,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  slot_cycle,
   input  logic        slot_start,
   input  logic [4:0]  band,
@@ -40,17 +41,22 @@ module hre_canceller #(
 
   assign first_cycle = (slot_cycle == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_run        <= 1'b0;
-      slot_adapt      <= 1'b0;
-      slot_contribute <= 1'b0;
-    end else if (first_cycle) begin
-      slot_run        <= slot_start;
-      slot_adapt      <= adapt;
-      slot_contribute <= contribute;
-    end
-  end
+  logic [2:0] slot_settings;
+
+  hre_gated_register #(
+    .WIDTH (3)
+  ) u_slot_settings (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (first_cycle),
+    .d       ({slot_start, adapt, contribute}),
+    .q       (slot_settings)
+  );
+
+  assign slot_run        = slot_settings[2];
+  assign slot_adapt      = slot_settings[1];
+  assign slot_contribute = slot_settings[0];
 
   // Pair issue
   logic issue;
@@ -63,21 +69,34 @@ module hre_canceller #(
   // as the slot's band register for pairs 1 and up.
   logic       rd_en;
   logic       rd_write;
+  logic [2:0] rd_pair;
+  logic [4:0] rd_band;
   logic [7:0] rd_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en    <= 1'b0;
       rd_write <= 1'b0;
-      rd_addr  <= '0;
+      rd_pair  <= '0;
     end else begin
-      rd_en        <= issue;
-      rd_write     <= issue_write;
-      rd_addr[2:0] <= slot_cycle;
-      if (slot_start)
-        rd_addr[7:3] <= band;
+      rd_en    <= issue;
+      rd_write <= issue_write;
+      rd_pair  <= slot_cycle;
     end
   end
+
+  hre_gated_register #(
+    .WIDTH (5)
+  ) u_rd_band (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (slot_start),
+    .d       (band),
+    .q       (rd_band)
+  );
+
+  assign rd_addr = {rd_band, rd_pair};
 
   // Stages 2 to 4: read registers, then the two update stages
   logic       read_valid;
@@ -168,6 +187,7 @@ module hre_canceller #(
   ) u_window (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .shift    (shift),
     .x        (x),
     .upd_pair (read_addr[2:0]),
@@ -255,6 +275,7 @@ module hre_canceller #(
     .clk          (clk),
     .clk_upd      (clk_upd),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .err_valid    (err_valid),
     .err_sign_i   (err_sign_i),
     .err_sign_q   (err_sign_q),

@@ -6,6 +6,7 @@
 module hre_combiner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        capture,
   input  logic        finish,
   input  logic [23:0] w,
@@ -41,19 +42,49 @@ module hre_combiner (
   logic               sign_q_q;
 
   // Replica capture
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      h3_i_q <= '0;
-      h3_q_q <= '0;
-      h5_i_q <= '0;
-      h5_q_q <= '0;
-    end else if (capture) begin
-      h3_i_q <= h3_rep_valid ? h3_rep_i : '0;
-      h3_q_q <= h3_rep_valid ? h3_rep_q : '0;
-      h5_i_q <= h5_rep_valid ? h5_rep_i : '0;
-      h5_q_q <= h5_rep_valid ? h5_rep_q : '0;
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (21)
+  ) u_h3_i (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (h3_rep_valid ? h3_rep_i : '0),
+    .q       (h3_i_q)
+  );
+
+  hre_gated_register #(
+    .WIDTH (21)
+  ) u_h3_q (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (h3_rep_valid ? h3_rep_q : '0),
+    .q       (h3_q_q)
+  );
+
+  hre_gated_register #(
+    .WIDTH (21)
+  ) u_h5_i (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (h5_rep_valid ? h5_rep_i : '0),
+    .q       (h5_i_q)
+  );
+
+  hre_gated_register #(
+    .WIDTH (21)
+  ) u_h5_q (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (h5_rep_valid ? h5_rep_q : '0),
+    .q       (h5_q_q)
+  );
 
   // Replica sum and difference
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,16 +130,32 @@ module hre_combiner (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dem_valid <= 1'b0;
-      dem_i <= '0;
-      dem_q <= '0;
     end else begin
       dem_valid <= finish;
-      if (finish) begin
-        dem_i <= sat_i;
-        dem_q <= sat_q;
-      end
     end
   end
+
+  hre_gated_register #(
+    .WIDTH (14)
+  ) u_dem_i (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (finish),
+    .d       (sat_i),
+    .q       (dem_i)
+  );
+
+  hre_gated_register #(
+    .WIDTH (14)
+  ) u_dem_q (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (finish),
+    .d       (sat_q),
+    .q       (dem_q)
+  );
 
   // Error sign, two stages to the cancellers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -6,6 +6,7 @@
 module hre_dc_remove (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        update,
   input  logic [3:0]  shift,
@@ -36,13 +37,16 @@ module hre_dc_remove (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result <= '0;
-    end else if (load) begin
-      result <= (shift == 4'd0) ? sample : diff_sat;
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (12)
+  ) u_result (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load),
+    .d       ((shift == 4'd0) ? sample : diff_sat),
+    .q       (result)
+  );
 
   // Estimate step
   assign step_shift = 4'd0 - shift;
@@ -51,24 +55,34 @@ module hre_dc_remove (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid_q <= 1'b0;
-      step_q <= '0;
     end else begin
       step_valid_q <= update && (shift != 4'd0);
-      if (update) begin
-        step_q <= step;
-      end
     end
   end
+
+  hre_gated_register #(
+    .WIDTH (28)
+  ) u_step (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (update),
+    .d       (step),
+    .q       (step_q)
+  );
 
   // Estimate update. No saturation is built here. The step is at most the distance from the
   // estimate to the rail it moves towards, for every shift, so the 28-bit sum can never
   // overflow.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_q <= '0;
-    end else if (step_valid_q) begin
-      acc_q <= acc_q + step_q;
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (28)
+  ) u_acc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (step_valid_q),
+    .d       (acc_q + step_q),
+    .q       (acc_q)
+  );
 
 endmodule

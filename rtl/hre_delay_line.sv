@@ -7,6 +7,7 @@
 module hre_delay_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        x_valid,
   input  logic [23:0] x_w,
   input  logic [7:0]  delay,
@@ -30,36 +31,57 @@ module hre_delay_line (
   logic [24:0] rdata_q;
 
   // Pointers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_ptr_q <= '0;
-      rd_addr_q <= '0;
-    end else if (write_slot) begin
-      wr_ptr_q <= wr_ptr_q + 8'd1;
-      rd_addr_q <= wr_ptr_q - delay;
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (8)
+  ) u_wr_ptr (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_slot),
+    .d       (wr_ptr_q + 8'd1),
+    .q       (wr_ptr_q)
+  );
+
+  hre_gated_register #(
+    .WIDTH (8)
+  ) u_rd_addr (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_slot),
+    .d       (wr_ptr_q - delay),
+    .q       (rd_addr_q)
+  );
 
   // RAM request registers
+  // The write word loads in the clear too, where it takes zero.
+  hre_gated_register #(
+    .WIDTH (25)
+  ) u_mem_wdata (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (clear || write_slot),
+    .d       (clear ? 25'd0 : x_valid ? {1'b0, x_w} : {1'b1, 24'd0}),
+    .q       (mem_wdata_q)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable_q <= 1'b0;
       mem_write_q <= 1'b0;
       mem_read_q <= 1'b0;
       mem_addr_q <= '0;
-      mem_wdata_q <= '0;
     end else if (clear) begin
       mem_enable_q <= 1'b1;
       mem_write_q <= 1'b1;
       mem_read_q <= 1'b0;
       mem_addr_q <= clear_addr;
-      mem_wdata_q <= '0;
     end else if (write_slot) begin
       mem_enable_q <= 1'b1;
       mem_write_q <= 1'b1;
       mem_read_q <= 1'b0;
       mem_addr_q <= wr_ptr_q;
-      mem_wdata_q <= x_valid ? {1'b0, x_w} : {1'b1, 24'd0};
     end else if (read_slot) begin
       mem_enable_q <= 1'b1;
       mem_write_q <= 1'b0;

@@ -12,6 +12,7 @@ module hre_fe (
 
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        fe_run,
   input  logic        fe_rd,
   input  logic        fe_restart,
@@ -174,13 +175,14 @@ module hre_fe (
   // DC removal, I and Q of wanted, H3 and H5
   for (genvar n = 0; n < 6; n++) begin : g_dc
     hre_dc_remove u_dc (
-      .clk    (clk),
-      .rst_n  (core_rst_n),
-      .load   (sample),
-      .update (x_valid),
-      .shift  (dc_shift_q),
-      .sample (word_q[12*n +: 12]),
-      .result (stream[12*n +: 12])
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en),
+      .load    (sample),
+      .update  (x_valid),
+      .shift   (dc_shift_q),
+      .sample  (word_q[12*n +: 12]),
+      .result  (stream[12*n +: 12])
     );
   end
 

@@ -10,6 +10,7 @@ module hre_lms (
   input  logic        clk,
   input  logic        clk_upd,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        err_valid,
   input  logic        err_sign_i,
   input  logic        err_sign_q,
@@ -40,39 +41,42 @@ module hre_lms (
   logic       sign_q;
   logic [3:0] mu_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      latest_i <= 1'b0;
-      latest_q <= 1'b0;
-      sign_i   <= 1'b0;
-      sign_q   <= 1'b0;
-      mu_q     <= '0;
-    end else begin
-      if (err_valid) begin
-        latest_i <= err_sign_i;
-        latest_q <= err_sign_q;
-      end
-      if (step_load) begin
-        sign_i <= latest_i;
-        sign_q <= latest_q;
-        mu_q   <= mu;
-      end
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (2)
+  ) u_latest (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (err_valid),
+    .d       ({err_sign_i, err_sign_q}),
+    .q       ({latest_i, latest_q})
+  );
+
+  hre_gated_register #(
+    .WIDTH (6)
+  ) u_step_setting (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (step_load),
+    .d       ({latest_i, latest_q, mu}),
+    .q       ({sign_i, sign_q, mu_q})
+  );
 
   // Leak setting. It is used one cycle later than mu, so it loads one cycle later too.
   logic [4:0] leak_q;
   logic       leak_on;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      leak_q  <= '0;
-      leak_on <= 1'b0;
-    end else if (leak_load) begin
-      leak_q  <= leak;
-      leak_on <= (leak != 5'd0);
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (6)
+  ) u_leak_setting (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (leak_load),
+    .d       ({leak, leak != 5'd0}),
+    .q       ({leak_q, leak_on})
+  );
 
   // Read registers
   logic signed [31:0] read_ie;

@@ -9,6 +9,7 @@
 module hre_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  slot_cycle,
   input  logic        slot_start,
   input  logic [7:0]  delay,
@@ -42,6 +43,7 @@ module hre_out (
   logic        missing;
   logic [7:0]  age_q;
   logic        stale;
+  logic        stream_end;
 
   // Slot history, shifted at cycle 0 of each slot. The oldest bit is cleared once its
   // output is registered, so a region gate closed after that leaves no stale bit behind.
@@ -70,19 +72,23 @@ module hre_out (
   // entry D slots back passes every entry up to it.
   assign stale = delay > age_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      age_q <= '0;
-    end else if ((slot_cycle == 3'd0) && !slot_start) begin
-      age_q <= '0;
-    end else if (write_slot) begin
-      age_q <= stale ? age_q + 8'd1 : delay;
-    end
-  end
+  assign stream_end = (slot_cycle == 3'd0) && !slot_start;
+
+  hre_gated_register #(
+    .WIDTH (8)
+  ) u_age (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (stream_end || write_slot),
+    .d       (stream_end ? 8'd0 : stale ? age_q + 8'd1 : delay),
+    .q       (age_q)
+  );
 
   hre_delay_line u_delay_line (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .x_valid    (x_valid),
     .x_w        (x_w),
     .delay      (delay),
@@ -97,6 +103,7 @@ module hre_out (
   hre_combiner u_combiner (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .capture      (capture),
     .finish       (deliver),
     .w            (w),
@@ -118,6 +125,7 @@ module hre_out (
   hre_err_monitor u_monitor (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .dem_valid (dem_valid),
     .dem_i     (dem_i),
     .dem_q     (dem_q),

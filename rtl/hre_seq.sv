@@ -9,6 +9,7 @@ module hre_seq #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_valid,
   input  logic [3:0]  cfg_addr,
   input  logic [31:0] cfg_data,
@@ -54,6 +55,15 @@ module hre_seq #(
   localparam logic [3:0] ADDR_LMS = 4'd6;
   localparam logic [3:0] ADDR_DC = 4'd7;
 
+  logic        write_ctrl;
+  logic        write_band;
+  logic        write_h3_mask;
+  logic        write_h5_mask;
+  logic        write_delay;
+  logic        write_lms;
+  logic        write_dc;
+  logic [4:0]  pending_ctrl;
+  logic [8:0]  pending_lms;
   logic        pending_run;
   logic        pending_h3_enable;
   logic        pending_h5_enable;
@@ -74,6 +84,9 @@ module hre_seq #(
   logic [4:0]  plan_leak;
   logic [3:0]  plan_dc;
   logic [4:0]  band;
+  logic [26:0] plan;
+  logic [25:0] current;
+  logic [4:0]  slot_state;
 
   logic        boundary;
   logic        load;
@@ -98,54 +111,105 @@ module hre_seq #(
   logic        h5_on;
   logic        clipped;
 
-  // Pending copy
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_run <= 1'b0;
-      pending_h3_enable <= 1'b0;
-      pending_h5_enable <= 1'b0;
-      pending_h3_freeze <= 1'b0;
-      pending_h5_freeze <= 1'b0;
-      pending_band <= '0;
-      pending_h3_mask <= '1;
-      pending_h5_mask <= '1;
-      pending_delay <= 8'd8;
-      pending_mu <= 4'd10;
-      pending_leak <= '0;
-      pending_dc <= 4'd10;
-    end else if (cfg_valid) begin
-      case (cfg_addr)
-        ADDR_CTRL: begin
-          pending_run <= cfg_data[0];
-          pending_h3_enable <= cfg_data[1];
-          pending_h5_enable <= cfg_data[2];
-          pending_h3_freeze <= cfg_data[3];
-          pending_h5_freeze <= cfg_data[4];
-        end
-        ADDR_BAND: begin
-          pending_band <= cfg_data[4:0];
-        end
-        ADDR_H3_MASK: begin
-          pending_h3_mask <= cfg_data;
-        end
-        ADDR_H5_MASK: begin
-          pending_h5_mask <= cfg_data;
-        end
-        ADDR_DELAY: begin
-          pending_delay <= cfg_data[7:0];
-        end
-        ADDR_LMS: begin
-          pending_mu <= cfg_data[3:0];
-          pending_leak <= cfg_data[12:8];
-        end
-        ADDR_DC: begin
-          pending_dc <= cfg_data[3:0];
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
+  // Pending copy, one register for each address
+  assign write_ctrl = cfg_valid && (cfg_addr == ADDR_CTRL);
+  assign write_band = cfg_valid && (cfg_addr == ADDR_BAND);
+  assign write_h3_mask = cfg_valid && (cfg_addr == ADDR_H3_MASK);
+  assign write_h5_mask = cfg_valid && (cfg_addr == ADDR_H5_MASK);
+  assign write_delay = cfg_valid && (cfg_addr == ADDR_DELAY);
+  assign write_lms = cfg_valid && (cfg_addr == ADDR_LMS);
+  assign write_dc = cfg_valid && (cfg_addr == ADDR_DC);
+
+  hre_gated_register #(
+    .WIDTH (5)
+  ) u_pending_ctrl (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_ctrl),
+    .d       (cfg_data[4:0]),
+    .q       (pending_ctrl)
+  );
+
+  assign pending_run = pending_ctrl[0];
+  assign pending_h3_enable = pending_ctrl[1];
+  assign pending_h5_enable = pending_ctrl[2];
+  assign pending_h3_freeze = pending_ctrl[3];
+  assign pending_h5_freeze = pending_ctrl[4];
+
+  hre_gated_register #(
+    .WIDTH (5)
+  ) u_pending_band (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_band),
+    .d       (cfg_data[4:0]),
+    .q       (pending_band)
+  );
+
+  hre_gated_register #(
+    .WIDTH (32),
+    .RESET ('1)
+  ) u_pending_h3_mask (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_h3_mask),
+    .d       (cfg_data),
+    .q       (pending_h3_mask)
+  );
+
+  hre_gated_register #(
+    .WIDTH (32),
+    .RESET ('1)
+  ) u_pending_h5_mask (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_h5_mask),
+    .d       (cfg_data),
+    .q       (pending_h5_mask)
+  );
+
+  hre_gated_register #(
+    .WIDTH (8),
+    .RESET (8'd8)
+  ) u_pending_delay (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_delay),
+    .d       (cfg_data[7:0]),
+    .q       (pending_delay)
+  );
+
+  hre_gated_register #(
+    .WIDTH (9),
+    .RESET ({5'd0, 4'd10})
+  ) u_pending_lms (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_lms),
+    .d       ({cfg_data[12:8], cfg_data[3:0]}),
+    .q       (pending_lms)
+  );
+
+  assign pending_leak = pending_lms[8:4];
+  assign pending_mu = pending_lms[3:0];
+
+  hre_gated_register #(
+    .WIDTH (4),
+    .RESET (4'd10)
+  ) u_pending_dc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_dc),
+    .d       (cfg_data[3:0]),
+    .q       (pending_dc)
+  );
 
   // Slot counter
   // fe_start forces cycle 7 next, so cycle 0 of the first slot comes two cycles after it
@@ -176,12 +240,10 @@ module hre_seq #(
       clear <= 1'b0;
       clear_started <= 1'b0;
       clear_addr <= '0;
-      clear_drain <= 1'b0;
     end else begin
       clear <= clear_next;
       clear_started <= clear_started | clear;
       clear_addr <= clear_addr + {7'd0, clear};
-      clear_drain <= clear_drain_next;
     end
   end
 
@@ -190,39 +252,42 @@ module hre_seq #(
   assign load = boundary & !clear;
   assign plan_run_next = load ? pending_run : plan_run;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      plan_run <= 1'b0;
-      plan_band <= '0;
-      plan_delay <= 8'd8;
-      plan_mu <= 4'd10;
-      plan_leak <= '0;
-      plan_dc <= 4'd10;
-    end else if (load) begin
-      plan_run <= pending_run;
-      plan_band <= pending_band;
-      plan_delay <= pending_delay;
-      plan_mu <= pending_mu;
-      plan_leak <= pending_leak;
-      plan_dc <= pending_dc;
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (27),
+    .RESET ({1'b0, 5'd0, 8'd8, 4'd10, 5'd0, 4'd10})
+  ) u_plan (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load),
+    .d       ({pending_run, pending_band, pending_delay, pending_mu, pending_leak, pending_dc}),
+    .q       (plan)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      band <= '0;
-      delay <= 8'd8;
-      lms_mu <= 4'd10;
-      lms_leak <= '0;
-      dc_shift <= 4'd10;
-    end else if (boundary) begin
-      band <= plan_band;
-      delay <= plan_delay;
-      lms_mu <= plan_mu;
-      lms_leak <= plan_leak;
-      dc_shift <= plan_dc;
-    end
-  end
+  assign plan_run = plan[26];
+  assign plan_band = plan[25:21];
+  assign plan_delay = plan[20:13];
+  assign plan_mu = plan[12:9];
+  assign plan_leak = plan[8:4];
+  assign plan_dc = plan[3:0];
+
+  hre_gated_register #(
+    .WIDTH (26),
+    .RESET ({5'd0, 8'd8, 4'd10, 5'd0, 4'd10})
+  ) u_current (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (boundary),
+    .d       ({plan_band, plan_delay, plan_mu, plan_leak, plan_dc}),
+    .q       (current)
+  );
+
+  assign band = current[25:21];
+  assign delay = current[20:13];
+  assign lms_mu = current[12:9];
+  assign lms_leak = current[8:4];
+  assign dc_shift = current[3:0];
 
   assign h3_band = band;
   assign h5_band = band;
@@ -240,21 +305,32 @@ module hre_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fe_run <= 1'b0;
       streaming <= 1'b0;
-      stopping <= 1'b0;
-      stop_slots <= '0;
       fe_rd <= 1'b0;
       fe_restart <= 1'b0;
     end else begin
-      fe_run <= fe_run_next;
       streaming <= accept_start | (streaming & !(boundary & !word));
-      stopping <= stopping_next;
-      stop_slots <= stop_slots_next;
       fe_rd <= word;
       fe_restart <= boundary & streaming & plan_run & !fe_avail;
     end
   end
+
+  // Run, stop and clear-drain state, which changes only at a slot boundary
+  hre_gated_register #(
+    .WIDTH (5)
+  ) u_slot_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (boundary),
+    .d       ({fe_run_next, stopping_next, stop_slots_next, clear_drain_next}),
+    .q       (slot_state)
+  );
+
+  assign fe_run = slot_state[4];
+  assign stopping = slot_state[3];
+  assign stop_slots = slot_state[2:1];
+  assign clear_drain = slot_state[0];
 
   assign out_slot_start = fe_rd;
 
@@ -279,6 +355,7 @@ module hre_seq #(
   ) u_h3_control (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .boundary        (boundary),
     .load            (load),
     .gates_open_next (gates_open_next),
@@ -300,6 +377,7 @@ module hre_seq #(
   ) u_h5_control (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .boundary        (boundary),
     .load            (load),
     .gates_open_next (gates_open_next),

@@ -8,6 +8,7 @@ module hre_seq_canceller #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       boundary,
   input  logic       load,
   input  logic       gates_open_next,
@@ -45,6 +46,11 @@ module hre_seq_canceller #(
   logic                        restart;
   logic [7:0]                  adapt_count_next;
   logic [CONTRIBUTE_WIDTH-1:0] contribute_count_next;
+  logic                        contribute_next;
+  logic                        adapt_next;
+  logic [1:0]                  plan;
+  logic [8+CONTRIBUTE_WIDTH-1:0] counts;
+  logic [8:0]                  slot_state;
 
   // Planned and current state
   assign plan_on_next = load ? pending_on : plan_on;
@@ -53,20 +59,19 @@ module hre_seq_canceller #(
   assign on_history_next = boundary ? {plan_on, on_history[2:1]} : on_history;
   assign update_history_next = boundary ? {plan_on & !plan_freeze, update_history[2:1]} : update_history;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      plan_on <= 1'b0;
-      plan_freeze <= 1'b0;
-      on_history <= '0;
-      update_history <= '0;
-    end else begin
-      plan_on <= plan_on_next;
-      plan_freeze <= plan_freeze_next;
-      on_history <= on_history_next;
-      update_history <= update_history_next;
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (2)
+  ) u_plan (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (load),
+    .d       ({pending_on, pending_freeze}),
+    .q       (plan)
+  );
 
+  assign plan_on = plan[1];
+  assign plan_freeze = plan[0];
   assign on = on_history[2];
 
   // Gate enables
@@ -88,33 +93,48 @@ module hre_seq_canceller #(
   assign contribute_count_next = !ran ? '0 :
                                  contribute_count + CONTRIBUTE_WIDTH'(contribute_count != CONTRIBUTE_WIDTH'(CONTRIBUTE_COUNT));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ran <= 1'b0;
-      adapt_count <= '0;
-      contribute_count <= '0;
-    end else if (boundary) begin
-      ran <= runs;
-      if (runs) begin
-        adapt_count <= adapt_count_next;
-        contribute_count <= contribute_count_next;
-      end
-    end
-  end
+  hre_gated_register #(
+    .WIDTH (8 + CONTRIBUTE_WIDTH)
+  ) u_counts (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (boundary & runs),
+    .d       ({adapt_count_next, contribute_count_next}),
+    .q       (counts)
+  );
+
+  assign adapt_count = counts[CONTRIBUTE_WIDTH +: 8];
+  assign contribute_count = counts[CONTRIBUTE_WIDTH-1:0];
 
   // Slot controls
+  assign contribute_next = runs & (contribute_count_next == CONTRIBUTE_WIDTH'(CONTRIBUTE_COUNT));
+  assign adapt_next = runs & !plan_freeze & ({1'b0, adapt_count_next} >= {1'b0, plan_delay} + ADAPT_MARGIN);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_start <= 1'b0;
-      contribute <= 1'b0;
-      adapt <= 1'b0;
     end else begin
       slot_start <= boundary & runs;
-      if (boundary) begin
-        contribute <= runs & (contribute_count_next == CONTRIBUTE_WIDTH'(CONTRIBUTE_COUNT));
-        adapt <= runs & !plan_freeze & ({1'b0, adapt_count_next} >= {1'b0, plan_delay} + ADAPT_MARGIN);
-      end
     end
   end
+
+  // Histories, run flag and slot controls, all taken at the slot boundary
+  hre_gated_register #(
+    .WIDTH (9)
+  ) u_slot_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (boundary),
+    .d       ({on_history_next, update_history_next, runs, contribute_next, adapt_next}),
+    .q       (slot_state)
+  );
+
+  assign on_history = slot_state[8:6];
+  assign update_history = slot_state[5:3];
+  assign ran = slot_state[2];
+  assign contribute = slot_state[1];
+  assign adapt = slot_state[0];
 
 endmodule

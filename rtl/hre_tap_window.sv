@@ -4,6 +4,7 @@ module hre_tap_window #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        shift,
   input  logic [23:0] x,
   input  logic [2:0]  upd_pair,
@@ -19,16 +20,27 @@ module hre_tap_window #(
 
   logic [23:0] window [DEPTH];
 
-  // Reset to zero, so that the replica is defined while the window fills
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < DEPTH; k++)
-        window[k] <= '0;
-    end else if (shift) begin
-      window[0] <= x;
-      for (int k = 1; k < DEPTH; k++)
-        window[k] <= window[k - 1];
+  // Each position on its own gates, loaded with the shift. Reset to zero, so that the
+  // replica is defined while the window fills.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_window
+    logic [23:0] next;
+
+    if (k == 0) begin : g_newest
+      assign next = x;
+    end else begin : g_older
+      assign next = window[k - 1];
     end
+
+    hre_gated_register #(
+      .WIDTH (24)
+    ) u_sample (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (shift),
+      .d       (next),
+      .q       (window[k])
+    );
   end
 
   // Samples of each pair
