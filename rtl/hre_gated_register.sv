@@ -1,7 +1,9 @@
-// Register on clock gates of its own, in slices of at most eight flops.
+// Register on clock gates of its own, in slices of at most four flops.
 // Each slice has its own gate, all enabled by load, so that the layout can put every gate
-// beside its flops in place of a leaf buffer. The flops take d on every edge of their
-// gated clock, so load must be true exactly where the register loads.
+// beside its flops in place of a leaf buffer. The kit's gate has drive strength 1, and four
+// flops are what it drives within the clock slew limit where the placer spreads them. The
+// flops take d on every edge of their gated clock, so load must be true exactly where the
+// register loads.
 module hre_gated_register #(
   parameter int               WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET = '0
@@ -15,7 +17,7 @@ module hre_gated_register #(
 );
 
   // Slices of equal size, the last one smaller
-  localparam int SLICES = (WIDTH + 7) / 8;
+  localparam int SLICES = (WIDTH + 3) / 4;
   localparam int SIZE = (WIDTH + SLICES - 1) / SLICES;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
