@@ -58,3 +58,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Setup slack at 150 MHz kept in hand when cells are sized down, for the difference between this stage's parasitics
 # and sign-off's
 set recover_setup_margin 0.05
+
+# Clock tree
+# Largest span (width plus height, um) of the flops behind one fine gate; a wider cluster is gathered at its middle
+set fine_cluster_span 60.0

@@ -143,6 +143,119 @@ proc buffer_chain {prefix master points pitch net {end_name ""}} {
     return [list $buffers $in]
 }
 
+# Fine gates regrouped by place
+# The gates of one register group share their clock, enable and test enable, so every flop of the group may hang on
+# any of them. The slices of the RTL are bits of one word, which the placer spreads along the data path (70 um across
+# at the median, 1 mm at worst), so the flops of each group are dealt out again by place: the group is cut in two
+# along its longer side, with flops in proportion to gates, until each part has one gate, which then drives that
+# part from its middle. No gate is added or removed.
+proc clock_pins_behind {gate} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+    return [list $x $y]
+}
+
+proc deal {pins gates} {
+    if {[llength $gates] == 1} {
+        return [list [list [lindex $gates 0] $pins]]
+    }
+    set xs [lmap pin $pins {lindex [pin_place $pin] 0}]
+    set ys [lmap pin $pins {lindex [pin_place $pin] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [pin_place $pin] $axis]}]]
+    set first_gates [expr {[llength $gates] / 2}]
+    set cut [expr {round(double([llength $pins]) * $first_gates / [llength $gates])}]
+    set cut [expr {min($cut, 8 * $first_gates)}]
+    set cut [expr {max($cut, [llength $pins] - 8 * ([llength $gates] - $first_gates))}]
+    set first [lmap item [lrange $sorted 0 [expr {$cut - 1}]] {lindex $item 0}]
+    set second [lmap item [lrange $sorted $cut end] {lindex $item 0}]
+    concat [deal $first [lrange $gates 0 [expr {$first_gates - 1}]]] \
+        [deal $second [lrange $gates $first_gates end]]
+}
+
+# A net's logical source: back through buffers and inverters to the first other driver, with the count of
+# inversions on the way. Repair buffers an enable that drives many gates, so the gates of one group sit on
+# several copies of it.
+proc logical_source {net} {
+    set inversions 0
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [pin_net [$driver getInst] A]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set net [pin_net [$driver getInst] A]
+            incr inversions
+        } else {
+            break
+        }
+    }
+    if {$net eq "NULL"} { return NULL }
+    return [list [$net getName] [expr {$inversions % 2}]]
+}
+
+set fine_groups [dict create]
+foreach inst [[block] getInsts] {
+    if {![is_fine_gate $inst]} continue
+    set key [list [[pin_net $inst CLK] getName] [logical_source [pin_net $inst GATE]] \
+        [logical_source [pin_net $inst SCE]]]
+    dict lappend fine_groups $key $inst
+}
+set regrouped 0
+set gathered 0
+foreach {key members} $fine_groups {
+    set pins {}
+    foreach gate $members { lappend pins {*}[clock_pins_behind $gate] }
+    if {[llength $pins] > 8 * [llength $members]} {
+        flow_fail "fine gates of [lindex $key 1 0] drive over 8 flops each"
+    }
+    foreach part [deal $pins $members] {
+        lassign $part gate part_pins
+        set net [[$gate findITerm GCLK] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $part_pins {
+            if {[$pin getNet] ne $net} {
+                $pin disconnect
+                $pin connect $net
+                incr regrouped
+            }
+            lassign [pin_place $pin] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {![llength $part_pins]} continue
+        set middle_x [expr {$sum_x / [llength $part_pins]}]
+        set middle_y [expr {$sum_y / [llength $part_pins]}]
+        put $gate $middle_x $middle_y
+
+        # A few registers feed loads far apart, so that even their nearest flops lie hundreds of microns apart. Their
+        # flops are brought to the middle of their part, which costs their data paths far less than the gate would
+        # lose driving that wire.
+        set xs [lmap pin $part_pins {lindex [pin_place $pin] 0}]
+        set ys [lmap pin $part_pins {lindex [pin_place $pin] 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > [to_dbu $fine_cluster_span]} {
+            foreach pin $part_pins { put [$pin getInst] $middle_x $middle_y }
+            incr gathered
+        }
+    }
+}
+puts "cts: [dict size $fine_groups] groups of fine gates, $regrouped flops moved to another gate of their group,\
+    $gathered clusters gathered at their middle"
+detailed_placement
+
 # Landmarks
 # The hub lies just beyond the notch's inner corner, and the trunk runs up the notch's east edge.
 lassign [notch_box] notch_x0 notch_y0 notch_x notch_y
@@ -216,7 +329,8 @@ dict for {region gate} $gates {
 set ungated_root [odb::dbInst_create [block] [$db findMaster sg13g2_buf_8] clk_core_ungated_root]
 set ungated_net [new_net clk_core_ungated]
 foreach iterm [$hub_net getITerms] {
-    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ([[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![is_fine_gate $inst])} continue
     $iterm disconnect
     $iterm connect $ungated_net
 }
@@ -343,12 +457,13 @@ foreach pattern {u_cm_adc* u_cm_ring*} {
 # The builder kept the fanout limit at the leaves only and hung 11 first-level buffers on a branch end, so the limit is
 # set for every net.
 set_max_fanout 8 [current_design]
-# A leaf driver drives at most 8 flops, which sg13g2_buf_2 does within the slew at the registers. Leaves of
-# sg13g2_buf_8, as the builder chose them by itself, took 8.0 of the 13.2 mW of the 3.1 tree at 133 MHz.
+# Leaves are driven by sg13g2_buf_4. The builder chose sg13g2_buf_8 by itself, and those 689 leaves took 8.0 of the
+# 13.2 mW of the 3.1 tree at 133 MHz. sg13g2_buf_2 cost less again but was 0.08 ns later at the latest sink, which
+# left no margin against the insertion limit once the fine gates stood beside it.
 clock_tree_synthesis -clk_nets $roots \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
-    -sink_clustering_buffer sg13g2_buf_2 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -max_skew 0.15
 repair_clock_nets
 detailed_placement

@@ -286,6 +286,20 @@ proc scan_out_buffer {index} {
     return $buffer
 }
 
+# The clock net that a flop's clock pin hangs on, ahead of any fine gate of a register group. Shift holds every gate
+# open, so a lockup latch there takes the launching flop's clock, and the fine gates keep their clusters of flops.
+proc tree_clock_net {inst} {
+    set net [pin_net $inst CLK]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![is_port $driver]} {
+        set source [$driver getInst]
+        if {[[$source getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_cg_* [$source getName]]} {
+            return [pin_net $source CLK]
+        }
+    }
+    return $net
+}
+
 # Stitch
 # A lockup latch is open while the launching clock is low, so the next tree takes the shifted bit half a period
 # later. It sits by the launching flop, on whose tree it hangs, and its reset is tied off.
@@ -309,7 +323,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
                 reconnect $tie L_HI $reset_net
                 reconnect $latch RESET_B $reset_net
                 reconnect $latch D $previous_net
-                reconnect $latch GATE_N [pin_net $previous_flop CLK]
+                reconnect $latch GATE_N [tree_clock_net $previous_flop]
                 reconnect $latch Q $latch_net
                 lassign [centre $previous_flop] x y
                 place_at $latch $x $y
