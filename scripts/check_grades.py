@@ -8,8 +8,9 @@ import re
 import sys
 import tomllib
 
-# The only keys that a grade's own configuration may hold. Everything else is shared through an included file.
-GRADE_KEYS = {"include", "design", "vars"}
+# The only keys that a grade's own configuration may hold: its limits, design description and periods, and the goals
+# whose bars are figures of that grade, such as its power. Everything else is shared through an included file.
+GRADE_KEYS = {"include", "design", "vars", "goal"}
 
 
 def fail(message):

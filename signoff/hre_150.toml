@@ -6,3 +6,14 @@ design = "design_150.json"
 [vars]
 core_period = "6.666"
 adc_period = "53.328"
+
+# Power recovery: the standard-cell part of sign-off's power at least 8% below release 3.1's 64.52 mW, and the whole
+# not above release 3.1's 114.66 mW (specification, Power recovery)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 59.35
+
+[[goal]]
+figure = "power_mw"
+max = 114.66
