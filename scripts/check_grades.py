@@ -123,5 +123,5 @@ summary = "; ".join(
     f"{grade['name']} MHz: clk_core {grade['text_core']} ns, clk_adc {grade['text_adc']} ns, {grade['config']}, "
     f"{grade['design']}" for grade in grades
 )
-print(f"grades: PASS {summary}. Each configuration holds only its limits, design description and periods, and "
-      f"includes {', '.join(shared)} for the rest")
+print(f"grades: PASS {summary}. Each configuration holds only its limits, design description, periods and goals, "
+      f"and includes {', '.join(shared)} for the rest")
