@@ -1248,3 +1248,105 @@ Clipped outputs and the CTRL row of Where requests meet, the spacing of
 11 to 13 clk_ring periods after byte 5, the first-entry bookkeeping over
 nested ``rst_adc_n`` pulses, the reset lengths at both periods, and that no
 check of release 3.0 was dropped.
+
+Review of the power recovery
+============================
+
+Release 4.0 changes the clock architecture below the regional gates, so the
+specification's section Power recovery went to one reviewer, who had only
+the requirements and that section and could read the kit's Liberty. W1 to
+W4 are that review's findings: three moderate and one minor, none serious.
+P1 to P4 are the findings of the plan's own review of the power recovery,
+each with the run that covers it in this project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The kit's only test-enable gate has drive strength 1. As a level
+       of the tree driving about 0.1 pF it takes 0.62 ns, so an H5 flop
+       behind it would arrive at about 2.715 ns, over the 2.7 ns insertion
+       limit, with skew about 0.644 ns. Gated delay-line read registers
+       would lead their RAM by 0.27 ns.
+     - serious
+     - Each fine gate drives one leaf cluster of at most four flops in the
+       place of a leaf buffer, dealt out by place and put at the cluster's
+       middle. The read registers of all nine RAMs stay ungated.
+     - the clock report at both grades on the routed layout (run record
+       release-11)
+   * - P2
+     - Holding registers in slots they do not use saves nothing in the
+       workload, which uses every slot, and a delay-line write register
+       held in a gap slot would write a word without its missing flag.
+     - serious
+     - Only registers that load at most once a slot are gated, each with
+       its load condition as the enable. No hold condition is added.
+     - every run of the testbench at both periods on the RTL and on both
+       netlists (sign-off bench and gatesim, run record release-11)
+   * - P3
+     - A redundant term in a gate's enable (such as the regional enable)
+       stuck at 1 changes nothing at the ports, so one such site in the
+       mutant draw would sink the bar of 26 of 30 with a testbench that
+       cannot change.
+     - serious
+     - A gate's enable is the load condition alone, and the hold mux goes.
+     - ``signoff run --only mutants`` on the 4.0 RTL at both grades before
+       the final layout: 26 of 30 and 19 of 20 (run record power-1)
+   * - P4
+     - The base of the power target was not on record: the own script's
+       full-load window and sign-off's whole run differ by about 2.5 mW,
+       and the RAMs' share of 3.0 and 3.1 was never recorded.
+     - moderate
+     - Sign-off's power of release 3.1 at both grades is recorded first,
+       and the bars are stated in mW against it.
+     - run record power-1
+   * - W1
+     - The fine-gate enable budget left out the uncertainty, the launching
+       flop's clock to Q and the gate's lead over the flops, and claimed
+       every enable starts in its gate's region. ``shift``, the slot start
+       and the error valid cross regions, where about 5.1 ns is left at
+       6.666 ns, and a load condition with less than 0.25 ns of slack in
+       release 3.1 would fail.
+     - moderate
+     - The budget is derived again in the specification for both cases.
+       The enables keep their propagated clocks and no exception.
+     - sign-off's setup and gating slack at both grades (run record
+       release-11)
+   * - W2
+     - The fine gates sit behind the regional gates, so idle power does
+       not fall while full load does. A block at 12.6 to 15% in release
+       3.1 would fail the 15% limit now, and the section gave no idle
+       figure.
+     - moderate
+     - The specification gives release 3.1's idle (3.52 mW, 5.8%) and a
+       forecast of about 6.9%.
+     - the own idle-power check at both grades (run record release-11)
+   * - W3
+     - Leaves of ``sg13g2_buf_4`` driving the load that ``sg13g2_buf_8``
+       drove at 92.5 ps could reach about 0.165 ns of slew at the slow
+       corner.
+     - moderate
+     - No change to the leaves. The constraints set no slew limit on clock
+       paths, so the clock slew limit is sign-off's 150 ps at the typical
+       corner. At the slow corner the tree builder's estimate of the
+       largest slew at a register in the trial was 159 ps, at the clusters
+       behind fine gates, and the leaves of ``sg13g2_buf_4`` stayed under
+       92 ps. The final layout's slews are read at every corner in the
+       run record.
+     - sign-off's clocks and electrical checks at both grades (run record
+       release-11)
+   * - W4
+     - The forecast table added steps taken on different netlists (the
+       leaf saving on 3.1's netlist, where the gates had not yet removed
+       leaves), quoted ``power_mw`` at 133 MHz as 102.96 mW against 3.1's
+       102.97 mW, and listed leakage beside the groups that contain it.
+     - minor
+     - The table gives the trials in the order they were laid out, each
+       figure from one report, and states that the steps do not add up.
+     - run record power-1

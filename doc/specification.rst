@@ -2561,3 +2561,292 @@ ties. They take 16,014 um2, 2.09% of the other standard cells at placement.
 
 The netlist, the STIL description, the timing views and parasitics of both
 grades and the GDS are new for the top level.
+
+Power recovery
+==============
+
+Release 4.0 lowers the standard-cell power of the block at both grades.
+The function at every port, the register map, the pins, the pin order,
+the outline and the obstructions are those of release 3.1, so the block
+stays a drop-in for chip integration, and the testbench of release 3.1 is
+used unchanged. This section gives where the power goes, what we change and
+what each change is expected to save, and the clock budget with the new
+gates. Run record power-1 holds the figures.
+
+Where the power goes
+--------------------
+
+Sign-off's power check of release 3.1 (route-14 layout, slow corner, the
+workload run over its whole length) splits as follows. The standard-cell
+part is ``power_mw`` less ``macro_power_mw``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, mW
+     - 133 MHz
+     - 150 MHz
+   * - ``power_mw``
+     - 102.97
+     - 114.66
+   * - ``macro_power_mw`` (the nine RAMs)
+     - 45.43
+     - 50.15
+   * - standard cells
+     - 57.54
+     - 64.52
+   * - ``clock_power_mw``
+     - 13.17
+     - 14.79
+   * - ``sequential_power_mw``
+     - 29.18
+     - 32.73
+   * - ``combinational_power_mw``
+     - 15.18
+     - 17.00
+   * - ``leakage_power_mw``, within the groups above
+     - 0.06
+     - 0.06
+
+The clock, sequential and combinational groups add up to the standard-cell
+part, and leakage is a share of them. By class at 133 MHz the flops take 29.2 mW, the clock-tree buffers
+13.2 mW, hold and repair buffers 4.0 mW and the other logic 11.1 mW. By
+unit the two FIRs take 18.8 mW, the two LMS units 12.6 mW and the two tap
+windows 4.0 mW (``scripts/power_breakdown.py`` on sign-off's per-instance
+report). Of the 13.2 mW in the tree, 8.0 mW sits in 689 leaf drivers of
+``sg13g2_buf_8``, each driving about seven flops.
+
+The RAMs stay as they are. Their enables are already at the cheapest
+states, and the one large cut, a flop cache of the coefficient heads that
+would stop the reads of a frozen canceller, needs about 2.3 points of
+utilization that this outline does not have.
+
+Every clk_core flop's clock pin toggles in every cycle, although 1,882 of
+the 5,709 flops load at most once a slot (8 cycles) through a hold mux. In
+the workload's activity 103 register groups with 1,904 flops change at
+most once a slot (``scripts/load_rates.py``, a change rate, which is a
+lower bound of the load rate). A flop's clock pin costs about 17 fJ a
+cycle at the slow corner.
+
+Measures and forecast
+---------------------
+
+The forecasts come from sign-off's power check on trial layouts at
+133 MHz (run record power-1). The trials were laid out one after another,
+so each line gives the step from the trial before it, and the steps do not
+add up as independent savings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Trial
+     - Step
+     - Standard cells
+   * - release 3.1
+     -
+     - 57.54 mW
+   * - 3.1 netlist, sizing recovery
+     - cells with slack to spare sized down
+     - 57.07 mW
+   * - 3.1 netlist, ``sg13g2_buf_2`` leaves
+     - leaf drivers, without the recovery
+     - 53.80 mW
+   * - the same with the recovery
+     - both
+     - 53.30 mW
+   * - 4.0 netlist, ``sg13g2_buf_2`` leaves, recovery
+     - 492 fine gates, hold muxes gone
+     - 46.88 mW
+   * - 4.0 netlist, ``sg13g2_buf_4`` leaves, recovery
+     - stronger leaves for the insertion limit
+     - 48.45 mW
+
+So the fine gates take about 6.4 mW, the leaf drivers 3.7 mW as
+``sg13g2_buf_2`` and about 2.1 mW as ``sg13g2_buf_4`` (some leaves are
+already gone behind the gates), and the recovery about 0.5 mW. The last
+trial is 9.1 mW, 15.8%, below release 3.1, against a bar of 8%.
+
+The plan's own estimate was about 4 mW from gating and 1 to 2 mW from
+sizing. Gating gave more, because the hold muxes and the leaf buffers that
+the gates replace go too, and sizing gave less, because the timing ECO
+already leaves few cells larger than they need be. The leaf drivers were
+not in the plan. The breakdown showed them, and the builder had picked
+``sg13g2_buf_8`` only to reach a slew of 92.5 ps at the registers, well
+inside the limit.
+
+Fine gates
+----------
+
+A register group that loads at most once a slot sits on gates of its own
+(``hre_gated_register``). Each gate is an ``hre_clock_gate`` (the kit's
+``sg13g2_slgcp_1``) with its test enable on ``scan_en``, so shift holds
+every gate open as before. The enable of a gate is the group's load
+condition alone, with no regional enable or other term that is implied
+already, and the flops take ``d`` at every edge of their gated clock.
+A wrong enable therefore changes what the ports see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 10 8 18
+
+   * - Unit
+     - Registers
+     - Flops
+     - Gates
+     - Enable
+   * - Front end, six DC removers
+     - result, step, accumulator
+     - 408
+     - 102
+     - sample, update, step valid
+   * - Cancellers, H3 and H5
+     - tap windows
+     - 912
+     - 228
+     - shift
+   * - Cancellers
+     - read band, slot settings
+     - 16
+     - 6
+     - slot start, first cycle
+   * - LMS units
+     - latest error sign, step and leak settings
+     - 28
+     - 10
+     - error valid, step and leak load
+   * - Output
+     - age, delay-line pointers and write word
+     - 49
+     - 13
+     - write slot, stream end, clear
+   * - Combiner
+     - replica captures, outputs
+     - 112
+     - 32
+     - capture, finish
+   * - Monitor
+     - partial products, energy, power
+     - 156
+     - 43
+     - output valid and its stages
+   * - Sequencer
+     - pending registers, plan, current, slot state, canceller plans and
+       counts
+     - 201
+     - 58
+     - register write to its address, boundary, load
+   * - total
+     -
+     - 1,882
+     - 492
+     -
+
+Registers that load in more cycles stay on the running clock: the read
+registers of all nine RAMs, which load in every cycle, the FIR
+accumulators and the pipeline stages. So do the registers of clk_adc and
+clk_ring, the destinations of the crossings, whose structure the crossing
+check reads, and single flops, whose gate would cost about as much as it
+saves. No register is held in slots where it loads today: in the workload
+every sample slot loads every canceller and update stage, and a missing
+entry is known only after the slot's pairs have loaded.
+
+A gate drives at most four flops. The gate has drive strength 1, and the
+placer spreads a register's bits along the data path. With eight flops a
+gate's output slew came to 0.24 ns at the slow corner at the median, which
+would break the clock slew limit of 150 ps at the typical corner, while
+with four it is 0.13 ns.
+
+Gates at the leaves
+-------------------
+
+Each fine gate drives one leaf cluster in place of a leaf buffer, so it
+costs only the difference between the gate's delay and a buffer's. The
+tree builder sees a gate's clock pin as a sink with the gate's own delay
+behind it, and drives it that much earlier. The gates of one group share
+clock, enable and test enable, so any flop of the group may hang on any of
+them. Before the tree is built, each group's flops are dealt out again to
+its gates by place (the group is halved along its longer side, with flops
+in proportion to gates), and each gate is put at the middle of its flops. A
+cluster still wider than 60 um (width plus height), which happens only for
+registers whose loads lie far apart, such as the LMS step settings and the
+monitor's energy, is gathered at its middle. No gate is added or removed,
+and every flop keeps its register's enable.
+
+Clock budget with the fine gates
+--------------------------------
+
+The trunk, the hub, the six regional gates and the branches are those of
+release 3.0. Below them, the tree builder takes a fine gate's clock pin as
+a sink with the gate's own delay behind it, and drives it from a buffer one
+level up, about 0.25 ns ahead of its region's last register. The trial tree
+has 986 buffers against 1,137 in release 3.1, though it gained 492 gates.
+Every figure below is late against early arrival with the constraints'
+5% derates, as the clock report reads them on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure, slow corner
+     - Release 3.1
+     - Trial layout (power-1)
+   * - insertion delay, limit 2.7 ns
+     - 2.501 ns
+     - 2.616 ns
+   * - skew with the RAM clock pins, limit 0.6 ns
+     - 0.430 ns
+     - 0.446 ns
+   * - RAM leads over their read registers, 0 to 0.2 ns
+     - 0.06 to 0.14 ns
+     - 0.01 to 0.11 ns
+   * - fine gates, clock pin to the flops behind
+     - none
+     - 0.21 to 0.24 ns
+
+The insertion limit binds, so the leaves keep ``sg13g2_buf_4``. With
+``sg13g2_buf_2`` leaves the trial came to 2.697 ns, and a tighter skew
+target for the region trees (0.10 ns) gave 2.742 ns because the trees grew
+deeper.
+
+A fine gate's enable is a register's load condition, and the gate takes it
+about 0.25 ns earlier than the register's flops took it through the hold
+mux in release 3.1. Some enables cross regions (``shift`` from the front
+end into the tap windows, the slot start from the sequencer into the
+cancellers, the error valid from the combiner into the LMS units). At
+6.666 ns, within a region the logic has 6.666 - 0.25 (gate ahead of the
+flops) - 0.22 (uncertainty) - 0.43 (clock to Q) - 0.2 (gate setup), about
+5.6 ns. Across regions, from the latest register (2.62 ns) to the earliest
+gate (1.92 ns), it has about 5.1 ns. Each load condition is a compare or a
+flag of one or two levels of logic. A condition with less than 0.25 ns of
+slack at 150 MHz in release 3.1 would fail now, so sign-off's setup and
+gating checks at both grades cover it. The enables are timed with
+propagated clocks and no exception, like those of the regional gates.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target, slow corner
+     - 133 MHz
+     - 150 MHz
+   * - standard-cell part of sign-off's power, 8% below release 3.1
+     - 52.93 mW at most
+     - 59.35 mW at most
+   * - ``power_mw``, not above release 3.1
+     - 102.97 mW at most
+     - 114.66 mW at most
+
+The own power script's adapting and frozen standard-cell figures must
+each come out lower than release 3.1's (60.48 and 45.08 mW at 133 MHz,
+68.17 and 50.91 mW at 150 MHz), and idle at most 15% of the new full load,
+both from that script. The fine gates lie behind the regional gates, so
+idle power stays near release 3.1's 3.52 mW at 133 MHz, while the full load
+falls. At a full load of 51 mW, about what the trial forecasts for the
+script's busier window, idle comes to about 6.9%.
+Every other figure of release 3.1 holds at both grades. The two power bars
+stand as goals in ``signoff/hre.toml`` and ``signoff/hre_150.toml``.
