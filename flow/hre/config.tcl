@@ -59,6 +59,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # and sign-off's
 set recover_setup_margin 0.05
 
-# Clock tree
-# Largest span (width plus height, um) of the flops behind one fine gate; a wider cluster is gathered at its middle
+# Fine gates
+# Largest span (width plus height, um) of the flops behind one fine gate; a wider cluster is gathered at one of its
+# flops before the tree is built
 set fine_cluster_span 60.0

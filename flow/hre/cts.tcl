@@ -240,20 +240,31 @@ foreach {key members} $fine_groups {
         put $gate $middle_x $middle_y
 
         # A few registers feed loads far apart, so that even their nearest flops lie hundreds of microns apart. Their
-        # flops are brought to the middle of their part, which costs their data paths far less than the gate would
-        # lose driving that wire.
+        # flops are brought to the one of them nearest the middle of their part, which costs their data paths far
+        # less than the gate would lose driving that wire. That flop's place is one that the spare cells already
+        # cover, and the gate goes there too.
         set xs [lmap pin $part_pins {lindex [pin_place $pin] 0}]
         set ys [lmap pin $part_pins {lindex [pin_place $pin] 1}]
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         if {$span > [to_dbu $fine_cluster_span]} {
-            foreach pin $part_pins { put [$pin getInst] $middle_x $middle_y }
+            set anchor ""
+            foreach pin $part_pins {
+                lassign [[$pin getInst] getLocation] x y
+                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$anchor eq "" || $distance < $anchor_distance} {
+                    set anchor [list $x $y]
+                    set anchor_distance $distance
+                }
+            }
+            foreach pin $part_pins { put [$pin getInst] {*}$anchor }
+            put $gate {*}$anchor
             incr gathered
         }
     }
 }
 puts "cts: [dict size $fine_groups] groups of fine gates, $regrouped flops moved to another gate of their group,\
-    $gathered clusters gathered at their middle"
+    $gathered clusters gathered at one of their flops"
 detailed_placement
 
 # Landmarks
@@ -391,7 +402,8 @@ hold_hand_built
 
 # Pads
 # A pad goes in at the head of a branch, right behind its gate, so the branch wire and the region tree stay as they
-# are. sg13g2_buf_4 pads go in until the region is no longer early, and the last one is sized to land nearest.
+# are. sg13g2_buf_4 pads go in until the region is no longer early, and the last one is sized to land nearest, or
+# taken out again where the region lands nearer without it.
 proc add_pad {region master} {
     set first [lindex [dict get $::branch_buffers $region] 0]
     set input [$first findITerm A]
@@ -410,10 +422,24 @@ proc add_pad {region master} {
     return $pad
 }
 
+proc remove_pad {region pad} {
+    set buffers [dict get $::branch_buffers $region]
+    set input [[lindex $buffers 1] findITerm A]
+    set net [[$pad findITerm A] getNet]
+    set out [[$pad findITerm X] getNet]
+    $input disconnect
+    $input connect $net
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out
+    dict set ::branch_buffers $region [lrange $buffers 1 end]
+    dict set ::pads $region [lrange [dict get $::pads $region] 0 end-1]
+}
+
 set tolerance 0.02
 proc pad_region {region measure target} {
     global tolerance db
     while {[$measure $region] < $target - $tolerance && [llength [dict get $::pads $region]] < 40} {
+        set early [expr {$target - [$measure $region]}]
         set pad [add_pad $region sg13g2_buf_4]
         estimate_parasitics -placement
         if {[$measure $region] > $target + $tolerance} {
@@ -424,7 +450,11 @@ proc pad_region {region measure target} {
                 set error [expr {abs([$measure $region] - $target)}]
                 if {$best eq "" || $error < $best_error} { set best $size; set best_error $error }
             }
-            $pad swapMaster [$db findMaster $best]
+            if {$early < $best_error} {
+                remove_pad $region $pad
+            } else {
+                $pad swapMaster [$db findMaster $best]
+            }
             estimate_parasitics -placement
             break
         }
