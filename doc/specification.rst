@@ -2771,8 +2771,9 @@ its gates by place (the group is halved along its longer side, with flops
 in proportion to gates), and each gate is put at the middle of its flops. A
 cluster still wider than 60 um (width plus height), which happens only for
 registers whose loads lie far apart, such as the LMS step settings and the
-monitor's energy, is gathered at its middle. No gate is added or removed,
-and every flop keeps its register's enable.
+monitor's energy, is gathered at its flop nearest the middle, a place that
+the spare plan already covers. No gate is added or removed, and every flop
+keeps its register's enable.
 
 Clock budget with the fine gates
 --------------------------------
@@ -2780,8 +2781,9 @@ Clock budget with the fine gates
 The trunk, the hub, the six regional gates and the branches are those of
 release 3.0. Below them, the tree builder takes a fine gate's clock pin as
 a sink with the gate's own delay behind it, and drives it from a buffer one
-level up, about 0.25 ns ahead of its region's last register. The trial tree
-has 986 buffers against 1,137 in release 3.1, though it gained 492 gates.
+level up, about 0.2 to 0.25 ns ahead of its region's last register. The
+tree of release 4.0 has 961 buffers against 1,137 in release 3.1, beside
+its 492 fine gates.
 Every figure below is late against early arrival with the constraints'
 5% derates, as the clock report reads them on the routed layout.
 
@@ -2791,24 +2793,26 @@ Every figure below is late against early arrival with the constraints'
 
    * - Figure, slow corner
      - Release 3.1
-     - Trial layout (power-1)
+     - Release 4.0 (route-16)
    * - insertion delay, limit 2.7 ns
      - 2.501 ns
-     - 2.616 ns
+     - 2.551 ns
    * - skew with the RAM clock pins, limit 0.6 ns
      - 0.430 ns
-     - 0.446 ns
+     - 0.424 ns
    * - RAM leads over their read registers, 0 to 0.2 ns
      - 0.06 to 0.14 ns
-     - 0.01 to 0.11 ns
+     - 0.04 to 0.11 ns
    * - fine gates, clock pin to the flops behind
      - none
-     - 0.21 to 0.24 ns
+     - 0.19 to 0.25 ns
 
 The insertion limit binds, so the leaves keep ``sg13g2_buf_4``. With
-``sg13g2_buf_2`` leaves the trial came to 2.697 ns, and a tighter skew
-target for the region trees (0.10 ns) gave 2.742 ns because the trees grew
-deeper.
+``sg13g2_buf_2`` leaves a trial came to 2.697 ns, and a tighter skew target
+for the region trees (0.10 ns) gave 2.742 ns because the trees grew deeper.
+When the regions are aligned, a region's last pad is taken out again where
+the region lands nearer the target without it; on one trial the H3 region
+had landed 0.07 ns late with it (run record power-1).
 
 A fine gate's enable is a register's load condition, and the gate takes it
 about 0.25 ns earlier than the register's flops took it through the hold

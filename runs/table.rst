@@ -26,7 +26,12 @@ full-16 is the clean-checkout ``make signoff`` of commit b2701f4 at both grades,
 release runs of the 133 and the 150 MHz grade on its build. Release 3.1 keeps route-14's layout with a new
 testbench (run record bench-1, a seed sweep of the testbench alone): full-17 and full-18 are its whole sign-offs at
 150 and 133 MHz, full-19 the clean-checkout ``make signoff`` at both grades, and release-9 and release-10 the release
-runs on that build.
+runs on that build. Release 4.0 is one new layout with fine clock gates (run record power-1): trial-2 and trial-3
+re-run the 3.1 netlist from the ECO and from the clock stage, trial-4 to trial-10, route-15 and route-16 lay out the
+4.0 netlist, trial-6 and trial-7 only to the clock stage, and route-16 is the released layout. The figures of these
+rows are the sizing-recovery stage's own, at 6.666 ns. full-20 and full-21 are route-15's whole sign-offs at 150 and
+133 MHz, full-22 and full-23 route-16's, full-24 the clean-checkout ``make signoff`` at both grades, and release-11
+and release-12 the release runs.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -102,6 +107,19 @@ full-19, 133 MHz       signoff     +1.472    0.0       +0.122     --        0   
 full-19, 150 MHz       signoff     +0.620    0.0       +0.122     --        0      837,630      `release-9`_
 release-9, 133 MHz     release     +1.472    0.0       +0.122     --        0      837,630      `release-9`_
 release-10, 150 MHz    release     +0.620    0.0       +0.122     --        0      837,630      `release-9`_
+trial-2                recover     +0.091    0.0       +0.105     0         0      --           `power-1`_
+trial-3                recover     +0.063    0.0       +0.132     0         0      --           `power-1`_
+trial-4                recover     +0.022    0.0       +0.125     0         0      --           `power-1`_
+trial-5                recover     +0.031    0.0       +0.122     0         0      --           `power-1`_
+trial-6                cts         +0.523    0.0       +0.100     --        --     --           `power-1`_
+trial-7                cts         +0.549    0.0       +0.100     --        --     --           `power-1`_
+trial-8                recover     +0.073    0.0       +0.132     0         0      --           `power-1`_
+trial-9                recover     +0.082    0.0       +0.130     0         0      --           `power-1`_
+route-15               recover     +0.076    0.0       +0.085     0         0      --           `power-1`_
+full-20, 150 MHz       signoff     +0.397    0.0       +0.107     --        0      810,434      `power-1`_
+full-21, 133 MHz       signoff     +1.249    0.0       +0.107     --        0      810,434      `power-1`_
+trial-10               recover     +0.048    0.0       +0.041     0         0      --           `power-1`_
+route-16               recover     +0.142    0.0       +0.080     0         0      --           `power-1`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -131,3 +149,5 @@ release-10, 150 MHz    release     +0.620    0.0       +0.122     --        0   
 .. _route-13: route-13.rst
 .. _release-7: release-7.rst
 .. _release-9: release-9.rst
+.. _power-1: power-1.rst
+.. _release-11: release-11.rst
