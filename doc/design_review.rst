@@ -1325,7 +1325,8 @@ each with the run that covers it in this project.
        figure.
      - moderate
      - The specification gives release 3.1's idle (3.52 mW, 5.8%) and a
-       forecast of about 6.9%.
+       forecast of about 6.9%. Idle fell too, since the sequencer's
+       registers, which run in idle, are gated now.
      - the own idle-power check at both grades (run record release-11)
    * - W3
      - Leaves of ``sg13g2_buf_4`` driving the load that ``sg13g2_buf_8``
@@ -1334,12 +1335,12 @@ each with the run that covers it in this project.
      - moderate
      - No change to the leaves. The constraints set no slew limit on clock
        paths, so the clock slew limit is sign-off's 150 ps at the typical
-       corner. At the slow corner the tree builder's estimate of the
-       largest slew at a register in the trial was 159 ps, at the clusters
-       behind fine gates, and the leaves of ``sg13g2_buf_4`` stayed under
-       92 ps. The final layout's slews are read at every corner in the
-       run record.
-     - sign-off's clocks and electrical checks at both grades (run record
+       corner. On the released layout the largest slew at a register
+       clock pin is 0.162 ns at the slow corner, 0.103 ns at typical and
+       0.066 ns at fast, in each case behind a fine gate, not a leaf of
+       ``sg13g2_buf_4``.
+     - sign-off's clocks and electrical checks at both grades, and the
+       slews read on sign-off's parasitics at three corners (run record
        release-11)
    * - W4
      - The forecast table added steps taken on different netlists (the

@@ -8,12 +8,14 @@ up to TopMetal1 and nothing on TopMetal2. These notes give what the top
 level needs to place it, feed it, time against it, test it and change it
 later in metal.
 
-``make handoff`` writes the views of release 3.0 from its one layout
-(``VIEW_LAYOUT``, by default ``build/hre/7_eco.odb``) into
+``make handoff`` writes the views of release 4.0 from its one layout
+(``VIEW_LAYOUT``, by default ``build/hre/8_recover.odb``) into
 ``build/hre/handoff``, for both speed grades, and checks each of them
-against the layout, failing if a check fails. The section Release 3.0 gives
-what a top level changes when it takes 3.0 in place of 2.1, with figures
-from that hand-off. The sections from Views on describe the 3.0 views.
+against the layout, failing if a check fails. The section Release 4.0 gives
+what a top level changes when it takes 4.0 in place of 3.0 or 3.1, and the
+section Release 3.0 what it changed against 2.1, each with figures from its
+hand-off. The sections from Views on describe the views as of 3.0, whose
+kinds, names and checks 4.0 keeps.
 Where they still quote figures of release 2.0, as for the parasitics, the
 power and the IR drop, these come from the layout of commit 0c101fe and its
 sign-off run full-8, and the text names that source. The views of releases
@@ -22,6 +24,210 @@ those of 2.1 into ``build/eco2/handoff``. After any later change of the
 layout, the files that ``make handoff`` writes hold the current figures:
 the ``set ..._arrival`` lines of the constraints, the trunk reports, the
 spare-cell list and the reports in ``handoff/reports``.
+
+Release 4.0
+===========
+
+Release 4.0 lowers the block's standard-cell power with the function at
+every port unchanged ("Hairstreak-HRE specification", Power recovery).
+Every clk_core register group that loads at most once a slot now sits
+behind fine clock gates of its own, 492 in all, each driving up to four
+flops in place of a leaf buffer of the tree. The leaves of the tree are
+smaller buffers, and a new stage after the timing ECO sizes down cells on
+paths with slack to spare. It is one new layout (run route-15), signed off
+at 133 MHz and at 150 MHz like 3.0, and a drop-in for a top level that
+has 3.0 or 3.1.
+
+What stays
+----------
+
+The boundary is that of release 2.1 and 3.0. ``make handoff`` compared the
+4.0 LEF with the 2.1 boundary (``reports/lef_boundary.txt``): the size,
+outline, obstructions, the 147 pins and their order are equal, and only
+the antenna figures differ, at 128 of the 147 pins. The 4.0 LEF should
+replace the old one, so that the top level's antenna check sees them. The
+supply straps, the feed points on TopMetal2 and the absence of TopMetal2
+in the block are unchanged.
+
+The ports, the register map (REVISION still reads 1), the two modes, the
+port budgets in ns and the behaviour of every port in core cycles are
+those of 3.0. The block still has eight scan chains of 713 or 714 flops,
+5,709 in all, with 15 lockup latches, and shift holds every clock gate
+open through ``scan_en``, the fine gates included.
+
+What changes
+------------
+
+The netlist, the STIL description, the GDS, the SPEF and every timing view
+are new and replace the 3.0 files together. Every mask is new, so fill
+over the block must be made again. The chains were stitched anew and hold
+other cells in another order, so test patterns must be generated again
+from the 4.0 netlist and STIL file. The netlist holds 498 clock gates
+(``sg13g2_slgcp_1``) against 6: the six regional gates keep their names
+(``u_cg_*``), and the fine gates sit under the register groups that they
+clock (``...g_slice[k].u_gate.u_icg``). A tool that counts or traces clock
+gates must expect them, and a top-level clock-tree tool must leave them
+and the block's tree as they are.
+
+Mean arrivals. The top level balances the demodulator, the ring's
+neighbours and the test controller to the block's mean arrivals (see
+Clocks). They moved as below, the same in both grades' constraints.
+
+.. list-table:: Mean arrivals, 3.0 and 4.0 (``set ..._arrival`` lines, ns)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - clk_core
+     - 2.1947 to 2.2239 (+0.029)
+     - 1.3729 to 1.3917 (+0.019)
+     - 0.9234 to 0.9344 (+0.011)
+   * - clk_ring
+     - 0.9600 to 0.7818 (-0.178)
+     - 0.5935 to 0.4855 (-0.108)
+     - 0.3840 to 0.3221 (-0.062)
+   * - scan_clk (shift)
+     - 2.6339 to 2.6560 (+0.022)
+     - 1.6106 to 1.6256 (+0.015)
+     - 1.0501 to 1.0595 (+0.009)
+
+Counted from our clock pins, the demodulator's registers must take
+clk_core 29 ps later than for 3.0 at the slow corner (19 ps at typical,
+11 ps at fast), the ring's neighbours must take clk_ring 178 ps earlier
+(108 and 62 ps), and the test controller must take scan_clk 22 ps later
+(15 and 9 ps).
+
+.. list-table:: clk_core in the trunk reports, 3.0 and 4.0 (ns)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - slow, 3.0
+     - slow, 4.0
+     - fast, 3.0
+     - fast, 4.0
+   * - mean late arrival of all clock pins
+     - 2.328
+     - 2.361
+     - 0.983
+     - 0.996
+   * - insertion delay, latest late arrival
+     - 2.417
+     - 2.467
+     - 1.022
+     - 1.035
+   * - skew with shared-path credit
+     - 0.430
+     - 0.424
+     - 0.185
+     - 0.179
+
+With our clk_core pin driven by ``sg13g2_buf_4``, as sign-off drives it,
+the flow's clock report gives 2.551 ns of insertion delay against 2.7 ns
+and 0.424 ns of skew against 0.6 ns at the slow corner
+(``build/hre/clock_report_133.txt`` and ``clock_report_150.txt``). The
+trunk reports list the fine gates by region with the arrivals at their
+clock pins.
+
+Minimum period. The sizing recovery spends the setup slack above 0.05 ns
+by the flow's own estimate on power, so the slow model's clk_core
+``minimum_period`` rose from 6.136 to 6.524 ns: a margin of 0.142 ns at
+150 MHz (0.530 ns in 3.0) and 0.994 ns at 133 MHz (1.382 ns). Sign-off's
+own setup slack at 150 MHz is +0.444 ns (run full-22), because its
+parasitics read lighter than the flow's estimate that the views are
+written with. The typical and fast models give 4.156 and 2.779 ns.
+
+Port figures. The worst figure of each group at the slow corner
+(``reports/model_150_slow.txt`` of each hand-off; both grades agree):
+
+.. list-table:: Worst figure of each group, slow corner (ns)
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Ports
+     - Check
+     - 3.0
+     - 4.0
+   * - ``adc_``
+     - setup
+     - 2.603 (``adc_data[58]``)
+     - 2.541 (``adc_data[53]``)
+   * - ``adc_``
+     - hold
+     - 0.167 (``adc_data[16]``)
+     - 0.271 (``adc_data[9]``)
+   * - ``ring_in_``
+     - setup
+     - 2.082 (``ring_in_valid``)
+     - 1.794 (``ring_in_valid``)
+   * - ``ring_in_``
+     - hold
+     - 0.346 (``ring_in_valid``)
+     - 0.212 (``ring_in_data[1]``)
+   * - ``dem_``
+     - clock-to-out, max
+     - 3.766 (``dem_q[7]``)
+     - 3.685 (``dem_i[5]``)
+   * - ``dem_``
+     - clock-to-out, min
+     - 2.868 (``dem_i[2]``)
+     - 2.915 (``dem_i[10]``)
+   * - ``ring_out_``
+     - clock-to-out, max
+     - 3.292 (``ring_out_data[4]``)
+     - 2.626 (``ring_out_data[4]``)
+   * - ``ring_out_``
+     - clock-to-out, min
+     - 2.313 (``ring_out_data[0]``)
+     - 2.202 (``ring_out_valid``)
+
+At the fast corner the ``ring_in_`` hold figure fell from 0.176 to
+0.134 ns (``ring_in_valid``) and the ``adc_`` hold figure rose from 0.122
+to 0.150 ns. A top level that met hold at ``ring_in_`` with less than
+0.05 ns to spare against the 3.0 views must check it again.
+
+Power and IR drop. Sign-off's power of the workload run at the slow corner
+falls at both grades, and the drop stays far inside this block's 1.5%
+share:
+
+.. list-table:: Sign-off's power and drop, 3.0 and 4.0
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 133 MHz, 3.0
+     - 133 MHz, 4.0
+     - 150 MHz, 3.0
+     - 150 MHz, 4.0
+   * - power, all
+     - 102.97 mW
+     - 93.69 mW
+     - 114.66 mW
+     - 104.24 mW
+   * - RAMs
+     - 45.43 mW
+     - 45.43 mW
+     - 50.15 mW
+     - 50.15 mW
+   * - standard cells
+     - 57.54 mW
+     - 48.26 mW
+     - 64.52 mW
+     - 54.09 mW
+   * - static IR drop, worst rail
+     - 0.127%
+     - 0.121%
+     - 0.142%
+     - 0.136%
+
+The power figures are the workload run's mean at the slow corner (runs
+full-22 and full-23), and the drop is taken at that power. Idle
+standard-cell power with the regional gates closed is 4.6% of full
+load at 133 MHz and 4.5% at 150 MHz (the project's own script,
+run full-22).
 
 Release 3.1
 ===========

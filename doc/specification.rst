@@ -2610,12 +2610,12 @@ part is ``power_mw`` less ``macro_power_mw``.
      - 0.06
 
 The clock, sequential and combinational groups add up to the standard-cell
-part, and leakage is a share of them. By class at 133 MHz the flops take 29.2 mW, the clock-tree buffers
-13.2 mW, hold and repair buffers 4.0 mW and the other logic 11.1 mW. By
-unit the two FIRs take 18.8 mW, the two LMS units 12.6 mW and the two tap
-windows 4.0 mW (``scripts/power_breakdown.py`` on sign-off's per-instance
-report). Of the 13.2 mW in the tree, 8.0 mW sits in 689 leaf drivers of
-``sg13g2_buf_8``, each driving about seven flops.
+part, and leakage is a share of them. By class at 133 MHz the flops take
+29.2 mW, the clock-tree buffers 13.2 mW, hold and repair buffers 4.0 mW and
+the other logic 11.1 mW. By unit the two FIRs take 18.8 mW, the two LMS
+units 12.6 mW and the two tap windows 4.0 mW (``scripts/power_breakdown.py``
+on sign-off's per-instance report). Of the 13.2 mW in the tree, 8.0 mW sits
+in 689 leaf drivers of ``sg13g2_buf_8``, each driving about seven flops.
 
 The RAMs stay as they are. Their enables are already at the cheapest
 states, and the one large cut, a flop cache of the coefficient heads that
@@ -2849,8 +2849,11 @@ The own power script's adapting and frozen standard-cell figures must
 each come out lower than release 3.1's (60.48 and 45.08 mW at 133 MHz,
 68.17 and 50.91 mW at 150 MHz), and idle at most 15% of the new full load,
 both from that script. The fine gates lie behind the regional gates, so
-idle power stays near release 3.1's 3.52 mW at 133 MHz, while the full load
-falls. At a full load of 51 mW, about what the trial forecasts for the
-script's busier window, idle comes to about 6.9%.
+the share of idle rises as the full load falls: with idle at release 3.1's
+3.52 mW and a full load of 51 mW, about what the trials forecast for the
+script's busier window, it would come to about 6.9%. Idle falls too,
+because the sequencer's registers, which run in idle, are gated now, and
+the script gives 4.6% at 133 MHz and 4.5% at 150 MHz on the released
+layout (run record release-11).
 Every other figure of release 3.1 holds at both grades. The two power bars
 stand as goals in ``signoff/hre.toml`` and ``signoff/hre_150.toml``.

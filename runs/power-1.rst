@@ -47,8 +47,9 @@ line's write side and the slot settings.
 Mutants on the 4.0 RTL
 ----------------------
 
-``signoff run --only mutants`` at both grades on the first 4.0 RTL (slices of at most eight flops) caught 26 of 30
-and 19 of 20, and again on the final RTL (slices of at most four), before the final layout, at commit 89a5c00::
+``signoff run --only mutants`` at both grades on the first 4.0 RTL (slices of at most eight flops), run beside the
+first trial layout, caught 26 of 30 and 19 of 20, and again on the final RTL (slices of at most four, commit
+89a5c00), before route-15 and route-16 were laid out::
 
   PASS  mutants      2 of 2 items passed, 222 s
         note: survivor 3 (all): rtl/hre_fir.sv:118: u_h3.u_fir.mac_valid[1] stuck at 1
@@ -65,6 +66,11 @@ still blocks the write-back), survivor 31 is in a file that did not change (the 
 clk_adc edges before any write is possible), and control survivor 97 is 3.1's 98 (the output region's gate held
 open costs power and changes no value). These causes come from reading the RTL, not from a proof. One new enable
 was drawn in the first draw, ``boundary & !clear`` into the plan's load, and the testbench caught it.
+
+Synthesis of the final RTL gave 41,085 cells against 44,507 for 3.1 (standard-cell area 623,290 against 641,724 um2
+by ``scripts/count_cells.py``), with the same 5,709 registers and 498 clock gates against 6. The hold muxes went:
+1,248 fewer ``a22oi_1``, 156 fewer ``o21ai_1`` and 122 fewer ``a21oi_1`` cells. Utilization over the L was 50.40% at
+placement (the CI floorplan check) and 51.81% on route-16, within 49.5% to 53.5% (3.1: 52.72%).
 
 Layouts
 -------

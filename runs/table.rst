@@ -120,6 +120,12 @@ full-20, 150 MHz       signoff     +0.397    0.0       +0.107     --        0   
 full-21, 133 MHz       signoff     +1.249    0.0       +0.107     --        0      810,434      `power-1`_
 trial-10               recover     +0.048    0.0       +0.041     0         0      --           `power-1`_
 route-16               recover     +0.142    0.0       +0.080     0         0      --           `power-1`_
+full-22, 150 MHz       signoff     +0.444    0.0       +0.083     --        0      808,816      `release-11`_
+full-23, 133 MHz       signoff     +1.296    0.0       +0.083     --        0      808,816      `release-11`_
+full-24, 133 MHz       signoff     +1.296    0.0       +0.083     --        0      808,816      `release-11`_
+full-24, 150 MHz       signoff     +0.444    0.0       +0.083     --        0      808,816      `release-11`_
+release-11, 133 MHz    release     +1.296    0.0       +0.083     --        0      808,816      `release-11`_
+release-12, 150 MHz    release     +0.444    0.0       +0.083     --        0      808,816      `release-11`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
