@@ -45,6 +45,21 @@ Setup was +1.296 ns (3.1: +1.472 ns) and hold +0.083 ns. Power was 93.69 mW, the
 the goal of 52.93 mW (3.1: 57.54 mW), IR drop 0.121% (0.127%), with the same mutants and coverage. Both runs wrote
 their figures to ``runs/signoff.csv`` (commit 988fad1).
 
+Worst paths
+-----------
+
+At 150 MHz the worst setup path of route-16 is a FIR multiply, as in 3.0, and the worst hold path runs into an H5
+RAM's write data, where the tree stage's hold margin of 0.1 ns was spent. Every other setup check, the fine gates'
+enables at their clock pins included, has more slack::
+
+  setup/func/slow_1p08V_125C 0.44383 ns (at least 0), u_h5.u_fir.operand_io[1]$_DFF_P_/Q to
+    u_h5.u_fir.u_mac_odd.real_low[18]$_DFF_P_/D
+  hold/func/fast_1p32V_m40C 0.082692 ns (at least 0), u_h5.u_lms.upd_io[25]$_DFF_P_/Q to
+    u_h5.u_ram_io.u_mem/A_DIN[25]
+
+route-15's worst setup path (full-20, +0.397 ns) ran from the H5 read address into an LMS step register, and its
+worst hold path into the same RAM's write data (+0.107 ns).
+
 Power by group
 --------------
 
