@@ -49,7 +49,7 @@ Worst paths
 -----------
 
 At 150 MHz the worst setup path of route-16 is a FIR multiply, as in 3.0, and the worst hold path runs into an H5
-RAM's write data, where the tree stage's hold margin of 0.1 ns was spent. Every other setup check, the fine gates'
+RAM's write data, which the flow's hold repair aims at 0.1 ns by its own estimate. Every other setup check, the fine gates'
 enables at their clock pins included, has more slack::
 
   setup/func/slow_1p08V_125C 0.44383 ns (at least 0), u_h5.u_fir.operand_io[1]$_DFF_P_/Q to
