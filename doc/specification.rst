@@ -893,6 +893,124 @@ the front end as running, so STATUS.fe_running is 1 while the front end
 streams, gap slots included. The reader returns to its fill and starts
 again as described below.
 
+Gate states
+-----------
+
+Six gates at the hub cut the clock of whole regions. Each is an
+``hre_clock_gate`` at the top level, whose kit cell ``u_icg``
+(``sg13g2_slgcp_1``) drives the gated clock from its ``GCLK`` pin. Its
+enable comes from a flop of ``u_seq`` with no logic in between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Instance
+     - Gated clock
+     - Region
+   * - ``u_cg_fe``
+     - ``clk_fe_g``
+     - front end: FIFO read side, DC removal
+   * - ``u_cg_h3``
+     - ``clk_h3_g``
+     - H3 canceller: windows, FIR, coefficient reads
+   * - ``u_cg_h5``
+     - ``clk_h5_g``
+     - H5 canceller: windows, FIR, coefficient reads
+   * - ``u_cg_out``
+     - ``clk_out_g``
+     - combiner, output, error monitor
+   * - ``u_cg_h3_upd``
+     - ``clk_h3_upd_g``
+     - H3 LMS update and coefficient writes
+   * - ``u_cg_h5_upd``
+     - ``clk_h5_upd_g``
+     - H5 LMS update and coefficient writes
+
+The state of a gate is read at its ``GCLK`` pin, by the clk_core edges
+that it passes. The enable flop changes at a clk_core edge, and the gate's
+latch holds the enable from the low phase before each edge, so the edge at
+which the flop changes is still decided by the old value. For slot ``s``
+(core cycles ``8s`` to ``8s+7``) a gate is either open and passes the eight
+edges that end the cycles of the slot, the last being boundary ``s + 1``,
+or closed and passes none of them. A gate that "closes at boundary ``B``"
+passes boundary ``B`` as its last edge, and one that "opens at boundary
+``B``" passes the edge that ends cycle ``8B`` as its first.
+
+Requests are timed from the boundary ``P`` at which the write that makes
+them is planned (see Register writes), so the value is in force from slot
+``P + 1``. The terms are those of Canceller on and off, Freeze and Idle:
+canceller X is on when CTRL.run, CTRL.X_en and X_MASK[BAND] are all 1, and
+it runs unfrozen when it is on and CTRL.X_freeze is 0. The update gate
+follows the unfrozen state, not the adapt control (see Sign valid and
+adaptation), which waits for valid signs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Gate
+     - Open in slot ``s`` while
+     - Request, with its last or first gated edge
+   * - ``u_cg_h3``, ``u_cg_h5``
+     - the canceller is planned on for slot ``s + 1``, or is on in force
+       in any of slots ``s - 2`` to ``s``
+     - turned off (a band, mask, enable or run write): closes at boundary
+       ``P + 3``. Turned on: opens at boundary ``P``. Freeze and release
+       leave it open.
+   * - ``u_cg_h3_upd``, ``u_cg_h5_upd``
+     - the canceller is planned on and unfrozen for slot ``s + 1``, or is
+       on and unfrozen in force in any of slots ``s - 2`` to ``s``
+     - frozen or turned off: closes at boundary ``P + 3``. Released or
+       turned on unfrozen: opens at boundary ``P``.
+   * - ``u_cg_out``
+     - CTRL.run is planned for slot ``s + 1``, the front end runs in slot
+       ``s``, or it stopped at a boundary ``S`` with ``s <= S + 2``
+     - idle request (CTRL.run to 0): closes at boundary ``P + 4``.
+       Start: opens at boundary ``P``.
+   * - ``u_cg_fe``
+     - as ``u_cg_out``, and further while the stop waits for
+       ``fe_stopped``
+     - idle request: closes at the first boundary from ``P + 5`` on at
+       which ``fe_stopped`` is high in the cycle that the boundary ends,
+       about four clk_adc periods after the writer has seen the enable
+       fall. Start: opens at boundary ``P``.
+   * - all six
+     - the coefficient clear runs, and one slot after it
+     - core reset: see below.
+
+For example, with the band in H5_MASK, a write of BAND into a band above
+200 MHz that is planned at boundary 120 is in force from slot 121, and
+``u_cg_h5`` and ``u_cg_h5_upd`` pass boundary 123 as their last edge. H3
+keeps both its gates open. A write that turns a canceller off and one that
+turns it on again before the gate has closed leave the gate open
+throughout. A freeze and a turn-off of the same canceller in one plan close
+the update gate once.
+
+After a core reset the enable flops are 0, and the slot counter starts so
+that the clear runs in slots 0 to 31 (cycles 0 to 255). Every gate passes
+the edge that ends cycle 0 as its first, and stays open through slot 32,
+the slot after the clear, so its last edge of the clear is boundary 33. No
+write is planned before boundary 33. At boundary 33 the plan takes the
+pending copy, and each gate opens or closes there as the table gives for a
+plan at ``P = 33``, with every history empty: a canceller that is off in
+the plan closes its gates at boundary 33 itself, and ``u_cg_out`` and
+``u_cg_fe`` close there if CTRL.run is 0. The ring resends every core
+register after the core reset ("Hairstreak-HRE interface", Delivery to the
+core), within 32 clk_ring periods (1.6 us) of the release, which is before
+boundary 33 in both grades (1.92 us and 1.71 us of clear), so the plan at
+boundary 33 holds the register file's values. A value that reaches the
+core after boundary 32 is planned like any write.
+
+A ring reset alone resends the reset values, which are writes like any
+other: CTRL becomes 0, so the cancellers are turned off and the block goes
+idle, and each gate closes as the table gives for the plan of the resent
+CTRL. The gates do not change during the ring reset itself. An ADC reset
+alone changes no gate, apart from ``u_cg_fe`` waiting longer for
+``fe_stopped`` if the block goes idle meanwhile.
+
+With ``scan_en`` high every gate passes every edge.
+
 Clocks and crossings
 ====================
 
@@ -1219,6 +1337,35 @@ Reset of one domain alone
      - Every core register is resent with its reset value, so CTRL.run
        becomes 0 and the core drains to idle. The coefficient RAMs keep
        their contents.
+
+Release order
+-------------
+
+The three resets may be released in any order, or together, and each
+domain then behaves as its row above gives, from its own release. Where
+they overlap, the last release starts the sequence of the slowest: a core
+reset's clear runs from the core's own release, and the ring resends every
+core register once both the ring and the core are out of reset, so the
+core always ends with the register file's values (the reset values, if
+``rst_ring_n`` was among them, so the block then stays idle). The first
+access after each release behaves as "Hairstreak-HRE interface", Resets,
+gives: an ADC word at the first clk_adc edge after ``rst_adc_n`` rises is
+ignored, a ring frame whose header arrives before the third clk_ring edge
+after ``rst_ring_n`` rises is ignored and one from that edge on is served,
+and after a core reset no ``dem_valid`` pulse comes before the clear has
+run and the first ``D`` slots of the new stream have passed.
+
+Two cases lie at the edge of a reset and are stated in "Hairstreak-HRE
+interface", Snapshot timing. A snapshot whose load is in flight when
+``rst_core_n`` falls reaches the ring with its old contents only if the
+ring loads it at the first or second clk_ring edge after the fall and
+before the core's first clk_core edge in reset, and from the third clk_ring
+edge the ring reads 0. A ring reset while the block streams leaves
+STATUS.clipped alone. STATUS reads 0 from the fall until the first
+snapshot after the rise, the snapshots until the resent CTRL reaches the
+core still show a flag set before the reset, and a read whose byte 1 is
+sampled 16 clk_ring periods or more after the rise shows it cleared, unless
+an output that still follows the resent CTRL.run = 0 sets it again.
 
 Floorplan
 =========
