@@ -30,11 +30,11 @@ IDLE_POWER_CHECKS := $(addprefix check-idle-power-,$(GRADES))
 
 .PHONY: checks checks-seen-to-fail ir-feeds check-scan-shift check-scan-shift-broken check-xprop check-xprop-rtl \
 	check-xprop-broken check-idle-power $(IDLE_POWER_CHECKS) check-idle-power-tight check-idle-power-broken \
-	check-tm2-spacing check-tm2-spacing-bad
+	check-tm2-spacing check-tm2-spacing-bad check-clock-slew check-clock-slew-broken
 
-checks: clock-report check-scan-shift check-xprop check-idle-power check-tm2-spacing
+checks: clock-report check-scan-shift check-xprop check-idle-power check-tm2-spacing check-clock-slew
 checks-seen-to-fail: check-scan-shift-broken check-xprop-broken check-idle-power-tight check-idle-power-broken \
-	check-tm2-spacing-bad
+	check-tm2-spacing-bad check-clock-slew-broken
 
 # Scan shift
 SCAN_SHIFT = scripts/scan_shift --models $(KIT_MODELS) --simulator '$(CHECK_SIM)'
@@ -161,3 +161,75 @@ check-tm2-spacing-bad:
 	! $(KLAYOUT_PYTHON) scripts/tm2_spacing $(CHECKS)/tm2_bad.gds > $(CHECKS)/tm2_bad.txt
 	cat $(CHECKS)/tm2_bad.txt
 	grep -q '^tm2_spacing: FAIL 1 violations' $(CHECKS)/tm2_bad.txt
+
+# Clock slew at every pin of the clock networks
+# One session for each corner, mode and grade, because the timer reports at a pin the worst slew of all the modes and
+# corners that it holds. Shift runs on scan_clk alone, so its run at each corner serves both grades.
+CLOCK_SLEW := $(CHECKS)/clock_slew
+CLOCK_SLEW_LAYOUT ?= $(FINAL_LAYOUT)
+CLOCK_SLEW_SDC_func ?= $(SDC_FUNC)
+CLOCK_SLEW_SDC_shift ?= $(SDC_SHIFT)
+CLOCK_SLEW_TAG_slow := slow_1p08V_125C
+CLOCK_SLEW_TAG_typ := typ_1p20V_25C
+CLOCK_SLEW_TAG_fast := fast_1p32V_m40C
+CLOCK_SLEW_RUNS := $(foreach corner,slow typ fast,$(addprefix $(corner)_func_,$(GRADES)) $(corner)_shift)
+CLOCK_SLEW_REPORTS := $(foreach run,$(CLOCK_SLEW_RUNS),$(CLOCK_SLEW)/$(run).txt)
+
+# Sign-off's extraction of each corner where it has run, else our own with its capacitance scaled as sign-off scales
+# that corner
+SPEF_SCALE_slow_1p08V_125C := 1.12
+SPEF_SCALE_typ_1p20V_25C := 1
+SPEF_SCALE_fast_1p32V_m40C := 0.88
+slew_spef_for = $(if $(wildcard $(SIGNOFF_PARASITICS)/$(1).spef),$(SIGNOFF_PARASITICS)/$(1).spef,$(CHECKS)/parasitics/hre_$(1).spef)
+CLOCK_SLEW_SPEFS := $(foreach corner,slow typ fast,$(call slew_spef_for,$(CLOCK_SLEW_TAG_$(corner))))
+
+$(CHECKS)/parasitics/hre_%.spef: $(OWN_SPEF)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.new
+	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.new
+	mv $@.new $@
+
+# Arguments: run (corner_mode_grade, or corner_shift), layout, pin table, and constraints if not the mode's own
+clock_slew_at = $(call clock_slew_words,$(subst _, ,$(1)),$(2),$(3),$(4))
+clock_slew_words = $(if $(word 3,$(1)),$(call grade_periods,$(word 3,$(1)))) CLOCK_SLEW_LAYOUT=$(2) \
+	CLOCK_SLEW_CORNER=$(word 1,$(1)) CLOCK_SLEW_MODE=$(word 2,$(1)) CLOCK_SLEW_GRADE=$(word 3,$(1)) \
+	CLOCK_SLEW_SDC=$(or $(strip $(4)),$(CLOCK_SLEW_SDC_$(word 2,$(1)))) \
+	CLOCK_SLEW_SPEF=$(call slew_spef_for,$(CLOCK_SLEW_TAG_$(word 1,$(1)))) CLOCK_SLEW_PINS=$(3) \
+	$(CHECK_LAYOUT) scripts/clock_slew.tcl
+
+# Each run keeps its exit status beside its report, so that every run is reported before the verdict.
+$(CLOCK_SLEW_REPORTS): $(CLOCK_SLEW)/%.txt: $(filter $(CHECKS)/parasitics/%,$(CLOCK_SLEW_SPEFS)) FORCE
+	mkdir -p $(CLOCK_SLEW)
+	$(call clock_slew_at,$*,$(CLOCK_SLEW_LAYOUT),$(CLOCK_SLEW)/$*.tsv) > $@.log 2>&1; echo $$? > $@.status
+	sed -n '/^\(slow\|typ\|fast\) .* pins, worst\|^clock_slew: /,$$p' $@.log > $@
+
+check-clock-slew: $(CLOCK_SLEW_REPORTS)
+	cat $^ > $(CHECKS)/clock_slew.txt
+	@grep -h '^\(slow\|typ\|fast\) .* pins, worst ' $^
+	@failed=""; for run in $(CLOCK_SLEW_RUNS); do \
+		report=$(CLOCK_SLEW)/$$run.txt; \
+		if ! grep -q '^clock_slew: PASS' $$report || [ "$$(cat $$report.status)" != 0 ]; then \
+			failed="$$failed $$run"; grep -h '^clock_slew: FAIL' $$report || tail -5 $$report.log; \
+		fi; \
+	done; \
+	echo 'clock_slew: each shift run serves both speed grades, and every report is in $(CHECKS)/clock_slew.txt'; \
+	if [ -n "$$failed" ]; then echo "clock_slew: FAIL$$failed"; exit 1; fi; \
+	echo 'clock_slew: PASS $(words $(CLOCK_SLEW_RUNS)) runs, every clock pin within its limit'
+
+# The most loaded leaf buffer of clk_core swapped for sg13g2_buf_1 must be named in the verdict, and constraints
+# without a clock-path limit must be refused.
+CLOCK_SLEW_BROKEN := $(CHECKS)/clock_slew_broken
+
+check-clock-slew-broken: $(filter $(CHECKS)/parasitics/%,$(CLOCK_SLEW_SPEFS))
+	rm -rf $(CLOCK_SLEW_BROKEN) && mkdir -p $(CLOCK_SLEW_BROKEN)
+	BAD_LAYOUT_IN=$(CLOCK_SLEW_LAYOUT) BAD_LAYOUT_OUT=$(CLOCK_SLEW_BROKEN)/hre.odb \
+		BAD_LAYOUT_PINS=$(CLOCK_SLEW_BROKEN)/pins.txt $(CHECK_LAYOUT) tests/cases/clock_slew_bad.tcl \
+		> $(CLOCK_SLEW_BROKEN)/bad.log 2>&1 || { tail -20 $(CLOCK_SLEW_BROKEN)/bad.log; exit 1; }
+	grep '^clock_slew_bad:' $(CLOCK_SLEW_BROKEN)/bad.log
+	! $(call clock_slew_at,slow_func_$(CLOSING_GRADE),$(CLOCK_SLEW_BROKEN)/hre.odb,$(CLOCK_SLEW_BROKEN)/leaf.tsv) \
+		> $(CLOCK_SLEW_BROKEN)/leaf.log 2>&1
+	grep '^clock_slew: FAIL' $(CLOCK_SLEW_BROKEN)/leaf.log | grep -F -f $(CLOCK_SLEW_BROKEN)/pins.txt
+	grep -v 'set_max_transition' $(CLOCK_SLEW_SDC_func) > $(CLOCK_SLEW_BROKEN)/no_limit.sdc
+	! cmp -s $(CLOCK_SLEW_SDC_func) $(CLOCK_SLEW_BROKEN)/no_limit.sdc
+	! $(call clock_slew_at,slow_func_$(CLOSING_GRADE),$(CLOCK_SLEW_LAYOUT),$(CLOCK_SLEW_BROKEN)/no_limit.tsv,\
+		$(CLOCK_SLEW_BROKEN)/no_limit.sdc) > $(CLOCK_SLEW_BROKEN)/no_limit.log 2>&1
+	grep '^clock_slew: FAIL .*no clock-path transition limit' $(CLOCK_SLEW_BROKEN)/no_limit.log
