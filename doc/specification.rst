@@ -1806,6 +1806,80 @@ registers at the early edge, 2.25 ns, a RAM 0.16 ns ahead of them arrives at
 0.74 ns. The lead's own limit therefore does not guard the skew, and the
 clock report checks the skew over every sink, RAM clock pins included.
 
+Clock slew
+----------
+
+Both modes' constraints limit the transition on every clock path to
+150 ps, at every corner (``set_max_transition 0.150 -clock_path``). The
+sinks would allow more. By the slow Liberty every flop, lockup latch and
+fine gate has its clock-pin tables characterised up to 2.5 ns of slew, and
+the RAMs' clock pins up to 0.595 ns (0.38 ns at the fast corner, their
+tightest). What a slow edge costs is delay and skew: a flop's clock to Q
+grows by about 0.44 ps and a gate's clock to GCLK by 0.41 ps for each ps
+of clock slew, so a leaf at 150 ps launches about 0.05 ns later than one at
+50 ps, which is about a third of the skew margin of release 4.0. The limit
+is therefore set at the 150 ps that sign-off already holds at the typical
+corner, and held at the slow corner, where the slews of this tree are
+highest (about 1.5 times typical and 2 times fast).
+
+What meets it is set by the drivers, above all the kit's one test-enable
+gate, ``sg13g2_slgcp_1`` of drive 1. The table gives the largest load at
+which each driver on the clock path reaches 150 ps at the slow corner, with
+0.1 ns at its input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Driver
+     - Load at 150 ps
+     - Where it drives
+   * - ``sg13g2_slgcp_1``
+     - 21.2 fF
+     - fine gates, the six hub gates
+   * - ``sg13g2_mux2_2``
+     - 40.3 fF
+     - the clock muxes
+   * - ``sg13g2_buf_2``
+     - 43.1 fF
+     - scan_clk delay pads
+   * - ``sg13g2_buf_4``
+     - 82.8 fF
+     - leaves, region pads
+   * - ``sg13g2_buf_8``
+     - 171 fF
+     - first buffer behind a hub gate or mux
+   * - ``sg13g2_buf_16``
+     - 340 fF
+     - trunk and branches
+
+A flop's clock pin is 2.79 fF at the slow corner, a fine gate's 4.63 fF,
+a RAM's 3.79 fF, and the inputs of ``sg13g2_buf_16``, ``buf_8`` and
+``buf_4`` are 16.2, 8.2 and 3.6 fF. Clock wire on Metal4 and Metal5 with
+its via stacks extracts at about 0.22 fF/um at the slow corner, so:
+
+* A fine gate with four flops (11.2 fF) has 10 fF left, about 45 um of
+  wire. A cluster that is wider, or loaded more, gets a copy of its gate
+  (same clock, enable and test enable), and the two share its flops by
+  place. A limit of 120 ps would leave about 22 um, which almost no cluster
+  of four flops meets, so almost every gate would need a copy.
+* A hub gate on a ``sg13g2_buf_16`` has 5 fF left, about 23 um, so each of
+  the six drives a ``sg13g2_buf_8`` placed beside it, which drives the
+  branch.
+* A clock mux on a ``sg13g2_buf_16`` root has 24 fF left, about 110 um, so
+  each mux drives a ``sg13g2_buf_8`` beside it.
+
+The tree stage works on the placement estimate, which reads low against
+the extraction: by up to 16 ps on a fine gate's cluster and by up to 45 ps
+on a long tree net, where it leaves out the via resistance. The stage
+therefore aims lower than the limit. A fine gate is held to 16.5 fF of
+slow load (about 120 ps by the estimate), a tree net to 100 ps by the
+estimate, and the tree builder's leaves to 92.5 ps. The project's clock
+slew check reads the slew at every pin of the clock networks on the final
+layout, at the slow, typical and fast corners, in functional mode at both
+grades and in shift, and ``make signoff`` fails on any pin above the
+limit.
+
 Gate enables
 ------------
 
