@@ -32,6 +32,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock slew
+# The specification's limit at every corner: a drive-1 clock gate meets it with four flop pins and about 50 um of wire.
+set_max_transition 0.150 -clock_path [all_clocks]
+
 # Test controls
 # Functional mode: the three clock muxes pass the functional clocks and scan_clk stops at them.
 set_case_analysis 0 [get_ports scan_mode]

@@ -9,6 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock slew
+# The specification's limit at every corner: a drive-1 clock gate meets it with four flop pins and about 50 um of wire.
+set_max_transition 0.150 -clock_path [all_clocks]
+
 # Test controls
 # Shift mode: the three clock muxes pass scan_clk to every flop, and the functional clock ports stop at them.
 set_case_analysis 1 [get_ports scan_mode]

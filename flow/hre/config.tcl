@@ -63,3 +63,14 @@ set recover_setup_margin 0.05
 # Largest span (width plus height, um) of the flops behind one fine gate; a wider cluster is gathered at one of its
 # flops before the tree is built
 set fine_cluster_span 60.0
+
+# Clock slew
+# The tree stage aims below the constraints' 150 ps, for the difference between its estimate and extraction: up to
+# 16 ps on a fine gate's cluster, and up to 45 ps on a long tree net, where the estimate leaves out the vias. A fine
+# gate (sg13g2_slgcp_1) reaches 120 ps at about 16.5 fF by its slow Liberty with the estimate's wire, and one that
+# drives more shares its flops with a copy of itself.
+set fine_gate_max_load 0.0165
+set clock_slew_aim 0.100
+# Slew that the tree builder aims at on the register pins, as the libraries gave it before the constraints set a
+# clock slew limit. With the limit alone it aimed at 115.5 ps, and the latest sink came to 2.69 ns.
+set tree_leaf_slew 0.0925

@@ -91,9 +91,11 @@ proc tree_sinks {net} {
 }
 
 # Buffers along a path of points in database units: one at its start, one every pitch and one at its end. The chain
-# is cut into the net: its driver feeds the first buffer, and the last buffer drives all that the net drove.
-proc buffer_chain {prefix master points pitch net {end_name ""}} {
+# is cut into the net: its driver feeds the first buffer, and the last buffer drives all that the net drove. The first
+# buffer may be of another size.
+proc buffer_chain {prefix master points pitch net {end_name ""} {first_master ""}} {
     set master [[ord::get_db] findMaster $master]
+    set first_master [expr {$first_master eq "" ? $master : [[ord::get_db] findMaster $first_master]}]
     set places [list [lindex $points 0]]
     set carry 0.0
     foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
@@ -124,9 +126,10 @@ proc buffer_chain {prefix master points pitch net {end_name ""}} {
     set buffers {}
     foreach place $places {
         set index [llength $buffers]
-        set buffer [odb::dbInst_create [block] $master ${prefix}_$index]
+        set cell [expr {$index == 0 ? $first_master : $master}]
+        set buffer [odb::dbInst_create [block] $cell ${prefix}_$index]
         lassign $place x y
-        put $buffer [expr {$x - [$master getWidth] / 2}] $y
+        put $buffer [expr {$x - [$cell getWidth] / 2}] $y
         [$buffer findITerm A] connect $in
         if {$index == [llength $places] - 1 && $end_name ne ""} {
             set in [new_net $end_name]
@@ -148,7 +151,7 @@ proc buffer_chain {prefix master points pitch net {end_name ""}} {
 # any of them. The slices of the RTL are bits of one word, which the placer spreads along the data path (70 um across
 # at the median, 1 mm at worst), so the flops of each group are dealt out again by place: the group is cut in two
 # along its longer side, with flops in proportion to gates, until each part has one gate, which then drives that
-# part from its middle. No gate is added or removed.
+# part from its middle. Gates are added only below, where a cluster is too heavy for one.
 proc clock_pins_behind {gate} {
     set pins {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -204,9 +207,38 @@ proc logical_source {net} {
     return [list [$net getName] [expr {$inversions % 2}]]
 }
 
+# A few registers feed loads far apart, so that even their nearest flops lie hundreds of microns apart. Their flops are
+# brought to the one of them nearest the middle of their part, which costs their data paths far less than the gate
+# would lose driving that wire. That flop's place is one that the spare cells already cover, and the gate goes there too.
+proc gather {gate pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [pin_place $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set middle_x [expr {$sum_x / [llength $pins]}]
+    set middle_y [expr {$sum_y / [llength $pins]}]
+    set anchor ""
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        if {$anchor eq "" || $distance < $anchor_distance} {
+            set anchor [list $x $y]
+            set anchor_distance $distance
+        }
+    }
+    foreach pin $pins { put [$pin getInst] {*}$anchor }
+    put $gate {*}$anchor
+}
+
+proc fine_gates {} {
+    lmap inst [[block] getInsts] {expr {[is_fine_gate $inst] ? $inst : [continue]}}
+}
+
 set fine_groups [dict create]
-foreach inst [[block] getInsts] {
-    if {![is_fine_gate $inst]} continue
+foreach inst [fine_gates] {
     set key [list [[pin_net $inst CLK] getName] [logical_source [pin_net $inst GATE]] \
         [logical_source [pin_net $inst SCE]]]
     dict lappend fine_groups $key $inst
@@ -235,30 +267,14 @@ foreach {key members} $fine_groups {
             incr sum_y $y
         }
         if {![llength $part_pins]} continue
-        set middle_x [expr {$sum_x / [llength $part_pins]}]
-        set middle_y [expr {$sum_y / [llength $part_pins]}]
-        put $gate $middle_x $middle_y
+        put $gate [expr {$sum_x / [llength $part_pins]}] [expr {$sum_y / [llength $part_pins]}]
 
-        # A few registers feed loads far apart, so that even their nearest flops lie hundreds of microns apart. Their
-        # flops are brought to the one of them nearest the middle of their part, which costs their data paths far
-        # less than the gate would lose driving that wire. That flop's place is one that the spare cells already
-        # cover, and the gate goes there too.
         set xs [lmap pin $part_pins {lindex [pin_place $pin] 0}]
         set ys [lmap pin $part_pins {lindex [pin_place $pin] 1}]
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         if {$span > [to_dbu $fine_cluster_span]} {
-            set anchor ""
-            foreach pin $part_pins {
-                lassign [[$pin getInst] getLocation] x y
-                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-                if {$anchor eq "" || $distance < $anchor_distance} {
-                    set anchor [list $x $y]
-                    set anchor_distance $distance
-                }
-            }
-            foreach pin $part_pins { put [$pin getInst] {*}$anchor }
-            put $gate {*}$anchor
+            gather $gate $part_pins
             incr gathered
         }
     }
@@ -266,6 +282,62 @@ foreach {key members} $fine_groups {
 puts "cts: [dict size $fine_groups] groups of fine gates, $regrouped flops moved to another gate of their group,\
     $gathered clusters gathered at one of their flops"
 detailed_placement
+
+# Fine gate loads
+# A gate of drive strength 1 meets the clock slew limit only on a short, light cluster, and four flop pins are half of
+# what it may drive. A gate whose cluster loads it over the limit's share gets a copy, with the same clock, enable
+# and test enable, and the two share its flops by place. The clocks are propagated first, since the estimate leaves
+# the nets of an ideal clock without wires. Loads are taken at the slow corner, where the limit binds.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_cell_library [file rootname [file tail [lindex $slow_libs 0]]]
+set pin_loads [dict create]
+proc slow_load {gate} {
+    global pin_loads
+    set net [[$gate findITerm GCLK] getNet]
+    set load [get_property [get_nets [$net getName]] wire_capacitance]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+        if {![dict exists $pin_loads $key]} {
+            dict set pin_loads $key [get_property [get_lib_pins $::slow_cell_library/$key] capacitance]
+        }
+        set load [expr {$load + [dict get $pin_loads $key]}]
+    }
+    return $load
+}
+
+set copies 0
+foreach gate [fine_gates] {
+    set pins [clock_pins_behind $gate]
+    if {[llength $pins] < 2 || [slow_load $gate] <= $fine_gate_max_load} continue
+    set copy [odb::dbInst_create [block] [$gate getMaster] [$gate getName]_split]
+    foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [pin_net $gate $pin] }
+    [$copy findITerm GCLK] connect [new_net [$gate getName]_split_clock]
+    foreach part [deal $pins [list $gate $copy]] {
+        lassign $part owner part_pins
+        set net [[$owner findITerm GCLK] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $part_pins {
+            if {[$pin getNet] ne $net} {
+                $pin disconnect
+                $pin connect $net
+            }
+            lassign [pin_place $pin] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        put $owner [expr {$sum_x / [llength $part_pins]}] [expr {$sum_y / [llength $part_pins]}]
+    }
+    incr copies
+}
+detailed_placement
+estimate_parasitics -placement
+set loads [lsort -real -decreasing [lmap gate [fine_gates] {slow_load $gate}]]
+set over [llength [lmap load $loads {expr {$load > $fine_gate_max_load ? 1 : [continue]}}]]
+puts [format "cts: %d fine gates copied for their load, %d of %d still over %.1f fF, largest load %.1f fF" $copies \
+    $over [llength $loads] [expr {$fine_gate_max_load * 1000}] [expr {[lindex $loads 0] * 1000}]]
 
 # Landmarks
 # The hub lies just beyond the notch's inner corner, and the trunk runs up the notch's east edge.
@@ -350,9 +422,69 @@ foreach iterm [$hub_net getITerms] {
 put $ungated_root [expr {$hub_x - [to_dbu 12]}] $hub_y
 set branch_drivers [dict merge $gates [dict create core $ungated_root]]
 
+# ADC and ring roots
+# Each tree is built from a buffer beside its clock mux. Left to itself, the builder put the adc tree's root 200 um
+# from the mux, and a sg13g2_mux2_2 reaches the clock slew limit at 40 fF.
+set mux_buffers {}
+foreach name {adc ring} {
+    set tree_mux [find_one u_cm_${name}* sg13g2_mux2_2]
+    set mux_net [pin_net $tree_mux X]
+    set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_8] clk_${name}_mux_buffer]
+    set out [new_net clk_${name}_root]
+    foreach iterm [$mux_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $mux_net
+    [$buffer findITerm X] connect $out
+    lassign [$tree_mux getLocation] x y
+    put $buffer [expr {$x + [[$tree_mux getMaster] getWidth]}] $y
+    lappend mux_buffers $buffer
+}
+
+# Scan clock
+# scan_clk enters on the south edge, and the ring's clock mux lies 1.2 mm north of it. A chain of sg13g2_buf_8 every
+# 300 um runs from the port buffer to that mux, and the adc mux, half way, takes the clock from the chain buffer
+# nearest to it. The core's mux stays on the port buffer beside it.
+set scan_port_buffer [port_buffer [[block] findBTerm scan_clk]]
+if {$scan_port_buffer eq "NULL"} { flow_fail "scan_clk has no port buffer" }
+set scan_net [output_net $scan_port_buffer]
+set ring_mux [find_one u_cm_ring* sg13g2_mux2_2]
+set adc_mux [find_one u_cm_adc* sg13g2_mux2_2]
+set aside {}
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $ring_mux} continue
+    lappend aside $iterm
+    $iterm disconnect
+}
+lassign [$scan_port_buffer getLocation] start_x start_y
+lassign [[$ring_mux findITerm A1] getAvgXY] ok end_x end_y
+set scan_path [list [list $start_x $start_y] [list $start_x $end_y] [list $end_x $end_y]]
+set scan_chain [lindex [buffer_chain scan_clk_chain sg13g2_buf_8 $scan_path [to_dbu 300] $scan_net] 0]
+foreach iterm $aside {
+    if {[$iterm getInst] ne $adc_mux} {
+        $iterm connect $scan_net
+        continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set nearest ""
+    foreach buffer $scan_chain {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
+    }
+    $iterm connect [output_net $nearest]
+}
+
 # Branches
 # Each branch leaves the hub away from the notch, north first into the far leg and east first into the short leg, and
-# ends amid its sinks, where the region tree takes over.
+# ends amid its sinks, where the region tree takes over. A gate of drive strength 1 reaches the clock slew limit at
+# about 21 fF, less than a sg13g2_buf_16 and 30 um of wire, so a gated branch starts with a sg13g2_buf_8 beside its
+# gate, which still drives the 300 um to the next buffer well inside the limit.
 set branch_buffers [dict create]
 set pads [dict create]
 set root_nets [dict create]
@@ -379,7 +511,8 @@ dict for {region driver} $branch_drivers {
     } else {
         set path [list [list $start_x $start_y] [list $root_x $start_y] [list $root_x $root_y]]
     }
-    lassign [buffer_chain clk_${region}_branch sg13g2_buf_16 $path [to_dbu 300] $net clk_${region}_root] \
+    set first [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "sg13g2_buf_8" : ""}]
+    lassign [buffer_chain clk_${region}_branch sg13g2_buf_16 $path [to_dbu 300] $net clk_${region}_root $first] \
         buffers root_net
     dict set branch_buffers $region $buffers
     dict set pads $region {}
@@ -388,7 +521,8 @@ dict for {region driver} $branch_drivers {
 
 # Cells placed by hand are legalized, then held while the tree is built and timing repaired.
 proc hand_built {} {
-    set cells [concat $::port_buffer $::mux $::trunk_buffers $::ungated_root $::hub_cells]
+    set cells [concat $::port_buffer $::mux $::trunk_buffers $::ungated_root $::hub_cells $::mux_buffers \
+        $::scan_chain]
     dict for {region buffers} $::branch_buffers { lappend cells {*}$buffers }
     return $cells
 }
@@ -478,12 +612,10 @@ dict for {region buffers} $branch_buffers {
 
 # Region trees
 # Only the nets below the branch ends get a tree, so the trunk and branches stay as built. The adc and ring clocks
-# are built from their muxes as usual. The kit's fanout limit of 8 holds at the leaves too.
+# are built from the buffers at their muxes. The kit's fanout limit of 8 holds at the leaves too.
 set roots {}
 dict for {region net} $root_nets { lappend roots [$net getName] }
-foreach pattern {u_cm_adc* u_cm_ring*} {
-    lappend roots [[pin_net [find_one $pattern sg13g2_mux2_2] X] getName]
-}
+foreach buffer $mux_buffers { lappend roots [[output_net $buffer] getName] }
 # The builder kept the fanout limit at the leaves only and hung 11 first-level buffers on a branch end, so the limit is
 # set for every net.
 set_max_fanout 8 [current_design]
@@ -494,16 +626,103 @@ clock_tree_synthesis -clk_nets $roots \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
     -sink_clustering_buffer sg13g2_buf_4 \
+    -max_slew $tree_leaf_slew \
     -max_skew 0.15
 repair_clock_nets
 detailed_placement
+
+# Tree nets
+# The builder sizes its cells for the slew at the registers, and a few nets within the trees came out over the limit
+# (in release 4.0 a sg13g2_buf_8 on five sg13g2_buf_16 in the sequencer's tree, 181 ps at sign-off). Their drivers
+# are sized up until no pin of a tree is over the aim, and a sg13g2_buf_16 that is still over it shares its loads with
+# a copy of itself beside it, each taking one half by place. A copy placed amid its half lengthened the net above it,
+# which was split in turn up the branch. Fine gates are left to the copies above.
+proc clock_buffers {} {
+    set found {}
+    set nets [lmap name {clk_core clk_adc clk_ring scan_clk} {[[block] findBTerm $name] getNet}]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_buffer $inst]} {
+                lappend found $inst
+                lappend nets [output_net $inst]
+            } elseif {[string match sg13g2_mux2_* $master] || ($master eq "sg13g2_slgcp_1" \
+                && [[$iterm getMTerm] getName] eq "CLK")} {
+                lappend nets [output_net $inst]
+            }
+        }
+    }
+    return $found
+}
+
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [$iterm getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+proc split_loads {inst} {
+    set net [output_net $inst]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] < 2} { return 0 }
+    set name [$inst getName]_split
+    for {set index 1} {[[block] findInst $name] ne "NULL"} {incr index} { set name [$inst getName]_split_$index }
+    set copy [odb::dbInst_create [block] [$inst getMaster] $name]
+    [$copy findITerm A] connect [pin_net $inst A]
+    [$copy findITerm X] connect [new_net ${name}_clock]
+    put $copy {*}[$inst getLocation]
+    set part_pins [lindex [deal $loads [list $inst $copy]] 1 1]
+    foreach pin $part_pins {
+        $pin disconnect
+        $pin connect [output_net $copy]
+    }
+    return 1
+}
+
+proc sharpen_trees {} {
+    global clock_slew_aim db
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set sized 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach inst [clock_buffers] {
+            set index [lsearch $sizes [[$inst getMaster] getName]]
+            if {$index < 0 || [load_slew $inst] <= $clock_slew_aim} continue
+            if {$index < [llength $sizes] - 1} {
+                $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+                incr changed
+            } else {
+                incr changed [split_loads $inst]
+            }
+        }
+        if {!$changed} break
+        incr sized $changed
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    return $sized
+}
+
+set_propagated_clock [all_clocks]
+puts "cts: [sharpen_trees] tree buffers sized up or split for the clock slew"
 
 # Regions aligned
 # The branches differ in length and the trees in depth, so each region is padded until the middle of its spread of
 # arrivals meets the latest region's.
 estimate_parasitics -placement
 set sinks [dict create]
-dict for {region net} $root_nets { dict set sinks $region [tree_sinks $net] }
+dict for {region driver} $branch_drivers { dict set sinks $region [tree_sinks [output_net $driver]] }
 
 proc region_middle {region} {
     set arrivals [lmap iterm [dict get $::sinks $region] {arrival $iterm}]
@@ -666,6 +885,7 @@ foreach inst $ram_buffers { $inst setPlacementStatus FIRM }
 create_ndr -name clk_trunk -width *2 -spacing *2
 foreach inst [hand_built] {
     if {$inst in $hub_cells && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {$inst in $mux_buffers || $inst in $scan_chain} continue
     set net [output_net $inst]
     if {$net in [dict values $root_nets]} continue
     assign_ndr -ndr clk_trunk -net [$net getName]
@@ -721,6 +941,13 @@ foreach name {adc ring} {
 set_mode func
 detailed_placement
 foreach pad $scan_pads { $pad setPlacementStatus FIRM }
+
+# Clock slew, once every cell of the trees stands
+puts "cts: [sharpen_trees] more tree buffers sized up or split for the clock slew"
+set drivers [concat [clock_buffers] [fine_gates] [dict values $gates]]
+set worst [lindex [lsort -real -decreasing -index 0 [lmap inst $drivers {list [load_slew $inst] [$inst getName]}]] 0]
+puts [format "cts: largest clock slew %.1f ps by the estimate, behind %s" [expr {[lindex $worst 0] * 1000}] \
+    [lindex $worst 1]]
 
 estimate_parasitics -placement
 repair_timing -setup
