@@ -2993,8 +2993,12 @@ in proportion to gates), and each gate is put at the middle of its flops. A
 cluster still wider than 60 um (width plus height), which happens only for
 registers whose loads lie far apart, such as the LMS step settings and the
 monitor's energy, is gathered at its flop nearest the middle, a place that
-the spare plan already covers. No gate is added or removed, and every flop
-keeps its register's enable.
+the spare plan already covers. Every flop keeps its register's enable.
+Release 4.0 added or removed no gate. From release 4.1 a gate whose cluster
+loads it beyond what the clock slew limit allows gets a copy with the same
+clock, enable and test enable, and the two share the cluster's flops by
+place (see Clock slew). The layout of release 4.1 has 381 copies, so 873
+fine gates drive the leaves (run route-17).
 
 Clock budget with the fine gates
 --------------------------------
@@ -3010,23 +3014,28 @@ Every figure below is late against early arrival with the constraints'
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 40 20 20 20
 
    * - Figure, slow corner
      - Release 3.1
      - Release 4.0 (route-16)
+     - Release 4.1 (route-17)
    * - insertion delay, limit 2.7 ns
      - 2.501 ns
      - 2.551 ns
+     - 2.514 ns
    * - skew with the RAM clock pins, limit 0.6 ns
      - 0.430 ns
      - 0.424 ns
+     - 0.428 ns
    * - RAM leads over their read registers, 0 to 0.2 ns
      - 0.06 to 0.14 ns
      - 0.04 to 0.11 ns
+     - 0.07 to 0.10 ns
    * - fine gates, clock pin to the flops behind
      - none
      - 0.19 to 0.25 ns
+     - 0.17 to 0.22 ns
 
 The insertion limit binds, so the leaves keep ``sg13g2_buf_4``. With
 ``sg13g2_buf_2`` leaves a trial came to 2.697 ns, and a tighter skew target
