@@ -39,6 +39,7 @@ include tb/bench.mk
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/gates.mk
 include tools/simulation.mk
 
 synth: $(BUILD)/synth/$(TOP).v

@@ -972,9 +972,10 @@ adaptation), which waits for valid signs.
      - as ``u_cg_out``, and further while the stop waits for
        ``fe_stopped``
      - idle request: closes at the first boundary from ``P + 5`` on at
-       which ``fe_stopped`` is high in the cycle that the boundary ends,
-       about four clk_adc periods after the writer has seen the enable
-       fall. Start: opens at boundary ``P``.
+       which ``fe_stopped`` is high in the cycle that the boundary ends.
+       The reader raises it about four clk_adc periods after the front
+       end stops at boundary ``P + 1``, so the gate closes at ``P + 5``
+       or a few slots later. Start: opens at boundary ``P``.
    * - all six
      - the coefficient clear runs, and one slot after it
      - core reset: see below.
