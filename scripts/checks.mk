@@ -116,7 +116,7 @@ check-idle-power-tight: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
 	grep -q '^idle_power: FAIL .*(target 1%)' $(CHECKS)/idle_power_tight/result.txt
 
 # Two netlists that the script must refuse: one without the output gate, and one whose H3 update gate is always
-# enabled, so that the freeze run has no frozen window
+# enabled, so that the frozen workload run has no frozen window
 IDLE_POWER_BROKEN := $(CHECKS)/idle_power_broken
 
 check-idle-power-broken: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
@@ -133,7 +133,7 @@ check-idle-power-broken: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
 	! $(call idle_power_at,$(CLOSING_GRADE)) --netlist $(IDLE_POWER_BROKEN)/never_frozen.v \
 		--work $(IDLE_POWER_BROKEN)/never_frozen > $(IDLE_POWER_BROKEN)/never_frozen.txt
 	cat $(IDLE_POWER_BROKEN)/never_frozen.txt
-	grep -q '^idle_power: FAIL no frozen window' $(IDLE_POWER_BROKEN)/never_frozen.txt
+	grep -q '^idle_power: FAIL no frozen window in the workload_frozen run' $(IDLE_POWER_BROKEN)/never_frozen.txt
 
 # Supply feed points for static IR drop
 # The top level's TopMetal2 straps, as the integration notes give them

@@ -13,6 +13,7 @@ module hre_tb;
   int seed = 1;
   real period_ns = 7.518;
   bit scan_run = 0;
+  bit workload_stimulus = 0;
 
   // Ports
   logic        clk_core = 0;
@@ -113,6 +114,7 @@ module hre_tb;
 
     // In the scan run the testbench's clk_ring only times the ring driver and monitor
     scan_run = test_name == "scan";
+    workload_stimulus = test_name == "workload" || test_name == "workload_frozen";
     scan_mode = scan_run;
     if (scan_run) ring_ps = scan_ps;
     rng = new(longint'(seed));
@@ -339,6 +341,12 @@ module hre_tb;
   longint workload_first_ps = -1;
   longint workload_last_ps = -1;
 
+  // Frozen workload: outputs from the freeze write on follow the model alone, because the
+  // vector file holds the adapting outputs
+  longint freeze_post_ps = -1;
+  int frozen_outputs = 0;
+  int frozen_differ = 0;
+
   // The entry whose slot gives this output, at 49 to 51 core cycles
   function automatic int find_word(longint dem_ps);
     longint latency;
@@ -413,7 +421,9 @@ module hre_tb;
     m = board.hypotheses[board.hypotheses.size() - 1].model;
     delay = int'(mirror[REG_DELAY]);
     entry = k - delay;
-    shift = int'(m.regs[REG_DC] & 32'hF);
+    // The register file's shift, since a DC written in idle reaches the core before the start
+    // but not yet the histories, which apply it at the first output
+    shift = int'(mirror[REG_DC] & 32'hF);
     mean = '{m.dc_acc[0], m.dc_acc[1]};
     plain = cleared || delay < WINDOW || (mirror[REG_CTRL] & 32'h6) == 0;
 
@@ -608,7 +618,7 @@ module hre_tb;
     follow_delivery(k, restart);
 
     // The silent slots of a start carry workload words too
-    if (restart && test_name == "workload")
+    if (restart && workload_stimulus)
       for (int n = k - board.delay_now(); n < k; n++)
         if (n >= 0 && adc_file[n] >= 0) workload_missing++;
 
@@ -626,11 +636,16 @@ module hre_tb;
       first_entry_kind = -1;
     end
 
-    if (test_name == "workload" && adc_file[k] >= 0) begin
-      if (workload_dem[adc_file[k]][13:0] !== dem_i || workload_dem[adc_file[k]][27:14] !== dem_q)
+    if (workload_stimulus && adc_file[k] >= 0) begin
+      if (freeze_post_ps >= 0 && t >= freeze_post_ps) begin
+        frozen_outputs++;
+        if (workload_dem[adc_file[k]][13:0] !== dem_i || workload_dem[adc_file[k]][27:14] !== dem_q)
+          frozen_differ++;
+      end else if (workload_dem[adc_file[k]][13:0] !== dem_i || workload_dem[adc_file[k]][27:14] !== dem_q) begin
         fail($sformatf("workload output %0d seen (%0d,%0d) file (%0d,%0d)", adc_file[k], seen_i,
                        seen_q, int'($signed(workload_dem[adc_file[k]][13:0])),
                        int'($signed(workload_dem[adc_file[k]][27:14]))));
+      end
       if (workload_first_ps < 0) workload_first_ps = t;
       workload_last_ps = t;
       workload_seen++;
@@ -1563,9 +1578,29 @@ module hre_tb;
   // The front end streams gap slots until the first word, so the outputs of the first words
   // whose delayed entries are those gaps are missing. The figure spans the outputs seen,
   // which must follow each other without a break.
-  task automatic run_workload();
+  //
+  // With frozen set, both cancellers are frozen once converged, for the frozen power state.
+  // We take the workload as converged once 1,900 outputs are out: by the model, ERRPOW (a
+  // 256-sample average) falls from 58e6 near output 700 to 33.8e6 at 1,900 and 30.4e6 at the
+  // end, and moves by under 1% over the 200 outputs after 1,900. The window starts
+  // five slots after the latest delivery of the freeze, which covers the plan at the next
+  // boundary and the three slots that the update gates take to close, and it ends at the
+  // last workload output.
+  localparam int FREEZE_AT = 1900;
+  localparam int FREEZE_SETTLING_SLOTS = 5;
+
+  task automatic run_workload(bit frozen = 0);
+    longint frozen_start_ps;
     wait_outputs(1);
     steady = 1;
+    frozen_start_ps = -1;
+    if (frozen) begin
+      while (workload_seen < FREEZE_AT && !finished) @(negedge clk_core);
+      freeze_post_ps = now_ps();
+      ring_write(REG_CTRL, 32'h1F);
+      frozen_start_ps = board.writes[board.writes.size() - 1].latest_ps +
+                        FREEZE_SETTLING_SLOTS * 8 * core_ps;
+    end
     while (workload_seen + workload_missing < WORKLOAD && !finished) @(negedge clk_core);
 
     // The gap slots after the last word still show D outputs, so ERRPOW settles later
@@ -1579,9 +1614,19 @@ module hre_tb;
              workload_seen, workload_missing);
     $display("latency with D = 24: %0.2f core cycles",
              real'(latency_min_ps + 24 * 8 * core_ps) / real'(core_ps));
-    $display("FIGURE cycles_per_output %0.3f",
-             real'(workload_last_ps - workload_first_ps) / real'(core_ps) / real'(workload_seen - 1));
+    if (!frozen)
+      $display("FIGURE cycles_per_output %0.3f",
+               real'(workload_last_ps - workload_first_ps) / real'(core_ps) / real'(workload_seen - 1));
     check_power("after the workload");
+    if (!frozen) return;
+
+    $display("%0d of %0d outputs after the freeze differ from the adapting vectors", frozen_differ,
+             frozen_outputs);
+    if (frozen_differ == 0) fail("no output after the freeze differs from the adapting vectors");
+    if (workload_last_ps - frozen_start_ps < 200 * 8 * core_ps)
+      fail("the frozen window is shorter than 200 slots");
+    $display("FIGURE frozen_start_ns %0.1f", real'(frozen_start_ps) / 1000.0);
+    $display("FIGURE frozen_end_ns %0.1f", real'(workload_last_ps) / 1000.0);
   endtask
 
   // Idle with every regional gate closed and the ADC still running, for idle power (S3)
@@ -2039,6 +2084,9 @@ module hre_tb;
     ring_expect(REG_ERRPOW, 0, "1.1 us into the clear");
   endtask
 
+  int inflight_seen[2] = '{0, 0};
+  int inflight_after = 0;
+
   // rst_core_n alone after configuration: outputs follow the configured D and band (R6, S1)
   task automatic run_core_reset();
     wait_outputs(50);
@@ -2053,6 +2101,277 @@ module hre_tb;
     ring_expect(REG_BAND, 20, "after rst_core_n");
     check_status(32'h2F, 32'h06, "band 20 after rst_core_n");
     if (starts_checked != 2) fail($sformatf("the first outputs of %0d of 2 starts were checked", starts_checked));
+
+    ring_write(REG_DELAY, 8);
+    ring_write(REG_H5MASK, 32'hFFFF_FFFF);
+    wait_outputs(30);
+    for (int n = 0; n < 16; n++) snapshot_in_flight(n % 2 == 0 ? 0 : 1 + (n / 2) % 7);
+    $display("snapshot load in flight at rst_core_n: %0d reads of the old snapshot, %0d of 0, %0d reads from the third clk_ring edge at 0",
+             inflight_seen[1], inflight_seen[0], inflight_after);
+    if (inflight_seen[0] == 0 || inflight_seen[1] == 0 || inflight_after == 0)
+      fail("a snapshot load in flight at rst_core_n was never judged with both outcomes");
+
+    for (int round = 0; round < 2; round++)
+      for (int order = 0; order < 7; order++) reset_order(order, round == 1);
+    order_summary();
+  endtask
+
+  // Snapshot load in flight at a core reset. The ring loads the snapshot taken at edge C at
+  // the fourth clk_ring edge after C (L). With rst_core_n falling in the clk_core cycle that
+  // ends after L, the load comes before the core's first edge in reset and still takes the
+  // old word. With the fall one to seven cycles earlier the core has overwritten the word by
+  // L, and the read returns 0. A second read takes its value after the third clk_ring edge
+  // after the fall, where the ring must hold 0.
+  task automatic snapshot_in_flight(int cycles_before);
+    ring_frame at_load;
+    ring_frame later;
+    int unsigned old_status;
+    longint request_ps;
+    longint load_ps;
+    longint edge_ps;
+    longint fall_ps;
+    int expected;
+    bit posted;
+
+    ring_read(REG_STATUS, old_status);
+    @(snap_request);
+    request_ps = now_ps();
+    if (ring_edge_ps >= request_ps) return;
+    load_ps = ring_edge_ps + 4 * ring_ps;
+    edge_ps = request_ps + ((load_ps - 1 - request_ps) / core_ps) * core_ps;
+    if (load_ps - edge_ps < 4 || edge_ps + core_ps - load_ps < 4) return;
+    if (cycles_before == 0) fall_ps = edge_ps + 1 + rng.below(int'(load_ps - edge_ps - 2));
+    else fall_ps = edge_ps - cycles_before * core_ps + 1 + rng.below(int'(core_ps - 2));
+    expected = cycles_before == 0 ? SNAP_OLD : SNAP_ZERO;
+
+    // Byte 1 of the first read is sampled at L, so it takes the word that L loads
+    repeat (2) @(posedge clk_ring);
+    #0.001;
+    posted = tx_queue.size() == 0 && tx_frame == null && ring_ready;
+    at_load = make_frame(0, REG_STATUS, 0, 0, 0);
+    later = make_frame(0, REG_STATUS, 0, 0, 0);
+    if (posted) begin
+      ring_post(at_load);
+      ring_post(later);
+    end
+    #((fall_ps - now_ps()) / 1000.0);
+    core_reset_assert();
+    #(core_reset_ps / 1000.0);
+    core_reset_release();
+    if (posted) ring_wait(later);
+
+    if (posted && at_load.done && at_load.snap_exact && at_load.read_ps == load_ps + ring_ps &&
+        at_load.snap == expected) begin
+      inflight_seen[cycles_before == 0]++;
+      if (cycles_before == 0 && (at_load.seen_data == 0 || at_load.seen_data != old_status))
+        fail($sformatf("rst_core_n fell %0.3f ns before the load of a snapshot in flight, ahead of the next clk_core edge: STATUS reads %02h, the old snapshot holds %02h",
+                       real'(load_ps - fall_ps) / 1000.0, at_load.seen_data, old_status));
+      if (cycles_before != 0 && at_load.seen_data != 0)
+        fail($sformatf("rst_core_n fell %0d clk_core cycles before the load of a snapshot in flight: STATUS reads %02h, expected 0",
+                       cycles_before, at_load.seen_data));
+    end
+    if (posted && later.done && later.snap_exact && later.snap == SNAP_ZERO) begin
+      inflight_after++;
+      if (later.seen_data != 0)
+        fail($sformatf("a read taken %0d clk_ring periods after rst_core_n fell reads STATUS %02h, expected 0",
+                       (later.read_ps - fall_ps) / ring_ps, later.seen_data));
+    end
+    settle_after_reset();
+  endtask
+
+  // The three resets at their minimum lengths, released in each of the six orders and
+  // together, from a random start state in mid-traffic (T8). Every order ends with the
+  // register file's reset values and the block idle. A header-only frame sampled at the first
+  // clk_ring edge after the ring's release must be ignored, and the write at the third edge
+  // (a D other than 8, or a DC shift other than 10) must be served and must reach the core,
+  // through the resend after the core's release where the core is still in reset. A write of
+  // CTRL.run then starts the block, whose first pulse follows the clear, the start and D
+  // silent slots at the stated latency, with every output against the model.
+  string order_names[7] = '{"core, ADC, ring", "core, ring, ADC", "ADC, core, ring", "ADC, ring, core",
+                            "ring, core, ADC", "ring, ADC, core", "together"};
+  int order_kinds[6][3] = '{'{RESET_CORE, RESET_ADC, RESET_RING}, '{RESET_CORE, RESET_RING, RESET_ADC},
+                           '{RESET_ADC, RESET_CORE, RESET_RING}, '{RESET_ADC, RESET_RING, RESET_CORE},
+                           '{RESET_RING, RESET_CORE, RESET_ADC}, '{RESET_RING, RESET_ADC, RESET_CORE}};
+  int order_cases[7] = '{default: 0};
+  int order_e1_headers = 0;
+  int order_inflight = 0;
+  int order_core_later = 0;
+  longint order_release_ps[3];
+
+  task automatic release_in_order(int kind, longint assert_ps, longint length_ps);
+    #((assert_ps - now_ps()) / 1000.0);
+    case (kind)
+      RESET_CORE: core_reset_assert();
+      RESET_RING: begin
+        if (tx_frame != null) order_inflight++;
+        ring_reset_assert();
+        tx_queue.delete();
+      end
+      default: begin
+        adc_pulses++;
+        rst_adc_n = 0;
+        first_entry = -1;
+        first_entry_armed = 0;
+      end
+    endcase
+    #(length_ps / 1000.0);
+    order_release_ps[kind] = now_ps();
+    case (kind)
+      RESET_CORE: core_reset_release(RESET_ALL);
+      RESET_RING: ring_reset_release(0);
+      default: rst_adc_n = 1;
+    endcase
+  endtask
+
+  // A lone header on the falling clk_ring edge before the first rising edge after the release
+  task automatic header_at_first_edge(longint release_ps);
+    longint first_ps;
+    ring_frame f;
+    first_ps = ring_start_ps + ((release_ps - ring_start_ps) / ring_ps + 1) * ring_ps;
+    #((first_ps - ring_ps / 2 - 1 - now_ps()) / 1000.0);
+    if (tx_queue.size() != 0 || tx_frame != null) return;
+    f = make_frame(1, REG_BAND, 0, 0, 0);
+    f.length = 1;
+    ring_post(f);
+    order_e1_headers++;
+  endtask
+
+  task automatic reset_order(int order, bit core_late);
+    int unsigned settings[8];
+    int unsigned ctrl;
+    int kinds[3];
+    longint length[3];
+    longint release_at[3];
+    longint assert_at[3];
+    longint first_ps;
+    longint ring_fall_ps;
+    longint base_ps;
+    longint shift_ps;
+    longint fall_ps;
+    ring_frame inflight;
+    ring_frame write;
+    int restarts_before;
+    int starts_before;
+
+    // Random start state
+    settings[REG_DC] = rng.below(13);
+    settings[REG_LMS] = rng.between(4, 10) | (rng.below(2) == 0 ? 0 : rng.between(8, 16) << 8);
+    settings[REG_DELAY] = rng.between(8, 40);
+    settings[REG_BAND] = rng.below(32);
+    settings[REG_H3MASK] = rng.next();
+    settings[REG_H5MASK] = rng.next();
+    settings[REG_CTRL] = 1 | rng.below(4) << 1 | (rng.below(4) == 0 ? rng.below(4) << 3 : 0);
+    // Written in idle, where the scoreboard need not follow when each one lands
+    ring_write(REG_CTRL, 32'h00);
+    #3000;
+    for (int a = REG_DC; a > REG_CTRL; a--) ring_write(a, settings[a]);
+    ring_write(REG_CTRL, settings[REG_CTRL]);
+    if (now_ps() < board.settled_ps()) #((board.settled_ps() - now_ps()) / 1000.0);
+    wait_outputs(int'(settings[REG_DELAY]) + rng.between(5, 60));
+
+    // Releases spread over less than the shortest reset, so that all three overlap. With
+    // core_late set, a core reset that follows the ring's is released 8 to 10 clk_ring periods
+    // after it, so that the write at the third edge reaches the register file while the core
+    // is in reset.
+    length[RESET_CORE] = core_reset_ps;
+    length[RESET_ADC] = adc_reset_ps;
+    length[RESET_RING] = ring_reset_ps;
+    if (order == 6) kinds = '{RESET_CORE, RESET_ADC, RESET_RING};
+    else kinds = order_kinds[order];
+    release_at[kinds[0]] = 0;
+    for (int n = 1; n < 3; n++) begin
+      release_at[kinds[n]] = release_at[kinds[n - 1]];
+      if (order != 6) release_at[kinds[n]] += 1000 + rng.below(94000);
+      if (core_late && kinds[n] == RESET_CORE && release_at[RESET_CORE] > release_at[RESET_RING] &&
+          release_at[RESET_CORE] < release_at[RESET_RING] + 8 * ring_ps)
+        release_at[RESET_CORE] = release_at[RESET_RING] + 8 * ring_ps + rng.below(2 * int'(ring_ps));
+    end
+    foreach (assert_at[k]) assert_at[k] = release_at[k] - length[k];
+    first_ps = assert_at[0];
+    foreach (assert_at[k]) if (assert_at[k] < first_ps) first_ps = assert_at[k];
+
+    // A write frame in flight when rst_ring_n falls, with its tail inside the reset
+    @(negedge clk_ring);
+    inflight = make_frame(1, REG_LMS, rng.between(4, 10), 0, 0);
+    ring_post(inflight);
+    ring_fall_ps = now_ps() + (1 + rng.below(4)) * ring_ps + 2000 + rng.below(int'(ring_ps) - 4000);
+    base_ps = ring_fall_ps - (assert_at[RESET_RING] - first_ps);
+    while (base_ps < now_ps() + 1000) begin
+      base_ps += ring_ps;
+      ring_fall_ps += ring_ps;
+    end
+
+    // A release exactly on a clock edge is moved off it
+    shift_ps = 0;
+    while (on_ring_edge(base_ps + shift_ps + release_at[RESET_RING] - first_ps) ||
+           on_core_edge(base_ps + shift_ps + release_at[RESET_CORE] - first_ps))
+      shift_ps += 1000;
+    base_ps += shift_ps;
+    foreach (assert_at[k]) begin
+      assert_at[k] += base_ps - first_ps;
+      release_at[k] += base_ps - first_ps;
+    end
+    fall_ps = assert_at[RESET_CORE];
+
+    restarts_before = restarts;
+    starts_before = starts_checked;
+    if (order % 2 == 0) write = make_frame(1, REG_DELAY, rng.between(9, 48), 0, 0);
+    else write = make_frame(1, REG_DC, (10 + rng.between(1, 15)) % 16, 0, 0);
+    fork
+      release_in_order(RESET_CORE, assert_at[RESET_CORE], length[RESET_CORE]);
+      release_in_order(RESET_ADC, assert_at[RESET_ADC], length[RESET_ADC]);
+      header_at_first_edge(release_at[RESET_RING]);
+
+      // First frame from the third clk_ring edge: a write of D or of the DC shift
+      begin
+        release_in_order(RESET_RING, assert_at[RESET_RING], length[RESET_RING]);
+        wait (ring_ready);
+        ring_post(write);
+        ring_wait(write);
+      end
+    join
+    if (!write.done || write.tick != ring_third_tick)
+      fail($sformatf("resets released in the order %s: the write at the third clk_ring edge after rst_ring_n was not served",
+                     order_names[order]));
+    if (ring_start_ps + (write.tick + 5) * ring_ps > fall_ps &&
+        ring_start_ps + (write.tick + 5) * ring_ps < order_release_ps[RESET_CORE])
+      order_core_later++;
+
+    // Idle with the register file's values, which the resend has brought to the core
+    if (now_ps() < board.settled_ps()) #((board.settled_ps() - now_ps()) / 1000.0);
+    #2000;
+    if (last_pulse_ps > fall_ps)
+      fail($sformatf("resets released in the order %s: dem_valid at %0.3f ns, after rst_core_n fell and with CTRL.run = 0 resent",
+                     order_names[order], real'(last_pulse_ps) / 1000.0));
+    check_status(32'h0F, 32'h00, $sformatf("idle after the resets in the order %s", order_names[order]));
+    for (int a = REG_CTRL; a <= REG_DC; a++)
+      ring_expect(a, mirror[a], $sformatf("after the resets in the order %s", order_names[order]));
+
+    // Start with the resent values and the new D or DC shift
+    ctrl = 1 | rng.below(4) << 1;
+    ring_write(REG_CTRL, ctrl);
+    wait_outputs(20);
+    if (recent_pulses.size() > 20 && recent_pulses[recent_pulses.size() - 20] <
+        release_at[RESET_CORE] + 256 * core_ps)
+      fail($sformatf("resets released in the order %s: dem_valid before the clear had run", order_names[order]));
+    if (restarts != restarts_before + 1 || starts_checked != starts_before + 1)
+      fail($sformatf("resets released in the order %s: %0d starts, %0d checked to the first word, expected one",
+                     order_names[order], restarts - restarts_before, starts_checked - starts_before));
+    else
+      order_cases[order]++;
+  endtask
+
+  task automatic order_summary();
+    $display("reset orders: %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s",
+             order_cases[0], order_names[0], order_cases[1], order_names[1], order_cases[2], order_names[2],
+             order_cases[3], order_names[3], order_cases[4], order_names[4], order_cases[5], order_names[5],
+             order_cases[6], order_names[6]);
+    $display("reset orders: %0d headers ignored at the first clk_ring edge, %0d writes in flight at the fall of rst_ring_n, %0d writes made while the core was still in reset",
+             order_e1_headers, order_inflight, order_core_later);
+    foreach (order_cases[n])
+      if (order_cases[n] == 0) fail($sformatf("the resets released in the order %s were never judged", order_names[n]));
+    if (order_e1_headers == 0 || order_inflight == 0 || order_core_later == 0)
+      fail("no reset order had a header at the first clk_ring edge, a frame in flight or a write while the core was in reset");
   endtask
 
   // Saturation everywhere, leak, and changes of D including both ends (S1)
@@ -2533,6 +2852,9 @@ module hre_tb;
     if (poll_mask_decisive == 0) fail("no H5_MASK write between a read of 1 and the clear was decided by the next read");
   endtask
 
+  int ring_clip_first[2] = '{0, 0};
+  int ring_clip_late[2] = '{0, 0};
+
   // STATUS.clipped: the first clip after a core reset, saturation in I alone and in Q alone,
   // a write of CTRL with its own value while clipping goes on, in a gap, in idle and in the
   // slots that a raised D keeps silent, a clear next to the edge of a clipped output, a
@@ -2675,6 +2997,13 @@ module hre_tb;
     check_status(32'h3F, 32'h00, "after rst_ring_n and the resend of CTRL");
     configure(0, 32'h0006, 8, 0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0B);
     wait_outputs(240);
+
+    // rst_ring_n while the block streams with the flag set
+    for (int n = 0; n < 6; n++) ring_reset_streaming(n >= 3, n % 3 != 0);
+    $display("STATUS.clipped around rst_ring_n while streaming: first snapshot after the rise judged %0d and %0d times, later reads %0d and %0d times (one clip before the fall, every output clipping)",
+             ring_clip_first[0], ring_clip_first[1], ring_clip_late[0], ring_clip_late[1]);
+    if (ring_clip_first[0] == 0 || ring_clip_first[1] == 0 || ring_clip_late[0] == 0 || ring_clip_late[1] == 0)
+      fail("STATUS.clipped around rst_ring_n while streaming was not judged in every case");
     steady = 1;
 
     // D raised from 8 to 200: the 192 slots that it keeps silent hold saturated values, which
@@ -2695,9 +3024,113 @@ module hre_tb;
              planned_clips, trials, board.silent_clips - silent_before);
     $display("STATUS.clipped: read 16 clk_ring periods after rst_ring_n rose as %02h, snapshot %s",
              early_read.seen_data, snapshot_name(early_read.snap));
-    if (planned_clips != 7) fail($sformatf("%0d of 7 planned clips came out", planned_clips));
+    if (planned_clips != 10) fail($sformatf("%0d of 10 planned clips came out", planned_clips));
     if (board.silent_clips - silent_before < 150)
       fail($sformatf("only %0d silent slots held a saturated value", board.silent_clips - silent_before));
+  endtask
+
+  // STATUS.clipped around rst_ring_n while the block streams, with the flag set before the
+  // fall by one planned clip or by every output. A read is in flight at the fall. After the
+  // rise, either the frame at the third clk_ring edge reads STATUS, which must read 0 since no
+  // snapshot has arrived, or a read returns the first snapshot after the rise, which must still
+  // show the flag where it was taken before the resent CTRL can reach the core. The ring runs
+  // from its third clk_ring edge after the rise, its own two-stage synchronizer shows it the
+  // core from the fourth, and the core takes a value at the fifth clk_core edge after the
+  // send, so the clear comes four core periods after the fourth edge at the earliest. A read
+  // whose byte 1 is sampled 16 clk_ring periods or more after the rise shows the clear,
+  // unless the outputs that still follow the resent CTRL.run = 0 clip. With every output
+  // clipping they do, and a read 3 us later must show the flag where a clipped output came
+  // more than 8 clk_ring periods after the rise, the latest that CTRL reaches the core.
+  task automatic ring_reset_streaming(bit every, bit first_snapshot);
+    ring_frame across;
+    ring_frame f;
+    longint rise_ps;
+    longint earliest_clear_ps;
+    longint sample_ps;
+    longint last_clip_ps;
+    string what;
+
+    what = every ? "every output clipping" : "one clip before the fall";
+    clip_every = every;
+    wait_outputs(20);
+    timed_ctrl_write(32'h0B);
+    if (!every) begin
+      #1500;
+      check_status(32'h20, 32'h00, "cleared before a planned clip");
+      clip_next = CLIP_I;
+      wait_planned(1);
+    end
+    #1500;
+    check_status(32'h20, 32'h20, $sformatf("streaming with %s, before rst_ring_n", what));
+
+    // A read in flight at the fall
+    @(negedge clk_ring);
+    across = make_frame(0, REG_STATUS, 0, 0, 0);
+    ring_post(across);
+    repeat (2) @(negedge clk_ring);
+    #(ring_ps / 4000.0);
+    pulse_ring_reset();
+    rise_ps = now_ps();
+    earliest_clear_ps = ring_start_ps + ((rise_ps - ring_start_ps) / ring_ps + 4) * ring_ps + 4 * core_ps;
+    wait (ring_ready);
+
+    if (!first_snapshot) begin
+      f = make_frame(0, REG_STATUS, 0, 0, 0);
+      ring_post(f);
+      ring_wait(f);
+      if (!f.done || f.tick != ring_third_tick)
+        fail($sformatf("streaming with %s: the read at the third clk_ring edge after rst_ring_n was not served", what));
+      else if (f.seen_data != 0)
+        fail($sformatf("streaming with %s: STATUS reads %02h at the third clk_ring edge after rst_ring_n, before any snapshot",
+                       what, f.seen_data));
+    end else begin
+      while (snap_held_ps <= rise_ps && now_ps() < rise_ps + 2000000) @(posedge clk_ring);
+      #1;
+      f = make_frame(0, REG_STATUS, 0, 0, 0);
+      ring_post(f);
+      ring_wait(f);
+      if (f.done && f.snap_exact && f.snap_ps > rise_ps && f.snap_ps < earliest_clear_ps) begin
+        ring_clip_first[every]++;
+        if (f.seen_data[STATUS_CLIPPED] !== 1'b1)
+          fail($sformatf("streaming with %s: the first snapshot after rst_ring_n, taken %0.3f ns after the rise and before the resent CTRL can reach the core, reads STATUS %02h",
+                         what, real'(f.snap_ps - rise_ps) / 1000.0, f.seen_data));
+      end
+    end
+
+    // Byte 1 sampled 16 clk_ring periods or more after the rise
+    sample_ps = ring_start_ps + ((rise_ps + 16 * ring_ps - ring_start_ps - 1) / ring_ps + 1) * ring_ps;
+    do @(negedge clk_ring); while (now_ps() < sample_ps - 5 * ring_ps / 2 || tx_queue.size() != 0 || tx_frame != null);
+    #1;
+    f = make_frame(0, REG_STATUS, 0, 0, 0);
+    ring_post(f);
+    ring_wait(f);
+    last_clip_ps = clip_ps.size() > 0 ? clip_ps[clip_ps.size() - 1] : -1;
+    if (!every && f.seen_data[STATUS_CLIPPED] !== 1'b0)
+      fail($sformatf("streaming with %s: STATUS reads %02h %0d clk_ring periods after rst_ring_n rose, with clipped still set",
+                     what, f.seen_data, (f.read_ps - ring_ps - rise_ps) / ring_ps));
+    if (!every) ring_clip_late[0]++;
+    if (every && f.snap_exact && last_clip_ps > rise_ps + 8 * ring_ps && last_clip_ps < f.snap_ps) begin
+      ring_clip_late[1]++;
+      if (f.seen_data[STATUS_CLIPPED] !== 1'b1)
+        fail($sformatf("streaming with %s: STATUS reads %02h %0d clk_ring periods after rst_ring_n rose, although an output after the resent CTRL clipped",
+                       what, f.seen_data, (f.read_ps - ring_ps - rise_ps) / ring_ps));
+    end
+
+    // Idle since the resent CTRL.run = 0. A clip within 8 clk_ring periods of the rise may
+    // come before or after the clear.
+    #3000;
+    last_clip_ps = clip_ps.size() > 0 ? clip_ps[clip_ps.size() - 1] : -1;
+    if (!every) begin
+      check_status(32'h3F, 32'h00, $sformatf("idle after rst_ring_n with %s", what));
+    end else if (last_clip_ps > rise_ps + 8 * ring_ps) begin
+      ring_clip_late[1]++;
+      check_status(32'h3F, 32'h20, "idle after rst_ring_n, the last outputs clipped");
+    end else begin
+      check_status(32'h1F, 32'h00, $sformatf("idle after rst_ring_n with %s", what));
+    end
+
+    configure(0, 32'h0006, 8, 0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0B);
+    wait_outputs(40);
   endtask
 
   // Every register through the ring, then rst_ring_n alone at each clk_ring cycle of a
@@ -3052,6 +3485,7 @@ module hre_tb;
     source = SOURCE_LEAKAGE;
     case (test_name)
       "workload":         value = '{0, 32'h07, 3, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 24, 32'h0008, 10};
+      "workload_frozen":  value = '{0, 32'h07, 3, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 24, 32'h0008, 10};
       "idle":             value = '{0, 32'h07, 3, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 16, 32'h0008, 10};
       "retune":           value = '{0, 32'h07, 6, 32'h0000_FFFF, 32'h0000_00FF, 20, 32'h0006, 10};
       "freeze":           value = '{0, 32'h07, 2, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 12, 32'h0005, 10};
@@ -3063,7 +3497,7 @@ module hre_tb;
       "adc_reset":        value = '{0, 32'h07, 2, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 10, 32'h0006, 10};
       default:            return 0;
     endcase
-    if (test_name == "workload") source = SOURCE_FILE;
+    if (workload_stimulus) source = SOURCE_FILE;
     if (test_name == "saturation_delay") source = SOURCE_EXTREME;
     return 1;
   endfunction
@@ -3073,6 +3507,7 @@ module hre_tb;
   bit body_done = 0;
 
   initial begin wait (started); if (test_name == "workload") begin run_workload(); body_done = 1; end end
+  initial begin wait (started); if (test_name == "workload_frozen") begin run_workload(1); body_done = 1; end end
   initial begin wait (started); if (test_name == "idle") begin run_idle(); body_done = 1; end end
   initial begin wait (started); if (test_name == "retune") begin run_retune(); body_done = 1; end end
   initial begin wait (started); if (test_name == "freeze") begin run_freeze(); body_done = 1; end end
@@ -3103,7 +3538,7 @@ module hre_tb;
     #0.002;
     $display("run %s, seed %0d, clk_core %0.3f ns, clk_adc phase %0.3f ns", test_name, seed,
              real'(core_ps) / 1000.0, real'(adc_phase_ps) / 1000.0);
-    if (test_name == "workload") load_workload();
+    if (workload_stimulus) load_workload();
     configured = run_settings(value, source);
     start_checking = test_name == "idle_cycles" || test_name == "core_reset" ||
                      test_name == "saturation_delay";
@@ -3115,7 +3550,7 @@ module hre_tb;
 
       // The ADC runs from power-up, so that the front end never streams gap slots before
       // its first word. The workload's vectors start from the first word instead.
-      if (test_name != "workload" && !scan_run) start_adc(SOURCE_LEAKAGE);
+      if (!workload_stimulus && !scan_run) start_adc(SOURCE_LEAKAGE);
       if (!scan_run) wait_clear();
       if (configured) begin
         configure(value[REG_DC], value[REG_LMS], value[REG_DELAY], value[REG_BAND],
