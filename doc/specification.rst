@@ -3088,3 +3088,90 @@ the script gives 4.6% at 133 MHz and 4.5% at 150 MHz on the released
 layout (run record release-11).
 Every other figure of release 3.1 holds at both grades. The two power bars
 stand as goals in ``signoff/hre.toml`` and ``signoff/hre_150.toml``.
+
+Hardening
+=========
+
+Release 4.1 keeps the RTL and the function at every port of release 4.0,
+and closes what stood open when 4.0 was released. The testbench grows, the
+six hub gates get a check of their own, the constraints limit the clock
+slew, and the layout is built anew with a tree that meets that limit at
+the slow corner.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Gate states
+     - The state of each hub gate is given once (see Gate states), and the
+       project's gate-state check counts the edges at each gate's output
+       against it, on the RTL and on the netlists, at both periods. Sign-off's
+       testbench cannot see inside the block, so this check runs beside it.
+   * - Resets
+     - The testbench releases the three resets in every order and together,
+       at their minimum lengths, and judges the two cases at the edge of a
+       reset (see Release order).
+   * - Clock slew
+     - 150 ps on every clock path in both modes (see Clock slew), met at the
+       slow corner by fine-gate copies, a ``sg13g2_buf_8`` behind each hub
+       gate and clock mux, and a buffered scan_clk line.
+   * - Frozen power
+     - The own power script takes its frozen state from a frozen workload
+       run (below).
+
+Frozen power
+------------
+
+Up to release 4.0 the own power script took its frozen state from the
+freeze run, which drives its own stimulus and spans two band writes, so it
+did not compare like for like with the adapting state. From release 4.1 the
+testbench has a frozen workload run (``+test=workload_frozen``): the
+workload's stimulus and settings, with both cancellers frozen once the
+error power has settled (1,900 outputs in), and a frozen window from five
+slots after the freeze to the last output. That window is busier than the
+freeze run's, so its figures are higher, and the bar is stated from the
+same window on the earlier builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Frozen standard-cell power, slow corner
+     - 3.1, 133 MHz
+     - 3.1, 150 MHz
+     - 4.0, 133 MHz
+     - 4.0, 150 MHz
+   * - freeze run's window, as released
+     - 45.08 mW
+     - 50.91 mW
+     - 36.53 mW
+     - 41.24 mW
+   * - frozen workload window
+     - 49.64 mW
+     - 55.93 mW
+     - 40.93 mW
+     - 46.06 mW
+
+The frozen figure of release 4.1 must come out below release 3.1's on the
+frozen workload window (49.64 and 55.93 mW), as 4.0's did on its own
+window. The adapting figure must stay below release 3.1's (60.48 and
+68.17 mW), and idle at most 15% of full load.
+
+Targets
+-------
+
+Every target of release 4.0 holds at both grades: setup and hold at or
+above 0 in both modes, insertion at most 2.7 ns, skew at most 0.6 ns with
+the RAM clock pins, every RAM 0 to 0.2 ns ahead of its read registers, gate
+enables timed with propagated clocks and no exception, the two power goals
+of Power recovery, idle power, IR drop, utilization of 49.5% to 53.5%, the
+outline, the LEF boundary of release 2.1, eight balanced scan chains, a
+whole spare group within 150 um of every register, coverage and the mutant
+bars. The fine-gate copies cost clock power, which the power goals must
+still cover. Clock slew is held to 150 ps at every clock pin, every corner,
+both modes and both grades, by the project's own check.
