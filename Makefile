@@ -41,6 +41,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/gates.mk
 include tools/simulation.mk
+include formal/formal.mk
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan.odb

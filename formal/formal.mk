@@ -1,0 +1,104 @@
+# Proofs at the unit boundary for the mutants of release 4.0 that no test catches, each on the RTL as
+# committed and on a mutant copy that the script writes into the build folder
+
+FORMAL_OUT ?= $(if $(BUILD),$(BUILD),build)/formal
+
+FORMAL_MODELS := formal/sg13g2_slgcp_1.sv formal/ram_2p_free.sv
+FORMAL_CANCELLER := $(addprefix rtl/,hre_reset_sync.sv hre_seq.sv hre_seq_canceller.sv hre_gated_register.sv \
+	hre_clock_gate.sv hre_canceller.sv hre_tap_window.sv hre_ram_2p.sv hre_lms.sv hre_fir.sv hre_cmac.sv) \
+	formal/h3_env.sv $(FORMAL_MODELS)
+FORMAL_FIFO := $(addprefix rtl/,hre_reset_sync.sv hre_clock_gate.sv hre_sync.sv hre_async_fifo.sv) formal/sg13g2_slgcp_1.sv
+
+# Runs: configuration, harness sources and mutant. Proofs must pass and the broken runs must fail.
+FORMAL_RUNS := fir_valid tap_window async_fifo
+FORMAL_BROKEN_RUNS := fir_valid_first fir_valid_low fir_valid_every_cycle fir_valid_reach tap_window_stuck \
+	tap_window_reach tap_window_free_sample fir_valid_taps14 async_fifo_gray
+
+formal_config_fir_valid := fir_valid
+formal_files_fir_valid := formal/fir_valid.sv $(FORMAL_CANCELLER)
+formal_mutant_fir_valid := fir_valid_stuck
+
+formal_config_tap_window := tap_window
+formal_files_tap_window := formal/tap_window.sv $(FORMAL_CANCELLER)
+formal_mutant_tap_window := window_unreset
+
+formal_config_async_fifo := async_fifo
+formal_files_async_fifo := formal/async_fifo.sv $(FORMAL_FIFO)
+formal_mutant_async_fifo := fifo_wr_bin_unreset
+
+formal_config_fir_valid_first := fir_valid
+formal_files_fir_valid_first := $(formal_files_fir_valid)
+formal_mutant_fir_valid_first := fir_first_stuck
+
+formal_config_fir_valid_low := fir_valid
+formal_files_fir_valid_low := $(formal_files_fir_valid)
+formal_mutant_fir_valid_low := fir_valid_stuck_low
+
+# Survivor 3 itself, with the FIR's outputs compared in every cycle and not only with rep_valid
+formal_config_fir_valid_every_cycle := fir_valid
+formal_files_fir_valid_every_cycle := $(formal_files_fir_valid)
+formal_mutant_fir_valid_every_cycle := fir_valid_stuck
+formal_top_fir_valid_every_cycle := -G EVERY_CYCLE=1
+
+# The replica strobe and the contribution flag are reached, so the proofs above compare something
+formal_config_fir_valid_reach := fir_valid
+formal_files_fir_valid_reach := $(formal_files_fir_valid)
+formal_mutant_fir_valid_reach := fir_valid_stuck
+formal_top_fir_valid_reach := -G REACH=1
+
+formal_config_tap_window_reach := tap_window
+formal_files_tap_window_reach := $(formal_files_tap_window)
+formal_mutant_tap_window_reach := window_unreset
+formal_top_tap_window_reach := -G REACH=1
+
+# Survivor 3 itself at 14 taps, which the requirements allow but the design does not build
+formal_config_fir_valid_taps14 := fir_valid
+formal_files_fir_valid_taps14 := $(formal_files_fir_valid)
+formal_mutant_fir_valid_taps14 := fir_valid_stuck
+formal_top_fir_valid_taps14 := -G TAPS=14
+
+# Survivor 10 itself, with running slots that carry no sample
+formal_config_tap_window_free_sample := tap_window
+formal_files_tap_window_free_sample := $(formal_files_tap_window)
+formal_mutant_tap_window_free_sample := window_unreset
+formal_top_tap_window_free_sample := -G FREE_SAMPLE=1
+
+formal_config_tap_window_stuck := tap_window
+formal_files_tap_window_stuck := $(formal_files_tap_window)
+formal_mutant_tap_window_stuck := window_stuck
+
+formal_config_async_fifo_gray := async_fifo
+formal_files_async_fifo_gray := $(formal_files_async_fifo)
+formal_mutant_async_fifo_gray := fifo_wr_gray_unreset
+
+# Counterexamples deeper than the 256-cycle coefficient clear are replayed in the simulator, because z3 took
+# over ten minutes to replay one of 639 steps. The shallow ones are replayed with z3.
+FORMAL_SIM_WITNESS := fir_valid_low fir_valid_reach tap_window_stuck tap_window_reach tap_window_free_sample \
+	fir_valid_taps14
+
+.PHONY: formal formal-broken formal-always
+formal: $(foreach run,$(FORMAL_RUNS),$(FORMAL_OUT)/$(run)/result)
+	@cat $^
+	@! grep -v ' proved ' $^ > /dev/null
+
+formal-broken: $(foreach run,$(FORMAL_BROKEN_RUNS),$(FORMAL_OUT)/$(run)/result)
+	@cat $^
+	@! grep -v ' failed as it must ' $^ > /dev/null
+
+# One run: the mutant copy, the configuration with its files, then the solver and its one result line.
+# A run without a verdict (time-out, error) gives a line that fails both targets.
+$(FORMAL_OUT)/%/result: formal-always
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 formal/mutate.py $(formal_mutant_$*) $(@D)/mutant.sv
+	{ sed -e 's/^read_slang /read_slang $(formal_top_$*) /' \
+	    $(if $(filter $*,$(FORMAL_SIM_WITNESS)),-e 's/^aigsmt z3$$/vcd_sim on/') formal/$(formal_config_$*).sby; \
+	  echo '[files]'; \
+	  for file in $(formal_files_$*); do echo "$(abspath .)/$$file"; done; \
+	  echo "mutant.sv $(abspath $(@D))/mutant.sv"; } > $(@D)/run.sby
+	sby -f -d $(@D)/work $(@D)/run.sby > $(@D)/sby.log 2>&1; echo $$? > $(@D)/rc
+	python3 formal/result.py $* $(@D) $(if $(filter $*,$(FORMAL_BROKEN_RUNS)),--must-fail) > $(@D)/result.new
+	mv $(@D)/result.new $@
+
+# The proofs run on every landing, the runs that must fail with the other own checks of make signoff
+ci: formal
+checks-seen-to-fail: formal-broken
