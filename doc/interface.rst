@@ -562,7 +562,7 @@ edge of the named clock after the reset's fall or rise.
      - Snapshot
    * - ``rst_core_n`` falls
      - The core drops its request at once and overwrites its snapshot word
-       with zeros at its first clk_core edge. A load at the first or second
+       with zeros at its first clk_core edge. A load at the first
        clk_ring edge still takes the word as it is at that moment, so a
        request in flight delivers the old snapshot only if its load comes
        before that clk_core edge. From the third clk_ring edge the ring
@@ -732,8 +732,9 @@ Where requests meet
        and its end restarts the contribution and adaptation counts of both
        cancellers.
    * - Clear against band, mask, freeze and other register writes
-     - The writes wait and are planned at the first slot boundary after the
-       clear. If a register arrives twice during the clear the later value
+     - The writes wait and are planned at boundary 33 after the core
+       reset, the boundary after the slot that follows the clear (slots 0
+       to 31). If a register arrives twice during the clear the later value
        applies.
    * - Band, mask or freeze change against the slot in flight
      - The change is in force at boundary ``S``. Slot ``S - 1`` finishes

@@ -964,8 +964,9 @@ adaptation), which waits for valid signs.
      - frozen or turned off: closes at boundary ``P + 3``. Released or
        turned on unfrozen: opens at boundary ``P``.
    * - ``u_cg_out``
-     - CTRL.run is planned for slot ``s + 1``, the front end runs in slot
-       ``s``, or it stopped at a boundary ``S`` with ``s <= S + 2``
+     - CTRL.run is planned for slot ``s + 1``, is in force for the front
+       end in slot ``s`` (``fe_run``, which waits for a stop to complete),
+       or the front end stopped at a boundary ``S`` with ``s <= S + 2``
      - idle request (CTRL.run to 0): closes at boundary ``P + 4``.
        Start: opens at boundary ``P``.
    * - ``u_cg_fe``
@@ -998,9 +999,10 @@ plan at ``P = 33``, with every history empty: a canceller that is off in
 the plan closes its gates at boundary 33 itself, and ``u_cg_out`` and
 ``u_cg_fe`` close there if CTRL.run is 0. The ring resends every core
 register after the core reset ("Hairstreak-HRE interface", Delivery to the
-core), within 32 clk_ring periods (1.6 us) of the release, which is before
-boundary 33 in both grades (1.92 us and 1.71 us of clear), so the plan at
-boundary 33 holds the register file's values. A value that reaches the
+core), within 32 clk_ring periods (1.6 us) of the later of the two
+releases, core and ring. When the ring is released no later than the core,
+that is before boundary 33 in both grades (1.92 us and 1.71 us of clear),
+so the plan at boundary 33 holds the register file's values. A value that reaches the
 core after boundary 32 is planned like any write.
 
 A ring reset alone resends the reset values, which are writes like any
@@ -1359,10 +1361,11 @@ run and the first ``D`` slots of the new stream have passed.
 Two cases lie at the edge of a reset and are stated in "Hairstreak-HRE
 interface", Snapshot timing. A snapshot whose load is in flight when
 ``rst_core_n`` falls reaches the ring with its old contents only if the
-ring loads it at the first or second clk_ring edge after the fall and
+ring loads it at the first clk_ring edge after the fall and that edge comes
 before the core's first clk_core edge in reset, and from the third clk_ring
 edge the ring reads 0. A ring reset while the block streams leaves
-STATUS.clipped alone. STATUS reads 0 from the fall until the first
+STATUS.clipped alone, apart from a CTRL value already on its way to the
+core when the reset falls, which may still be taken and clear it. STATUS reads 0 from the fall until the first
 snapshot after the rise, the snapshots until the resent CTRL reaches the
 core still show a flag set before the reset, and a read whose byte 1 is
 sampled 16 clk_ring periods or more after the rise shows it cleared, unless
