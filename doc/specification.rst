@@ -985,9 +985,11 @@ For example, with the band in H5_MASK, a write of BAND into a band above
 200 MHz that is planned at boundary 120 is in force from slot 121, and
 ``u_cg_h5`` and ``u_cg_h5_upd`` pass boundary 123 as their last edge. H3
 keeps both its gates open. A write that turns a canceller off and one that
-turns it on again before the gate has closed leave the gate open
-throughout. A freeze and a turn-off of the same canceller in one plan close
-the update gate once.
+turns it on again before the gate has closed would leave the gate open
+throughout, but ring writes reach the core at least six clk_ring periods
+apart (40 core cycles at 133 MHz), so the second is planned four slots or
+more after the first and finds the gate closed. A freeze and a turn-off of
+the same canceller in one plan close the update gate once.
 
 After a core reset the enable flops are 0, and the slot counter starts so
 that the clear runs in slots 0 to 31 (cycles 0 to 255). Every gate passes

@@ -8,11 +8,14 @@ FORMAL_CANCELLER := $(addprefix rtl/,hre_reset_sync.sv hre_seq.sv hre_seq_cancel
 	hre_clock_gate.sv hre_canceller.sv hre_tap_window.sv hre_ram_2p.sv hre_lms.sv hre_fir.sv hre_cmac.sv) \
 	formal/h3_env.sv $(FORMAL_MODELS)
 FORMAL_FIFO := $(addprefix rtl/,hre_reset_sync.sv hre_clock_gate.sv hre_sync.sv hre_async_fifo.sv) formal/sg13g2_slgcp_1.sv
+FORMAL_FRONT_END := $(addprefix rtl/,hre_reset_sync.sv hre_seq.sv hre_seq_canceller.sv hre_gated_register.sv \
+	hre_clock_gate.sv hre_sync.sv hre_async_fifo.sv hre_dc_remove.sv hre_fe.sv) formal/sg13g2_slgcp_1.sv
 
 # Runs: configuration, harness sources and mutant. Proofs must pass and the broken runs must fail.
-FORMAL_RUNS := fir_valid tap_window async_fifo
+FORMAL_RUNS := fir_valid tap_window async_fifo fe_valid
 FORMAL_BROKEN_RUNS := fir_valid_first fir_valid_low fir_valid_every_cycle fir_valid_reach tap_window_stuck \
-	tap_window_reach tap_window_free_sample fir_valid_taps14 async_fifo_gray
+	tap_window_reach tap_window_free_sample fir_valid_taps14 async_fifo_gray fe_valid_stuck fe_valid_every_cycle \
+	fe_valid_reach fe_valid_update
 
 formal_config_fir_valid := fir_valid
 formal_files_fir_valid := formal/fir_valid.sv $(FORMAL_CANCELLER)
@@ -25,6 +28,10 @@ formal_mutant_tap_window := window_unreset
 formal_config_async_fifo := async_fifo
 formal_files_async_fifo := formal/async_fifo.sv $(FORMAL_FIFO)
 formal_mutant_async_fifo := fifo_wr_bin_unreset
+
+formal_config_fe_valid := fe_valid
+formal_files_fe_valid := formal/fe_valid.sv $(FORMAL_FRONT_END)
+formal_mutant_fe_valid := fe_valid_unreset
 
 formal_config_fir_valid_first := fir_valid
 formal_files_fir_valid_first := $(formal_files_fir_valid)
@@ -71,10 +78,30 @@ formal_config_async_fifo_gray := async_fifo
 formal_files_async_fifo_gray := $(formal_files_async_fifo)
 formal_mutant_async_fifo_gray := fifo_wr_gray_unreset
 
+formal_config_fe_valid_stuck := fe_valid
+formal_files_fe_valid_stuck := $(formal_files_fe_valid)
+formal_mutant_fe_valid_stuck := fe_valid_stuck
+
+formal_config_fe_valid_update := fe_valid
+formal_files_fe_valid_update := $(formal_files_fe_valid)
+formal_mutant_fe_valid_update := fe_update_stuck
+
+# Survivor 16 itself, with x_valid compared in every cycle and not only where its users read it
+formal_config_fe_valid_every_cycle := fe_valid
+formal_files_fe_valid_every_cycle := $(formal_files_fe_valid)
+formal_mutant_fe_valid_every_cycle := fe_valid_unreset
+formal_top_fe_valid_every_cycle := -G EVERY_CYCLE=1
+
+# A sample slot raises x_valid in cycle 2, so the proof above compares it somewhere
+formal_config_fe_valid_reach := fe_valid_reach
+formal_files_fe_valid_reach := $(formal_files_fe_valid)
+formal_mutant_fe_valid_reach := fe_valid_unreset
+formal_top_fe_valid_reach := -G REACH=1
+
 # Counterexamples deeper than the 256-cycle coefficient clear are replayed in the simulator, because z3 took
 # over ten minutes to replay one of 639 steps. The shallow ones are replayed with z3.
 FORMAL_SIM_WITNESS := fir_valid_low fir_valid_reach tap_window_stuck tap_window_reach tap_window_free_sample \
-	fir_valid_taps14
+	fir_valid_taps14 fe_valid_reach
 
 .PHONY: formal formal-broken formal-always
 formal: $(foreach run,$(FORMAL_RUNS),$(FORMAL_OUT)/$(run)/result)

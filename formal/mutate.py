@@ -84,6 +84,22 @@ MUTANTS = {
     "fifo_wr_bin_unreset": [
         ("rtl/hre_async_fifo.sv", ["hre_async_fifo"], fifo_unreset("wr_bin_q", "wr_bin_next")),
     ],
+    # Survivor 16: x_valid of the front end never reset
+    "fe_valid_unreset": [
+        ("rtl/hre_fe.sv", ["hre_fe"],
+         [("      x_valid <= 1'b0;\n", ""), ("      x_valid <= sample;\n", ""),
+          ("  assign sample = word_valid_q && word_q[72];\n",
+           "  assign sample = word_valid_q && word_q[72];\n\n"
+           "  always_ff @(posedge clk) begin\n    x_valid <= sample;\n  end\n")]),
+    ],
+    # Bad input for survivor 16: x_valid of the front end stuck at 1
+    "fe_valid_stuck": [
+        ("rtl/hre_fe.sv", ["hre_fe"], [("      x_valid <= sample;\n", "      x_valid <= 1'b1;\n")]),
+    ],
+    # Bad input for survivor 16: the DC update strobe stuck at 1, which moves the estimates
+    "fe_update_stuck": [
+        ("rtl/hre_fe.sv", ["hre_fe"], [("      .update  (x_valid),\n", "      .update  (1'b1),\n")]),
+    ],
     # Bad input for survivor 31: the Gray write pointer never reset
     "fifo_wr_gray_unreset": [
         ("rtl/hre_async_fifo.sv", ["hre_async_fifo"],

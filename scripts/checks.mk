@@ -116,7 +116,8 @@ check-idle-power-tight: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
 	grep -q '^idle_power: FAIL .*(target 1%)' $(CHECKS)/idle_power_tight/result.txt
 
 # Two netlists that the script must refuse: one without the output gate, and one whose H3 update gate is always
-# enabled, so that the frozen workload run has no frozen window
+# enabled, so that the frozen workload run has no frozen window. A third run counts the workload run's outputs from
+# time 0, so that they no longer match the frozen run's over its window.
 IDLE_POWER_BROKEN := $(CHECKS)/idle_power_broken
 
 check-idle-power-broken: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
@@ -134,6 +135,15 @@ check-idle-power-broken: $(filter $(OWN_SPEF),$(IDLE_SPEFS))
 		--work $(IDLE_POWER_BROKEN)/never_frozen > $(IDLE_POWER_BROKEN)/never_frozen.txt
 	cat $(IDLE_POWER_BROKEN)/never_frozen.txt
 	grep -q '^idle_power: FAIL no frozen window in the workload_frozen run' $(IDLE_POWER_BROKEN)/never_frozen.txt
+	printf '%s\n' '#!/bin/sh' 'first=1' 'for word do' '  shift' \
+		'  if [ $$first = 1 ] && [ "$$word" = "+test=workload" ]; then set -- "$$@" +count_from_ns=0; first=0; fi' \
+		'  set -- "$$@" "$$word"' 'done' 'exec "$$@"' > $(IDLE_POWER_BROKEN)/count_from_start
+	chmod +x $(IDLE_POWER_BROKEN)/count_from_start
+	! $(call idle_power_at,$(CLOSING_GRADE)) --work $(IDLE_POWER_BROKEN)/count_from_start.work \
+		--activity-simulator '$(IDLE_POWER_BROKEN)/count_from_start $(CHECK_SIM_ACTIVITY)' \
+		> $(IDLE_POWER_BROKEN)/count_from_start.txt
+	cat $(IDLE_POWER_BROKEN)/count_from_start.txt
+	grep -q '^idle_power: FAIL the workload run gives outputs 1 to' $(IDLE_POWER_BROKEN)/count_from_start.txt
 
 # Supply feed points for static IR drop
 # The top level's TopMetal2 straps, as the integration notes give them

@@ -52,20 +52,23 @@ module hre_gate_check;
   always @(posedge gated[5]) passed_h5_upd++;
 
   // One line per clk_core edge, written half a period later, when the gates have passed it
-  // or not and dem_valid shows what that edge raised
+  // or not and dem_valid shows what that edge raised. rst_ring_n rides along at core
+  // resolution, to order the ring's release against the core's.
   longint core_edge_ps = -1;
   logic core_edge_reset = 1'b0;
+  logic core_edge_ring_reset = 1'b0;
 
   always @(posedge bench.clk_core) begin
     core_edge_ps = now_ps();
     core_edge_reset = bench.rst_core_n;
+    core_edge_ring_reset = bench.rst_ring_n;
   end
 
   always @(negedge bench.clk_core) begin
     if (log_file != 0 && core_edge_ps >= 0)
-      $fwrite(log_file, "E %0d %b %b %0d %0d %0d %0d %0d %0d\n", core_edge_ps, core_edge_reset,
+      $fwrite(log_file, "E %0d %b %b %0d %0d %0d %0d %0d %0d %b\n", core_edge_ps, core_edge_reset,
               bench.dem_valid, passed_fe, passed_h3, passed_h5, passed_out, passed_h3_upd,
-              passed_h5_upd);
+              passed_h5_upd, core_edge_ring_reset);
     passed_fe = 0;
     passed_h3 = 0;
     passed_h5 = 0;

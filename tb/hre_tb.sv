@@ -1655,6 +1655,16 @@ module hre_tb;
       wait_outputs(60);
     end
     check_status(32'h2F, 32'h0E, "back in band 6");
+
+    // Mask writes that drop band 6 from each canceller, then restore it
+    ring_write(REG_H5MASK, 32'h0000_003F);
+    wait_outputs(40);
+    ring_write(REG_H3MASK, 32'h0000_003F);
+    wait_outputs(40);
+    ring_write(REG_H3MASK, 32'h0000_FFFF);
+    ring_write(REG_H5MASK, 32'h0000_00FF);
+    wait_outputs(60);
+    check_status(32'h2F, 32'h0E, "band 6 with both masks restored");
   endtask
 
   // Freeze and unfreeze each canceller in mid-traffic (R1)
@@ -1671,6 +1681,16 @@ module hre_tb;
     wait_outputs(60);
     ring_write(REG_CTRL, 32'h17);
     wait_outputs(60);
+    ring_write(REG_CTRL, 32'h07);
+    wait_outputs(60);
+
+    // One CTRL write that freezes a canceller and turns it off
+    ring_write(REG_CTRL, 32'h0D);
+    wait_outputs(40);
+    ring_write(REG_CTRL, 32'h07);
+    wait_outputs(40);
+    ring_write(REG_CTRL, 32'h13);
+    wait_outputs(40);
     ring_write(REG_CTRL, 32'h07);
     wait_outputs(60);
   endtask
@@ -2114,6 +2134,13 @@ module hre_tb;
     for (int round = 0; round < 2; round++)
       for (int order = 0; order < 7; order++) reset_order(order, round == 1);
     order_summary();
+
+    for (int n = 0; n < 8; n++) release_pair(n % 2, n % 2 == 0 ? RESET_CORE : RESET_ADC, pair_spread(n / 2));
+    release_pair(2, RESET_CORE, longint'(rng.below(95000)));
+    release_pair(2, RESET_RING, longint'(rng.below(95000)));
+    release_pair(3, RESET_RING, 0);
+    release_pair(3, RESET_ADC, 0);
+    pair_summary();
   endtask
 
   // Snapshot load in flight at a core reset. The ring loads the snapshot taken at edge C at
@@ -2185,8 +2212,9 @@ module hre_tb;
   // clk_ring edge after the ring's release must be ignored, and the write at the third edge
   // (a D other than 8, or a DC shift other than 10) must be served and must reach the core,
   // through the resend after the core's release where the core is still in reset. A write of
-  // CTRL.run then starts the block, whose first pulse follows the clear, the start and D
-  // silent slots at the stated latency, with every output against the model.
+  // CTRL.run then starts the block, whose first pulse follows the start and D silent slots at
+  // the stated latency, with every output against the model. The first pulse against the
+  // clear is judged in release_pair, where the resent CTRL.run = 1 starts the block.
   string order_names[7] = '{"core, ADC, ring", "core, ring, ADC", "ADC, core, ring", "ADC, ring, core",
                             "ring, core, ADC", "ring, ADC, core", "together"};
   int order_kinds[6][3] = '{'{RESET_CORE, RESET_ADC, RESET_RING}, '{RESET_CORE, RESET_RING, RESET_ADC},
@@ -2351,9 +2379,6 @@ module hre_tb;
     ctrl = 1 | rng.below(4) << 1;
     ring_write(REG_CTRL, ctrl);
     wait_outputs(20);
-    if (recent_pulses.size() > 20 && recent_pulses[recent_pulses.size() - 20] <
-        release_at[RESET_CORE] + 256 * core_ps)
-      fail($sformatf("resets released in the order %s: dem_valid before the clear had run", order_names[order]));
     if (restarts != restarts_before + 1 || starts_checked != starts_before + 1)
       fail($sformatf("resets released in the order %s: %0d starts, %0d checked to the first word, expected one",
                      order_names[order], restarts - restarts_before, starts_checked - starts_before));
@@ -2372,6 +2397,201 @@ module hre_tb;
       if (order_cases[n] == 0) fail($sformatf("the resets released in the order %s were never judged", order_names[n]));
     if (order_e1_headers == 0 || order_inflight == 0 || order_core_later == 0)
       fail("no reset order had a header at the first clk_ring edge, a frame in flight or a write while the core was in reset");
+  endtask
+
+  // Two resets at their minimum lengths with the third domain running, from a random start
+  // state with CTRL.run = 1. With the ring running, the core's release resends the configured
+  // values and the block starts again by itself: one start, its first pulse after the clear
+  // and D silent slots, carrying a word sampled after both releases. With the ring among the
+  // pair, the register file's reset values stop the block, and it is started by a write.
+  string pair_names[4] = '{"core, then ADC", "ADC, then core", "core and ring", "ADC and ring"};
+  int pair_cases[4] = '{default: 0};
+  int pair_waits = 0;
+  int pair_in_clear = 0;
+
+  task automatic release_pair(int pair, int first, longint spread_ps);
+    int unsigned settings[8];
+    int kinds[2];
+    int second;
+    longint release_at[3];
+    longint assert_at[3];
+    longint base_ps;
+    longint fall_ps;
+    longint first_pulse_ps;
+    longint clear_end_ps;
+    longint adc_length_ps;
+    int restarts_at_fall;
+    int starts_before;
+    int delay;
+    int slot;
+    int entry;
+    int after_adc;
+    bit with_core;
+    bit with_ring;
+    ring_frame write;
+    string name;
+
+    name = pair_names[pair];
+    with_core = pair != 3;
+    with_ring = pair >= 2;
+    case (pair)
+      0, 1: kinds = '{RESET_CORE, RESET_ADC};
+      2: kinds = '{RESET_CORE, RESET_RING};
+      default: kinds = '{RESET_ADC, RESET_RING};
+    endcase
+    second = kinds[0] == first ? kinds[1] : kinds[0];
+
+    // Random start state
+    settings[REG_DC] = rng.below(13);
+    settings[REG_LMS] = rng.between(4, 10) | (rng.below(2) == 0 ? 0 : rng.between(8, 16) << 8);
+    settings[REG_DELAY] = rng.between(8, 40);
+    settings[REG_BAND] = rng.below(32);
+    settings[REG_H3MASK] = rng.next();
+    settings[REG_H5MASK] = rng.next();
+    settings[REG_CTRL] = 1 | rng.below(4) << 1;
+    ring_write(REG_CTRL, 32'h00);
+    #3000;
+    for (int a = REG_DC; a > REG_CTRL; a--) ring_write(a, settings[a]);
+    ring_write(REG_CTRL, settings[REG_CTRL]);
+    if (now_ps() < board.settled_ps()) #((board.settled_ps() - now_ps()) / 1000.0);
+    wait_outputs(int'(settings[REG_DELAY]) + rng.between(5, 40));
+    delay = int'(mirror[REG_DELAY]);
+
+    // A stream that the resent CTRL.run = 0 or rst_adc_n ends in slots without output can't
+    // be placed by the scoreboard. With the ring first, rst_adc_n therefore falls once the
+    // stop is in force and the last outputs are out, and with the ADC first, rst_ring_n
+    // falls once the restarted stream has given outputs.
+    if (pair == 3 && first == RESET_RING) spread_ps = adc_reset_ps + 800000 + rng.below(400000);
+    if (pair == 3 && first == RESET_ADC)
+      spread_ps = 10 * adc_ps + (8 * delay + 60) * core_ps + ring_reset_ps + 300000 + rng.below(400000);
+
+    // An ADC reset released long after the core's is held from the core's fall, so that it
+    // covers the start. One that fell after the start would end a stream before its first
+    // output, as rst_adc_n alone does.
+    release_at[first] = 0;
+    release_at[second] = spread_ps;
+    release_at[3 - kinds[0] - kinds[1]] = 0;
+    adc_length_ps = adc_reset_ps;
+    if (pair == 0 && spread_ps > (2 + 8 * 33) * core_ps + adc_reset_ps) adc_length_ps = spread_ps + core_reset_ps;
+    assert_at[RESET_CORE] = release_at[RESET_CORE] - core_reset_ps;
+    assert_at[RESET_ADC] = release_at[RESET_ADC] - adc_length_ps;
+    assert_at[RESET_RING] = release_at[RESET_RING] - ring_reset_ps;
+    base_ps = now_ps() + 1000 + rng.below(int'(ring_ps));
+    foreach (kinds[n]) if (base_ps + assert_at[kinds[n]] < now_ps() + 1000) base_ps = now_ps() + 1000 - assert_at[kinds[n]];
+    while ((with_ring && on_ring_edge(base_ps + release_at[RESET_RING])) ||
+           (with_core && on_core_edge(base_ps + release_at[RESET_CORE])))
+      base_ps += 1000;
+    foreach (release_at[k]) begin
+      release_at[k] += base_ps;
+      assert_at[k] += base_ps;
+    end
+    fall_ps = assert_at[RESET_CORE];
+    $display("resets %s released %0.3f ns apart, the first at %0.3f ns, D = %0d", name,
+             real'(spread_ps) / 1000.0, real'(base_ps) / 1000.0, delay);
+
+    restarts_at_fall = restarts;
+    starts_before = starts_checked;
+    // Without a core reset the restart is judged against the stream before it, which a D
+    // changed in idle would hide, so the ADC and ring pair writes the DC shift
+    if (pair != 3 && rng.below(2) == 0) write = make_frame(1, REG_DELAY, rng.between(9, 48), 0, 0);
+    else write = make_frame(1, REG_DC, (10 + rng.between(1, 15)) % 16, 0, 0);
+    fork
+      if (with_core) release_in_order(RESET_CORE, assert_at[RESET_CORE], core_reset_ps);
+      if (pair != 2) release_in_order(RESET_ADC, assert_at[RESET_ADC], adc_length_ps);
+      if (with_core) begin
+        #((fall_ps - now_ps()) / 1000.0);
+        restarts_at_fall = restarts;
+        starts_before = starts_checked;
+      end
+      if (with_ring) header_at_first_edge(release_at[RESET_RING]);
+
+      // First frame from the third clk_ring edge
+      if (with_ring) begin
+        release_in_order(RESET_RING, assert_at[RESET_RING], ring_reset_ps);
+        wait (ring_ready);
+        ring_post(write);
+        ring_wait(write);
+        if (!write.done || write.tick != ring_third_tick)
+          fail($sformatf("resets %s: the write at the third clk_ring edge after rst_ring_n was not served", name));
+      end
+    join
+
+    if (!with_ring) begin
+      wait_outputs(20);
+
+      // One start after the core's release, whose first pulse carries a word that the ADC
+      // sampled after the clear and after its first edge out of reset
+      if (restarts != restarts_at_fall + 1 || starts_checked != starts_before + 1)
+        fail($sformatf("resets %s with CTRL.run = 1: %0d starts, %0d checked to the first word, expected one",
+                       name, restarts - restarts_at_fall, starts_checked - starts_before));
+      first_pulse_ps = -1;
+      foreach (recent_pulses[n])
+        if (first_pulse_ps < 0 && recent_pulses[n] > fall_ps) first_pulse_ps = recent_pulses[n];
+      clear_end_ps = order_release_ps[RESET_CORE] + 256 * core_ps;
+      slot = find_word(first_pulse_ps);
+      entry = slot - delay;
+      after_adc = 0;
+      while (after_adc < adc_time.size() && adc_time[after_adc] <= order_release_ps[RESET_ADC]) after_adc++;
+      if (first_pulse_ps < clear_end_ps + (8 * delay + 49) * core_ps)
+        fail($sformatf("resets %s: first dem_valid at %0.3f ns, %0.1f core cycles after rst_core_n rose, before the clear and %0d silent slots",
+                       name, real'(first_pulse_ps) / 1000.0,
+                       real'(first_pulse_ps - order_release_ps[RESET_CORE]) / real'(core_ps), delay));
+      else if (slot < 0 || entry < 0)
+        fail($sformatf("resets %s: no ADC word for the first dem_valid at %0.3f ns", name, real'(first_pulse_ps) / 1000.0));
+      else if (adc_time[entry] <= clear_end_ps || entry <= after_adc)
+        fail($sformatf("resets %s: the first output carries the word of %0.3f ns, before the clear ended at %0.3f ns or at the first clk_adc edge after rst_adc_n rose at %0.3f ns",
+                       name, real'(adc_time[entry]) / 1000.0, real'(clear_end_ps) / 1000.0,
+                       real'(order_release_ps[RESET_ADC]) / 1000.0));
+      else begin
+        pair_cases[pair]++;
+        if (order_release_ps[RESET_ADC] > order_release_ps[RESET_CORE] + (2 + 8 * 33) * core_ps) pair_waits++;
+        else if (order_release_ps[RESET_ADC] > order_release_ps[RESET_CORE]) pair_in_clear++;
+      end
+
+      // The resent values are those of the register file, and the block streams with them
+      check_status(32'h03, 32'h02, $sformatf("streaming after the resets %s", name));
+      for (int a = REG_CTRL; a <= REG_DC; a++) ring_expect(a, mirror[a], $sformatf("after the resets %s", name));
+      return;
+    end
+
+    // Idle with the resent reset values
+    if (now_ps() < board.settled_ps()) #((board.settled_ps() - now_ps()) / 1000.0);
+    #2000;
+    if (with_core && last_pulse_ps > fall_ps)
+      fail($sformatf("resets %s: dem_valid at %0.3f ns, after rst_core_n fell and with CTRL.run = 0 resent",
+                     name, real'(last_pulse_ps) / 1000.0));
+    check_status(32'h0F, 32'h00, $sformatf("idle after the resets %s", name));
+    for (int a = REG_CTRL; a <= REG_DC; a++) ring_expect(a, mirror[a], $sformatf("after the resets %s", name));
+
+    // Started by a write, at the stated latency
+    restarts_at_fall = restarts;
+    starts_before = starts_checked;
+    ring_write(REG_CTRL, 1 | rng.below(4) << 1);
+    wait_outputs(20);
+    if (restarts != restarts_at_fall + 1 || (with_core && starts_checked != starts_before + 1))
+      fail($sformatf("resets %s: %0d starts after the write of CTRL.run, %0d checked to the first word, expected one",
+                     name, restarts - restarts_at_fall, starts_checked - starts_before));
+    else
+      pair_cases[pair]++;
+  endtask
+
+  // Spreads: overlapping, the second released during the clear, just after boundary 33, and
+  // up to 1.5 us after it
+  function automatic longint pair_spread(int range);
+    if (range == 0) return longint'(rng.below(95000));
+    if (range == 1) return 300000 + longint'(rng.below(int'(250 * core_ps) - 300000));
+    if (range == 2) return (2 + 8 * 33) * core_ps + 1000 + longint'(rng.below(int'(adc_reset_ps) - 21000));
+    return (2 + 8 * 33) * core_ps + 200000 + longint'(rng.below(1300000));
+  endfunction
+
+  task automatic pair_summary();
+    $display("reset pairs: %0d %s, %0d %s, %0d %s, %0d %s; the ADC released during the clear %0d times and after boundary 33 %0d times",
+             pair_cases[0], pair_names[0], pair_cases[1], pair_names[1], pair_cases[2], pair_names[2],
+             pair_cases[3], pair_names[3], pair_in_clear, pair_waits);
+    foreach (pair_cases[n])
+      if (pair_cases[n] == 0) fail($sformatf("the resets %s were never judged", pair_names[n]));
+    if (pair_waits == 0 || pair_in_clear == 0)
+      fail("rst_adc_n was never released during the clear and after boundary 33 of a core reset");
   endtask
 
   // Saturation everywhere, leak, and changes of D including both ends (S1)
@@ -2854,6 +3074,7 @@ module hre_tb;
 
   int ring_clip_first[2] = '{0, 0};
   int ring_clip_late[2] = '{0, 0};
+  int ctrl_across[4] = '{default: 0};
 
   // STATUS.clipped: the first clip after a core reset, saturation in I alone and in Q alone,
   // a write of CTRL with its own value while clipping goes on, in a gap, in idle and in the
@@ -2863,6 +3084,7 @@ module hre_tb;
     int trials;
     longint trials_end_ps;
     int silent_before;
+    int planned_before;
     bit seen;
     longint rise_ps;
     longint sample_ps;
@@ -2998,6 +3220,15 @@ module hre_tb;
     configure(0, 32'h0006, 8, 0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0B);
     wait_outputs(240);
 
+    // A CTRL write in flight at the fall. Its planned clips are left out of the count below.
+    planned_before = planned_clips;
+    for (int n = 0; n < 9; n++) ring_reset_streaming(0, 1, n % 3);
+    planned_clips = planned_before;
+    $display("CTRL write in flight at rst_ring_n while streaming: %0d falls before the send kept clipped, %0d between the send and the take kept it and %0d cleared it, %0d after the take cleared it",
+             ctrl_across[0], ctrl_across[1], ctrl_across[2], ctrl_across[3]);
+    if (ctrl_across[0] == 0 || ctrl_across[1] + ctrl_across[2] == 0 || ctrl_across[3] == 0)
+      fail("a CTRL write in flight at rst_ring_n was not judged before the send, in flight and after the take");
+
     // rst_ring_n while the block streams with the flag set
     for (int n = 0; n < 6; n++) ring_reset_streaming(n >= 3, n % 3 != 0);
     $display("STATUS.clipped around rst_ring_n while streaming: first snapshot after the rise judged %0d and %0d times, later reads %0d and %0d times (one clip before the fall, every output clipping)",
@@ -3041,10 +3272,18 @@ module hre_tb;
   // unless the outputs that still follow the resent CTRL.run = 0 clip. With every output
   // clipping they do, and a read 3 us later must show the flag where a clipped output came
   // more than 8 clk_ring periods after the rise, the latest that CTRL reaches the core.
-  task automatic ring_reset_streaming(bit every, bit first_snapshot);
+  //
+  // With in_flight at 0 to 2, a CTRL write of the value CTRL holds is on its way at the fall
+  // instead of a read. The fall comes before the send at W + 2 (the flag must still show in
+  // the first snapshot after the rise), between the send and the core's take (either
+  // outcome), or after the take (cleared).
+  task automatic ring_reset_streaming(bit every, bit first_snapshot, int in_flight = -1);
     ring_frame across;
     ring_frame f;
     longint rise_ps;
+    longint send_ps;
+    longint take_ps;
+    longint fall_ps;
     longint earliest_clear_ps;
     longint sample_ps;
     longint last_clip_ps;
@@ -3063,12 +3302,33 @@ module hre_tb;
     #1500;
     check_status(32'h20, 32'h20, $sformatf("streaming with %s, before rst_ring_n", what));
 
-    // A read in flight at the fall
-    @(negedge clk_ring);
-    across = make_frame(0, REG_STATUS, 0, 0, 0);
-    ring_post(across);
-    repeat (2) @(negedge clk_ring);
-    #(ring_ps / 4000.0);
+    // A read or a CTRL write in flight at the fall
+    if (in_flight < 0) begin
+      @(negedge clk_ring);
+      across = make_frame(0, REG_STATUS, 0, 0, 0);
+      ring_post(across);
+      repeat (2) @(negedge clk_ring);
+      #(ring_ps / 4000.0);
+    end else begin
+      take_ps = -1;
+      while (take_ps < 0) begin
+        @(negedge clk_ring);
+        fall_ps = now_ps();
+        #1;
+        if (tx_queue.size() == 0 && tx_frame == null && board.sender_free_ps < fall_ps)
+          take_ps = pending_edge(fall_ps);
+      end
+      send_ps = fall_ps + 6 * ring_ps + (ring_ps - ring_ps / 2) + 2 * ring_ps;
+      across = make_frame(1, REG_CTRL, mirror[REG_CTRL], 0, 0);
+      across.clear_ps = take_ps;
+      ring_post(across);
+      case (in_flight)
+        0: fall_ps = send_ps - 2 * ring_ps + 2000 + rng.below(int'(2 * ring_ps) - 3000);
+        1: fall_ps = send_ps + 1000 + rng.below(int'(take_ps - send_ps) - 2000);
+        default: fall_ps = take_ps + 1000 + rng.below(int'(ring_ps));
+      endcase
+      #((fall_ps - now_ps()) / 1000.0);
+    end
     pulse_ring_reset();
     rise_ps = now_ps();
     earliest_clear_ps = ring_start_ps + ((rise_ps - ring_start_ps) / ring_ps + 4) * ring_ps + 4 * core_ps;
@@ -3089,7 +3349,19 @@ module hre_tb;
       f = make_frame(0, REG_STATUS, 0, 0, 0);
       ring_post(f);
       ring_wait(f);
-      if (f.done && f.snap_exact && f.snap_ps > rise_ps && f.snap_ps < earliest_clear_ps) begin
+      if (in_flight >= 0 && f.done && f.snap_exact && f.snap_ps > rise_ps && f.snap_ps < earliest_clear_ps) begin
+        case (in_flight)
+          0: ctrl_across[0]++;
+          1: ctrl_across[f.seen_data[STATUS_CLIPPED] ? 1 : 2]++;
+          default: ctrl_across[3]++;
+        endcase
+        if (in_flight == 0 && f.seen_data[STATUS_CLIPPED] !== 1'b1)
+          fail($sformatf("rst_ring_n fell %0.3f ns before the send of a CTRL write: the first snapshot after the rise reads STATUS %02h, so the write was taken",
+                         real'(send_ps - fall_ps) / 1000.0, f.seen_data));
+        if (in_flight == 2 && f.seen_data[STATUS_CLIPPED] !== 1'b0)
+          fail($sformatf("rst_ring_n fell %0.3f ns after the core took a CTRL write: the first snapshot after the rise reads STATUS %02h, with clipped still set",
+                         real'(fall_ps - take_ps) / 1000.0, f.seen_data));
+      end else if (in_flight < 0 && f.done && f.snap_exact && f.snap_ps > rise_ps && f.snap_ps < earliest_clear_ps) begin
         ring_clip_first[every]++;
         if (f.seen_data[STATUS_CLIPPED] !== 1'b1)
           fail($sformatf("streaming with %s: the first snapshot after rst_ring_n, taken %0.3f ns after the rise and before the resent CTRL can reach the core, reads STATUS %02h",
