@@ -104,13 +104,21 @@ FORMAL_SIM_WITNESS := fir_valid_low fir_valid_reach tap_window_stuck tap_window_
 	fir_valid_taps14 fe_valid_reach
 
 .PHONY: formal formal-broken formal-always
-formal: $(foreach run,$(FORMAL_RUNS),$(FORMAL_OUT)/$(run)/result)
-	@cat $^
-	@! grep -v ' proved ' $^ > /dev/null
+# The runs go side by side whatever the caller's -j, since one solver takes one thread and a run alone takes up
+# to a few minutes.
+FORMAL_JOBS ?= 4
+FORMAL_PROOFS := $(foreach run,$(FORMAL_RUNS),$(FORMAL_OUT)/$(run)/result)
+FORMAL_BROKEN := $(foreach run,$(FORMAL_BROKEN_RUNS),$(FORMAL_OUT)/$(run)/result)
 
-formal-broken: $(foreach run,$(FORMAL_BROKEN_RUNS),$(FORMAL_OUT)/$(run)/result)
-	@cat $^
-	@! grep -v ' failed as it must ' $^ > /dev/null
+formal:
+	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) $(FORMAL_PROOFS)
+	@cat $(FORMAL_PROOFS)
+	@! grep -v ' proved ' $(FORMAL_PROOFS) > /dev/null
+
+formal-broken:
+	$(MAKE) --no-print-directory -j $(FORMAL_JOBS) $(FORMAL_BROKEN)
+	@cat $(FORMAL_BROKEN)
+	@! grep -v ' failed as it must ' $(FORMAL_BROKEN) > /dev/null
 
 # One run: the mutant copy, the configuration with its files, then the solver and its one result line.
 # A run without a verdict (time-out, error) gives a line that fails both targets.
