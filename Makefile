@@ -158,7 +158,7 @@ $(SIGNOFF_RUNS): signoff-%:
 
 # The layout against the released one: the DEF byte for byte, the GDS but for the dates that the stream writer stamps.
 # Then a moved DEF coordinate and a renamed GDS structure must fail, and new dates alone must pass.
-LAYOUT_REFERENCE ?= tests/cases/layout_4.0.txt
+LAYOUT_REFERENCE ?= tests/cases/layout_4.1.txt
 LAYOUT_BAD := $(BUILD)/layout_bad
 
 check-layout-reference:
