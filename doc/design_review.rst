@@ -1201,10 +1201,14 @@ of the RTL with the fault it is for (run record bench-1).
      - moderate
      - The first frame after every other ``rst_ring_n`` alone is a read of
        STATUS, which must read 0. The idle ring reset of the clipped part
-       reads STATUS with byte 1 at 16 periods and requires 0. The other
-       cases stay unreached and are listed in the README.
+       reads STATUS with byte 1 at 16 periods and requires 0. From release
+       4.1 the core_reset run releases the resets in every order, together
+       and in pairs, and judges a snapshot load in flight at a core reset,
+       and saturation_delay reads the flag around a ring reset while
+       streaming (see Review of the hardening).
      - resets, saturation_delay (a copy whose resend sends CTRL last fails
-       only the read at 16 periods)
+       only the read at 16 periods); from 4.1 core_reset and
+       saturation_delay (run record harden-1)
    * - T9
      - Outputs were checked from the first sample after the fall of their
        reset, where the interface says they are 0 from the fall, so an
@@ -1351,3 +1355,162 @@ each with the run that covers it in this project.
      - The table gives the trials in the order they were laid out, each
        figure from one report, and states that the steps do not add up.
      - run record power-1
+
+Review of the hardening
+=======================
+
+Release 4.1 adds a gate-state check, reset tests and a clock slew limit, so the testbench and the own checks went to
+one reviewer, who had the requirements, the specification and the testbench, and who wrote none of them. V1 to V11
+are that review's findings: six moderate and five minor, none serious. H1 to H5 are the findings of the plan's own
+review of the hardening, each with the run that covers it in this project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - After a core reset the clear holds every gate open for at least
+       256 cycles and the ring resends the registers. A core reset alone,
+       with the band in H5's mask, has no request after the resend, so a
+       gate left open would never be checked, and a check at a band write
+       in the first cycle after the reset fails a correct design.
+     - serious
+     - The gate table has rows for the clear and the plan at boundary 33,
+       and the gate-state check judges every slot from the reset on.
+     - ``make check-gates-rtl`` and ``check-gates`` at both periods,
+       core_reset and resets runs (run record harden-1)
+   * - H2
+     - A gate turned off keeps its clock until its slot drains, up to 24
+       cycles after the request. A check of the settled state passes a
+       gate that closes a slot late, and one at a fixed shorter delay
+       fails a correct design.
+     - moderate
+     - The specification gives the last gated edge of each request against
+       the boundary that plans it, and the check counts edges at each
+       gate's output.
+     - ``make check-gates-broken``: an output gate closing one slot late
+       fails (run record harden-1)
+   * - H3
+     - The six hub gates are drive 1 and drove a ``sg13g2_buf_16``
+       (15.9 fF at slow), so about 30 um of clock wire broke 150 ps
+       there, and sizing the leaves alone would miss it.
+     - serious
+     - Each hub gate drives a ``sg13g2_buf_8`` beside it; the hub gates are
+       in the specification's derivation and in the own slew check.
+     - ``make check-clock-slew`` at every corner, mode and grade on
+       route-17: hub gate nets 0.086 ns at slow (run record harden-1)
+   * - H4
+     - The 3.1 and 4.0 frozen figures came from the freeze run's own
+       stimulus, so 4.1's from the workload stimulus would compare two
+       stimuli.
+     - moderate
+     - The frozen workload window is measured on the 3.1 and 4.0 builds
+       too, and 4.1's bar is stated from those figures.
+     - own power script on three builds (run record harden-1)
+   * - H5
+     - Survivor 10 can show at a port only about 280 cycles after reset,
+       and a whole-block proof that deep is not practical; a shallower
+       bounded proof passes by construction.
+     - moderate
+     - Proofs at the unit boundary by an unbounded engine.
+     - ``make formal``: survivors 3, 10 and 31 proved by abc pdr (run
+       record harden-1)
+   * - V1
+     - Every reset-order case reset the ring too, so the resent CTRL.run
+       was always 0 and the block ended idle: no order of the core and ADC
+       resets with the block restarting, and none of the three pairs.
+     - moderate
+     - The core_reset run adds pairs with the ring running: core and ADC
+       in both orders at four spreads (overlapping, ADC during the clear,
+       just after boundary 33, and up to 1.5 us later), core and ring, ADC
+       and ring, each from random settings with CTRL.run = 1.
+     - core_reset at both periods, 500 seeds each (run record harden-1)
+   * - V2
+     - The reset-order check of no ``dem_valid`` before the clear could not
+       fail, since the start came long after the clear.
+     - minor
+     - The check is taken out, and the pairs judge the first pulse against
+       the release plus the clear, D slots and the latency.
+     - core_reset, seen to fail on a copy that plans writes during the
+       clear
+   * - V3
+     - The gate check counted a reset request without judging any slot
+       after it, and closed the windows of ring and ADC resets before a
+       resent CTRL.run = 0 could close a gate.
+     - moderate
+     - A reset counts only when its window up to the plan's reach was
+       judged, the ring window runs past the resend's plan plus five slots,
+       and core_reset must carry all three kinds.
+     - ``make check-gates-requirements-broken``: a cut clear and a run
+       without ring resets fail
+   * - V4
+     - The frozen workload run, which is not one of sign-off's twelve, ran
+       only in the power script, and the synthesized netlist's gate check
+       ran in no target.
+     - minor
+     - The gate check runs the frozen workload on the RTL and the final
+       netlist and needs its freeze requests; ``check-gates-synth`` is one
+       of the own checks.
+     - ``make check-gates-rtl``, ``check-gates``, ``check-gates-synth``
+   * - V5
+     - The adapting window (the whole workload run, convergence included)
+       and the frozen window cover different stretches of the stimulus.
+     - moderate
+     - The power script also gives the adapting figure over the frozen
+       window's outputs, and fails if the two windows hold different
+       outputs.
+     - own power script at both grades (run record harden-1)
+   * - V6
+     - A CTRL value in flight at a ring reset may still clear
+       STATUS.clipped, which the specification's Release order left out,
+       so the test would have failed a correct design that took such a
+       write.
+     - moderate
+     - Release order states the exception, and saturation_delay adds nine
+       cases with a CTRL write before, across and after the take, each
+       outcome accepted only where its timing allows it.
+     - saturation_delay at both periods, 500 seeds each
+   * - V7
+     - A snapshot load at the second clk_ring edge after a core reset's
+       fall can never come before the core's first edge, so "first or
+       second" misled.
+     - minor
+     - The specification and the interface name the first edge alone.
+     - none needed
+   * - V8
+     - The resend reaches the core before boundary 33 only when the ring is
+       released no later than the core, and the margin was not measured.
+     - minor
+     - The specification counts from the later release, and the gate check
+       measures every resend against boundaries 32 and 33 and fails a late
+       one.
+     - ``make check-gates-rtl``: smallest margin 46.7 ns before boundary
+       32 at 6.666 ns (run record harden-1)
+   * - V9
+     - "The front end runs" in the output gate's row was not defined.
+     - minor
+     - The row names CTRL.run in force for the front end (``fe_run``).
+     - none needed
+   * - V10
+     - The interface said writes that wait for the clear are planned at
+       the first boundary after it, which reads as 32.
+     - minor
+     - The interface names boundary 33.
+     - none needed
+   * - V11
+     - The gate check treated every turn-off alike and needed no cause,
+       nor the specification's two examples.
+     - moderate
+     - Turn-offs are counted by cause (band, mask, enable and run writes)
+       and each is required, as is a freeze with a turn-off in one plan;
+       retune and freeze drive the missing ones. A turn-off and a turn-on
+       before the gate closes cannot come from the ring, whose writes reach
+       the core at least six clk_ring periods apart, and the
+       specification now says so.
+     - ``make check-gates-rtl``; a copy whose mask write cannot clear a
+       bit fails ``make check-gates-broken``
