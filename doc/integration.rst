@@ -8,14 +8,15 @@ up to TopMetal1 and nothing on TopMetal2. These notes give what the top
 level needs to place it, feed it, time against it, test it and change it
 later in metal.
 
-``make handoff`` writes the views of release 4.0 from its one layout
+``make handoff`` writes the views of release 4.1 from its one layout
 (``VIEW_LAYOUT``, by default ``build/hre/8_recover.odb``) into
 ``build/hre/handoff``, for both speed grades, and checks each of them
-against the layout, failing if a check fails. The section Release 4.0 gives
-what a top level changes when it takes 4.0 in place of 3.0 or 3.1, and the
-section Release 3.0 what it changed against 2.1, each with figures from its
-hand-off. The sections from Views on describe the views as of 3.0, whose
-kinds, names and checks 4.0 keeps.
+against the layout, failing if a check fails. The section Release 4.1 gives
+what a top level changes when it takes 4.1 in place of 4.0, the section
+Release 4.0 what it changed against 3.0 or 3.1, and the section Release 3.0
+what it changed against 2.1, each with figures from its hand-off. The
+sections from Views on describe the views as of 3.0, whose kinds, names and
+checks 4.0 and 4.1 keep.
 Where they still quote figures of release 2.0, as for the parasitics, the
 power and the IR drop, these come from the layout of commit 0c101fe and its
 sign-off run full-8, and the text names that source. The views of releases
@@ -24,6 +25,208 @@ those of 2.1 into ``build/eco2/handoff``. After any later change of the
 layout, the files that ``make handoff`` writes hold the current figures:
 the ``set ..._arrival`` lines of the constraints, the trunk reports, the
 spare-cell list and the reports in ``handoff/reports``.
+
+Release 4.1
+===========
+
+Release 4.1 keeps the RTL and the function of 4.0 at every port, and is a
+new layout whose clock tree holds the slew on every clock path to 150 ps
+at every corner ("Hairstreak-HRE specification", Clock slew and
+Hardening). It is signed off at 133 MHz and at 150 MHz like 4.0, and is a
+drop-in for a top level that has 4.0.
+
+What stays
+----------
+
+The boundary is that of release 2.1. ``make handoff`` compared the 4.1 LEF
+with the 2.1 boundary (``reports/lef_boundary.txt``): the size, outline,
+obstructions, the 147 pins and their order are equal, and only the antenna
+figures differ, at 130 of the 147 pins. The 4.1 LEF should replace the old
+one. The supply straps and feed points are unchanged, and the block still
+draws nothing on TopMetal2. The ports, the register map (REVISION reads 1),
+the two modes, the port budgets and the behaviour of every port in core
+cycles are those of 4.0. The block has eight scan chains of 713 or 714
+flops, 5,709 in all, with 15 lockup latches, and shift holds every clock
+gate open.
+
+What changes
+------------
+
+The netlist, the STIL description, the GDS, the SPEF and every timing view
+are new and replace the 4.0 files together. Every mask is new, so fill over
+the block must be made again, and test patterns must be generated again
+from the 4.1 netlist and STIL file. The netlist holds 879 clock gates
+(``sg13g2_slgcp_1``) against 498. The six hub gates keep their names
+(``u_cg_*``). 381 fine gates have a copy beside them (``..._split``), with
+the same clock, enable and test enable, that drives part of their flops. A
+sg13g2_buf_8 now stands behind each hub gate and each clock mux, and
+scan_clk reaches the clock muxes along a chain of sg13g2_buf_8.
+
+Clock slew. Both modes' constraints, and so the hand-off SDC of both
+grades, set ``set_max_transition 0.150 -clock_path [all_clocks]``. The
+block meets it at every clock pin, in both modes and at every corner. The
+project's own check read 0.125 ns at the slow corner, 0.082 ns at typical
+and 0.064 ns at fast on sign-off's parasitics of route-17 (4.0: 0.181 ns
+at slow in func and 0.502 ns in shift, on the scan_clk line). These
+figures take our clock pins driven by ``sg13g2_buf_4``, as sign-off drives
+them, so a top level that drives them with a slower edge must check the
+first stages behind our pins again.
+
+Mean arrivals. The top level balances the demodulator, the ring's
+neighbours and the test controller to the block's mean arrivals (see
+Clocks). They moved as below, the same in both grades' constraints.
+
+.. list-table:: Mean arrivals, 4.0 and 4.1 (``set ..._arrival`` lines, ns)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - clk_core
+     - 2.2239 to 2.1919 (-0.032)
+     - 1.3917 to 1.3712 (-0.021)
+     - 0.9344 to 0.9230 (-0.011)
+   * - clk_ring
+     - 0.7818 to 0.7608 (-0.021)
+     - 0.4855 to 0.4742 (-0.011)
+     - 0.3221 to 0.3162 (-0.006)
+   * - scan_clk (shift)
+     - 2.6560 to 2.2077 (-0.448)
+     - 1.6256 to 1.3770 (-0.249)
+     - 1.0595 to 0.9261 (-0.133)
+
+Counted from our clock pins, the demodulator's registers must take
+clk_core 32 ps earlier than for 4.0 at the slow corner (21 ps at typical,
+11 ps at fast), and the ring's neighbours clk_ring 21 ps earlier (11 and
+6 ps). The test controller must take scan_clk 448 ps earlier (249 and
+133 ps), because the buffered scan_clk line reaches the muxes sooner than
+4.0's delay pads did.
+
+.. list-table:: clk_core in the trunk reports, 4.0 and 4.1 (ns)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - slow, 4.0
+     - slow, 4.1
+     - fast, 4.0
+     - fast, 4.1
+   * - mean late arrival of all clock pins
+     - 2.361
+     - 2.326
+     - 0.996
+     - 0.983
+   * - insertion delay, latest late arrival
+     - 2.467
+     - 2.430
+     - 1.035
+     - 1.025
+   * - skew with shared-path credit
+     - 0.424
+     - 0.428
+     - 0.179
+     - 0.171
+
+With our clk_core pin driven by ``sg13g2_buf_4``, as sign-off drives it,
+the flow's clock report gives 2.514 ns of insertion delay against 2.7 ns
+and 0.428 ns of skew against 0.6 ns at the slow corner, with every RAM
+0.065 to 0.097 ns ahead of its read registers.
+
+Minimum period. The slow model's clk_core ``minimum_period`` is 6.5735 ns
+(4.0: 6.524 ns), a margin of 0.0925 ns at 150 MHz and 0.9445 ns at
+133 MHz. As in 4.0 the sizing recovery spends the setup slack above
+0.05 ns by the flow's own estimate, which the views are written with.
+Sign-off's setup slack at 150 MHz is +0.427 ns (run full-26). The typical
+and fast models give 4.197 and 2.802 ns.
+
+Port figures. The worst figure of each group at the slow corner
+(``reports/model_150_slow.txt``; both grades agree):
+
+.. list-table:: Worst figure of each group, slow corner (ns)
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Ports
+     - Check
+     - 4.0
+     - 4.1
+   * - ``adc_``
+     - setup
+     - 2.541 (``adc_data[53]``)
+     - 2.505 (``adc_data[53]``)
+   * - ``adc_``
+     - hold
+     - 0.271 (``adc_data[9]``)
+     - 0.399 (``adc_data[65]``)
+   * - ``ring_in_``
+     - setup
+     - 1.794 (``ring_in_valid``)
+     - 1.886 (``ring_in_valid``)
+   * - ``ring_in_``
+     - hold
+     - 0.212 (``ring_in_data[1]``)
+     - 0.398 (``ring_in_data[2]``)
+   * - ``dem_``
+     - clock-to-out, max
+     - 3.685 (``dem_i[5]``)
+     - 3.706 (``dem_i[5]``)
+   * - ``dem_``
+     - clock-to-out, min
+     - 2.915 (``dem_i[10]``)
+     - 2.856 (``dem_i[7]``)
+   * - ``ring_out_``
+     - clock-to-out, max
+     - 2.626 (``ring_out_data[4]``)
+     - 2.395 (``ring_out_data[2]``)
+   * - ``ring_out_``
+     - clock-to-out, min
+     - 2.202 (``ring_out_valid``)
+     - 2.013 (``ring_out_data[7]``)
+
+At the fast corner the ``ring_in_`` hold figure rose from 0.134 to
+0.199 ns and the ``adc_`` hold figure from 0.150 to 0.197 ns. A top level
+that met hold at those inputs with less than 0.07 ns to spare against the
+4.0 views must check it again. The earlier ``ring_out_`` outputs are
+balanced by the earlier clk_ring mean.
+
+Power and IR drop. The gate copies cost clock power, and the standard
+cells draw about 1.6 mW more than in 4.0 at 133 MHz and 1.8 mW more at
+150 MHz, still within the power goals of 4.0:
+
+.. list-table:: Sign-off's power and drop, 4.0 and 4.1
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - 133 MHz, 4.0
+     - 133 MHz, 4.1
+     - 150 MHz, 4.0
+     - 150 MHz, 4.1
+   * - power, all
+     - 93.69 mW
+     - 95.25 mW
+     - 104.24 mW
+     - 105.99 mW
+   * - RAMs
+     - 45.43 mW
+     - 45.43 mW
+     - 50.15 mW
+     - 50.14 mW
+   * - standard cells
+     - 48.26 mW
+     - 49.82 mW
+     - 54.09 mW
+     - 55.84 mW
+   * - static IR drop, worst rail
+     - 0.121%
+     - 0.145%
+     - 0.136%
+     - 0.162%
+
+The power figures are the workload run's mean at the slow corner (runs
+full-27 and full-26), and the drop is taken at that power.
 
 Release 4.0
 ===========
