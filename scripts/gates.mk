@@ -32,10 +32,12 @@ check-gates-rtl: $(GATES_WORK)/rtl/verilator/Vhre_gate_check
 check-gates check-gates-synth: CHECK_THREADS = 1
 
 check-gates:
+	mkdir -p $(GATES_WORK)
 	$(GATE_CHECK) --simulator '$(CHECK_SIM)' --netlist $(FINAL_NETLIST) --models $(KIT_MODELS) \
 		--work $(GATES_WORK)/final > $(GATES_WORK)/final.txt; status=$$?; cat $(GATES_WORK)/final.txt; exit $$status
 
 check-gates-synth:
+	mkdir -p $(GATES_WORK)
 	$(GATE_CHECK) --simulator '$(CHECK_SIM)' --netlist $(SYNTH_NETLIST) --models $(KIT_MODELS) \
 		--work $(GATES_WORK)/synth > $(GATES_WORK)/synth.txt; status=$$?; cat $(GATES_WORK)/synth.txt; exit $$status
 
