@@ -31,7 +31,12 @@ re-run the 3.1 netlist from the ECO and from the clock stage, trial-4 to trial-1
 4.0 netlist, trial-6 and trial-7 only to the clock stage, and route-16 is the released layout. The figures of these
 rows are the sizing-recovery stage's own, at 6.666 ns. full-20 and full-21 are route-15's whole sign-offs at 150 and
 133 MHz, full-22 and full-23 route-16's, full-24 the clean-checkout ``make signoff`` at both grades, and release-11
-and release-12 the release runs.
+and release-12 the release runs. Release 4.1 is one new layout with the clock slew held to 150 ps (run record
+harden-1): trial-11 to trial-13 lay out the 4.0 netlist with the new constraints and trees and were judged by their
+clock figures at the routed stage, so their rows give no slack, and route-17 is the released layout. full-25 is
+route-17's whole sign-off at 150 MHz with the testbench of 4.0, full-26 and full-27 its record runs at 150 and
+133 MHz, full-28 the clean-checkout ``make signoff`` at both grades (it failed on two own checks' folder), and
+release-13 and release-14 the release runs.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -126,6 +131,17 @@ full-24, 133 MHz       signoff     +1.296    0.0       +0.083     --        0   
 full-24, 150 MHz       signoff     +0.444    0.0       +0.083     --        0      808,816      `release-11`_
 release-11, 133 MHz    release     +1.296    0.0       +0.083     --        0      808,816      `release-11`_
 release-12, 150 MHz    release     +0.444    0.0       +0.083     --        0      808,816      `release-11`_
+trial-11               route       --        --        --         --        --     --           `harden-1`_
+trial-12               route       --        --        --         --        --     --           `harden-1`_
+trial-13               route       --        --        --         --        --     --           `harden-1`_
+route-17               recover     +0.093    0.0       +0.117     0         0      --           `harden-1`_
+full-25, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
+full-26, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
+full-27, 133 MHz       signoff     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
+full-28, 133 MHz       signoff     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
+full-28, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
+release-13, 133 MHz    release     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
+release-14, 150 MHz    release     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
@@ -157,3 +173,5 @@ release-12, 150 MHz    release     +0.444    0.0       +0.083     --        0   
 .. _release-9: release-9.rst
 .. _power-1: power-1.rst
 .. _release-11: release-11.rst
+.. _harden-1: harden-1.rst
+.. _release-13: release-13.rst

@@ -1,0 +1,102 @@
+release-13: sign-off of route-17, the layout of release 4.1
+===========================================================
+
+The layout of release 4.1 is route-17 (run record harden-1). Its sign-off runs at both grades, in order.
+
+First whole run (full-25)
+-------------------------
+
+``signoff run signoff/hre_150.toml`` on route-17 with the testbench of 4.0, before any of 4.1's testbench had landed,
+passed 29 checks and failed the record alone, since the layout's figures had moved from 4.0's::
+
+  FAIL  record       17 of 19 items passed
+        fail standard_cell_power_mw: 55.844, recorded as 54.093 (within 1.08)
+        fail timed_endpoints: 28307, recorded as 27545 (within 551)
+
+The 381 fine-gate copies and their clock nets add the endpoints and about 1.8 mW, within the power goal of 59.35 mW.
+
+Record runs (full-26, full-27)
+------------------------------
+
+Whole sign-offs of route-17 with ``--record``, at 150 MHz (full-26) and 133 MHz (full-27), wrote
+``runs/signoff.csv`` (commit 55de659). They ran the testbench of commit 9233947; full-27 also had the review
+round's additions to the retune and freeze runs in the working tree. Both gave SIGNOFF PASS with 29 checks passed
+(record not applicable when recording)::
+
+  figure                          133 MHz (full-27)  150 MHz (full-26)  4.0, 133 / 150
+  setup, slow                     +1.279 ns          +0.427 ns          +1.296 / +0.444
+  hold, fast                      +0.120 ns          +0.120 ns          +0.083
+  power_mw                        95.25              105.99             93.69 / 104.24
+  macro_power_mw                  45.43              50.14              45.43 / 50.15
+  standard cells                  49.82              55.84              48.26 / 54.09
+  clock_power_mw                  12.66              14.20              11.17 / 12.54
+  sequential_power_mw             23.16              25.95              23.10 / 25.88
+  combinational_power_mw          14.01              15.69              13.99 / 15.67
+  IR drop, worst rail             0.145%             0.162%             0.121% / 0.136%
+  clock slew at typical (sign-off) 78.4 ps           78.4 ps            101.1 ps
+  cell area                       818,285 um2        818,285 um2        808,816 um2
+
+Clean checkout (full-28)
+------------------------
+
+A fresh clone of commit cf3f401, with no build folder and an empty home, ran ``make signoff THREADS=8`` in 73 minutes
+(full-28). It rebuilt the layout with a DEF equal to route-17's byte for byte, gave SIGNOFF PASS on both
+configurations with 30 checks passed each, and passed every own check but two, which could not write their
+reports::
+
+  /bin/sh: 1: cannot create build/gates/final.txt: Directory nonexistent
+  make[1]: *** [scripts/gates.mk:35: check-gates] Error 2
+  make[1]: *** [scripts/gates.mk:39: check-gates-synth] Error 2
+  make: *** [Makefile:151: signoff] Error 2
+
+Both targets are in ``checks`` alone, and no earlier run showed it because every build folder used so far already
+held ``build/gates`` from the RTL check of make ci. Every other own check passed, at both grades where it depends
+on the period::
+
+  build/hre/clock_report_133.txt:PASS
+  build/hre/clock_report_150.txt:PASS
+  clock_slew: PASS 9 runs, every clock pin within its limit
+  scan_shift: PASS 8 chains, 5709 scan flops, lengths 713 to 714 (from build/hre/scan_chains.txt), 64 bits through
+  each, only spare flops off the chains
+  xprop: PASS RTL, 8 control outputs over 63.2 us and four resets, dem_valid pulsed 832 times, none unknown
+  xprop: PASS netlist, 8 control outputs over 63.2 us and four resets, dem_valid pulsed 832 times, none unknown
+  idle_power: PASS idle standard-cell power 2.490 mW is 4.7% of the workload's 52.562 mW at the slow corner
+  (target 15%), 4.8% at typical, all 6 regional clock gates closed in idle, the 9 RAMs excluded
+  idle_power: PASS idle standard-cell power 2.768 mW is 4.7% of the workload's 59.239 mW at the slow corner
+  (target 15%), 4.8% at typical, all 6 regional clock gates closed in idle, the 9 RAMs excluded
+  tm2_spacing: PASS 0 violations of 5 um beside lines over 5 um wide with runs over 50 um, 0 TopMetal2 shapes in hre
+  CHECK PASS
+  layout: PASS build/hre/8_recover.def equals the reference byte for byte, build/hre/8_recover.gds equals it in
+  every byte but the dates of its 344 library and structure headers
+
+The runs that must fail failed (scan shift, four-state, idle power tight and three broken netlists, TopMetal2,
+clock slew on a weak leaf and without the limit, the thirteen bad inputs of the proofs, the moved and renamed layout
+copies). The clock slew by corner, the same in func at both grades and in shift: 0.125 ns slow, 0.082 ns typical,
+0.064 ns fast over 9,668 pins (9,696 in shift), worst at a fine gate's flop
+(``u_fe.g_dc[2].u_dc.u_acc.g_slice[5].slice_q[20]``) and at the fast corner a tree buffer.
+
+Commit 79b6516 makes the folder in both targets. ``make check-gates`` on main's build of route-17 into a fresh
+folder then passed::
+
+  gate_check: PASS 24 runs (12 runs at 2 periods), 734594 gate slots and 16887 gate requests judged against the
+  gate table, 2919 requests left out where no slot grid is known, 99 s
+
+Release runs (release-13, release-14)
+-------------------------------------
+
+``signoff run signoff/hre.toml --release`` and ``signoff run signoff/hre_150.toml --release`` ran on full-28's
+build. full-28's sign-off inputs (RTL, testbench, constraints, configurations, layout) equal those of commit
+79b6516, which changes ``scripts/gates.mk`` alone::
+
+  SIGNOFF PASS hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS hre_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both read the figures of ``runs/signoff.csv`` within 2% (record passed), with mutants 26 of 30 and 19 of 20.
+
+What was not run
+----------------
+
+The release runs were not repeated on a build of 79b6516. The gate check's netlist runs and the own power figures
+are the project's own, outside sign-off. Sign-off's draw on the final testbench left 3, 10, 27, 31 and control 97 at
+133 MHz and 3, 10, 16, 27 and control 97 at 150 MHz (run full-28), each answered in run record harden-1. make ci from
+a clean clone with an empty home passed in 18.7 minutes at commit 7a911ef (4 threads).
