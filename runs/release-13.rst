@@ -81,6 +81,29 @@ folder then passed::
   gate_check: PASS 24 runs (12 runs at 2 periods), 734594 gate slots and 16887 gate requests judged against the
   gate table, 2919 requests left out where no slot grid is known, 99 s
 
+Clean checkout of the fix (full-29)
+-----------------------------------
+
+A fresh clone of commit 79b6516 ran ``make signoff THREADS=8`` in 75 minutes (full-29). It rebuilt the same layout
+(DEF equal to route-17's) and gave both verdicts again::
+
+  SIGNOFF PASS hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS hre_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  gate_check: PASS 24 runs (12 runs at 2 periods), 734594 gate slots and 16887 gate requests judged against the
+  gate table, 2919 requests left out where no slot grid is known, 83 s
+
+The gate check passed on the final and the synthesized netlist, and every own check of full-28 passed with the same
+figures, but make failed on one run of ``make formal-broken``::
+
+  formal: fe_valid_reach DID NOT FAIL: FAIL, exit 2, 390 s
+  make[1]: *** [formal/formal.mk:121: formal-broken] Error 1
+
+The solver did find the reach trace, as it must (``Output 0 of miter ... was asserted in frame 754``), but the
+simulator's replay of that trace did not print the failed assertion, and the script counts a bad input as failed
+only with it. The same run failed as it must in full-28 (step 659) and in two earlier runs (steps 650 and 674); the
+solver's traces differ between runs. Why the replay of this deeper trace missed the assertion was not found in this
+release, so the target is listed as unreliable and ``make signoff`` of 79b6516 did not pass as a whole.
+
 Release runs (release-13, release-14)
 -------------------------------------
 

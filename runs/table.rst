@@ -35,7 +35,7 @@ and release-12 the release runs. Release 4.1 is one new layout with the clock sl
 harden-1): trial-11 to trial-13 lay out the 4.0 netlist with the new constraints and trees and were judged by their
 clock figures at the routed stage, so their rows give no slack, and route-17 is the released layout. full-25 is
 route-17's whole sign-off at 150 MHz with the testbench of 4.0, full-26 and full-27 its record runs at 150 and
-133 MHz, full-28 the clean-checkout ``make signoff`` at both grades (it failed on two own checks' folder), and
+133 MHz, full-28 and full-29 the clean-checkout ``make signoff`` at both grades of commits cf3f401 and 79b6516, and
 release-13 and release-14 the release runs.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
@@ -140,6 +140,8 @@ full-26, 150 MHz       signoff     +0.427    0.0       +0.120     --        0   
 full-27, 133 MHz       signoff     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
 full-28, 133 MHz       signoff     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
 full-28, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
+full-29, 133 MHz       signoff     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
+full-29, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
 release-13, 133 MHz    release     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
 release-14, 150 MHz    release     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
