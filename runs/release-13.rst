@@ -102,7 +102,9 @@ The solver did find the reach trace, as it must (``Output 0 of miter ... was ass
 simulator's replay of that trace did not print the failed assertion, and the script counts a bad input as failed
 only with it. The same run failed as it must in full-28 (step 659) and in two earlier runs (steps 650 and 674); the
 solver's traces differ between runs. Why the replay of this deeper trace missed the assertion was not found in this
-release, so the target is listed as unreliable and ``make signoff`` of 79b6516 did not pass as a whole.
+release, so the target is listed as unreliable and ``make signoff`` of 79b6516 did not pass as a whole. A second
+``make formal-broken`` in the same checkout, with an empty home, passed, with all thirteen runs failing as they
+must (``fe_valid_reach`` at step 667, 193 s).
 
 Release runs (release-13, release-14)
 -------------------------------------
