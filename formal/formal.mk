@@ -99,7 +99,8 @@ formal_mutant_fe_valid_reach := fe_valid_unreset
 formal_top_fe_valid_reach := -G REACH=1
 
 # Counterexamples deeper than the 256-cycle coefficient clear are replayed in the simulator, because z3 took
-# over ten minutes to replay one of 639 steps. The shallow ones are replayed with z3.
+# over ten minutes to replay one of 639 steps. The shallow ones are replayed with z3. The simulator writes a
+# memory cell wrongly after the flow's clock conversion, so a run that it replays must hold no memory cell.
 FORMAL_SIM_WITNESS := fir_valid_low fir_valid_reach tap_window_stuck tap_window_reach tap_window_free_sample \
 	fir_valid_taps14 fe_valid_reach
 
@@ -126,7 +127,8 @@ $(FORMAL_OUT)/%/result: formal-always
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 formal/mutate.py $(formal_mutant_$*) $(@D)/mutant.sv
 	{ sed -e 's/^read_slang /read_slang $(formal_top_$*) /' \
-	    $(if $(filter $*,$(FORMAL_SIM_WITNESS)),-e 's/^aigsmt z3$$/vcd_sim on/') formal/$(formal_config_$*).sby; \
+	    $(if $(filter $*,$(FORMAL_SIM_WITNESS)),-e 's/^aigsmt z3$$/vcd_sim on/' \
+	      -e '/^stat$$/i select -assert-none t:$$mem t:$$mem_v2') formal/$(formal_config_$*).sby; \
 	  echo '[files]'; \
 	  for file in $(formal_files_$*); do echo "$(abspath .)/$$file"; done; \
 	  echo "mutant.sv $(abspath $(@D))/mutant.sv"; } > $(@D)/run.sby
