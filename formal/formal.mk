@@ -101,12 +101,15 @@ formal_top_fe_valid_reach := -G REACH=1
 # Counterexamples deeper than the 256-cycle coefficient clear are replayed in the simulator, because z3 took
 # over ten minutes to replay one of 639 steps. The shallow ones are replayed with z3. The simulator writes a
 # memory cell wrongly after the flow's clock conversion, so a run that it replays must hold no memory cell.
+# The solver's time on these deep traces differs from run to run (47 s to over 900 s for fe_valid_reach in
+# run record release-13), so two solver runs go side by side, the first trace ends both, and the time-out
+# is 1800 s.
 FORMAL_SIM_WITNESS := fir_valid_low fir_valid_reach tap_window_stuck tap_window_reach tap_window_free_sample \
 	fir_valid_taps14 fe_valid_reach
 
 .PHONY: formal formal-broken formal-always
-# The runs go side by side whatever the caller's -j, since one solver takes one thread and a run alone takes up
-# to a few minutes.
+# The runs go side by side whatever the caller's -j, since one solver takes one thread (two in a run that the
+# simulator replays) and a run alone takes up to a few minutes.
 FORMAL_JOBS ?= 4
 FORMAL_PROOFS := $(foreach run,$(FORMAL_RUNS),$(FORMAL_OUT)/$(run)/result)
 FORMAL_BROKEN := $(foreach run,$(FORMAL_BROKEN_RUNS),$(FORMAL_OUT)/$(run)/result)
@@ -127,11 +130,14 @@ $(FORMAL_OUT)/%/result: formal-always
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 formal/mutate.py $(formal_mutant_$*) $(@D)/mutant.sv
 	{ sed -e 's/^read_slang /read_slang $(formal_top_$*) /' \
-	    $(if $(filter $*,$(FORMAL_SIM_WITNESS)),-e 's/^aigsmt z3$$/vcd_sim on/' \
-	      -e '/^stat$$/i select -assert-none t:$$mem t:$$mem_v2') formal/$(formal_config_$*).sby; \
+	    $(if $(filter $*,$(FORMAL_SIM_WITNESS)),-e 's/^aigsmt z3$$/vcd_sim on/' -e 's/^timeout 900$$/timeout 1800/' \
+	      -e 's/^abc pdr$$/abc pdr\nabc pdr/' -e '/^stat$$/i select -assert-none t:$$mem t:$$mem_v2') \
+	    formal/$(formal_config_$*).sby; \
 	  echo '[files]'; \
 	  for file in $(formal_files_$*); do echo "$(abspath .)/$$file"; done; \
 	  echo "mutant.sv $(abspath $(@D))/mutant.sv"; } > $(@D)/run.sby
+	$(if $(filter $*,$(FORMAL_SIM_WITNESS)),test "$$(grep -cx -e 'vcd_sim on' -e 'timeout 1800' -e 'abc pdr' \
+	  $(@D)/run.sby)" = 4 || { echo "formal: $(@D)/run.sby lacks the simulator's replay settings"; exit 1; })
 	sby -f -d $(@D)/work $(@D)/run.sby > $(@D)/sby.log 2>&1; echo $$? > $(@D)/rc
 	python3 formal/result.py $* $(@D) $(if $(filter $*,$(FORMAL_BROKEN_RUNS)),--must-fail) > $(@D)/result.new
 	mv $(@D)/result.new $@
