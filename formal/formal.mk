@@ -109,7 +109,9 @@ FORMAL_SIM_WITNESS := fir_valid_low fir_valid_reach tap_window_stuck tap_window_
 
 .PHONY: formal formal-broken formal-always
 # The runs go side by side whatever the caller's -j, since one solver takes one thread (two in a run that the
-# simulator replays) and a run alone takes up to a few minutes.
+# simulator replays) and a run alone takes up to a few minutes. Each run keeps its own three job slots and
+# does not join make's job server: a solver run that the other one's trace ends does not give its slot back,
+# and three runs of two solvers each then waited on each other for good (make -j 3, no process running).
 FORMAL_JOBS ?= 4
 FORMAL_PROOFS := $(foreach run,$(FORMAL_RUNS),$(FORMAL_OUT)/$(run)/result)
 FORMAL_BROKEN := $(foreach run,$(FORMAL_BROKEN_RUNS),$(FORMAL_OUT)/$(run)/result)
@@ -138,7 +140,7 @@ $(FORMAL_OUT)/%/result: formal-always
 	  echo "mutant.sv $(abspath $(@D))/mutant.sv"; } > $(@D)/run.sby
 	$(if $(filter $*,$(FORMAL_SIM_WITNESS)),test "$$(grep -cx -e 'vcd_sim on' -e 'timeout 1800' -e 'abc pdr' \
 	  $(@D)/run.sby)" = 4 || { echo "formal: $(@D)/run.sby lacks the simulator's replay settings"; exit 1; })
-	sby -f -d $(@D)/work $(@D)/run.sby > $(@D)/sby.log 2>&1; echo $$? > $(@D)/rc
+	env -u MAKEFLAGS -u MFLAGS sby -j 3 -f -d $(@D)/work $(@D)/run.sby > $(@D)/sby.log 2>&1; echo $$? > $(@D)/rc
 	python3 formal/result.py $* $(@D) $(if $(filter $*,$(FORMAL_BROKEN_RUNS)),--must-fail) > $(@D)/result.new
 	mv $(@D)/result.new $@
 
