@@ -101,10 +101,40 @@ figures, but make failed on one run of ``make formal-broken``::
 The solver did find the reach trace, as it must (``Output 0 of miter ... was asserted in frame 754``), but the
 simulator's replay of that trace did not print the failed assertion, and the script counts a bad input as failed
 only with it. The same run failed as it must in full-28 (step 659) and in two earlier runs (steps 650 and 674); the
-solver's traces differ between runs. Why the replay of this deeper trace missed the assertion was not found in this
-release, so the target is listed as unreliable and ``make signoff`` of 79b6516 did not pass as a whole. A second
+solver's traces differ between runs. ``make signoff`` of 79b6516 therefore did not pass as a whole. A second
 ``make formal-broken`` in the same checkout, with an empty home, passed, with all thirteen runs failing as they
-must (``fe_valid_reach`` at step 667, 193 s).
+must (``fe_valid_reach`` at step 667, 193 s). The next section gives the cause and the fix.
+
+The reach run's replay (after full-29)
+--------------------------------------
+
+Ten fresh solver runs of ``fe_valid_reach`` on the AIGER model of a fresh clone of commit 022f803 (the same model
+file, byte for byte, as in three earlier build folders; ten runs side by side) found traces that end at steps 647 to
+779 in 71 to 705 s, and the simulator's replay of two of them (steps 678 and 685) did not show the failed assertion.
+The solver's traces differ between runs of the same model. A simulation of the AIGER model itself along the solver's
+trace (a scratch script, not kept) held both assumptions in every frame and raised the assertion in the last one, so
+the trace is one of the model that the solver was given. The replay departs from it at the FIFO's memory cell,
+``u_fe.u_fifo.word_q``, after the flow's clock conversion has made its write port unclocked, with the address, data
+and enable sampled a step earlier. In the first trace the marker word sits in word 0, a clk_adc edge and the fall of
+the write side's reset come in one step (669), and in the next step, with the cell's write enable low, the
+simulator's word 0 turns to zero; the solver's model keeps the marker, the read of step 672 takes it, and x_valid
+rises in cycle 2 of the slot. In the second trace word 0 turns to zero at a clk_adc edge one step after the reset
+fell, with the write enable low again. The simulator's own dump thus shows a write with the enable low, so the fault
+lies in its handling of the converted memory, not in the design or the harness.
+
+Two changes followed, in three commits:
+
+- ``formal/fe_valid_reach.sby`` maps the memory to its word registers (``memory_map``) before the clock conversion,
+  the same logic that the solver's model already got from it, and every run that the simulator replays asserts that
+  no memory cell is left. The old configuration fails that assertion (sby ERROR, counted as DID NOT FAIL). 19 of 20
+  fresh runs of the mapped configuration (ten side by side, twice) found traces that end at steps 608 to 1,254 in 47
+  to 525 s, each replayed with its failed assertion; the twentieth timed out at 900 s.
+- Each run that the simulator replays starts two solver runs of its configuration, the first trace ends both, and
+  its time-out is 1800 s. Five such runs of ``fe_valid_reach`` (side by side) took 170 to 203 s, each replayed. Under
+  ``make -j 3`` the first version of this stopped for good: the solver run that the other's trace ended did not give
+  its job slot back, and the three runs then waited on each other with no process running. Each run now keeps its
+  own three job slots outside make's job server, and ``make formal-broken`` passed in 4 minutes 17 seconds with all
+  thirteen bad inputs failing as they must (``fe_valid_reach`` at step 636, 124 s), commit 3a04f89.
 
 Release runs (release-13, release-14)
 -------------------------------------
@@ -118,10 +148,45 @@ build. full-28's sign-off inputs (RTL, testbench, constraints, configurations, l
 
 Both read the figures of ``runs/signoff.csv`` within 2% (record passed), with mutants 26 of 30 and 19 of 20.
 
+Clean checkout of the release commit (full-30)
+----------------------------------------------
+
+A fresh clone of commit 3a04f89 ran ``make signoff THREADS=8`` with an empty home in 70 minutes (full-30), beside
+``make ci`` from another clean clone of the same commit (4 threads, passed in 19.5 minutes). It rebuilt the same
+layout and gave both verdicts with the figures of full-28 and full-29, and make ended with status 0: every own check
+passed at both grades and every run that must fail failed::
+
+  SIGNOFF PASS hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS hre_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  layout: PASS build/hre/8_recover.def equals the reference byte for byte, build/hre/8_recover.gds equals it in
+  every byte but the dates of its 344 library and structure headers
+  clock_slew: PASS 9 runs, every clock pin within its limit
+  gate_check: PASS 24 runs (12 runs at 2 periods), 734594 gate slots and 16887 gate requests judged against the
+  gate table, 2919 requests left out where no slot grid is known, 96 s
+  formal: fe_valid_reach failed as it must (abc pdr, witness replayed by simulator): fe_valid.sv:238.7-238.49 in
+  step 674, 95 s
+
+The clock report, scan shift, four-state, idle power and TopMetal2 lines equal full-28's above (insertion 2.514 ns,
+skew 0.428 ns; clock slew 0.125 ns at the slow corner over 9,668 pins). All thirteen bad inputs of the proofs failed
+as they must, the seven replayed by the simulator in 45 to 128 s. Sign-off's draws left 3, 10, 27, 31 and control 97
+at 133 MHz (16 and 18 set aside) and 3, 10, 16, 27 and control 97 at 150 MHz (18 set aside), as in full-28.
+
+Release runs on the release commit's build (release-15, release-16)
+--------------------------------------------------------------------
+
+``signoff run signoff/hre.toml --release`` and then ``signoff run signoff/hre_150.toml --release`` ran on full-30's
+build of commit 3a04f89, each with an empty home and its own ``--out``, one after the other (7 and 8 minutes)::
+
+  SIGNOFF PASS hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS hre_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both read the figures of ``runs/signoff.csv`` within 2% (record passed). Their mutant draws left 3, 10, 27, 31 and
+control 97 at both grades, with 16 and 18 set aside.
+
 What was not run
 ----------------
 
-The release runs were not repeated on a build of 79b6516. The gate check's netlist runs and the own power figures
-are the project's own, outside sign-off. Sign-off's draw on the final testbench left 3, 10, 27, 31 and control 97 at
-133 MHz and 3, 10, 16, 27 and control 97 at 150 MHz (run full-28), each answered in run record harden-1. make ci from
-a clean clone with an empty home passed in 18.7 minutes at commit 7a911ef (4 threads).
+The gate check's netlist runs and the own power figures are the project's own, outside sign-off. Sign-off's draws
+are answered survivor by survivor in run record harden-1. The proofs' bad inputs that the simulator replays were
+judged on 3a04f89 in ``make formal-broken`` twice (once in the working checkout, once in full-30); the
+solver's time on them varies from run to run, and a run beyond the 1800 s time-out would fail make signoff.

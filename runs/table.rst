@@ -36,7 +36,8 @@ harden-1): trial-11 to trial-13 lay out the 4.0 netlist with the new constraints
 clock figures at the routed stage, so their rows give no slack, and route-17 is the released layout. full-25 is
 route-17's whole sign-off at 150 MHz with the testbench of 4.0, full-26 and full-27 its record runs at 150 and
 133 MHz, full-28 and full-29 the clean-checkout ``make signoff`` at both grades of commits cf3f401 and 79b6516, and
-release-13 and release-14 the release runs.
+release-13 and release-14 the release runs on full-28's build. full-30 is the clean-checkout ``make signoff`` of
+commit 3a04f89, the release commit, and release-15 and release-16 the release runs on its build.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -144,6 +145,10 @@ full-29, 133 MHz       signoff     +1.279    0.0       +0.120     --        0   
 full-29, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
 release-13, 133 MHz    release     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
 release-14, 150 MHz    release     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
+full-30, 133 MHz       signoff     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
+full-30, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
+release-15, 133 MHz    release     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
+release-16, 150 MHz    release     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
