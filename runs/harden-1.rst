@@ -123,7 +123,8 @@ thirteen bad inputs, and each fails (``formal: ... failed as it must``): other b
 window bit 13, x_valid, the DC update), other registers never reset (the FIFO's Gray pointer), the survivors
 compared in every cycle, survivor 3 at 14 taps, survivor 10 without the sample rule, and three reach checks that
 show the compared strobes do rise. Counterexamples deeper than the clear are replayed in the simulator, because z3
-took over ten minutes on one of 639 steps. No proof covers a 64-bit sum.
+took over ten minutes on one of 639 steps; from commit 3a04f89 those runs hold no memory cell and start two solver
+runs each, after the simulator replayed one trace wrongly (run record release-13). No proof covers a 64-bit sum.
 
 Mutant draws
 ------------
