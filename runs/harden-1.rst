@@ -80,6 +80,49 @@ third edge, idle, read-back, start count; dc_resend_lost fails them only through
 word-after-clear branch, the STATUS and read-back checks of the core and ADC pairs, the ring pairs' checks and the
 two coverage summaries. A copy that loses the whole resend hangs before the new cases and fails by the watchdog.
 
+After the release, each of these was made to fail on its own by hand, on the testbench of commit 3a04f89 (core_reset,
+seed 8, 7.518 ns, Verilator), from an RTL copy where one could reach it first and otherwise from a broken copy of
+the testbench. In each run but leak_cleared the check's own message printed first::
+
+  copy                 kind   first line
+  adc_reset_cut        RTL    resets core, then ADC: the first output carries the word of 604688.073 ns, before the
+                              clear ended at 604350.467 ns or at the first clk_adc edge after rst_adc_n rose at ...
+  status_swap          RTL    streaming after the resets core, then ADC: STATUS reads 04, expected 02 under mask 03
+  on_sticky            RTL    idle after the resets ADC and ring: STATUS reads 0c, expected 00 under mask 0f
+  leak_cleared         RTL    after the resets ADC, then core: register 06 reads 0000000a, expected 00000c0a
+                              (second, after the ring monitor's byte check)
+  write_late           bench  resets released in the order core, ADC, ring: the write at the third clk_ring edge
+                              after rst_ring_n was not served
+  idle_from_first      bench  resets released in the order ADC, core, ring: dem_valid at 180683.854 ns, after
+                              rst_core_n fell and with CTRL.run = 0 resent
+  no_settle            bench  idle after the resets in the order core, ADC, ring: STATUS reads 01, expected 00
+  old_settings         bench  after the resets in the order core, ADC, ring: register 01 reads 00000000, expected
+                              0000000f
+  starts_early         bench  resets released in the order core, ADC, ring: 2 starts, 1 checked to the first word,
+                              expected one
+  pair_write_late      bench  resets core and ring: the write at the third clk_ring edge after rst_ring_n was not
+                              served
+  pair_run_written     bench  resets core and ring: dem_valid at 650889.646 ns, after rst_core_n fell and with
+                              CTRL.run = 0 resent
+  pair_starts_early    bench  resets ADC and ring: 2 starts after the write of CTRL.run, 1 checked to the first word
+  order_missing        bench  the resets released in the order together were never judged
+  order_no_header      bench  no reset order had a header at the first clk_ring edge, a frame in flight or a write
+                              while the core was in reset
+  pair_missing         bench  the resets ADC and ring were never judged
+  pair_no_clear        bench  rst_adc_n was never released during the clear and after boundary 33 of a core reset
+
+adc_reset_cut ties the front end's ``adc_rst_n`` input high and also fails at 6.666 ns. The runs show that several
+checks cannot report an RTL fault first, though an earlier check catches the same fault. The read-backs compare the
+same bytes against the same values as the ring monitor, which reports first. The third-edge check looks at when the
+frame completed, not whether the node served it: a ring node that serves only from the fourth edge failed all 18
+such writes through the monitor's byte check, and the check's own message never printed. The idle checks of
+dem_valid and STATUS come after the output comparison and the reset-output check, which catch a block that restarts
+or pulses (40 of 40 seeds of a copy that keeps CTRL through the ring reset). The start counts sit behind the first
+word check of each start. The two summaries count the bench's own stimulus, so only a broken testbench can fail
+them. Half of the word-after-clear branch (a word from before the clear's end) has a window under two core cycles
+behind the earlier latency check, and no run reached it. The testbench is not changed in 4.1, since sign-off ran on
+it; these stay listed.
+
 Sign-off's bench check read 16.8 s of RTL simulation for the twelve runs at 133 MHz and 20.3 s at 150 MHz on the
 testbench of the record runs (runs full-27 and full-26), against 40 s.
 
