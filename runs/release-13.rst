@@ -190,3 +190,22 @@ The gate check's netlist runs and the own power figures are the project's own, o
 are answered survivor by survivor in run record harden-1. The proofs' bad inputs that the simulator replays were
 judged on 3a04f89 in ``make formal-broken`` twice (once in the working checkout, once in full-30); the
 solver's time on them varies from run to run, and a run beyond the 1800 s time-out would fail make signoff.
+
+Clean checkout after the records (full-31)
+------------------------------------------
+
+A fresh clone of commit e461ae1, which differs from the release commit 3a04f89 in ``doc/``, ``runs/`` and
+``README.rst`` alone, ran ``make signoff THREADS=8`` with an empty home, with sign-off 1.6d and ``signoff lock``
+passing, in 73 minutes (full-31). It rebuilt route-17 (the routed DEF equal byte for byte to the working build's) and
+make ended with status 0: every own check passed at both grades and every run that must fail failed::
+
+  SIGNOFF PASS hre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS hre_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  clock_slew: PASS 9 runs, every clock pin within its limit
+  gate_check: PASS 24 runs (12 runs at 2 periods), 734594 gate slots and 16887 gate requests judged against the
+  gate table, 2919 requests left out where no slot grid is known, 86 s
+
+Clock slew at the slow corner is 0.125 ns over 9,668 pins at both grades, as in full-30. All thirteen bad inputs of
+the proofs failed as they must, the seven replayed by the simulator in 63 to 118 s (fe_valid_reach in step 1,213,
+79 s). ``make ci`` from a clean clone of e461ae1 with an empty home passed in about 18 minutes at 4 threads before
+this run.

@@ -37,7 +37,8 @@ clock figures at the routed stage, so their rows give no slack, and route-17 is 
 route-17's whole sign-off at 150 MHz with the testbench of 4.0, full-26 and full-27 its record runs at 150 and
 133 MHz, full-28 and full-29 the clean-checkout ``make signoff`` at both grades of commits cf3f401 and 79b6516, and
 release-13 and release-14 the release runs on full-28's build. full-30 is the clean-checkout ``make signoff`` of
-commit 3a04f89, the release commit, and release-15 and release-16 the release runs on its build.
+commit 3a04f89, the release commit, and release-15 and release-16 the release runs on its build. full-31 is the
+clean-checkout ``make signoff`` of commit e461ae1, whose changes after 3a04f89 are records alone.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -149,6 +150,8 @@ full-30, 133 MHz       signoff     +1.279    0.0       +0.120     --        0   
 full-30, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
 release-15, 133 MHz    release     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
 release-16, 150 MHz    release     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
+full-31, 133 MHz       signoff     +1.279    0.0       +0.120     --        0      818,285      `release-13`_
+full-31, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
 .. _place-1: place-1.rst
