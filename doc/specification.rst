@@ -79,15 +79,15 @@ synchronizers are always instantiated through their wrappers.
 Sizing
 ------
 
-``TAPS`` is even, from 12 to 16, and is 16. The block's planned size is the
-count measured at that setting in release 1.0, 43,761 standard cells and
-the nine RAMs in the flat netlist that the flow places (``make synth``), of
-which 5,700 are flops. The figure of about 31,000 cells in the requirements
-and the plan's split of it were estimates made before the first synthesis,
-and the measured shares below replace them. The specification's cell limit of
-62,000 is a ceiling, set at twice the estimate because synthesis settings
-alone move the count by half, and sign-off holds the netlist to 1.5 times
-that ceiling.
+``TAPS`` is even, from 12 to 16, and is 16. The block's planned size is
+that of the requirements, about 31,000 standard cells and the nine RAMs,
+and sign-off holds the synthesized netlist to 1.5 times the plan, 46,500
+cells without buffers and ties. Release 4.1's netlist (``make synth``) has
+41,085 cells, 39,892 of them counted against that bar, at both grades (run
+size-1, run record limits-1). The plan's split of the 31,000 cells between
+the units was an estimate made before the first synthesis, and the shares
+measured in release 1.0 below replace it: 43,761 standard cells and the
+nine RAMs in the flat netlist, of which 5,700 are flops.
 
 The shares come from a second synthesis that keeps the units apart
 (``make unit-cells``), whose total is within 1.1% of the flat netlist. Like

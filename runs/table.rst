@@ -38,7 +38,9 @@ route-17's whole sign-off at 150 MHz with the testbench of 4.0, full-26 and full
 133 MHz, full-28 and full-29 the clean-checkout ``make signoff`` at both grades of commits cf3f401 and 79b6516, and
 release-13 and release-14 the release runs on full-28's build. full-30 is the clean-checkout ``make signoff`` of
 commit 3a04f89, the release commit, and release-15 and release-16 the release runs on its build. full-31 is the
-clean-checkout ``make signoff`` of commit e461ae1, whose changes after 3a04f89 are records alone.
+clean-checkout ``make signoff`` of commit e461ae1, whose changes after 3a04f89 are records alone. size-1 is
+sign-off's size check alone at both grades on the 4.1 netlist, with the planned 31,000 cells of the limits (run record
+limits-1), in the second table.
 
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 Run                    Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)   Record
@@ -154,6 +156,13 @@ full-31, 133 MHz       signoff     +1.279    0.0       +0.120     --        0   
 full-31, 150 MHz       signoff     +0.427    0.0       +0.120     --        0      818,285      `release-13`_
 =====================  ==========  ========  ========  =========  ========  =====  ===========  =================
 
+=====================  ==========  =============  ==============  ==========  ========  =================
+Run                    Check       Netlist cells  Counted cells   Bar         Verdict   Record
+=====================  ==========  =============  ==============  ==========  ========  =================
+size-1, 133 MHz        size        41,085         39,892          46,500      PASS      `limits-1`_
+size-1, 150 MHz        size        41,085         39,892          46,500      PASS      `limits-1`_
+=====================  ==========  =============  ==============  ==========  ========  =================
+
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
@@ -185,3 +194,4 @@ full-31, 150 MHz       signoff     +0.427    0.0       +0.120     --        0   
 .. _release-11: release-11.rst
 .. _harden-1: harden-1.rst
 .. _release-13: release-13.rst
+.. _limits-1: limits-1.rst

@@ -1,7 +1,7 @@
 # Hairstreak-HRE, level hre: the specification's limits and goals
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # twice the planned 31,000
+cells = 31000                  # the planned size of the requirements
 
 [limits]
 # The 2% drop per rail is shared, 1.5% here and 0.5% in the top level's grid

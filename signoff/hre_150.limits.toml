@@ -2,7 +2,7 @@
 # The clocks run 12.8% faster (an ADC bank at 18.75 MS/s); every other figure is that of the 133 MHz grade.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # twice the planned 31,000
+cells = 31000                  # the planned size of the requirements
 
 [limits]
 # The 2% drop per rail is shared, 1.5% here and 0.5% in the top level's grid
