@@ -466,8 +466,8 @@ Clocks of each grade
      - 150 MHz grade
      - Rule
    * - clk_core
-     - 133 MHz (7.518 ns) at most
-     - 150 MHz (6.666 ns) at most
+     - 133 MHz (7.518 ns) at most, 100 MHz (10 ns) at least
+     - 150 MHz (6.666 ns) at most, 100 MHz (10 ns) at least
      - main clock
    * - clk_adc
      - 16.625 MHz (60.144 ns) with clk_core at 133 MHz
@@ -476,18 +476,20 @@ Clocks of each grade
    * - clk_ring
      - 20 MHz (50 ns) at most
      - 20 MHz (50 ns) at most
-     - asynchronous to the others
+     - asynchronous to the others, no period shorter than 50 ns
    * - scan_clk
      - 25 MHz (40 ns) at most
      - 25 MHz (40 ns) at most
      - shift only
 
-A part may run clk_core slower than its grade allows, and clk_adc then
-follows at one eighth. Releases 2.1 and earlier are 133 MHz parts, so a top
-level that keeps its 133 MHz clocks can take a part of either grade. Times
-that count core cycles, such as the latency of ``8D + 49 + phi`` cycles or
-the clear after ``rst_core_n``, are shorter at 150 MHz by the ratio of the
-periods ("Hairstreak-HRE interface", Clocks).
+A part may run clk_core slower than its grade allows, down to 100 MHz, and
+clk_adc then follows at one eighth. Below 100 MHz a register write in
+flight at a ring reset can be replaced by CTRL = 0 before the core takes it
+("Hairstreak-HRE specification", Crossings). Releases 2.1 and earlier are
+133 MHz parts, so a top level that keeps its 133 MHz clocks can take a part
+of either grade. Times that count core cycles, such as the latency of
+``8D + 49 + phi`` cycles or the clear after ``rst_core_n``, are shorter at
+150 MHz by the ratio of the periods ("Hairstreak-HRE interface", Clocks).
 
 REVISION reads 1, as on release 2.1, because 3.0 keeps the register map of
 2.1. It tells 2.1 and 3.0 from 2.0 and earlier but does not tell one grade
@@ -1541,23 +1543,25 @@ reset is held, because the length counts its edges.
      - Minimum length
    * - ``rst_core_n``
      - clk_core, clk_adc, clk_ring
-     - 4 clk_adc periods (240.6 ns at 133 MHz, 213.3 ns at 150 MHz)
+     - 4 periods of the slower of clk_adc and clk_ring (240.6 ns at
+       133 MHz, 213.3 ns at 150 MHz, with clk_ring at 20 MHz)
    * - ``rst_adc_n``
      - clk_adc, clk_core
-     - as ``rst_core_n``
+     - 4 clk_adc periods (240.6 ns at 133 MHz, 213.3 ns at 150 MHz)
    * - ``rst_ring_n``
      - clk_ring, clk_core
      - 200 ns (4 clk_ring periods)
 
 No release order is required. When resets overlap, the block behaves as for
 each of them, and the last release starts the slowest sequence. At power-up
-the top level holds all three together for 4 clk_adc periods with the
-clocks running and may release them in any order. The ring serves frames
-from the third clk_ring edge after ``rst_ring_n`` rises, and the core clears
-its coefficient and delay-line RAMs for 256 core cycles after
-``rst_core_n`` rises (1.92 us at 133 MHz, 1.71 us at 150 MHz) and then
-applies the settings that the ring resends. A reset of the ring alone
-returns every register to its reset value and stops the block.
+the top level holds all three together for 4 periods of the slower of
+clk_adc and clk_ring with the clocks running and may release them in any
+order. The ring serves frames from the third clk_ring edge after
+``rst_ring_n`` rises, and the core clears its coefficient and delay-line
+RAMs for 256 core cycles after ``rst_core_n`` rises (1.92 us at 133 MHz,
+1.71 us at 150 MHz) and then applies the settings that the ring resends. A
+reset of the ring alone returns every register to its reset value and stops
+the block.
 
 Scan access
 ===========

@@ -109,8 +109,12 @@ Clocks
 Release 3.0 comes in two speed grades, which differ only in the frequency
 of clk_core and with it clk_adc. Both are one layout, signed off with
 clk_core at 133 MHz and at 150 MHz. A part runs with clk_core at its
-grade's frequency or slower, and clk_adc always at exactly one eighth of
-clk_core. Releases 2.1 and earlier are 133 MHz parts.
+grade's frequency or slower, down to 100 MHz, and clk_adc always at exactly
+one eighth of clk_core. The lowest clk_core comes from the register
+crossing: a write in flight at a ring reset keeps its held word only
+because the core takes it within four core cycles, before the next clk_ring
+edge ("Hairstreak-HRE specification", Crossings). Releases 2.1 and earlier
+are 133 MHz parts.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +125,8 @@ clk_core. Releases 2.1 and earlier are 133 MHz parts.
      - 150 MHz grade
      - Rule
    * - ``clk_core``
-     - 133 MHz (7.518 ns) at most
-     - 150 MHz (6.666 ns) at most
+     - 133 MHz (7.518 ns) at most, 100 MHz (10 ns) at least
+     - 150 MHz (6.666 ns) at most, 100 MHz (10 ns) at least
      - signed off at the grade's frequency
    * - ``clk_adc``
      - clk_core / 8, 16.625 MHz (60.144 ns) at 133 MHz
@@ -130,9 +134,9 @@ clk_core. Releases 2.1 and earlier are 133 MHz parts.
      - exactly one eighth of clk_core's frequency, from the same reference,
        any phase
    * - ``clk_ring``
-     - 20 MHz (50 ns)
-     - 20 MHz (50 ns)
-     - asynchronous to the others
+     - 20 MHz (50 ns) at most
+     - 20 MHz (50 ns) at most
+     - asynchronous to the others, no period shorter than 50 ns
    * - ``scan_clk``
      - up to 25 MHz (40 ns)
      - up to 25 MHz (40 ns)
@@ -150,7 +154,8 @@ A time that follows from core cycles is given as the number of cycles times
 the core period, with its figure at 133 MHz and at 150 MHz. A slower
 clk_core makes it longer by the same factor. A rule with a clk_ring term is
 given in clk_ring periods or in ns, never in core cycles, because clk_ring
-keeps its 50 ns in both grades. The reset minimums count clk_adc and
+does not follow the grade. A figure in ns takes clk_ring at its fastest,
+50 ns, in both grades. The reset minimums count clk_adc and
 clk_ring periods (see Resets). The handshake times between the ring and the
 core also hold a few core cycles, and each is given for both grades.
 
@@ -403,8 +408,9 @@ write to a read-only or unused address changes nothing and forwards what a
 read would return.
 
 A gap in ``ring_in_valid`` ends a frame. If it comes before byte 5, nothing
-is written, the bytes already received are forwarded, and the next byte
-with ``ring_in_valid`` high is taken as a header.
+is written, the bytes already received are forwarded as in a whole frame,
+with the header and data changed as the table above gives, and the next
+byte with ``ring_in_valid`` high is taken as a header.
 
 Examples, with ``hre`` as the first node of the ring (bytes in hex):
 
@@ -507,8 +513,9 @@ release 2.0. Unused bits read 0.
        [4] fifo_overflow, [5] clipped (from release 2.1)
      - 0
      - RO
-     - snapshot from the core. fe_running is 1 while the front end
-       streams, gaps included, h3_on and h5_on while the canceller is on in
+     - snapshot from the core. fe_running is 1 from the cycle before
+       the first slot of a stream through its last slot with a word, gaps
+       included, h3_on and h5_on while the canceller is on in
        the current slot, and fifo_overflow is sticky until ``rst_core_n`` or
        ``rst_adc_n`` (in idle, until the front end starts again, see
        Snapshot timing). clipped is sticky until the core takes a CTRL value,
@@ -569,7 +576,8 @@ edge of the named clock after the reset's fall or rise.
        holds 0.
    * - ``rst_core_n`` rises
      - The reset synchronizer lets the core run from the third clk_core
-       edge, where the coefficient clear starts. The first snapshot is taken
+       edge, where the coefficient clear starts. That edge begins cycle 0
+       of slot 0, so boundary 33 is the 267th edge. The first snapshot is taken
        at the fifth, with STATUS 0x01 (clear_busy) and ERRPOW 0, and the
        ring holds 0 until it loads it.
    * - ``rst_ring_n`` falls or rises
@@ -616,13 +624,14 @@ Delivery to the core
 Each of the seven core registers (CTRL to DC) has a dirty bit in the
 register file, which a write sets, also when the value does not change. The
 sender passes dirty registers to the core one at a time, lowest address
-first, and clears a register's dirty bit when it takes the value. A transfer
-takes three or four clk_ring periods in both grades, because the core's
-part of it, five core cycles (37.6 ns at 133 MHz, 33.3 ns at 150 MHz),
-fits within one clk_ring period. After a release that marks all seven
-registers they therefore reach the core within 32 clk_ring periods
-(1.6 us), counting 4 periods for the release to be seen. These figures
-follow from the synchronizer stages and have not been measured.
+first, and clears a register's dirty bit when it takes the value. A
+transfer takes three or four clk_ring periods in both grades, because the
+core's part of it, five core cycles (37.6 ns at 133 MHz, 33.3 ns at
+150 MHz, 50 ns at the lowest clk_core of 100 MHz), fits within one clk_ring
+period. After a release that marks all seven registers they therefore reach
+the core within 32 clk_ring periods (1.6 us), counting 4 periods for the
+release to be seen. These figures follow from the synchronizer stages and
+have not been measured.
 
 The core takes a value into a pending copy. It is planned at the next slot
 boundary outside the coefficient clear and in force one boundary later, so
@@ -641,7 +650,10 @@ takes the value into the pending copy at the fifth. The slot boundaries are
 the clk_core edges that end cycle 7 of a slot. ``dem_valid`` is high in
 cycle 4, so a boundary falls at the fourth edge after the one that raises
 ``dem_valid``, and every eighth edge after it, until the next start moves
-the slots.
+the slots. A start moves them so that the edge before its first slot is a
+boundary like any other, where the planned values come in force and the
+pending ones are planned, and it moves them only if its fill of 4
+completes while CTRL.run = 1 is in force.
 
 After ``rst_core_n`` is released, and after ``rst_ring_n`` is released,
 every core register is marked dirty and sent again. The core therefore
@@ -690,8 +702,8 @@ holds it at most ten clk_ring periods and eight core cycles after ``W``:
 A read takes its value at the clk_ring edge after the one that samples its
 byte 1, so a read whose byte 1 is sampled 11 or more clk_ring periods after
 ``W`` takes its value 600 ns or more after ``W`` and sees the clear. The
-rule holds for any clk_core of 80 MHz or faster, where the eight core
-cycles take at most 100 ns. A clipped output after the clearing edge sets
+rule holds at every allowed clk_core, where the eight core cycles take at
+most 80 ns. A clipped output after the clearing edge sets
 the flag again and shows in the same way. While the resend after a reset is
 still running, a transfer already on its way can hold CTRL back by up to 4
 clk_ring periods, and the read then needs byte 1 at 15 periods or more.
@@ -804,15 +816,17 @@ Resets
 ======
 
 Each reset may be asserted at any time, asynchronously. It must be held at
-least for the length below, which covers every clock, pipeline and handshake
-that it must clear. Each minimum counts periods of clk_adc or clk_ring,
-the slowest clock that must see the reset. Four clk_adc periods are longer
-than four clk_ring periods (200 ns) in both grades, and grow with a slower
-clk_core. Edges are counted from the first edge of the named clock that
-meets the reset synchronizer's recovery time after the rise. A rise within
-the synchronizer's recovery and removal window of an edge may be taken at
-that edge or at the next, so a count that starts there may be one edge
-early, and a header that arrives on the second edge may then be served.
+least for the length below, which covers every clock, pipeline and
+handshake that it must clear. Each minimum counts periods of clk_adc or
+clk_ring, the slowest clock that must see the reset. ``rst_core_n`` must be
+seen by both, so its minimum is four periods of the slower of the two: four
+clk_adc periods with clk_ring at 50 ns in both grades, four clk_ring
+periods where clk_ring is slower than clk_adc. Both grow with a slower
+clock. Edges are counted from the first edge of the named clock that meets
+the reset synchronizer's recovery time after the rise. A rise within the
+synchronizer's recovery and removal window of an edge may be taken at that
+edge or at the next, so a count that starts there may be one edge early,
+and a header that arrives on the second edge may then be served.
 
 .. list-table::
    :header-rows: 1
@@ -823,7 +837,8 @@ early, and a header that arrives on the second edge may then be served.
      - Seen at the ports during it
      - First transfer after it
    * - ``rst_core_n``
-     - four clk_adc periods, 240.6 ns at 133 MHz, 213.3 ns at 150 MHz
+     - four periods of the slower of clk_adc and clk_ring, 240.6 ns at
+       133 MHz and 213.3 ns at 150 MHz with clk_ring at 20 MHz
      - ``dem_valid``, ``dem_i`` and ``dem_q`` are 0. ADC words are ignored.
        The ring forwards frames, register writes are stored, and STATUS and
        ERRPOW read 0.
@@ -833,7 +848,7 @@ early, and a header that arrives on the second edge may then be served.
        slots give no pulse, and the first pulse carries the first word at
        the stated latency.
    * - ``rst_adc_n``
-     - as ``rst_core_n``
+     - four clk_adc periods, 240.6 ns at 133 MHz, 213.3 ns at 150 MHz
      - ADC words are ignored, and the entries in the FIFO that no slot has
        committed to read are discarded. The slots already read complete, so
        ``dem_valid`` can pulse up to three times more, the last 20 core
@@ -841,9 +856,10 @@ early, and a header that arrives on the second edge may then be served.
        power and coefficients take their updates. After that every
        coefficient, window, DC estimate and the error power hold.
      - ADC words are taken from the enable handshake on, and each comes out
-       at the stated latency. While the core streams it keeps the enable
-       high, so the first entry is the one sampled at the sixth clk_adc edge
-       after the rise. The entries still in the delay line at the reset
+       at the stated latency. With the enable high at the rise (CTRL.run = 1
+       in force and no stop completing), the first entry is the one sampled
+       at the sixth clk_adc edge after the rise, whether or not the core was
+       streaming. The entries still in the delay line at the reset
        never come out, and the first ``D`` slots of the new stream give no
        pulse.
    * - ``rst_ring_n``
@@ -853,7 +869,9 @@ early, and a header that arrives on the second edge may then be served.
        flight.
      - A frame whose header arrives on the third clk_ring edge after the
        rise, or later, is served. A byte sampled at an earlier edge is
-       ignored. The resend of the reset values sets
+       ignored. From the third edge on, the first byte with
+       ``ring_in_valid`` high is taken as a header, so a frame must not
+       start before that edge. The resend of the reset values sets
        CTRL.run to 0, so the core drains to idle. From release 2.1 it also
        clears STATUS.clipped (see Snapshot timing).
 
@@ -881,7 +899,9 @@ fe_running, h3_on and h5_on at 0.
 
 Idle exit is a write of CTRL.run = 1. The front end goes through its start
 (enable handshake, flush, a fill of 4 entries counted whether ``adc_valid``
-is high or low, ``fe_start``). The first ``D`` slots give no pulse, and
+is high or low, ``fe_start``). Its first entry is the one sampled at the
+fourth to sixth clk_adc edge after the boundary at which CTRL.run = 1 is in
+force, later while a stop completes. The first ``D`` slots give no pulse, and
 every new word comes out at the stated latency. No word taken before the
 stop comes out, whether or not D changed in idle (see ADC input). The first
 sample is a front-end restart, so the cancellers

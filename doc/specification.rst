@@ -1257,11 +1257,17 @@ Note that the resetting side clears its own pointer or request at once, so
 that change races the "out of reset" flop into the running side. The
 pointer and request synchronizers have three stages against two, so the
 block always comes first and a cleared pointer or toggle is never taken as
-data. A handshake's payload register has no reset, so a payload never
-changes under a request that is being taken. A register write whose
-request is already passing the synchronizer when the ring resets is still
-taken, with the payload held for it, and the resend of the reset values
-that follows overrides it.
+data. A handshake's payload register has no reset. The register write's
+payload register reloads at every clk_ring edge while the ring is in reset,
+since every register is then dirty and the handshake reads as free, so it
+then holds the lowest dirty register at its reset value (CTRL = 0). A
+register write whose request is already passing the synchronizer when the
+ring resets therefore keeps its payload only because the core takes it
+within four core cycles of the request, before the next clk_ring edge. It
+is then taken with the payload held for it, and the resend of the reset
+values that follows overrides it. This sets the lowest clk_core, 100 MHz
+(see Speed grade): four core periods of 10 ns leave 10 ns of a 50 ns
+clk_ring period for the crossing's wires.
 
 Minimum lengths
 ---------------
@@ -1282,22 +1288,28 @@ that must see it.
      - Minimum length
    * - ``rst_core_n``
      - clk_core, clk_adc (FIFO writer), clk_ring (handshakes)
-     - clk_adc
-     - 4 x 60.144 = 240.6 ns at 133 MHz, 4 x 53.328 = 213.3 ns at 150 MHz
+     - the slower of clk_adc and clk_ring
+     - 4 x 60.144 = 240.6 ns at 133 MHz, 4 x 53.328 = 213.3 ns at 150 MHz,
+       with clk_ring at 50 ns
    * - ``rst_adc_n``
      - clk_adc, clk_core (FIFO reader)
      - clk_adc
-     - as ``rst_core_n``
+     - 4 x 60.144 = 240.6 ns at 133 MHz, 4 x 53.328 = 213.3 ns at 150 MHz
    * - ``rst_ring_n``
      - clk_ring, clk_core (handshakes)
      - clk_ring
      - 4 x 50 = 200 ns
 
 Each minimum counts periods of clk_adc or clk_ring, never core cycles.
-clk_adc is eight core periods, 53.3 ns or more, and clk_ring 50 ns in both
-grades, so clk_adc is the slowest clock of ``rst_core_n`` in both, and
-four clk_ring periods (200 ns) fit within its minimum. A slower clk_core
-lengthens clk_adc and these two minimums with it.
+clk_adc is eight core periods, 53.3 to 80 ns, and clk_ring 50 ns or more.
+With clk_ring at 50 ns clk_adc is the slower clock of ``rst_core_n`` in
+both grades, and four clk_ring periods (200 ns) fit within its minimum. A
+clk_ring slower than clk_adc makes the minimum four clk_ring periods: the
+ring sees a core reset only through the two-stage synchronizer of the
+core's "out of reset" flop, which is low for the reset and two or three
+core cycles more, so a shorter reset can fall between two clk_ring edges,
+and the ring then marks no register for resend. A slower clk_core
+lengthens clk_adc and the minimums that count it.
 
 The coefficient clear after a core reset is not part of its length. It runs
 after the release.
@@ -2004,12 +2016,14 @@ Everything else is the same in both grades:
 Times that follow from a count of core cycles, such as the clear or the
 latency in microseconds, shrink with the period. Where this specification
 gives such a time, it gives the count of cycles and the time at each grade.
-The part also runs with clk_core slower than its grade's frequency, and
-such a time then grows by the same factor.
+The part also runs with clk_core slower than its grade's frequency, down
+to 100 MHz (10 ns), the lowest that the register crossing allows (see
+Crossings), and such a time then grows by the same factor.
 
-clk_ring runs at 50 ns in both grades, so one ring period is 6.65 core
-cycles at 133 MHz and 7.5 at 150 MHz. A rule with a clk_ring term is
-therefore given in clk_ring periods or in ns and never in core cycles. For
+clk_ring runs at 50 ns, its fastest, in both grades, so one ring period
+is 6.65 core cycles at 133 MHz and 7.5 at 150 MHz. A rule with a clk_ring
+term is therefore given in clk_ring periods or in ns and never in core
+cycles. For
 example, 150 ns of ring settling written as 20 core cycles would be met at
 133 MHz and fall 17 ns short at 150 MHz. The reset minimums (see Minimum
 lengths) and the handshake times of "Hairstreak-HRE interface" were checked
